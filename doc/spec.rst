@@ -1,0 +1,401 @@
+MDET specification
+==================
+
+MDET is the soft-output detector of the uplink baseband for four spatial layers of 16-QAM on
+four receive antennas. It works in the matched-filter domain. One layer, chosen per window by
+register, is enumerated over its 16 points. The other three, the hard layers, are estimated by
+MMSE parallel interference cancellation (PIC), and max-log LLRs leave the block, 16 per resource
+element (RE) pass. The method follows "Low-Complexity MIMO Detection Based on DRSD With
+ISMMSE-PIC" (IEEE Access, 2024), Sections III and IV. The block is one flat level, ``mdet``,
+hardened on ASAP7 at 1.06 GHz.
+
+The ports, tags, registers and protocol rules are given in the companion note, MDET ports and
+registers. This document gives the design behind them: units, schedule, memories, arithmetic,
+latency, clocks, test and floorplan. The reference model (``model/mdet_model.py``) is the
+normative statement of the arithmetic, and the RTL matches it bit for bit.
+
+Algorithm
+---------
+
+For an RE with samples ``y``, channel ``H`` and noise variance ``N``, the block computes the
+matched-filter output ``z = H^H y`` and the Gram matrix ``G = H^H H``. The distance of a
+candidate symbol vector ``s`` is taken in the matched-filter domain as
+``d(s) = s^H G s - 2 Re(s^H z)``, which is ``||y - H s||^2`` less a term common to every
+candidate.
+
+Let ``e`` be the enumerated layer and ``h0 < h1 < h2`` the hard layers. The decoder's priors give
+each hard layer a mean ``m`` and a variance ``v``. Pass 0 and stale entries use mean 0 and
+variance 10, which is the energy of the 16-QAM alphabet on the integer grid. With
+``rho = N / v`` per layer and ``A = G_hh + diag(rho)``, the MMSE-PIC estimate of hard layer ``k``
+for an enumerated symbol ``x`` is, in the form of Section III of the reference with the filter
+rescaled row by row,
+
+``est_k(x) = [A^-1 (z_h + diag(rho) m)]_k - q_k m_k - [A^-1 g]_k x = f_k - c_k x``
+
+where ``g`` is column ``e`` of ``G`` on the hard rows and ``q_k = [A^-1]_kk rho_k``. The gain of
+the estimate is ``mu_k = 1 - q_k``, so each axis is sliced against 0 and ``2 mu_k`` by the Gray
+4-PAM decomposition of Section III. One inversion per RE pass serves all sixteen candidates,
+because only ``f``, ``c`` and ``mu`` depend on it.
+
+Each candidate ``x`` of the enumerated layer gives a full vector ``s`` (``x`` and the three
+sliced hard symbols) and its distance ``d(s)``. The enumerated layer's LLR of bit ``j`` is the
+minimum distance over candidates with that bit 0 less the minimum over those with it 1. The hard
+layers' LLRs come from the best candidate's estimates by the per-axis max-log formulas of 4-PAM,
+scaled by the layer's own channel energy ``G_kk`` so that they share the distance's units. Every
+LLR is then multiplied by ``LLR_SCALE``, which software sets near ``2^24 / N`` times the
+decoder's LLR unit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Issue
+     - ``mdet_issue``
+     - sample port, slot counter, credits, windows and banks, memory reads, order and stale checks
+   * - Channel write path
+     - ``mdet_channel_write``
+     - channel port, bank load order and counts, H memory writes
+   * - Prior write path
+     - ``mdet_prior_write``
+     - prior port, write buffer, forwarding, prior memory writes
+   * - Gram and matched filter
+     - ``mdet_gram_mf``
+     - ``z`` for every RE, ``G`` on pass-0 symbol-0 REs, Gram memory write data
+   * - Prior mapper
+     - ``mdet_prior_map``
+     - per-axis means and variances from the priors, per-layer regularizer ``rho``
+   * - Inversion
+     - ``mdet_inversion``, ``mdet_reciprocal``
+     - LDL of ``A``, one pipelined reciprocal for the three pivots, the two solves, ``q``, ``f``,
+       ``c``, gains and thresholds
+   * - Candidate lanes
+     - ``mdet_lane`` (L copies)
+     - cancellation, slicing and the distance tree, one candidate per lane per cycle
+   * - Min-search tree
+     - ``mdet_min_search``
+     - minimum per bit hypothesis with a one-cycle compare and select, best candidate
+   * - LLR generator
+     - ``mdet_llr_gen``
+     - enumerated and hard-layer LLRs, scaling, rounding and saturation
+   * - Output FIFO
+     - ``mdet_llr_fifo``
+     - LLR words in acceptance order, credits to the issue unit
+   * - Register file
+     - ``mdet_cfg_regs``
+     - register port on ``cfg_clk``, commit handshake requester
+   * - Core settings
+     - ``mdet_core_settings``
+     - handshake responder, committed set, two window settings sets, counter snapshot
+   * - Wrappers
+     - ``mdet_sram_256x128``, ``mdet_sram_2048x39``, ``mdet_clock_gate``, ``mdet_sync_bit``,
+       ``mdet_reset_sync``
+     - kit macros, the kit's clock gate, synchronizers
+
+Slot schedule
+-------------
+
+An RE pass is issued on a slot boundary, a slot being ``16 / L`` cycles with ``L`` the number of
+lanes. Phase 0 is the issue cycle. The single-port macros are shared by a fixed schedule, so no
+access ever waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Channel H (3 macros)
+     - Gram (2 macros)
+     - Priors (2 macros)
+   * - 0
+     - read of the issued RE
+     - read word 0, unless the RE computes its Gram
+     - read (iterated pass) or write of the pass-0 entry
+   * - 1
+     - channel beat write
+     - read word 1, unless the RE computes its Gram
+     - buffer drain
+   * - 2
+     - channel beat write
+     - write word 0 of a computed Gram
+     - buffer drain
+   * - 3
+     - channel beat write
+     - write word 1 of a computed Gram
+     - buffer drain
+   * - 4 to ``16/L - 1``
+     - channel beat write
+     - idle
+     - buffer drain
+
+The table holds for ``L`` = 1, 2 and 4 (slots of 16, 8 and 4 cycles). With ``L = 4`` every Gram
+phase is used and the other macros are idle only on reads. A channel beat is written in the
+cycle after its transfer, so ``chn_ready`` is low in the last phase of every slot. A computed
+Gram matrix is written in the first phases 2 and 3 after the Gram unit delivers it.
+
+Memories
+--------
+
+All seven macros are the kit's single-port macros behind one wrapper per type. The kit's views
+are typical-only, so every SRAM timing figure in this project is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Word and address
+   * - Channel H
+     - 3 x ``fakeram_256x128``
+     - macro ``k`` holds beat ``k`` of a subcarrier, address ``bank * 128 + subcarrier``
+   * - Gram
+     - 2 x ``fakeram_256x128``
+     - 256-bit word ``{macro 1, macro 0}``, addresses ``2 sc`` (Gram bits 0 to 255) and
+       ``2 sc + 1`` (bits 256 to 287, the rest zero)
+   * - Priors
+     - 2 x ``fakeram7_2048x39``
+     - 78-bit word ``{macro 1, macro 0}``: priors in bits 0 to 63, pass in 64 to 67, zero above,
+       address = RE index
+
+The Gram memory holds one window, so each pass-0 symbol-0 RE overwrites its subcarrier's entry.
+The previous window's RE passes read their Gram at issue, before the new window's first Gram
+write lands. An RE of any pass issued one or two slots after the symbol-0 RE of its own
+subcarrier reads the entry the subcarrier held before, since the write has not landed yet. From
+the third slot on it reads the new entry. In-order traffic never does this, as the next symbol of
+a subcarrier follows 128 REs later.
+
+The 16 Gram values are stored in the order ``G00, G11, G22, G33``, then the real and imaginary
+parts of ``G01, G02, G03, G12, G13, G23``, 18 bits each.
+
+The prior write buffer holds four entries. ``pri_ready`` is high while an entry is free. At phase
+0 the youngest buffer entry with the sample's RE index, if any, replaces the memory word.
+
+Arithmetic
+----------
+
+Every truncation rounds half up, ``round(x / 2^k) = floor((x + 2^(k-1)) / 2^k)``, and every
+stated width saturates. Symbols sit on the integer grid -3, -1, 1, 3 per axis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Rule
+   * - samples, channel entries
+     - 12-bit signed
+     - as received
+   * - ``z``, ``G``
+     - 18-bit signed
+     - sum of products, rounded by ``2^8``, saturated
+   * - sign mean per axis
+     - Q1.7, from a 16-entry table of ``-tanh(lambda / 2)``
+     - clamped to +-127
+   * - probability of an outer level
+     - Q0.8, from a 16-entry table of ``1 / (1 + exp(-lambda))``
+     -
+   * - axis mean
+     - Q.6, 9-bit signed
+     - sign mean times ``(256 + 2 p)``, rounded by ``2^9``
+   * - axis variance
+     - Q.6, unsigned
+     - ``64 + 2 p - round(mean^2 / 2^6)``, floored at 8
+   * - layer variance ``v``
+     - Q.6, 11-bit unsigned
+     - sum of the two axes, 640 without priors
+   * - ``rho``
+     - 18-bit unsigned, Gram units
+     - ``N * R / 2^(n-1)`` rounded, with ``n`` the bit length of ``v`` and ``R`` the 16-entry table
+       ``1024 / m`` of its 5-bit mantissa ``m``
+   * - pivots ``d0, d1, d2``
+     - 18-bit unsigned
+     - clamped to at least 16 and at most ``2^18 - 1``
+   * - pivot reciprocal
+     - 10-bit mantissa ``R`` and 5-bit length ``n``
+     - ``1 / d = R * 2^-(8 + n)``, ``R`` from a 128-entry table of ``65536 / m`` on the 8-bit
+       mantissa
+   * - factors ``l10, l20, l21``
+     - Q.14, 18-bit signed
+     - products rounded by ``2^14``, saturated
+   * - right-hand sides and forward values
+     - 20-bit signed
+     -
+   * - solved values
+     - Q.10, 18-bit signed
+     -
+   * - ``f``, ``c``
+     - Q.10, 16-bit signed
+     -
+   * - ``q`` terms
+     - Q.14, each ratio clamped to 0 .. ``2^15 - 1``, ``q`` to ``2^14``
+     -
+   * - gain ``mu``
+     - Q.14, 15-bit unsigned
+     - ``2^14 - q``
+   * - slicing threshold
+     - Q.10, 12-bit unsigned
+     - ``round(mu / 2^3)``, which is ``2 mu`` in Q.10
+   * - hard estimate
+     - Q.10, 19-bit signed
+     - ``f - c x`` exact
+   * - candidate distance
+     - 28-bit signed, Gram units
+     - exact integer sum, saturated
+   * - metric differences
+     - 29-bit signed
+     - hard layers: axis formula in Q.10 times ``G_kk``, rounded by ``2^10``
+   * - LLR
+     - 6-bit signed
+     - ``round(delta * LLR_SCALE / 2^24)``, saturated to -32 .. 31
+
+A noise variance of 0 is taken as 1, each pivot is clamped before its reciprocal and the
+reciprocal table cannot overflow, so a zero channel column with zero noise still gives defined
+LLRs in the model and the RTL alike.
+
+The slicer returns 3 for ``t >= thr``, 1 for ``0 <= t < thr``, -1 for ``-thr <= t < 0`` and -3
+for ``t < -thr``. The best candidate is the one with the smallest distance, the lowest index on a
+tie. Candidate index ``k`` carries bits ``b0`` to ``b3`` of the enumerated symbol.
+
+Pipeline and latency
+--------------------
+
+A sample is accepted in the cycle before its issue slot, so it never waits. At issue the block
+reads the channel, Gram and prior memories. The Gram unit and the prior mapper start three
+cycles later with the fetched words and finish together. The inversion then runs its pivot
+chain and solves, the lanes evaluate the sixteen candidates over one slot, the min-search tree
+closes the RE, and the LLR generator forms the word that enters the output FIFO.
+
+.. list-table:: Latency budget, cycles from the sample's transfer to ``llr_valid``
+   :header-rows: 1
+
+   * - Stage
+     - L = 1
+     - L = 2
+     - L = 4
+   * - input register and issue
+     - 1
+     - 1
+     - 1
+   * - memory reads and fetch registers
+     - 3
+     - 3
+     - 3
+   * - Gram and matched filter (slot + 2)
+     - 18
+     - 10
+     - 6
+   * - inversion
+     - 24
+     - 24
+     - 24
+   * - candidate lanes (slot + 4)
+     - 20
+     - 12
+     - 8
+   * - min-search
+     - 2
+     - 2
+     - 2
+   * - LLR generator
+     - 6
+     - 6
+     - 6
+   * - output FIFO
+     - 1
+     - 1
+     - 1
+   * - total
+     - 75
+     - 59
+     - 51
+
+The budget meets the limit of 64 cycles at ``L`` = 2 and 4. At ``L = 1`` it misses by 11
+cycles, because every RE waits for the Gram unit's 16-cycle slot. The plan's budget reached 53
+there by starting the pivot chain from Gram entries in pivot order, which this RTL does not do, so
+``L = 1`` is not a supported build. Measured latencies are given in the run records.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (943 ps) drives everything but the register file, which runs on ``cfg_clk`` (4 ns,
+asynchronous). Two signals cross each way, each through a two-flop synchronizer: the commit
+request into the core and its acknowledge back. The transfer data is held by the register side
+while the request is high, and the counter snapshot by the core while the acknowledge is high, so
+both are captured as qualified data.
+
+Each raw reset passes a two-flop synchronizer of scan flops, so resets assert and release
+synchronously and every flop is a scan flop. The synchronized reset clears the control state,
+turns every clock-gate enable on so gated registers clear too, and is ANDed into every ready and
+into ``cfg_ack``. Datapath registers carry no reset, since their contents are only read behind a
+valid that the reset clears.
+
+Clock gating
+------------
+
+One gate wrapper, ``mdet_clock_gate``, holds the kit's integrated gate. The datapath from the
+Gram unit to the LLR generator is gated off when no RE pass is in flight. The Gram registers have
+a gate of their own that opens only for a pass-0 symbol-0 RE, about one RE in 14, which is where
+gating saves most. The gates' test enable is ``scan_en``.
+
+Test
+----
+
+The block has two modes. In ``func`` ``scan_en`` is 0. In ``shift`` both clock ports carry the
+100 MHz shift clock and ``scan_en`` is 1. Every flop becomes a scan flop after synthesis, and the
+chains are stitched by location into eight chains of equal length within 5%, with a lockup latch
+where a chain changes clock. No chain ends on a synchronizer's first stage. The kit's scan flop has
+only an inverted output, so every flop in a chain inverts the shifted data.
+
+Floorplan
+---------
+
+The outline is an L with a bounding box of 1.6:1, taller north-south. The northeast notch, 40% of
+the width by 45% of the height, belongs to the decoder's input buffer and holds no cell, wire or
+pin. The L-shaped core is therefore ``(1 - 0.4 * 0.45) = 0.82`` of the box.
+
+Utilization counts cells and macros over the L-shaped core at 53%. With a box of width ``W``
+and height ``1.6 W`` the core area is ``1.312 W^2``, so
+``W = sqrt((cells + macros) / (0.53 * 1.312))``. The seven macros take 13,796 um2
+(5 x 16.72 x 84 and 2 x 20.33 x 166.6). The cell area comes from the first synthesis and is
+recorded with the outline in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+     - Reason
+   * - sample pins
+     - west edge, lower half
+     - front end
+   * - prior strips
+     - vertical, upper west leg, on the west edge
+     - only the west leg is tall enough, and they clear the sample pins
+   * - channel H macros
+     - south edge, west half, pins facing north
+     - near the channel pins and the matched filter
+   * - Gram macros
+     - south edge, east half, pins facing the lanes
+     - read by the inversion and the lanes every RE
+   * - matched filter and Gram unit
+     - southwest, between the sample pins and the H macros
+     - shortest sample and H buses
+   * - inversion, lanes, trees, LLR generator
+     - around the inner corner of the L
+     - meets the Gram reads, the prior reads and the LLR pins
+   * - prior write path and mapper
+     - upper west leg, between the prior pins and the strips
+     -
+   * - register file
+     - south edge, east of the channel pins
+     -
+
+Signals route on M1 to M7. The grid has followpin rails, straps over the macros' M4 pins and a
+mesh on M8 and M9, where the block's supply pins are. Static IR drop is at most 3% per rail, with
+2.5 mW per ``fakeram_256x128`` and 3.5 mW per ``fakeram7_2048x39``.
+
+The registers of the lanes, the distance trees and the min-search trees are placed by script in
+bit-slice columns, in word bit order, before global placement.

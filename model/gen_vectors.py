@@ -1,0 +1,775 @@
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import mdet_model as model
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+COMMAND = "python3 model/gen_vectors.py"
+
+STREAMS = ("chn", "smp", "pri", "cfg", "ctl", "llr")
+CORE_STREAMS = ("chn", "smp", "pri")
+BEATS_PER_LOAD = 384
+SUBCARRIERS = 128
+PRIOR_ENTRIES = 2048
+GRAM_SETTLE = 6        # samples between the RE that writes a Gram and its first reader
+PRIOR_DRAIN = 40       # idle prior cycles that leave the write buffer empty
+
+ADDRESS = {
+    "capability": 0x00,
+    "enum_layer": 0x04,
+    "noise_var": 0x08,
+    "llr_scale": 0x0C,
+    "commit": 0x10,
+    "stale_priors": 0x14,
+    "order_errors": 0x18,
+    "channel_errors": 0x1C,
+}
+SETTING_MASK = {"enum_layer": 0x3, "noise_var": 0xFFFF, "llr_scale": 0xFFFF}
+COUNTER_NAMES = ("stale_priors", "order_errors", "channel_errors")
+
+
+# STIMULUS
+
+
+def saturate(value, width):
+    return model.sat(int(round(value)), width)
+
+
+def random_channel(rng, sigma=100.0):
+    return [[(saturate(rng.gauss(0, sigma), 12), saturate(rng.gauss(0, sigma), 12)) for _ in range(4)]
+            for _ in range(4)]
+
+
+def channel_set(rng, sigma=100.0):
+    return [random_channel(rng, sigma) for _ in range(SUBCARRIERS)]
+
+
+def symbol_bits(rng):
+    return [[rng.randrange(2) for _ in range(4)] for _ in range(4)]
+
+
+def receive(rng, channel, bits, noise_sigma):
+    """y = H x + n for the 16-QAM symbols given by bits[layer][j]."""
+    symbols = [model.candidate_symbol(sum(bits[l][j] << j for j in range(4))) for l in range(4)]
+    samples = []
+    for r in range(4):
+        acc_re = rng.gauss(0, noise_sigma)
+        acc_im = rng.gauss(0, noise_sigma)
+        for l in range(4):
+            h_re, h_im = channel[r][l]
+            x_re, x_im = symbols[l]
+            acc_re += h_re * x_re - h_im * x_im
+            acc_im += h_re * x_im + h_im * x_re
+        samples.append((saturate(acc_re, 12), saturate(acc_im, 12)))
+    return samples
+
+
+def decoder_priors(rng, bits, strength=5, error_rate=0.1):
+    """Four-bit prior LLRs leaning towards the sent bits, positive favouring a 1."""
+    priors = []
+    for l in range(4):
+        row = []
+        for j in range(4):
+            magnitude = rng.randint(0, strength + 2)
+            sign = 1 if bits[l][j] else -1
+            if rng.random() < error_rate:
+                sign = -sign
+            row.append(max(-8, min(7, sign * magnitude)))
+        priors.append(row)
+    return priors
+
+
+def settings(enum_layer, noise_var, llr_scale):
+    return {"enum_layer": enum_layer, "noise_var": noise_var, "llr_scale": llr_scale}
+
+
+# CASE BUILDER
+
+
+class Case:
+    """Emits the per-stream commands of one run and mirrors the block's state in their logical order.
+
+    Every ordering the expected words depend on is pinned by a wait that the bench enforces, so the
+    logical order here is the only one the block can show."""
+
+    def __init__(self, name, seed, limit):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.lines = [f"limit {limit}"]
+        self.position = {stream: 0 for stream in STREAMS}
+        self.waited = {}
+        self.gram = [None] * SUBCARRIERS
+        self.gram_position = [None] * SUBCARRIERS
+        self.prior_memory = [None] * PRIOR_ENTRIES
+        self.registers = {name: 0 for name in SETTING_MASK}
+        self.copies = [0, 0, 0]
+        self.last_sample = {}
+        self.last_prior = {}
+        self.last_commit = 0
+        self.barrier = 0
+        self.last_bad_beat = 0
+        self.commit_pending = False
+        self.unsettled = None
+        self.replay = {}
+        self.figures = {"llrs": [], "stale": 0, "used": 0}
+        self.core_reset_state()
+
+    def core_reset_state(self):
+        self.loads = []
+        self.load_start = []
+        self.beats = 0
+        self.committed = settings(0, 0, 0)
+        self.window = None
+        self.windows = 0
+        self.expected = 0
+        self.counters = [0, 0, 0]
+
+    # EMISSION
+
+    def emit(self, stream, *fields, item=True):
+        self.lines.append(" ".join([stream] + [str(field) for field in fields]))
+        if item:
+            self.position[stream] += 1
+
+    def wait(self, stream, other, count):
+        key = (stream, other)
+        if count > self.waited.get(key, 0):
+            self.emit(stream, "wait", other, count, item=False)
+            self.waited[key] = count
+
+    def idle(self, stream, cycles):
+        self.emit(stream, "idle", cycles, item=False)
+
+    def gap(self, stream, low, high):
+        self.emit(stream, "gap", low, high, item=False)
+
+    def llr_ready(self, percent):
+        self.emit("llr", "ready", percent, item=False)
+
+    def note(self, index, fact):
+        if self.unsettled is not None:
+            self.unsettled.append((index, fact))
+
+    # CHANNEL PORT
+
+    def load(self, channels, bad_beats=None):
+        """Queues the next bank load; bad_beats maps a beat number to the wrong tag it carries."""
+        bad_beats = bad_beats or {}
+        index = len(self.loads)
+        bank = index % 2
+        self.loads.append(channels)
+        self.load_start.append(self.position["chn"])
+        for sc in range(SUBCARRIERS):
+            word = model.pack_channel(channels[sc])
+            for beat in range(3):
+                number = 3 * sc + beat
+                tag = (bank << 15) | (beat << 7) | sc
+                if number in bad_beats:
+                    tag = bad_beats[number]
+                    assert tag != (bank << 15) | (beat << 7) | sc
+                    self.wait("chn", "cfg", self.barrier)
+                    self.counters[2] = min(self.counters[2] + 1, 0xFFFF)
+                    self.last_bad_beat = self.position["chn"] + 1
+                data = (word >> (128 * beat)) & ((1 << 128) - 1)
+                self.emit("chn", f"{tag:04x}", f"{data:032x}")
+        self.beats += BEATS_PER_LOAD
+
+    # SAMPLE PORT
+
+    def stimulus(self, load, re, noise_sigma=80.0):
+        key = (id(self.loads[load]), re)
+        if key not in self.replay:
+            channel = self.loads[load][re % SUBCARRIERS]
+            bits = symbol_bits(self.rng)
+            self.replay[key] = (receive(self.rng, channel, bits, noise_sigma), bits)
+        return self.replay[key]
+
+    def sample(self, re, pass_number, bank, samples=None, noise_sigma=80.0, paired=False):
+        assert 0 <= re < 1792 and 0 <= pass_number < 16
+        tag = (bank << 15) | (pass_number << 11) | re
+        sc = re % SUBCARRIERS
+        position = self.position["smp"]
+
+        # window start
+        if self.window is None or bank != self.window["bank"]:
+            assert self.committed is not None, "window starts on settings that may or may not be applied"
+            index = self.windows
+            assert index % 2 == bank and index < len(self.loads), "bank outside the load order"
+            self.wait("smp", "cfg", self.last_commit)
+            if index >= 2:
+                # The bank is in use by an older window until it retires, so the sample waits for the
+                # first beat of its own load to make the bank state unambiguous.
+                self.wait("smp", "chn", self.load_start[index] + 1)
+            self.window = {"bank": bank, "settings": dict(self.committed), "load": index, "first": position}
+            self.windows += 1
+            self.expected = 0
+        self.wait("smp", "cfg", self.barrier)
+        channel = self.loads[self.window["load"]][sc]
+        if samples is None:
+            samples = self.stimulus(self.window["load"], re, noise_sigma)[0]
+
+        # Gram memory
+        if pass_number == 0:
+            compute = re == self.expected and re < SUBCARRIERS
+            if re != self.expected:
+                self.counters[1] = min(self.counters[1] + 1, 0xFFFF)
+            self.expected = re + 1
+        else:
+            compute = False
+        if compute:
+            self.gram[sc] = model.gram(channel)
+            self.gram_position[sc] = position
+            self.note(("gram", sc), None)
+        else:
+            assert self.gram[sc] is not None, f"RE {re} reads a Gram that was never written"
+            if self.gram_position[sc] is not None:
+                assert position - self.gram_position[sc] >= GRAM_SETTLE, f"RE {re} reads a Gram still in flight"
+        entries = self.gram[sc]
+
+        # prior memory
+        priors = [[0] * 4 for _ in range(4)]
+        use_priors = False
+        if pass_number == 0:
+            self.prior_memory[re] = (0, 0)
+            self.note(("prior", re), None)
+        else:
+            entry = self.prior_memory[re]
+            assert entry is not None, f"RE {re} reads a prior entry that is not known"
+            if paired:
+                self.wait("smp", "pri", self.last_prior[re])
+            elif re in self.last_prior:
+                self.wait("smp", "pri", self.last_prior[re] + 1)
+            use_priors = entry[0] == pass_number
+            if use_priors:
+                priors = model.unpack_priors(entry[1])
+                self.figures["used"] += 1
+            else:
+                self.counters[0] = min(self.counters[0] + 1, 0xFFFF)
+                self.figures["stale"] += 1
+
+        mf = model.matched_filter(channel, samples)
+        llrs, _ = model.detect(entries, mf, priors, use_priors, self.window["settings"])
+        self.figures["llrs"].extend(value for row in llrs for value in row)
+        word = model.pack_samples(samples)
+        self.emit("smp", f"{tag:04x}", f"{word:024x}", f"{model.pack_llrs(llrs):024x}")
+        self.last_sample[re] = position
+        return position
+
+    # PRIOR PORT
+
+    def prior(self, re, pass_number, priors, paired=False, late=False):
+        """Queues a prior; paired sends it in the same cycle as the next sample, late after it."""
+        assert 1 <= pass_number < 16
+        if re in self.last_sample:
+            self.wait("pri", "smp", self.last_sample[re] + 1)
+        pair = -1
+        if paired:
+            self.idle("pri", PRIOR_DRAIN)
+            pair = self.position["smp"]
+        word = model.pack_priors(priors)
+        tag = (pass_number << 11) | re
+        if not late:
+            self.prior_memory[re] = (pass_number, word)
+            self.note(("prior", re), None)
+        self.last_prior[re] = self.position["pri"]
+        self.emit("pri", f"{tag:04x}", f"{word:016x}", pair)
+        return word
+
+    def late_prior(self, re, pass_number, priors):
+        """A prior sent after its sample: it lands in the memory for no one."""
+        self.prior(re, pass_number, priors, late=True)
+        self.prior_memory[re] = (pass_number, model.pack_priors(priors))
+        self.note(("prior", re), None)
+
+    # REGISTER PORT
+
+    def read(self, name, expected=None):
+        address = ADDRESS[name] if isinstance(name, str) else name
+        if expected is None:
+            if name in self.registers:
+                expected = self.registers[name]
+            elif name in COUNTER_NAMES:
+                expected = self.copies[COUNTER_NAMES.index(name)]
+                assert expected is not None, "counter copy taken while counted events were in flight"
+            else:
+                raise ValueError(name)
+        self.emit("cfg", "rd", f"{address:04x}", f"{expected:08x}")
+
+    def write(self, name, value):
+        address = ADDRESS[name] if isinstance(name, str) else name
+        if name in self.registers:
+            self.registers[name] = value & SETTING_MASK[name]
+        self.emit("cfg", "wr", f"{address:04x}", f"{value:08x}")
+
+    def capability(self):
+        self.emit("cfg", "cap")
+
+    def commit(self, new=None, quiet=False, poll=True):
+        """Writes the settings (if any) and COMMIT; quiet first lets every counted event settle."""
+        if self.window is not None:
+            self.wait("cfg", "smp", self.window["first"] + 1)
+        if quiet:
+            self.wait("cfg", "llr", self.position["smp"])
+            self.wait("cfg", "chn", self.last_bad_beat)
+        if new is not None:
+            for name in ("enum_layer", "noise_var", "llr_scale"):
+                self.write(name, new[name])
+        self.write("commit", 1 if new is not None else 0)
+        if new is not None:
+            self.committed = dict(self.registers)
+        self.copies = list(self.counters) if quiet else [None, None, None]
+        self.commit_pending = True
+        if poll:
+            self.poll()
+
+    def poll(self):
+        self.emit("cfg", "poll")
+        self.commit_pending = False
+        self.last_commit = self.position["cfg"]
+
+    def snapshot(self):
+        """Takes a quiet counter copy and reads it; later samples wait for it."""
+        self.commit(quiet=True)
+        for name in COUNTER_NAMES:
+            self.read(name)
+        self.barrier = self.position["cfg"]
+
+    # RESETS
+
+    def mark_stable(self, drain=True):
+        """Everything queued so far settles before the next reset; what follows may be cut off."""
+        self.wait("ctl", "llr", self.position["smp"])
+        self.wait("ctl", "pri", self.position["pri"])
+        self.wait("ctl", "chn", self.last_bad_beat)
+        if drain:
+            self.idle("ctl", PRIOR_DRAIN)
+        self.unsettled = []
+
+    def core_reset(self, at_sample, hold=12, during=None):
+        """Pulls core_rst_n low once the sample stream reaches at_sample; during() adds register traffic."""
+        self.wait("ctl", "smp", at_sample)
+        self.emit("ctl", "core", 0)
+        if during is not None:
+            self.wait("cfg", "ctl", self.position["ctl"])
+            during()
+            self.wait("ctl", "cfg", self.position["cfg"])
+        self.idle("ctl", hold)
+        self.emit("ctl", "core", 1)
+        for stream in CORE_STREAMS:
+            self.emit(stream, "section", item=False)
+        for (kind, index), _ in self.unsettled or []:
+            if kind == "gram":
+                self.gram[index] = None
+                self.gram_position[index] = None
+            else:
+                self.prior_memory[index] = None
+        self.unsettled = None
+        self.core_reset_state()
+
+    def cfg_reset(self, after, hold=24):
+        """Pulls cfg_rst_n low once the register stream has finished `after` commands."""
+        self.wait("ctl", "cfg", after)
+        self.emit("ctl", "cfg", 0)
+        self.idle("ctl", hold)
+        self.emit("ctl", "cfg", 1)
+        self.emit("cfg", "section", item=False)
+        for name in self.registers:
+            self.registers[name] = 0
+        self.copies = [0, 0, 0]
+        if self.commit_pending:
+            self.committed = None
+            self.commit_pending = False
+
+    # OUTPUT
+
+    def write_file(self):
+        CASES.mkdir(parents=True, exist_ok=True)
+        path = CASES / f"{self.name}.vec"
+        header = f"# generated by {COMMAND}; edit the generator, not this file"
+        path.write_text("\n".join([header] + self.lines) + "\n")
+        return path
+
+    def summary(self):
+        llrs = self.figures["llrs"]
+        saturated = sum(1 for value in llrs if value in (31, -32))
+        zero = sum(1 for value in llrs if value == 0)
+        return (f"{self.name}: {self.position['smp']} samples, {self.position['chn']} beats, "
+                f"{self.position['pri']} priors, {len(llrs)} LLRs, {100 * saturated // max(1, len(llrs))}% saturated, "
+                f"{100 * zero // max(1, len(llrs))}% zero, {self.figures['used']} with priors, "
+                f"{self.figures['stale']} stale")
+
+
+# SCENARIO PIECES
+
+
+def start(case, first):
+    case.capability()
+    case.commit(first)
+
+
+def pass_zero(case, bank, count, first=0):
+    for re in range(first, first + count):
+        case.sample(re, 0, bank)
+
+
+def settled_order(case, res):
+    """Reorders an iterated pass so that no RE reads a Gram its subcarrier is still writing."""
+    remaining = list(res)
+    order = []
+    position = case.position["smp"]
+    while remaining:
+        for index, re in enumerate(remaining):
+            written = case.gram_position[re % SUBCARRIERS]
+            if written is None or position + len(order) - written >= GRAM_SETTLE:
+                break
+        else:
+            index = 0
+        order.append(remaining.pop(index))
+    return order
+
+
+def iterated_pass(case, bank, pass_number, res, lead=4, paired_every=0, late=(), doubled=(), missing=()):
+    """Streams the priors lead REs ahead of their samples, with the exceptions named."""
+    order = settled_order(case, res)
+    load = case.window["load"]
+
+    def is_paired(index):
+        re = order[index]
+        return paired_every and index % paired_every == paired_every - 1 and re not in late and re not in missing
+
+    def send_prior(re, paired=False):
+        bits = case.stimulus(load, re)[1]
+        if re in doubled:
+            case.prior(re, pass_number, decoder_priors(case.rng, bits, error_rate=0.5))
+        case.prior(re, pass_number, decoder_priors(case.rng, bits), paired=paired)
+
+    sent = 0
+    for index, re in enumerate(order):
+        while sent < min(index + lead, len(order)):
+            ahead = order[sent]
+            if ahead not in late and ahead not in missing and not is_paired(sent):
+                send_prior(ahead)
+            sent += 1
+        if is_paired(index):
+            send_prior(re, paired=True)
+        case.sample(re, pass_number, bank, paired=bool(is_paired(index)))
+        if re in late:
+            case.late_prior(re, pass_number, decoder_priors(case.rng, case.stimulus(load, re)[1]))
+
+
+def finish(case):
+    case.snapshot()
+    for name in ("enum_layer", "noise_var", "llr_scale"):
+        case.read(name)
+    case.read("commit", 0)
+
+
+# RUNS
+
+NOISE = 50
+SCALE = 0xE000
+
+
+def workload():
+    case = Case("workload", 1, 40000)
+    rng = case.rng
+    start(case, settings(1, NOISE, SCALE))
+    case.llr_ready(100)
+    case.load(channel_set(rng))
+    case.load(channel_set(rng))
+    case.wait("smp", "chn", BEATS_PER_LOAD)
+    case.emit("smp", "fig", 1, item=False)
+
+    # window 0: pass 0 over two symbols, then two iterated passes
+    for re in range(192):
+        case.sample(re, 0, 0)
+        if re >= 2:
+            bits = case.stimulus(0, re - 2)[1]
+            case.prior(re - 2, 1, decoder_priors(rng, bits))
+    for re in (190, 191):
+        case.prior(re, 1, decoder_priors(rng, case.stimulus(0, re)[1]))
+    order = rng.sample(range(192), 192)
+    second = rng.sample(range(192), 96)
+    for index, re in enumerate(order):
+        case.sample(re, 1, 0)
+        if re in second:
+            case.prior(re, 2, decoder_priors(rng, case.stimulus(0, re)[1], strength=7))
+    case.commit(settings(3, NOISE + 4, SCALE + 0x800))
+    for re in second:
+        case.sample(re, 2, 0)
+
+    # window 1 shares the pipeline with the end of window 0
+    for re in range(128):
+        case.sample(re, 0, 1)
+        if re >= 2:
+            case.prior(re - 2, 1, decoder_priors(rng, case.stimulus(1, re - 2)[1]))
+    for re in rng.sample(range(126), 64):
+        case.sample(re, 1, 1)
+    case.emit("smp", "fig", 0, item=False)
+    finish(case)
+    return case
+
+
+def passes():
+    case = Case("passes", 2, 40000)
+    rng = case.rng
+    start(case, settings(2, NOISE, SCALE))
+    case.llr_ready(100)
+    case.load(channel_set(rng))
+    case.load(channel_set(rng))
+
+    # window 0: passes 0, 1 and 2 with priors streamed beside the samples
+    pass_zero(case, 0, 64)
+    order = rng.sample(range(64), 64)
+    iterated_pass(case, 0, 1, order, paired_every=5, late=(order[10], order[33]), doubled=(order[4], order[20], order[21]))
+    iterated_pass(case, 0, 2, rng.sample(range(64), 40), lead=1, paired_every=3, late=(order[3],))
+    case.snapshot()
+
+    # window 1 repeats the pass count, so only the pass-0 writes keep window 0's priors out
+    case.commit(settings(0, NOISE + 20, SCALE - 0x400))
+    pass_zero(case, 1, 64)
+    order = rng.sample(range(64), 64)
+    iterated_pass(case, 1, 1, order, lead=2, paired_every=4, missing=(order[5], order[6], order[40]), late=(order[50],))
+    finish(case)
+    return case
+
+
+def gaps():
+    case = Case("gaps", 3, 60000)
+    rng = case.rng
+    start(case, settings(3, NOISE, SCALE))
+    case.gap("chn", 0, 3)
+    case.gap("smp", 0, 14)
+    case.gap("pri", 0, 6)
+    case.llr_ready(55)
+    for _ in range(3):
+        case.load(channel_set(rng))
+
+    pass_zero(case, 0, 80)
+    iterated_pass(case, 0, 1, rng.sample(range(80), 60), lead=6)
+
+    # the output stops long enough to fill the FIFO and stall the sample port
+    case.wait("llr", "smp", case.position["smp"] + 4)
+    case.llr_ready(0)
+    case.emit("llr", "idle", 400, item=False)
+    case.llr_ready(30)
+    case.commit(settings(1, NOISE + 8, SCALE + 0x1000))
+    pass_zero(case, 1, 72)
+    iterated_pass(case, 1, 1, rng.sample(range(72), 40), lead=3, paired_every=6)
+
+    case.llr_ready(80)
+    case.commit(settings(0, NOISE, SCALE))
+    pass_zero(case, 0, 48)
+    iterated_pass(case, 0, 3, rng.sample(range(48), 30), lead=5)
+    finish(case)
+    return case
+
+
+def core_reset():
+    case = Case("core_reset", 4, 60000)
+    rng = case.rng
+    start(case, settings(1, NOISE, SCALE))
+    case.llr_ready(100)
+    case.load(channel_set(rng))
+
+    # settled part: pass 0 past symbol 0, priors for REs 128..143, one stale RE
+    pass_zero(case, 0, 160)
+    for re in range(128, 144):
+        case.prior(re, 1, decoder_priors(rng, case.stimulus(0, re)[1]))
+    iterated_pass(case, 0, 1, range(6, 12), lead=1, missing=(8,))
+    kept = {re: case.stimulus(0, re)[0] for re in range(128, 150)}
+    case.snapshot()
+    before = list(case.copies)
+    case.mark_stable()
+
+    # cut off: more pass 0, priors, a bank-1 load and LLR backpressure
+    case.llr_ready(60)
+    case.gap("chn", 0, 2)
+    case.wait("chn", "smp", case.position["smp"] + 2)
+    case.load(channel_set(rng))
+    for re in range(160, 230):
+        case.sample(re, 0, 0)
+        if re % 4 == 0:
+            case.prior(144 + (re - 160) // 4, 1, decoder_priors(rng, [[0] * 4] * 4))
+    applied = settings(2, NOISE + 6, SCALE + 0x600)
+    ignored = settings(3, 100, 0x00FF)
+
+    # The core is held in reset while these run, so the handshake is still open when the second
+    # COMMIT write arrives and that write must be dropped.
+    def during():
+        case.read("stale_priors", before[0])
+        case.commit(applied, poll=False)
+        case.write("enum_layer", ignored["enum_layer"])
+        case.write("llr_scale", ignored["llr_scale"])
+        case.write("commit", 1)
+        case.read("commit", 1)
+
+    case.core_reset(case.position["smp"] - 40, hold=60, during=during)
+    case.poll()
+    case.committed = dict(applied)
+    case.copies = [0, 0, 0]
+    for name in COUNTER_NAMES:
+        case.read(name)
+    case.read("enum_layer", ignored["enum_layer"])
+
+    # every port is offered a transfer in the first cycle after the reset; bank 0 reloads
+    case.llr_ready(100)
+    case.gap("chn", 0, 0)
+    case.load(channel_set(rng))
+    for re in range(144, 150):
+        case.prior(re, 1, decoder_priors(rng, [[1] * 4] * 4))
+    for re in range(128, 150):
+        case.sample(re, 1, 0, samples=kept[re])
+    pass_zero(case, 0, 48)
+    iterated_pass(case, 0, 1, rng.sample(range(48), 48), lead=3, paired_every=7)
+    finish(case)
+    return case
+
+
+def cfg_reset():
+    case = Case("cfg_reset", 5, 60000)
+    rng = case.rng
+    start(case, settings(0, NOISE, SCALE))
+    case.llr_ready(70)
+    case.gap("smp", 0, 3)
+    case.load(channel_set(rng))
+    case.load(channel_set(rng))
+    pass_zero(case, 0, 40)
+    iterated_pass(case, 0, 1, rng.sample(range(40), 40), lead=2, late=(7, 30))
+    case.snapshot()
+    for re in range(40, 100):
+        case.sample(re, 0, 0)
+
+    # register reset while a commit handshake and its poll are under way and samples flow
+    case.wait("cfg", "smp", case.position["smp"] - 30)
+    case.commit(settings(3, NOISE, SCALE), poll=False)
+    written = case.position["cfg"]
+    case.emit("cfg", "poll")
+    case.cfg_reset(after=written)
+    case.read("commit", 0)
+    case.read("enum_layer")
+    case.read("stale_priors")
+    case.read("channel_errors")
+    case.read("noise_var")
+    case.write(0x0020, 0xFFFFFFFF)
+    case.read(0x0020, 0)
+    case.commit(settings(2, NOISE + 2, SCALE + 0x300))
+    case.snapshot()
+    pass_zero(case, 1, 48)
+    iterated_pass(case, 1, 1, rng.sample(range(48), 24), lead=2)
+    finish(case)
+    return case
+
+
+def settings_switch():
+    case = Case("settings", 6, 60000)
+    rng = case.rng
+    start(case, settings(0, NOISE, SCALE))
+    case.llr_ready(100)
+    plan = [
+        settings(0, NOISE, SCALE),
+        settings(1, 20, 0x6000),
+        settings(2, 0, 0x0400),
+        settings(3, 900, 0xFFFF),
+        settings(2, NOISE, 0x0001),
+    ]
+    for index, chosen in enumerate(plan):
+        case.load(channel_set(rng, sigma=[100, 80, 150, 100, 60][index]))
+        if index > 0:
+            # the next settings are committed while the previous window runs
+            if index == 2:
+                case.commit(chosen, poll=False)
+                case.write("enum_layer", 1)
+                case.write("noise_var", 0x1234)
+                case.poll()
+                case.read("enum_layer", 1)
+                case.read("noise_var", 0x1234)
+            else:
+                case.commit(chosen)
+        bank = index % 2
+        pass_zero(case, bank, 56)
+        iterated_pass(case, bank, 1, rng.sample(range(56), 16), lead=3)
+
+    # register port corners
+    for address in (0x0002, 0x0020, 0x0024, 0x0100, 0x8000, 0xFFFC):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address, 0)
+    case.write("enum_layer", 0xFFFFFFFF)
+    case.write("noise_var", 0xFFFFFFFF)
+    case.write("llr_scale", 0xFFFFFFFF)
+    case.write("capability", 0)
+    case.write("stale_priors", 0xFFFF)
+    case.capability()
+    finish(case)
+    return case
+
+
+def review():
+    case = Case("review", 7, 60000)
+    rng = case.rng
+    start(case, settings(1, NOISE, SCALE))
+    case.llr_ready(100)
+
+    # estimates arrive after the first samples are waiting, with three mistagged beats
+    case.idle("chn", 300)
+    bad = {7: (1 << 15) | (1 << 7) | 2, 50: (2 << 7) | 17, 100: (0 << 7) | 33, 383: (1 << 7) | 127}
+    case.load(channel_set(rng), bad_beats=bad)
+    big = channel_set(rng)
+    for sc in range(60, 64):
+        big[sc] = [[(2047 if (r + l) % 2 else -2048, -2048) for l in range(4)] for r in range(4)]
+    case.load(big)
+    pass_zero(case, 0, 128)
+
+    # the next bank 0 load is offered while window 0 still runs and must wait for it to retire
+    zero = channel_set(rng)
+    for sc in range(0, 24):
+        for r in range(4):
+            zero[sc][r][3] = (0, 0)
+    for sc in range(24, 28):
+        zero[sc] = [[(0, 0)] * 4 for _ in range(4)]
+    case.load(zero)
+    iterated_pass(case, 0, 1, rng.sample(range(128), 48), lead=4)
+    case.snapshot()
+
+    # window 1: pass-0 REs out of order read the Gram that window 0 left behind
+    case.commit(settings(2, NOISE, SCALE))
+    sequence = list(range(0, 40)) + [42] + list(range(43, 51)) + [40, 41] + list(range(51, 64)) + [130, 131, 132] + list(range(64, 70))
+    for re in sequence:
+        case.sample(re, 0, 1)
+    iterated_pass(case, 1, 1, [41, 42, 40, 5, 130], lead=2)
+
+    # window 2: a zero hard-layer column and zero noise variance
+    case.commit(settings(0, 0, SCALE))
+    pass_zero(case, 0, 40)
+    iterated_pass(case, 0, 1, rng.sample(range(40), 20), lead=2)
+    finish(case)
+    return case
+
+
+RUNS = {
+    "workload": workload,
+    "passes": passes,
+    "gaps": gaps,
+    "core_reset": core_reset,
+    "cfg_reset": cfg_reset,
+    "settings": settings_switch,
+    "review": review,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the testbench cases in tests/cases.")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    args = parser.parse_args()
+    for name in args.runs:
+        case = RUNS[name]()
+        case.write_file()
+        print(case.summary())
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,87 @@
+// Output FIFO of LLR words with their tags, ending in a registered output stage.
+module mdet_llr_fifo #(
+    parameter int DEPTH = 10
+) (
+    input  logic        clk,
+    input  logic        reset,
+
+    input  logic        push,
+    input  logic [95:0] push_llr,
+    input  logic [15:0] push_tag,
+
+    // LLR PORT
+    output logic        llr_valid,
+    input  logic        llr_ready,
+    output logic [95:0] llr_data,
+    output logic [15:0] llr_tag,
+
+    output logic        credit_return
+);
+
+    // The output register is one of the DEPTH entries.
+    localparam int STORE = DEPTH - 1;
+    localparam int POINTER_W = $clog2(STORE);
+    localparam int COUNT_W = $clog2(STORE + 1);
+
+    logic [111:0]         store_q [STORE];
+    logic [POINTER_W-1:0] write_pointer_q;
+    logic [POINTER_W-1:0] read_pointer_q;
+    logic [COUNT_W-1:0]   count_q;
+    logic                 out_valid_q;
+    logic [111:0]         out_word_q;
+
+    logic                 pop;
+    logic                 out_free;
+    logic                 store_empty;
+    logic                 load_from_store;
+    logic                 load_from_push;
+    logic                 store_push;
+
+    assign pop = llr_valid & llr_ready;
+    assign out_free = ~out_valid_q | pop;
+    assign store_empty = (count_q == '0);
+    assign load_from_store = out_free & ~store_empty;
+    assign load_from_push = out_free & store_empty & push;
+    assign store_push = push & ~load_from_push;
+
+    // STORAGE
+    always_ff @(posedge clk) begin
+        if (store_push)
+            store_q[write_pointer_q] <= {push_tag, push_llr};
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_pointer_q <= '0;
+            read_pointer_q <= '0;
+            count_q <= '0;
+        end else begin
+            if (store_push)
+                write_pointer_q <= (write_pointer_q == POINTER_W'(STORE - 1)) ? '0 : write_pointer_q + 1'b1;
+            if (load_from_store)
+                read_pointer_q <= (read_pointer_q == POINTER_W'(STORE - 1)) ? '0 : read_pointer_q + 1'b1;
+            count_q <= count_q + COUNT_W'(store_push) - COUNT_W'(load_from_store);
+        end
+    end
+
+    // OUTPUT STAGE
+    always_ff @(posedge clk) begin
+        if (reset)
+            out_valid_q <= 1'b0;
+        else if (out_free)
+            out_valid_q <= load_from_store | load_from_push;
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_from_store)
+            out_word_q <= store_q[read_pointer_q];
+        else if (load_from_push)
+            out_word_q <= {push_tag, push_llr};
+    end
+
+    assign llr_valid = out_valid_q & ~reset;
+    assign llr_data = llr_valid ? out_word_q[95:0] : 96'b0;
+    assign llr_tag = llr_valid ? out_word_q[111:96] : 16'b0;
+    assign credit_return = pop;
+
+endmodule

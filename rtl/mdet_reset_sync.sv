@@ -1,0 +1,18 @@
+// Two-flop synchronizer that turns a raw active-low reset pin into a synchronous active-high reset.
+module mdet_reset_sync (
+    input  logic clk,
+    input  logic reset_n,
+    output logic reset
+);
+
+    logic stage1_q;
+    logic stage2_q;
+
+    always_ff @(posedge clk) begin
+        stage1_q <= reset_n;
+        stage2_q <= stage1_q;
+    end
+
+    assign reset = ~stage2_q;
+
+endmodule

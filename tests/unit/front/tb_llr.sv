@@ -1,0 +1,172 @@
+// Unit testbench of mdet_llr_gen with terms queued ahead of their minima.
+module tb_llr;
+
+  parameter int LANES = 2;
+  parameter string VECTORS = "llr.hex";
+
+  localparam int SLOT = 16 / LANES;
+  localparam int LATENCY = 6;
+  localparam int PRE_CYCLES = LANES == 4 ? 3 : (LANES == 2 ? 6 : 9);
+  localparam int COUNT = 800;
+  localparam int META_W = 17;
+
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+  logic term_valid = 1'b0;
+  logic [META_W-1:0] term_meta;
+  logic [95:0] filter_f;
+  logic [95:0] filter_c;
+  logic [44:0] gains;
+  logic [71:0] gram_diag;
+  logic [1:0] enum_layer;
+  logic [15:0] llr_scale;
+  logic min_valid = 1'b0;
+  logic [223:0] minima;
+  logic [3:0] best;
+  logic out_valid;
+  logic [META_W-1:0] out_meta;
+  logic [95:0] llr;
+
+  logic [651:0] vectors [COUNT];
+
+  always #5 clk = !clk;
+
+  mdet_llr_gen #(.LANES(LANES), .META_W(META_W)) dut (
+    .clk, .reset, .term_valid, .term_meta, .filter_f, .filter_c, .gains, .gram_diag, .enum_layer,
+    .llr_scale, .min_valid, .minima, .best, .out_valid, .out_meta, .llr
+  );
+
+  // SCHEDULE
+  // Terms every SLOT cycles or later, minima after a delay that is usually the pipeline's
+  // (SLOT + 5), sometimes the shortest allowed and sometimes long enough to fill the queue.
+  longint term_cycle [COUNT];
+  longint min_cycle [COUNT];
+
+  initial begin
+    for (int n = 0; n < COUNT; n++) begin
+      int roll;
+      int delay;
+      int waiting;
+      term_cycle[n] = n == 0 ? 10 : term_cycle[n - 1] + SLOT;
+      if (n >= COUNT / 4 && $urandom % 5 == 0)
+        term_cycle[n] += $urandom % 10;
+      do begin
+        waiting = 0;
+        for (int k = 0; k < n; k++) begin
+          if (min_cycle[k] >= term_cycle[n])
+            waiting++;
+        end
+        if (waiting > 2)
+          term_cycle[n]++;
+      end while (waiting > 2);
+      roll = $urandom % 8;
+      delay = roll < 5 ? SLOT + 5 : (roll < 7 ? PRE_CYCLES + 1 : SLOT + 5 + $urandom % (3 * SLOT));
+      min_cycle[n] = term_cycle[n] + delay;
+      if (n > 0 && min_cycle[n] < min_cycle[n - 1] + SLOT)
+        min_cycle[n] = min_cycle[n - 1] + SLOT;
+    end
+  end
+
+  // STIMULUS
+  int errors = 0;
+  int checked = 0;
+  int queue_peak = 0;
+  longint cycle = 0;
+  int next_term = 0;
+  int next_min = 0;
+
+  initial begin
+    $readmemh(VECTORS, vectors);
+    repeat (4) @(negedge clk);
+    reset <= 1'b0;
+    forever begin
+      @(negedge clk);
+      term_valid <= 1'b0;
+      term_meta <= META_W'($urandom);
+      filter_f <= {3{$urandom}};
+      filter_c <= {3{$urandom}};
+      gains <= {2{$urandom}};
+      gram_diag <= {3{$urandom}};
+      enum_layer <= 2'($urandom);
+      llr_scale <= 16'($urandom);
+      min_valid <= 1'b0;
+      minima <= {7{$urandom}};
+      best <= 4'($urandom);
+      if (next_term < COUNT && cycle == term_cycle[next_term]) begin
+        term_valid <= 1'b1;
+        term_meta <= META_W'(next_term);
+        enum_layer <= vectors[next_term][649 +: 2];
+        llr_scale <= vectors[next_term][633 +: 16];
+        filter_f <= vectors[next_term][537 +: 96];
+        filter_c <= vectors[next_term][441 +: 96];
+        gains <= vectors[next_term][396 +: 45];
+        gram_diag <= vectors[next_term][324 +: 72];
+        next_term++;
+      end
+      if (next_min < COUNT && cycle == min_cycle[next_min]) begin
+        min_valid <= 1'b1;
+        minima <= vectors[next_min][100 +: 224];
+        best <= vectors[next_min][96 +: 4];
+        next_min++;
+      end
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // CHECKS
+  logic [95:0] last_llr;
+  logic [META_W-1:0] last_meta;
+  logic seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (min_valid && !dut.prep_done) begin
+        $display("ERROR cycle %0d: minima arrived before the precompute finished", cycle);
+        errors++;
+      end
+      if (int'(dut.count) > queue_peak)
+        queue_peak = int'(dut.count);
+      if (out_valid === 1'b1) begin
+        int n;
+        n = checked;
+        if (out_meta !== META_W'(n)) begin
+          $display("ERROR RE %0d: meta %0d", n, out_meta);
+          errors++;
+        end
+        if (cycle - min_cycle[n] != LATENCY) begin
+          $display("ERROR RE %0d: latency %0d, expected %0d", n, cycle - min_cycle[n], LATENCY);
+          errors++;
+        end
+        if (llr !== vectors[n][0 +: 96]) begin
+          $display("ERROR RE %0d: llr %h expected %h", n, llr, vectors[n][0 +: 96]);
+          errors++;
+        end
+        last_llr <= llr;
+        last_meta <= out_meta;
+        seen <= 1'b1;
+        checked++;
+        if (checked == COUNT) begin
+          $display("LANES %0d: %0d REs, queue peak %0d, %0d errors", LANES, checked, queue_peak, errors);
+          if (errors == 0)
+            $display("UNIT PASS");
+          else
+            $display("UNIT FAIL");
+          $finish;
+        end
+      end else if (seen && (llr !== last_llr || out_meta !== last_meta)) begin
+        $display("ERROR cycle %0d: outputs changed between out_valid pulses", cycle);
+        errors++;
+      end
+    end
+  end
+
+  initial begin
+    #(10 * 60 * COUNT);
+    $display("ERROR: time-out with %0d of %0d results", checked, COUNT);
+    $display("UNIT FAIL");
+    $finish;
+  end
+
+endmodule
