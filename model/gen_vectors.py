@@ -48,6 +48,22 @@ def channel_set(rng, sigma=100.0):
     return [random_channel(rng, sigma) for _ in range(SUBCARRIERS)]
 
 
+def rounding_corners(chosen, count, seed):
+    """Channels whose conj(a10) l20 imaginary part, without priors, ends within two below the half step of its rounding."""
+    rng = random.Random(seed)
+    hard = model.hard_layers(chosen["enum_layer"])
+    mapped = model.prior_map([[0] * 4] * 4, False, chosen["enum_layer"], chosen["noise_var"])
+    found = []
+    while len(found) < count:
+        channel = random_channel(rng)
+        entries = model.gram(channel)
+        _, debug = model.inversion(entries, [(0, 0)] * 4, mapped, chosen["enum_layer"])
+        product = model.cmul_conj(model.gram_entry(entries, hard[1], hard[0]), debug["factors"][1])
+        if product[1] % (1 << model.FACTOR_FRAC) in (8190, 8191):
+            found.append(channel)
+    return found
+
+
 def symbol_bits(rng):
     return [[rng.randrange(2) for _ in range(4)] for _ in range(4)]
 
@@ -104,6 +120,10 @@ class Case:
         self.waited = {}
         self.gram = [None] * SUBCARRIERS
         self.gram_position = [None] * SUBCARRIERS
+        self.gram_before = [None] * SUBCARRIERS
+        self.gram_line = [None] * SUBCARRIERS
+        self.gaps = {}
+        self.ready_percent = 100
         self.prior_memory = [None] * PRIOR_ENTRIES
         self.registers = {name: 0 for name in SETTING_MASK}
         self.copies = [0, 0, 0]
@@ -145,9 +165,11 @@ class Case:
         self.emit(stream, "idle", cycles, item=False)
 
     def gap(self, stream, low, high):
+        self.gaps[stream] = (low, high)
         self.emit(stream, "gap", low, high, item=False)
 
     def llr_ready(self, percent):
+        self.ready_percent = percent
         self.emit("llr", "ready", percent, item=False)
 
     def note(self, index, fact):
@@ -188,7 +210,8 @@ class Case:
             self.replay[key] = (receive(self.rng, channel, bits, noise_sigma), bits)
         return self.replay[key]
 
-    def sample(self, re, pass_number, bank, samples=None, noise_sigma=80.0, paired=False):
+    def sample(self, re, pass_number, bank, samples=None, noise_sigma=80.0, paired=False, early=False):
+        """Queues a sample. An early one takes the slot right after the RE that computes its subcarrier's Gram."""
         assert 0 <= re < 1792 and 0 <= pass_number < 16
         tag = (bank << 15) | (pass_number << 11) | re
         sc = re % SUBCARRIERS
@@ -220,15 +243,23 @@ class Case:
             self.expected = re + 1
         else:
             compute = False
+        assert not (early and compute), "an early RE computes no Gram"
         if compute:
+            self.gram_before[sc] = self.gram[sc]
             self.gram[sc] = model.gram(channel)
             self.gram_position[sc] = position
+            self.gram_line[sc] = len(self.lines)
             self.note(("gram", sc), None)
+        elif early:
+            # Both samples must take consecutive issue slots, so nothing may hold the second one back.
+            assert self.gram_position[sc] == position - 1 and self.gram_before[sc] is not None
+            assert not any(line.startswith("smp ") for line in self.lines[self.gram_line[sc] + 1:])
+            assert self.gaps.get("smp", (0, 0)) == (0, 0) and self.ready_percent == 100
         else:
             assert self.gram[sc] is not None, f"RE {re} reads a Gram that was never written"
             if self.gram_position[sc] is not None:
                 assert position - self.gram_position[sc] >= GRAM_SETTLE, f"RE {re} reads a Gram still in flight"
-        entries = self.gram[sc]
+        entries = self.gram_before[sc] if early else self.gram[sc]
 
         # prior memory
         priors = [[0] * 4 for _ in range(4)]
@@ -477,9 +508,14 @@ SCALE = 0xE000
 def workload():
     case = Case("workload", 1, 40000)
     rng = case.rng
-    start(case, settings(1, NOISE, SCALE))
+    first = settings(1, NOISE, SCALE)
+    start(case, first)
     case.llr_ready(100)
-    case.load(channel_set(rng))
+
+    # the first four subcarriers put a rounding of the second pivot's cross term next to its half step
+    channels = channel_set(rng)
+    channels[:4] = rounding_corners(first, 4, 11)
+    case.load(channels)
     case.load(channel_set(rng))
     case.wait("smp", "chn", BEATS_PER_LOAD)
     case.emit("smp", "fig", 1, item=False)
@@ -745,7 +781,11 @@ def review():
     # window 2: a zero hard-layer column and zero noise variance
     case.commit(settings(0, 0, SCALE))
     pass_zero(case, 0, 40)
-    iterated_pass(case, 0, 1, rng.sample(range(40), 20), lead=2)
+
+    # Symbol 1 of subcarrier 39 follows its symbol 0 in the next slot, so it reads window 1's Gram.
+    # The later pass-1 RE of that subcarrier must still find the new Gram.
+    case.sample(167, 0, 0, early=True)
+    iterated_pass(case, 0, 1, rng.sample(range(39), 19) + [39], lead=2)
     finish(case)
     return case
 

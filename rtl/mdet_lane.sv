@@ -34,7 +34,7 @@ module mdet_lane #(
   // filter, so the lane sums half of it in 27 bits and the model's 28-bit saturation never acts.
   localparam int HALF_W = 27;
 
-  // One of c and 3c, inverted when negative; the caller adds the carry
+  // One of c and 3c, inverted when negative, with the carry added by the caller
   function automatic logic signed [18:0] pick_term(input logic signed [15:0] single,
                                                    input logic signed [17:0] triple_value,
                                                    input logic negative,
@@ -64,7 +64,7 @@ module mdet_lane #(
 
   assign index = 4'(count_q * LANES + LANE_INDEX);
 
-  // Enumerated symbol bits: sign and magnitude of each axis
+  // Sign and magnitude bits of the enumerated symbol
   logic sign_re;
   logic sign_im;
   logic triple_re;
@@ -143,7 +143,7 @@ module mdet_lane #(
     end
 
     // STAGE 2: SLICING
-    // |t| >= thr on the positive side and -t > thr on the negative side, both as ~t >= thr
+    // t >= thr for t >= 0 and t < -thr for t < 0 both reduce to (t ^ sign) >= thr
     assign hard_sign[m][0] = estimate_re_q[18];
     assign hard_sign[m][1] = estimate_im_q[18];
     assign hard_magnitude[m][0] = (estimate_re_q ^ {19{estimate_re_q[18]}}) >= 19'(threshold_stage2_q);
@@ -184,7 +184,7 @@ module mdet_lane #(
     s1_meta_q <= meta_q;
   end
 
-  // Layer order: the enumerated layer takes the candidate, hard layer m sits at h0 < h1 < h2
+  // The enumerated layer takes the candidate and hard layer m sits at h0 < h1 < h2
   logic layer_sign [4][2];
   logic layer_magnitude [4][2];
 

@@ -348,12 +348,12 @@ module mdet_llr_gen #(
     logic [23:0] held;
 
     always_ff @(posedge clk) begin
-      if (stage_valid[2])
-        held[6 * enum_late +: 6] <= value;
-      if (stage_valid[3])
-        held[6 * hard_layer(0, enum_late) +: 6] <= value;
-      if (stage_valid[4])
-        held[6 * hard_layer(1, enum_late) +: 6] <= value;
+      for (int l = 0; l < 4; l++) begin
+        if ((stage_valid[2] && enum_late == 2'(l))
+            || (stage_valid[3] && hard_layer(0, enum_late) == 2'(l))
+            || (stage_valid[4] && hard_layer(1, enum_late) == 2'(l)))
+          held[6 * l +: 6] <= value;
+      end
     end
 
     assign unit_held[24 * e +: 24] = held;

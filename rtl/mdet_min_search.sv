@@ -33,7 +33,7 @@ module mdet_min_search #(
   end
 
   // LANE TREE
-  // Index bits below LANE_BITS name the lane and differ within a cycle; the upper bits are shared
+  // Index bits below LANE_BITS name the lane and differ within a cycle. The upper bits are shared
   // by all lanes, so those hypotheses only need the cycle's overall minimum. Ties keep the lower
   // lane, which holds the lower index.
   logic signed [27:0] cycle_min;
