@@ -25,7 +25,7 @@ before the RTL was written. The table keeps the result. The last column names th
        subcarrier order, the channel port takes a bank only while it is incomplete and not yet
        retired, a sample is held until its subcarrier is complete, and a bank is freed when its
        window retires. Out-of-order pass-0 REs are counted.
-     - pending: runs to be listed once the bench lands
+     - ``review`` (estimates after the first samples, the next bank offered early, mistagged beats, out-of-order pass-0 REs), ``gaps`` (three windows through both banks)
    * - 2
      - Window A ran passes 0 and 1, so every prior entry holds pass 1. Window B's pass-1 sample
        for RE r arrives before its prior and picks up A's priors uncounted. Power-up contents
@@ -35,7 +35,7 @@ before the RTL was written. The table keeps the result. The last column names th
      - Pass 0 writes each RE's entry with pass 0 in its read slot. A prior accepted no later than
        its sample is forwarded from the write buffer. A stale entry is detected without priors
        and counted.
-     - pending
+     - ``passes`` (priors ahead of, with and after their samples, a doubled prior, a second window with equal pass counts)
    * - 3
      - ``core_rst_n`` falls mid-cycle, ``smp_ready`` is still 1 at the next edge, and the beat is
        taken while the input register clears. Gated units see no clock during reset, so their
@@ -43,36 +43,36 @@ before the RTL was written. The table keeps the result. The last column names th
      - high
      - Two-flop synchronous reset synchronizers of scan flops. The synchronized reset is ANDed
        into every ready, forces every clock-gate enable on and clears the control state.
-     - pending
+     - ``core_reset``, ``cfg_reset`` (each reset alone in mid-traffic and mid-handshake, an access in the first cycle after). The four-state simulation is not written yet
    * - 4
      - A hard-layer column of H is zero and the noise variance register is 0, so a pivot of 0
        reaches the reciprocal and the output is undefined in the model and the RTL.
      - medium
      - Each pivot is clamped to 16 before the reciprocal, the reciprocal table cannot overflow and
        a noise variance of 0 is taken as 1, in the model and the RTL alike.
-     - pending
+     - ``review`` (a zero hard-layer column with noise variance 0), unit test of the inversion (clamped pivots in about 1,100 of 3,000 vectors)
    * - 5
      - With a 16-cycle slot, waiting for the slot after acceptance and a Gram unit that shares
        its multipliers over 16 cycles gave 75 to 83 cycles of latency at ``L = 1``.
      - medium
      - ``smp_ready`` rises only in the cycle before an issue slot, so no accepted sample waits.
-       The RTL starts the inversion after the Gram unit for every RE, so ``L = 1`` stays at 75
+       The RTL starts the inversion after the Gram unit for every RE, so ``L = 1`` stays at 74
        cycles and is not supported; ``L`` = 2 and 4 meet the limit.
-     - pending
+     - ``workload`` measures 58 cycles at ``L = 2``; a bench build at ``L = 4`` measured 50 and at ``L = 1`` 74
    * - 6
      - Window B's settings replace A's while A's last RE passes are still in the pipeline, so
        their LLR scale and layer order are B's.
      - medium
      - Each RE pass carries a settings select, and the core holds two settings sets until the old
        window retires.
-     - pending
+     - ``settings`` (five back-to-back windows with enumerated layers 0 to 3 and LLR scales from 1 to 65535)
    * - 7
      - 288 Gram bits do not fit one 256-bit word, so one read slot per macro loses an entry (for
        example ``G23``).
      - high
      - Two Gram reads per RE pass, or two writes on a pass-0 symbol-0 RE. The slot schedule is
        tabulated for every ``L``.
-     - pending
+     - ``settings`` and ``review`` compare every LLR bit-exactly with every layer enumerated, so every Gram entry is used
 
 The cell area estimate of the plan was also raised from 6,000 to 7,000 um2, since some 10,000
 scan flops take 3,600 um2. The outline is computed from the first synthesis.

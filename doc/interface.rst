@@ -228,7 +228,13 @@ not compute a Gram matrix even on symbol 0. The expected index then continues fr
 
 An iterated pass (1 to 15) may send its REs in any order. Each RE reads the priors stored
 for its index. Priors are used when their pass equals the sample's pass, otherwise the RE is
-detected as in pass 0 (means 0, variance 1) and counted in ``STALE_PRIORS``.
+detected as in pass 0 (means 0 and variance 10 on the integer symbol grid, the energy of the
+alphabet) and counted in ``STALE_PRIORS``.
+
+A Gram matrix computed by a pass-0 symbol-0 RE reaches the memory about two slots later. An RE
+of the same subcarrier issued in the next slot or the one after reads the entry the subcarrier
+held before, and an entry that was never written is undefined. In-order traffic never meets
+this, since the next RE of a subcarrier follows 128 REs later.
 
 Channel port
 ~~~~~~~~~~~~
@@ -249,8 +255,10 @@ Sample port
 The block issues one RE pass every ``16 / L`` cycles, where ``L`` is the number of lanes
 (``CAPABILITY``). ``smp_ready`` is high only in the cycle before an issue slot, and only
 when ``smp_valid`` was already high in the cycle before that, an output credit is free, and
-the sample's subcarrier is complete in its bank. The sample is then issued in the next
-cycle, so an accepted sample never waits. A sample whose subcarrier is not yet loaded is
+the sample's subcarrier is complete in its bank. A sample that starts a new window also needs
+its bank to have been freed since that bank's previous window, so a short window can never let
+a later window reuse a bank whose old channel is still stored. The sample is then issued in the
+next cycle, so an accepted sample never waits. A sample whose subcarrier is not yet loaded is
 held at the port until it is.
 
 A sample whose bank differs from the running window's starts a new window. The new window

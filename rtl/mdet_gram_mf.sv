@@ -21,40 +21,52 @@ module mdet_gram_mf #(
 
   // SCHEDULE
   // Phase t runs from 0 (the in_valid cycle, operands taken from the ports) to SLOT-1
-  // (operands from the held copies). Antenna r = t / GROUPS and group g = t % GROUPS.
-  // Matched-filter unit u forms conj(H[r][l]) * y[r] for layer l = u + LANES * g.
-  // Gram unit u runs job j = u + 2 * LANES * g on antenna r. Jobs 0 to 5 form
-  // conj(H[r][a]) * H[r][b] for the pairs (0,1) (0,2) (0,3) (1,2) (1,3) (2,3), job 6 forms
-  // |H[r][0]|^2 and |H[r][1]|^2, job 7 forms |H[r][2]|^2 and |H[r][3]|^2.
-  // Every unit has four 12x12 multipliers and registers two pair sums. The products of
-  // phase t are accumulated in phase t+1, and the last ones are rounded, saturated and
-  // loaded into the outputs in the same cycle (step SLOT).
+  // (operands from the held copies). Every antenna r takes GROUPS = SLOT / 4 phases,
+  // r = t / GROUPS, and group g = t % GROUPS picks the job of each unit. The five
+  // elements of the current antenna are H[r][0..3] and y[r].
+  // A product unit forms conj(a) * b with three 12x13 multipliers,
+  //   k1 = b_re * (a_re - a_im), k2 = a_im * (b_re + b_im), k3 = a_re * (b_re - b_im),
+  // so that the real part is k1 + k2 and the imaginary part k1 - k3.
+  // Matched-filter unit u takes a = H[r][l], b = y[r] for layer l = u + LANES * g.
+  // Gram unit u takes a = H[r][row], b = H[r][col] for the pair in the table below.
+  // Norm unit u forms |H[r][l]|^2 with two squarers for layer l = u + LANES * g.
+  // Products of phase t are registered and accumulated in phase t+1. The last ones are
+  // rounded, saturated and loaded into the outputs in the same cycle (step SLOT).
   //
-  //   LANES 2, SLOT 8     t=0  t=1  t=2  t=3  t=4  t=5  t=6  t=7
-  //   antenna              0    0    1    1    2    2    3    3
-  //   MF unit 0 layer      0    2    0    2    0    2    0    2
-  //   MF unit 1 layer      1    3    1    3    1    3    1    3
-  //   Gram unit u job     u   u+4   u   u+4   u   u+4   u   u+4
+  //   LANES 2, SLOT 8     t=0   t=1   t=2   t=3   t=4   t=5   t=6   t=7
+  //   antenna              0     0     1     1     2     2     3     3
+  //   MF unit 0 layer      0     2     0     2     0     2     0     2
+  //   MF unit 1 layer      1     3     1     3     1     3     1     3
+  //   Gram unit 0 pair   (0,1) (0,2) (0,1) (0,2) (0,1) (0,2) (0,1) (0,2)
+  //   Gram unit 1 pair   (1,2) (1,3) (1,2) (1,3) (1,2) (1,3) (1,2) (1,3)
+  //   Gram unit 2 pair   (0,3) (2,3) (0,3) (2,3) (0,3) (2,3) (0,3) (2,3)
+  //   Norm unit 0 layer    0     2     0     2     0     2     0     2
+  //   Norm unit 1 layer    1     3     1     3     1     3     1     3
   //
-  //   LANES  SLOT  MF units  Gram units  multipliers
-  //     1     16      1          2           12
-  //     2      8      2          4           24
-  //     4      4      4          8           48
+  //   LANES 1 Gram units: unit 0 pairs (0,1) (0,2) (0,3) idle, unit 1 (1,2) (1,3) (2,3) idle.
+  //   LANES 4 Gram units: unit u takes pair u.
+  //
+  //   LANES  SLOT  MF units  Gram units  Norm units  multipliers  squarers
+  //     1     16      1          2           1            9           2
+  //     2      8      2          3           2           15           4
+  //     4      4      4          6           4           30           8
 
   localparam int SLOT       = 16 / LANES;
   localparam int GROUPS     = SLOT / 4;
   localparam int MF_UNITS   = LANES;
-  localparam int GRAM_UNITS = 2 * LANES;
+  localparam int NORM_UNITS = LANES;
+  localparam int GRAM_UNITS = (6 + GROUPS - 1) / GROUPS;
   localparam int STEP_W     = $clog2(SLOT + 1);
-  localparam int PAIR_W     = 25;
+  localparam int PRODUCT_W  = 25;
   localparam int ACC_W      = 27;
   localparam logic signed [ACC_W-1:0] ROUND_BIAS = 128;
 
   typedef logic signed [11:0] sample_t;
-  typedef logic signed [PAIR_W-1:0] pair_t;
+  typedef logic signed [12:0] sum_t;
+  typedef logic signed [PRODUCT_W-1:0] product_t;
   typedef logic signed [ACC_W-1:0] acc_t;
 
-  // Rounded by the bias added on the first product, so only the shift and the clamp remain.
+  // Rounded by the bias the accumulators start from, so only the shift and the clamp remain.
   function automatic logic [17:0] saturate(input acc_t acc);
     logic signed [ACC_W-9:0] shifted;
     shifted = acc[ACC_W-1:8];
@@ -65,28 +77,57 @@ module mdet_gram_mf #(
     return shifted[17:0];
   endfunction
 
-  function automatic logic [1:0] job_row(input logic [2:0] job);
-    case (job)
-      0, 1, 2, 6: return 2'd0;
-      3, 4:       return 2'd1;
-      default:    return 2'd2;
+  // Gram pair of a unit and group, 6 for an idle slot
+  function automatic int gram_pair(int unit, int group);
+    if (GROUPS == 1)
+      return unit;
+    if (GROUPS == 2) begin
+      case (unit)
+        0:       return group == 0 ? 0 : 1;
+        1:       return group == 0 ? 3 : 4;
+        default: return group == 0 ? 2 : 5;
+      endcase
+    end
+    return group < 3 ? 3 * unit + group : 6;
+  endfunction
+
+  function automatic int pair_row(int pair);
+    case (pair)
+      0, 1, 2: return 0;
+      3, 4:    return 1;
+      default: return 2;
     endcase
   endfunction
 
-  function automatic logic [1:0] job_col(input logic [2:0] job);
-    case (job)
-      0, 6:    return 2'd1;
-      1, 3:    return 2'd2;
-      default: return 2'd3;
+  function automatic int pair_col(int pair);
+    case (pair)
+      0:       return 1;
+      1, 3:    return 2;
+      default: return 3;
     endcase
+  endfunction
+
+  function automatic int pair_unit(int pair);
+    for (int u = 0; u < GRAM_UNITS; u++)
+      for (int g = 0; g < GROUPS; g++)
+        if (gram_pair(u, g) == pair)
+          return u;
+    return 0;
+  endfunction
+
+  function automatic int pair_group(int pair);
+    for (int u = 0; u < GRAM_UNITS; u++)
+      for (int g = 0; g < GROUPS; g++)
+        if (gram_pair(u, g) == pair)
+          return g;
+    return 0;
   endfunction
 
   // CONTROL
   logic [STEP_W-1:0] step;          // 0 idle, then 1 .. SLOT after in_valid
-  logic [STEP_W-1:0] phase;         // operand phase of the held copies
-  logic [STEP_W-1:0] product_phase; // phase of the registered products
   logic              compute_held;
   logic              last_step;
+  logic              bias_load;     // accumulator heads restart from the bias
   logic              gram_enable;
   logic              gram_clk;
 
@@ -101,9 +142,8 @@ module mdet_gram_mf #(
       step <= step + STEP_W'(1);
   end
 
-  assign phase = step;
-  assign product_phase = step - STEP_W'(1);
   assign last_step = step == STEP_W'(SLOT);
+  assign bias_load = in_valid || (step != '0 && int'(step) < GROUPS);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -140,182 +180,242 @@ module mdet_gram_mf #(
     end
   end
 
-  // HELD OPERANDS
-  sample_t           held_h_re [4][4];
-  sample_t           held_h_im [4][4];
-  sample_t           held_y_re [4];
-  sample_t           held_y_im [4];
-  logic [1:0]        phase_rx;
-  logic [STEP_W-1:0] phase_group;
+  // CURRENT ANTENNA
+  // Elements 0 to 3 are H[r][0..3], element 4 is y[r].
+  logic [1:0]        rx;
+  logic [STEP_W-1:0] group;
+  sample_t           elem_re [5];
+  sample_t           elem_im [5];
+  sum_t              elem_sum [5];
+  sum_t              elem_diff [5];
 
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      for (int l = 0; l < 4; l++) begin
-        held_h_re[r][l] = channel_held[24 * (4 * r + l) +: 12];
-        held_h_im[r][l] = channel_held[24 * (4 * r + l) + 12 +: 12];
+    rx = in_valid ? 2'd0 : 2'(step / STEP_W'(GROUPS));
+    group = in_valid ? '0 : step % STEP_W'(GROUPS);
+    for (int e = 0; e < 5; e++) begin
+      if (in_valid) begin
+        elem_re[e] = e < 4 ? channel[24 * e +: 12] : samples[0 +: 12];
+        elem_im[e] = e < 4 ? channel[24 * e + 12 +: 12] : samples[12 +: 12];
+      end else begin
+        elem_re[e] = e < 4 ? channel_held[24 * (4 * rx + e) +: 12] : samples_held[24 * rx +: 12];
+        elem_im[e] = e < 4 ? channel_held[24 * (4 * rx + e) + 12 +: 12] : samples_held[24 * rx + 12 +: 12];
       end
-      held_y_re[r] = samples_held[24 * r +: 12];
-      held_y_im[r] = samples_held[24 * r + 12 +: 12];
+      elem_sum[e] = sum_t'(elem_re[e]) + sum_t'(elem_im[e]);
+      elem_diff[e] = sum_t'(elem_re[e]) - sum_t'(elem_im[e]);
     end
-    phase_rx = 2'(phase / STEP_W'(GROUPS));
-    phase_group = phase % STEP_W'(GROUPS);
   end
 
   // MATCHED FILTER PRODUCTS
-  pair_t mf_product_re [MF_UNITS];
-  pair_t mf_product_im [MF_UNITS];
+  product_t mf_k1 [MF_UNITS];
+  product_t mf_k2 [MF_UNITS];
+  product_t mf_k3 [MF_UNITS];
 
   for (genvar u = 0; u < MF_UNITS; u++) begin : g_mf_unit
-    logic [1:0] layer;
-    sample_t h_re;
-    sample_t h_im;
-    sample_t y_re;
-    sample_t y_im;
+    int      layer;
+    sample_t a_re;
+    sample_t a_im;
+    sum_t    a_diff;
 
     always_comb begin
-      layer = 2'(u + LANES * int'(phase_group));
-      if (in_valid) begin
-        h_re = channel[24 * u +: 12];
-        h_im = channel[24 * u + 12 +: 12];
-        y_re = samples[0 +: 12];
-        y_im = samples[12 +: 12];
-      end else begin
-        h_re = held_h_re[phase_rx][layer];
-        h_im = held_h_im[phase_rx][layer];
-        y_re = held_y_re[phase_rx];
-        y_im = held_y_im[phase_rx];
-      end
+      layer = u + LANES * int'(group);
+      a_re = elem_re[layer];
+      a_im = elem_im[layer];
+      a_diff = elem_diff[layer];
     end
 
     always_ff @(posedge clk) begin
-      mf_product_re[u] <= h_re * y_re + h_im * y_im;
-      mf_product_im[u] <= h_re * y_im - h_im * y_re;
-    end
-  end
-
-  // MATCHED FILTER ACCUMULATION
-  for (genvar l = 0; l < 4; l++) begin : g_mf_acc
-    localparam int UNIT  = l % LANES;
-    localparam int GROUP = l / LANES;
-    acc_t acc_re;
-    acc_t acc_im;
-    acc_t next_re;
-    acc_t next_im;
-    logic hit;
-    logic first;
-
-    always_comb begin
-      hit = step != '0 && int'(product_phase) % GROUPS == GROUP;
-      first = int'(product_phase) / GROUPS == 0;
-      next_re = acc_re;
-      next_im = acc_im;
-      if (hit) begin
-        next_re = (first ? ROUND_BIAS : acc_re) + mf_product_re[UNIT];
-        next_im = (first ? ROUND_BIAS : acc_im) + mf_product_im[UNIT];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      acc_re <= next_re;
-      acc_im <= next_im;
-      if (last_step) begin
-        mf_out[36 * l +: 18] <= saturate(next_re);
-        mf_out[36 * l + 18 +: 18] <= saturate(next_im);
-      end
+      mf_k1[u] <= elem_re[4] * a_diff;
+      mf_k2[u] <= a_im * elem_sum[4];
+      mf_k3[u] <= a_re * elem_diff[4];
     end
   end
 
   // GRAM PRODUCTS
-  pair_t gram_product_a [GRAM_UNITS];
-  pair_t gram_product_b [GRAM_UNITS];
+  product_t gram_k1 [GRAM_UNITS];
+  product_t gram_k2 [GRAM_UNITS];
+  product_t gram_k3 [GRAM_UNITS];
 
   for (genvar u = 0; u < GRAM_UNITS; u++) begin : g_gram_unit
-    logic [2:0] job;
-    logic [1:0] row;
-    logic [1:0] col;
-    logic       norm;
+    int      pair;
+    int      row;
+    int      col;
     sample_t a_re;
     sample_t a_im;
+    sum_t    a_diff;
     sample_t b_re;
-    sample_t b_im;
-    sample_t x0;
-    sample_t x1;
-    sample_t x2;
-    sample_t x3;
-    sample_t w0;
-    sample_t w1;
-    sample_t w2;
-    sample_t w3;
-    logic signed [23:0] m2;
-    logic signed [23:0] m3;
+    sum_t    b_sum;
+    sum_t    b_diff;
 
     always_comb begin
-      job = 3'(u + 2 * LANES * (in_valid ? 0 : int'(phase_group)));
-      row = job_row(job);
-      col = job_col(job);
-      norm = job >= 3'd6;
-      if (in_valid) begin
-        a_re = channel[24 * row +: 12];
-        a_im = channel[24 * row + 12 +: 12];
-        b_re = channel[24 * col +: 12];
-        b_im = channel[24 * col + 12 +: 12];
-      end else begin
-        a_re = held_h_re[phase_rx][row];
-        a_im = held_h_im[phase_rx][row];
-        b_re = held_h_re[phase_rx][col];
-        b_im = held_h_im[phase_rx][col];
-      end
-
-      // conj(a) * b, or the two energies |a|^2 and |b|^2
-      x0 = a_re;
-      w0 = norm ? a_re : b_re;
-      x1 = a_im;
-      w1 = norm ? a_im : b_im;
-      x2 = norm ? b_re : a_re;
-      w2 = norm ? b_re : b_im;
-      x3 = norm ? b_im : a_im;
-      w3 = norm ? b_im : b_re;
-      m2 = x2 * w2;
-      m3 = x3 * w3;
+      pair = gram_pair(u, int'(group));
+      row = pair_row(pair);
+      col = pair_col(pair);
+      a_re = elem_re[row];
+      a_im = elem_im[row];
+      a_diff = elem_diff[row];
+      b_re = elem_re[col];
+      b_sum = elem_sum[col];
+      b_diff = elem_diff[col];
     end
 
     always_ff @(posedge gram_clk) begin
-      gram_product_a[u] <= x0 * w0 + x1 * w1;
-      gram_product_b[u] <= norm ? m2 + m3 : m2 - m3;
+      gram_k1[u] <= b_re * a_diff;
+      gram_k2[u] <= a_im * b_sum;
+      gram_k3[u] <= a_re * b_diff;
     end
   end
 
-  // GRAM ACCUMULATION
-  for (genvar n = 0; n < 16; n++) begin : g_gram_acc
-    localparam int JOB   = n < 4 ? 6 + n / 2 : (n - 4) / 2;
-    localparam bit HIGH  = n % 2 == 1;
-    localparam int UNIT  = JOB % GRAM_UNITS;
-    localparam int GROUP = JOB / GRAM_UNITS;
-    acc_t acc;
-    acc_t next;
-    pair_t product;
-    logic hit;
-    logic first;
+  // NORM PRODUCTS
+  logic signed [23:0] norm_re [NORM_UNITS];
+  logic signed [23:0] norm_im [NORM_UNITS];
+
+  for (genvar u = 0; u < NORM_UNITS; u++) begin : g_norm_unit
+    int      layer;
+    sample_t x_re;
+    sample_t x_im;
 
     always_comb begin
-      product = HIGH ? gram_product_b[UNIT] : gram_product_a[UNIT];
-      hit = step != '0 && int'(product_phase) % GROUPS == GROUP;
-      first = int'(product_phase) / GROUPS == 0;
-      next = acc;
-      if (hit)
-        next = (first ? ROUND_BIAS : acc) + product;
+      layer = u + LANES * int'(group);
+      x_re = elem_re[layer];
+      x_im = elem_im[layer];
     end
 
-    always_ff @(posedge gram_clk)
-      acc <= next;
+    always_ff @(posedge gram_clk) begin
+      norm_re[u] <= x_re * x_re;
+      norm_im[u] <= x_im * x_im;
+    end
+  end
+
+  // ACCUMULATION
+  // Every unit output feeds a ring of GROUPS accumulators, one per group, that turns by
+  // one place per step, so the adder always reads the head and writes the tail without
+  // a select. At step SLOT group GROUPS-1 is in the adder and group g < GROUPS-1 sits in
+  // ring place g+1.
+  acc_t mf_re_final [MF_UNITS][GROUPS];
+  acc_t mf_im_final [MF_UNITS][GROUPS];
+  acc_t gram_re_final [GRAM_UNITS][GROUPS];
+  acc_t gram_im_final [GRAM_UNITS][GROUPS];
+  acc_t norm_final [NORM_UNITS][GROUPS];
+
+  for (genvar u = 0; u < MF_UNITS; u++) begin : g_mf_acc
+    acc_t ring_re [GROUPS];
+    acc_t ring_im [GROUPS];
+    acc_t next_re;
+    acc_t next_im;
+
+    assign next_re = ring_re[0] + acc_t'(mf_k1[u]) + acc_t'(mf_k2[u]);
+    assign next_im = ring_im[0] + acc_t'(mf_k1[u]) - acc_t'(mf_k3[u]);
+
+    always_ff @(posedge clk) begin
+      for (int g = 0; g < GROUPS - 1; g++) begin
+        ring_re[g] <= ring_re[g + 1];
+        ring_im[g] <= ring_im[g + 1];
+      end
+      ring_re[GROUPS - 1] <= next_re;
+      ring_im[GROUPS - 1] <= next_im;
+      if (bias_load) begin
+        ring_re[0] <= ROUND_BIAS;
+        ring_im[0] <= ROUND_BIAS;
+      end
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_final
+      if (g == GROUPS - 1) begin : g_adder
+        assign mf_re_final[u][g] = next_re;
+        assign mf_im_final[u][g] = next_im;
+      end else begin : g_ring
+        assign mf_re_final[u][g] = ring_re[g + 1];
+        assign mf_im_final[u][g] = ring_im[g + 1];
+      end
+    end
+  end
+
+  for (genvar u = 0; u < GRAM_UNITS; u++) begin : g_gram_acc
+    acc_t ring_re [GROUPS];
+    acc_t ring_im [GROUPS];
+    acc_t next_re;
+    acc_t next_im;
+
+    assign next_re = ring_re[0] + acc_t'(gram_k1[u]) + acc_t'(gram_k2[u]);
+    assign next_im = ring_im[0] + acc_t'(gram_k1[u]) - acc_t'(gram_k3[u]);
+
+    always_ff @(posedge gram_clk) begin
+      for (int g = 0; g < GROUPS - 1; g++) begin
+        ring_re[g] <= ring_re[g + 1];
+        ring_im[g] <= ring_im[g + 1];
+      end
+      ring_re[GROUPS - 1] <= next_re;
+      ring_im[GROUPS - 1] <= next_im;
+      if (bias_load) begin
+        ring_re[0] <= ROUND_BIAS;
+        ring_im[0] <= ROUND_BIAS;
+      end
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_final
+      if (g == GROUPS - 1) begin : g_adder
+        assign gram_re_final[u][g] = next_re;
+        assign gram_im_final[u][g] = next_im;
+      end else begin : g_ring
+        assign gram_re_final[u][g] = ring_re[g + 1];
+        assign gram_im_final[u][g] = ring_im[g + 1];
+      end
+    end
+  end
+
+  for (genvar u = 0; u < NORM_UNITS; u++) begin : g_norm_acc
+    acc_t ring [GROUPS];
+    acc_t next;
+
+    assign next = ring[0] + acc_t'(norm_re[u]) + acc_t'(norm_im[u]);
+
+    always_ff @(posedge gram_clk) begin
+      for (int g = 0; g < GROUPS - 1; g++)
+        ring[g] <= ring[g + 1];
+      ring[GROUPS - 1] <= next;
+      if (bias_load)
+        ring[0] <= ROUND_BIAS;
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_final
+      if (g == GROUPS - 1) begin : g_adder
+        assign norm_final[u][g] = next;
+      end else begin : g_ring
+        assign norm_final[u][g] = ring[g + 1];
+      end
+    end
+  end
+
+  // OUTPUTS
+  for (genvar l = 0; l < 4; l++) begin : g_mf_out
+    always_ff @(posedge clk) begin
+      if (last_step) begin
+        mf_out[36 * l +: 18] <= saturate(mf_re_final[l % LANES][l / LANES]);
+        mf_out[36 * l + 18 +: 18] <= saturate(mf_im_final[l % LANES][l / LANES]);
+      end
+    end
+  end
+
+  for (genvar n = 0; n < 16; n++) begin : g_gram_out
+    localparam int PAIR  = (n - 4) / 2;
+    localparam int UNIT  = n < 4 ? n % LANES : pair_unit(PAIR);
+    localparam int GROUP = n < 4 ? n / LANES : pair_group(PAIR);
+    acc_t value;
+
+    if (n < 4) begin : g_norm
+      assign value = norm_final[UNIT][GROUP];
+    end else if (n % 2 == 0) begin : g_real
+      assign value = gram_re_final[UNIT][GROUP];
+    end else begin : g_imag
+      assign value = gram_im_final[UNIT][GROUP];
+    end
 
     always_ff @(posedge clk) begin
       if (last_step)
-        gram_out[18 * n +: 18] <= compute_held ? saturate(next) : stored_held[18 * n +: 18];
+        gram_out[18 * n +: 18] <= compute_held ? saturate(value) : stored_held[18 * n +: 18];
     end
   end
 
-  // OUTPUT META
   always_ff @(posedge clk) begin
     if (last_step)
       out_meta <= meta_held;

@@ -119,23 +119,72 @@ module mdet_inversion #(
   } recip_t;
 
   // ARITHMETIC HELPERS
+  // Saturation tests the bits above the target width instead of comparing, so
+  // it adds a few gate levels rather than another carry chain.
+  function automatic logic fits(input logic signed [47:0] value, input int width);
+    logic signed [47:0] high;
+    high = value >>> (width - 1);
+    return high == 48'sd0 || high == -48'sd1;
+  endfunction
+
   function automatic logic signed [47:0] clip(input logic signed [47:0] value, input int width);
     logic signed [47:0] top;
     top = (48'sd1 <<< (width - 1)) - 48'sd1;
-    if (value > top) begin
-      return top;
+    if (fits(value, width)) begin
+      return value;
     end
-    if (value < -top - 48'sd1) begin
-      return -top - 48'sd1;
+    return value[47] ? -top - 48'sd1 : top;
+  endfunction
+
+  function automatic logic signed [47:0] round_sum(input logic signed [47:0] a, input logic signed [47:0] b,
+                                                   input logic plus, input int shift);
+    return ((plus ? a + b : a - b) + (48'sd1 <<< (shift - 1))) >>> shift;
+  endfunction
+
+  // w + rnd(a, shift) and w - rnd(a +- b, shift) as single sums
+  function automatic logic signed [47:0] plus_round(input logic signed [47:0] w, input logic signed [47:0] a,
+                                                    input int shift);
+    return ((w <<< shift) + a + (48'sd1 <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic logic signed [47:0] less_round(input logic signed [47:0] w, input logic signed [47:0] a,
+                                                    input logic signed [47:0] b, input logic plus, input int shift);
+    return ((w <<< shift) + (48'sd1 <<< (shift - 1)) - 48'sd1 - (plus ? a + b : a - b)) >>> shift;
+  endfunction
+
+  // clip(w - clip(rnd(a +- b, 14), width), width)
+  // Both outcomes of the inner saturation are formed in parallel and selected
+  // by it, so the stage holds one carry chain instead of three.
+  function automatic logic signed [47:0] less_clipped(input logic signed [47:0] w, input logic signed [47:0] a,
+                                                      input logic signed [47:0] b, input logic plus, input int width);
+    logic signed [47:0] top;
+    logic signed [47:0] rounded;
+    top = (48'sd1 <<< (width - 1)) - 48'sd1;
+    rounded = round_sum(a, b, plus, 14);
+    if (fits(rounded, width)) begin
+      return clip(less_round(w, a, b, plus, 14), width);
     end
-    return value;
+    return rounded[47] ? clip(w + top + 48'sd1, width) : clip(w - top, width);
+  endfunction
+
+  // clip(clip(rnd(a +- b, 14), width) - v, width)
+  function automatic logic signed [47:0] clipped_less(input logic signed [47:0] a, input logic signed [47:0] b,
+                                                      input logic plus, input logic signed [47:0] v, input int width);
+    logic signed [47:0] top;
+    logic signed [47:0] rounded;
+    top = (48'sd1 <<< (width - 1)) - 48'sd1;
+    rounded = round_sum(a, b, plus, 14);
+    if (fits(rounded, width)) begin
+      return clip(((plus ? a + b : a - b) + 48'sd8192 - (v <<< 14)) >>> 14, width);
+    end
+    return rounded[47] ? clip(-top - 48'sd1 - v, width) : clip(top - v, width);
   endfunction
 
   function automatic logic [14:0] ratio(input logic signed [47:0] value);
-    if (value < 0) begin
+    if (value[47]) begin
       return 15'd0;
     end
-    if (value > 48'sd32767) begin
+    if (value[46:15] != '0) begin
       return 15'd32767;
     end
     return value[14:0];
@@ -146,20 +195,20 @@ module mdet_inversion #(
   endfunction
 
   function automatic logic [17:0] usat18(input logic signed [47:0] value);
-    if (value < 0) begin
+    if (value[47]) begin
       return 18'd0;
     end
-    if (value > 48'sd262143) begin
+    if (value[46:18] != '0) begin
       return 18'd262143;
     end
     return value[17:0];
   endfunction
 
   function automatic logic [17:0] clamp_pivot(input logic signed [47:0] value);
-    if (value < 48'sd16) begin
+    if (value[47] || value[46:4] == '0) begin
       return 18'd16;
     end
-    if (value > 48'sd262143) begin
+    if (value[46:18] != '0) begin
       return 18'd262143;
     end
     return value[17:0];
@@ -206,8 +255,17 @@ module mdet_inversion #(
   assign out_valid = vld[LATENCY];
 
   // The engines are shared by residue modulo SLOT, so an RE pass that leaves the SLOT grid corrupts older passes.
+  // The check waits for a reset to have cleared the valid pipeline, since flops start undefined.
+  logic armed;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed && !reset) begin
       for (int k = 1; k < LATENCY; k++) begin
         if (k % SLOT != 0) begin
           assert (!(in_valid && vld[k]));
@@ -221,15 +279,18 @@ module mdet_inversion #(
     c19_t        a10;
     c19_t        a20;
     c19_t        a21;
-    c19_t        e0;
-    c19_t        e1;
-    c19_t        e2;
     logic [17:0] diag1;
     logic [17:0] diag2;
     c18_t        z0;
     c18_t        z1;
     c18_t        z2;
   } front_t;
+
+  typedef struct packed {
+    c19_t e0;
+    c19_t e1;
+    c19_t e2;
+  } column_t;
 
   typedef struct packed {
     logic [17:0] rho0;
@@ -353,7 +414,8 @@ module mdet_inversion #(
   } st22_t;
 
   // STAGE HOLD CHAINS
-  localparam int FRONT_N = hops(10, 0);
+  localparam int FRONT_N = hops(8, 0);
+  localparam int COLUMN_N = hops(10, 0);
   localparam int PRIOR_N = hops(22, 0);
   localparam int PASS_N = hops(23, 0);
   localparam int ST2_N = hops(8, 2);
@@ -378,6 +440,7 @@ module mdet_inversion #(
   localparam int ST22_N = hops(23, 22);
 
   front_t front_new;
+  column_t column_new;
   prior_t prior_new;
   pass_t  pass_new;
   st2_t   st2_new;
@@ -401,33 +464,37 @@ module mdet_inversion #(
   st21_t  st21_new;
   st22_t  st22_new;
 
-  front_t front_q [FRONT_N];
-  prior_t prior_q [PRIOR_N];
-  pass_t  pass_q [PASS_N];
-  st2_t   st2_q [ST2_N];
-  st3_t   st3_q [ST3_N];
-  st4_t   st4_q [ST4_N];
-  st5_t   st5_q [ST5_N];
-  st7_t   st7_q [ST7_N];
-  st8_t   st8_q [ST8_N];
-  st9_t   st9_q [ST9_N];
-  st10_t  st10_q [ST10_N];
-  st11_t  st11_q [ST11_N];
-  st12_t  st12_q [ST12_N];
-  st13_t  st13_q [ST13_N];
-  st14_t  st14_q [ST14_N];
-  st15_t  st15_q [ST15_N];
-  st16_t  st16_q [ST16_N];
-  st17_t  st17_q [ST17_N];
-  st18_t  st18_q [ST18_N];
-  st19_t  st19_q [ST19_N];
-  st20_t  st20_q [ST20_N];
-  st21_t  st21_q [ST21_N];
-  st22_t  st22_q [ST22_N];
+  front_t [FRONT_N-1:0]  front_q;
+  column_t [COLUMN_N-1:0] column_q;
+  prior_t [PRIOR_N-1:0]  prior_q;
+  pass_t [PASS_N-1:0]    pass_q;
+  st2_t [ST2_N-1:0]      st2_q;
+  st3_t [ST3_N-1:0]      st3_q;
+  st4_t [ST4_N-1:0]      st4_q;
+  st5_t [ST5_N-1:0]      st5_q;
+  st7_t [ST7_N-1:0]      st7_q;
+  st8_t [ST8_N-1:0]      st8_q;
+  st9_t [ST9_N-1:0]      st9_q;
+  st10_t [ST10_N-1:0]    st10_q;
+  st11_t [ST11_N-1:0]    st11_q;
+  st12_t [ST12_N-1:0]    st12_q;
+  st13_t [ST13_N-1:0]    st13_q;
+  st14_t [ST14_N-1:0]    st14_q;
+  st15_t [ST15_N-1:0]    st15_q;
+  st16_t [ST16_N-1:0]    st16_q;
+  st17_t [ST17_N-1:0]    st17_q;
+  st18_t [ST18_N-1:0]    st18_q;
+  st19_t [ST19_N-1:0]    st19_q;
+  st20_t [ST20_N-1:0]    st20_q;
+  st21_t [ST21_N-1:0]    st21_q;
+  st22_t [ST22_N-1:0]    st22_q;
 
   always_ff @(posedge clk) begin
     if (vld[0]) front_q[0] <= front_new;
     for (int h = 1; h < FRONT_N; h++) if (vld[h * SLOT]) front_q[h] <= front_q[h - 1];
+
+    if (vld[0]) column_q[0] <= column_new;
+    for (int h = 1; h < COLUMN_N; h++) if (vld[h * SLOT]) column_q[h] <= column_q[h - 1];
 
     if (vld[0]) prior_q[0] <= prior_new;
     for (int h = 1; h < PRIOR_N; h++) if (vld[h * SLOT]) prior_q[h] <= prior_q[h - 1];
@@ -522,11 +589,33 @@ module mdet_inversion #(
   localparam int C_X0AE = 22;
   localparam int C_OPS = 23;
 
-  localparam int C_AT [C_OPS] = '{1, 7, 3, 5, 6, 7, 8, 9, 8, 9, 11, 12, 13, 14, 14, 15, 16, 18, 18, 19, 20, 20, 21};
-  localparam logic [C_OPS-1:0] C_COARSE = (1 << C_RHSM0) | (1 << C_RHSM1) | (1 << C_RHSM2);
-  localparam logic [C_OPS-1:0] C_PLAIN = C_COARSE | (1 << C_W1M) | (1 << C_W1E) | (1 << C_W2AM) | (1 << C_W2AE)
-                                       | (1 << C_W2BM) | (1 << C_W2BE) | (1 << C_K20T);
-  localparam logic [C_OPS-1:0] C_CONJ = ~C_PLAIN;
+  function automatic int c_at(input int op);
+    case (op)
+      0: return 1;
+      1: return 7;
+      2: return 3;
+      3: return 5;
+      4: return 6;
+      5: return 7;
+      6: return 8;
+      7: return 9;
+      8: return 8;
+      9: return 9;
+      10: return 11;
+      11: return 12;
+      12: return 13;
+      13: return 14;
+      14: return 14;
+      15: return 15;
+      16: return 16;
+      17: return 18;
+      18: return 18;
+      19: return 19;
+      20: return 20;
+      21: return 20;
+      default: return 21;
+    endcase
+  endfunction
 
   localparam int D_L10 = 0;
   localparam int D_L20 = 1;
@@ -542,7 +631,22 @@ module mdet_inversion #(
   localparam int D_R2B = 11;
   localparam int D_OPS = 12;
 
-  localparam int D_AT [D_OPS] = '{3, 4, 6, 7, 9, 10, 13, 15, 16, 16, 17, 18};
+  function automatic int d_at(input int op);
+    case (op)
+      0: return 3;
+      1: return 4;
+      2: return 6;
+      3: return 7;
+      4: return 9;
+      5: return 10;
+      6: return 13;
+      7: return 15;
+      8: return 16;
+      9: return 16;
+      10: return 17;
+      default: return 18;
+    endcase
+  endfunction
   localparam logic [D_OPS-1:0] D_FACTOR = (1 << D_L10) | (1 << D_L20) | (1 << D_L21) | (1 << D_R1) | (1 << D_R2A)
                                         | (1 << D_R2B);
 
@@ -553,15 +657,22 @@ module mdet_inversion #(
   localparam int P_OFF2 = 4;
   localparam int P_OPS = 5;
 
-  localparam int P_AT [P_OPS] = '{17, 18, 20, 21, 22};
-  localparam logic [P_OPS-1:0] P_FACTOR = (1 << P_PB) | (1 << P_PA);
+  function automatic int p_at(input int op);
+    case (op)
+      0: return 17;
+      1: return 18;
+      2: return 20;
+      3: return 21;
+      default: return 22;
+    endcase
+  endfunction
 
   // ENGINE ASSIGNMENT
   function automatic int c_engine(input int op);
     int rank;
     rank = 0;
     for (int j = 0; j < op; j++) begin
-      if (C_AT[j] % SLOT == C_AT[op] % SLOT) begin
+      if (c_at(j) % SLOT == c_at(op) % SLOT) begin
         rank++;
       end
     end
@@ -572,7 +683,7 @@ module mdet_inversion #(
     int rank;
     rank = 0;
     for (int j = 0; j < op; j++) begin
-      if (D_AT[j] % SLOT == D_AT[op] % SLOT) begin
+      if (d_at(j) % SLOT == d_at(op) % SLOT) begin
         rank++;
       end
     end
@@ -583,7 +694,7 @@ module mdet_inversion #(
     int rank;
     rank = 0;
     for (int j = 0; j < op; j++) begin
-      if (P_AT[j] % SLOT == P_AT[op] % SLOT) begin
+      if (p_at(j) % SLOT == p_at(op) % SLOT) begin
         rank++;
       end
     end
@@ -658,12 +769,7 @@ module mdet_inversion #(
   logic [17:0] pivot;
   recip_t      recip;
 
-  always_comb begin
-    pivot = '0;
-    if (vld[0]) pivot = pivot | pivot0;
-    if (vld[6]) pivot = pivot | pivot1;
-    if (vld[13]) pivot = pivot | pivot2;
-  end
+  assign pivot = (pivot0 & {18{vld[0]}}) | (pivot1 & {18{vld[6]}}) | (pivot2 & {18{vld[13]}});
 
   mdet_reciprocal u_reciprocal (
     .clk      (clk),
@@ -741,9 +847,9 @@ module mdet_inversion #(
     front_new.a10 = a10;
     front_new.a20 = a20;
     front_new.a21 = a21;
-    front_new.e0 = e0;
-    front_new.e1 = e1;
-    front_new.e2 = e2;
+    column_new.e0 = e0;
+    column_new.e1 = e1;
+    column_new.e2 = e2;
     front_new.diag1 = usat18(48'(diag1));
     front_new.diag2 = usat18(48'(diag2));
     front_new.z0.re = mf_in[36 * h0 +: 18];
@@ -772,150 +878,317 @@ module mdet_inversion #(
   end
 
   // COMPLEX ENGINE OPERANDS
+  // Every operation is a plain product a b. For conj(a) b the imaginary part of
+  // a is negated here, and the rho mean products take the mean scaled by 2^8 so
+  // that the shared rounding by 14 equals the model's rounding by 6.
   c19_t c_a [C_OPS];
   c20_t c_b [C_OPS];
+
+  function automatic c19_t to_a(input c18_t value, input logic conj);
+    c19_t result;
+    result.re = 19'(value.re);
+    result.im = conj ? -19'(value.im) : 19'(value.im);
+    return result;
+  endfunction
+
+  function automatic c20_t to_b(input c18_t value);
+    c20_t result;
+    result.re = 20'(value.re);
+    result.im = 20'(value.im);
+    return result;
+  endfunction
+
+  function automatic c20_t widen_b(input c19_t value);
+    c20_t result;
+    result.re = 20'(value.re);
+    result.im = 20'(value.im);
+    return result;
+  endfunction
+
+  function automatic c19_t rho_a(input logic [17:0] rho);
+    c19_t result;
+    result.re = 19'(rho);
+    result.im = '0;
+    return result;
+  endfunction
+
+  function automatic c20_t mean_b(input c9_t mean);
+    c20_t result;
+    result.re = 20'(mean.re) <<< 8;
+    result.im = 20'(mean.im) <<< 8;
+    return result;
+  endfunction
 
   always_comb begin
     prior_t p;
     front_t f;
+    c19_t   a;
 
     p = prior_q[hop(1, 0)];
-    c_a[C_RHSM0] = '{re: 19'(p.rho0), im: '0};
-    c_b[C_RHSM0] = '{re: 20'(p.mean0.re), im: 20'(p.mean0.im)};
+    c_a[C_RHSM0] = rho_a(p.rho0);
+    c_b[C_RHSM0] = mean_b(p.mean0);
     p = prior_q[hop(7, 0)];
-    c_a[C_RHSM1] = '{re: 19'(p.rho1), im: '0};
-    c_b[C_RHSM1] = '{re: 20'(p.mean1.re), im: 20'(p.mean1.im)};
+    c_a[C_RHSM1] = rho_a(p.rho1);
+    c_b[C_RHSM1] = mean_b(p.mean1);
     p = prior_q[hop(3, 0)];
-    c_a[C_RHSM2] = '{re: 19'(p.rho2), im: '0};
-    c_b[C_RHSM2] = '{re: 20'(p.mean2.re), im: 20'(p.mean2.im)};
+    c_a[C_RHSM2] = rho_a(p.rho2);
+    c_b[C_RHSM2] = mean_b(p.mean2);
 
     f = front_q[hop(5, 0)];
-    c_a[C_D1T] = '{re: 19'(st4_q[hop(5, 4)].l10.re), im: 19'(st4_q[hop(5, 4)].l10.im)};
-    c_b[C_D1T] = '{re: 20'(f.a10.re), im: 20'(f.a10.im)};
+    c_a[C_D1T] = to_a(st4_q[hop(5, 4)].l10, 1'b1);
+    c_b[C_D1T] = widen_b(f.a10);
 
     f = front_q[hop(6, 0)];
-    c_a[C_A21T] = f.a10;
-    c_b[C_A21T] = '{re: 20'(st5_q[hop(6, 5)].l20.re), im: 20'(st5_q[hop(6, 5)].l20.im)};
+    a = f.a10;
+    a.im = -a.im;
+    c_a[C_A21T] = a;
+    c_b[C_A21T] = to_b(st5_q[hop(6, 5)].l20);
 
     f = front_q[hop(7, 0)];
-    c_a[C_D2A] = '{re: 19'(st5_q[hop(7, 5)].l20.re), im: 19'(st5_q[hop(7, 5)].l20.im)};
-    c_b[C_D2A] = '{re: 20'(f.a20.re), im: 20'(f.a20.im)};
+    c_a[C_D2A] = to_a(st5_q[hop(7, 5)].l20, 1'b1);
+    c_b[C_D2A] = widen_b(f.a20);
 
-    c_a[C_W1M] = '{re: 19'(st4_q[hop(8, 4)].l10.re), im: 19'(st4_q[hop(8, 4)].l10.im)};
+    c_a[C_W1M] = to_a(st4_q[hop(8, 4)].l10, 1'b0);
     c_b[C_W1M] = st2_q[hop(8, 2)].w0m;
 
-    f = front_q[hop(9, 0)];
-    c_a[C_W1E] = '{re: 19'(st4_q[hop(9, 4)].l10.re), im: 19'(st4_q[hop(9, 4)].l10.im)};
-    c_b[C_W1E] = '{re: 20'(f.e0.re), im: 20'(f.e0.im)};
+    c_a[C_W1E] = to_a(st4_q[hop(9, 4)].l10, 1'b0);
+    c_b[C_W1E] = widen_b(column_q[hop(9, 0)].e0);
 
-    c_a[C_W2AM] = '{re: 19'(st5_q[hop(8, 5)].l20.re), im: 19'(st5_q[hop(8, 5)].l20.im)};
+    c_a[C_W2AM] = to_a(st5_q[hop(8, 5)].l20, 1'b0);
     c_b[C_W2AM] = st2_q[hop(8, 2)].w0m;
 
-    c_a[C_W2AE] = '{re: 19'(st5_q[hop(9, 5)].l20.re), im: 19'(st5_q[hop(9, 5)].l20.im)};
-    c_b[C_W2AE] = '{re: 20'(f.e0.re), im: 20'(f.e0.im)};
+    c_a[C_W2AE] = to_a(st5_q[hop(9, 5)].l20, 1'b0);
+    c_b[C_W2AE] = widen_b(column_q[hop(9, 0)].e0);
 
-    c_a[C_D2B] = '{re: 19'(st10_q[hop(11, 10)].l21.re), im: 19'(st10_q[hop(11, 10)].l21.im)};
-    c_b[C_D2B] = '{re: 20'(st7_q[hop(11, 7)].a21p.re), im: 20'(st7_q[hop(11, 7)].a21p.im)};
+    c_a[C_D2B] = to_a(st10_q[hop(11, 10)].l21, 1'b1);
+    c_b[C_D2B] = widen_b(st7_q[hop(11, 7)].a21p);
 
-    c_a[C_W2BM] = '{re: 19'(st10_q[hop(12, 10)].l21.re), im: 19'(st10_q[hop(12, 10)].l21.im)};
+    c_a[C_W2BM] = to_a(st10_q[hop(12, 10)].l21, 1'b0);
     c_b[C_W2BM] = st9_q[hop(12, 9)].w1m;
 
-    c_a[C_W2BE] = '{re: 19'(st10_q[hop(13, 10)].l21.re), im: 19'(st10_q[hop(13, 10)].l21.im)};
+    c_a[C_W2BE] = to_a(st10_q[hop(13, 10)].l21, 1'b0);
     c_b[C_W2BE] = st10_q[hop(13, 10)].w1e;
 
-    c_a[C_K20T] = '{re: 19'(st4_q[hop(14, 4)].l10.re), im: 19'(st4_q[hop(14, 4)].l10.im)};
-    c_b[C_K20T] = '{re: 20'(st10_q[hop(14, 10)].l21.re), im: 20'(st10_q[hop(14, 10)].l21.im)};
+    c_a[C_K20T] = to_a(st4_q[hop(14, 4)].l10, 1'b0);
+    c_b[C_K20T] = to_b(st10_q[hop(14, 10)].l21);
 
-    c_a[C_N10] = '{re: 19'(st4_q[hop(14, 4)].l10.re), im: 19'(st4_q[hop(14, 4)].l10.im)};
-    c_b[C_N10] = '{re: 20'(st4_q[hop(14, 4)].l10.re), im: 20'(st4_q[hop(14, 4)].l10.im)};
+    c_a[C_N10] = to_a(st4_q[hop(14, 4)].l10, 1'b1);
+    c_b[C_N10] = to_b(st4_q[hop(14, 4)].l10);
 
-    c_a[C_N21] = '{re: 19'(st10_q[hop(15, 10)].l21.re), im: 19'(st10_q[hop(15, 10)].l21.im)};
-    c_b[C_N21] = '{re: 20'(st10_q[hop(15, 10)].l21.re), im: 20'(st10_q[hop(15, 10)].l21.im)};
+    c_a[C_N21] = to_a(st10_q[hop(15, 10)].l21, 1'b1);
+    c_b[C_N21] = to_b(st10_q[hop(15, 10)].l21);
 
-    c_a[C_NK20] = '{re: 19'(st15_q[hop(16, 15)].k20.re), im: 19'(st15_q[hop(16, 15)].k20.im)};
-    c_b[C_NK20] = '{re: 20'(st15_q[hop(16, 15)].k20.re), im: 20'(st15_q[hop(16, 15)].k20.im)};
+    c_a[C_NK20] = to_a(st15_q[hop(16, 15)].k20, 1'b1);
+    c_b[C_NK20] = to_b(st15_q[hop(16, 15)].k20);
 
-    c_a[C_X1M] = '{re: 19'(st10_q[hop(18, 10)].l21.re), im: 19'(st10_q[hop(18, 10)].l21.im)};
-    c_b[C_X1M] = '{re: 20'(st17_q[hop(18, 17)].x2m.re), im: 20'(st17_q[hop(18, 17)].x2m.im)};
+    c_a[C_X1M] = to_a(st10_q[hop(18, 10)].l21, 1'b1);
+    c_b[C_X1M] = to_b(st17_q[hop(18, 17)].x2m);
 
-    c_a[C_X0BM] = '{re: 19'(st5_q[hop(18, 5)].l20.re), im: 19'(st5_q[hop(18, 5)].l20.im)};
-    c_b[C_X0BM] = '{re: 20'(st17_q[hop(18, 17)].x2m.re), im: 20'(st17_q[hop(18, 17)].x2m.im)};
+    c_a[C_X0BM] = to_a(st5_q[hop(18, 5)].l20, 1'b1);
+    c_b[C_X0BM] = to_b(st17_q[hop(18, 17)].x2m);
 
-    c_a[C_X1E] = '{re: 19'(st10_q[hop(19, 10)].l21.re), im: 19'(st10_q[hop(19, 10)].l21.im)};
-    c_b[C_X1E] = '{re: 20'(st18_q[hop(19, 18)].x2e.re), im: 20'(st18_q[hop(19, 18)].x2e.im)};
+    c_a[C_X1E] = to_a(st10_q[hop(19, 10)].l21, 1'b1);
+    c_b[C_X1E] = to_b(st18_q[hop(19, 18)].x2e);
 
-    c_a[C_X0AM] = '{re: 19'(st4_q[hop(20, 4)].l10.re), im: 19'(st4_q[hop(20, 4)].l10.im)};
-    c_b[C_X0AM] = '{re: 20'(st19_q[hop(20, 19)].x1m.re), im: 20'(st19_q[hop(20, 19)].x1m.im)};
+    c_a[C_X0AM] = to_a(st4_q[hop(20, 4)].l10, 1'b1);
+    c_b[C_X0AM] = to_b(st19_q[hop(20, 19)].x1m);
 
-    c_a[C_X0BE] = '{re: 19'(st5_q[hop(20, 5)].l20.re), im: 19'(st5_q[hop(20, 5)].l20.im)};
-    c_b[C_X0BE] = '{re: 20'(st18_q[hop(20, 18)].x2e.re), im: 20'(st18_q[hop(20, 18)].x2e.im)};
+    c_a[C_X0BE] = to_a(st5_q[hop(20, 5)].l20, 1'b1);
+    c_b[C_X0BE] = to_b(st18_q[hop(20, 18)].x2e);
 
-    c_a[C_X0AE] = '{re: 19'(st4_q[hop(21, 4)].l10.re), im: 19'(st4_q[hop(21, 4)].l10.im)};
-    c_b[C_X0AE] = '{re: 20'(st20_q[hop(21, 20)].x1e.re), im: 20'(st20_q[hop(21, 20)].x1e.im)};
+    c_a[C_X0AE] = to_a(st4_q[hop(21, 4)].l10, 1'b1);
+    c_b[C_X0AE] = to_b(st20_q[hop(21, 20)].x1e);
+  end
+
+  // COMPLEX RESULT CONTROL
+  // An engine forms w - clip(rnd(p, 14)) (minus) or w + clip(rnd(p, 14)) (plus)
+  // for both parts of its product p, saturated to the operation's width. Width
+  // 0 means no saturation, an inner saturation is applied only where the model
+  // rounds into a narrower value before the subtraction.
+  function automatic logic c_minus(input int op);
+    return op == C_D1T || op == C_A21T || op == C_D2A || op == C_W1M || op == C_W1E || op == C_W2AM
+        || op == C_W2AE || op == C_D2B || op == C_W2BM || op == C_W2BE || op == C_X1M || op == C_X1E
+        || op == C_X0AM || op == C_X0AE;
+  endfunction
+
+  function automatic int c_width(input int op);
+    if (op == C_RHSM0 || op == C_RHSM1 || op == C_RHSM2 || op == C_W1M || op == C_W1E || op == C_W2AM
+        || op == C_W2AE || op == C_W2BM || op == C_W2BE) begin
+      return 20;
+    end
+    if (op == C_A21T) begin
+      return 19;
+    end
+    if (op == C_D1T || op == C_D2A || op == C_D2B || op == C_N10 || op == C_N21 || op == C_NK20) begin
+      return 0;
+    end
+    return 18;
+  endfunction
+
+  function automatic logic c_inner(input int op);
+    return c_width(op) != 0 && op != C_RHSM0 && op != C_RHSM1 && op != C_RHSM2;
+  endfunction
+
+  // Addend of each operation, read in the cycle after its offset
+  logic signed [25:0] c_w [C_OPS][2];
+
+  always_comb begin
+    front_t f;
+
+    f = front_q[hop(2, 0)];
+    c_w[C_RHSM0][0] = 26'(f.z0.re);
+    c_w[C_RHSM0][1] = 26'(f.z0.im);
+    f = front_q[hop(8, 0)];
+    c_w[C_RHSM1][0] = 26'(f.z1.re);
+    c_w[C_RHSM1][1] = 26'(f.z1.im);
+    f = front_q[hop(4, 0)];
+    c_w[C_RHSM2][0] = 26'(f.z2.re);
+    c_w[C_RHSM2][1] = 26'(f.z2.im);
+
+    f = front_q[hop(6, 0)];
+    c_w[C_D1T][0] = 26'(f.diag1);
+    c_w[C_D1T][1] = '0;
+
+    f = front_q[hop(7, 0)];
+    c_w[C_A21T][0] = 26'(f.a21.re);
+    c_w[C_A21T][1] = 26'(f.a21.im);
+
+    f = front_q[hop(8, 0)];
+    c_w[C_D2A][0] = 26'(f.diag2);
+    c_w[C_D2A][1] = '0;
+
+    c_w[C_W1M][0] = 26'(st8_q[hop(9, 8)].rm1.re);
+    c_w[C_W1M][1] = 26'(st8_q[hop(9, 8)].rm1.im);
+    c_w[C_W2AM][0] = 26'(st4_q[hop(9, 4)].rm2.re);
+    c_w[C_W2AM][1] = 26'(st4_q[hop(9, 4)].rm2.im);
+
+    c_w[C_W1E][0] = 26'(column_q[hop(10, 0)].e1.re);
+    c_w[C_W1E][1] = 26'(column_q[hop(10, 0)].e1.im);
+    c_w[C_W2AE][0] = 26'(column_q[hop(10, 0)].e2.re);
+    c_w[C_W2AE][1] = 26'(column_q[hop(10, 0)].e2.im);
+
+    c_w[C_D2B][0] = 26'(st8_q[hop(12, 8)].e2);
+    c_w[C_D2B][1] = '0;
+
+    c_w[C_W2BM][0] = 26'(st9_q[hop(13, 9)].t2m.re);
+    c_w[C_W2BM][1] = 26'(st9_q[hop(13, 9)].t2m.im);
+    c_w[C_W2BE][0] = 26'(st10_q[hop(14, 10)].t2e.re);
+    c_w[C_W2BE][1] = 26'(st10_q[hop(14, 10)].t2e.im);
+
+    c_w[C_K20T][0] = -26'(st5_q[hop(15, 5)].l20.re);
+    c_w[C_K20T][1] = -26'(st5_q[hop(15, 5)].l20.im);
+
+    for (int part = 0; part < 2; part++) begin
+      c_w[C_N10][part] = '0;
+      c_w[C_N21][part] = '0;
+      c_w[C_NK20][part] = '0;
+      c_w[C_X0BM][part] = '0;
+      c_w[C_X0BE][part] = '0;
+    end
+
+    c_w[C_X1M][0] = 26'(st16_q[hop(19, 16)].s1m.re);
+    c_w[C_X1M][1] = 26'(st16_q[hop(19, 16)].s1m.im);
+    c_w[C_X1E][0] = 26'(st14_q[hop(20, 14)].s1e.re);
+    c_w[C_X1E][1] = 26'(st14_q[hop(20, 14)].s1e.im);
+    c_w[C_X0AM][0] = 26'(st8_q[hop(21, 8)].s0m.re);
+    c_w[C_X0AM][1] = 26'(st8_q[hop(21, 8)].s0m.im);
+    c_w[C_X0AE][0] = 26'(st7_q[hop(22, 7)].s0e.re);
+    c_w[C_X0AE][1] = 26'(st7_q[hop(22, 7)].s0e.im);
   end
 
   // COMPLEX ENGINES
-  logic signed [39:0] c_engine_re [C_ENGINES];
-  logic signed [39:0] c_engine_im [C_ENGINES];
+  // Three products per operation: k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
+  // for (a + jb)(c + jd), so re = k1 - k3 and im = k1 + k2.
+  logic signed [25:0] c_out [C_ENGINES][2];
 
   for (genvar e = 0; e < C_ENGINES; e++) begin : g_complex
     localparam logic [C_OPS-1:0] SERVED = c_mask(e);
     c19_t               a;
     c20_t               b;
-    logic               conj;
-    logic               coarse;
-    logic signed [38:0] p_rr;
-    logic signed [38:0] p_ii;
-    logic signed [38:0] p_ri;
-    logic signed [38:0] p_ir;
-    logic               conj_q;
-    logic               coarse_q;
-    logic signed [39:0] sum_re;
-    logic signed [39:0] sum_im;
+    logic signed [39:0] k1;
+    logic signed [39:0] k2;
+    logic signed [39:0] k3;
+    logic               minus;
+    logic               inner;
+    logic [2:0]         width;
+    logic signed [25:0] w [2];
 
     always_comb begin
       a = '0;
       b = '0;
-      conj = 1'b0;
-      coarse = 1'b0;
       for (int i = 0; i < C_OPS; i++) begin
-        if (SERVED[i] && vld[C_AT[i]]) begin
-          a = a | c_a[i];
-          b = b | c_b[i];
-          conj = conj | C_CONJ[i];
-          coarse = coarse | C_COARSE[i];
-        end
+        a = a | (c_a[i] & {38{SERVED[i] & vld[c_at(i)]}});
+        b = b | (c_b[i] & {40{SERVED[i] & vld[c_at(i)]}});
       end
     end
 
     always_ff @(posedge clk) begin
-      p_rr <= a.re * b.re;
-      p_ii <= a.im * b.im;
-      p_ri <= a.re * b.im;
-      p_ir <= a.im * b.re;
-      conj_q <= conj;
-      coarse_q <= coarse;
+      k1 <= b.re * (20'(a.re) + 20'(a.im));
+      k2 <= a.re * (21'(b.im) - 21'(b.re));
+      k3 <= a.im * (21'(b.re) + 21'(b.im));
     end
 
+    // rounding and saturation
     always_comb begin
-      sum_re = conj_q ? 40'(p_rr) + 40'(p_ii) : 40'(p_rr) - 40'(p_ii);
-      sum_im = conj_q ? 40'(p_ri) - 40'(p_ir) : 40'(p_ri) + 40'(p_ir);
-      if (coarse_q) begin
-        c_engine_re[e] = (sum_re + 40'sd32) >>> 6;
-        c_engine_im[e] = (sum_im + 40'sd32) >>> 6;
-      end else begin
-        c_engine_re[e] = (sum_re + 40'sd8192) >>> 14;
-        c_engine_im[e] = (sum_im + 40'sd8192) >>> 14;
+      minus = 1'b0;
+      inner = 1'b0;
+      width = '0;
+      w[0] = '0;
+      w[1] = '0;
+      for (int i = 0; i < C_OPS; i++) begin
+        if (SERVED[i] && vld[c_at(i) + 1]) begin
+          minus = minus | c_minus(i);
+          inner = inner | c_inner(i);
+          width = width | {c_width(i) == 20, c_width(i) == 19, c_width(i) == 18};
+        end
+        w[0] = w[0] | (c_w[i][0] & {26{SERVED[i] & vld[c_at(i) + 1]}});
+        w[1] = w[1] | (c_w[i][1] & {26{SERVED[i] & vld[c_at(i) + 1]}});
       end
     end
-  end
 
-  logic signed [47:0] c_re [C_OPS];
-  logic signed [47:0] c_im [C_OPS];
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      logic signed [47:0] rounded;
+      logic signed [47:0] combined;
+      logic signed [47:0] limit;
+      logic signed [47:0] value;
+      logic               fit;
+      logic signed [25:0] result;
 
-  for (genvar i = 0; i < C_OPS; i++) begin : g_complex_result
-    assign c_re[i] = 48'(c_engine_re[c_engine(i)]);
-    assign c_im[i] = 48'(c_engine_im[c_engine(i)]);
+      // Both outcomes of the inner saturation are formed in parallel and
+      // selected by it, so the stage holds one carry chain instead of three.
+      always_comb begin
+        if (part == 0) begin
+          rounded = (48'(k1) - 48'(k3) + 48'sd8192) >>> 14;
+          combined = ((48'(w[0]) <<< 14) + 48'(signed'(k1 ^ {40{minus}})) + 48'(signed'(k3 ^ {40{!minus}}))
+                      + (minus ? 48'sd8192 : 48'sd8193)) >>> 14;
+        end else begin
+          rounded = (48'(k1) + 48'(k2) + 48'sd8192) >>> 14;
+          combined = ((48'(w[1]) <<< 14) + 48'(signed'(k1 ^ {40{minus}})) + 48'(signed'(k2 ^ {40{minus}}))
+                      + (minus ? 48'sd8193 : 48'sd8192)) >>> 14;
+        end
+
+        limit = width[0] ? 48'sd131071 : (width[1] ? 48'sd262143 : 48'sd524287);
+        fit = width[0] ? fits(rounded, 18) : (width[1] ? fits(rounded, 19) : fits(rounded, 20));
+
+        value = combined;
+        if (inner && !fit) begin
+          value = 48'(w[part]) + ((rounded[47] ^ minus) ? -limit - 48'sd1 + 48'(minus) : limit + 48'(minus));
+        end
+
+        result = 26'(value);
+        if (width[0] && !fits(value, 18)) begin
+          result = value[47] ? -26'sd131072 : 26'sd131071;
+        end
+        if (width[1] && !fits(value, 19)) begin
+          result = value[47] ? -26'sd262144 : 26'sd262143;
+        end
+        if (width[2] && !fits(value, 20)) begin
+          result = value[47] ? -26'sd524288 : 26'sd524287;
+        end
+      end
+
+      assign c_out[e][part] = result;
+    end
   end
 
   // DIVIDER ENGINE OPERANDS
@@ -939,8 +1212,8 @@ module mdet_inversion #(
     d_recip[D_L20][1] = st3_q[hop(4, 3)].r0;
 
     f = front_q[hop(6, 0)];
-    d_value[D_S0E][0] = 20'(f.e0.re);
-    d_value[D_S0E][1] = 20'(f.e0.im);
+    d_value[D_S0E][0] = 20'(column_q[hop(6, 0)].e0.re);
+    d_value[D_S0E][1] = 20'(column_q[hop(6, 0)].e0.im);
     d_recip[D_S0E][0] = st3_q[hop(6, 3)].r0;
     d_recip[D_S0E][1] = st3_q[hop(6, 3)].r0;
 
@@ -1006,19 +1279,16 @@ module mdet_inversion #(
       logic [4:0]         shift;
       logic signed [30:0] product_q;
       logic [4:0]         shift_q;
-      logic signed [33:0] twice;
-      logic signed [33:0] bias;
+      logic signed [33:0] bias_q;
 
       always_comb begin
         value = '0;
         operand = '0;
         factor = 1'b0;
         for (int i = 0; i < D_OPS; i++) begin
-          if (SERVED[i] && vld[D_AT[i]]) begin
-            value = value | d_value[i][half];
-            operand = operand | d_recip[i][half];
-            factor = factor | D_FACTOR[i];
-          end
+          value = value | (d_value[i][half] & {20{SERVED[i] & vld[d_at(i)]}});
+          operand = operand | (d_recip[i][half] & {15{SERVED[i] & vld[d_at(i)]}});
+          factor = factor | (D_FACTOR[i] & SERVED[i] & vld[d_at(i)]);
         end
         mantissa = {1'b0, operand.mantissa};
         shift = factor ? operand.length - 5'd5 : operand.length - 5'd1;
@@ -1027,23 +1297,23 @@ module mdet_inversion #(
       always_ff @(posedge clk) begin
         product_q <= value * mantissa;
         shift_q <= shift;
+        bias_q <= shift == 5'd0 ? 34'sd0 : 34'sd1 <<< (shift - 5'd1);
       end
 
       // The result is rnd(p, shift - 1), written as (2p + 2^(shift-1)) >> shift so that
       // the left shift of a 5-bit pivot length (shift 0) needs no separate path.
-      always_comb begin
-        twice = 34'(product_q) <<< 1;
-        bias = shift_q == 5'd0 ? 34'sd0 : 34'sd1 <<< (shift_q - 5'd1);
-        d_engine_out[e][half] = (twice + bias) >>> shift_q;
-      end
+      assign d_engine_out[e][half] = ((34'(product_q) <<< 1) + bias_q) >>> shift_q;
     end
   end
 
-  logic signed [47:0] d_out [D_OPS][2];
+  logic signed [17:0] d_clip [D_ENGINES][2];
+  logic [14:0]        d_ratio [D_ENGINES][2];
 
-  for (genvar i = 0; i < D_OPS; i++) begin : g_divider_result
-    assign d_out[i][0] = 48'(d_engine_out[d_engine(i)][0]);
-    assign d_out[i][1] = 48'(d_engine_out[d_engine(i)][1]);
+  for (genvar e = 0; e < D_ENGINES; e++) begin : g_divider_result
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      assign d_clip[e][half] = 18'(clip(48'(d_engine_out[e][half]), 18));
+      assign d_ratio[e][half] = ratio(48'(d_engine_out[e][half]));
+    end
   end
 
   // PRODUCT ENGINE OPERANDS
@@ -1087,32 +1357,23 @@ module mdet_inversion #(
 
   for (genvar e = 0; e < P_ENGINES; e++) begin : g_product
     localparam logic [P_OPS-1:0] SERVED = p_mask(e);
+
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [22:0] a;
       logic signed [15:0] b;
-      logic               factor;
-      logic signed [38:0] product_q;
-      logic               factor_q;
 
       always_comb begin
         a = '0;
         b = '0;
-        factor = 1'b0;
         for (int i = 0; i < P_OPS; i++) begin
-          if (SERVED[i] && vld[P_AT[i]]) begin
-            a = a | p_a[i][half];
-            b = b | p_b[i][half];
-            factor = factor | P_FACTOR[i];
-          end
+          a = a | (p_a[i][half] & {23{SERVED[i] & vld[p_at(i)]}});
+          b = b | (p_b[i][half] & {16{SERVED[i] & vld[p_at(i)]}});
         end
       end
 
       always_ff @(posedge clk) begin
-        product_q <= a * b;
-        factor_q <= factor;
+        p_engine_out[e][half] <= a * b;
       end
-
-      assign p_engine_out[e][half] = factor_q ? (product_q + 39'sd8192) >>> 14 : (product_q + 39'sd512) >>> 10;
     end
   end
 
@@ -1125,136 +1386,114 @@ module mdet_inversion #(
 
   // RESULT STAGES
   always_comb begin
-    front_t f;
-    c20_t   w;
-    c18_t   rounded;
-
     // RHS of the mean solve
-    f = front_q[hop(2, 0)];
-    st2_new.w0m.re = 20'(clip(48'(f.z0.re) + c_re[C_RHSM0], 20));
-    st2_new.w0m.im = 20'(clip(48'(f.z0.im) + c_im[C_RHSM0], 20));
+    st2_new.w0m.re = 20'(c_out[c_engine(C_RHSM0)][0]);
+    st2_new.w0m.im = 20'(c_out[c_engine(C_RHSM0)][1]);
 
     st3_new.r0 = recip;
 
-    f = front_q[hop(4, 0)];
-    st4_new.rm2.re = 20'(clip(48'(f.z2.re) + c_re[C_RHSM2], 20));
-    st4_new.rm2.im = 20'(clip(48'(f.z2.im) + c_im[C_RHSM2], 20));
-    st4_new.l10.re = 18'(clip(d_out[D_L10][0], 18));
-    st4_new.l10.im = 18'(clip(d_out[D_L10][1], 18));
+    st4_new.rm2.re = 20'(c_out[c_engine(C_RHSM2)][0]);
+    st4_new.rm2.im = 20'(c_out[c_engine(C_RHSM2)][1]);
+    st4_new.l10.re = d_clip[d_engine(D_L10)][0];
+    st4_new.l10.im = d_clip[d_engine(D_L10)][1];
 
-    st5_new.l20.re = 18'(clip(d_out[D_L20][0], 18));
-    st5_new.l20.im = 18'(clip(d_out[D_L20][1], 18));
+    st5_new.l20.re = d_clip[d_engine(D_L20)][0];
+    st5_new.l20.im = d_clip[d_engine(D_L20)][1];
 
     // second pivot
-    f = front_q[hop(6, 0)];
-    pivot1 = clamp_pivot(48'(f.diag1) - c_re[C_D1T]);
+    pivot1 = clamp_pivot(48'(c_out[c_engine(C_D1T)][0]));
 
-    f = front_q[hop(7, 0)];
-    st7_new.a21p.re = 19'(clip(48'(f.a21.re) - clip(c_re[C_A21T], 19), 19));
-    st7_new.a21p.im = 19'(clip(48'(f.a21.im) - clip(c_im[C_A21T], 19), 19));
-    st7_new.s0e.re = 18'(clip(d_out[D_S0E][0], 18));
-    st7_new.s0e.im = 18'(clip(d_out[D_S0E][1], 18));
+    st7_new.a21p.re = 19'(c_out[c_engine(C_A21T)][0]);
+    st7_new.a21p.im = 19'(c_out[c_engine(C_A21T)][1]);
+    st7_new.s0e.re = d_clip[d_engine(D_S0E)][0];
+    st7_new.s0e.im = d_clip[d_engine(D_S0E)][1];
 
-    f = front_q[hop(8, 0)];
-    st8_new.rm1.re = 20'(clip(48'(f.z1.re) + c_re[C_RHSM1], 20));
-    st8_new.rm1.im = 20'(clip(48'(f.z1.im) + c_im[C_RHSM1], 20));
-    st8_new.e2 = 24'(48'(f.diag2) - c_re[C_D2A]);
-    st8_new.s0m.re = 18'(clip(d_out[D_S0M][0], 18));
-    st8_new.s0m.im = 18'(clip(d_out[D_S0M][1], 18));
+    st8_new.rm1.re = 20'(c_out[c_engine(C_RHSM1)][0]);
+    st8_new.rm1.im = 20'(c_out[c_engine(C_RHSM1)][1]);
+    st8_new.e2 = 24'(c_out[c_engine(C_D2A)][0]);
+    st8_new.s0m.re = d_clip[d_engine(D_S0M)][0];
+    st8_new.s0m.im = d_clip[d_engine(D_S0M)][1];
 
     // forward solve, first column
-    w = st8_q[hop(9, 8)].rm1;
-    st9_new.w1m.re = 20'(clip(48'(w.re) - clip(c_re[C_W1M], 20), 20));
-    st9_new.w1m.im = 20'(clip(48'(w.im) - clip(c_im[C_W1M], 20), 20));
-    w = st4_q[hop(9, 4)].rm2;
-    st9_new.t2m.re = 20'(clip(48'(w.re) - clip(c_re[C_W2AM], 20), 20));
-    st9_new.t2m.im = 20'(clip(48'(w.im) - clip(c_im[C_W2AM], 20), 20));
+    st9_new.w1m.re = 20'(c_out[c_engine(C_W1M)][0]);
+    st9_new.w1m.im = 20'(c_out[c_engine(C_W1M)][1]);
+    st9_new.t2m.re = 20'(c_out[c_engine(C_W2AM)][0]);
+    st9_new.t2m.im = 20'(c_out[c_engine(C_W2AM)][1]);
     st9_new.r1 = recip;
 
-    f = front_q[hop(10, 0)];
-    st10_new.w1e.re = 20'(clip(48'(f.e1.re) - clip(c_re[C_W1E], 20), 20));
-    st10_new.w1e.im = 20'(clip(48'(f.e1.im) - clip(c_im[C_W1E], 20), 20));
-    st10_new.t2e.re = 20'(clip(48'(f.e2.re) - clip(c_re[C_W2AE], 20), 20));
-    st10_new.t2e.im = 20'(clip(48'(f.e2.im) - clip(c_im[C_W2AE], 20), 20));
-    st10_new.l21.re = 18'(clip(d_out[D_L21][0], 18));
-    st10_new.l21.im = 18'(clip(d_out[D_L21][1], 18));
+    st10_new.w1e.re = 20'(c_out[c_engine(C_W1E)][0]);
+    st10_new.w1e.im = 20'(c_out[c_engine(C_W1E)][1]);
+    st10_new.t2e.re = 20'(c_out[c_engine(C_W2AE)][0]);
+    st10_new.t2e.im = 20'(c_out[c_engine(C_W2AE)][1]);
+    st10_new.l21.re = d_clip[d_engine(D_L21)][0];
+    st10_new.l21.im = d_clip[d_engine(D_L21)][1];
 
-    st11_new.r01 = ratio(d_out[D_R1][0]);
-    st11_new.r11 = ratio(d_out[D_R1][1]);
+    st11_new.r01 = d_ratio[d_engine(D_R1)][0];
+    st11_new.r11 = d_ratio[d_engine(D_R1)][1];
 
     // third pivot
-    st12_new.e2b = 24'(48'(st8_q[hop(12, 8)].e2) - c_re[C_D2B]);
+    st12_new.e2b = 24'(c_out[c_engine(C_D2B)][0]);
     pivot2 = clamp_pivot(48'(st12_q[hop(13, 12)].e2b));
 
     // forward solve, second column
-    w = st9_q[hop(13, 9)].t2m;
-    st13_new.w2m.re = 20'(clip(48'(w.re) - clip(c_re[C_W2BM], 20), 20));
-    st13_new.w2m.im = 20'(clip(48'(w.im) - clip(c_im[C_W2BM], 20), 20));
+    st13_new.w2m.re = 20'(c_out[c_engine(C_W2BM)][0]);
+    st13_new.w2m.im = 20'(c_out[c_engine(C_W2BM)][1]);
 
-    w = st10_q[hop(14, 10)].t2e;
-    st14_new.w2e.re = 20'(clip(48'(w.re) - clip(c_re[C_W2BE], 20), 20));
-    st14_new.w2e.im = 20'(clip(48'(w.im) - clip(c_im[C_W2BE], 20), 20));
-    st14_new.s1e.re = 18'(clip(d_out[D_S1E][0], 18));
-    st14_new.s1e.im = 18'(clip(d_out[D_S1E][1], 18));
+    st14_new.w2e.re = 20'(c_out[c_engine(C_W2BE)][0]);
+    st14_new.w2e.im = 20'(c_out[c_engine(C_W2BE)][1]);
+    st14_new.s1e.re = d_clip[d_engine(D_S1E)][0];
+    st14_new.s1e.im = d_clip[d_engine(D_S1E)][1];
 
     // inverse diagonal factors
-    st15_new.k20.re = 18'(clip(clip(c_re[C_K20T], 18) - 48'(st5_q[hop(15, 5)].l20.re), 18));
-    st15_new.k20.im = 18'(clip(clip(c_im[C_K20T], 18) - 48'(st5_q[hop(15, 5)].l20.im), 18));
-    st15_new.n10 = 22'(c_re[C_N10]);
+    st15_new.k20.re = 18'(c_out[c_engine(C_K20T)][0]);
+    st15_new.k20.im = 18'(c_out[c_engine(C_K20T)][1]);
+    st15_new.n10 = 22'(c_out[c_engine(C_N10)][0]);
 
-    st16_new.n21 = 22'(c_re[C_N21]);
-    st16_new.s1m.re = 18'(clip(d_out[D_S1M][0], 18));
-    st16_new.s1m.im = 18'(clip(d_out[D_S1M][1], 18));
+    st16_new.n21 = 22'(c_out[c_engine(C_N21)][0]);
+    st16_new.s1m.re = d_clip[d_engine(D_S1M)][0];
+    st16_new.s1m.im = d_clip[d_engine(D_S1M)][1];
     st16_new.r2 = recip;
 
-    st17_new.nk20 = 22'(c_re[C_NK20]);
-    st17_new.x2m.re = 18'(clip(d_out[D_S2M][0], 18));
-    st17_new.x2m.im = 18'(clip(d_out[D_S2M][1], 18));
-    st17_new.r02 = ratio(d_out[D_R2A][0]);
-    st17_new.r12 = ratio(d_out[D_R2A][1]);
+    st17_new.nk20 = 22'(c_out[c_engine(C_NK20)][0]);
+    st17_new.x2m.re = d_clip[d_engine(D_S2M)][0];
+    st17_new.x2m.im = d_clip[d_engine(D_S2M)][1];
+    st17_new.r02 = d_ratio[d_engine(D_R2A)][0];
+    st17_new.r12 = d_ratio[d_engine(D_R2A)][1];
 
-    st18_new.x2e.re = 18'(clip(d_out[D_S2E][0], 18));
-    st18_new.x2e.im = 18'(clip(d_out[D_S2E][1], 18));
-    st18_new.t2 = 24'(p_out[P_PB][0]);
+    st18_new.x2e.re = d_clip[d_engine(D_S2E)][0];
+    st18_new.x2e.im = d_clip[d_engine(D_S2E)][1];
+    st18_new.t2 = 24'(round_sum(p_out[P_PB][0], 48'sd0, 1'b1, 14));
 
     // back substitution
-    rounded.re = 18'(clip(c_re[C_X1M], 18));
-    rounded.im = 18'(clip(c_im[C_X1M], 18));
-    st19_new.x1m.re = 18'(clip(48'(st16_q[hop(19, 16)].s1m.re) - 48'(rounded.re), 18));
-    st19_new.x1m.im = 18'(clip(48'(st16_q[hop(19, 16)].s1m.im) - 48'(rounded.im), 18));
-    st19_new.bm.re = 18'(clip(c_re[C_X0BM], 18));
-    st19_new.bm.im = 18'(clip(c_im[C_X0BM], 18));
-    st19_new.r00 = ratio(d_out[D_R2B][0]);
-    st19_new.qc2 = gain_limit(25'(ratio(d_out[D_R2B][1])));
-    st19_new.qc1 = gain_limit(25'(st11_q[hop(19, 11)].r11) + 25'(p_out[P_PA][0]));
-    st19_new.t3 = 24'(p_out[P_PA][1]);
+    st19_new.x1m.re = 18'(c_out[c_engine(C_X1M)][0]);
+    st19_new.x1m.im = 18'(c_out[c_engine(C_X1M)][1]);
+    st19_new.bm.re = 18'(c_out[c_engine(C_X0BM)][0]);
+    st19_new.bm.im = 18'(c_out[c_engine(C_X0BM)][1]);
+    st19_new.r00 = d_ratio[d_engine(D_R2B)][0];
+    st19_new.qc2 = gain_limit(25'(d_ratio[d_engine(D_R2B)][1]));
+    st19_new.qc1 = gain_limit(25'(plus_round(48'(st11_q[hop(19, 11)].r11), p_out[P_PA][0], 14)));
+    st19_new.t3 = 24'(round_sum(p_out[P_PA][1], 48'sd0, 1'b1, 14));
 
-    rounded.re = 18'(clip(c_re[C_X1E], 18));
-    rounded.im = 18'(clip(c_im[C_X1E], 18));
-    st20_new.x1e.re = 18'(clip(48'(st14_q[hop(20, 14)].s1e.re) - 48'(rounded.re), 18));
-    st20_new.x1e.im = 18'(clip(48'(st14_q[hop(20, 14)].s1e.im) - 48'(rounded.im), 18));
+    st20_new.x1e.re = 18'(c_out[c_engine(C_X1E)][0]);
+    st20_new.x1e.im = 18'(c_out[c_engine(C_X1E)][1]);
     st20_new.qc0 = gain_limit(25'(st19_q[hop(20, 19)].r00) + 25'(st18_q[hop(20, 18)].t2) + 25'(st19_q[hop(20, 19)].t3));
 
-    rounded.re = 18'(clip(c_re[C_X0AM], 18));
-    rounded.im = 18'(clip(c_im[C_X0AM], 18));
-    st21_new.um.re = 18'(clip(48'(st8_q[hop(21, 8)].s0m.re) - 48'(rounded.re), 18));
-    st21_new.um.im = 18'(clip(48'(st8_q[hop(21, 8)].s0m.im) - 48'(rounded.im), 18));
-    st21_new.be.re = 18'(clip(c_re[C_X0BE], 18));
-    st21_new.be.im = 18'(clip(c_im[C_X0BE], 18));
-    st21_new.off1.re = 16'(p_out[P_OFF1][0]);
-    st21_new.off1.im = 16'(p_out[P_OFF1][1]);
+    st21_new.um.re = 18'(c_out[c_engine(C_X0AM)][0]);
+    st21_new.um.im = 18'(c_out[c_engine(C_X0AM)][1]);
+    st21_new.be.re = 18'(c_out[c_engine(C_X0BE)][0]);
+    st21_new.be.im = 18'(c_out[c_engine(C_X0BE)][1]);
+    st21_new.off1.re = 16'(round_sum(p_out[P_OFF1][0], 48'sd0, 1'b1, 10));
+    st21_new.off1.im = 16'(round_sum(p_out[P_OFF1][1], 48'sd0, 1'b1, 10));
 
-    rounded.re = 18'(clip(c_re[C_X0AE], 18));
-    rounded.im = 18'(clip(c_im[C_X0AE], 18));
-    st22_new.ue.re = 18'(clip(48'(st7_q[hop(22, 7)].s0e.re) - 48'(rounded.re), 18));
-    st22_new.ue.im = 18'(clip(48'(st7_q[hop(22, 7)].s0e.im) - 48'(rounded.im), 18));
-    st22_new.off0.re = 16'(p_out[P_OFF0][0]);
-    st22_new.off0.im = 16'(p_out[P_OFF0][1]);
+    st22_new.ue.re = 18'(c_out[c_engine(C_X0AE)][0]);
+    st22_new.ue.im = 18'(c_out[c_engine(C_X0AE)][1]);
+    st22_new.off0.re = 16'(round_sum(p_out[P_OFF0][0], 48'sd0, 1'b1, 10));
+    st22_new.off0.im = 16'(round_sum(p_out[P_OFF0][1], 48'sd0, 1'b1, 10));
   end
 
   // OUTPUT REGISTERS
-  c16_t        f_new [3];
-  c16_t        c_new [3];
+  c16_t [2:0]  f_new;
+  c16_t [2:0]  c_new;
   logic [14:0] qc [3];
 
   always_comb begin
@@ -1264,7 +1503,6 @@ module mdet_inversion #(
     st20_t d;
     st21_t g;
     st22_t k;
-    c18_t  x0m;
 
     a = st17_q[hop(23, 17)];
     b = st18_q[hop(23, 18)];
@@ -1273,17 +1511,29 @@ module mdet_inversion #(
     g = st21_q[hop(23, 21)];
     k = st22_q[hop(23, 22)];
 
-    x0m.re = 18'(clip(48'(g.um.re) - 48'(c.bm.re), 18));
-    x0m.im = 18'(clip(48'(g.um.im) - 48'(c.bm.im), 18));
-    f_new[0].re = 16'(clip(48'(x0m.re) - 48'(k.off0.re), 16));
-    f_new[0].im = 16'(clip(48'(x0m.im) - 48'(k.off0.im), 16));
+    // x0 = clip(um - bm, 18) feeds f0 through a second saturation, selected as in less_clipped
+    if (fits(48'(g.um.re) - 48'(c.bm.re), 18)) begin
+      f_new[0].re = 16'(clip(48'(g.um.re) - 48'(c.bm.re) - 48'(k.off0.re), 16));
+    end else if (g.um.re < c.bm.re) begin
+      f_new[0].re = 16'(clip(-48'sd131072 - 48'(k.off0.re), 16));
+    end else begin
+      f_new[0].re = 16'(clip(48'sd131071 - 48'(k.off0.re), 16));
+    end
+    if (fits(48'(g.um.im) - 48'(c.bm.im), 18)) begin
+      f_new[0].im = 16'(clip(48'(g.um.im) - 48'(c.bm.im) - 48'(k.off0.im), 16));
+    end else if (g.um.im < c.bm.im) begin
+      f_new[0].im = 16'(clip(-48'sd131072 - 48'(k.off0.im), 16));
+    end else begin
+      f_new[0].im = 16'(clip(48'sd131071 - 48'(k.off0.im), 16));
+    end
     f_new[1].re = 16'(clip(48'(c.x1m.re) - 48'(g.off1.re), 16));
     f_new[1].im = 16'(clip(48'(c.x1m.im) - 48'(g.off1.im), 16));
-    f_new[2].re = 16'(clip(48'(a.x2m.re) - p_out[P_OFF2][0], 16));
-    f_new[2].im = 16'(clip(48'(a.x2m.im) - p_out[P_OFF2][1], 16));
+    f_new[2].re = 16'(clip(less_round(48'(a.x2m.re), p_out[P_OFF2][0], 48'sd0, 1'b1, 10), 16));
+    f_new[2].im = 16'(clip(less_round(48'(a.x2m.im), p_out[P_OFF2][1], 48'sd0, 1'b1, 10), 16));
 
-    c_new[0].re = 16'(clip(clip(48'(k.ue.re) - 48'(g.be.re), 18), 16));
-    c_new[0].im = 16'(clip(clip(48'(k.ue.im) - 48'(g.be.im), 18), 16));
+    // Nested saturations of one difference reduce to the narrower one.
+    c_new[0].re = 16'(clip(48'(k.ue.re) - 48'(g.be.re), 16));
+    c_new[0].im = 16'(clip(48'(k.ue.im) - 48'(g.be.im), 16));
     c_new[1].re = 16'(clip(48'(d.x1e.re), 16));
     c_new[1].im = 16'(clip(48'(d.x1e.im), 16));
     c_new[2].re = 16'(clip(48'(b.x2e.re), 16));
