@@ -301,8 +301,11 @@ module mdet_llr_gen #(
     logic signed [30:0] energy_shifted;
     metric_t            weighted;
     metric_t            scale_operand;
-    logic signed [45:0] scale_product;
-    logic signed [21:0] scale_shifted;
+    logic signed [31:0] scale_product;
+    logic signed [7:0]  scale_shifted;
+    logic [28:15]       operand_wide;
+    logic [28:15]       scale_wide;
+    logic               scale_large;
     logic [5:0]         value;
 
     always_comb begin
@@ -332,13 +335,25 @@ module mdet_llr_gen #(
         weighted <= energy_shifted[METRIC_W-1:0];
     end
 
+    // Scale product kept to its low 32 bits. When the operand needs n signed bits and
+    // the scale m bits with n + m >= 31, the product is at least 2^29 in magnitude and the
+    // result saturates by the operand's sign; otherwise it is below 2^30 and fits.
+    assign scale_operand = stage_valid[2] ? difference[e] : weighted;
+
+    for (genvar k = 15; k <= 28; k++) begin : g_width
+      assign operand_wide[k] = scale_operand[28:k-1] != {(30 - k){scale_operand[28]}};
+      assign scale_wide[k] = scale[15:30-k] != '0;
+    end
+
     always_comb begin
-      scale_operand = stage_valid[2] ? difference[e] : weighted;
-      scale_product = scale_operand * $signed({1'b0, scale}) + 46'sd8388608;
-      scale_shifted = scale_product[45:24];
-      if (scale_shifted > 22'sd31)
+      scale_large = |(operand_wide & scale_wide);
+      scale_product = scale_operand * $signed({1'b0, scale}) + 32'sd8388608;
+      scale_shifted = scale_product[31:24];
+      if (scale_large)
+        value = scale_operand[28] ? 6'h20 : 6'd31;
+      else if (scale_shifted > 8'sd31)
         value = 6'd31;
-      else if (scale_shifted < -22'sd32)
+      else if (scale_shifted < -8'sd32)
         value = 6'h20;
       else
         value = scale_shifted[5:0];
