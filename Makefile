@@ -86,7 +86,7 @@ early: global
 	signoff run signoff/mdet.toml --early $(BUILD)/6_global.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 check_global: global
-	PLACED_DB=$(BUILD)/6_global.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_STAGE=global PLACED_DB=$(BUILD)/6_global.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 unit:
 	bash tests/unit/front/run.sh

@@ -76,3 +76,70 @@ before the RTL was written. The table keeps the result. The last column names th
 
 The cell area estimate of the plan was also raised from 6,000 to 7,000 um2, since some 10,000
 scan flops take 3,600 um2. The outline is computed from the first synthesis.
+
+Changed plan
+------------
+
+After the first synthesis the changed plan (the specification and the port note, with the
+inversion started after the Gram unit, the hard-layer LLRs scaled by ``G_kk``, the Gram write
+window and about 210,000 cells) was reviewed again by a reader who had only the requirements and
+those two documents. The findings below are numbered on from the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 8
+     - ``L = 1`` is the one setting that shrinks the Gram, inversion and lane logic, but it is
+       dropped: 1 + 3 + 17 + 24 + 20 + 2 + 6 + 1 = 74 cycles against the limit of 64. Starting
+       the inversion after the matched filter alone still leaves 74 on REs that compute their
+       Gram.
+     - high
+     - Open. The fix is to start the pivot chain from the Gram words (memory words from cycle 4,
+       or the Gram unit's entries in pivot order), with only the solves waiting for ``z``. Until
+       then ``L = 2`` is the build.
+     - ``workload`` measures 58 cycles at ``L = 2``. ``L = 1`` is not built.
+   * - 9
+     - ``LLR_SCALE`` has 16 bits, so ``2^24 / N`` fits only for ``N`` of 256 Gram units or more
+       (about 9 dB). At 20 dB, with 12-bit samples backed off 12 dB, ``N`` is about 20 and the
+       needed scale is 818,000. Every LLR comes out 12.5 times too small, and a 5-nat bit reads 0.
+     - high
+     - Open. The fix is to divide by ``2^16`` in place of ``2^24`` (or to widen the register),
+       in the model, the LLR generator and the vectors, with a bench case at ``N`` of 32 or less.
+     - none yet
+   * - 10
+     - Scaling the hard-layer LLRs by ``G_kk`` is right only for orthogonal columns. With
+       ``G11 = G22 = 200``, ``G12 = 190`` and ``N = 20`` in pass 0, the post-MMSE scale is 21.3
+       and the plan's is 200, so the LLRs are about nine times too large and saturate on wrong
+       bits. The bench cannot see it, since the model has the same formula.
+     - medium
+     - Open. The fix is to scale by ``mu_k / [A^-1]_kk``, which is ``rho_k mu_k / q_k``, from
+       terms the inversion already forms.
+     - none yet
+   * - 11
+     - A Gram entry computed by a pass-0 symbol-0 RE lands two slots later, so an RE of the same
+       subcarrier issued in the next slot reads the old entry, or an unwritten one after power-up.
+       The port note did not say so.
+     - low
+     - The port note now states the window and that an unwritten entry is undefined.
+     - ``review`` issues an RE in the slot right after the RE that computes its subcarrier's
+       Gram, and a later pass reads the new entry
+   * - 12
+     - A one-RE window B between two windows on bank 0 could let window C issue on bank 0 while
+       window A's channel is still stored, and three settings sets would be needed.
+     - low
+     - The RTL admits a new window only on a bank that is not in use, and clears the bank's
+       count when its window retires. The port note now states the rule.
+     - none yet: the bench has no one-RE window
+   * - 13
+     - The port note gave the stale-prior variance as 1 and the specification as 10, so a bench
+       written from the port note fails every stale case.
+     - low
+     - The port note now gives variance 10 on the integer symbol grid.
+     - ``passes`` (late priors)
+

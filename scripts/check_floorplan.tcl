@@ -84,11 +84,23 @@ report [expr {100.0 * $slvt / $cells <= 28.0}] slvt_share [format "%.1f%% of %d 
 report [expr {$dff_q == 0 && $plain_flops == 0}] scan_flops "$dff_q DFFHQx4, $plain_flops flops without scan"
 
 # NOTCH KEEP-OUT
+# After global placement, before legalization, a standard cell may still overlap the
+# notch. It cannot stay there, since the notch has no rows, so at that stage such cells
+# are counted and printed but do not fail the check. Macros never may.
+set global_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"}]
 set inside {}
+set unlegalized 0
 foreach inst [$block getInsts] {
     if {[intersects [$inst getBBox] [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] [$die xMax] [$die yMax]]} {
+        if {$global_stage && ![[$inst getMaster] isBlock]} {
+            incr unlegalized
+            continue
+        }
         lappend inside "cell [$inst getName]"
     }
+}
+if {$unlegalized} {
+    puts "note: $unlegalized standard cells overlap the notch before legalization"
 }
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {

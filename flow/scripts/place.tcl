@@ -14,6 +14,7 @@ set_dont_touch [get_nets scan_en]
 estimate_parasitics -placement
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_touch [get_nets scan_en]
 build_enable_tree scan_en 24 BUFx4_ASAP7_75t_R
 
 # DETAIL PLACEMENT
