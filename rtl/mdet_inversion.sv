@@ -50,7 +50,7 @@ module mdet_inversion #(
   //   S2E   17         w2 enum / r2                   2 1 0
   //   R2B   18         rho0 / r0, rho2 / r2           2 1 0
   //
-  //   complex          four products, a b or conj(a) b, rounded by 14 (RHSM by 6)
+  //   complex          three products, a b or conj(a) b, rounded by 14 (RHSM by 6)
   //   RHSM0 1          rho0 mean0                     0 0 0
   //   RHSM2 3          rho2 mean2                     1 0 0
   //   D1T   5          conj(l10) a10                  1 0 0
@@ -84,7 +84,7 @@ module mdet_inversion #(
   //
   //   engines          LANES 4   LANES 2   LANES 1
   //   divider          3         2         2          two 20 x 11 multipliers each
-  //   complex          6         3         2          four 19 x 20 multipliers each
+  //   complex          6         3         2          three multipliers each (20 x 20, 19 x 21, 19 x 21)
   //   product          2         1         1          two 23 x 16 multipliers each
 
   // TYPES

@@ -79,8 +79,9 @@ LVT SS libraries (unit counts, not the flow's):
      - 22,204
      - three-multiplication products, operand selection once per antenna
    * - LLR generator
-     - see ``r03``
-     -
-     -
+     - 36,086
+     - not measured
+     - scale products cut to their low 32 bits with a saturation detector; one multiplier alone
+       fell from 2,441 to 1,760 cells, and the unit's count did not finish in time
 
 The outline follows the cell area, so it grew with it: ``r02`` has the floorplan.
