@@ -251,10 +251,21 @@ report [expr {$found == 7 && [llength $wrong] == 0}] macro_orientation \
     "$found macros[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ", pins toward the logic"}]"
 
 # SCAN CHAINS
+# The clock port behind each clock net is remembered, since a gated clock net has
+# some 13,000 pins and every flop on it would walk them again.
+array set clock_port_of_net {}
 proc clock_port {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set key [$net getName]
+    if {![info exists ::clock_port_of_net($key)]} {
+        set ::clock_port_of_net($key) [trace_clock_port $net]
+    }
+    return $::clock_port_of_net($key)
+}
+
+proc trace_clock_port {net} {
     for {set depth 0} {$depth < 20} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set driver ""
         foreach candidate [$net getITerms] {
@@ -265,6 +276,8 @@ proc clock_port {iterm} {
         set iterm [$inst findITerm CLK]
         if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
         if {$iterm eq "NULL"} { return "" }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
     }
     return ""
 }
