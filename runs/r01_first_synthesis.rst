@@ -84,4 +84,37 @@ LVT SS libraries (unit counts, not the flow's):
      - scale products cut to their low 32 bits with a saturation detector; one multiplier alone
        fell from 2,441 to 1,760 cells, and the unit's count did not finish in time
 
+After these cuts, ORFS flat synthesis (the same settings as above, 20 December) gave for each
+``L`` (RTL of ``4f93468``; the ``L`` = 1 and 4 runs used ``28709ad``, which changes only a
+comment):
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Cells
+     - Cell area (um2)
+     - Flip-flops
+     - Latency (cycles)
+   * - 1
+     - 155,116
+     - 18,959
+     - 13,944
+     - 74
+   * - 2
+     - 193,612
+     - 23,971
+     - 16,350
+     - 58
+   * - 4
+     - 293,875
+     - 36,001
+     - 22,450
+     - 50
+
+``L = 1`` comes nearest the estimate but misses the 64-cycle latency, so we build ``L = 2``.
+Every setting is three to six times the estimate, so the cut has to come from the arithmetic
+and its pipelining, not from ``L``. The latencies are the bench's (``L = 1`` and 4 on bench
+builds of ``15bd856``).
+
 The outline follows the cell area, so it grew with it: ``r02`` has the floorplan.

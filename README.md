@@ -21,7 +21,7 @@ with the flow of `1830d7d`, in the runs named in the last column.
 | Bit-exact against the model | every LLR | 7 runs pass, 0 mismatches | `runs/r04` |
 | Coverage | 90% lines and branches | passes | `runs/r04` |
 | Mutants | 26 of 30, 14 of 20 | passes, 4 survivors argued equivalent | `runs/r04` |
-| Cells | about 50,000 (ceiling 100,000) | 193,612 (16,350 flops) | `runs/r01`, `runs/r02` |
+| Cells | about 50,000 (ceiling 100,000) | 193,612 at `L = 2` (155,116 at `L = 1`, 293,875 at `L = 4`) | `runs/r01` |
 | Outline | box 1.6:1, notch 40% by 45% | die 238.84 x 382.05 um, notch from (143.32, 210.06) | `runs/r02` |
 | Utilization over the L | 53% | 53.02% at the floorplan | `runs/r02` |
 | SLVT share | at most 28% of cells | 18.5% of placed cells | `runs/r02` |
