@@ -64,7 +64,9 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=settings",
-      "+test=review"
+      "+test=review",
+      "+test=banks",
+      "+test=commits"
     ]
   },
   "spec": "doc/spec.rst",

@@ -133,6 +133,9 @@ class Case:
         self.barrier = 0
         self.last_bad_beat = 0
         self.commit_pending = False
+        self.commit_bank = None
+        self.last_prior_bank = 0
+        self.window_waits_commit = True
         self.unsettled = None
         self.replay = {}
         self.figures = {"llrs": [], "stale": 0, "used": 0}
@@ -142,7 +145,8 @@ class Case:
         self.loads = []
         self.load_start = []
         self.beats = 0
-        self.committed = settings(0, 0, 0)
+        self.pending = [None, None]   # settings held in the core for the next window of each bank
+        self.assigned = 0             # windows since the core reset that have a commit
         self.window = None
         self.windows = 0
         self.expected = 0
@@ -219,15 +223,17 @@ class Case:
 
         # window start
         if self.window is None or bank != self.window["bank"]:
-            assert self.committed is not None, "window starts on settings that may or may not be applied"
+            assert self.pending[bank] is not None, "window starts without its own applied settings"
             index = self.windows
             assert index % 2 == bank and index < len(self.loads), "bank outside the load order"
-            self.wait("smp", "cfg", self.last_commit)
+            if self.window_waits_commit:
+                self.wait("smp", "cfg", self.last_commit)
             if index >= 2:
                 # The bank is in use by an older window until it retires, so the sample waits for the
                 # first beat of its own load to make the bank state unambiguous.
                 self.wait("smp", "chn", self.load_start[index] + 1)
-            self.window = {"bank": bank, "settings": dict(self.committed), "load": index, "first": position}
+            self.window = {"bank": bank, "settings": self.pending[bank], "load": index, "first": position}
+            self.pending[bank] = None
             self.windows += 1
             self.expected = 0
         self.wait("smp", "cfg", self.barrier)
@@ -265,7 +271,7 @@ class Case:
         priors = [[0] * 4 for _ in range(4)]
         use_priors = False
         if pass_number == 0:
-            self.prior_memory[re] = (0, 0)
+            self.prior_memory[re] = (0, 0, 0)
             self.note(("prior", re), None)
         else:
             entry = self.prior_memory[re]
@@ -274,7 +280,7 @@ class Case:
                 self.wait("smp", "pri", self.last_prior[re])
             elif re in self.last_prior:
                 self.wait("smp", "pri", self.last_prior[re] + 1)
-            use_priors = entry[0] == pass_number
+            use_priors = entry[0] == pass_number and entry[2] == bank
             if use_priors:
                 priors = model.unpack_priors(entry[1])
                 self.figures["used"] += 1
@@ -292,9 +298,11 @@ class Case:
 
     # PRIOR PORT
 
-    def prior(self, re, pass_number, priors, paired=False, late=False):
+    def prior(self, re, pass_number, priors, paired=False, late=False, bank=None):
         """Queues a prior; paired sends it in the same cycle as the next sample, late after it."""
         assert 1 <= pass_number < 16
+        if bank is None:
+            bank = self.window["bank"] if self.window is not None else 0
         if re in self.last_sample:
             self.wait("pri", "smp", self.last_sample[re] + 1)
         pair = -1
@@ -302,18 +310,19 @@ class Case:
             self.idle("pri", PRIOR_DRAIN)
             pair = self.position["smp"]
         word = model.pack_priors(priors)
-        tag = (pass_number << 11) | re
+        tag = (bank << 15) | (pass_number << 11) | re
         if not late:
-            self.prior_memory[re] = (pass_number, word)
+            self.prior_memory[re] = (pass_number, word, bank)
             self.note(("prior", re), None)
         self.last_prior[re] = self.position["pri"]
+        self.last_prior_bank = bank
         self.emit("pri", f"{tag:04x}", f"{word:016x}", pair)
         return word
 
-    def late_prior(self, re, pass_number, priors):
+    def late_prior(self, re, pass_number, priors, bank=None):
         """A prior sent after its sample: it lands in the memory for no one."""
-        self.prior(re, pass_number, priors, late=True)
-        self.prior_memory[re] = (pass_number, model.pack_priors(priors))
+        self.prior(re, pass_number, priors, late=True, bank=bank)
+        self.prior_memory[re] = (pass_number, model.pack_priors(priors), self.last_prior_bank)
         self.note(("prior", re), None)
 
     # REGISTER PORT
@@ -339,8 +348,8 @@ class Case:
     def capability(self):
         self.emit("cfg", "cap")
 
-    def commit(self, new=None, quiet=False, poll=True):
-        """Writes the settings (if any) and COMMIT; quiet first lets every counted event settle."""
+    def commit(self, new=None, quiet=False, poll=True, bank=None):
+        """Writes the settings (if any) and COMMIT for the next window without settings, or for the bank given."""
         if self.window is not None:
             self.wait("cfg", "smp", self.window["first"] + 1)
         if quiet:
@@ -349,9 +358,13 @@ class Case:
         if new is not None:
             for name in ("enum_layer", "noise_var", "llr_scale"):
                 self.write(name, new[name])
-        self.write("commit", 1 if new is not None else 0)
+        if new is not None and bank is None:
+            bank = self.assigned % 2
+            self.assigned += 1
+        self.write("commit", 1 | bank << 1 if new is not None else 0)
         if new is not None:
-            self.committed = dict(self.registers)
+            self.pending[bank] = dict(self.registers)
+        self.commit_bank = bank
         self.copies = list(self.counters) if quiet else [None, None, None]
         self.commit_pending = True
         if poll:
@@ -412,7 +425,10 @@ class Case:
             self.registers[name] = 0
         self.copies = [0, 0, 0]
         if self.commit_pending:
-            self.committed = None
+            # The core may or may not have applied the cut commit, so the bank needs a new one.
+            if self.commit_bank is not None:
+                self.pending[self.commit_bank] = None
+                self.assigned -= 1
             self.commit_pending = False
 
     # OUTPUT
@@ -503,6 +519,7 @@ def finish(case):
 
 NOISE = 50
 SCALE = 0xE000
+CUT_HOLD = 24   # core cycles of a register reset that cuts a waiting commit
 
 
 def workload():
@@ -638,7 +655,7 @@ def core_reset():
     # COMMIT write arrives and that write must be dropped.
     def during():
         case.read("stale_priors", before[0])
-        case.commit(applied, poll=False)
+        case.commit(applied, poll=False, bank=0)
         case.write("enum_layer", ignored["enum_layer"])
         case.write("llr_scale", ignored["llr_scale"])
         case.write("commit", 1)
@@ -646,7 +663,8 @@ def core_reset():
 
     case.core_reset(case.position["smp"] - 40, hold=60, during=during)
     case.poll()
-    case.committed = dict(applied)
+    case.pending[0] = dict(applied)
+    case.assigned = 1
     case.copies = [0, 0, 0]
     for name in COUNTER_NAMES:
         case.read(name)
@@ -790,6 +808,105 @@ def review():
     return case
 
 
+def banks():
+    case = Case("banks", 8, 60000)
+    rng = case.rng
+    plan = [
+        settings(2, NOISE, SCALE),
+        settings(0, NOISE + 10, SCALE - 0x800),
+        settings(3, 30, 0x9000),
+        settings(1, NOISE, 0x7000),
+        settings(2, 70, 0xB000),
+    ]
+    start(case, plan[0])
+    case.llr_ready(100)
+    for index in range(5):
+        case.load(channel_set(rng, sigma=[100, 80, 120, 90, 110][index]))
+
+    # Both banks are loaded before the first sample, and the third load is offered for bank 0 while
+    # window 0 has not issued yet. Bank 0 must stay closed until window 0 retires.
+    case.wait("smp", "chn", 2 * BEATS_PER_LOAD)
+    case.idle("smp", 300)
+    pass_zero(case, 0, 128)
+    iterated_pass(case, 0, 1, rng.sample(range(1, 64), 31) + [0], lead=3, missing=(0,))
+
+    # window 1: window 0's prior for RE 0 arrives after window 1 rewrote the entry with pass 0
+    case.commit(plan[1])
+    pass_zero(case, 1, 64)
+    case.late_prior(0, 1, decoder_priors(rng, case.stimulus(0, 0)[1]), bank=0)
+    iterated_pass(case, 1, 1, [0] + rng.sample(range(1, 64), 23), lead=2, missing=(0,))
+
+    # window 2 on bank 0, a one-RE window 3 on bank 1, and window 4 on bank 0 right behind it
+    case.commit(plan[2])
+    pass_zero(case, 0, 40)
+    iterated_pass(case, 0, 1, rng.sample(range(40), 16), lead=3)
+    case.commit(plan[3])
+    case.sample(0, 0, 1)
+    case.commit(plan[4])
+    pass_zero(case, 0, 40)
+    iterated_pass(case, 0, 2, rng.sample(range(40), 16), lead=3)
+    finish(case)
+    return case
+
+
+def commits():
+    case = Case("commits", 9, 60000)
+    rng = case.rng
+    plan = [
+        settings(0, NOISE, SCALE),
+        settings(2, NOISE + 30, SCALE - 0x1000),
+        settings(1, 40, 0xA000),
+        settings(3, NOISE, 0x6000),
+        settings(0, 90, 0xC000),
+    ]
+    start(case, plan[0])
+    case.llr_ready(100)
+    for index in range(4):
+        case.load(channel_set(rng))
+    pass_zero(case, 0, 48)
+    iterated_pass(case, 0, 1, rng.sample(range(48), 24), lead=3)
+    case.window_waits_commit = False
+
+    # Window 1's commit starts only after window 0's last sample, and window 1's first sample is offered
+    # at once, so it must wait at the port for its own settings.
+    case.wait("cfg", "smp", case.position["smp"])
+    case.commit(plan[1])
+    pass_zero(case, 1, 48)
+
+    # windows 2 and 3 are committed back to back before window 2's first sample
+    case.commit(plan[2])
+    case.commit(plan[3], poll=False)
+    case.wait("smp", "cfg", case.position["cfg"])
+    case.poll()
+    pass_zero(case, 0, 48)
+    iterated_pass(case, 0, 1, rng.sample(range(48), 16), lead=3)
+    pass_zero(case, 1, 48)
+
+    # a core reset alone after a completed commit empties both sets, so the next window waits for a new one
+    case.commit(plan[4])
+    case.mark_stable()
+    case.core_reset(case.position["smp"], hold=3)
+    case.wait("cfg", "ctl", case.position["ctl"])
+    case.load(channel_set(rng))
+    case.load(channel_set(rng))
+    case.load(channel_set(rng))
+    case.commit(plan[2])
+    pass_zero(case, 0, 48)
+    iterated_pass(case, 0, 1, rng.sample(range(48), 16), lead=3)
+    case.commit(plan[0])
+    pass_zero(case, 1, 48)
+
+    # A register reset cuts the commit for window 2, which waits for window 0 to retire. The commit is
+    # repeated, so window 2 must run with these settings whether the core took the cut one or not.
+    case.commit(plan[3], poll=False)
+    case.cfg_reset(after=case.position["cfg"], hold=CUT_HOLD)
+    case.commit(plan[3], poll=False)
+    pass_zero(case, 0, 48)
+    for name in ("enum_layer", "noise_var", "llr_scale"):
+        case.read(name)
+    return case
+
+
 RUNS = {
     "workload": workload,
     "passes": passes,
@@ -798,6 +915,8 @@ RUNS = {
     "cfg_reset": cfg_reset,
     "settings": settings_switch,
     "review": review,
+    "banks": banks,
+    "commits": commits,
 }
 
 

@@ -67,6 +67,7 @@ module mdet #(
     // REGISTERS AND SETTINGS
     logic        commit_req;
     logic        commit_apply;
+    logic        commit_bank;
     logic [1:0]  commit_enum_layer;
     logic [15:0] commit_noise_var;
     logic [15:0] commit_llr_scale;
@@ -79,7 +80,10 @@ module mdet #(
     logic [15:0] channel_count;
     logic        window_start;
     logic        window_bank;
-    logic        select;
+    logic [1:0]  bank_in_use;
+    logic        retire;
+    logic        retire_bank;
+    logic [1:0]  settings_ready;
     logic [3:0]  window_enum_layer;
     logic [31:0] window_noise_var;
     logic [31:0] window_llr_scale;
@@ -97,6 +101,7 @@ module mdet #(
         .cfg_rdata         (cfg_rdata),
         .commit_req        (commit_req),
         .commit_apply      (commit_apply),
+        .commit_bank       (commit_bank),
         .commit_enum_layer (commit_enum_layer),
         .commit_noise_var  (commit_noise_var),
         .commit_llr_scale  (commit_llr_scale),
@@ -111,6 +116,7 @@ module mdet #(
         .reset             (core_reset),
         .commit_req        (commit_req),
         .commit_apply      (commit_apply),
+        .commit_bank       (commit_bank),
         .commit_enum_layer (commit_enum_layer),
         .commit_noise_var  (commit_noise_var),
         .commit_llr_scale  (commit_llr_scale),
@@ -121,20 +127,19 @@ module mdet #(
         .status_stale      (status_stale),
         .status_order      (status_order),
         .status_channel    (status_channel),
-        .window_start      (window_start),
-        .select            (select),
-        .window_enum_layer (window_enum_layer),
-        .window_noise_var  (window_noise_var),
-        .window_llr_scale  (window_llr_scale)
+        .bank_in_use       (bank_in_use),
+        .retire            (retire),
+        .retire_bank       (retire_bank),
+        .set_ready         (settings_ready),
+        .bank_enum_layer   (window_enum_layer),
+        .bank_noise_var    (window_noise_var),
+        .bank_llr_scale    (window_llr_scale)
     );
 
     // ISSUE
     logic [3:0]   phase;
     logic         credit_return;
     logic [15:0]  loaded_count;
-    logic [1:0]   bank_in_use;
-    logic         retire;
-    logic         retire_bank;
     logic         channel_read_enable;
     logic [7:0]   channel_read_address;
     logic [383:0] channel_read_data;
@@ -144,7 +149,7 @@ module mdet #(
     logic         prior_issue;
     logic [10:0]  prior_index;
     logic [3:0]   prior_pass;
-    logic [67:0]  prior_word;
+    logic [68:0]  prior_word;
     logic         start_valid;
     logic [16:0]  start_meta;
     logic [95:0]  start_samples;
@@ -170,7 +175,7 @@ module mdet #(
         .credit_return         (credit_return),
         .loaded_count          (loaded_count),
         .bank_in_use           (bank_in_use),
-        .select                (select),
+        .settings_ready        (settings_ready),
         .window_start          (window_start),
         .window_bank           (window_bank),
         .retire                (retire),

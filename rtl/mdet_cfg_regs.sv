@@ -16,6 +16,7 @@ module mdet_cfg_regs #(
     // COMMIT HANDSHAKE
     output logic        commit_req,
     output logic        commit_apply,
+    output logic        commit_bank,
     output logic [1:0]  commit_enum_layer,
     output logic [15:0] commit_noise_var,
     output logic [15:0] commit_llr_scale,
@@ -114,6 +115,7 @@ module mdet_cfg_regs #(
     always_ff @(posedge clk) begin
         if (write_access && cfg_addr == ADDR_COMMIT && !busy) begin
             commit_apply <= cfg_wdata[0];
+            commit_bank <= cfg_wdata[1];
             commit_enum_layer <= enum_layer_q;
             commit_noise_var <= noise_var_q;
             commit_llr_scale <= llr_scale_q;

@@ -1,4 +1,4 @@
-// Core side of the commit handshake, the committed settings and the two window settings sets.
+// Core side of the commit handshake and one settings set for each channel bank.
 module mdet_core_settings (
     input  logic        clk,
     input  logic        reset,
@@ -6,6 +6,7 @@ module mdet_core_settings (
     // COMMIT HANDSHAKE
     input  logic        commit_req,
     input  logic        commit_apply,
+    input  logic        commit_bank,
     input  logic [1:0]  commit_enum_layer,
     input  logic [15:0] commit_noise_var,
     input  logic [15:0] commit_llr_scale,
@@ -19,24 +20,26 @@ module mdet_core_settings (
     output logic [15:0] status_order,
     output logic [15:0] status_channel,
 
-    // WINDOW SETTINGS
-    input  logic        window_start,
-    output logic        select,
-    output logic [3:0]  window_enum_layer,  // set s at [2s +: 2]
-    output logic [31:0] window_noise_var,   // set s at [16s +: 16]
-    output logic [31:0] window_llr_scale    // set s at [16s +: 16]
+    // BANK SETS
+    input  logic [1:0]  bank_in_use,
+    input  logic        retire,
+    input  logic        retire_bank,
+    output logic [1:0]  set_ready,
+    output logic [3:0]  bank_enum_layer,  // set of bank b at [2b +: 2]
+    output logic [31:0] bank_noise_var,   // set of bank b at [16b +: 16]
+    output logic [31:0] bank_llr_scale    // set of bank b at [16b +: 16]
 );
 
     logic        req_synced;
     logic        ack_q;
-    logic        take;
-    logic [1:0]  enum_layer_q;
-    logic [15:0] noise_var_q;
-    logic [15:0] llr_scale_q;
-    logic        select_q;
+    logic [1:0]  full_q;
     logic [1:0]  set_enum_layer_q [2];
     logic [15:0] set_noise_var_q [2];
     logic [15:0] set_llr_scale_q [2];
+
+    logic        bank_free;
+    logic        take;
+    logic        apply;
 
     // HANDSHAKE
     mdet_sync_bit u_req_sync (
@@ -46,31 +49,22 @@ module mdet_core_settings (
         .data_out (req_synced)
     );
 
-    assign take = req_synced & ~ack_q;
+    // A commit for a bank whose window still runs is answered only after that
+    // window retires, so the running window never sees its set change.
+    assign bank_free = ~commit_apply | ~bank_in_use[commit_bank];
+    assign take = req_synced & ~ack_q & bank_free;
+    assign apply = take & commit_apply;
 
     always_ff @(posedge clk) begin
         if (reset)
             ack_q <= 1'b0;
-        else
-            ack_q <= req_synced;
+        else if (take)
+            ack_q <= 1'b1;
+        else if (!req_synced)
+            ack_q <= 1'b0;
     end
 
     assign commit_ack = ack_q;
-
-    // COMMITTED SETTINGS
-    // The transfer bits are held by the register side while the request is
-    // high, so they are taken only in the cycle the synchronized request rises.
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            enum_layer_q <= 2'b0;
-            noise_var_q <= 16'b0;
-            llr_scale_q <= 16'b0;
-        end else if (take && commit_apply) begin
-            enum_layer_q <= commit_enum_layer;
-            noise_var_q <= commit_noise_var;
-            llr_scale_q <= commit_llr_scale;
-        end
-    end
 
     // STATUS SNAPSHOT
     always_ff @(posedge clk) begin
@@ -81,26 +75,31 @@ module mdet_core_settings (
         end
     end
 
-    // WINDOW SETS
+    // BANK SETS
+    // A set is filled by a commit and emptied when its window retires, so
+    // every window runs on a set committed for it.
     always_ff @(posedge clk) begin
         if (reset) begin
-            select_q <= 1'b0;
-            for (int s = 0; s < 2; s++) begin
-                set_enum_layer_q[s] <= 2'b0;
-                set_noise_var_q[s] <= 16'b0;
-                set_llr_scale_q[s] <= 16'b0;
-            end
-        end else if (window_start) begin
-            select_q <= ~select_q;
-            set_enum_layer_q[~select_q] <= enum_layer_q;
-            set_noise_var_q[~select_q] <= noise_var_q;
-            set_llr_scale_q[~select_q] <= llr_scale_q;
+            full_q <= 2'b00;
+        end else begin
+            if (retire)
+                full_q[retire_bank] <= 1'b0;
+            if (apply)
+                full_q[commit_bank] <= 1'b1;
         end
     end
 
-    assign select = select_q;
-    assign window_enum_layer = {set_enum_layer_q[1], set_enum_layer_q[0]};
-    assign window_noise_var = {set_noise_var_q[1], set_noise_var_q[0]};
-    assign window_llr_scale = {set_llr_scale_q[1], set_llr_scale_q[0]};
+    always_ff @(posedge clk) begin
+        if (apply) begin
+            set_enum_layer_q[commit_bank] <= commit_enum_layer;
+            set_noise_var_q[commit_bank] <= commit_noise_var;
+            set_llr_scale_q[commit_bank] <= commit_llr_scale;
+        end
+    end
+
+    assign set_ready = full_q;
+    assign bank_enum_layer = {set_enum_layer_q[1], set_enum_layer_q[0]};
+    assign bank_noise_var = {set_noise_var_q[1], set_noise_var_q[0]};
+    assign bank_llr_scale = {set_llr_scale_q[1], set_llr_scale_q[0]};
 
 endmodule

@@ -18,9 +18,9 @@ module mdet_issue #(
     input  logic         credit_return,
     input  logic [15:0]  loaded_count,
     input  logic [1:0]   bank_in_use,
+    input  logic [1:0]   settings_ready,
 
     // WINDOWS
-    input  logic         select,
     output logic         window_start,
     output logic         window_bank,
     output logic         retire,
@@ -36,7 +36,7 @@ module mdet_issue #(
     output logic         prior_issue,
     output logic [10:0]  prior_index,
     output logic [3:0]   prior_pass,
-    input  logic [67:0]  prior_word,
+    input  logic [68:0]  prior_word,
 
     // RE PASS START
     output logic         datapath_valid,
@@ -60,6 +60,7 @@ module mdet_issue #(
     localparam int CREDIT_W = $clog2(CREDITS + 1);
     localparam int RETIRE_W = $clog2(RETIRE_CYCLES);
 
+    logic                reset_q;
     logic [3:0]          phase_q;
     logic                ready_q;
     logic [CREDIT_W-1:0] credits_q;
@@ -98,9 +99,17 @@ module mdet_issue #(
     logic                compute;
     logic                stale;
 
+    // LOCAL RESET
+    // The synchronized reset fans out to the whole core, so the issue flops
+    // take a copy of their own. They clear one cycle later, while smp_ready
+    // is already held low by the synchronized reset itself.
+    always_ff @(posedge clk) begin
+        reset_q <= reset;
+    end
+
     // SLOT PHASE
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             phase_q <= 4'd0;
         else
             phase_q <= (phase_q == 4'(SLOT - 1)) ? 4'd0 : phase_q + 4'd1;
@@ -117,11 +126,11 @@ module mdet_issue #(
     assign admit = (phase_q == 4'(SLOT - 2))
                  & smp_valid
                  & ({1'b0, smp_tag[6:0]} < sample_loaded)
-                 & ((window_active_q & (window_bank_q == sample_bank)) | ~bank_in_use[sample_bank])
+                 & ((window_active_q & (window_bank_q == sample_bank)) | (~bank_in_use[sample_bank] & settings_ready[sample_bank]))
                  & (credits_q != '0);
 
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             ready_q <= 1'b0;
         else
             ready_q <= admit;
@@ -131,7 +140,7 @@ module mdet_issue #(
     assign accept = smp_valid & smp_ready;
 
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             credits_q <= CREDIT_W'(CREDITS);
         else
             credits_q <= credits_q - CREDIT_W'(accept) + CREDIT_W'(credit_return);
@@ -139,7 +148,7 @@ module mdet_issue #(
 
     // INPUT REGISTER
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             issue_q <= 1'b0;
         else
             issue_q <= accept;
@@ -164,7 +173,7 @@ module mdet_issue #(
     assign compute = first_pass & in_order & (tag_index[10:7] == 4'd0);
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset_q) begin
             window_active_q <= 1'b0;
             window_bank_q <= 1'b0;
             expected_q <= 11'd0;
@@ -185,7 +194,7 @@ module mdet_issue #(
     // The window that a new one replaces keeps its bank and settings set until
     // every RE pass it issued has left the pipeline, bounded by RETIRE_CYCLES.
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset_q) begin
             retire_pending_q <= 1'b0;
             retire_timer_q <= '0;
             retire_bank_q <= 1'b0;
@@ -215,7 +224,7 @@ module mdet_issue #(
 
     // FETCH
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset_q) begin
             fetch1_q <= 1'b0;
             fetch2_q <= 1'b0;
             start_q <= 1'b0;
@@ -244,7 +253,9 @@ module mdet_issue #(
     end
 
     // STALE CHECK
-    assign stale = (tag_pass != 4'd0) & (prior_word[67:64] != tag_pass);
+    // A prior of another window can still land in the entry after the window
+    // has moved on, so the bank must match as well as the pass.
+    assign stale = (tag_pass != 4'd0) & ((prior_word[67:64] != tag_pass) | (prior_word[68] != tag_bank));
 
     always_ff @(posedge clk) begin
         if (fetch1_q) begin
@@ -254,7 +265,7 @@ module mdet_issue #(
     end
 
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             stale_q <= 16'd0;
         else if (fetch1_q && stale && stale_q != 16'hFFFF)
             stale_q <= stale_q + 16'd1;
@@ -264,7 +275,7 @@ module mdet_issue #(
     // The input register holds the sample and tag until the next acceptance,
     // which comes no earlier than this cycle even at four lanes.
     assign datapath_valid = start_q;
-    assign datapath_meta = {select, tag_q};
+    assign datapath_meta = {tag_bank, tag_q};
     assign datapath_samples = sample_q;
     assign datapath_channel = channel_q;
     assign datapath_gram = gram_q;
@@ -274,7 +285,7 @@ module mdet_issue #(
 
     // IN FLIGHT
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             in_flight_q <= '0;
         else
             in_flight_q <= in_flight_q + CREDIT_W'(issue_q) - CREDIT_W'(pass_done);

@@ -14,25 +14,26 @@ module mdet_prior_write (
     input  logic        issue_valid,
     input  logic [10:0] issue_index,
     input  logic [3:0]  issue_pass,
-    output logic [67:0] prior_word   // {pass, priors}, one cycle after issue_valid
+    output logic [68:0] prior_word   // {bank, pass, priors}, one cycle after issue_valid
 );
 
     localparam int DEPTH = 4;
 
     logic [10:0] entry_index_q [DEPTH];
+    logic        entry_bank_q [DEPTH];
     logic [3:0]  entry_pass_q [DEPTH];
     logic [63:0] entry_data_q [DEPTH];
     logic [2:0]  count_q;
     logic        ready_q;
     logic        forward_hit_q;
-    logic [67:0] forward_word_q;
+    logic [68:0] forward_word_q;
 
     logic        accept;
     logic        drain;
     logic [2:0]  write_position;
     logic [2:0]  count_next;
     logic        forward_hit;
-    logic [67:0] forward_word;
+    logic [68:0] forward_word;
     logic        ram_enable;
     logic        ram_write;
     logic [10:0] ram_address;
@@ -49,10 +50,12 @@ module mdet_prior_write (
         for (int k = 0; k < DEPTH; k++) begin
             if (accept && write_position == 3'(k)) begin
                 entry_index_q[k] <= pri_tag[10:0];
+                entry_bank_q[k] <= pri_tag[15];
                 entry_pass_q[k] <= pri_tag[14:11];
                 entry_data_q[k] <= pri_data;
             end else if (drain && k < DEPTH - 1) begin
                 entry_index_q[k] <= entry_index_q[k + 1];
+                entry_bank_q[k] <= entry_bank_q[k + 1];
                 entry_pass_q[k] <= entry_pass_q[k + 1];
                 entry_data_q[k] <= entry_data_q[k + 1];
             end
@@ -76,11 +79,11 @@ module mdet_prior_write (
     // youngest prior for the RE.
     always_comb begin
         forward_hit = 1'b0;
-        forward_word = {entry_pass_q[0], entry_data_q[0]};
+        forward_word = {entry_bank_q[0], entry_pass_q[0], entry_data_q[0]};
         for (int k = 0; k < DEPTH; k++) begin
             if (3'(k) < count_q && entry_index_q[k] == issue_index) begin
                 forward_hit = 1'b1;
-                forward_word = {entry_pass_q[k], entry_data_q[k]};
+                forward_word = {entry_bank_q[k], entry_pass_q[k], entry_data_q[k]};
             end
         end
     end
@@ -97,7 +100,7 @@ module mdet_prior_write (
             forward_word_q <= forward_word;
     end
 
-    assign prior_word = forward_hit_q ? forward_word_q : ram_read_data[67:0];
+    assign prior_word = forward_hit_q ? forward_word_q : ram_read_data[68:0];
 
     // MEMORY PORT
     // Phase 0 belongs to the issue: an iterated pass reads its entry and a
@@ -112,7 +115,7 @@ module mdet_prior_write (
             ram_enable = drain;
             ram_write = drain;
             ram_address = entry_index_q[0];
-            ram_write_data = {10'b0, entry_pass_q[0], entry_data_q[0]};
+            ram_write_data = {9'b0, entry_bank_q[0], entry_pass_q[0], entry_data_q[0]};
         end
     end
 
