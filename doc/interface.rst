@@ -86,7 +86,7 @@ straight from a register of the block.
      - in
      - 16
      - core_clk
-     - pass and RE index the priors belong to
+     - bank, pass and RE index the priors belong to
    * - ``llr_valid``, ``llr_ready``
      - out, in
      - 1, 1
@@ -207,7 +207,7 @@ Tags
      - pass that the priors belong to, 1 to 15
    * -
      - ``[15]``
-     - not used, sent as zero
+     - channel bank of the window the priors belong to
 
 An RE index of 1792 or more is outside the window. The block does not check it, and the LLR
 word of such a sample is not defined.
@@ -227,9 +227,11 @@ previous pass-0 index plus one (or 0 for the first) is out of order. It is count
 not compute a Gram matrix even on symbol 0. The expected index then continues from it.
 
 An iterated pass (1 to 15) may send its REs in any order. Each RE reads the priors stored
-for its index. Priors are used when their pass equals the sample's pass, otherwise the RE is
-detected as in pass 0 (means 0 and variance 10 on the integer symbol grid, the energy of the
-alphabet) and counted in ``STALE_PRIORS``.
+for its index. Priors are used when their pass and bank equal the sample's pass and bank,
+otherwise the RE is detected as in pass 0 (means 0 and variance 10 on the integer symbol grid,
+the energy of the alphabet) and counted in ``STALE_PRIORS``. The bank check matters at a window
+change. A prior of the old window that arrives after the new window's pass-0 RE has cleared the
+entry is stored, but the new window never uses it.
 
 A Gram matrix computed by a pass-0 symbol-0 RE reaches the memory about two slots later. An RE
 of the same subcarrier issued in the next slot or the one after reads the entry the subcarrier
@@ -257,13 +259,21 @@ The block issues one RE pass every ``16 / L`` cycles, where ``L`` is the number 
 when ``smp_valid`` was already high in the cycle before that, an output credit is free, and
 the sample's subcarrier is complete in its bank. A sample that starts a new window also needs
 its bank to have been freed since that bank's previous window, so a short window can never let
-a later window reuse a bank whose old channel is still stored. The sample is then issued in the
+a later window reuse a bank whose old channel is still stored, and it needs a settings set
+committed for its bank (see Registers). The sample is then issued in the
 next cycle, so an accepted sample never waits. A sample whose subcarrier is not yet loaded is
 held at the port until it is.
 
-A sample whose bank differs from the running window's starts a new window. The new window
-takes the committed settings (see Registers) at that RE. The previous window keeps its own
-settings until it retires, so RE passes of both windows can be in the pipeline together.
+A sample whose bank differs from the running window's starts a new window. The new window runs
+on the settings set of its bank, which a commit naming that bank has filled. The previous window
+keeps its own set until it retires, so RE passes of both windows can be in the pipeline
+together. When a window retires its set is emptied, so every window needs a commit of its own.
+Until it arrives, the first sample of the window waits at the port.
+
+The load order and the bank state are independent of the samples. A bank is closed to channel
+beats from its 128th complete subcarrier until its window retires, whether or not a sample of
+the window has issued, and a bank that is still loading keeps accepting beats while its window
+is detected.
 
 The LLR word of an RE pass appears at most 64 cycles after the sample's transfer when
 ``llr_ready`` is high.
@@ -334,7 +344,8 @@ low. Reads of unlisted addresses return zero and writes to them are ignored.
      - W / RO
      - ``[0]``
      - 0
-     - write: start a handshake, bit 0 set applies the settings; read: handshake busy
+     - write: start a handshake, bit 0 set applies the settings to the bank in bit 1; read:
+       handshake busy
    * - ``0x0014``
      - ``STALE_PRIORS``
      - RO
@@ -357,12 +368,28 @@ low. Reads of unlisted addresses return zero and writes to them are ignored.
 The three counters belong to the core and saturate at 65535. The register file holds the
 copy that the last handshake returned.
 
-A write to ``COMMIT`` copies ``ENUM_LAYER``, ``NOISE_VAR``, ``LLR_SCALE`` and bit 0 into a
-transfer register and starts a request/acknowledge handshake with the core. The core applies
-the settings as the committed set if bit 0 was set, and returns a snapshot of the counters.
-``COMMIT`` reads 1 from the write until the handshake has ended. A write to ``COMMIT`` while
-it reads 1 is ignored. Writes to the setting registers during a handshake change only the
-registers, never the transfer in progress.
+A write to ``COMMIT`` copies ``ENUM_LAYER``, ``NOISE_VAR``, ``LLR_SCALE`` and bits 0 and 1 into
+a transfer register and starts a request/acknowledge handshake with the core. ``COMMIT`` reads 1
+from the write until the handshake has ended. A write to ``COMMIT`` while it reads 1 is ignored.
+Writes to the setting registers during a handshake change only the registers, never the
+transfer in progress.
+
+With bit 0 clear the core only returns a snapshot of the counters. With bit 0 set the settings
+are meant for the next window on the bank given by bit 1, and the core keeps one set per bank:
+
+- If no window of that bank is running, the set is written at once (a set that is already full
+  and not yet started is replaced), and the handshake ends.
+- If a window of that bank is running, the handshake waits until that window retires, and the
+  set is then written for the next window on the bank. ``COMMIT`` reads 1 meanwhile. A
+  window retires only after the first sample of the other bank, so the commit for window N+2
+  ends after window N+1 has started.
+- The snapshot is taken when the core answers.
+
+Software commits once per window, in window order, naming the bank of the window. Settings
+committed for window N+1 may therefore be sent at any time while window N runs, and those for
+N+2 right behind them. A window whose first sample arrives before its commit waits for it, and
+a window never runs on a set meant for another. A commit for N+2 sent before the one for N+1
+would block the port while N+1 waits, so the order is the software's to keep.
 
 Resets
 ------
@@ -378,16 +405,21 @@ active every ready and ``cfg_ack`` is low, and every valid the block drives is l
      - Effect
    * - ``core_rst_n`` alone
      - Every RE pass in flight and every LLR word in the FIFO is discarded. Both banks are
-       free, the load order restarts at bank 0, the committed and window settings return to
-       their reset values, the prior write buffer is emptied and the counters clear. Memory
+       free, the load order restarts at bank 0, both settings sets are empty, the prior write
+       buffer is emptied and the counters clear. The first window after the reset waits at the
+       port for a commit naming bank 0, since the register file does not send its values
+       again by itself. Memory
        contents are kept, so a prior entry written before the reset can still match. The
        register file keeps its values. A handshake in progress is answered after the reset
        ends, so its settings are applied whole.
    * - ``cfg_rst_n`` alone
      - The registers return to their reset values and ``COMMIT`` reads 0. A handshake in
-       progress is dropped by the register side. The core either applied the settings
-       whole before it saw the request fall, or not at all, and returns to idle. A new
-       handshake starts only after the core has dropped its acknowledge.
+       progress is dropped by the register side. The transfer register has no reset and
+       keeps its value, so the core either applied the settings whole before it saw the
+       request fall, or not at all, and returns to idle. This also holds for a commit that
+       was waiting for its bank. Software sends such a commit again after the reset, which
+       replaces the set if the core had taken it. A new handshake starts only after the core
+       has dropped its acknowledge.
 
 In the first cycle after a reset ends the port behind it may take a transfer, with the
 same rules as at any other time: ``chn_ready`` and ``pri_ready`` can be high in that cycle,

@@ -90,7 +90,7 @@ Units
      - register port on ``cfg_clk``, commit handshake requester
    * - Core settings
      - ``mdet_core_settings``
-     - handshake responder, committed set, two window settings sets, counter snapshot
+     - handshake responder, one settings set per channel bank, counter snapshot
    * - Wrappers
      - ``mdet_sram_256x128``, ``mdet_sram_2048x39``, ``mdet_clock_gate``, ``mdet_sync_bit``,
        ``mdet_reset_sync``
@@ -157,8 +157,8 @@ are typical-only, so every SRAM timing figure in this project is an estimate.
        ``2 sc + 1`` (bits 256 to 287, the rest zero)
    * - Priors
      - 2 x ``fakeram7_2048x39``
-     - 78-bit word ``{macro 1, macro 0}``: priors in bits 0 to 63, pass in 64 to 67, zero above,
-       address = RE index
+     - 78-bit word ``{macro 1, macro 0}``: priors in bits 0 to 63, pass in 64 to 67, bank in
+       68, zero above, address = RE index
 
 The Gram memory holds one window, so each pass-0 symbol-0 RE overwrites its subcarrier's entry.
 The previous window's RE passes read their Gram at issue, before the new window's first Gram
@@ -327,11 +327,25 @@ request into the core and its acknowledge back. The transfer data is held by the
 while the request is high, and the counter snapshot by the core while the acknowledge is high, so
 both are captured as qualified data.
 
+The core settings unit holds one set per channel bank, each with a full flag. A commit with
+bit 0 set writes the set of its bank and raises the flag, but only while no window of that bank
+is in use. Otherwise the acknowledge is held back until the window retires. The issue unit
+admits the first sample of a window only when its bank is free and its flag is up, and every RE
+pass selects its set by the bank bit of its tag. Retirement clears the flag, so each window runs
+on exactly the set committed for it. The window state comes from the issue unit, the bank state
+from the channel write path, and a window retires ``RETIRE_CYCLES`` (64) cycles after the first
+issue of the next window, which covers the pipeline at ``L`` = 2 and 4.
+
 Each raw reset passes a two-flop synchronizer of scan flops, so resets assert and release
 synchronously and every flop is a scan flop. The synchronized reset clears the control state,
 turns every clock-gate enable on so gated registers clear too, and is ANDed into every ready and
 into ``cfg_ack``. Datapath registers carry no reset, since their contents are only read behind a
-valid that the reset clears.
+valid that the reset clears. The settings sets and the transfer register have no reset either.
+A set is read only behind its full flag, and the transfer register must not change while the
+core may still see the request, which a register reset of at least three cycles ensures. The
+issue unit takes its reset through a local register copy, since the synchronized reset reaches
+every unit of the core; its flops clear one cycle later, while ``smp_ready`` is held low by the
+synchronized reset itself.
 
 Clock gating
 ------------

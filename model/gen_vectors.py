@@ -414,9 +414,11 @@ class Case:
         self.unsettled = None
         self.core_reset_state()
 
-    def cfg_reset(self, after, hold=24):
-        """Pulls cfg_rst_n low once the register stream has finished `after` commands."""
+    def cfg_reset(self, after, hold=24, delay=0):
+        """Pulls cfg_rst_n low delay core cycles after the register stream has finished `after` commands."""
         self.wait("ctl", "cfg", after)
+        if delay:
+            self.idle("ctl", delay)
         self.emit("ctl", "cfg", 0)
         self.idle("ctl", hold)
         self.emit("ctl", "cfg", 1)
@@ -519,7 +521,8 @@ def finish(case):
 
 NOISE = 50
 SCALE = 0xE000
-CUT_HOLD = 24   # core cycles of a register reset that cuts a waiting commit
+CUT_HOLD = 13   # core cycles of a register reset that cuts a waiting commit
+CUT_DELAY = 18  # the core sees the request fall one cycle after it takes the commit
 
 
 def workload():
@@ -899,7 +902,7 @@ def commits():
     # A register reset cuts the commit for window 2, which waits for window 0 to retire. The commit is
     # repeated, so window 2 must run with these settings whether the core took the cut one or not.
     case.commit(plan[3], poll=False)
-    case.cfg_reset(after=case.position["cfg"], hold=CUT_HOLD)
+    case.cfg_reset(after=case.position["cfg"], hold=CUT_HOLD, delay=CUT_DELAY)
     case.commit(plan[3], poll=False)
     pass_zero(case, 0, 48)
     for name in ("enum_layer", "noise_var", "llr_scale"):
