@@ -39,8 +39,8 @@ reason = "commit acknowledge from the core, synchronized by two flops in the reg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_regs.commit_apply", "u_cfg_regs.commit_enum_layer", "u_cfg_regs.commit_noise_var", "u_cfg_regs.commit_llr_scale"]
-reason = "transfer register, held while the request is high and taken by the core after the synchronized request"
+from = ["u_cfg_regs.commit_apply", "u_cfg_regs.commit_bank", "u_cfg_regs.commit_enum_layer", "u_cfg_regs.commit_noise_var", "u_cfg_regs.commit_llr_scale"]
+reason = "transfer register, held while the request is high and taken by the core while its synchronized request is high; it has no reset, so a register reset cannot change it under the request"
 
 [[crossing]]
 scheme = "qualified"
