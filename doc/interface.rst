@@ -248,6 +248,10 @@ the bank is complete until the bank is freed. A bank is freed when its window re
 first sample of the other bank has issued and every RE pass of the window has left the
 pipeline. The first beats of the next bank may arrive while the current window runs.
 
+The bank state does not depend on the samples. A bank is closed to beats from its 128th
+complete subcarrier until its window retires, whether or not a sample of the window has issued,
+and a bank that is still loading keeps taking beats while its window is detected.
+
 Each beat is written where the load order puts it. A beat whose tag disagrees with that
 place (bank, subcarrier or beat) is still written there and counted in ``CHANNEL_ERRORS``.
 
@@ -269,11 +273,6 @@ on the settings set of its bank, which a commit naming that bank has filled. The
 keeps its own set until it retires, so RE passes of both windows can be in the pipeline
 together. When a window retires its set is emptied, so every window needs a commit of its own.
 Until it arrives, the first sample of the window waits at the port.
-
-The load order and the bank state are independent of the samples. A bank is closed to channel
-beats from its 128th complete subcarrier until its window retires, whether or not a sample of
-the window has issued, and a bank that is still loading keeps accepting beats while its window
-is detected.
 
 The LLR word of an RE pass appears at most 64 cycles after the sample's transfer when
 ``llr_ready`` is high.
