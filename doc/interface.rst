@@ -420,6 +420,11 @@ active every ready and ``cfg_ack`` is low, and every valid the block drives is l
        replaces the set if the core had taken it. A new handshake starts only after the core
        has dropped its acknowledge.
 
+At power-up both resets are asserted, and ``core_rst_n`` rises only after ``cfg_rst_n`` has
+been low for at least three ``cfg_clk`` cycles. Until the register reset has taken effect the
+request flop holds a power-up value, and a core already out of reset could take it as a commit
+of random settings.
+
 In the first cycle after a reset ends the port behind it may take a transfer, with the
 same rules as at any other time: ``chn_ready`` and ``pri_ready`` can be high in that cycle,
 ``smp_ready`` rises at the first issue slot with a waiting sample, and a register access

@@ -522,7 +522,7 @@ def finish(case):
 NOISE = 50
 SCALE = 0xE000
 CUT_HOLD = 13   # core cycles of a register reset that cuts a waiting commit
-CUT_DELAY = 18  # the core sees the request fall one cycle after it takes the commit
+CUT_DELAY = 22  # the core sees the request fall two cycles after it takes the commit
 
 
 def workload():

@@ -126,6 +126,7 @@ module mdet_tb;
   int errors;
   int lanes;
   bit finished;
+  bit powered_up;
 
   int pc[STREAMS];
   int position[STREAMS];
@@ -504,6 +505,7 @@ module mdet_tb;
     errors = 0;
     lanes = 0;
     finished = 1'b0;
+    powered_up = 1'b0;
     core_checks = 1'b0;
     core_in_reset_last = 1'b1;
     core_started = 1'b0;
@@ -580,7 +582,12 @@ module mdet_tb;
     int newest;
 
     cycle++;
-    if (cycle == 8) core_rst_n = 1'b1;
+    // At power-up the core leaves reset only after the register reset, so a request
+    // held in a register flop from power-up never reaches a running core.
+    if (!powered_up && cycle >= 8 && cfg_rst_n) begin
+      core_rst_n = 1'b1;
+      powered_up = 1'b1;
+    end
     in_reset = !core_sync[1];
     reset_ended = !in_reset && core_in_reset_last;
     if (cycle >= 3) core_checks = 1'b1;
