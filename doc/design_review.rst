@@ -149,9 +149,15 @@ Control cases
 
 A further reading of the plan, against the port note and the specification of that time, worked
 five cases through the control units. Each case got a bench run first, run on the design as it
-stood. Cases 14 and 18 did not fail there, and the design was left as it was for them. Cases 15
-and 16 failed and were fixed in the RTL, the port note and the model together. Case 17 shares a
-run with case 15, whose errors stopped that run first, and it is fixed by the same change.
+stood. The three below held and were fixed in the RTL, the port note and the model together.
+
+Two cases did not hold. The channel write path already closed a bank at its 128th complete
+subcarrier, whether or not a sample had issued, and kept loading a bank while its window ran
+(``banks`` loads both banks 300 cycles ahead of the first sample and offers the next load for
+bank 0 meanwhile). The transfer register of the commit handshake already had no reset, so a
+register reset cannot change the settings while the core still sees the request (``commits``
+lands a three-cycle register reset after the core has taken a commit that waited for its bank,
+but before the core sees the request fall).
 
 .. list-table::
    :header-rows: 1
@@ -163,34 +169,24 @@ run with case 15, whose errors stopped that run first, and it is fixed by the sa
      - Fix
      - Covered by
    * - 14
-     - Both banks are loaded before the first sample and the next load for bank 0 is offered. If
-       a bank closed to beats only once a sample had issued, the port would take the beats and
-       overwrite window 0's channel, and a bank whose first sample issued early would refuse its
-       remaining subcarriers.
-     - high
-     - None needed. The channel write path closes a bank at its 128th complete subcarrier and
-       reopens it only at retirement, and tracks sample use in a separate flag. The port note
-       now says so.
-     - ``banks`` (samples 300 cycles after both loads, the third load offered meanwhile),
-       ``review`` (samples waiting before the estimates)
-   * - 15
      - The commit for window N+1 reaches the core one cycle after N+1's first sample, so N+1 runs
        on N's settings and N+2 on those meant for N+1, uncounted. Two commits before N+1's first
        sample left it open whether the second waits or replaces.
      - high
      - Bit 1 of ``COMMIT`` names the bank. The core keeps one set per bank with a full flag,
        holds a window's first sample until its set is full and empties the set at retirement.
-       A commit for a bank whose window runs waits until it retires.
+       A commit for a bank whose window runs waits until it retires, and one for a bank whose
+       window has not started replaces the set.
      - ``commits`` (window 1's commit written after window 0's last sample, the commits of
        windows 2 and 3 back to back before window 2's first sample)
-   * - 16
+   * - 15
      - Window A's prior for RE 0 arrives after window B's pass-0 RE 0 cleared the entry. B's
        pass-1 RE 0 comes before B's prior, finds pass 1 and uses A's priors, uncounted.
      - high
      - ``pri_tag[15]`` carries the bank, stored in bit 68 of the prior word and in the write
        buffer. A prior is used only when both pass and bank match.
      - ``banks`` (window 0's late prior for RE 0 between window 1's passes 0 and 1)
-   * - 17
+   * - 16
      - A core reset alone after a completed commit cleared the core's settings while the
        register file still showed them, and the next window ran on the reset values with
        correctly tagged LLRs.
@@ -199,12 +195,3 @@ run with case 15, whose errors stopped that run first, and it is fixed by the sa
        software commits again. The register file does not resend by itself, because a resent
        set and the software's own commit would be taken by two windows.
      - ``commits`` (a three-cycle core reset after a completed commit, samples offered at once)
-   * - 18
-     - A register reset clears the request and the settings on one edge while the core, behind
-       its synchronizer, still sees the request and may take zeros or a mixture. The case
-       arises once a commit waits for its bank.
-     - medium
-     - None needed for the transfer register, which already had no reset. The port note now
-       states that a cut commit is applied whole or not at all and is sent again.
-     - ``commits`` (a register reset of three cycles that the core sees one cycle after taking
-       a waiting commit)

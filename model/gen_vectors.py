@@ -521,8 +521,12 @@ def finish(case):
 
 NOISE = 50
 SCALE = 0xE000
-CUT_HOLD = 13   # core cycles of a register reset that cuts a waiting commit
-CUT_DELAY = 22  # the core sees the request fall two cycles after it takes the commit
+# The register reset that cuts a waiting commit lasts three cfg_clk cycles, in core cycles. The shift
+# and the delay make it clear the register side after the core has taken the commit but before the
+# core sees the request fall, where a reset of the transfer register would show.
+CUT_HOLD = 13
+CUT_SHIFT = 8
+CUT_DELAY = 19
 
 
 def workload():
@@ -897,7 +901,9 @@ def commits():
     pass_zero(case, 0, 48)
     iterated_pass(case, 0, 1, rng.sample(range(48), 16), lead=3)
     case.commit(plan[0])
-    pass_zero(case, 1, 48)
+    case.wait("smp", "chn", case.load_start[1] + BEATS_PER_LOAD)
+    case.idle("smp", CUT_SHIFT)
+    pass_zero(case, 1, 8)
 
     # A register reset cuts the commit for window 2, which waits for window 0 to retire. The commit is
     # repeated, so window 2 must run with these settings whether the core took the cut one or not.
