@@ -126,7 +126,8 @@ module mdet_issue #(
     assign admit = (phase_q == 4'(SLOT - 2))
                  & smp_valid
                  & ({1'b0, smp_tag[6:0]} < sample_loaded)
-                 & ((window_active_q & (window_bank_q == sample_bank)) | (~bank_in_use[sample_bank] & settings_ready[sample_bank]))
+                 & ((window_active_q & (window_bank_q == sample_bank))
+                    | (~bank_in_use[sample_bank] & settings_ready[sample_bank]))
                  & (credits_q != '0);
 
     always_ff @(posedge clk) begin
@@ -255,7 +256,8 @@ module mdet_issue #(
     // STALE CHECK
     // A prior of another window can still land in the entry after the window
     // has moved on, so the bank must match as well as the pass.
-    assign stale = (tag_pass != 4'd0) & ((prior_word[67:64] != tag_pass) | (prior_word[68] != tag_bank));
+    assign stale = (tag_pass != 4'd0)
+                 & ((prior_word[67:64] != tag_pass) | (prior_word[68] != tag_bank));
 
     always_ff @(posedge clk) begin
         if (fetch1_q) begin
