@@ -264,8 +264,8 @@ when ``smp_valid`` was already high in the cycle before that, an output credit i
 the sample's subcarrier is complete in its bank. A sample that starts a new window also needs
 its bank to have been freed since that bank's previous window, so a short window can never let
 a later window reuse a bank whose old channel is still stored, and it needs a settings set
-committed for its bank (see Registers). The sample is then issued in the
-next cycle, so an accepted sample never waits. A sample whose subcarrier is not yet loaded is
+committed for its bank (see Registers). The sample is then issued in the next cycle, so an
+accepted sample never waits. A sample whose subcarrier is not yet loaded is
 held at the port until it is.
 
 A sample whose bank differs from the running window's starts a new window. The new window runs

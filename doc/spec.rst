@@ -344,7 +344,7 @@ valid that the reset clears. The settings sets and the transfer register have no
 A set is read only behind its full flag, and the transfer register must not change while the
 core may still see the request, which a register reset of at least three cycles ensures. The
 issue unit takes its reset through a local register copy, since the synchronized reset reaches
-every unit of the core; its flops clear one cycle later, while ``smp_ready`` is held low by the
+every unit of the core. Its flops clear one cycle later, while ``smp_ready`` is held low by the
 synchronized reset itself.
 
 Clock gating
