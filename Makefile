@@ -97,3 +97,27 @@ vectors:
 	python3 model/gen_vectors.py
 
 ci: function early check_global
+
+# OWN SIGN-OFF CHECKS
+# Scan shift, four-state run and placement targets, which signoff does not measure.
+# Every check runs even when an earlier one fails, and the target fails if any did.
+FINAL_DB ?= $(BUILD)/10_finish.odb
+
+.PHONY: signoff scan_shift four_state check_final
+
+signoff: finish
+	status=0; \
+	signoff run signoff/mdet.toml -j $(THREADS) --out $(SIGNOFF_OUT)/signoff || status=1; \
+	$(MAKE) --no-print-directory scan_shift || status=1; \
+	$(MAKE) --no-print-directory four_state || status=1; \
+	$(MAKE) --no-print-directory check_final || status=1; \
+	exit $$status
+
+scan_shift:
+	bash tests/scan/run.sh $(FINAL_DB)
+
+four_state:
+	bash tests/four_state/run.sh
+
+check_final:
+	CHECK_STAGE=final PLACED_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl

@@ -1,5 +1,9 @@
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 set database [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/6_place.odb"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+if {$stage ni {global place final}} {
+    error "CHECK_STAGE is $stage, not global, place or final"
+}
 read_db $database
 
 set block [ord::get_db_block]
@@ -47,7 +51,8 @@ report [expr {abs($notch_width - 0.40) < 0.005 && abs($notch_height - 0.45) < 0.
 # The outline is sized from the synthesized cells plus the scan swap, which must give
 # 53% within 0.5 points (rounding to sites and rows moves it by less). Taps, lockup
 # latches and placement repair come on top: up to 6 points more is accepted, and more
-# than that means the outline should be sized again.
+# than that means the outline should be sized again. Fillers and decaps of the final
+# database count neither as area nor as cells.
 set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
 set planned [expr {100.0 * ([outline synth_cell_area] + [outline scan_growth] + [outline macro_area]) / $core_area}]
 report [expr {abs($planned - 53.0) <= 0.5}] utilization_outline [format "%.2f%% (53 +-0.5)" $planned]
@@ -64,8 +69,9 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    set cell_area [expr {$cell_area + $area}]
     set name [$master getName]
+    if {[regexp {^(FILLER|DECAP)} $name]} continue
+    set cell_area [expr {$cell_area + $area}]
     if {[string match TAPCELL* $name]} continue
     incr cells
     if {[string match *_SL $name]} {
@@ -83,11 +89,23 @@ report [expr {$placed >= 52.5 && $placed <= 59.0}] utilization_placed [format "%
 report [expr {100.0 * $slvt / $cells <= 28.0}] slvt_share [format "%.1f%% of %d cells (28%% at most)" [expr {100.0 * $slvt / $cells}] $cells]
 report [expr {$dff_q == 0 && $plain_flops == 0}] scan_flops "$dff_q DFFHQx4, $plain_flops flops without scan"
 
+# ROUTING
+# A final database without wires is the wrong file, and the keep-out below would pass it.
+if {$stage eq "final"} {
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    report [expr {$routed > 0}] final_routing "$routed nets carry routing"
+}
+
 # NOTCH KEEP-OUT
 # After global placement, before legalization, a standard cell may still overlap the
 # notch. It cannot stay there, since the notch has no rows, so at that stage such cells
 # are counted and printed but do not fail the check. Macros never may.
-set global_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"}]
+set global_stage [expr {$stage eq "global"}]
 set inside {}
 set unlegalized 0
 foreach inst [$block getInsts] {
@@ -306,6 +324,10 @@ proc next_link {net} {
 
 set lengths {}
 set chain_faults {}
+set lockup_faults {}
+set end_faults {}
+set lockups 0
+set changes 0
 set on_chains 0
 for {set i 0} {$i < 8} {incr i} {
     set bterm [$block findBTerm "scan_in\[$i\]"]
@@ -334,12 +356,23 @@ for {set i 0} {$i < 8} {incr i} {
         }
         if {$kind eq "latch"} {
             set latched 1
+            incr lockups
+            set latch_port [clock_port [$object findITerm CLK]]
+            if {$latch_port ne $previous_port} {
+                lappend lockup_faults "[$object getName] of chain $i is on $latch_port, not on the launching $previous_port"
+            }
             set net [[$object findITerm Q] getNet]
             continue
         }
         set port [clock_port [$object findITerm CLK]]
-        if {$previous_port ne "" && $port ne $previous_port && !$latched} {
-            lappend chain_faults "chain $i changes clock at [$object getName] without a lockup latch"
+        if {$port eq ""} {
+            lappend chain_faults "[$object getName] has no clock from a port"
+        }
+        if {$previous_port ne "" && $port ne $previous_port} {
+            incr changes
+            if {!$latched} {
+                lappend lockup_faults "chain $i changes clock at [$object getName] without a lockup latch"
+            }
         }
         set previous_port $port
         set latched 0
@@ -352,7 +385,7 @@ for {set i 0} {$i < 8} {incr i} {
         }
     }
     if {$last ne "" && [string match *stage1_q* [$last getName]]} {
-        lappend chain_faults "chain $i ends on the first stage [$last getName]"
+        lappend end_faults "chain $i ends on the first stage [$last getName]"
     }
     lappend lengths $length
     incr on_chains $length
@@ -366,9 +399,13 @@ set longest [tcl::mathfunc::max {*}$lengths]
 report [expr {[llength $chain_faults] == 0 && $on_chains == $scan_flops}] scan_chains \
     "8 chains hold $on_chains of $scan_flops scan flops[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 3]" : ""}]"
 report [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] scan_balance "lengths $lengths (within 5%)"
+report [expr {[llength $lockup_faults] == 0}] scan_lockup \
+    "$changes clock changes, $lockups lockup latches[expr {[llength $lockup_faults] ? ": [lrange $lockup_faults 0 3]" : ""}]"
+report [expr {[llength $end_faults] == 0}] scan_ends \
+    "[llength $end_faults] chains end on a synchronizer's first stage[expr {[llength $end_faults] ? ": [lrange $end_faults 0 3]" : ""}]"
 
 # BIT-SLICE SITES
-set sites_file $build/bitslice_sites.txt
+set sites_file [expr {[info exists ::env(BITSLICE_SITES)] ? $::env(BITSLICE_SITES) : "$build/bitslice_sites.txt"}]
 if {![file exists $sites_file]} {
     report 0 bitslice_sites "$sites_file is missing"
 } else {
@@ -382,7 +419,13 @@ if {![file exists $sites_file]} {
     set worst 0.0
     set handle [open $sites_file]
     while {[gets $handle line] >= 0} {
+        if {[llength [split $line " "]] != 3} {
+            error "unparsed line in $sites_file: $line"
+        }
         lassign [split $line " "] name x y
+        if {![string is integer -strict $x] || ![string is integer -strict $y]} {
+            error "unparsed line in $sites_file: $line"
+        }
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             incr far
