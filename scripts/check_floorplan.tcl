@@ -300,24 +300,42 @@ proc trace_clock_port {net} {
     return ""
 }
 
-# The next scan element on a net: a scan flop's SI or a lockup latch's D, through buffers.
+# The scan elements and output ports that a net reaches through buffers and inverters.
+# Placement repair also buffers a flop's functional loads and moves them behind the
+# port's buffer, so every branch is followed and exactly one link must be found.
+proc scan_links {net depth} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend found [list port $bterm]
+        }
+    }
+    if {$depth > 8} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[string match DLL* $master] && $pin eq "D"} {
+            lappend found [list latch $inst]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[scan_links $output [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
 proc next_link {net} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set buffer ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[string match SDF* $master] && $pin eq "SI"} { return [list flop $inst] }
-            if {[string match DLL* $master] && $pin eq "D"} { return [list latch $inst] }
-            if {[regexp {^(BUF|HB)} $master]} { set buffer $inst }
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} { return [list port $bterm] }
-        }
-        if {$buffer eq ""} { return {} }
-        set net [[$buffer findITerm Y] getNet]
+    set found [scan_links $net 0]
+    if {[llength $found] == 1} {
+        return [lindex $found 0]
     }
     return {}
 }

@@ -48,7 +48,8 @@ def read_netlist(path):
 # also feeds the function through gates of the same kinds, so every branch is followed
 # and exactly one scan element must be found.
 def scan_links(net, loads, outputs, aliases, inversions=0, depth=0):
-    found = [("port", port, inversions) for port in aliases.get(net, []) if port.startswith("scan_out[")]
+    ports = aliases.get(net, []) + ([net] if net.startswith("scan_out[") else [])
+    found = [("port", port, inversions) for port in ports if port.startswith("scan_out[")]
     if depth > 8:
         return found
     for name, cell, pin in loads.get(net, []):
@@ -171,6 +172,18 @@ def trim(netlist, trimmed):
                 continue
             pending.append(source)
 
+    # OpenROAD may name a buffer after the net it drives, which Verilator refuses.
+    wires = set()
+    for statement in statements:
+        fields = statement.split()
+        if fields[0] == "wire":
+            wires.add(fields[-1])
+    renamed = {}
+    for name in kept:
+        index, cell, _ = instances[name]
+        if name in wires:
+            renamed[index] = re.sub(r"\s" + re.escape(name) + r"\s", f" {name}_cell ", statements[index], count=1)
+
     keep_index = {instances[name][0] for name in kept}
     with open(trimmed, "w") as handle:
         handle.write(text[:head])
@@ -178,7 +191,7 @@ def trim(netlist, trimmed):
             stripped = statement.strip()
             keyword = stripped.split(None, 1)[0]
             if keyword in ("wire", "input", "output", "assign") or index in keep_index:
-                handle.write(statement + ";")
+                handle.write(renamed.get(index, statement) + ";")
         handle.write("\n" + text[tail:])
     flops = sum(1 for name in kept if SCAN_FLOP.match(instances[name][1]))
     print(f"trimmed netlist: {len(kept)} of {len(instances)} cells kept, {flops} scan flops")
