@@ -32,7 +32,8 @@ yosys -q -l "$build/elaborate.log" \
 # SIMULATION
 iverilog -g2012 -o "$build/four_state.vvp" -s tb_four_state "$build/mdet.v" "$here/tb_four_state.sv" \
   > "$build/compile.log" 2>&1 || fail four_state_build "Icarus failed, see $build/compile.log"
-vvp -n "$build/four_state.vvp" > "$build/sim.log" 2>&1 || fail four_state_run "vvp failed, see $build/sim.log"
+timeout 600 vvp -n "$build/four_state.vvp" > "$build/sim.log" 2>&1 ||
+  fail four_state_run "vvp failed or ran past 10 minutes, see $build/sim.log"
 
 # RTL assertions report through Icarus as errors at a line of the elaborated netlist.
 grep -E "^(PASS|FAIL) " "$build/sim.log" || true
@@ -40,7 +41,8 @@ assertions=$(grep -c "^ERROR: $build/mdet.v:" "$build/sim.log" || true)
 if [ "$assertions" -eq 0 ]; then
   printf 'PASS  %-22s %s\n' rtl_assertions "none failed"
 else
-  printf 'FAIL  %-22s %s\n' rtl_assertions "$assertions failed, first at $(grep -m 1 "^ERROR: $build/mdet.v:" "$build/sim.log" | cut -d' ' -f2)"
+  first=$(grep -m 1 "^ERROR: $build/mdet.v:" "$build/sim.log" | cut -d' ' -f2)
+  printf 'FAIL  %-22s %s\n' rtl_assertions "$assertions failed, first at ${first#$root/}"
 fi
 echo "four-state run: $(( $(date +%s) - start )) s"
 if [ "$assertions" -eq 0 ] && grep -q "^FOUR-STATE PASS" "$build/sim.log" && ! grep -q "^FAIL" "$build/sim.log"; then

@@ -63,8 +63,8 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   fail scan_build "Verilator failed, see $build/build.log"
 
 # SHIFT
-"$build/obj/tb_scan_shift" +cycles="$cycles" +trace="$build/trace.txt" > "$build/sim.log" 2>&1 ||
-  fail scan_shift "simulation failed, see $build/sim.log"
+timeout 300 "$build/obj/tb_scan_shift" +cycles="$cycles" +trace="$build/trace.txt" > "$build/sim.log" 2>&1 ||
+  fail scan_shift "simulation failed or ran past 5 minutes, see $build/sim.log"
 python3 "$here/scan_chains.py" judge "$build/chains.txt" "$build/trace.txt" || status=1
 
 echo "scan shift of $name: $cycles cycles, $(( $(date +%s) - start )) s"

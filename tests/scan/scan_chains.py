@@ -20,7 +20,7 @@ def read_netlist(path):
         text = handle.read()
     body = text[text.index(");", text.index("module mdet")) + 2:text.index("endmodule")]
     loads = {}
-    outputs = {}
+    cells = {}
     aliases = {}
     flops = 0
     for statement in body.split(";"):
@@ -38,16 +38,18 @@ def read_netlist(path):
         connections = {pin: net.strip() for pin, net in PIN.findall(pins)}
         if SCAN_FLOP.match(cell):
             flops += 1
-        outputs[name] = (cell, connections)
+        cells[name] = (cell, connections)
         for pin, net in connections.items():
             loads.setdefault(net, []).append((name, cell, pin))
-    return loads, outputs, aliases, flops
+    return loads, cells, aliases, flops
 
 
 # The scan elements that a net reaches through buffers and inverters. A flop's QN
 # also feeds the function through gates of the same kinds, so every branch is followed
 # and exactly one scan element must be found.
-def scan_links(net, loads, outputs, aliases, inversions=0, depth=0):
+def scan_links(net, loads, cells, aliases, inversions=0, depth=0):
+    if net is None:
+        return []
     ports = aliases.get(net, []) + ([net] if net.startswith("scan_out[") else [])
     found = [("port", port, inversions) for port in ports if port.startswith("scan_out[")]
     if depth > 8:
@@ -58,22 +60,22 @@ def scan_links(net, loads, outputs, aliases, inversions=0, depth=0):
         elif cell.startswith("DLL") and pin == "D":
             found.append(("latch", name, inversions))
         elif re.match(r"(BUF|HB|INV)", cell) and pin == "A":
-            output = outputs[name][1].get("Y")
+            output = cells[name][1].get("Y")
             if output is not None:
                 flip = 1 if cell.startswith("INV") else 0
-                found += scan_links(output, loads, outputs, aliases, inversions + flip, depth + 1)
+                found += scan_links(output, loads, cells, aliases, inversions + flip, depth + 1)
     return found
 
 
-def next_link(net, loads, outputs, aliases):
-    found = scan_links(net, loads, outputs, aliases)
+def next_link(net, loads, cells, aliases):
+    found = scan_links(net, loads, cells, aliases)
     if len(found) == 1:
         return found[0]
     return ("fork" if found else "open", net, 0)
 
 
 def structure(netlist):
-    loads, outputs, aliases, flops = read_netlist(netlist)
+    loads, cells, aliases, flops = read_netlist(netlist)
     chains = []
     ok = True
     on_chains = 0
@@ -83,7 +85,7 @@ def structure(netlist):
         inversions = 0
         latches = 0
         while True:
-            kind, name, buffered = next_link(net, loads, outputs, aliases)
+            kind, name, buffered = next_link(net, loads, cells, aliases)
             inversions += buffered
             if kind == "port":
                 if name != f"scan_out[{chain}]":
@@ -94,11 +96,11 @@ def structure(netlist):
                 break
             if kind == "latch":
                 latches += 1
-                net = outputs[name][1].get("Q")
+                net = cells[name][1].get("Q")
                 continue
             length += 1
             inversions += 1
-            net = outputs[name][1].get("QN")
+            net = cells[name][1].get("QN")
             if length > flops:
                 ok = report(False, f"scan_chain_{chain}", "loops") and ok
                 break
