@@ -72,12 +72,20 @@ chain trace now follows every buffer branch, because placement repair buffers a 
 functional loads and moves them behind the ``scan_out`` buffer. The lockup latches and the chain
 ends have items of their own.
 
+To try the final stage before a routed database exists, we built a clock tree and fillers on a
+scratch copy of the detail placement (``clock_tree_synthesis`` with default settings, then
+``detailed_placement`` and ``filler_placement``). Latency balancing put 115 delay buffers in
+series ahead of the ``core_clk`` tree, and the walk from a clock pin back to its port, which
+stopped after 20 stages, lost 679 flops' clocks and reported as many clock changes without a
+lockup latch. The walk now allows 1,000 stages.
+
 Results on the present design
 -----------------------------
 
 The global placement of ``runs/r02`` (``6_global.odb``) passes all three, and so does a
 detail-placed database of the same netlist from the placement stage under development
-(``7_place.odb``, 20 December 05:17). There is no routed database yet.
+(``7_place.odb``, 20 December 05:17). The scratch clock tree (``cts_fill.odb``) passes every
+item but ``final_routing``. There is no routed database yet.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +103,10 @@ detail-placed database of the same netlist from the placement stage under develo
      - ``7_place``
      - PASS, the same lengths, 17,543 cells kept
      - 126 s
+   * - Scan shift
+     - ``cts_fill``
+     - PASS, the same lengths through the clock tree, 19,695 of 524,524 cells kept
+     - 124 s
    * - Four-state run
      - RTL
      - PASS, 0 unknown in 1,000 core and 235 cfg cycles, 0 of 72 LLR words
@@ -108,6 +120,11 @@ detail-placed database of the same netlist from the placement stage under develo
      - ``7_place`` (stage ``place``)
      - PASS, SLVT 18.2% of 197,158 cells, worst bit-slice distance 0.000 um
      - 31 s
+   * - Placement targets
+     - ``cts_fill`` (stage ``final``)
+     - FAIL on ``final_routing`` only, 54.62% placed without the 317,041 fillers and decaps,
+       SLVT 19.6% of 201,039 cells
+     - 47 s
 
 Run times vary with the load of the shared machine, and every run used two threads.
 
@@ -173,8 +190,8 @@ Not run or not checked
 
 - ``make signoff`` as a whole. Its ``finish`` target does not exist yet, and ``FINAL_DB``
   defaults to ``build/flow/10_finish.odb``, which must be set to the final stage's output.
-- No check ran on a routed database. The final stage's filler exclusion and the chain trace
-  through clock-tree and hold buffers are untested.
+- No check ran on a routed database. The scratch clock tree is not the flow's own, and no hold
+  buffers were inserted, so the chain trace through hold buffers is untested.
 - The scan shift is zero-delay. Hold in shift and the lockup latch's timing belong to signoff's
   slack check in mode ``shift``. A bypassed lockup latch does not change a zero-delay shift, so
   only the placement check finds it.

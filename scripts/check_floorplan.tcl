@@ -282,8 +282,10 @@ proc clock_port {iterm} {
     return $::clock_port_of_net($key)
 }
 
+# Latency balancing in the clock tree puts a hundred or more delay buffers in series, so
+# the walk back to the port allows far more stages than a plain tree has.
 proc trace_clock_port {net} {
-    for {set depth 0} {$depth < 20} {incr depth} {
+    for {set depth 0} {$depth < 1000} {incr depth} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set driver ""
         foreach candidate [$net getITerms] {
