@@ -102,22 +102,25 @@ ci: function early check_global
 # Scan shift, four-state run and placement targets, which signoff does not measure.
 # Every check runs even when an earlier one fails, and the target fails if any did.
 FINAL_DB ?= $(BUILD)/10_finish.odb
+SCAN_SHIFT = bash tests/scan/run.sh $(FINAL_DB)
+FOUR_STATE = bash tests/four_state/run.sh
+CHECK_FINAL = CHECK_STAGE=final PLACED_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 .PHONY: signoff scan_shift four_state check_final
 
 signoff: finish
 	status=0; \
 	signoff run signoff/mdet.toml -j $(THREADS) --out $(SIGNOFF_OUT)/signoff || status=1; \
-	$(MAKE) --no-print-directory scan_shift || status=1; \
-	$(MAKE) --no-print-directory four_state || status=1; \
-	$(MAKE) --no-print-directory check_final || status=1; \
+	$(SCAN_SHIFT) || status=1; \
+	$(FOUR_STATE) || status=1; \
+	$(CHECK_FINAL) || status=1; \
 	exit $$status
 
 scan_shift:
-	bash tests/scan/run.sh $(FINAL_DB)
+	$(SCAN_SHIFT)
 
 four_state:
-	bash tests/four_state/run.sh
+	$(FOUR_STATE)
 
 check_final:
-	CHECK_STAGE=final PLACED_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	$(CHECK_FINAL)
