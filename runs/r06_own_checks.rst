@@ -37,9 +37,10 @@ in ``tb/sim_models``. Both clock ports carry the shift clock and ``scan_en`` is 
 A Python tracer follows each chain from ``scan_in`` through flops, the lockup latch, buffers and
 inverters, and gives the expected length and polarity (every SDFH inverts). The logic that only
 reaches D pins of flops whose SE hangs on ``scan_en`` is then trimmed, because with SE = 1 it is
-unobservable. Verilator removes the same logic itself, but only after a three-minute build. The
-trimmed netlist keeps 16,396 of 200,042 cells (all 16,350 scan flops, the ``scan_en`` tree, the
-clock gates and their enables). Each chain gets its own pseudo-random stream for 2,556 cycles,
+unobservable. Verilator removes the same logic itself, but only after a three-minute build. On the
+global placement the trimmed netlist keeps 16,396 of 200,042 cells (the 16,350 scan flops, the
+lockup latch, the clock gates and their enable logic), and on the detail placement 17,543, the
+``scan_en`` tree included. Each chain gets its own pseudo-random stream for 2,556 cycles,
 and each ``scan_out`` must carry its own ``scan_in`` at the traced length, on 512 or more bits.
 
 Four-state run
@@ -73,11 +74,11 @@ functional loads and moves them behind the ``scan_out`` buffer. The lockup latch
 ends have items of their own.
 
 To try the final stage before a routed database exists, we built a clock tree and fillers on a
-scratch copy of the detail placement (``clock_tree_synthesis`` with default settings, then
-``detailed_placement`` and ``filler_placement``). Latency balancing put 115 delay buffers in
-series ahead of the ``core_clk`` tree, and the walk from a clock pin back to its port, which
-stopped after 20 stages, lost 679 flops' clocks and reported as many clock changes without a
-lockup latch. The walk now allows 1,000 stages.
+scratch copy of the detail placement (``clock_tree_synthesis`` with SLVT buffers and sink
+clustering, then ``detailed_placement`` and ``filler_placement``). Latency balancing put 115
+delay buffers in series ahead of the ``core_clk`` tree. The walk from a clock pin back to its
+port stopped after 20 stages, found no port for the flops behind such a chain, and reported 679
+clock changes without a lockup latch. The walk now allows 1,000 stages.
 
 Results on the present design
 -----------------------------
