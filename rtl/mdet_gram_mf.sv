@@ -20,56 +20,209 @@ module mdet_gram_mf #(
 );
 
   // SCHEDULE
-  // Phase t runs from 0 (the in_valid cycle, operands taken from the ports) to SLOT-1
-  // (operands from the held copies). Every antenna r takes GROUPS = SLOT / 4 phases,
-  // r = t / GROUPS, and group g = t % GROUPS picks the job of each unit. The five
-  // elements of the current antenna are H[r][0..3] and y[r].
-  // A product unit forms conj(a) * b with three 12x13 multipliers,
-  //   k1 = b_re * (a_re - a_im), k2 = a_im * (b_re + b_im), k3 = a_re * (b_re - b_im),
-  // so that the real part is k1 + k2 and the imaginary part k1 - k3.
-  // Matched-filter unit u takes a = H[r][l], b = y[r] for layer l = u + LANES * g.
-  // Gram unit u takes a = H[r][row], b = H[r][col] for the pair in the table below.
-  // Norm unit u forms |H[r][l]|^2 with two squarers for layer l = u + LANES * g.
-  // Products of phase t are registered and accumulated in phase t+1. The last ones are
-  // rounded, saturated and loaded into the outputs in the same cycle (step SLOT).
+  // The in_valid cycle only captures the ports. Steps 1 to SLOT each work on one antenna
+  // row, r = (step - 1) % 4, for group g = (step - 1) / 4, so every group sees its four
+  // antennas back to back. A group closes in the cycle after its fourth antenna: its sums
+  // are rounded and saturated into a holding register, and the last group's close loads
+  // every output at once, one cycle before out_valid.
   //
-  //   LANES 2, SLOT 8     t=0   t=1   t=2   t=3   t=4   t=5   t=6   t=7
-  //   antenna              0     0     1     1     2     2     3     3
-  //   MF unit 0 layer      0     2     0     2     0     2     0     2
-  //   MF unit 1 layer      1     3     1     3     1     3     1     3
-  //   Gram unit 0 pair   (0,1) (0,2) (0,1) (0,2) (0,1) (0,2) (0,1) (0,2)
-  //   Gram unit 1 pair   (1,2) (1,3) (1,2) (1,3) (1,2) (1,3) (1,2) (1,3)
-  //   Gram unit 2 pair   (0,3) (2,3) (0,3) (2,3) (0,3) (2,3) (0,3) (2,3)
-  //   Norm unit 0 layer    0     2     0     2     0     2     0     2
-  //   Norm unit 1 layer    1     3     1     3     1     3     1     3
+  //   LANES  SLOT  groups  MF units  Gram units  norm units  multipliers
+  //     1     16     4         1          2           1            11
+  //     2      8     2         2          3           2            19
+  //     4      4     1         4          6           4            38
   //
-  //   LANES 1 Gram units: unit 0 pairs (0,1) (0,2) (0,3) idle, unit 1 (1,2) (1,3) (2,3) idle.
-  //   LANES 4 Gram units: unit u takes pair u.
-  //
-  //   LANES  SLOT  MF units  Gram units  Norm units  multipliers  squarers
-  //     1     16      1          2           1            9           2
-  //     2      8      2          3           2           15           4
-  //     4      4      4          6           4           30           8
+  // Every unit forms conj(a) b with three products, k1 = b_re (a_re - a_im),
+  // k2 = a_im (b_re + b_im) and k3 = a_re (b_re - b_im), so that the real part is k1 + k2
+  // and the imaginary part k1 - k3. MF unit u takes a = H[r][l], b = y[r] for layer
+  // l = u + LANES g. Gram unit u takes a = H[r][row], b = H[r][col] for the pair of the
+  // table in gram_pair. Norm unit u forms H[r][l]_re^2 and H[r][l]_im^2.
 
   localparam int SLOT       = 16 / LANES;
   localparam int GROUPS     = SLOT / 4;
+  localparam int GROUP_W    = GROUPS > 1 ? $clog2(GROUPS) : 1;
   localparam int MF_UNITS   = LANES;
   localparam int NORM_UNITS = LANES;
   localparam int GRAM_UNITS = (6 + GROUPS - 1) / GROUPS;
   localparam int STEP_W     = $clog2(SLOT + 1);
-  localparam int PRODUCT_W  = 25;
   localparam int ACC_W      = 27;
-  localparam logic signed [ACC_W-1:0] ROUND_BIAS = 128;
+  localparam int MAX_ROWS   = 16;
 
-  typedef logic signed [11:0] sample_t;
-  typedef logic signed [12:0] sum_t;
-  typedef logic signed [PRODUCT_W-1:0] product_t;
-  typedef logic signed [ACC_W-1:0] acc_t;
+  typedef logic [ACC_W-1:0] word_t;
+  typedef word_t rows_t [MAX_ROWS];
 
-  // Rounded by the bias the accumulators start from, so only the shift and the clamp remain.
-  function automatic logic [17:0] saturate(input acc_t acc);
+  typedef struct packed {
+    word_t sum;
+    word_t carry;
+  } carry_save_t;
+
+  // ARITHMETIC
+  // Sum of count rows reduced to two by layers of carry-save adders
+  function automatic rows_t reduce(rows_t rows, int count);
+    rows_t next;
+    int n;
+    int m;
+    n = count;
+    while (n > 2) begin
+      m = 0;
+      for (int k = 0; k < MAX_ROWS; k += 3) begin
+        if (k + 2 < n) begin
+          next[m] = rows[k] ^ rows[k + 1] ^ rows[k + 2];
+          next[m + 1] = ((rows[k] & rows[k + 1]) | (rows[k] & rows[k + 2]) | (rows[k + 1] & rows[k + 2])) << 1;
+          m += 2;
+        end else if (k < n) begin
+          next[m] = rows[k];
+          m += 1;
+          if (k + 1 < n) begin
+            next[m] = rows[k + 1];
+            m += 1;
+          end
+        end
+      end
+      n = m;
+      rows = next;
+    end
+    return rows;
+  endfunction
+
+  // Offsets of the rows of one product and of one square, which carry the signs as
+  // inverted bits instead of extended rows. The product's is minus the sum of 2^(14 + 2k)
+  // over its six Booth rows.
+  localparam word_t PRODUCT_OFFSET = -(word_t'(1365) << 14);
+  localparam word_t SQUARE_OFFSET  = word_t'((1 << 12) - (1 << 23));
+
+  // A group adds four products, so their offsets start in the accumulators, with the
+  // rounding bias in the first of a pair. The third product is subtracted through its
+  // inverted rows, which take 2 less.
+  localparam word_t START       = word_t'(4) * PRODUCT_OFFSET;
+  localparam word_t START_BIAS  = START + word_t'(128);
+  localparam word_t START_MINUS = START - word_t'(2);
+  localparam word_t START_NORM  = word_t'(8) * SQUARE_OFFSET + word_t'(128);
+
+  // Bit weight of square term (i, j), i <= j, with cross terms folded onto one bit
+  function automatic int square_weight(int i, int j);
+    if (i == j)
+      return i == 11 ? 22 : 2 * i;
+    if (j == 11)
+      return 12 + i;
+    return i + j + 1;
+  endfunction
+
+  // Row of every square term, packed by column so that a square needs seven rows
+  function automatic logic [143:0][2:0] square_rows();
+    logic [143:0][2:0] slots;
+    int height [ACC_W];
+    for (int n = 0; n < ACC_W; n++)
+      height[n] = 0;
+    slots = '0;
+    for (int i = 0; i < 12; i++) begin
+      for (int j = i; j < 12; j++) begin
+        slots[12 * i + j] = 3'(height[square_weight(i, j)]);
+        height[square_weight(i, j)] += 1;
+      end
+    end
+    return slots;
+  endfunction
+
+  localparam logic [143:0][2:0] SQUARE_ROW = square_rows();
+
+  // Product x y of a 12-bit and a 13-bit operand added to an accumulator in carry-save
+  // form, which restarts from start. x is recoded in radix-4 Booth digits, so the six
+  // rows of y multiples come first from the registers and the tree takes nine rows.
+  function automatic carry_save_t multiply_add(carry_save_t acc, logic restart, word_t start,
+                                               logic [11:0] x, logic [12:0] y);
+    rows_t       rows;
+    carry_save_t result;
+    logic [14:0] extended;
+    word_t       signs;
+
+    for (int n = 0; n < MAX_ROWS; n++)
+      rows[n] = '0;
+    extended = {{2{y[12]}}, y};
+    signs = '0;
+
+    for (int k = 0; k < 6; k++) begin
+      logic high;
+      logic middle;
+      logic low;
+      logic one;
+      logic two;
+      logic [14:0] selected;
+
+      high = x[2 * k + 1];
+      middle = x[2 * k];
+      low = k == 0 ? 1'b0 : x[2 * k - 1];
+      one = middle ^ low;
+      two = (high & !middle & !low) | (!high & middle & low);
+      selected = ({15{one}} & extended) | ({15{two}} & {extended[13:0], 1'b0});
+      selected = selected ^ {15{high}};
+      rows[k] = word_t'({!selected[14], selected[13:0]}) << (2 * k);
+      signs[2 * k] = high;
+    end
+
+    rows[6] = signs;
+    rows[7] = restart ? start : acc.sum;
+    rows[8] = restart ? '0 : acc.carry;
+    rows = reduce(rows, 9);
+    result.sum = rows[0];
+    result.carry = rows[1];
+    return result;
+  endfunction
+
+  // Sum of the squares of re and im added to an accumulator. The two folded squares
+  // together hold fewer partial products than one 12 x 13 product.
+  function automatic carry_save_t square_add(carry_save_t acc, logic restart,
+                                             logic [11:0] re, logic [11:0] im);
+    rows_t       rows;
+    carry_save_t result;
+
+    for (int n = 0; n < MAX_ROWS; n++)
+      rows[n] = '0;
+    for (int i = 0; i < 12; i++) begin
+      for (int j = i; j < 12; j++) begin
+        logic part_re;
+        logic part_im;
+        if (i == j) begin
+          part_re = re[i];
+          part_im = im[i];
+        end else if (j == 11) begin
+          part_re = !(re[i] & re[11]);
+          part_im = !(im[i] & im[11]);
+        end else begin
+          part_re = re[i] & re[j];
+          part_im = im[i] & im[j];
+        end
+        rows[SQUARE_ROW[12 * i + j]][square_weight(i, j)] = part_re;
+        rows[7 + SQUARE_ROW[12 * i + j]][square_weight(i, j)] = part_im;
+      end
+    end
+
+    rows[14] = restart ? START_NORM : acc.sum;
+    rows[15] = restart ? '0 : acc.carry;
+    rows = reduce(rows, 16);
+    result.sum = rows[0];
+    result.carry = rows[1];
+    return result;
+  endfunction
+
+  function automatic carry_save_t inverted(carry_save_t value);
+    return ~value;
+  endfunction
+
+  // Two accumulators added, rounded by 2^8 (the bias sits in the first) and saturated.
+  function automatic logic [17:0] finish(carry_save_t first, carry_save_t second);
+    rows_t rows;
+    word_t total;
     logic signed [ACC_W-9:0] shifted;
-    shifted = acc[ACC_W-1:8];
+
+    for (int n = 0; n < MAX_ROWS; n++)
+      rows[n] = '0;
+    rows[0] = first.sum;
+    rows[1] = first.carry;
+    rows[2] = second.sum;
+    rows[3] = second.carry;
+    rows = reduce(rows, 4);
+    total = rows[0] + rows[1];
+    shifted = total[ACC_W-1:8];
     if (shifted > 131071)
       return 18'h1ffff;
     if (shifted < -131072)
@@ -124,35 +277,58 @@ module mdet_gram_mf #(
   endfunction
 
   // CONTROL
-  logic [STEP_W-1:0] step;          // 0 idle, then 1 .. SLOT after in_valid
-  logic              compute_held;
-  logic              last_step;
-  logic              bias_load;     // accumulator heads restart from the bias
-  logic              gram_enable;
-  logic              gram_clk;
+  logic [STEP_W-1:0]  step;         // 0 idle, then 1 .. SLOT after in_valid
+  logic               restart_next;
+  logic [GROUP_W-1:0] group_next;
+  logic [GROUP_W-1:0] group;
+  logic               close_next;
+  logic               last_step;
+  logic               compute_held;
+  logic               compute_late;
+  logic [META_W-1:0]  meta_in;
+  logic [META_W-1:0]  meta_held;
+  logic               gram_enable;
+  logic               gram_clk;
 
   always_ff @(posedge clk) begin
     if (reset)
       step <= '0;
     else if (in_valid)
       step <= STEP_W'(1);
-    else if (step == STEP_W'(SLOT))
+    else if (last_step)
       step <= '0;
     else if (step != '0)
       step <= step + STEP_W'(1);
   end
 
   assign last_step = step == STEP_W'(SLOT);
-  assign bias_load = in_valid || (step != '0 && int'(step) < GROUPS);
+  assign close_next = step != '0 && step[1:0] == 2'd0;
+  assign restart_next = in_valid || (close_next && !last_step);
+
+  always_comb begin
+    group_next = group;
+    if (in_valid || GROUPS == 1)
+      group_next = '0;
+    else if (close_next)
+      group_next = group + GROUP_W'(1);
+  end
+
+  always_ff @(posedge clk)
+    group <= group_next;
+
+  // The next RE arrives before the last close, so the meta is taken on every cycle and
+  // kept from the cycle after in_valid, and the compute flag gets a late copy.
+  always_ff @(posedge clk) begin
+    meta_in <= in_meta;
+    if (step == STEP_W'(1))
+      meta_held <= meta_in;
+  end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      out_valid <= 1'b0;
-      gram_write <= 1'b0;
-    end else begin
-      out_valid <= last_step;
-      gram_write <= last_step && compute_held;
-    end
+    if (in_valid)
+      compute_held <= gram_compute;
+    if (last_step)
+      compute_late <= compute_held;
   end
 
   assign gram_enable = reset || (in_valid && gram_compute) || (step != '0 && compute_held);
@@ -164,234 +340,218 @@ module mdet_gram_mf #(
     .gated_clk  (gram_clk)
   );
 
-  // INPUT CAPTURE
-  logic [95:0]       samples_held;
-  logic [383:0]      channel_held;
-  logic [287:0]      stored_held;
-  logic [META_W-1:0] meta_held;
+  // CLOSE CONTROL
+  // One copy for the matched filter and the outputs, one for the Gram holding registers.
+  logic               mf_close;
+  logic               mf_close_last;
+  logic [GROUP_W-1:0] mf_close_group;
+  logic               gram_close;
+  logic [GROUP_W-1:0] gram_close_group;
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      samples_held <= samples;
-      channel_held <= channel;
-      stored_held <= gram_stored;
-      meta_held <= in_meta;
-      compute_held <= gram_compute;
+    if (reset) begin
+      mf_close <= 1'b0;
+      mf_close_last <= 1'b0;
+      gram_close <= 1'b0;
+    end else begin
+      mf_close <= close_next;
+      mf_close_last <= last_step;
+      gram_close <= close_next && !last_step;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    mf_close_group <= group;
+    gram_close_group <= group;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      gram_write <= 1'b0;
+    end else begin
+      out_valid <= mf_close_last;
+      gram_write <= mf_close_last && compute_late;
+    end
+  end
+
+  // INPUT CAPTURE
+  // The rows turn by one antenna every cycle, so the head row is always the current one.
+  logic [119:0] antennas [4];
+  logic [287:0] stored_in;
+  logic [287:0] stored_held;
+
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    always_ff @(posedge clk) begin
+      if (in_valid)
+        antennas[r] <= {samples[24 * r +: 24], channel[96 * r +: 96]};
+      else
+        antennas[r] <= antennas[(r + 1) % 4];
+    end
+  end
+
+  // The next RE can arrive in the cycle before the last close, so the stored Gram is
+  // taken on every cycle and kept one cycle after in_valid, past that close.
+  always_ff @(posedge clk) begin
+    stored_in <= gram_stored;
+    if (step == STEP_W'(1))
+      stored_held <= stored_in;
   end
 
   // CURRENT ANTENNA
-  // Elements 0 to 3 are H[r][0..3], element 4 is y[r].
-  logic [1:0]        rx;
-  logic [STEP_W-1:0] group;
-  sample_t           elem_re [5];
-  sample_t           elem_im [5];
-  sum_t              elem_sum [5];
-  sum_t              elem_diff [5];
+  logic signed [11:0] h_re [4];
+  logic signed [11:0] h_im [4];
+  logic signed [12:0] h_sum [4];
+  logic signed [12:0] h_diff [4];
+  logic signed [11:0] y_re;
+  logic signed [11:0] y_im;
+  logic signed [12:0] y_sum;
+  logic signed [12:0] y_diff;
 
   always_comb begin
-    rx = in_valid ? 2'd0 : 2'(step / STEP_W'(GROUPS));
-    group = in_valid ? '0 : step % STEP_W'(GROUPS);
-    for (int e = 0; e < 5; e++) begin
-      if (in_valid) begin
-        elem_re[e] = e < 4 ? channel[24 * e +: 12] : samples[0 +: 12];
-        elem_im[e] = e < 4 ? channel[24 * e + 12 +: 12] : samples[12 +: 12];
-      end else begin
-        elem_re[e] = e < 4 ? channel_held[24 * (4 * rx + e) +: 12] : samples_held[24 * rx +: 12];
-        elem_im[e] = e < 4 ? channel_held[24 * (4 * rx + e) + 12 +: 12] : samples_held[24 * rx + 12 +: 12];
-      end
-      elem_sum[e] = sum_t'(elem_re[e]) + sum_t'(elem_im[e]);
-      elem_diff[e] = sum_t'(elem_re[e]) - sum_t'(elem_im[e]);
+    for (int l = 0; l < 4; l++) begin
+      h_re[l] = antennas[0][24 * l +: 12];
+      h_im[l] = antennas[0][24 * l + 12 +: 12];
+      h_sum[l] = 13'(h_re[l]) + 13'(h_im[l]);
+      h_diff[l] = 13'(h_re[l]) - 13'(h_im[l]);
     end
+    y_re = antennas[0][96 +: 12];
+    y_im = antennas[0][108 +: 12];
+    y_sum = 13'(y_re) + 13'(y_im);
+    y_diff = 13'(y_re) - 13'(y_im);
   end
 
-  // MATCHED FILTER PRODUCTS
-  product_t mf_k1 [MF_UNITS];
-  product_t mf_k2 [MF_UNITS];
-  product_t mf_k3 [MF_UNITS];
+  // MATCHED FILTER UNITS
+  logic [17:0] mf_re_value [MF_UNITS];
+  logic [17:0] mf_im_value [MF_UNITS];
+  logic [17:0] mf_re_held [MF_UNITS][GROUPS];
+  logic [17:0] mf_im_held [MF_UNITS][GROUPS];
 
   for (genvar u = 0; u < MF_UNITS; u++) begin : g_mf_unit
-    int      layer;
-    sample_t a_re;
-    sample_t a_im;
-    sum_t    a_diff;
-
-    always_comb begin
-      layer = u + LANES * int'(group);
-      a_re = elem_re[layer];
-      a_im = elem_im[layer];
-      a_diff = elem_diff[layer];
-    end
+    logic               restart;
+    logic [GROUP_W-1:0] unit_group;
+    int                 layer;
+    carry_save_t        k1;
+    carry_save_t        k2;
+    carry_save_t        k3;
 
     always_ff @(posedge clk) begin
-      mf_k1[u] <= elem_re[4] * a_diff;
-      mf_k2[u] <= a_im * elem_sum[4];
-      mf_k3[u] <= a_re * elem_diff[4];
+      restart <= restart_next;
+      unit_group <= group_next;
+    end
+
+    assign layer = u + LANES * int'(unit_group);
+
+    always_ff @(posedge clk) begin
+      k1 <= multiply_add(k1, restart, START_BIAS, y_re, h_diff[layer]);
+      k2 <= multiply_add(k2, restart, START, h_im[layer], y_sum);
+      k3 <= multiply_add(k3, restart, START_MINUS, h_re[layer], y_diff);
+    end
+
+    assign mf_re_value[u] = finish(k1, k2);
+    assign mf_im_value[u] = finish(k1, inverted(k3));
+
+    for (genvar g = 0; g < GROUPS - 1; g++) begin : g_held
+      always_ff @(posedge clk) begin
+        if (mf_close && mf_close_group == GROUP_W'(g)) begin
+          mf_re_held[u][g] <= mf_re_value[u];
+          mf_im_held[u][g] <= mf_im_value[u];
+        end
+      end
     end
   end
 
-  // GRAM PRODUCTS
-  product_t gram_k1 [GRAM_UNITS];
-  product_t gram_k2 [GRAM_UNITS];
-  product_t gram_k3 [GRAM_UNITS];
+  // GRAM UNITS
+  logic [17:0] gram_re_value [GRAM_UNITS];
+  logic [17:0] gram_im_value [GRAM_UNITS];
+  logic [17:0] gram_re_held [GRAM_UNITS][GROUPS];
+  logic [17:0] gram_im_held [GRAM_UNITS][GROUPS];
 
   for (genvar u = 0; u < GRAM_UNITS; u++) begin : g_gram_unit
-    int      pair;
-    int      row;
-    int      col;
-    sample_t a_re;
-    sample_t a_im;
-    sum_t    a_diff;
-    sample_t b_re;
-    sum_t    b_sum;
-    sum_t    b_diff;
-
-    always_comb begin
-      pair = gram_pair(u, int'(group));
-      row = pair_row(pair);
-      col = pair_col(pair);
-      a_re = elem_re[row];
-      a_im = elem_im[row];
-      a_diff = elem_diff[row];
-      b_re = elem_re[col];
-      b_sum = elem_sum[col];
-      b_diff = elem_diff[col];
-    end
-
-    always_ff @(posedge gram_clk) begin
-      gram_k1[u] <= b_re * a_diff;
-      gram_k2[u] <= a_im * b_sum;
-      gram_k3[u] <= a_re * b_diff;
-    end
-  end
-
-  // NORM PRODUCTS
-  logic signed [23:0] norm_re [NORM_UNITS];
-  logic signed [23:0] norm_im [NORM_UNITS];
-
-  for (genvar u = 0; u < NORM_UNITS; u++) begin : g_norm_unit
-    int      layer;
-    sample_t x_re;
-    sample_t x_im;
-
-    always_comb begin
-      layer = u + LANES * int'(group);
-      x_re = elem_re[layer];
-      x_im = elem_im[layer];
-    end
-
-    always_ff @(posedge gram_clk) begin
-      norm_re[u] <= x_re * x_re;
-      norm_im[u] <= x_im * x_im;
-    end
-  end
-
-  // ACCUMULATION
-  // Every unit output feeds a ring of GROUPS accumulators, one per group, that turns by
-  // one place per step, so the adder always reads the head and writes the tail without
-  // a select. At step SLOT group GROUPS-1 is in the adder and group g < GROUPS-1 sits in
-  // ring place g+1.
-  acc_t mf_re_final [MF_UNITS][GROUPS];
-  acc_t mf_im_final [MF_UNITS][GROUPS];
-  acc_t gram_re_final [GRAM_UNITS][GROUPS];
-  acc_t gram_im_final [GRAM_UNITS][GROUPS];
-  acc_t norm_final [NORM_UNITS][GROUPS];
-
-  for (genvar u = 0; u < MF_UNITS; u++) begin : g_mf_acc
-    acc_t ring_re [GROUPS];
-    acc_t ring_im [GROUPS];
-    acc_t next_re;
-    acc_t next_im;
-
-    assign next_re = ring_re[0] + acc_t'(mf_k1[u]) + acc_t'(mf_k2[u]);
-    assign next_im = ring_im[0] + acc_t'(mf_k1[u]) - acc_t'(mf_k3[u]);
+    logic               restart;
+    logic [GROUP_W-1:0] unit_group;
+    int                 pair;
+    int                 row;
+    int                 col;
+    carry_save_t        k1;
+    carry_save_t        k2;
+    carry_save_t        k3;
 
     always_ff @(posedge clk) begin
-      for (int g = 0; g < GROUPS - 1; g++) begin
-        ring_re[g] <= ring_re[g + 1];
-        ring_im[g] <= ring_im[g + 1];
-      end
-      ring_re[GROUPS - 1] <= next_re;
-      ring_im[GROUPS - 1] <= next_im;
-      if (bias_load) begin
-        ring_re[0] <= ROUND_BIAS;
-        ring_im[0] <= ROUND_BIAS;
-      end
+      restart <= restart_next;
+      unit_group <= group_next;
     end
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_final
-      if (g == GROUPS - 1) begin : g_adder
-        assign mf_re_final[u][g] = next_re;
-        assign mf_im_final[u][g] = next_im;
-      end else begin : g_ring
-        assign mf_re_final[u][g] = ring_re[g + 1];
-        assign mf_im_final[u][g] = ring_im[g + 1];
+    always_comb begin
+      pair = gram_pair(u, int'(unit_group));
+      row = pair_row(pair);
+      col = pair_col(pair);
+    end
+
+    always_ff @(posedge gram_clk) begin
+      k1 <= multiply_add(k1, restart, START_BIAS, h_re[col], h_diff[row]);
+      k2 <= multiply_add(k2, restart, START, h_im[row], h_sum[col]);
+      k3 <= multiply_add(k3, restart, START_MINUS, h_re[row], h_diff[col]);
+    end
+
+    assign gram_re_value[u] = finish(k1, k2);
+    assign gram_im_value[u] = finish(k1, inverted(k3));
+
+    for (genvar g = 0; g < GROUPS - 1; g++) begin : g_held
+      always_ff @(posedge gram_clk) begin
+        if (gram_close && gram_close_group == GROUP_W'(g)) begin
+          gram_re_held[u][g] <= gram_re_value[u];
+          gram_im_held[u][g] <= gram_im_value[u];
+        end
       end
     end
   end
 
-  for (genvar u = 0; u < GRAM_UNITS; u++) begin : g_gram_acc
-    acc_t ring_re [GROUPS];
-    acc_t ring_im [GROUPS];
-    acc_t next_re;
-    acc_t next_im;
+  // NORM UNITS
+  logic [17:0] norm_value [NORM_UNITS];
+  logic [17:0] norm_held [NORM_UNITS][GROUPS];
 
-    assign next_re = ring_re[0] + acc_t'(gram_k1[u]) + acc_t'(gram_k2[u]);
-    assign next_im = ring_im[0] + acc_t'(gram_k1[u]) - acc_t'(gram_k3[u]);
+  for (genvar u = 0; u < NORM_UNITS; u++) begin : g_norm_unit
+    logic               restart;
+    logic [GROUP_W-1:0] unit_group;
+    int                 layer;
+    carry_save_t        norm;
+
+    always_ff @(posedge clk) begin
+      restart <= restart_next;
+      unit_group <= group_next;
+    end
+
+    assign layer = u + LANES * int'(unit_group);
 
     always_ff @(posedge gram_clk) begin
-      for (int g = 0; g < GROUPS - 1; g++) begin
-        ring_re[g] <= ring_re[g + 1];
-        ring_im[g] <= ring_im[g + 1];
-      end
-      ring_re[GROUPS - 1] <= next_re;
-      ring_im[GROUPS - 1] <= next_im;
-      if (bias_load) begin
-        ring_re[0] <= ROUND_BIAS;
-        ring_im[0] <= ROUND_BIAS;
-      end
+      norm <= square_add(norm, restart, h_re[layer], h_im[layer]);
     end
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_final
-      if (g == GROUPS - 1) begin : g_adder
-        assign gram_re_final[u][g] = next_re;
-        assign gram_im_final[u][g] = next_im;
-      end else begin : g_ring
-        assign gram_re_final[u][g] = ring_re[g + 1];
-        assign gram_im_final[u][g] = ring_im[g + 1];
-      end
-    end
-  end
+    assign norm_value[u] = finish(norm, '0);
 
-  for (genvar u = 0; u < NORM_UNITS; u++) begin : g_norm_acc
-    acc_t ring [GROUPS];
-    acc_t next;
-
-    assign next = ring[0] + acc_t'(norm_re[u]) + acc_t'(norm_im[u]);
-
-    always_ff @(posedge gram_clk) begin
-      for (int g = 0; g < GROUPS - 1; g++)
-        ring[g] <= ring[g + 1];
-      ring[GROUPS - 1] <= next;
-      if (bias_load)
-        ring[0] <= ROUND_BIAS;
-    end
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_final
-      if (g == GROUPS - 1) begin : g_adder
-        assign norm_final[u][g] = next;
-      end else begin : g_ring
-        assign norm_final[u][g] = ring[g + 1];
+    for (genvar g = 0; g < GROUPS - 1; g++) begin : g_held
+      always_ff @(posedge gram_clk) begin
+        if (gram_close && gram_close_group == GROUP_W'(g))
+          norm_held[u][g] <= norm_value[u];
       end
     end
   end
 
   // OUTPUTS
   for (genvar l = 0; l < 4; l++) begin : g_mf_out
+    localparam int UNIT  = l % LANES;
+    localparam int GROUP = l / LANES;
+
     always_ff @(posedge clk) begin
-      if (last_step) begin
-        mf_out[36 * l +: 18] <= saturate(mf_re_final[l % LANES][l / LANES]);
-        mf_out[36 * l + 18 +: 18] <= saturate(mf_im_final[l % LANES][l / LANES]);
+      if (mf_close_last) begin
+        if (GROUP == GROUPS - 1) begin
+          mf_out[36 * l +: 18] <= mf_re_value[UNIT];
+          mf_out[36 * l + 18 +: 18] <= mf_im_value[UNIT];
+        end else begin
+          mf_out[36 * l +: 18] <= mf_re_held[UNIT][GROUP];
+          mf_out[36 * l + 18 +: 18] <= mf_im_held[UNIT][GROUP];
+        end
       end
     end
   end
@@ -400,24 +560,24 @@ module mdet_gram_mf #(
     localparam int PAIR  = (n - 4) / 2;
     localparam int UNIT  = n < 4 ? n % LANES : pair_unit(PAIR);
     localparam int GROUP = n < 4 ? n / LANES : pair_group(PAIR);
-    acc_t value;
+    logic [17:0] value;
 
     if (n < 4) begin : g_norm
-      assign value = norm_final[UNIT][GROUP];
+      assign value = GROUP == GROUPS - 1 ? norm_value[UNIT] : norm_held[UNIT][GROUP];
     end else if (n % 2 == 0) begin : g_real
-      assign value = gram_re_final[UNIT][GROUP];
+      assign value = GROUP == GROUPS - 1 ? gram_re_value[UNIT] : gram_re_held[UNIT][GROUP];
     end else begin : g_imag
-      assign value = gram_im_final[UNIT][GROUP];
+      assign value = GROUP == GROUPS - 1 ? gram_im_value[UNIT] : gram_im_held[UNIT][GROUP];
     end
 
     always_ff @(posedge clk) begin
-      if (last_step)
-        gram_out[18 * n +: 18] <= compute_held ? saturate(value) : stored_held[18 * n +: 18];
+      if (mf_close_last)
+        gram_out[18 * n +: 18] <= compute_late ? value : stored_held[18 * n +: 18];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (last_step)
+    if (mf_close_last)
       out_meta <= meta_held;
   end
 

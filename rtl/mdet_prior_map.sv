@@ -17,11 +17,17 @@ module mdet_prior_map #(
   output logic [53:0]       rhos
 );
 
-  // The mapper needs three stages. The rest of its latency is taken by holding the last
-  // stage until step SLOT, so the outputs leave together with those of mdet_gram_mf.
-  localparam int SLOT   = 16 / LANES;
-  localparam int STEP_W = $clog2(SLOT + 1);
-  localparam logic [10:0] NO_PRIOR_VAR = 11'd640;
+  // SCHEDULE
+  // The in_valid cycle captures the ports. A hard layer then takes six steps: a table
+  // lookup for each axis, normalize, regularizer product and rounding. The layers share
+  // one pipeline and enter it two steps apart, timed so that the last one rounds in the
+  // step that loads the outputs, SLOT + 1, together with mdet_gram_mf. A four-cycle slot
+  // has room for one layer only, so LANES 4 builds three pipelines.
+  localparam int SLOT    = 16 / LANES;
+  localparam int STEP_W  = $clog2(SLOT + 2);
+  localparam int PIPES   = SLOT >= 8 ? 1 : 3;
+  localparam int ENTRIES = 3 / PIPES;
+  localparam int FIRST   = SLOT - 1 - 2 * ENTRIES;
   localparam logic [9:0]  VAR_FLOOR = 10'd8;
 
   // TABLES
@@ -114,18 +120,21 @@ module mdet_prior_map #(
   localparam axis_entry_t [255:0] AXIS_TABLE = build_axis_table();
 
   // CONTROL
-  logic [STEP_W-1:0] step;
+  logic [STEP_W-1:0] step;          // 0 idle, then 1 .. SLOT after in_valid
   logic              last_step;
-  logic              stage1_valid;
-  logic              stage2_valid;
+  logic              close;
+  logic [META_W-1:0] meta_in;
   logic [META_W-1:0] meta_held;
+  logic [63:0]       priors_held;
+  logic [1:0]        enum_held;
+  logic [15:0]       noise_held;
 
   always_ff @(posedge clk) begin
     if (reset)
       step <= '0;
     else if (in_valid)
       step <= STEP_W'(1);
-    else if (step == STEP_W'(SLOT))
+    else if (last_step)
       step <= '0;
     else if (step != '0)
       step <= step + STEP_W'(1);
@@ -135,110 +144,175 @@ module mdet_prior_map #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
+      close <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      stage1_valid <= in_valid;
-      stage2_valid <= stage1_valid;
-      out_valid <= last_step;
+      close <= last_step;
+      out_valid <= close;
     end
   end
 
+  // The next RE arrives before the outputs load, so the meta is taken on every cycle and
+  // kept from the cycle after in_valid.
   always_ff @(posedge clk) begin
+    meta_in <= in_meta;
+    if (step == STEP_W'(1))
+      meta_held <= meta_in;
+  end
+
+  // Without priors every LLR is taken as 0, whose axis entry is mean 0 and variance 320,
+  // so the layer variance comes out as the 640 of no priors.
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      priors_held <= use_priors ? priors : '0;
+      enum_held <= enum_layer;
+      noise_held <= noise_var;
+    end
+  end
+
+  // LOOKUP CONTROL
+  // Entry and axis of the next step's lookup, registered ahead of the table
+  logic       lookup_valid;
+  logic       lookup_axis;
+  logic [1:0] lookup_entry;
+
+  always_ff @(posedge clk) begin
+    int offset;
+    offset = -1;
     if (in_valid)
-      meta_held <= in_meta;
-    if (last_step)
+      offset = 1 - FIRST;
+    else if (step != '0 && !last_step)
+      offset = int'(step) + 1 - FIRST;
+    if (reset)
+      lookup_valid <= 1'b0;
+    else
+      lookup_valid <= offset >= 0 && offset < 2 * ENTRIES;
+    lookup_axis <= offset[0];
+    lookup_entry <= 2'(offset / 2);
+  end
+
+  // LAYER PIPELINES
+  // Pipe p takes hard layer p + PIPES n as its entry n, the real axis on step
+  // FIRST + 2 n and the imaginary axis one step later.
+  for (genvar p = 0; p < PIPES; p++) begin : g_pipe
+    axis_entry_t       axis;
+    logic [9:0]        first_variance;
+    logic [10:0]       variance;
+    logic [1:0]        variance_entry;
+    logic              variance_valid;
+    logic [6:0]        recip;
+    logic [2:0]        shift;
+    logic [1:0]        recip_entry;
+    logic              recip_valid;
+    logic [15:0]       noise;
+    logic [22:0]       product;
+    logic [2:0]        product_shift;
+    logic [1:0]        product_entry;
+    logic              product_valid;
+    logic [17:0]       rounded;
+    logic signed [8:0] mean_re [ENTRIES];
+    logic signed [8:0] mean_im [ENTRIES];
+    logic [17:0]       rho [ENTRIES];
+
+    // STAGE 1: LOOKUP
+    // Hard layer m takes the priors of layer m, or of m + 1 from the enumerated layer on.
+    always_comb begin
+      logic [1:0]  hard;
+      logic [1:0]  layer;
+      logic [15:0] layer_priors;
+      hard = 2'(p) + 2'(PIPES) * lookup_entry;
+      layer = hard + (hard >= enum_held ? 2'd1 : 2'd0);
+      layer_priors = priors_held[16 * layer +: 16];
+      axis = AXIS_TABLE[{layer_priors[8 + 4 * lookup_axis +: 4], layer_priors[4 * lookup_axis +: 4]}];
+    end
+
+    always_ff @(posedge clk) begin
+      first_variance <= axis.variance;
+      variance <= 11'(first_variance) + 11'(axis.variance);
+      variance_entry <= lookup_entry;
+      for (int n = 0; n < ENTRIES; n++) begin
+        if (lookup_valid && lookup_entry == 2'(n)) begin
+          if (lookup_axis)
+            mean_im[n] <= axis.mean;
+          else
+            mean_re[n] <= axis.mean;
+        end
+      end
+    end
+
+    // STAGE 2: NORMALIZE
+    // A layer variance is at least 16, so its length runs from 5 to 11 bits.
+    always_ff @(posedge clk) begin
+      logic [3:0] length;
+      logic [4:0] mantissa;
+      length = 4'd5;
+      for (int b = 5; b < 11; b++) begin
+        if (variance[b])
+          length = 4'(b + 1);
+      end
+      mantissa = 5'(variance >> (length - 4'd5));
+      recip <= var_recip(mantissa[3:0]);
+      shift <= 3'(length - 4'd5);
+      recip_entry <= variance_entry;
+    end
+
+    // STAGE 3: REGULARIZER PRODUCT
+    // A noise variance of 0 counts as 1, which only ever sets bit 0.
+    assign noise = {noise_held[15:1], noise_held[0] | ~|noise_held[15:1]};
+
+    always_ff @(posedge clk) begin
+      product <= noise * recip;
+      product_shift <= shift;
+      product_entry <= recip_entry;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        variance_valid <= 1'b0;
+        recip_valid <= 1'b0;
+        product_valid <= 1'b0;
+      end else begin
+        variance_valid <= lookup_valid && lookup_axis;
+        recip_valid <= variance_valid;
+        product_valid <= recip_valid;
+      end
+    end
+
+    // STAGE 4: ROUNDING
+    // The rounding shift of 4 to 10 bits is split into a shift by 3 + shift and a final
+    // half step, so no adder sits in front of the shifter. The largest product, 65535
+    // times 64, rounds to 262140, so rho never reaches the 18-bit limit. The last entry
+    // rounds in the output step and needs no holding register.
+    always_comb begin
+      logic [19:0] halved;
+      logic [19:0] sum;
+      halved = 20'(product[22:3] >> product_shift);
+      sum = (halved + 20'd1) >> 1;
+      rounded = sum[17:0];
+    end
+
+    for (genvar n = 0; n < ENTRIES - 1; n++) begin : g_rho
+      always_ff @(posedge clk) begin
+        if (product_valid && product_entry == 2'(n))
+          rho[n] <= rounded;
+      end
+    end
+
+    assign rho[ENTRIES - 1] = rounded;
+  end
+
+  // OUTPUTS
+  always_ff @(posedge clk) begin
+    if (close)
       out_meta <= meta_held;
   end
 
-  // STAGE 0: LAYER MEANS AND VARIANCE
-  logic [10:0]       variance [3];
-  logic signed [8:0] mean_held [3][2];
-  logic [15:0]       noise;
-
-  always_ff @(posedge clk) begin
-    if (in_valid)
-      noise <= noise_var == 16'd0 ? 16'd1 : noise_var;
-  end
-
-  for (genvar m = 0; m < 3; m++) begin : g_layer
-    logic [1:0]  layer;
-    logic [15:0] layer_priors;
-    axis_entry_t axis_re;
-    axis_entry_t axis_im;
-
-    always_comb begin
-      layer = 2'(m) + (2'(m) >= enum_layer ? 2'd1 : 2'd0);
-      layer_priors = priors[16 * layer +: 16];
-      axis_re = AXIS_TABLE[{layer_priors[8 +: 4], layer_priors[0 +: 4]}];
-      axis_im = AXIS_TABLE[{layer_priors[12 +: 4], layer_priors[4 +: 4]}];
-    end
-
-    always_ff @(posedge clk) begin
-      if (in_valid) begin
-        variance[m] <= use_priors ? 11'(axis_re.variance) + 11'(axis_im.variance) : NO_PRIOR_VAR;
-        mean_held[m][0] <= use_priors ? axis_re.mean : 9'sd0;
-        mean_held[m][1] <= use_priors ? axis_im.mean : 9'sd0;
-      end
-    end
-  end
-
-  // STAGE 1: NORMALIZE
-  // A layer variance is at least 16, so its length runs from 5 to 11 bits.
-  logic [6:0] recip [3];
-  logic [2:0] shift [3];
-
-  for (genvar m = 0; m < 3; m++) begin : g_normalize
-    logic [3:0] length;
-    logic [4:0] mantissa;
-
-    always_comb begin
-      length = 4'd5;
-      for (int b = 5; b < 11; b++) begin
-        if (variance[m][b])
-          length = 4'(b + 1);
-      end
-      mantissa = 5'(variance[m] >> (length - 4'd5));
-    end
-
-    always_ff @(posedge clk) begin
-      if (stage1_valid) begin
-        recip[m] <= var_recip(mantissa[3:0]);
-        shift[m] <= 3'(length - 4'd5);
-      end
-    end
-  end
-
-  // STAGE 2: REGULARIZER PRODUCT
-  logic [22:0] product [3];
-  logic [2:0]  product_shift [3];
-  for (genvar m = 0; m < 3; m++) begin : g_product
-    always_ff @(posedge clk) begin
-      if (stage2_valid) begin
-        product[m] <= noise * recip[m];
-        product_shift[m] <= shift[m];
-      end
-    end
-  end
-
-  // OUTPUT
   for (genvar m = 0; m < 3; m++) begin : g_output
-    logic [19:0] halved;
-    logic [19:0] rounded;
-
-    // The rounding shift of 4 to 10 bits is split into a shift by 3 + shift and a final
-    // half step, so no adder sits in front of the shifter.
-    always_comb begin
-      halved = 20'(product[m][22:3] >> product_shift[m]);
-      rounded = (halved + 20'd1) >> 1;
-    end
-
     always_ff @(posedge clk) begin
-      if (last_step) begin
-        means[18 * m +: 9] <= mean_held[m][0];
-        means[18 * m + 9 +: 9] <= mean_held[m][1];
-        rhos[18 * m +: 18] <= rounded > 20'h3ffff ? 18'h3ffff : rounded[17:0];
+      if (close) begin
+        means[18 * m +: 9] <= g_pipe[m % PIPES].mean_re[m / PIPES];
+        means[18 * m + 9 +: 9] <= g_pipe[m % PIPES].mean_im[m / PIPES];
+        rhos[18 * m +: 18] <= g_pipe[m % PIPES].rho[m / PIPES];
       end
     end
   end

@@ -5,7 +5,7 @@ module tb_start;
   parameter string VECTORS = "start.hex";
 
   localparam int SLOT = 16 / LANES;
-  localparam int LATENCY = SLOT + 1;
+  localparam int LATENCY = SLOT + 2;
   localparam int COUNT = 640;
   localparam int META_W = 17;
 
