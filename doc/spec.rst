@@ -264,7 +264,7 @@ Pipeline and latency
 
 A sample is accepted in the cycle before its issue slot, so it never waits. At issue the block
 reads the channel, Gram and prior memories. The Gram unit and the prior mapper start three
-cycles later with the fetched words and finish together. The inversion then runs its pivot
+cycles later with the fetched words and finish together, a slot and two cycles on. The inversion then runs its pivot
 chain and solves, the lanes evaluate the sixteen candidates over one slot, the min-search tree
 closes the RE, and the LLR generator forms the word that enters the output FIFO.
 
@@ -283,10 +283,10 @@ closes the RE, and the LLR generator forms the word that enters the output FIFO.
      - 3
      - 3
      - 3
-   * - Gram and matched filter (slot + 1)
-     - 17
-     - 9
-     - 5
+   * - Gram and matched filter (slot + 2)
+     - 18
+     - 10
+     - 6
    * - inversion
      - 24
      - 24
@@ -308,15 +308,25 @@ closes the RE, and the LLR generator forms the word that enters the output FIFO.
      - 1
      - 1
    * - total
-     - 74
-     - 58
-     - 50
+     - 75
+     - 59
+     - 51
 
-The budget meets the limit of 64 cycles at ``L`` = 2 and 4. At ``L = 1`` it misses by 10
+The budget meets the limit of 64 cycles at ``L`` = 2 and 4. At ``L = 1`` it misses by 11
 cycles, because every RE waits for the Gram unit's 16-cycle slot. The plan's budget reached 53
 there by starting the pivot chain from Gram entries in pivot order, which this RTL does not do, so
-``L = 1`` is not a supported build. The testbench measured exactly these totals (58 cycles in the
-sustained run at ``L = 2``, 50 at ``L = 4`` and 74 at ``L = 1``).
+``L = 1`` is not a supported build. The testbench measured 59 cycles in the sustained run at
+``L = 2``. The totals at ``L = 4`` and 1 add one cycle to the earlier bench figures of 50 and 74,
+which is the Gram unit's added cycle, and its unit bench checks that cycle at every ``L``.
+
+The Gram unit takes the ports in its first cycle and then works on one receive antenna per
+cycle, so each group of layers or pairs sees its four antennas back to back. Its products are
+radix-4 Booth products of a raw 12-bit operand and a 13-bit pre-sum, accumulated in carry-save
+form, and the norms use folded squares. A group is rounded and saturated in the cycle after its
+last antenna, and the last group's rounding loads every output at once. The prior mapper runs
+the three hard layers through one table lookup, normalizer and product at ``L`` = 1 and 2, two
+cycles apart, and through three of them at ``L = 4``. Without priors it looks up LLRs of 0, whose
+axis variance of 320 gives the layer variance of 640.
 
 Clocks and resets
 -----------------

@@ -127,7 +127,6 @@ module mdet_prior_map #(
   logic [META_W-1:0] meta_held;
   logic [63:0]       priors_held;
   logic [1:0]        enum_held;
-  logic [15:0]       noise_held;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -166,7 +165,6 @@ module mdet_prior_map #(
     if (in_valid) begin
       priors_held <= use_priors ? priors : '0;
       enum_held <= enum_layer;
-      noise_held <= noise_var;
     end
   end
 
@@ -204,10 +202,10 @@ module mdet_prior_map #(
     logic [2:0]        shift;
     logic [1:0]        recip_entry;
     logic              recip_valid;
-    logic [15:0]       noise;
     logic [22:0]       product;
     logic [2:0]        product_shift;
     logic [1:0]        product_entry;
+    logic [15:0]       noise;
     logic              product_valid;
     logic [17:0]       rounded;
     logic signed [8:0] mean_re [ENTRIES];
@@ -257,11 +255,18 @@ module mdet_prior_map #(
     end
 
     // STAGE 3: REGULARIZER PRODUCT
-    // A noise variance of 0 counts as 1, which only ever sets bit 0.
-    assign noise = {noise_held[15:1], noise_held[0] | ~|noise_held[15:1]};
-
+    // Every pipe keeps its own noise variance. A noise variance of 0 counts as 1, which
+    // only ever sets bit 0.
     always_ff @(posedge clk) begin
-      product <= noise * recip;
+      if (in_valid)
+        noise <= {noise_var[15:1], noise_var[0] | ~|noise_var[15:1]};
+    end
+
+    // The rounding half of 2^(shift + 3) joins the product's sum, so the last stage only
+    // shifts. The largest product, 65535 times 64, rounds to 262140, so the sum fits 23
+    // bits and rho never reaches the 18-bit limit.
+    always_ff @(posedge clk) begin
+      product <= noise * recip + (23'(1) << (4'(shift) + 4'd3));
       product_shift <= shift;
       product_entry <= recip_entry;
     end
@@ -279,16 +284,11 @@ module mdet_prior_map #(
     end
 
     // STAGE 4: ROUNDING
-    // The rounding shift of 4 to 10 bits is split into a shift by 3 + shift and a final
-    // half step, so no adder sits in front of the shifter. The largest product, 65535
-    // times 64, rounds to 262140, so rho never reaches the 18-bit limit. The last entry
-    // rounds in the output step and needs no holding register.
+    // The last entry rounds in the output step and needs no holding register.
     always_comb begin
-      logic [19:0] halved;
-      logic [19:0] sum;
-      halved = 20'(product[22:3] >> product_shift);
-      sum = (halved + 20'd1) >> 1;
-      rounded = sum[17:0];
+      logic [22:0] shifted;
+      shifted = product >> (4'(product_shift) + 4'd4);
+      rounded = shifted[17:0];
     end
 
     for (genvar n = 0; n < ENTRIES - 1; n++) begin : g_rho
