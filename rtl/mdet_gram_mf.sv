@@ -26,10 +26,10 @@ module mdet_gram_mf #(
   // are rounded and saturated into a holding register, and the last group's close loads
   // every output at once, one cycle before out_valid.
   //
-  //   LANES  SLOT  groups  MF units  Gram units  norm units  multipliers
-  //     1     16     4         1          2           1            11
-  //     2      8     2         2          3           2            19
-  //     4      4     1         4          6           4            38
+  //   LANES  SLOT  groups  MF units  Gram units  norm units  products  square pairs
+  //     1     16     4         1          2           1           9          1
+  //     2      8     2         2          3           2          15          2
+  //     4      4     1         4          6           4          30          4
   //
   // Every unit forms conj(a) b with three products, k1 = b_re (a_re - a_im),
   // k2 = a_im (b_re + b_im) and k3 = a_re (b_re - b_im), so that the real part is k1 + k2
