@@ -351,40 +351,36 @@ module mdet #(
     );
 
     // CANDIDATE LANES
-    logic [LANES-1:0]        cand_valid;
-    logic [4*LANES-1:0]      cand_index;
-    logic [28*LANES-1:0]     cand_distance;
-    logic [LANES-1:0]        cand_first;
-    logic [LANES-1:0]        cand_last;
-    logic [META_W*LANES-1:0] cand_meta;
+    logic                cand_valid;
+    logic [4*LANES-1:0]  cand_index;
+    logic [28*LANES-1:0] cand_distance;
+    logic                cand_first;
+    logic                cand_last;
+    logic [META_W-1:0]   cand_meta;
 
-    for (genvar i = 0; i < LANES; i++) begin : gen_lane
-        mdet_lane #(
-            .LANES      (LANES),
-            .LANE_INDEX (i),
-            .META_W     (META_W)
-        ) u_lane (
-            .clk           (datapath_clk),
-            .reset         (core_reset),
-            .in_valid      (term_valid),
-            .in_meta       (term_meta),
-            .filter_f      (filter_f),
-            .filter_c      (filter_c),
-            .thresholds    (thresholds),
-            .gram_in       (term_gram),
-            .mf_in         (term_matched),
-            .enum_layer    (window_enum_layer[2*term_select +: 2]),
-            .cand_valid    (cand_valid[i]),
-            .cand_index    (cand_index[4*i +: 4]),
-            .cand_distance (cand_distance[28*i +: 28]),
-            .cand_first    (cand_first[i]),
-            .cand_last     (cand_last[i]),
-            .cand_meta     (cand_meta[META_W*i +: META_W])
-        );
-    end
+    mdet_lane #(
+        .LANES  (LANES),
+        .META_W (META_W)
+    ) u_lane (
+        .clk           (datapath_clk),
+        .reset         (core_reset),
+        .in_valid      (term_valid),
+        .in_meta       (term_meta),
+        .filter_f      (filter_f),
+        .filter_c      (filter_c),
+        .thresholds    (thresholds),
+        .gram_in       (term_gram),
+        .mf_in         (term_matched),
+        .enum_layer    (window_enum_layer[2*term_select +: 2]),
+        .cand_valid    (cand_valid),
+        .cand_index    (cand_index),
+        .cand_distance (cand_distance),
+        .cand_first    (cand_first),
+        .cand_last     (cand_last),
+        .cand_meta     (cand_meta)
+    );
 
     // MINIMUM SEARCH AND LLRS
-    // Every lane runs in step, so lane 0 marks the first and last candidates.
     logic              min_valid;
     logic [223:0]      minima;
     logic [3:0]        best;
@@ -401,9 +397,9 @@ module mdet #(
         .cand_valid    (cand_valid),
         .cand_index    (cand_index),
         .cand_distance (cand_distance),
-        .cand_first    (cand_first[0]),
-        .cand_last     (cand_last[0]),
-        .cand_meta     (cand_meta[META_W-1:0]),
+        .cand_first    (cand_first),
+        .cand_last     (cand_last),
+        .cand_meta     (cand_meta),
         .out_valid     (min_valid),
         .minima        (minima),
         .best          (best),

@@ -29,6 +29,7 @@ module mdet_llr_fifo #(
     logic [COUNT_W-1:0]   count_q;
     logic                 out_valid_q;
     logic [111:0]         out_word_q;
+    logic                 reset_q;
 
     logic                 pop;
     logic                 out_free;
@@ -37,12 +38,19 @@ module mdet_llr_fifo #(
     logic                 load_from_push;
     logic                 store_push;
 
-    assign pop = llr_valid & llr_ready;
+    // Only the port gating sees the synchronized reset. The control state clears from a local
+    // copy one cycle later, so a pop in the first reset cycle empties a word that is discarded
+    // anyway, and the issue unit, in reset too, ignores its credit.
+    assign pop = out_valid_q & llr_ready;
     assign out_free = ~out_valid_q | pop;
     assign store_empty = (count_q == '0);
     assign load_from_store = out_free & ~store_empty;
     assign load_from_push = out_free & store_empty & push;
     assign store_push = push & ~load_from_push;
+
+    always_ff @(posedge clk) begin
+        reset_q <= reset;
+    end
 
     // STORAGE
     always_ff @(posedge clk) begin
@@ -51,7 +59,7 @@ module mdet_llr_fifo #(
     end
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset_q) begin
             write_pointer_q <= '0;
             read_pointer_q <= '0;
             count_q <= '0;
@@ -66,7 +74,7 @@ module mdet_llr_fifo #(
 
     // OUTPUT STAGE
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             out_valid_q <= 1'b0;
         else if (out_free)
             out_valid_q <= load_from_store | load_from_push;

@@ -5,7 +5,7 @@ module mdet_min_search #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic [LANES-1:0]      cand_valid,
+  input  logic                  cand_valid,
   input  logic [4*LANES-1:0]    cand_index,
   input  logic [28*LANES-1:0]   cand_distance,
   input  logic                  cand_first,
@@ -76,7 +76,7 @@ module mdet_min_search #(
     if (reset) begin
       cycle_valid_q <= 1'b0;
     end else begin
-      cycle_valid_q <= cand_valid[0];
+      cycle_valid_q <= cand_valid;
     end
   end
 

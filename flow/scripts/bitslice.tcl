@@ -8,7 +8,7 @@ proc bit_slice_words {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
         set name [string map {\\ {}} [$inst getName]]
-        if {![regexp {^(gen_lane\[\d+\]\.u_lane|u_min_search)\.(.*)$} $name -> unit register]} continue
+        if {![regexp {^(u_lane|u_min_search)\.(.*)$} $name -> unit register]} continue
         regsub {\$_.*$} $register {} register
         if {[regexp {^(.*)\[(\d+)\]$} $register -> word bit]} {
             dict lappend words [list $unit $word] [list $bit $inst]
@@ -37,7 +37,7 @@ proc place_bit_slices {region_left region_bottom region_right region_top sites_f
     }
     set columns [lsort -dictionary -decreasing -index 0 $columns]
     if {![llength $columns]} {
-        error "no bit-slice registers found under gen_lane or u_min_search"
+        error "no bit-slice registers found under u_lane or u_min_search"
     }
 
     # Column pitch spreads the columns over every tier that fits in the region.

@@ -66,37 +66,35 @@ module lane_tb;
   logic [287:0]       gram_in;
   logic [143:0]       mf_in;
   logic [1:0]         enum_layer;
-  logic [LANES-1:0]   cand_valid;
+  logic               cand_valid;
   logic [4*LANES-1:0] cand_index;
   logic [28*LANES-1:0] cand_distance;
-  logic [LANES-1:0]   cand_first;
-  logic [LANES-1:0]   cand_last;
-  logic [META_W-1:0]  cand_meta [LANES];
+  logic               cand_first;
+  logic               cand_last;
+  logic [META_W-1:0]  cand_meta;
   logic               out_valid;
   logic [223:0]       minima;
   logic [3:0]         best;
   logic [META_W-1:0]  out_meta;
 
-  for (genvar i = 0; i < LANES; i++) begin : lane
-    mdet_lane #(.LANES(LANES), .LANE_INDEX(i), .META_W(META_W)) dut (
-      .clk(clk),
-      .reset(reset),
-      .in_valid(in_valid),
-      .in_meta(in_meta),
-      .filter_f(filter_f),
-      .filter_c(filter_c),
-      .thresholds(thresholds),
-      .gram_in(gram_in),
-      .mf_in(mf_in),
-      .enum_layer(enum_layer),
-      .cand_valid(cand_valid[i]),
-      .cand_index(cand_index[4*i +: 4]),
-      .cand_distance(cand_distance[28*i +: 28]),
-      .cand_first(cand_first[i]),
-      .cand_last(cand_last[i]),
-      .cand_meta(cand_meta[i])
-    );
-  end
+  mdet_lane #(.LANES(LANES), .META_W(META_W)) dut (
+    .clk(clk),
+    .reset(reset),
+    .in_valid(in_valid),
+    .in_meta(in_meta),
+    .filter_f(filter_f),
+    .filter_c(filter_c),
+    .thresholds(thresholds),
+    .gram_in(gram_in),
+    .mf_in(mf_in),
+    .enum_layer(enum_layer),
+    .cand_valid(cand_valid),
+    .cand_index(cand_index),
+    .cand_distance(cand_distance),
+    .cand_first(cand_first),
+    .cand_last(cand_last),
+    .cand_meta(cand_meta)
+  );
 
   mdet_min_search #(.LANES(LANES), .META_W(META_W)) search (
     .clk(clk),
@@ -104,9 +102,9 @@ module lane_tb;
     .cand_valid(cand_valid),
     .cand_index(cand_index),
     .cand_distance(cand_distance),
-    .cand_first(cand_first[0]),
-    .cand_last(cand_last[0]),
-    .cand_meta(cand_meta[0]),
+    .cand_first(cand_first),
+    .cand_last(cand_last),
+    .cand_meta(cand_meta),
     .out_valid(out_valid),
     .minima(minima),
     .best(best),
@@ -166,7 +164,7 @@ module lane_tb;
 
   for (genvar i = 0; i < LANES; i++) begin : check_lane
     always @(posedge clk) begin
-      if (!reset && cand_valid[i]) begin
+      if (!reset && cand_valid) begin
         int re;
         int t;
         int k;
@@ -184,10 +182,10 @@ module lane_tb;
           if (cand_distance[28*i +: 28] != expected)
             fail($sformatf("lane %0d RE %0d k %0d distance %0d, expected %0d", i, re, k,
                            $signed(cand_distance[28*i +: 28]), $signed(expected)));
-          if (cand_first[i] != (t == 0) || cand_last[i] != (t == SLOT - 1))
-            fail($sformatf("lane %0d RE %0d t %0d first/last %b%b", i, re, t, cand_first[i], cand_last[i]));
-          if (cand_meta[i] != meta_mem[re])
-            fail($sformatf("lane %0d RE %0d meta %h, expected %h", i, re, cand_meta[i], meta_mem[re]));
+          if (cand_first != (t == 0) || cand_last != (t == SLOT - 1))
+            fail($sformatf("lane %0d RE %0d t %0d first/last %b%b", i, re, t, cand_first, cand_last));
+          if (cand_meta != meta_mem[re])
+            fail($sformatf("lane %0d RE %0d meta %h, expected %h", i, re, cand_meta, meta_mem[re]));
           if (cycle != issue_cycle[re] + LANE_LATENCY + t)
             fail($sformatf("lane %0d RE %0d t %0d at cycle offset %0d", i, re, t, cycle - issue_cycle[re]));
         end
