@@ -74,8 +74,9 @@ Units
      - LDL of ``A``, one pipelined reciprocal for the three pivots, the two solves, ``q``, ``f``,
        ``c``, gains and thresholds
    * - Candidate lanes
-     - ``mdet_lane`` (L copies)
-     - cancellation, slicing and the distance tree, one candidate per lane per cycle
+     - ``mdet_lane``
+     - cancellation, slicing and the distance tree, one candidate per lane per cycle, one RE
+       capture shared by the L lanes
    * - Min-search tree
      - ``mdet_min_search``
      - minimum per bit hypothesis with a one-cycle compare and select, best candidate
@@ -268,6 +269,28 @@ cycles later with the fetched words and finish together. The inversion then runs
 chain and solves, the lanes evaluate the sixteen candidates over one slot, the min-search tree
 closes the RE, and the LLR generator forms the word that enters the output FIFO.
 
+The lanes run in step from one capture of the RE's filter terms, thresholds, Gram matrix and
+matched filter. A lane takes five stages per candidate:
+
+- the hard estimates ``f - c x`` and their slicing, with the terms ``c |x|`` picked for all
+  lanes a cycle ahead,
+- the layer map, the codes of the distance terms and the carries of their negations,
+- the selection of 38 addends and four levels of a carry-save tree,
+- four more levels, down to two rows,
+- the final addition.
+
+The Gram and matched-filter terms of the third stage are loaded as candidate 0 leaves the
+first and held until the last candidate has passed.
+
+Each axis level is written as ``2u + v`` with ``u`` and ``v`` of +-1, so every pair product
+of the distance is a sum of four QPSK products, and each adds one of ``+-2 g_re`` and
+``+-2 g_im``. The matched-filter terms take ``z`` or a precomputed ``3z``. Each addend enters
+the tree with its sign bit flipped, and the offsets this adds are taken back in a per-RE
+constant together with the diagonal's base term.
+
+The min-search tree hands over its minima and best index with its valid, in that cycle only,
+since its running registers start over with the next RE in the cycle after.
+
 .. list-table:: Latency budget, cycles from the sample's transfer to ``llr_valid``
    :header-rows: 1
 
@@ -291,10 +314,10 @@ closes the RE, and the LLR generator forms the word that enters the output FIFO.
      - 24
      - 24
      - 24
-   * - candidate lanes (slot + 4)
-     - 20
-     - 12
-     - 8
+   * - candidate lanes (slot + 5)
+     - 21
+     - 13
+     - 9
    * - min-search
      - 2
      - 2
@@ -308,15 +331,15 @@ closes the RE, and the LLR generator forms the word that enters the output FIFO.
      - 1
      - 1
    * - total
-     - 74
-     - 58
-     - 50
+     - 75
+     - 59
+     - 51
 
-The budget meets the limit of 64 cycles at ``L`` = 2 and 4. At ``L = 1`` it misses by 10
+The budget meets the limit of 64 cycles at ``L`` = 2 and 4. At ``L = 1`` it misses by 11
 cycles, because every RE waits for the Gram unit's 16-cycle slot. The plan's budget reached 53
 there by starting the pivot chain from Gram entries in pivot order, which this RTL does not do, so
-``L = 1`` is not a supported build. The testbench measured exactly these totals (58 cycles in the
-sustained run at ``L = 2``, 50 at ``L = 4`` and 74 at ``L = 1``).
+``L = 1`` is not a supported build. The testbench measured exactly these totals (59 cycles in the
+sustained run at ``L = 2``, 51 at ``L = 4`` and 75 at ``L = 1``).
 
 Clocks and resets
 -----------------

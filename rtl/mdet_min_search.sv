@@ -89,9 +89,9 @@ module mdet_min_search #(
   end
 
   // RUNNING MINIMA
-  // One compare and one select from registers back into the same register. The result register
-  // loads from the same select, so it leaves two cycles after the last candidate and holds while
-  // the next RE starts over.
+  // One compare and one select from registers back into the same register. After the last
+  // candidate the registers hold the RE's minima for exactly one cycle, the cycle of
+  // out_valid, before the next RE may start over.
   logic               take_result;
 
   assign take_result = cycle_valid_q && cycle_last_q;
@@ -103,7 +103,6 @@ module mdet_min_search #(
       logic               take;
       logic signed [27:0] running_next;
       logic signed [27:0] running_min_q;
-      logic signed [27:0] minimum_q;
 
       if (j < LANE_BITS) begin : per_lane
         logic signed [27:0] lane_min;
@@ -139,13 +138,7 @@ module mdet_min_search #(
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (take_result) begin
-          minimum_q <= running_next;
-        end
-      end
-
-      assign minima[28*(2*j + b) +: 28] = minimum_q;
+      assign minima[28*(2*j + b) +: 28] = running_min_q;
     end
   end
 
@@ -169,6 +162,7 @@ module mdet_min_search #(
   end
 
   // RESULT
+  // The output copies load every cycle, so the port never feeds back into its own register
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid_q <= 1'b0;
@@ -178,10 +172,8 @@ module mdet_min_search #(
   end
 
   always_ff @(posedge clk) begin
-    if (take_result) begin
-      best_q <= best_index_next;
-      out_meta_q <= cycle_meta_q;
-    end
+    best_q <= best_index_next;
+    out_meta_q <= cycle_meta_q;
   end
 
   assign out_valid = out_valid_q;

@@ -5,7 +5,7 @@ module lane_tb;
   localparam int SLOT = 16 / LANES;
   localparam int META_W = 17;
   localparam int MAX_RE = 4096;
-  localparam int LANE_LATENCY = 5;
+  localparam int LANE_LATENCY = 6;
   localparam int SEARCH_LATENCY = 2;
 
   // VECTORS
@@ -155,7 +155,6 @@ module lane_tb;
   int errors = 0;
   int seen [LANES];
   int results = 0;
-  int held_re = -1;
 
   task automatic fail(string text);
     errors++;
@@ -193,6 +192,7 @@ module lane_tb;
     end
   end
 
+  // Minima, best and meta are defined in the out_valid cycle only
   always @(posedge clk) begin
     if (!reset && out_valid) begin
       if (results >= issued) begin
@@ -200,20 +200,17 @@ module lane_tb;
       end else begin
         if (cycle != issue_cycle[results] + LANE_LATENCY + SLOT - 1 + SEARCH_LATENCY)
           fail($sformatf("RE %0d result at cycle offset %0d", results, cycle - issue_cycle[results]));
-        held_re = results;
+        for (int n = 0; n < 8; n++) begin
+          if (minima[28*n +: 28] != minima_mem[results][28*n +: 28])
+            fail($sformatf("RE %0d minimum j %0d b %0d %0d, expected %0d", results, n / 2, n % 2,
+                           $signed(minima[28*n +: 28]), $signed(minima_mem[results][28*n +: 28])));
+        end
+        if (best != best_mem[results])
+          fail($sformatf("RE %0d best %0d, expected %0d", results, best, best_mem[results]));
+        if (out_meta != meta_mem[results])
+          fail($sformatf("RE %0d out meta %h, expected %h", results, out_meta, meta_mem[results]));
       end
       results++;
-    end
-    if (!reset && held_re >= 0) begin
-      for (int n = 0; n < 8; n++) begin
-        if (minima[28*n +: 28] != minima_mem[held_re][28*n +: 28])
-          fail($sformatf("RE %0d minimum j %0d b %0d %0d, expected %0d", held_re, n / 2, n % 2,
-                         $signed(minima[28*n +: 28]), $signed(minima_mem[held_re][28*n +: 28])));
-      end
-      if (best != best_mem[held_re])
-        fail($sformatf("RE %0d best %0d, expected %0d", held_re, best, best_mem[held_re]));
-      if (out_meta != meta_mem[held_re])
-        fail($sformatf("RE %0d out meta %h, expected %h", held_re, out_meta, meta_mem[held_re]));
     end
   end
 
