@@ -272,11 +272,11 @@ closes the RE, and the LLR generator forms the word that enters the output FIFO.
 The lanes run in step from one capture of the RE's filter terms, thresholds, Gram matrix and
 matched filter. A lane takes five stages per candidate:
 
-- the hard estimates ``f - c x`` and their slicing, with the terms ``c |x|`` picked for all
-  lanes a cycle ahead,
-- the layer map, the codes of the distance terms and the carries of their negations,
-- the selection of 38 addends and four levels of a carry-save tree,
-- four more levels, down to two rows,
+- the hard estimates ``f - c x``, with the terms ``c |x|`` picked for all lanes a cycle ahead,
+- slicing, the layer map and the codes of the distance terms,
+- the selection of 37 addends and four levels of a carry-save tree, with the carries of the
+  negated addends counted alongside,
+- four more levels, which take in those carries, down to two rows,
 - the final addition.
 
 The Gram and matched-filter terms of the third stage are loaded as candidate 0 leaves the

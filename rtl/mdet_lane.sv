@@ -40,10 +40,10 @@ module mdet_lane #(
   localparam logic signed [HALF_W-1:0] OFFSET = HALF_W'(6 * ((1 << 21) + (1 << 18))
                                                         + 8 * (1 << 19) + 4 * (1 << 20));
 
-  // Rows of the distance tree in stage 3: 24 pair terms, 8 matched-filter axes, 4 diagonals,
-  // the RE constant and the carries of the negations. Stage 4 reduces what is left of them
-  // to two rows, and stage 5 adds those.
-  localparam int ROWS = 38;
+  // Rows of the distance tree in stage 3: 24 pair terms, 8 matched-filter axes, 4 diagonals
+  // and the RE constant. Stage 4 reduces what is left of them and the carries of the
+  // negations to two rows, and stage 5 adds those.
+  localparam int ROWS = 37;
   localparam int STAGE3_LEVELS = 4;
 
   function automatic int rows_after(input int rows, input int levels);
@@ -65,7 +65,7 @@ module mdet_lane #(
   endfunction
 
   localparam int STAGE3_OUT = rows_after(ROWS, STAGE3_LEVELS);
-  localparam int STAGE4_LEVELS = tree_levels(STAGE3_OUT);
+  localparam int STAGE4_LEVELS = tree_levels(STAGE3_OUT + 1);
 
   // An axis level is 2u + v with u and v of +-1, u negative for sign 1 and v negative when
   // sign and magnitude bits are equal. So a symbol is 2U + V with U and V on the QPSK grid,
@@ -169,17 +169,20 @@ module mdet_lane #(
   // STAGE 3 RE TERMS
   // Loaded as candidate 0 leaves stage 1 and held until the last candidate has passed
   // stage 3. The diagonal's base term G is the same for every candidate and joins the
-  // offsets in one constant. Stage 2 reads the enumerated layer one cycle after the capture.
+  // offsets in one constant. Stage 2 reads the thresholds and the enumerated layer one cycle
+  // after the capture.
   logic                     hold_load_q;
   logic signed [17:0]       gram_hold_q [16];
   logic signed [17:0]       mf_hold_q [4][2];
   logic signed [19:0]       mf_triple_hold_q [4][2];
   logic signed [HALF_W-1:0] constant_hold_q;
+  logic [11:0]              threshold_late_q [3];
   logic [1:0]               enum_late_q;
   logic [META_W-1:0]        meta_hold_q;
 
   always_ff @(posedge clk) begin
     hold_load_q <= busy_q && (count_q == '0);
+    threshold_late_q <= threshold_q;
     enum_late_q <= enum_q;
   end
 
@@ -235,42 +238,40 @@ module mdet_lane #(
 
   // LANES
   for (genvar i = 0; i < LANES; i++) begin : lane
-    // STAGE 1: HARD ESTIMATES AND SLICING
-    // f - c x, then t >= thr for t >= 0 and t < -thr for t < 0, which both reduce to
-    // (t ^ sign) >= thr
+    // STAGE 1: HARD ESTIMATES
     localparam logic FLIP_RE = 1'((i >> 0) & 1);
     localparam logic FLIP_IM = 1'((i >> 1) & 1);
 
-    logic signed [18:0] estimate [3][2];
-    logic               hard_sign [3][2];
-    logic               hard_magnitude [3][2];
+    logic signed [18:0] estimate_q [3][2];
 
-    always_comb begin
+    always_ff @(posedge clk) begin
       for (int m = 0; m < 3; m++) begin
-        estimate[m][0] = 19'(f_q[m][0])
-                       + (cancel_q[m][0] ^ {19{FLIP_RE}})
-                       + (cancel_q[m][1] ^ {19{FLIP_IM}})
-                       + {18'd0, cancel_negative_q[0] ^ FLIP_RE}
-                       + {18'd0, cancel_negative_q[1] ^ FLIP_IM};
-        estimate[m][1] = 19'(f_q[m][1])
-                       + (cancel_q[m][2] ^ {19{FLIP_IM}})
-                       + (cancel_q[m][3] ^ {19{FLIP_RE}})
-                       + {18'd0, cancel_negative_q[2] ^ FLIP_IM}
-                       + {18'd0, cancel_negative_q[3] ^ FLIP_RE};
-        for (int part = 0; part < 2; part++) begin
-          hard_sign[m][part] = estimate[m][part][18];
-          hard_magnitude[m][part] = (estimate[m][part] ^ {19{estimate[m][part][18]}})
-                                  >= 19'(threshold_q[m]);
-        end
+        estimate_q[m][0] <= 19'(f_q[m][0])
+                          + (cancel_q[m][0] ^ {19{FLIP_RE}})
+                          + (cancel_q[m][1] ^ {19{FLIP_IM}})
+                          + {18'd0, cancel_negative_q[0] ^ FLIP_RE}
+                          + {18'd0, cancel_negative_q[1] ^ FLIP_IM};
+        estimate_q[m][1] <= 19'(f_q[m][1])
+                          + (cancel_q[m][2] ^ {19{FLIP_IM}})
+                          + (cancel_q[m][3] ^ {19{FLIP_RE}})
+                          + {18'd0, cancel_negative_q[2] ^ FLIP_IM}
+                          + {18'd0, cancel_negative_q[3] ^ FLIP_RE};
       end
     end
 
-    logic hard_sign_q [3][2];
-    logic hard_magnitude_q [3][2];
+    // STAGE 2: SLICING
+    // t >= thr for t >= 0 and t < -thr for t < 0 both reduce to (t ^ sign) >= thr
+    logic hard_sign [3][2];
+    logic hard_magnitude [3][2];
 
-    always_ff @(posedge clk) begin
-      hard_sign_q <= hard_sign;
-      hard_magnitude_q <= hard_magnitude;
+    always_comb begin
+      for (int m = 0; m < 3; m++) begin
+        for (int part = 0; part < 2; part++) begin
+          hard_sign[m][part] = estimate_q[m][part][18];
+          hard_magnitude[m][part] = (estimate_q[m][part] ^ {19{estimate_q[m][part][18]}})
+                                  >= 19'(threshold_late_q[m]);
+        end
+      end
     end
 
     // STAGE 2: LAYER MAP
@@ -288,11 +289,11 @@ module mdet_lane #(
             layer_sign[l][part] = stage2_index[part];
             layer_magnitude[l][part] = stage2_index[part + 2];
           end else if (l < int'(enum_late_q)) begin
-            layer_sign[l][part] = hard_sign_q[(l < 3) ? l : 2][part];
-            layer_magnitude[l][part] = hard_magnitude_q[(l < 3) ? l : 2][part];
+            layer_sign[l][part] = hard_sign[(l < 3) ? l : 2][part];
+            layer_magnitude[l][part] = hard_magnitude[(l < 3) ? l : 2][part];
           end else begin
-            layer_sign[l][part] = hard_sign_q[(l > 0) ? l - 1 : 0][part];
-            layer_magnitude[l][part] = hard_magnitude_q[(l > 0) ? l - 1 : 0][part];
+            layer_sign[l][part] = hard_sign[(l > 0) ? l - 1 : 0][part];
+            layer_magnitude[l][part] = hard_magnitude[(l > 0) ? l - 1 : 0][part];
           end
         end
       end
@@ -306,7 +307,6 @@ module mdet_lane #(
     logic       mf_triple [4][2];
     logic       diag_four [4];
     logic       diag_eight [4];
-    logic [6:0] carries;
 
     always_comb begin
       for (int p = 0; p < 6; p++) begin
@@ -335,28 +335,11 @@ module mdet_lane #(
       end
     end
 
-    // A negated term is inverted and its carry is the weight of its lowest bit
-    always_comb begin
-      carries = '0;
-      for (int p = 0; p < 6; p++) begin
-        carries = carries + {3'd0, pair_code[p][0][0], 3'd0};
-        carries = carries + {4'd0, pair_code[p][1][0], 2'd0};
-        carries = carries + {4'd0, pair_code[p][2][0], 2'd0};
-        carries = carries + {5'd0, pair_code[p][3][0], 1'd0};
-      end
-      for (int l = 0; l < 4; l++) begin
-        for (int part = 0; part < 2; part++) begin
-          carries = carries + {6'd0, mf_negative[l][part]};
-        end
-      end
-    end
-
     logic [1:0] pair_code_q [6][4];
     logic       mf_negative_q [4][2];
     logic       mf_triple_q [4][2];
     logic       diag_four_q [4];
     logic       diag_eight_q [4];
-    logic [6:0] carries_q;
 
     always_ff @(posedge clk) begin
       pair_code_q <= pair_code;
@@ -364,7 +347,6 @@ module mdet_lane #(
       mf_triple_q <= mf_triple;
       diag_four_q <= diag_four;
       diag_eight_q <= diag_eight;
-      carries_q <= carries;
     end
 
     // STAGE 3: ADDENDS
@@ -397,7 +379,24 @@ module mdet_lane #(
         row[32 + l] = HALF_W'({~extra[20], extra[19:0]});
       end
       row[36] = constant_hold_q;
-      row[37] = HALF_W'(carries_q);
+    end
+
+    // A negated term is inverted and its carry is the weight of its lowest bit
+    logic [6:0] carries;
+
+    always_comb begin
+      carries = '0;
+      for (int p = 0; p < 6; p++) begin
+        carries = carries + {3'd0, pair_code_q[p][0][0], 3'd0};
+        carries = carries + {4'd0, pair_code_q[p][1][0], 2'd0};
+        carries = carries + {4'd0, pair_code_q[p][2][0], 2'd0};
+        carries = carries + {5'd0, pair_code_q[p][3][0], 1'd0};
+      end
+      for (int l = 0; l < 4; l++) begin
+        for (int part = 0; part < 2; part++) begin
+          carries = carries + {6'd0, mf_negative_q[l][part]};
+        end
+      end
     end
 
     // STAGE 3: CARRY-SAVE TREE
@@ -432,21 +431,32 @@ module mdet_lane #(
     end
 
     logic [HALF_W-1:0] partial_q [STAGE3_OUT];
+    logic [6:0]        carries_q;
 
     always_ff @(posedge clk) begin
       partial_q <= tree[STAGE3_LEVELS - 1].out_row;
+      carries_q <= carries;
     end
 
     // STAGE 4: CARRY-SAVE TREE
+    logic [HALF_W-1:0] last_row [STAGE3_OUT + 1];
+
+    always_comb begin
+      for (int r = 0; r < STAGE3_OUT; r++) begin
+        last_row[r] = partial_q[r];
+      end
+      last_row[STAGE3_OUT] = HALF_W'(carries_q);
+    end
+
     for (genvar level = 0; level < STAGE4_LEVELS; level++) begin : finish
-      localparam int COUNT = rows_after(STAGE3_OUT, level);
-      localparam int NEXT = rows_after(STAGE3_OUT, level + 1);
+      localparam int COUNT = rows_after(STAGE3_OUT + 1, level);
+      localparam int NEXT = rows_after(STAGE3_OUT + 1, level + 1);
 
       logic [HALF_W-1:0] in_row [COUNT];
       logic [HALF_W-1:0] out_row [NEXT];
 
       if (level == 0) begin : first
-        assign in_row = partial_q;
+        assign in_row = last_row;
       end else begin : later
         assign in_row = finish[level - 1].out_row;
       end
