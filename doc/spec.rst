@@ -74,8 +74,9 @@ Units
      - LDL of ``A``, one pipelined reciprocal for the three pivots, the two solves, ``q``, ``f``,
        ``c``, gains and thresholds
    * - Candidate lanes
-     - ``mdet_lane`` (L copies)
-     - cancellation, slicing and the distance tree, one candidate per lane per cycle
+     - ``mdet_lane``
+     - cancellation, slicing and the distance tree, one candidate per lane per cycle, one RE
+       capture shared by the L lanes
    * - Min-search tree
      - ``mdet_min_search``
      - minimum per bit hypothesis with a one-cycle compare and select, best candidate
@@ -268,6 +269,28 @@ cycles later with the fetched words and finish together, a slot and two cycles o
 chain and solves, the lanes evaluate the sixteen candidates over one slot, the min-search tree
 closes the RE, and the LLR generator forms the word that enters the output FIFO.
 
+The lanes run in step from one capture of the RE's filter terms, thresholds, Gram matrix and
+matched filter. A lane takes five stages per candidate:
+
+- the hard estimates ``f - c x``, with the terms ``c |x|`` picked for all lanes a cycle ahead,
+- slicing, the layer map and the codes of the distance terms,
+- the selection of 37 addends and four levels of a carry-save tree, with the carries of the
+  negated addends counted alongside,
+- four more levels, which take in those carries, down to two rows,
+- the final addition.
+
+The Gram and matched-filter terms of the third stage are loaded as candidate 0 leaves the
+first and held until the last candidate has passed.
+
+Each axis level is written as ``2u + v`` with ``u`` and ``v`` of +-1, so every pair product
+of the distance is a sum of four QPSK products, and each adds one of ``+-2 g_re`` and
+``+-2 g_im``. The matched-filter terms take ``z`` or a precomputed ``3z``. Each addend enters
+the tree with its sign bit flipped, and the offsets this adds are taken back in a per-RE
+constant together with the diagonal's base term.
+
+The min-search tree hands over its minima and best index with its valid, in that cycle only,
+since its running registers start over with the next RE in the cycle after.
+
 .. list-table:: Latency budget, cycles from the sample's transfer to ``llr_valid``
    :header-rows: 1
 
@@ -291,10 +314,10 @@ closes the RE, and the LLR generator forms the word that enters the output FIFO.
      - 24
      - 24
      - 24
-   * - candidate lanes (slot + 4)
-     - 20
-     - 12
-     - 8
+   * - candidate lanes (slot + 5)
+     - 21
+     - 13
+     - 9
    * - min-search
      - 2
      - 2
@@ -308,16 +331,16 @@ closes the RE, and the LLR generator forms the word that enters the output FIFO.
      - 1
      - 1
    * - total
-     - 75
-     - 59
-     - 51
+     - 76
+     - 60
+     - 52
 
-The budget meets the limit of 64 cycles at ``L`` = 2 and 4. At ``L = 1`` it misses by 11
+The budget meets the limit of 64 cycles at ``L`` = 2 and 4. At ``L = 1`` it misses by 12
 cycles, because every RE waits for the Gram unit's 16-cycle slot. The plan's budget reached 53
 there by starting the pivot chain from Gram entries in pivot order, which this RTL does not do, so
-``L = 1`` is not a supported build. The testbench measured 59 cycles in the sustained run at
-``L = 2``. The totals at ``L = 4`` and 1 add one cycle to the earlier bench figures of 50 and 74,
-which is the Gram unit's added cycle, and its unit bench checks that cycle at every ``L``.
+``L = 1`` is not a supported build. The testbench measured 60 cycles in the sustained run at
+``L = 2``. The totals at ``L = 4`` and 1 add the Gram unit's and the lanes' added cycles to the
+earlier bench figures of 50 and 74.
 
 The Gram unit takes the ports in its first cycle and then works on one receive antenna per
 cycle, so each group of layers or pairs sees its four antennas back to back. Its products are

@@ -5,7 +5,7 @@ module lane_tb;
   localparam int SLOT = 16 / LANES;
   localparam int META_W = 17;
   localparam int MAX_RE = 4096;
-  localparam int LANE_LATENCY = 5;
+  localparam int LANE_LATENCY = 6;
   localparam int SEARCH_LATENCY = 2;
 
   // VECTORS
@@ -66,37 +66,35 @@ module lane_tb;
   logic [287:0]       gram_in;
   logic [143:0]       mf_in;
   logic [1:0]         enum_layer;
-  logic [LANES-1:0]   cand_valid;
+  logic               cand_valid;
   logic [4*LANES-1:0] cand_index;
   logic [28*LANES-1:0] cand_distance;
-  logic [LANES-1:0]   cand_first;
-  logic [LANES-1:0]   cand_last;
-  logic [META_W-1:0]  cand_meta [LANES];
+  logic               cand_first;
+  logic               cand_last;
+  logic [META_W-1:0]  cand_meta;
   logic               out_valid;
   logic [223:0]       minima;
   logic [3:0]         best;
   logic [META_W-1:0]  out_meta;
 
-  for (genvar i = 0; i < LANES; i++) begin : lane
-    mdet_lane #(.LANES(LANES), .LANE_INDEX(i), .META_W(META_W)) dut (
-      .clk(clk),
-      .reset(reset),
-      .in_valid(in_valid),
-      .in_meta(in_meta),
-      .filter_f(filter_f),
-      .filter_c(filter_c),
-      .thresholds(thresholds),
-      .gram_in(gram_in),
-      .mf_in(mf_in),
-      .enum_layer(enum_layer),
-      .cand_valid(cand_valid[i]),
-      .cand_index(cand_index[4*i +: 4]),
-      .cand_distance(cand_distance[28*i +: 28]),
-      .cand_first(cand_first[i]),
-      .cand_last(cand_last[i]),
-      .cand_meta(cand_meta[i])
-    );
-  end
+  mdet_lane #(.LANES(LANES), .META_W(META_W)) dut (
+    .clk(clk),
+    .reset(reset),
+    .in_valid(in_valid),
+    .in_meta(in_meta),
+    .filter_f(filter_f),
+    .filter_c(filter_c),
+    .thresholds(thresholds),
+    .gram_in(gram_in),
+    .mf_in(mf_in),
+    .enum_layer(enum_layer),
+    .cand_valid(cand_valid),
+    .cand_index(cand_index),
+    .cand_distance(cand_distance),
+    .cand_first(cand_first),
+    .cand_last(cand_last),
+    .cand_meta(cand_meta)
+  );
 
   mdet_min_search #(.LANES(LANES), .META_W(META_W)) search (
     .clk(clk),
@@ -104,9 +102,9 @@ module lane_tb;
     .cand_valid(cand_valid),
     .cand_index(cand_index),
     .cand_distance(cand_distance),
-    .cand_first(cand_first[0]),
-    .cand_last(cand_last[0]),
-    .cand_meta(cand_meta[0]),
+    .cand_first(cand_first),
+    .cand_last(cand_last),
+    .cand_meta(cand_meta),
     .out_valid(out_valid),
     .minima(minima),
     .best(best),
@@ -157,7 +155,6 @@ module lane_tb;
   int errors = 0;
   int seen [LANES];
   int results = 0;
-  int held_re = -1;
 
   task automatic fail(string text);
     errors++;
@@ -166,7 +163,7 @@ module lane_tb;
 
   for (genvar i = 0; i < LANES; i++) begin : check_lane
     always @(posedge clk) begin
-      if (!reset && cand_valid[i]) begin
+      if (!reset && cand_valid) begin
         int re;
         int t;
         int k;
@@ -184,10 +181,10 @@ module lane_tb;
           if (cand_distance[28*i +: 28] != expected)
             fail($sformatf("lane %0d RE %0d k %0d distance %0d, expected %0d", i, re, k,
                            $signed(cand_distance[28*i +: 28]), $signed(expected)));
-          if (cand_first[i] != (t == 0) || cand_last[i] != (t == SLOT - 1))
-            fail($sformatf("lane %0d RE %0d t %0d first/last %b%b", i, re, t, cand_first[i], cand_last[i]));
-          if (cand_meta[i] != meta_mem[re])
-            fail($sformatf("lane %0d RE %0d meta %h, expected %h", i, re, cand_meta[i], meta_mem[re]));
+          if (cand_first != (t == 0) || cand_last != (t == SLOT - 1))
+            fail($sformatf("lane %0d RE %0d t %0d first/last %b%b", i, re, t, cand_first, cand_last));
+          if (cand_meta != meta_mem[re])
+            fail($sformatf("lane %0d RE %0d meta %h, expected %h", i, re, cand_meta, meta_mem[re]));
           if (cycle != issue_cycle[re] + LANE_LATENCY + t)
             fail($sformatf("lane %0d RE %0d t %0d at cycle offset %0d", i, re, t, cycle - issue_cycle[re]));
         end
@@ -195,6 +192,7 @@ module lane_tb;
     end
   end
 
+  // Minima, best and meta are defined in the out_valid cycle only
   always @(posedge clk) begin
     if (!reset && out_valid) begin
       if (results >= issued) begin
@@ -202,20 +200,17 @@ module lane_tb;
       end else begin
         if (cycle != issue_cycle[results] + LANE_LATENCY + SLOT - 1 + SEARCH_LATENCY)
           fail($sformatf("RE %0d result at cycle offset %0d", results, cycle - issue_cycle[results]));
-        held_re = results;
+        for (int n = 0; n < 8; n++) begin
+          if (minima[28*n +: 28] != minima_mem[results][28*n +: 28])
+            fail($sformatf("RE %0d minimum j %0d b %0d %0d, expected %0d", results, n / 2, n % 2,
+                           $signed(minima[28*n +: 28]), $signed(minima_mem[results][28*n +: 28])));
+        end
+        if (best != best_mem[results])
+          fail($sformatf("RE %0d best %0d, expected %0d", results, best, best_mem[results]));
+        if (out_meta != meta_mem[results])
+          fail($sformatf("RE %0d out meta %h, expected %h", results, out_meta, meta_mem[results]));
       end
       results++;
-    end
-    if (!reset && held_re >= 0) begin
-      for (int n = 0; n < 8; n++) begin
-        if (minima[28*n +: 28] != minima_mem[held_re][28*n +: 28])
-          fail($sformatf("RE %0d minimum j %0d b %0d %0d, expected %0d", held_re, n / 2, n % 2,
-                         $signed(minima[28*n +: 28]), $signed(minima_mem[held_re][28*n +: 28])));
-      end
-      if (best != best_mem[held_re])
-        fail($sformatf("RE %0d best %0d, expected %0d", held_re, best, best_mem[held_re]));
-      if (out_meta != meta_mem[held_re])
-        fail($sformatf("RE %0d out meta %h, expected %h", held_re, out_meta, meta_mem[held_re]));
     end
   end
 
