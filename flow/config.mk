@@ -27,6 +27,11 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Booth multipliers and carry-save trees for sums of products. Setting this
+# replaces the platform's Kogge-Stone carry map, so it is named again. On the
+# inversion alone it took the worst slack from -586 to -425 ps.
+export SYNTH_OPERATIONS_ARGS = -booth -arith_tree -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
 # Yosys reads a few wide case selects as 256 x 19 ROMs (4,864 bits). They map to
 # logic, so the limit on unmapped memories is raised above them.
 export SYNTH_MEMORY_MAX_BITS = 8192

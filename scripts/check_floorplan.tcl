@@ -432,7 +432,7 @@ if {![file exists $sites_file]} {
     set total 0
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
-        if {[regexp {^(gen_lane\\?\[\d+\\?\]\.u_lane|u_min_search)\.} [$inst getName]]} { incr total }
+        if {[regexp {^(u_lane|u_min_search)\.} [$inst getName]]} { incr total }
     }
     set scripted 0
     set far 0
