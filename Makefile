@@ -7,6 +7,7 @@ THREADS ?= 4
 LANES ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build/flow
+REPAIR_SETUP ?= 1
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS with '=', so the
 # list goes on make's command line.
@@ -22,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-export FLOW_HOME BUILD THREADS
+export FLOW_HOME BUILD THREADS REPAIR_SETUP
 
 # A stage runs again only when the hash of its input files and its command
 # changes. The hash is recorded after the stage succeeds.
@@ -44,7 +45,7 @@ endef
 COMMON = flow/scripts/load.tcl
 FUNC_SDC = constraints/mdet_func.sdc
 
-.PHONY: synth floorplan global place check clean_flow
+.PHONY: synth floorplan global place cts global_route route final check clean_flow
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/config.mk $(FUNC_SDC),\
@@ -65,8 +66,42 @@ global: floorplan
 		$(OPENROAD) flow/scripts/global.tcl)
 
 place: global
-	$(call stage,7_place,$(BUILD)/6_global.odb $(COMMON) $(FUNC_SDC) flow/scripts/place.tcl,\
-		$(OPENROAD) flow/scripts/place.tcl)
+	$(call stage,7_place,$(BUILD)/6_global.odb $(COMMON) $(FUNC_SDC) flow/scripts/place.tcl flow/scripts/enable_tree.tcl,\
+		REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) flow/scripts/place.tcl)
+
+cts: place
+	$(call stage,8_cts,$(BUILD)/7_place.odb $(COMMON) $(FUNC_SDC) flow/scripts/cts.tcl,\
+		REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) flow/scripts/cts.tcl)
+
+global_route: cts
+	$(call stage,9_global_route,$(BUILD)/8_cts.odb $(COMMON) $(FUNC_SDC) flow/scripts/global_route.tcl,\
+		REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) flow/scripts/global_route.tcl)
+
+route: global_route
+	$(call stage,10_detail_route,$(BUILD)/9_global_route.odb $(COMMON) flow/scripts/detail_route.tcl,\
+		$(OPENROAD) flow/scripts/detail_route.tcl)
+
+# GDS
+# The kit ships no layout for the fakeram macros, so they stay empty cells in the GDS,
+# as in ORFS. The LEF paths of the layer file count from the DEF's folder.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt \
+		--reference-dir $(BUILD) --lef-files $(LAYOUT_LEFS) \
+	&& GDS_ALLOW_EMPTY="fakeram.*" QT_QPA_PLATFORM=offscreen klayout -zz \
+		-rd design_name=mdet -rd in_def=$(BUILD)/11_final.def -rd in_files="$(CELL_GDS)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd out_file=$(BUILD)/11_final.gds -r $(FLOW_HOME)/util/def2stream.py
+
+# The supply bumps for sign-off follow the grid's M9 straps. They are written again
+# with every final stage and committed with the outline.
+final: route
+	$(call stage,11_final,$(BUILD)/10_detail_route.odb $(COMMON) $(FUNC_SDC) flow/scripts/finish.tcl flow/scripts/bumps.tcl,\
+		$(OPENROAD) flow/scripts/finish.tcl && $(OPENROAD) flow/scripts/bumps.tcl && $(GDS))
 
 check: place
 	PLACED_DB=$(BUILD)/7_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -77,10 +112,13 @@ clean_flow:
 # TESTS
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: function early check_global unit vectors ci
+.PHONY: function signoff early check_global unit vectors ci
 
 function:
 	signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+signoff: final
+	signoff run signoff/mdet.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/full
 
 early: global
 	signoff run signoff/mdet.toml --early $(BUILD)/6_global.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early

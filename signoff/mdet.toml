@@ -1,8 +1,10 @@
-include = "signoff/mdet.limits.toml"
+include = ["signoff/mdet.limits.toml", "signoff/mdet.bumps.toml"]
 design = "design.json"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$build/1_synth.v"
+odb = "$build/11_final.odb"
+gds = "$build/11_final.gds"
 
 # MODES
 [[mode]]
@@ -58,3 +60,7 @@ reason = "scan flops are swapped in and the eight chains stitched by the flow af
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to the other"
+
+# The flow's build folder, as BUILD in the Makefile.
+[vars]
+build = "build/flow"

@@ -14,13 +14,27 @@ proc read_views {} {
     read_lef $platform/lef/fakeram7_2048x39.lef
 }
 
+set liberty_files {}
 foreach flavor {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib*]
+        lappend liberty_files [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib*]
     }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_2048x39.lib
+lappend liberty_files $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_2048x39.lib
+
+# A stage that sets fast_corner before sourcing this file times the FF views as a
+# second corner, for hold. The fakeram macros have a single view, used at both.
+if {[info exists ::fast_corner] && $::fast_corner} {
+    define_corners slow fast
+    foreach path $liberty_files {
+        read_liberty -corner slow $path
+        read_liberty -corner fast [string map {_SS_ _FF_} $path]
+    }
+} else {
+    foreach path $liberty_files {
+        read_liberty $path
+    }
+}
 
 # CONSTRAINTS
 # A constraint whose object query finds nothing is an error here, where OpenSTA

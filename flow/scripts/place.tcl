@@ -13,7 +13,11 @@ source $platform/setRC.tcl
 set_dont_touch [get_nets scan_en]
 estimate_parasitics -placement
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# REPAIR_SETUP=0 skips setup repair, for trial passes on a netlist too far from the
+# clock for repair_timing to converge.
+if {$::env(REPAIR_SETUP)} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+}
 unset_dont_touch [get_nets scan_en]
 build_enable_tree scan_en 24 BUFx4_ASAP7_75t_R
 

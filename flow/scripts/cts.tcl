@@ -1,0 +1,149 @@
+set fast_corner 1
+source [file join [file dirname [info script]] load.tcl]
+read_db $build/7_place.odb
+
+set block [ord::get_db_block]
+set ::scan_enable_free 0
+read_constraints constraints/mdet_func.sdc
+source $platform/setRC.tcl
+
+# The tree is routed on M5 and above, at 19 ohm/um where the platform assumes 51.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead
+# of the flops. Their clock pins leave the clock net here and join the nearest leaf of
+# the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "SRAM [$inst getName] has no clock"
+    }
+    lappend sram_clocks [list $iterm $net]
+    $iterm disconnect
+}
+
+# CLOCK TREES
+# The tree gets no non-default rule, since repair_timing after a tree with one
+# stops with ODB-0445.
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -apply_ndr none
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The net at the top of the buffer chain that drives this net.
+proc clock_root {net} {
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Leaf nets of the register tree by root net, with the location of their buffer.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {!$registers} continue
+    dict lappend leaves [[clock_root $net] getName] [list $net {*}[centre [$inst getBBox]]]
+}
+
+foreach entry $sram_clocks {
+    lassign $entry iterm net
+    lassign [centre [$iterm getBBox]] x y
+    set nearest $net
+    set best 1e18
+    if {[dict exists $leaves [$net getName]]} {
+        foreach leaf [dict get $leaves [$net getName]] {
+            lassign $leaf leaf_net leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $leaf_net
+            }
+        }
+    }
+    $iterm connect $nearest
+    if {$nearest eq $net} {
+        puts "[[$iterm getInst] getName] clock back on [$net getName], which has no register tree"
+    } else {
+        puts [format "%s clock on %s, %.1f um from its buffer" \
+                  [[$iterm getInst] getName] [$nearest getName] [microns $best]]
+    }
+}
+
+detailed_placement
+
+# PORT BUDGETS ON THE TREE
+set ::clock_tree_built 1
+read_constraints constraints/mdet_func.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# SETUP REPAIR
+if {$::env(REPAIR_SETUP)} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+
+# HOLD REPAIR
+# scan_en is freed for this pass, so the shift paths from flop to flop get hold
+# repair with the functional ones.
+set ::scan_enable_free 1
+unset_case_analysis [get_ports scan_en]
+read_constraints constraints/mdet_func.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -verbose
+
+detailed_placement
+check_placement -verbose
+
+# CHECKS AND REPORTS
+set ::scan_enable_free 0
+read_constraints constraints/mdet_func.sdc
+check_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $build/logs/8_cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    >> $build/logs/8_cts_paths.rpt
+report_design_area
+save_stage 8_cts

@@ -1,0 +1,57 @@
+set fast_corner 1
+source [file join [file dirname [info script]] load.tcl]
+read_db $build/8_cts.odb
+
+set ::clock_tree_built 1
+set ::scan_enable_free 0
+read_constraints constraints/mdet_func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# Signals stay on M2 to M7, under the supply mesh on M8 and M9. The clock keeps off
+# M2 and M3, where most signal wires run.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/logs/9_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR ON ROUTED WIRES
+global_route -start_incremental
+repair_design
+if {$::env(REPAIR_SETUP)} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+
+# scan_en is freed for hold repair, as after the tree.
+set ::scan_enable_free 1
+unset_case_analysis [get_ports scan_en]
+read_constraints constraints/mdet_func.sdc
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/logs/9_congestion_repaired.rpt
+
+# ANTENNAS
+repair_antennas -iterations 5
+check_placement -verbose
+
+# CHECKS AND REPORTS
+set ::scan_enable_free 0
+read_constraints constraints/mdet_func.sdc
+check_constraints
+estimate_parasitics -global_routing
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $build/logs/9_global_route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    >> $build/logs/9_global_route_paths.rpt
+report_design_area
+save_stage 9_global_route
