@@ -21,18 +21,14 @@ report_worst_slack -min
 report_tns
 
 # REPAIR ON ROUTED WIRES
+# Hold stays with the clock tree stage, on placement parasitics, with its 10 ps margin.
+# On global-route parasitics each hold repair step took minutes at 200,000 cells, and
+# the worst hold slack moved by 5 ps.
 global_route -start_incremental
 repair_design
 if {$::env(REPAIR_SETUP)} {
     repair_timing -setup -setup_margin 0 -repair_tns 100
 }
-
-# scan_en is freed for hold repair, as after the tree.
-set ::scan_enable_free 1
-unset_case_analysis [get_ports scan_en]
-read_constraints constraints/mdet_func.sdc
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/9_congestion_repaired.rpt
 
@@ -41,8 +37,6 @@ repair_antennas -iterations 5
 check_placement -verbose
 
 # CHECKS AND REPORTS
-set ::scan_enable_free 0
-read_constraints constraints/mdet_func.sdc
 check_constraints
 estimate_parasitics -global_routing
 report_clock_skew
