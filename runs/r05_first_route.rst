@@ -146,6 +146,15 @@ hold to the clock-tree stage, where the worst hold slack was 5 ps better than at
 M3 is the fullest layer at 58%, M2 has 43% and M7 5%. The antenna repair found nothing to do,
 as the kit's LEF has no antenna rules.
 
+The floorplan check on this database (``PLACED_DB=build/final/9_global_route.odb``) passes the
+outline, the notch keep-out (0 objects and 0 rows inside), pins, macros, the SLVT share (17.9%
+of 205,778 cells), utilization (55.34% placed) and the bit-slice sites (0 beyond 2 um). It fails
+``scan_chains`` and ``scan_balance``, finding 1,332 of 16,350 flops on the chains. The chains
+are whole: a scratch walk that follows every buffer on a net found 2,043 or 2,044 flops on each
+chain, all 16,350, with at most five buffers between two links. The check follows one buffer per
+net, and a hold buffer shares the flop's output net with functional buffers. Its clock trace
+also stops after 20 cells, fewer than the tree now has between port and flop.
+
 Detail route
 ------------
 
