@@ -7,7 +7,7 @@ set ::scan_enable_free 0
 read_constraints constraints/mdet_func.sdc
 source $platform/setRC.tcl
 
-# The tree is routed on M5 and above, at 19 ohm/um where the platform assumes 51.
+# Clock wires are estimated on M5, at 19 ohm/um where the platform assumes 51.
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
