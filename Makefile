@@ -112,13 +112,10 @@ clean_flow:
 # TESTS
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: function signoff early check_global unit vectors ci
+.PHONY: function early check_global unit vectors ci
 
 function:
 	signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
-
-signoff: final
-	signoff run signoff/mdet.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/full
 
 early: global
 	signoff run signoff/mdet.toml --early $(BUILD)/6_global.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
@@ -139,16 +136,16 @@ ci: function early check_global
 # OWN SIGN-OFF CHECKS
 # Scan shift, four-state run and placement targets, which signoff does not measure.
 # Every check runs even when an earlier one fails, and the target fails if any did.
-FINAL_DB ?= $(BUILD)/10_finish.odb
+FINAL_DB ?= $(BUILD)/11_final.odb
 SCAN_SHIFT = bash tests/scan/run.sh $(FINAL_DB)
 FOUR_STATE = bash tests/four_state/run.sh
 CHECK_FINAL = CHECK_STAGE=final PLACED_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 .PHONY: signoff scan_shift four_state check_final
 
-signoff: finish
+signoff: final
 	status=0; \
-	signoff run signoff/mdet.toml -j $(THREADS) --out $(SIGNOFF_OUT)/signoff || status=1; \
+	signoff run signoff/mdet.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(SCAN_SHIFT) || status=1; \
 	$(FOUR_STATE) || status=1; \
 	$(CHECK_FINAL) || status=1; \

@@ -423,8 +423,9 @@ recorded with the outline in the run records.
      - vertical, upper west leg, on the west edge
      - only the west leg is tall enough, and they clear the sample pins
    * - channel H macros
-     - south edge, west half, pins facing north
-     - near the channel pins and the matched filter
+     - south edge, west half, upright side by side with 12 um channels, pins facing east
+     - near the channel pins and the matched filter. The macro's pins are M4 stubs on one
+       long edge, which a quarter turn takes off the M4 tracks, so the macros are not turned
    * - Gram macros
      - south edge, east half, pins facing the lanes
      - read by the inversion and the lanes every RE

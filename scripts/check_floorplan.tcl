@@ -252,7 +252,7 @@ proc pin_side {inst} {
     }
     return $side
 }
-set facing {*channel* north *gram* west *prior* east}
+set facing {*channel* east *gram* west *prior* east}
 set wrong {}
 set found 0
 foreach inst [$block getInsts] {

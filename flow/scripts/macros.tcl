@@ -140,18 +140,19 @@ foreach inst $prior_macros {
 }
 set prior_bottom [microns [[[lindex $prior_macros 0] getBBox] yMin]]
 
-# Channel H macros lie rotated on the south edge, pins facing north. Three side by side
-# would be 252 um long, so they stack, ending at the middle of the die where it is wide enough.
-set inst [lindex $channel_macros 0]
-$inst setOrient R90
-lassign [footprint $inst] width height
-set x [expr {max($core_left, 0.5 * $die_width - $width)}]
-set y $core_bottom
+# Channel H macros stand upright in the southwest, pins facing east to the matched filter.
+# Their pins are M4 stubs on one long edge, so a quarter turn would leave them off the M4
+# tracks, where the detail router finds no access. Each pin edge faces a channel wide
+# enough for cells and the escape routes.
+set channel_gap 12.0
+set x $core_left
 foreach inst $channel_macros {
-    place $inst $x $y north
-    set y [expr {$y + $height + $gap}]
+    $inst setOrient R0
+    lassign [footprint $inst] width height
+    place $inst $x $core_bottom east
+    set x [expr {$x + $width + $channel_gap}]
 }
-set channel_top [expr {$y - $gap}]
+set channel_top [expr {$core_bottom + $height}]
 
 # Gram macros stand upright in the southeast corner, pins facing west to the lanes.
 set x $core_right
