@@ -131,7 +131,9 @@ unit:
 vectors:
 	python3 model/gen_vectors.py
 
-ci: function early check_global
+# The function checks run beside the flow, and the two placement checks beside each other.
+ci:
+	$(MAKE) --no-print-directory -j3 function early check_global
 
 # OWN SIGN-OFF CHECKS
 # Scan shift, four-state run and placement targets, which signoff does not measure.
