@@ -786,6 +786,15 @@ def review():
     # The later pass-1 RE of that subcarrier must still find the new Gram.
     case.sample(167, 0, 0, early=True)
     iterated_pass(case, 0, 1, rng.sample(range(39), 19) + [39], lead=2)
+
+    # window 3: high SNR, noise variance 20 and the scale near 2^16 / 20, strong and weak layers
+    graded = [[[(saturate(rng.gauss(0, sigma), 12), saturate(rng.gauss(0, sigma), 12)) for sigma in (160, 60, 24, 10)]
+               for _ in range(4)] for _ in range(SUBCARRIERS)]
+    case.load(graded)
+    case.commit(settings(3, 20, 3277))
+    for re in range(64):
+        case.sample(re, 0, 1, noise_sigma=12.0)
+    iterated_pass(case, 1, 1, rng.sample(range(64), 32), lead=2)
     finish(case)
     return case
 

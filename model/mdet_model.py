@@ -36,7 +36,7 @@ GAIN_ONE = 1 << FACTOR_FRAC
 DIST_W = 28
 DELTA_W = 29
 LLR_W = 6
-SCALE_SHIFT = 24
+SCALE_SHIFT = 16
 
 # Sign mean -tanh(lambda / 2) in Q1.7, indexed by lambda + 8
 SIGN_MEAN = [127, 127, 127, 126, 123, 116, 97, 59, 0, -59, -97, -116, -123, -126, -127, -127]

@@ -22,46 +22,54 @@ module mdet_llr_gen #(
 );
 
   // SCHEDULE
-  // The hard-layer estimate is linear in the best symbol, so gain * estimate is built from
-  // the products gain * f, gain * c, gain * unit and gain * threshold. These are formed for
-  // the oldest queued RE before its minima arrive, by PRE_UNITS multipliers over PRE_CYCLES
-  // cycles. Job n = 6 m + k (hard layer m, k = f_re f_im c_re c_im unit threshold) runs on
-  // unit n / PRE_CYCLES in precompute cycle n % PRE_CYCLES.
+  // Cycles after min_valid (c0), for every LANES:
+  //   c0  best index and minima registered
+  //   c1  gain * estimate of the six hard axes, minima differences
+  //   c2  sign and magnitude deltas
+  //   c3  energy units on hard layer 0, scale units on the enumerated bits
+  //   c4  energy units on hard layer 1, scale units on hard layer 0
+  //   c5  energy units on hard layer 2, scale units on hard layer 1
+  //   c6  scale units on hard layer 2, output register loaded
+  // Unit e serves LLR bit e: I sign, Q sign, I magnitude, Q magnitude. Each unit is busy for
+  // at most four consecutive cycles per RE, which matches the shortest slot (LANES 4).
+  //
+  // The gain products of the oldest queued RE are formed ahead of its minima: 18 jobs on
+  // PRE_UNITS multipliers over PRE_CYCLES select cycles, each followed by one multiply cycle.
+  // The first select cycle holds only f and c jobs, so the next RE may start in c1 while c1
+  // still reads f and c and c2 reads unit and threshold. min_valid must come at least
+  // PRE_CYCLES + 2 cycles after its own term_valid and SLOT cycles after the previous one.
   //
   //   LANES  SLOT  PRE_UNITS  PRE_CYCLES
   //     1     16       2          9
   //     2      8       3          6
-  //     4      4       6          3
-  //
-  // Cycles after min_valid (c0), for every LANES:
-  //   c0  gain * estimate of the six hard axes, minima differences
-  //   c1  sign and magnitude deltas of the six hard axes
-  //   c2  energy units e = 0..3 on hard layer 0, scale units on the enumerated bits
-  //   c3  energy units on hard layer 1, scale units on hard layer 0
-  //   c4  energy units on hard layer 2, scale units on hard layer 1
-  //   c5  scale units on hard layer 2, output register loaded
-  // Unit e serves LLR bit e: I sign, Q sign, I magnitude, Q magnitude. A unit is busy for at
-  // most four consecutive cycles per RE, which matches the shortest slot (LANES 4).
-  //
-  // The precompute for the next RE runs from c1, so min_valid must come at least
-  // PRE_CYCLES + 1 cycles after its own term_valid and SLOT cycles after the previous one.
+  //     4      4       9          2
 
   localparam int QUEUE_DEPTH = 3;
-  localparam int PRE_UNITS   = LANES == 4 ? 6 : (LANES == 2 ? 3 : 2);
+  localparam int PRE_UNITS   = LANES >= 4 ? 9 : (LANES == 2 ? 3 : 2);
   localparam int PRE_CYCLES  = 18 / PRE_UNITS;
   localparam int PHASE_W     = $clog2(PRE_CYCLES);
   localparam int TERM_W      = 31;
   localparam int ESTIMATE_W  = 34;
   localparam int DELTA_W     = 20;
-  localparam int METRIC_W    = 29;
+  localparam int WEIGHT_W    = 31;
+  localparam int SCALED_W    = 22;
 
   typedef logic signed [TERM_W-1:0] term_t;
   typedef logic signed [ESTIMATE_W-1:0] estimate_t;
   typedef logic signed [DELTA_W-1:0] delta_t;
-  typedef logic signed [METRIC_W-1:0] metric_t;
+  typedef logic signed [WEIGHT_W-1:0] weight_t;
 
   function automatic logic [1:0] hard_layer(input int m, input logic [1:0] enumerated);
     return 2'(m) + (2'(m) >= enumerated ? 2'd1 : 2'd0);
+  endfunction
+
+  // Jobs 0 to 11 are f_re, f_im, c_re, c_im of layer j / 4, jobs 12 to 17 unit and threshold
+  function automatic int job_layer(input int job);
+    return job < 12 ? job / 4 : (job - 12) / 2;
+  endfunction
+
+  function automatic int job_kind(input int job);
+    return job < 12 ? job % 4 : 4 + (job - 12) % 2;
   endfunction
 
   // TERM QUEUE
@@ -74,18 +82,22 @@ module mdet_llr_gen #(
   logic [META_W-1:0] queue_meta [QUEUE_DEPTH];
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
+  logic [1:0]        last_pointer;
   logic [1:0]        count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      last_pointer <= '0;
       count <= '0;
     end else begin
       if (term_valid)
         write_pointer <= write_pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
-      if (min_valid)
+      if (min_valid) begin
         read_pointer <= read_pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
+        last_pointer <= read_pointer;
+      end
       if (term_valid && !min_valid)
         count <= count + 2'd1;
       else if (min_valid && !term_valid)
@@ -107,30 +119,46 @@ module mdet_llr_gen #(
   end
 
   // PRECOMPUTE CONTROL
-  logic                 prep_busy;
-  logic                 prep_done;
-  logic                 prep_run;
-  logic [PHASE_W-1:0]   prep_step;
-  logic [PHASE_W-1:0]   prep_phase;
+  logic               prep_busy;
+  logic               prep_issued;
+  logic               prep_done;
+  logic               prep_last;
+  logic               prep_run;
+  logic [PHASE_W-1:0] prep_step;
+  logic [PHASE_W-1:0] prep_phase;
+  logic [17:0]        store_job;
 
-  assign prep_run = prep_busy || (!prep_done && count != 2'd0);
+  assign prep_run = prep_busy || (!prep_issued && count != 2'd0);
   assign prep_phase = prep_busy ? prep_step : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       prep_busy <= 1'b0;
+      prep_issued <= 1'b0;
       prep_done <= 1'b0;
+      prep_last <= 1'b0;
       prep_step <= '0;
-    end else if (min_valid) begin
-      prep_busy <= 1'b0;
-      prep_done <= 1'b0;
-    end else if (prep_run) begin
-      if (prep_phase == PHASE_W'(PRE_CYCLES - 1)) begin
+      store_job <= '0;
+    end else begin
+      prep_last <= prep_run && prep_phase == PHASE_W'(PRE_CYCLES - 1);
+      for (int j = 0; j < 18; j++)
+        store_job[j] <= prep_run && prep_phase == PHASE_W'(j / PRE_UNITS);
+      if (min_valid) begin
         prep_busy <= 1'b0;
-        prep_done <= 1'b1;
+        prep_issued <= 1'b0;
+        prep_done <= 1'b0;
       end else begin
-        prep_busy <= 1'b1;
-        prep_step <= prep_phase + PHASE_W'(1);
+        if (prep_last)
+          prep_done <= 1'b1;
+        if (prep_run) begin
+          if (prep_phase == PHASE_W'(PRE_CYCLES - 1)) begin
+            prep_busy <= 1'b0;
+            prep_issued <= 1'b1;
+          end else begin
+            prep_busy <= 1'b1;
+            prep_step <= prep_phase + PHASE_W'(1);
+          end
+        end
       end
     end
   end
@@ -146,25 +174,35 @@ module mdet_llr_gen #(
   assign head_gain = queue_gain[read_pointer];
 
   for (genvar u = 0; u < PRE_UNITS; u++) begin : g_pre_unit
-    int                 job;
-    int                 m;
     logic [14:0]        gain;
     logic signed [15:0] value;
+    logic [14:0]        gain_operand;
+    logic signed [15:0] value_operand;
 
     always_comb begin
-      job = u * PRE_CYCLES + int'(prep_phase);
-      m = job / 6;
-      gain = head_gain[15 * m +: 15];
-      case (job % 6)
-        0:       value = head_f[32 * m +: 16];
-        1:       value = head_f[32 * m + 16 +: 16];
-        2:       value = head_c[32 * m +: 16];
-        3:       value = head_c[32 * m + 16 +: 16];
-        4:       value = 16'((17'(gain) + 17'd8) >> 4);
-        default: value = 16'((17'(gain) + 17'd4) >> 3);
-      endcase
-      pre_product[u] = $signed({1'b0, gain}) * value;
+      gain = '0;
+      value = '0;
+      for (int p = 0; p < PRE_CYCLES; p++) begin
+        if (prep_phase == PHASE_W'(p)) begin
+          gain = head_gain[15 * job_layer(p * PRE_UNITS + u) +: 15];
+          case (job_kind(p * PRE_UNITS + u))
+            0:       value = head_f[32 * job_layer(p * PRE_UNITS + u) +: 16];
+            1:       value = head_f[32 * job_layer(p * PRE_UNITS + u) + 16 +: 16];
+            2:       value = head_c[32 * job_layer(p * PRE_UNITS + u) +: 16];
+            3:       value = head_c[32 * job_layer(p * PRE_UNITS + u) + 16 +: 16];
+            4:       value = 16'((17'(gain) + 17'd8) >> 4);
+            default: value = 16'((17'(gain) + 17'd4) >> 3);
+          endcase
+        end
+      end
     end
+
+    always_ff @(posedge clk) begin
+      gain_operand <= gain;
+      value_operand <= value;
+    end
+
+    assign pre_product[u] = $signed({1'b0, gain_operand}) * value_operand;
   end
 
   term_t       gain_f_re [3];
@@ -175,75 +213,102 @@ module mdet_llr_gen #(
   logic [26:0] gain_threshold [3];
 
   for (genvar m = 0; m < 3; m++) begin : g_pre_store
-    localparam int JOB = 6 * m;
-
     always_ff @(posedge clk) begin
-      if (prep_run) begin
-        if (prep_phase == PHASE_W'((JOB + 0) % PRE_CYCLES))
-          gain_f_re[m] <= pre_product[(JOB + 0) / PRE_CYCLES];
-        if (prep_phase == PHASE_W'((JOB + 1) % PRE_CYCLES))
-          gain_f_im[m] <= pre_product[(JOB + 1) / PRE_CYCLES];
-        if (prep_phase == PHASE_W'((JOB + 2) % PRE_CYCLES))
-          gain_c_re[m] <= pre_product[(JOB + 2) / PRE_CYCLES];
-        if (prep_phase == PHASE_W'((JOB + 3) % PRE_CYCLES))
-          gain_c_im[m] <= pre_product[(JOB + 3) / PRE_CYCLES];
-        if (prep_phase == PHASE_W'((JOB + 4) % PRE_CYCLES))
-          gain_unit[m] <= pre_product[(JOB + 4) / PRE_CYCLES][25:0];
-        if (prep_phase == PHASE_W'((JOB + 5) % PRE_CYCLES))
-          gain_threshold[m] <= pre_product[(JOB + 5) / PRE_CYCLES][26:0];
-      end
+      if (store_job[4 * m])
+        gain_f_re[m] <= pre_product[(4 * m) % PRE_UNITS];
+      if (store_job[4 * m + 1])
+        gain_f_im[m] <= pre_product[(4 * m + 1) % PRE_UNITS];
+      if (store_job[4 * m + 2])
+        gain_c_re[m] <= pre_product[(4 * m + 2) % PRE_UNITS];
+      if (store_job[4 * m + 3])
+        gain_c_im[m] <= pre_product[(4 * m + 3) % PRE_UNITS];
+      if (store_job[12 + 2 * m])
+        gain_unit[m] <= pre_product[(12 + 2 * m) % PRE_UNITS][25:0];
+      if (store_job[13 + 2 * m])
+        gain_threshold[m] <= pre_product[(13 + 2 * m) % PRE_UNITS][26:0];
     end
   end
 
   // STAGE VALIDS
-  logic [5:1] stage_valid;
+  // Local copies of the stage valids load the wide register groups.
+  logic [6:1] stage_valid;
+  logic       load_fields;
+  logic       load_layers;
+  logic       shift_layers;
+  logic       load_output;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= '0;
+      load_fields <= 1'b0;
+      load_layers <= 1'b0;
+      shift_layers <= 1'b0;
+      load_output <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[4:1], min_valid};
-      out_valid <= stage_valid[5];
+      stage_valid <= {stage_valid[5:1], min_valid};
+      load_fields <= min_valid;
+      load_layers <= stage_valid[1];
+      shift_layers <= stage_valid[2] || stage_valid[3];
+      load_output <= stage_valid[5];
+      out_valid <= stage_valid[6];
     end
   end
 
-  // C0: GAIN TIMES ESTIMATE
+  // C0: BEST AND MINIMA
+  logic [3:0]   best_held;
+  logic [223:0] minima_held;
+
+  always_ff @(posedge clk) begin
+    best_held <= best;
+    minima_held <= minima;
+  end
+
+  // C1: GAIN TIMES ESTIMATE
   logic signed [2:0] symbol_re;
   logic signed [2:0] symbol_im;
   estimate_t         estimate [3][2];
-  metric_t           difference [4];
-  logic [17:0]       energy [3];
+  weight_t           weight [4];
+  weight_t           difference [4];
+  weight_t           difference_held [4];
+  logic [53:0]       energy_early;
   logic [15:0]       scale_early;
   logic [1:0]        enum_early;
   logic [META_W-1:0] meta_early;
 
   always_comb begin
-    symbol_re = best[0] ? (best[2] ? -3'sd3 : -3'sd1) : (best[2] ? 3'sd3 : 3'sd1);
-    symbol_im = best[1] ? (best[3] ? -3'sd3 : -3'sd1) : (best[3] ? 3'sd3 : 3'sd1);
+    symbol_re = best_held[0] ? (best_held[2] ? -3'sd3 : -3'sd1) : (best_held[2] ? 3'sd3 : 3'sd1);
+    symbol_im = best_held[1] ? (best_held[3] ? -3'sd3 : -3'sd1) : (best_held[3] ? 3'sd3 : 3'sd1);
+    for (int j = 0; j < 4; j++)
+      difference[j] = WEIGHT_W'($signed(minima_held[56 * j +: 28]) - $signed(minima_held[56 * j + 28 +: 28]));
   end
 
   always_ff @(posedge clk) begin
-    if (min_valid) begin
-      for (int m = 0; m < 3; m++) begin
-        estimate[m][0] <= gain_f_re[m] - gain_c_re[m] * symbol_re + gain_c_im[m] * symbol_im;
-        estimate[m][1] <= gain_f_im[m] - gain_c_re[m] * symbol_im - gain_c_im[m] * symbol_re;
-        energy[m] <= queue_energy[read_pointer][18 * m +: 18];
-      end
-      for (int j = 0; j < 4; j++)
-        difference[j] <= $signed(minima[56 * j +: 28]) - $signed(minima[56 * j + 28 +: 28]);
-      scale_early <= queue_scale[read_pointer];
-      enum_early <= queue_enum[read_pointer];
-      meta_early <= queue_meta[read_pointer];
+    for (int m = 0; m < 3; m++) begin
+      estimate[m][0] <= gain_f_re[m] - gain_c_re[m] * symbol_re + gain_c_im[m] * symbol_im;
+      estimate[m][1] <= gain_f_im[m] - gain_c_re[m] * symbol_im - gain_c_im[m] * symbol_re;
     end
   end
 
-  // C1: AXIS DELTAS
+  always_ff @(posedge clk) begin
+    if (load_fields) begin
+      for (int j = 0; j < 4; j++)
+        difference_held[j] <= difference[j];
+      energy_early <= queue_energy[last_pointer];
+      scale_early <= queue_scale[last_pointer];
+      enum_early <= queue_enum[last_pointer];
+      meta_early <= queue_meta[last_pointer];
+    end
+  end
+
+  // C2: AXIS DELTAS
   // The sign delta is kept negated, -rnd(x, 14) = (8191 - x) >> 14, so the energy unit
   // multiplies it directly. Its factor of 8 or 4 becomes a rounding shift of 7 or 8.
+  // Layer 0 of the delta and energy registers feeds the energy units; the others shift down.
   delta_t      sign_delta [3][2];
   delta_t      magnitude_delta [3][2];
   logic        sign_outer [3][2];
+  logic [17:0] energy [3];
   logic [15:0] scale;
   logic [1:0]  enum_late;
   logic [META_W-1:0] meta_late;
@@ -271,92 +336,87 @@ module mdet_llr_gen #(
       end
 
       always_ff @(posedge clk) begin
-        if (stage_valid[1]) begin
+        if (load_layers) begin
           sign_delta[m][axis] <= negated[14 +: DELTA_W];
           sign_outer[m][axis] <= above || below;
           magnitude_delta[m][axis] <= excess[14 +: DELTA_W];
+        end else if (shift_layers && m < 2) begin
+          sign_delta[m][axis] <= sign_delta[m + 1][axis];
+          sign_outer[m][axis] <= sign_outer[m + 1][axis];
+          magnitude_delta[m][axis] <= magnitude_delta[m + 1][axis];
         end
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_layers)
+        energy[m] <= energy_early[18 * m +: 18];
+      else if (shift_layers && m < 2)
+        energy[m] <= energy[m + 1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
+    if (load_layers) begin
       scale <= scale_early;
       enum_late <= enum_early;
       meta_late <= meta_early;
     end
   end
 
-  // C2 TO C5: ENERGY AND SCALE UNITS
+  // C3 TO C6: ENERGY AND SCALE UNITS
   logic [95:0] unit_held;      // unit e, layer l at [24e + 6l +: 6]
   logic [5:0]  unit_value [4];
 
   for (genvar e = 0; e < 4; e++) begin : g_unit
     localparam int AXIS = e % 2;
     delta_t             energy_operand;
-    logic signed [17:0] energy_value;
     logic               outer;
     logic signed [37:0] energy_product;
-    logic signed [30:0] energy_shifted;
-    metric_t            weighted;
-    metric_t            scale_operand;
-    logic signed [31:0] scale_product;
-    logic signed [7:0]  scale_shifted;
-    logic [28:15]       operand_wide;
-    logic [28:15]       scale_wide;
-    logic               scale_large;
-    logic [5:0]         value;
 
-    always_comb begin
-      if (stage_valid[2]) begin
-        energy_operand = e < 2 ? sign_delta[0][AXIS] : magnitude_delta[0][AXIS];
-        energy_value = energy[0];
-        outer = e < 2 && sign_outer[0][AXIS];
-      end else if (stage_valid[3]) begin
-        energy_operand = e < 2 ? sign_delta[1][AXIS] : magnitude_delta[1][AXIS];
-        energy_value = energy[1];
-        outer = e < 2 && sign_outer[1][AXIS];
-      end else begin
-        energy_operand = e < 2 ? sign_delta[2][AXIS] : magnitude_delta[2][AXIS];
-        energy_value = energy[2];
-        outer = e < 2 && sign_outer[2][AXIS];
-      end
-      energy_product = energy_operand * energy_value + (outer ? 38'sd64 : 38'sd128);
-      energy_shifted = outer ? $signed(energy_product[37:7]) : 31'($signed(energy_product[37:8]));
-      if (energy_shifted > 31'sd268435455)
-        energy_shifted = 31'sd268435455;
-      else if (energy_shifted < -31'sd268435456)
-        energy_shifted = -31'sd268435456;
-    end
+    assign energy_operand = e < 2 ? sign_delta[0][AXIS] : magnitude_delta[0][AXIS];
+    assign outer = e < 2 && sign_outer[0][AXIS];
+    assign energy_product = energy_operand * $signed(energy[0]) + (outer ? 38'sd64 : 38'sd128);
 
-    always_ff @(posedge clk) begin
-      if (stage_valid[2] || stage_valid[3] || stage_valid[4])
-        weighted <= energy_shifted[METRIC_W-1:0];
-    end
+    always_ff @(posedge clk)
+      weight[e] <= outer ? energy_product[37:7] : WEIGHT_W'($signed(energy_product[37:8]));
 
-    // Scale product kept to its low 32 bits. When the operand needs n signed bits and
-    // the scale m bits with n + m >= 31, the product is at least 2^29 in magnitude and the
-    // result saturates by the operand's sign; otherwise it is below 2^30 and fits.
-    assign scale_operand = stage_valid[2] ? difference[e] : weighted;
+    // A weight beyond 22 signed bits saturates the LLR by its sign for any nonzero scale. So
+    // does a product of n signed by m unsigned bits with n + m >= 24, which is then at least
+    // 2^21. Otherwise it is below 2^22 in magnitude and its low 24 bits hold it exactly.
+    weight_t                    scale_input;
+    logic signed [SCALED_W-1:0] scaled_operand;
+    logic [15:0]                scale_operand;
+    logic signed [23:0]         scale_product;
+    logic signed [7:0]          rounded;
+    logic                       weight_over;
+    logic [22:8]                operand_wide;
+    logic [22:8]                scale_wide;
+    logic                       saturate;
+    logic [5:0]                 value;
 
-    for (genvar k = 15; k <= 28; k++) begin : g_width
-      assign operand_wide[k] = scale_operand[28:k-1] != {(30 - k){scale_operand[28]}};
-      assign scale_wide[k] = scale[15:30-k] != '0;
+    assign scale_input = stage_valid[3] ? difference_held[e] : weight[e];
+    assign scaled_operand = scale_input[SCALED_W-1:0];
+    assign scale_operand = scale;
+    assign weight_over = scale_input[WEIGHT_W-1:SCALED_W-1] != {(WEIGHT_W - SCALED_W + 1){scale_input[WEIGHT_W-1]}};
+
+    for (genvar k = 8; k <= 22; k++) begin : g_width
+      assign operand_wide[k] = scaled_operand[SCALED_W-1:k-2] != {(SCALED_W - k + 2){scaled_operand[SCALED_W-1]}};
+      assign scale_wide[k] = scale_operand[15:23-k] != '0;
     end
 
     always_comb begin
-      scale_large = |(operand_wide & scale_wide);
-      scale_product = scale_operand * $signed({1'b0, scale}) + 32'sd8388608;
-      scale_shifted = scale_product[31:24];
-      if (scale_large)
-        value = scale_operand[28] ? 6'h20 : 6'd31;
-      else if (scale_shifted > 8'sd31)
+      saturate = weight_over || |(operand_wide & scale_wide);
+      scale_product = scaled_operand * $signed({1'b0, scale_operand}) + 24'sd32768;
+      rounded = scale_product[23:16];
+      if (saturate)
+        value = scale_operand == '0 ? 6'd0 : (scale_input[WEIGHT_W-1] ? 6'h20 : 6'd31);
+      else if (rounded > 8'sd31)
         value = 6'd31;
-      else if (scale_shifted < -8'sd32)
+      else if (rounded < -8'sd32)
         value = 6'h20;
       else
-        value = scale_shifted[5:0];
+        value = rounded[5:0];
       unit_value[e] = value;
     end
 
@@ -364,9 +424,9 @@ module mdet_llr_gen #(
 
     always_ff @(posedge clk) begin
       for (int l = 0; l < 4; l++) begin
-        if ((stage_valid[2] && enum_late == 2'(l))
-            || (stage_valid[3] && hard_layer(0, enum_late) == 2'(l))
-            || (stage_valid[4] && hard_layer(1, enum_late) == 2'(l)))
+        if ((stage_valid[3] && enum_late == 2'(l))
+            || (stage_valid[4] && hard_layer(0, enum_late) == 2'(l))
+            || (stage_valid[5] && hard_layer(1, enum_late) == 2'(l)))
           held[6 * l +: 6] <= value;
       end
     end
@@ -376,7 +436,7 @@ module mdet_llr_gen #(
 
   // OUTPUT
   always_ff @(posedge clk) begin
-    if (stage_valid[5]) begin
+    if (load_output) begin
       for (int l = 0; l < 4; l++) begin
         for (int e = 0; e < 4; e++) begin
           if (2'(l) == hard_layer(2, enum_late))

@@ -5,8 +5,8 @@ module tb_llr;
   parameter string VECTORS = "llr.hex";
 
   localparam int SLOT = 16 / LANES;
-  localparam int LATENCY = 6;
-  localparam int PRE_CYCLES = LANES == 4 ? 3 : (LANES == 2 ? 6 : 9);
+  localparam int LATENCY = 7;
+  localparam int PRE_CYCLES = LANES == 4 ? 2 : (LANES == 2 ? 6 : 9);
   localparam int COUNT = 800;
   localparam int META_W = 17;
 
@@ -38,7 +38,7 @@ module tb_llr;
 
   // SCHEDULE
   // Terms every SLOT cycles or later, minima after a delay that is usually the pipeline's
-  // (SLOT + 5), sometimes the shortest allowed and sometimes long enough to fill the queue.
+  // (SLOT + 6), sometimes the shortest allowed and sometimes long enough to fill the queue.
   longint term_cycle [COUNT];
   longint min_cycle [COUNT];
 
@@ -60,7 +60,7 @@ module tb_llr;
           term_cycle[n]++;
       end while (waiting > 2);
       roll = $urandom % 8;
-      delay = roll < 5 ? SLOT + 5 : (roll < 7 ? PRE_CYCLES + 1 : SLOT + 5 + $urandom % (3 * SLOT));
+      delay = roll < 5 ? SLOT + 6 : (roll < 7 ? PRE_CYCLES + 2 : SLOT + 6 + $urandom % (3 * SLOT));
       min_cycle[n] = term_cycle[n] + delay;
       if (n > 0 && min_cycle[n] < min_cycle[n - 1] + SLOT)
         min_cycle[n] = min_cycle[n - 1] + SLOT;
