@@ -109,9 +109,13 @@ those two documents. The findings below are numbered on from the first review.
        (about 9 dB). At 20 dB, with 12-bit samples backed off 12 dB, ``N`` is about 20 and the
        needed scale is 818,000. Every LLR comes out 12.5 times too small, and a 5-nat bit reads 0.
      - high
-     - Open. The fix is to divide by ``2^16`` in place of ``2^24`` (or to widen the register),
-       in the model, the LLR generator and the vectors, with a bench case at ``N`` of 32 or less.
-     - none yet
+     - Fixed. The scale now divides by ``2^16`` in place of ``2^24``, in the model, the LLR
+       generator, the specification, the port note and the vectors, so ``2^16 / N`` fits the
+       register for ``N`` of 2 Gram units or more. The bench runs whose scale was set for
+       ``2^24`` now saturate most LLRs.
+     - ``review`` (a window at ``N = 20`` with scale 3,277 and strong to weak layers, where about
+       a third of the LLRs saturate and a third lie between 1 and 8 in magnitude), unit test of
+       the LLR generator
    * - 10
      - Scaling the hard-layer LLRs by ``G_kk`` is right only for orthogonal columns. With
        ``G11 = G22 = 200``, ``G12 = 190`` and ``N = 20`` in pass 0, the post-MMSE scale is 21.3

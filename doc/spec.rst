@@ -42,8 +42,9 @@ sliced hard symbols) and its distance ``d(s)``. The enumerated layer's LLR of bi
 minimum distance over candidates with that bit 0 less the minimum over those with it 1. The hard
 layers' LLRs come from the best candidate's estimates by the per-axis max-log formulas of 4-PAM,
 scaled by the layer's own channel energy ``G_kk`` so that they share the distance's units. Every
-LLR is then multiplied by ``LLR_SCALE``, which software sets near ``2^24 / N`` times the
-decoder's LLR unit.
+LLR is then multiplied by ``LLR_SCALE``, which software sets near ``2^16 / N`` times the
+decoder's LLR unit. The 16-bit register reaches that scale for any noise variance of 2 Gram units
+or more.
 
 Units
 -----
@@ -249,7 +250,7 @@ stated width saturates. Symbols sit on the integer grid -3, -1, 1, 3 per axis.
      - hard layers: axis formula in Q.10 times ``G_kk``, rounded by ``2^10``
    * - LLR
      - 6-bit signed
-     - ``round(delta * LLR_SCALE / 2^24)``, saturated to -32 .. 31
+     - ``round(delta * LLR_SCALE / 2^16)``, saturated to -32 .. 31
 
 A noise variance of 0 is taken as 1, each pivot is clamped before its reciprocal and the
 reciprocal table cannot overflow, so a zero channel column with zero noise still gives defined
@@ -267,6 +268,13 @@ reads the channel, Gram and prior memories. The Gram unit and the prior mapper s
 cycles later with the fetched words and finish together. The inversion then runs its pivot
 chain and solves, the lanes evaluate the sixteen candidates over one slot, the min-search tree
 closes the RE, and the LLR generator forms the word that enters the output FIFO.
+
+The LLR generator forms the gain products of each hard layer (``mu f``, ``mu c``, ``mu`` times
+the slicing unit and threshold) while the RE is still in the lanes, on three shared multipliers at
+``L = 2``. Once the minima arrive it registers the best index, adds the estimate from those
+products, and then runs one hard layer per cycle through four energy units and four scale units,
+one per LLR bit of a layer. The scale units take the enumerated bits in the cycle before the first
+hard layer.
 
 .. list-table:: Latency budget, cycles from the sample's transfer to ``llr_valid``
    :header-rows: 1
@@ -300,23 +308,24 @@ closes the RE, and the LLR generator forms the word that enters the output FIFO.
      - 2
      - 2
    * - LLR generator
-     - 6
-     - 6
-     - 6
+     - 7
+     - 7
+     - 7
    * - output FIFO
      - 1
      - 1
      - 1
    * - total
-     - 74
-     - 58
-     - 50
+     - 75
+     - 59
+     - 51
 
 The budget meets the limit of 64 cycles at ``L`` = 2 and 4. At ``L = 1`` it misses by 10
 cycles, because every RE waits for the Gram unit's 16-cycle slot. The plan's budget reached 53
 there by starting the pivot chain from Gram entries in pivot order, which this RTL does not do, so
-``L = 1`` is not a supported build. The testbench measured exactly these totals (58 cycles in the
-sustained run at ``L = 2``, 50 at ``L = 4`` and 74 at ``L = 1``).
+``L = 1`` is not a supported build. The testbench measured 59 cycles in the sustained run at
+``L = 2``. The totals at ``L = 4`` and ``L = 1`` are one cycle above the earlier measurements of
+50 and 74, since only the LLR generator changed.
 
 Clocks and resets
 -----------------
