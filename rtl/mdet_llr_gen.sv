@@ -54,6 +54,9 @@ module mdet_llr_gen #(
   localparam int WEIGHT_W    = 31;
   localparam int SCALED_W    = 22;
 
+  localparam int ROW_W       = 48;
+
+  typedef logic [ROW_W-1:0] row_t;
   typedef logic signed [TERM_W-1:0] term_t;
   typedef logic signed [ESTIMATE_W-1:0] estimate_t;
   typedef logic signed [DELTA_W-1:0] delta_t;
@@ -61,6 +64,77 @@ module mdet_llr_gen #(
 
   function automatic logic [1:0] hard_layer(input int m, input logic [1:0] enumerated);
     return 2'(m) + (2'(m) >= enumerated ? 2'd1 : 2'd0);
+  endfunction
+
+  // ARITHMETIC
+  // Sums are written as carry-save levels and one final two-operand add, so the final add maps
+  // to the fast carry network and no chain of full-adder rows forms.
+  function automatic row_t add_rows(input row_t rows [12], input int count);
+    row_t current [12];
+    row_t next [12];
+    int   size;
+    int   kept;
+    current = rows;
+    size = count;
+    while (size > 2) begin
+      kept = 0;
+      next = '{default: '0};
+      for (int i = 0; i + 2 < size; i += 3) begin
+        next[kept] = current[i] ^ current[i + 1] ^ current[i + 2];
+        next[kept + 1] = ((current[i] & current[i + 1]) | (current[i] & current[i + 2])
+                          | (current[i + 1] & current[i + 2])) << 1;
+        kept += 2;
+      end
+      for (int i = size - size % 3; i < size; i++) begin
+        next[kept] = current[i];
+        kept++;
+      end
+      current = next;
+      size = kept;
+    end
+    return current[0] + current[1];
+  endfunction
+
+  // x * y + addend by radix-4 Booth digits of x, for signed x of 2 * digits bits. Each row keeps
+  // its inverted sign bit in place of the sign extension, and the constant restores it.
+  function automatic row_t multiply(input logic [17:0] x, input logic [21:0] y, input int digits,
+                                    input row_t addend);
+    row_t        rows [12];
+    row_t        correction;
+    row_t        negative;
+    logic [18:0] extended;
+    logic [2:0]  window;
+    logic [22:0] magnitude;
+    logic [22:0] row;
+    rows = '{default: '0};
+    correction = '0;
+    negative = '0;
+    extended = {x, 1'b0};
+    for (int i = 0; i < digits; i++) begin
+      window = extended[2 * i +: 3];
+      if (window[0] ^ window[1])
+        magnitude = {y[21], y};
+      else if (window == 3'b011 || window == 3'b100)
+        magnitude = {y, 1'b0};
+      else
+        magnitude = '0;
+      row = magnitude ^ {23{window[2]}};
+      rows[i] = row_t'({~row[22], row[21:0]}) << (2 * i);
+      negative[2 * i] = window[2];
+      correction = correction - (row_t'(1) << (22 + 2 * i));
+    end
+    rows[digits] = correction | negative;
+    rows[digits + 1] = addend;
+    return add_rows(rows, digits + 2);
+  endfunction
+
+  // Product of a term and a 4-PAM level, negated when asked, as two operands and two carries
+  function automatic logic [2*ESTIMATE_W+1:0] level_terms(input term_t term, input logic negate, input logic three);
+    estimate_t once;
+    estimate_t twice;
+    once = ESTIMATE_W'(term) ^ {ESTIMATE_W{negate}};
+    twice = three ? (ESTIMATE_W'(term) <<< 1) ^ {ESTIMATE_W{negate}} : '0;
+    return {once, twice, negate, three && negate};
   endfunction
 
   // Jobs 0 to 11 are f_re, f_im, c_re, c_im of layer j / 4, jobs 12 to 17 unit and threshold
@@ -202,7 +276,7 @@ module mdet_llr_gen #(
       value_operand <= value;
     end
 
-    assign pre_product[u] = $signed({1'b0, gain_operand}) * value_operand;
+    assign pre_product[u] = TERM_W'(multiply(18'(value_operand), 22'(gain_operand), 8, '0));
   end
 
   term_t       gain_f_re [3];
@@ -256,17 +330,18 @@ module mdet_llr_gen #(
   end
 
   // C0: BEST AND MINIMA
-  logic [3:0]   best_held;
+  logic [3:0]   best_held [3];     // one copy per hard layer
   logic [223:0] minima_held;
 
   always_ff @(posedge clk) begin
-    best_held <= best;
+    for (int m = 0; m < 3; m++)
+      best_held[m] <= best;
     minima_held <= minima;
   end
 
   // C1: GAIN TIMES ESTIMATE
-  logic signed [2:0] symbol_re;
-  logic signed [2:0] symbol_im;
+  // A level of -1 or -3 has sign bit 1 and 3 magnitude bit 1; the best index carries I sign,
+  // Q sign, I magnitude and Q magnitude in bits 0 to 3.
   estimate_t         estimate [3][2];
   weight_t           weight [4];
   weight_t           difference [4];
@@ -277,16 +352,45 @@ module mdet_llr_gen #(
   logic [META_W-1:0] meta_early;
 
   always_comb begin
-    symbol_re = best_held[0] ? (best_held[2] ? -3'sd3 : -3'sd1) : (best_held[2] ? 3'sd3 : 3'sd1);
-    symbol_im = best_held[1] ? (best_held[3] ? -3'sd3 : -3'sd1) : (best_held[3] ? 3'sd3 : 3'sd1);
     for (int j = 0; j < 4; j++)
       difference[j] = WEIGHT_W'($signed(minima_held[56 * j +: 28]) - $signed(minima_held[56 * j + 28 +: 28]));
   end
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 3; m++) begin
-      estimate[m][0] <= gain_f_re[m] - gain_c_re[m] * symbol_re + gain_c_im[m] * symbol_im;
-      estimate[m][1] <= gain_f_im[m] - gain_c_re[m] * symbol_im - gain_c_im[m] * symbol_re;
+  for (genvar m = 0; m < 3; m++) begin : g_estimate
+    logic [2*ESTIMATE_W+1:0] re_by_re;
+    logic [2*ESTIMATE_W+1:0] im_by_im;
+    logic [2*ESTIMATE_W+1:0] re_by_im;
+    logic [2*ESTIMATE_W+1:0] im_by_re;
+
+    // est_re = f_re - c_re x_re + c_im x_im, est_im = f_im - c_re x_im - c_im x_re
+    assign re_by_re = level_terms(gain_c_re[m], !best_held[m][0], best_held[m][2]);
+    assign im_by_im = level_terms(gain_c_im[m], best_held[m][1], best_held[m][3]);
+    assign re_by_im = level_terms(gain_c_re[m], !best_held[m][1], best_held[m][3]);
+    assign im_by_re = level_terms(gain_c_im[m], !best_held[m][0], best_held[m][2]);
+
+    row_t rows_re [12];
+    row_t rows_im [12];
+
+    always_comb begin
+      rows_re = '{default: '0};
+      rows_re[0] = row_t'(ESTIMATE_W'(gain_f_re[m]));
+      rows_re[1] = row_t'(re_by_re[2+ESTIMATE_W +: ESTIMATE_W]);
+      rows_re[2] = row_t'(re_by_re[2 +: ESTIMATE_W]);
+      rows_re[3] = row_t'(im_by_im[2+ESTIMATE_W +: ESTIMATE_W]);
+      rows_re[4] = row_t'(im_by_im[2 +: ESTIMATE_W]);
+      rows_re[5] = row_t'(3'(re_by_re[1]) + 3'(re_by_re[0]) + 3'(im_by_im[1]) + 3'(im_by_im[0]));
+      rows_im = '{default: '0};
+      rows_im[0] = row_t'(ESTIMATE_W'(gain_f_im[m]));
+      rows_im[1] = row_t'(re_by_im[2+ESTIMATE_W +: ESTIMATE_W]);
+      rows_im[2] = row_t'(re_by_im[2 +: ESTIMATE_W]);
+      rows_im[3] = row_t'(im_by_re[2+ESTIMATE_W +: ESTIMATE_W]);
+      rows_im[4] = row_t'(im_by_re[2 +: ESTIMATE_W]);
+      rows_im[5] = row_t'(3'(re_by_im[1]) + 3'(re_by_im[0]) + 3'(im_by_re[1]) + 3'(im_by_re[0]));
+    end
+
+    always_ff @(posedge clk) begin
+      estimate[m][0] <= ESTIMATE_W'(add_rows(rows_re, 6));
+      estimate[m][1] <= ESTIMATE_W'(add_rows(rows_im, 6));
     end
   end
 
@@ -314,25 +418,53 @@ module mdet_llr_gen #(
   logic [META_W-1:0] meta_late;
 
   for (genvar m = 0; m < 3; m++) begin : g_delta
-    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-      logic signed [ESTIMATE_W:0] value;
-      logic signed [ESTIMATE_W:0] unit;
-      logic signed [ESTIMATE_W:0] threshold;
-      logic signed [ESTIMATE_W:0] offset;
-      logic signed [ESTIMATE_W:0] negated;
-      logic signed [ESTIMATE_W:0] excess;
-      logic                       above;
-      logic                       below;
+    localparam int NEXT = m < 2 ? m + 1 : m;
 
+    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+      logic [ESTIMATE_W:0] value;
+      logic [ESTIMATE_W:0] unit;
+      logic [ESTIMATE_W:0] threshold;
+      logic [ESTIMATE_W:0] inner;
+      logic [ESTIMATE_W:0] outer_above;
+      logic [ESTIMATE_W:0] outer_below;
+      logic [ESTIMATE_W:0] negated;
+      logic [ESTIMATE_W:0] excess;
+      logic [ESTIMATE_W:0] over_threshold;
+      logic [ESTIMATE_W:0] under_threshold;
+      logic                negative;
+      logic                above;
+      logic                below;
+      row_t                rows_above [12];
+      row_t                rows_below [12];
+      row_t                rows_excess [12];
+
+      // The three offsets are added in parallel with the threshold compares; -v = ~v + 1
       always_comb begin
-        value = estimate[m][axis];
-        unit = $signed({1'b0, gain_unit[m]});
-        threshold = $signed({1'b0, gain_threshold[m]});
-        above = value > threshold;
-        below = value < -threshold;
-        offset = above ? unit : (below ? -unit : '0);
-        negated = 35'sd8191 + offset - value;
-        excess = (value < 0 ? -value : value) - threshold + 35'sd8192;
+        value = (ESTIMATE_W + 1)'(estimate[m][axis]);
+        unit = (ESTIMATE_W + 1)'(gain_unit[m]);
+        threshold = (ESTIMATE_W + 1)'(gain_threshold[m]);
+        negative = value[ESTIMATE_W];
+        over_threshold = threshold - value;
+        under_threshold = value + threshold;
+        above = over_threshold[ESTIMATE_W];
+        below = under_threshold[ESTIMATE_W];
+        rows_above = '{default: '0};
+        rows_above[0] = row_t'(unit);
+        rows_above[1] = row_t'(~value);
+        rows_above[2] = row_t'(8192);
+        rows_below = '{default: '0};
+        rows_below[0] = row_t'(~unit);
+        rows_below[1] = row_t'(~value);
+        rows_below[2] = row_t'(8193);
+        rows_excess = '{default: '0};
+        rows_excess[0] = row_t'(value ^ {(ESTIMATE_W + 1){negative}});
+        rows_excess[1] = row_t'(~threshold);
+        rows_excess[2] = row_t'(8193 + 32'(negative));
+        inner = 35'd8191 - value;
+        outer_above = (ESTIMATE_W + 1)'(add_rows(rows_above, 3));
+        outer_below = (ESTIMATE_W + 1)'(add_rows(rows_below, 3));
+        negated = above ? outer_above : (below ? outer_below : inner);
+        excess = (ESTIMATE_W + 1)'(add_rows(rows_excess, 3));
       end
 
       always_ff @(posedge clk) begin
@@ -340,10 +472,10 @@ module mdet_llr_gen #(
           sign_delta[m][axis] <= negated[14 +: DELTA_W];
           sign_outer[m][axis] <= above || below;
           magnitude_delta[m][axis] <= excess[14 +: DELTA_W];
-        end else if (shift_layers && m < 2) begin
-          sign_delta[m][axis] <= sign_delta[m + 1][axis];
-          sign_outer[m][axis] <= sign_outer[m + 1][axis];
-          magnitude_delta[m][axis] <= magnitude_delta[m + 1][axis];
+        end else if (shift_layers) begin
+          sign_delta[m][axis] <= sign_delta[NEXT][axis];
+          sign_outer[m][axis] <= sign_outer[NEXT][axis];
+          magnitude_delta[m][axis] <= magnitude_delta[NEXT][axis];
         end
       end
     end
@@ -351,8 +483,8 @@ module mdet_llr_gen #(
     always_ff @(posedge clk) begin
       if (load_layers)
         energy[m] <= energy_early[18 * m +: 18];
-      else if (shift_layers && m < 2)
-        energy[m] <= energy[m + 1];
+      else if (shift_layers)
+        energy[m] <= energy[NEXT];
     end
   end
 
@@ -376,7 +508,7 @@ module mdet_llr_gen #(
 
     assign energy_operand = e < 2 ? sign_delta[0][AXIS] : magnitude_delta[0][AXIS];
     assign outer = e < 2 && sign_outer[0][AXIS];
-    assign energy_product = energy_operand * $signed(energy[0]) + (outer ? 38'sd64 : 38'sd128);
+    assign energy_product = 38'(multiply(energy[0], 22'(energy_operand), 9, outer ? row_t'(64) : row_t'(128)));
 
     always_ff @(posedge clk)
       weight[e] <= outer ? energy_product[37:7] : WEIGHT_W'($signed(energy_product[37:8]));
@@ -407,7 +539,7 @@ module mdet_llr_gen #(
 
     always_comb begin
       saturate = weight_over || |(operand_wide & scale_wide);
-      scale_product = scaled_operand * $signed({1'b0, scale_operand}) + 24'sd32768;
+      scale_product = 24'(multiply({2'b00, scale_operand}, scaled_operand, 9, row_t'(32768)));
       rounded = scale_product[23:16];
       if (saturate)
         value = scale_operand == '0 ? 6'd0 : (scale_input[WEIGHT_W-1] ? 6'h20 : 6'd31);

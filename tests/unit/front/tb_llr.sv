@@ -7,7 +7,9 @@ module tb_llr;
   localparam int SLOT = 16 / LANES;
   localparam int LATENCY = 7;
   localparam int PRE_CYCLES = LANES == 4 ? 2 : (LANES == 2 ? 6 : 9);
-  localparam int COUNT = 800;
+  localparam int VECTOR_COUNT = 800;
+  localparam int DIRECTED = 160;
+  localparam int COUNT = VECTOR_COUNT + DIRECTED;
   localparam int META_W = 17;
 
   logic clk = 1'b0;
@@ -27,7 +29,8 @@ module tb_llr;
   logic [META_W-1:0] out_meta;
   logic [95:0] llr;
 
-  logic [651:0] vectors [COUNT];
+  logic [651:0] vectors [VECTOR_COUNT];
+  logic [651:0] directed [DIRECTED];
 
   always #5 clk = !clk;
 
@@ -35,6 +38,90 @@ module tb_llr;
     .clk, .reset, .term_valid, .term_meta, .filter_f, .filter_c, .gains, .gram_diag, .enum_layer,
     .llr_scale, .min_valid, .minima, .best, .out_valid, .out_meta, .llr
   );
+
+  // DIRECTED SCALE CORNERS
+  // Zero gains make every hard-layer LLR 0, so the enumerated layer alone checks the scale units
+  // at the widths where the product saturates (the largest operand of each width meets the
+  // largest scale), at the rounding edges, beyond 22 bits and at scale 0. Expected values follow the model: sat(rnd(sat(delta, 29) * scale, 16), 6).
+  function automatic logic [5:0] scale_llr(input longint delta, input longint scale);
+    longint product;
+    product = (delta * scale + 32768) >>> 16;
+    if (product > 31)
+      return 6'd31;
+    if (product < -32)
+      return 6'h20;
+    return 6'(product);
+  endfunction
+
+  longint corner_delta [$];
+  longint corner_scale [$];
+
+  initial begin
+    for (int m = 1; m <= 16; m++) begin
+      longint scales [2];
+      scales[0] = longint'(1) << (m - 1);
+      scales[1] = (longint'(1) << m) - 1;
+      for (int k = 0; k < 2; k++) begin
+        longint boundary;
+        longint top;
+        longint limits [12];
+        boundary = longint'(1) << (22 - m);
+        top = longint'(1) << (23 - m);
+        limits = '{boundary - 1, boundary, -boundary, -boundary - 1,
+                   top - 1, top - 2, -top, -top + 1,
+                   (31 * 65536 + 32768 + scales[k] - 1) / scales[k],
+                   (31 * 65536 + 32768 + scales[k] - 1) / scales[k] - 1,
+                   -((31 * 65536 + 32768 + scales[k] - 1) / scales[k]),
+                   -((31 * 65536 + 32768 + scales[k] - 1) / scales[k]) + 1};
+        for (int i = 0; i < 12; i++) begin
+          corner_delta.push_back(limits[i]);
+          corner_scale.push_back(scales[k]);
+        end
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      longint wide [8];
+      wide = '{2097151, -2097152, 2097152, -2097153, 134217727, -134217728, 268435455, -268435455};
+      for (int i = 0; i < 8; i++) begin
+        corner_delta.push_back(wide[i]);
+        corner_scale.push_back(k == 0 ? 0 : (k == 1 ? 1 : 65535));
+      end
+    end
+    while (corner_delta.size() < 4 * DIRECTED) begin
+      longint scale;
+      scale = $urandom % 65536;
+      for (int j = 0; j < 4; j++) begin
+        corner_delta.push_back(longint'($urandom % 4194304) - 2097152);
+        corner_scale.push_back(scale);
+      end
+    end
+
+    // four differences of one scale per RE
+    for (int n = 0; n < DIRECTED; n++) begin
+      logic [1:0]   layer;
+      logic [15:0]  scale;
+      logic [223:0] minima_word;
+      logic [95:0]  llr_word;
+      layer = 2'(n);
+      scale = 16'(corner_scale[4 * n]);
+      minima_word = '0;
+      llr_word = '0;
+      for (int j = 0; j < 4; j++) begin
+        longint delta;
+        longint low;
+        delta = corner_delta[4 * n + j];
+        low = delta > 134217727 ? delta - 134217727 : (delta < -134217728 ? delta + 134217728 : 0);
+        minima_word[56 * j +: 28] = 28'(delta - low);
+        minima_word[56 * j + 28 +: 28] = 28'(-low);
+        llr_word[6 * (4 * layer + j) +: 6] = scale_llr(delta, scale);
+      end
+      directed[n] = {layer, scale, {3{$urandom}}, {3{$urandom}}, 45'd0, 72'({3{$urandom}}), minima_word, 4'($urandom), llr_word};
+    end
+  end
+
+  function automatic logic [651:0] entry(input int n);
+    return n < VECTOR_COUNT ? vectors[n] : directed[n - VECTOR_COUNT];
+  endfunction
 
   // SCHEDULE
   // Terms every SLOT cycles or later, minima after a delay that is usually the pipeline's
@@ -95,18 +182,18 @@ module tb_llr;
       if (next_term < COUNT && cycle == term_cycle[next_term]) begin
         term_valid <= 1'b1;
         term_meta <= META_W'(next_term);
-        enum_layer <= vectors[next_term][649 +: 2];
-        llr_scale <= vectors[next_term][633 +: 16];
-        filter_f <= vectors[next_term][537 +: 96];
-        filter_c <= vectors[next_term][441 +: 96];
-        gains <= vectors[next_term][396 +: 45];
-        gram_diag <= vectors[next_term][324 +: 72];
+        enum_layer <= entry(next_term)[649 +: 2];
+        llr_scale <= entry(next_term)[633 +: 16];
+        filter_f <= entry(next_term)[537 +: 96];
+        filter_c <= entry(next_term)[441 +: 96];
+        gains <= entry(next_term)[396 +: 45];
+        gram_diag <= entry(next_term)[324 +: 72];
         next_term++;
       end
       if (next_min < COUNT && cycle == min_cycle[next_min]) begin
         min_valid <= 1'b1;
-        minima <= vectors[next_min][100 +: 224];
-        best <= vectors[next_min][96 +: 4];
+        minima <= entry(next_min)[100 +: 224];
+        best <= entry(next_min)[96 +: 4];
         next_min++;
       end
     end
@@ -139,8 +226,8 @@ module tb_llr;
           $display("ERROR RE %0d: latency %0d, expected %0d", n, cycle - min_cycle[n], LATENCY);
           errors++;
         end
-        if (llr !== vectors[n][0 +: 96]) begin
-          $display("ERROR RE %0d: llr %h expected %h", n, llr, vectors[n][0 +: 96]);
+        if (llr !== entry(n)[0 +: 96]) begin
+          $display("ERROR RE %0d: llr %h expected %h", n, llr, entry(n)[0 +: 96]);
           errors++;
         end
         last_llr <= llr;
