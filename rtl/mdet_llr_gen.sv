@@ -195,8 +195,6 @@ module mdet_llr_gen #(
   // PRECOMPUTE CONTROL
   logic               prep_busy;
   logic               prep_issued;
-  logic               prep_done;
-  logic               prep_last;
   logic               prep_run;
   logic [PHASE_W-1:0] prep_step;
   logic [PHASE_W-1:0] prep_phase;
@@ -209,21 +207,15 @@ module mdet_llr_gen #(
     if (reset) begin
       prep_busy <= 1'b0;
       prep_issued <= 1'b0;
-      prep_done <= 1'b0;
-      prep_last <= 1'b0;
       prep_step <= '0;
       store_job <= '0;
     end else begin
-      prep_last <= prep_run && prep_phase == PHASE_W'(PRE_CYCLES - 1);
       for (int j = 0; j < 18; j++)
         store_job[j] <= prep_run && prep_phase == PHASE_W'(j / PRE_UNITS);
       if (min_valid) begin
         prep_busy <= 1'b0;
         prep_issued <= 1'b0;
-        prep_done <= 1'b0;
       end else begin
-        if (prep_last)
-          prep_done <= 1'b1;
         if (prep_run) begin
           if (prep_phase == PHASE_W'(PRE_CYCLES - 1)) begin
             prep_busy <= 1'b0;

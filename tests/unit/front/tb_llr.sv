@@ -209,7 +209,7 @@ module tb_llr;
 
   always @(posedge clk) begin
     if (!reset) begin
-      if (min_valid && !dut.prep_done) begin
+      if (min_valid && !(dut.prep_issued && dut.store_job == '0)) begin
         $display("ERROR cycle %0d: minima arrived before the precompute finished", cycle);
         errors++;
       end
