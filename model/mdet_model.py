@@ -34,9 +34,12 @@ SOLVE_W = 18
 FILTER_W = 16
 GAIN_ONE = 1 << FACTOR_FRAC
 DIST_W = 28
-DELTA_W = 29
 LLR_W = 6
 SCALE_SHIFT = 16
+LLR_MANT_W = 10
+LLR_OPERAND_W = 22
+# 2^(14 + 10 + 16) for gain, energy and scale, less 2^2 kept in the axis deltas
+LAYER_SHIFT = 38
 
 # Sign mean -tanh(lambda / 2) in Q1.7, indexed by lambda + 8
 SIGN_MEAN = [127, 127, 127, 126, 123, 116, 97, 59, 0, -59, -97, -116, -123, -126, -127, -127]
@@ -323,21 +326,36 @@ def min_search(distances):
 # LLR GENERATOR
 
 
+def normalize(value):
+    """Unsigned value as (mantissa, shift), rounded to LLR_MANT_W significant bits."""
+    shift = max(0, value.bit_length() - LLR_MANT_W)
+    return rnd(value, shift), shift
+
+
 def scale_llr(delta, scale):
-    return sat(rnd(sat(delta, DELTA_W) * scale, SCALE_SHIFT), LLR_W)
+    mantissa, shift = normalize(scale)
+    return sat(rnd(sat(delta, LLR_OPERAND_W) * mantissa, SCALE_SHIFT - shift), LLR_W)
+
+
+def layer_factor(gain, energy, scale):
+    """Joined gain, energy and scale of a hard layer as a signed mantissa and a rounding shift."""
+    mantissa, shift = normalize(gain * abs(energy) * scale)
+    if energy < 0:
+        mantissa = -mantissa
+    return mantissa, max(0, LAYER_SHIFT - shift)
 
 
 def axis_deltas(value, gain):
-    """Max-log metric differences of the sign and magnitude bits, Q.10 symbol units."""
+    """Max-log metric differences of the sign and magnitude bits in Q.10, before a factor of 4."""
     unit = rnd(gain, 4)
     threshold = rnd(gain, 3)
     if value > threshold:
-        sign_delta = -8 * rnd(gain * (value - unit), FACTOR_FRAC)
+        sign_delta = 2 * (unit - value)
     elif value < -threshold:
-        sign_delta = -8 * rnd(gain * (value + unit), FACTOR_FRAC)
+        sign_delta = -2 * (value + unit)
     else:
-        sign_delta = -4 * rnd(gain * value, FACTOR_FRAC)
-    magnitude_delta = 4 * rnd(gain * (abs(value) - threshold), FACTOR_FRAC)
+        sign_delta = -value
+    magnitude_delta = abs(value) - threshold
     return sign_delta, magnitude_delta
 
 
@@ -348,11 +366,11 @@ def llr_generate(entries, terms, minima, best, enum_layer, scale):
     symbol = candidate_symbol(best)
     for m, layer in enumerate(hard_layers(enum_layer)):
         est = hard_estimate(terms[m], symbol)
-        energy = entries[layer]
+        mantissa, shift = layer_factor(terms[m]["gain"], entries[layer], scale)
         for axis in range(2):
             sign_delta, magnitude_delta = axis_deltas(est[axis], terms[m]["gain"])
-            llrs[layer][axis] = scale_llr(sat(rnd(sign_delta * energy, SOLVE_FRAC), DELTA_W), scale)
-            llrs[layer][axis + 2] = scale_llr(sat(rnd(magnitude_delta * energy, SOLVE_FRAC), DELTA_W), scale)
+            llrs[layer][axis] = sat(rnd(sign_delta * mantissa, shift), LLR_W)
+            llrs[layer][axis + 2] = sat(rnd(magnitude_delta * mantissa, shift), LLR_W)
     return llrs
 
 

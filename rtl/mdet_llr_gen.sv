@@ -22,45 +22,27 @@ module mdet_llr_gen #(
 );
 
   // SCHEDULE
-  // Cycles after min_valid (c0), for every LANES:
-  //   c0  best index and minima registered
-  //   c1  gain * estimate of the six hard axes, minima differences
-  //   c2  sign and magnitude deltas
-  //   c3  energy units on hard layer 0, scale units on the enumerated bits
-  //   c4  energy units on hard layer 1, scale units on hard layer 0
-  //   c5  energy units on hard layer 2, scale units on hard layer 1
-  //   c6  scale units on hard layer 2, output register loaded
-  // Unit e serves LLR bit e: I sign, Q sign, I magnitude, Q magnitude. Each unit is busy for
-  // at most four consecutive cycles per RE, which matches the shortest slot (LANES 4).
-  //
-  // The gain products of the oldest queued RE are formed ahead of its minima: 18 jobs on
-  // PRE_UNITS multipliers over PRE_CYCLES select cycles, each followed by one multiply cycle.
-  // The first select cycle holds only f and c jobs, so the next RE may start in c1 while c1
-  // still reads f and c and c2 reads unit and threshold. min_valid must come at least
-  // PRE_CYCLES + 2 cycles after its own term_valid and SLOT cycles after the previous one.
-  //
-  //   LANES  SLOT  PRE_UNITS  PRE_CYCLES
-  //     1     16       2          9
-  //     2      8       3          6
-  //     4      4       9          2
+  // Each term forms its three layer factors on one pipelined unit in the six cycles after
+  // term_valid, so min_valid must come at least six cycles after its own term_valid. The
+  // queue holds three terms: a term may arrive only while at most two wait for their minima.
+  // Cycles after min_valid (c0):
+  //   c1  estimates of the three hard layers, minima differences
+  //   c2  product of the enumerated layer, deltas of hard layer 0
+  //   c3  product of hard layer 0, deltas of hard layer 1
+  //   c4  product of hard layer 1, deltas of hard layer 2
+  //   c5  product of hard layer 2
+  //   c6  rounding of hard layer 2 into the output register
+  // Each product is rounded in the cycle after it. Unit e serves LLR bit e of every layer.
 
   localparam int QUEUE_DEPTH = 3;
-  localparam int PRE_UNITS   = LANES >= 4 ? 9 : (LANES == 2 ? 3 : 2);
-  localparam int PRE_CYCLES  = 18 / PRE_UNITS;
-  localparam int PHASE_W     = $clog2(PRE_CYCLES);
-  localparam int TERM_W      = 31;
-  localparam int ESTIMATE_W  = 34;
-  localparam int DELTA_W     = 20;
-  localparam int WEIGHT_W    = 31;
-  localparam int SCALED_W    = 22;
-
-  localparam int ROW_W       = 48;
+  localparam int ROW_W       = 52;
+  localparam int VALUE_W     = 19;
+  localparam int OPERAND_W   = 22;
+  localparam int PRODUCT_W   = 34;
 
   typedef logic [ROW_W-1:0] row_t;
-  typedef logic signed [TERM_W-1:0] term_t;
-  typedef logic signed [ESTIMATE_W-1:0] estimate_t;
-  typedef logic signed [DELTA_W-1:0] delta_t;
-  typedef logic signed [WEIGHT_W-1:0] weight_t;
+  typedef logic signed [VALUE_W-1:0] value_t;
+  typedef logic signed [OPERAND_W-1:0] operand_t;
 
   function automatic logic [1:0] hard_layer(input int m, input logic [1:0] enumerated);
     return 2'(m) + (2'(m) >= enumerated ? 2'd1 : 2'd0);
@@ -95,17 +77,19 @@ module mdet_llr_gen #(
     return current[0] + current[1];
   endfunction
 
-  // x * y + addend by radix-4 Booth digits of x, for signed x of 2 * digits bits. Each row keeps
-  // its inverted sign bit in place of the sign extension, and the constant restores it.
-  function automatic row_t multiply(input logic [17:0] x, input logic [21:0] y, input int digits,
-                                    input row_t addend);
+  // x * y by radix-4 Booth digits of x, for signed x of 2 * digits bits and y sign-extended from
+  // width bits. Each row keeps its inverted sign bit in place of the sign extension, and the
+  // constant restores it.
+  function automatic row_t multiply(input logic [17:0] x, input logic [33:0] y, input int digits,
+                                    input int width);
     row_t        rows [12];
     row_t        correction;
     row_t        negative;
     logic [18:0] extended;
     logic [2:0]  window;
-    logic [22:0] magnitude;
-    logic [22:0] row;
+    logic [34:0] magnitude;
+    logic [34:0] row;
+    row_t        kept;
     rows = '{default: '0};
     correction = '0;
     negative = '0;
@@ -113,58 +97,40 @@ module mdet_llr_gen #(
     for (int i = 0; i < digits; i++) begin
       window = extended[2 * i +: 3];
       if (window[0] ^ window[1])
-        magnitude = {y[21], y};
+        magnitude = {y[33], y};
       else if (window == 3'b011 || window == 3'b100)
         magnitude = {y, 1'b0};
       else
         magnitude = '0;
-      row = magnitude ^ {23{window[2]}};
-      rows[i] = row_t'({~row[22], row[21:0]}) << (2 * i);
+      row = magnitude ^ {35{window[2]}};
+      kept = row_t'(row) & ((row_t'(1) << width) - row_t'(1));
+      kept[width] = !row[width];
+      rows[i] = kept << (2 * i);
       negative[2 * i] = window[2];
-      correction = correction - (row_t'(1) << (22 + 2 * i));
+      correction = correction - (row_t'(1) << (width + 2 * i));
     end
     rows[digits] = correction | negative;
-    rows[digits + 1] = addend;
-    return add_rows(rows, digits + 2);
-  endfunction
-
-  // Product of a term and a 4-PAM level, negated when asked, as two operands and two carries
-  function automatic logic [2*ESTIMATE_W+1:0] level_terms(input term_t term, input logic negate, input logic three);
-    estimate_t once;
-    estimate_t twice;
-    once = ESTIMATE_W'(term) ^ {ESTIMATE_W{negate}};
-    twice = three ? (ESTIMATE_W'(term) <<< 1) ^ {ESTIMATE_W{negate}} : '0;
-    return {once, twice, negate, three && negate};
-  endfunction
-
-  // Jobs 0 to 11 are f_re, f_im, c_re, c_im of layer j / 4, jobs 12 to 17 unit and threshold
-  function automatic int job_layer(input int job);
-    return job < 12 ? job / 4 : (job - 12) / 2;
-  endfunction
-
-  function automatic int job_kind(input int job);
-    return job < 12 ? job % 4 : 4 + (job - 12) % 2;
+    return add_rows(rows, digits + 1);
   endfunction
 
   // TERM QUEUE
   logic [95:0]       queue_f [QUEUE_DEPTH];
   logic [95:0]       queue_c [QUEUE_DEPTH];
   logic [44:0]       queue_gain [QUEUE_DEPTH];
-  logic [53:0]       queue_energy [QUEUE_DEPTH];
-  logic [1:0]        queue_enum [QUEUE_DEPTH];
   logic [15:0]       queue_scale [QUEUE_DEPTH];
+  logic [1:0]        queue_enum [QUEUE_DEPTH];
   logic [META_W-1:0] queue_meta [QUEUE_DEPTH];
+  logic [11:0]       queue_mantissa [QUEUE_DEPTH][3];
+  logic [5:0]        queue_shift [QUEUE_DEPTH][3];
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
   logic [1:0]        last_pointer;
-  logic [1:0]        count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
       last_pointer <= '0;
-      count <= '0;
     end else begin
       if (term_valid)
         write_pointer <= write_pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
@@ -172,10 +138,6 @@ module mdet_llr_gen #(
         read_pointer <= read_pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
         last_pointer <= read_pointer;
       end
-      if (term_valid && !min_valid)
-        count <= count + 2'd1;
-      else if (min_valid && !term_valid)
-        count <= count - 2'd1;
     end
   end
 
@@ -184,138 +146,160 @@ module mdet_llr_gen #(
       queue_f[write_pointer] <= filter_f;
       queue_c[write_pointer] <= filter_c;
       queue_gain[write_pointer] <= gains;
-      for (int m = 0; m < 3; m++)
-        queue_energy[write_pointer][18 * m +: 18] <= gram_diag[18 * hard_layer(m, enum_layer) +: 18];
-      queue_enum[write_pointer] <= enum_layer;
       queue_scale[write_pointer] <= llr_scale;
+      queue_enum[write_pointer] <= enum_layer;
       queue_meta[write_pointer] <= term_meta;
     end
   end
 
-  // PRECOMPUTE CONTROL
-  logic               prep_busy;
-  logic               prep_issued;
-  logic               prep_run;
-  logic [PHASE_W-1:0] prep_step;
-  logic [PHASE_W-1:0] prep_phase;
-  logic [17:0]        store_job;
-
-  assign prep_run = prep_busy || (!prep_issued && count != 2'd0);
-  assign prep_phase = prep_busy ? prep_step : '0;
+  // LAYER FACTORS
+  // W = gain * |G_kk| * LLR_SCALE to ten significant bits, one hard layer per cycle:
+  // operand select, gain times energy, times scale, normalization.
+  logic [44:0] prep_gain;
+  logic [53:0] prep_energy;
+  logic [15:0] prep_scale;
+  logic [1:0]  prep_slot;
+  logic [2:0]  prep_layer;        // one-hot, hard layer in the select cycle
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      prep_busy <= 1'b0;
-      prep_issued <= 1'b0;
-      prep_step <= '0;
-      store_job <= '0;
-    end else begin
-      for (int j = 0; j < 18; j++)
-        store_job[j] <= prep_run && prep_phase == PHASE_W'(j / PRE_UNITS);
-      if (min_valid) begin
-        prep_busy <= 1'b0;
-        prep_issued <= 1'b0;
-      end else begin
-        if (prep_run) begin
-          if (prep_phase == PHASE_W'(PRE_CYCLES - 1)) begin
-            prep_busy <= 1'b0;
-            prep_issued <= 1'b1;
-          end else begin
-            prep_busy <= 1'b1;
-            prep_step <= prep_phase + PHASE_W'(1);
-          end
-        end
+    if (reset)
+      prep_layer <= '0;
+    else
+      prep_layer <= {prep_layer[1:0], term_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_valid) begin
+      prep_gain <= gains;
+      for (int m = 0; m < 3; m++)
+        prep_energy[18 * m +: 18] <= gram_diag[18 * hard_layer(m, enum_layer) +: 18];
+      prep_scale <= llr_scale;
+      prep_slot <= write_pointer;
+    end
+  end
+
+  logic [14:0] select_gain;
+  logic [17:0] select_energy;
+
+  always_comb begin
+    select_gain = '0;
+    select_energy = '0;
+    for (int m = 0; m < 3; m++) begin
+      if (prep_layer[m]) begin
+        select_gain = prep_gain[15 * m +: 15];
+        select_energy = prep_energy[18 * m +: 18];
       end
     end
   end
 
-  // PRECOMPUTE PRODUCTS
-  logic [95:0] head_f;
-  logic [95:0] head_c;
-  logic [44:0] head_gain;
-  term_t       pre_product [PRE_UNITS];
+  logic [2:0]  operand_layer;
+  logic [1:0]  operand_slot;
+  logic [14:0] operand_gain;
+  logic [17:0] operand_energy;    // magnitude, at most 2^17
+  logic        operand_negative;
+  logic [15:0] operand_scale;
 
-  assign head_f = queue_f[read_pointer];
-  assign head_c = queue_c[read_pointer];
-  assign head_gain = queue_gain[read_pointer];
-
-  for (genvar u = 0; u < PRE_UNITS; u++) begin : g_pre_unit
-    logic [14:0]        gain;
-    logic signed [15:0] value;
-    logic [14:0]        gain_operand;
-    logic signed [15:0] value_operand;
-
-    always_comb begin
-      gain = '0;
-      value = '0;
-      for (int p = 0; p < PRE_CYCLES; p++) begin
-        if (prep_phase == PHASE_W'(p)) begin
-          gain = head_gain[15 * job_layer(p * PRE_UNITS + u) +: 15];
-          case (job_kind(p * PRE_UNITS + u))
-            0:       value = head_f[32 * job_layer(p * PRE_UNITS + u) +: 16];
-            1:       value = head_f[32 * job_layer(p * PRE_UNITS + u) + 16 +: 16];
-            2:       value = head_c[32 * job_layer(p * PRE_UNITS + u) +: 16];
-            3:       value = head_c[32 * job_layer(p * PRE_UNITS + u) + 16 +: 16];
-            4:       value = 16'((17'(gain) + 17'd8) >> 4);
-            default: value = 16'((17'(gain) + 17'd4) >> 3);
-          endcase
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      gain_operand <= gain;
-      value_operand <= value;
-    end
-
-    assign pre_product[u] = TERM_W'(multiply(18'(value_operand), 22'(gain_operand), 8, '0));
+  always_ff @(posedge clk) begin
+    if (reset)
+      operand_layer <= '0;
+    else
+      operand_layer <= prep_layer;
   end
 
-  term_t       gain_f_re [3];
-  term_t       gain_f_im [3];
-  term_t       gain_c_re [3];
-  term_t       gain_c_im [3];
-  logic [25:0] gain_unit [3];
-  logic [26:0] gain_threshold [3];
+  always_ff @(posedge clk) begin
+    operand_slot <= prep_slot;
+    operand_gain <= select_gain;
+    operand_energy <= select_energy[17] ? 18'(-select_energy) : select_energy;
+    operand_negative <= select_energy[17];
+    operand_scale <= prep_scale;
+  end
 
-  for (genvar m = 0; m < 3; m++) begin : g_pre_store
-    always_ff @(posedge clk) begin
-      if (store_job[4 * m])
-        gain_f_re[m] <= pre_product[(4 * m) % PRE_UNITS];
-      if (store_job[4 * m + 1])
-        gain_f_im[m] <= pre_product[(4 * m + 1) % PRE_UNITS];
-      if (store_job[4 * m + 2])
-        gain_c_re[m] <= pre_product[(4 * m + 2) % PRE_UNITS];
-      if (store_job[4 * m + 3])
-        gain_c_im[m] <= pre_product[(4 * m + 3) % PRE_UNITS];
-      if (store_job[12 + 2 * m])
-        gain_unit[m] <= pre_product[(12 + 2 * m) % PRE_UNITS][25:0];
-      if (store_job[13 + 2 * m])
-        gain_threshold[m] <= pre_product[(13 + 2 * m) % PRE_UNITS][26:0];
+  logic [2:0]  partial_layer;
+  logic [1:0]  partial_slot;
+  logic [32:0] partial;
+  logic        partial_negative;
+  logic [15:0] partial_scale;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      partial_layer <= '0;
+    else
+      partial_layer <= operand_layer;
+  end
+
+  always_ff @(posedge clk) begin
+    partial_slot <= operand_slot;
+    partial <= 33'(multiply({3'b000, operand_gain}, 34'(operand_energy), 8, 19));
+    partial_negative <= operand_negative;
+    partial_scale <= operand_scale;
+  end
+
+  logic [2:0]  joined_layer;
+  logic [1:0]  joined_slot;
+  logic [48:0] joined;
+  logic        joined_negative;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      joined_layer <= '0;
+    else
+      joined_layer <= partial_layer;
+  end
+
+  always_ff @(posedge clk) begin
+    joined_slot <= partial_slot;
+    joined <= 49'(multiply({2'b00, partial_scale}, 34'(partial), 9, 34));
+    joined_negative <= partial_negative;
+  end
+
+  // Mantissa rnd(W, s) with s = max(0, length - 10), at most 2^10, and rounding shift
+  // max(0, 38 - s); a shift of 35 or more rounds every product to 0, as the model's does.
+  logic [5:0]  joined_length;
+  logic [5:0]  joined_shift;
+  logic [10:0] joined_top;
+  logic [10:0] joined_mantissa;
+
+  always_comb begin
+    joined_length = '0;
+    for (int i = 0; i < 49; i++) begin
+      if (joined[i])
+        joined_length = 6'(i + 1);
+    end
+    joined_shift = joined_length > 6'd10 ? joined_length - 6'd10 : '0;
+    joined_top = 11'({joined, 1'b0} >> joined_shift);
+    joined_mantissa = 11'((12'(joined_top) + 12'd1) >> 1);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 3; m++) begin
+      if (joined_layer[m]) begin
+        queue_mantissa[joined_slot][m] <= joined_negative ? 12'(-joined_mantissa) : 12'(joined_mantissa);
+        queue_shift[joined_slot][m] <= joined_shift > 6'd38 ? 6'd0 : 6'd38 - joined_shift;
+      end
     end
   end
 
   // STAGE VALIDS
   // Local copies of the stage valids load the wide register groups.
   logic [6:1] stage_valid;
-  logic       load_fields;
-  logic       load_layers;
-  logic       shift_layers;
+  logic       load_estimate;
+  logic       load_operand;
+  logic       shift_factor;
   logic       load_output;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= '0;
-      load_fields <= 1'b0;
-      load_layers <= 1'b0;
-      shift_layers <= 1'b0;
+      load_estimate <= 1'b0;
+      load_operand <= 1'b0;
+      shift_factor <= 1'b0;
       load_output <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[5:1], min_valid};
-      load_fields <= min_valid;
-      load_layers <= stage_valid[1];
-      shift_layers <= stage_valid[2] || stage_valid[3];
+      load_estimate <= min_valid;
+      load_operand <= min_valid;
+      shift_factor <= stage_valid[1] || stage_valid[2] || stage_valid[3];
       load_output <= stage_valid[5];
       out_valid <= stage_valid[6];
     end
@@ -331,245 +315,228 @@ module mdet_llr_gen #(
     minima_held <= minima;
   end
 
-  // C1: GAIN TIMES ESTIMATE
-  // A level of -1 or -3 has sign bit 1 and 3 magnitude bit 1; the best index carries I sign,
-  // Q sign, I magnitude and Q magnitude in bits 0 to 3.
-  estimate_t         estimate [3][2];
-  weight_t           weight [4];
-  weight_t           difference [4];
-  weight_t           difference_held [4];
-  logic [53:0]       energy_early;
-  logic [15:0]       scale_early;
-  logic [1:0]        enum_early;
-  logic [META_W-1:0] meta_early;
-
-  always_comb begin
-    for (int j = 0; j < 4; j++)
-      difference[j] = WEIGHT_W'($signed(minima_held[56 * j +: 28]) - $signed(minima_held[56 * j + 28 +: 28]));
-  end
-
-  for (genvar m = 0; m < 3; m++) begin : g_estimate
-    logic [2*ESTIMATE_W+1:0] re_by_re;
-    logic [2*ESTIMATE_W+1:0] im_by_im;
-    logic [2*ESTIMATE_W+1:0] re_by_im;
-    logic [2*ESTIMATE_W+1:0] im_by_re;
-
-    // est_re = f_re - c_re x_re + c_im x_im, est_im = f_im - c_re x_im - c_im x_re
-    assign re_by_re = level_terms(gain_c_re[m], !best_held[m][0], best_held[m][2]);
-    assign im_by_im = level_terms(gain_c_im[m], best_held[m][1], best_held[m][3]);
-    assign re_by_im = level_terms(gain_c_re[m], !best_held[m][1], best_held[m][3]);
-    assign im_by_re = level_terms(gain_c_im[m], !best_held[m][0], best_held[m][2]);
-
-    row_t rows_re [12];
-    row_t rows_im [12];
-
-    always_comb begin
-      rows_re = '{default: '0};
-      rows_re[0] = row_t'(ESTIMATE_W'(gain_f_re[m]));
-      rows_re[1] = row_t'(re_by_re[2+ESTIMATE_W +: ESTIMATE_W]);
-      rows_re[2] = row_t'(re_by_re[2 +: ESTIMATE_W]);
-      rows_re[3] = row_t'(im_by_im[2+ESTIMATE_W +: ESTIMATE_W]);
-      rows_re[4] = row_t'(im_by_im[2 +: ESTIMATE_W]);
-      rows_re[5] = row_t'(3'(re_by_re[1]) + 3'(re_by_re[0]) + 3'(im_by_im[1]) + 3'(im_by_im[0]));
-      rows_im = '{default: '0};
-      rows_im[0] = row_t'(ESTIMATE_W'(gain_f_im[m]));
-      rows_im[1] = row_t'(re_by_im[2+ESTIMATE_W +: ESTIMATE_W]);
-      rows_im[2] = row_t'(re_by_im[2 +: ESTIMATE_W]);
-      rows_im[3] = row_t'(im_by_re[2+ESTIMATE_W +: ESTIMATE_W]);
-      rows_im[4] = row_t'(im_by_re[2 +: ESTIMATE_W]);
-      rows_im[5] = row_t'(3'(re_by_im[1]) + 3'(re_by_im[0]) + 3'(im_by_re[1]) + 3'(im_by_re[0]));
-    end
-
-    always_ff @(posedge clk) begin
-      estimate[m][0] <= ESTIMATE_W'(add_rows(rows_re, 6));
-      estimate[m][1] <= ESTIMATE_W'(add_rows(rows_im, 6));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_fields) begin
-      for (int j = 0; j < 4; j++)
-        difference_held[j] <= difference[j];
-      energy_early <= queue_energy[last_pointer];
-      scale_early <= queue_scale[last_pointer];
-      enum_early <= queue_enum[last_pointer];
-      meta_early <= queue_meta[last_pointer];
-    end
-  end
-
-  // C2: AXIS DELTAS
-  // The sign delta is kept negated, -rnd(x, 14) = (8191 - x) >> 14, so the energy unit
-  // multiplies it directly. Its factor of 8 or 4 becomes a rounding shift of 7 or 8.
-  // Layer 0 of the delta and energy registers feeds the energy units; the others shift down.
-  delta_t      sign_delta [3][2];
-  delta_t      magnitude_delta [3][2];
-  logic        sign_outer [3][2];
-  logic [17:0] energy [3];
-  logic [15:0] scale;
-  logic [1:0]  enum_late;
+  // C1: ESTIMATES AND DIFFERENCES
+  logic [95:0]       last_f;
+  logic [95:0]       last_c;
+  logic [44:0]       last_gain;
+  logic [15:0]       last_scale;
+  value_t            estimate [3][2];
+  logic [11:0]       unit [3];
+  logic [12:0]       threshold [3];
+  logic [11:0]       mantissa [4];
+  logic [5:0]        shift [4];
+  logic [1:0]        enum_late;
   logic [META_W-1:0] meta_late;
 
-  for (genvar m = 0; m < 3; m++) begin : g_delta
+  assign last_f = queue_f[last_pointer];
+  assign last_c = queue_c[last_pointer];
+  assign last_gain = queue_gain[last_pointer];
+  assign last_scale = queue_scale[last_pointer];
+
+  // est_re = f_re - c_re x_re + c_im x_im, est_im = f_im - c_re x_im - c_im x_re; a level of
+  // -1 or -3 has sign bit 1 and 3 magnitude bit 1, bits 0 to 3 of the best index carry I sign,
+  // Q sign, I magnitude and Q magnitude.
+  function automatic row_t level_row(input logic [15:0] term, input logic negate, input logic twice);
+    row_t base;
+    base = twice ? row_t'(signed'({term, 1'b0})) : row_t'(signed'(term));
+    return negate ? ~base : base;
+  endfunction
+
+  for (genvar m = 0; m < 3; m++) begin : g_estimate
     localparam int NEXT = m < 2 ? m + 1 : m;
 
-    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-      logic [ESTIMATE_W:0] value;
-      logic [ESTIMATE_W:0] unit;
-      logic [ESTIMATE_W:0] threshold;
-      logic [ESTIMATE_W:0] inner;
-      logic [ESTIMATE_W:0] outer_above;
-      logic [ESTIMATE_W:0] outer_below;
-      logic [ESTIMATE_W:0] negated;
-      logic [ESTIMATE_W:0] excess;
-      logic [ESTIMATE_W:0] over_threshold;
-      logic [ESTIMATE_W:0] under_threshold;
-      logic                negative;
-      logic                above;
-      logic                below;
-      row_t                rows_above [12];
-      row_t                rows_below [12];
-      row_t                rows_excess [12];
+    logic [15:0] f_re;
+    logic [15:0] f_im;
+    logic [15:0] c_re;
+    logic [15:0] c_im;
+    row_t        rows_re [12];
+    row_t        rows_im [12];
 
-      // The three offsets are added in parallel with the threshold compares; -v = ~v + 1
-      always_comb begin
-        value = (ESTIMATE_W + 1)'(estimate[m][axis]);
-        unit = (ESTIMATE_W + 1)'(gain_unit[m]);
-        threshold = (ESTIMATE_W + 1)'(gain_threshold[m]);
-        negative = value[ESTIMATE_W];
-        over_threshold = threshold - value;
-        under_threshold = value + threshold;
-        above = over_threshold[ESTIMATE_W];
-        below = under_threshold[ESTIMATE_W];
-        rows_above = '{default: '0};
-        rows_above[0] = row_t'(unit);
-        rows_above[1] = row_t'(~value);
-        rows_above[2] = row_t'(8192);
-        rows_below = '{default: '0};
-        rows_below[0] = row_t'(~unit);
-        rows_below[1] = row_t'(~value);
-        rows_below[2] = row_t'(8193);
-        rows_excess = '{default: '0};
-        rows_excess[0] = row_t'(value ^ {(ESTIMATE_W + 1){negative}});
-        rows_excess[1] = row_t'(~threshold);
-        rows_excess[2] = row_t'(8193 + 32'(negative));
-        inner = 35'd8191 - value;
-        outer_above = (ESTIMATE_W + 1)'(add_rows(rows_above, 3));
-        outer_below = (ESTIMATE_W + 1)'(add_rows(rows_below, 3));
-        negated = above ? outer_above : (below ? outer_below : inner);
-        excess = (ESTIMATE_W + 1)'(add_rows(rows_excess, 3));
-      end
+    assign f_re = last_f[32 * m +: 16];
+    assign f_im = last_f[32 * m + 16 +: 16];
+    assign c_re = last_c[32 * m +: 16];
+    assign c_im = last_c[32 * m + 16 +: 16];
 
-      always_ff @(posedge clk) begin
-        if (load_layers) begin
-          sign_delta[m][axis] <= negated[14 +: DELTA_W];
-          sign_outer[m][axis] <= above || below;
-          magnitude_delta[m][axis] <= excess[14 +: DELTA_W];
-        end else if (shift_layers) begin
-          sign_delta[m][axis] <= sign_delta[NEXT][axis];
-          sign_outer[m][axis] <= sign_outer[NEXT][axis];
-          magnitude_delta[m][axis] <= magnitude_delta[NEXT][axis];
-        end
-      end
+    // Negated rows are inverted, and the ones that complete them sit in the constant row
+    always_comb begin
+      rows_re = '{default: '0};
+      rows_re[0] = row_t'(signed'(f_re));
+      rows_re[1] = level_row(c_re, !best_held[m][0], 1'b0);
+      rows_re[2] = best_held[m][2] ? level_row(c_re, !best_held[m][0], 1'b1) : '0;
+      rows_re[3] = level_row(c_im, best_held[m][1], 1'b0);
+      rows_re[4] = best_held[m][3] ? level_row(c_im, best_held[m][1], 1'b1) : '0;
+      rows_re[5] = row_t'(3'(!best_held[m][0]) + 3'(!best_held[m][0] && best_held[m][2])
+                          + 3'(best_held[m][1]) + 3'(best_held[m][1] && best_held[m][3]));
+      rows_im = '{default: '0};
+      rows_im[0] = row_t'(signed'(f_im));
+      rows_im[1] = level_row(c_re, !best_held[m][1], 1'b0);
+      rows_im[2] = best_held[m][3] ? level_row(c_re, !best_held[m][1], 1'b1) : '0;
+      rows_im[3] = level_row(c_im, !best_held[m][0], 1'b0);
+      rows_im[4] = best_held[m][2] ? level_row(c_im, !best_held[m][0], 1'b1) : '0;
+      rows_im[5] = row_t'(3'(!best_held[m][1]) + 3'(!best_held[m][1] && best_held[m][3])
+                          + 3'(!best_held[m][0]) + 3'(!best_held[m][0] && best_held[m][2]));
     end
+
+    logic [14:0] gain;
+
+    assign gain = last_gain[15 * m +: 15];
 
     always_ff @(posedge clk) begin
-      if (load_layers)
-        energy[m] <= energy_early[18 * m +: 18];
-      else if (shift_layers)
-        energy[m] <= energy[NEXT];
+      if (load_estimate) begin
+        estimate[m][0] <= VALUE_W'(add_rows(rows_re, 6));
+        estimate[m][1] <= VALUE_W'(add_rows(rows_im, 6));
+        unit[m] <= 12'((16'(gain) + 16'd8) >> 4);
+        threshold[m] <= 13'((16'(gain) + 16'd4) >> 3);
+      end else begin
+        estimate[m] <= estimate[NEXT];
+        unit[m] <= unit[NEXT];
+        threshold[m] <= threshold[NEXT];
+      end
     end
+  end
+
+  // The enumerated layer's factor is LLR_SCALE to ten significant bits, ahead of the three
+  // hard layers' factors in the factor shift register.
+  logic [4:0]  scale_length;
+  logic [2:0]  scale_shift;
+  logic [10:0] scale_top;
+
+  always_comb begin
+    scale_length = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (last_scale[i])
+        scale_length = 5'(i + 1);
+    end
+    scale_shift = scale_length > 5'd10 ? 3'(scale_length - 5'd10) : '0;
+    scale_top = 11'({last_scale, 1'b0} >> scale_shift);
   end
 
   always_ff @(posedge clk) begin
-    if (load_layers) begin
-      scale <= scale_early;
-      enum_late <= enum_early;
-      meta_late <= meta_early;
+    if (load_estimate) begin
+      mantissa[0] <= 12'((12'(scale_top) + 12'd1) >> 1);
+      shift[0] <= 6'd16 - 6'(scale_shift);
+      for (int m = 0; m < 3; m++) begin
+        mantissa[m + 1] <= queue_mantissa[last_pointer][m];
+        shift[m + 1] <= queue_shift[last_pointer][m];
+      end
+      enum_late <= queue_enum[last_pointer];
+      meta_late <= queue_meta[last_pointer];
+    end else if (shift_factor) begin
+      for (int k = 0; k < 3; k++) begin
+        mantissa[k] <= mantissa[k + 1];
+        shift[k] <= shift[k + 1];
+      end
     end
   end
 
-  // C3 TO C6: ENERGY AND SCALE UNITS
-  logic [95:0] unit_held;      // unit e, layer l at [24e + 6l +: 6]
-  logic [5:0]  unit_value [4];
+  // C2 TO C4: AXIS DELTAS
+  // Sign: 2 (u - v) above the threshold, -2 (v + u) below it, -v between. Magnitude: |v| - thr.
+  operand_t delta [4];
 
-  for (genvar e = 0; e < 4; e++) begin : g_unit
-    localparam int AXIS = e % 2;
-    delta_t             energy_operand;
+  for (genvar axis = 0; axis < 2; axis++) begin : g_delta
+    logic signed [20:0] value;
+    logic signed [20:0] level;
+    logic signed [20:0] excess;
+    logic signed [20:0] toward;
+    logic               negative;
     logic               outer;
-    logic signed [37:0] energy_product;
-
-    assign energy_operand = e < 2 ? sign_delta[0][AXIS] : magnitude_delta[0][AXIS];
-    assign outer = e < 2 && sign_outer[0][AXIS];
-    assign energy_product = 38'(multiply(energy[0], 22'(energy_operand), 9, outer ? row_t'(64) : row_t'(128)));
-
-    always_ff @(posedge clk)
-      weight[e] <= outer ? energy_product[37:7] : WEIGHT_W'($signed(energy_product[37:8]));
-
-    // A weight beyond 22 signed bits saturates the LLR by its sign for any nonzero scale. So
-    // does a product of n signed by m unsigned bits with n + m >= 24, which is then at least
-    // 2^21. Otherwise it is below 2^22 in magnitude and its low 24 bits hold it exactly.
-    weight_t                    scale_input;
-    logic signed [SCALED_W-1:0] scaled_operand;
-    logic [15:0]                scale_operand;
-    logic signed [23:0]         scale_product;
-    logic signed [7:0]          rounded;
-    logic                       weight_over;
-    logic [22:8]                operand_wide;
-    logic [22:8]                scale_wide;
-    logic                       saturate;
-    logic [5:0]                 value;
-
-    assign scale_input = stage_valid[3] ? difference_held[e] : weight[e];
-    assign scaled_operand = scale_input[SCALED_W-1:0];
-    assign scale_operand = scale;
-    assign weight_over = scale_input[WEIGHT_W-1:SCALED_W-1] != {(WEIGHT_W - SCALED_W + 1){scale_input[WEIGHT_W-1]}};
-
-    for (genvar k = 8; k <= 22; k++) begin : g_width
-      assign operand_wide[k] = scaled_operand[SCALED_W-1:k-2] != {(SCALED_W - k + 2){scaled_operand[SCALED_W-1]}};
-      assign scale_wide[k] = scale_operand[15:23-k] != '0;
-    end
 
     always_comb begin
-      saturate = weight_over || |(operand_wide & scale_wide);
-      scale_product = 24'(multiply({2'b00, scale_operand}, scaled_operand, 9, row_t'(32768)));
-      rounded = scale_product[23:16];
-      if (saturate)
-        value = scale_operand == '0 ? 6'd0 : (scale_input[WEIGHT_W-1] ? 6'h20 : 6'd31);
-      else if (rounded > 8'sd31)
-        value = 6'd31;
-      else if (rounded < -8'sd32)
-        value = 6'h20;
+      value = 21'(estimate[0][axis]);
+      negative = value < 0;
+      excess = (negative ? -value : value) - 21'(threshold[0]);
+      outer = excess > 0;
+      level = negative ? -21'(unit[0]) : 21'(unit[0]);
+      toward = level - value;
+      delta[axis] = outer ? OPERAND_W'(toward) <<< 1 : OPERAND_W'(-value);
+      delta[axis + 2] = OPERAND_W'(excess);
+    end
+  end
+
+  // PRODUCTS AND ROUNDING
+  // Operand: the minima difference saturated to 22 bits in c1, which changes no LLR since any
+  // nonzero scale then saturates it as well, and the hard-layer deltas in c2 to c4.
+  operand_t operand [4];
+  logic [5:0] rounded [4];
+  logic [23:0] held [4];          // layer l at [6 l +: 6]
+
+  for (genvar e = 0; e < 4; e++) begin : g_unit
+    logic signed [28:0] difference;
+    operand_t           limited;
+
+    always_comb begin
+      difference = 29'($signed(minima_held[56 * e +: 28])) - 29'($signed(minima_held[56 * e + 28 +: 28]));
+      if (difference > 29'sd2097151)
+        limited = 22'sd2097151;
+      else if (difference < -29'sd2097152)
+        limited = 22'h200000;
       else
-        value = rounded[5:0];
-      unit_value[e] = value;
+        limited = OPERAND_W'(difference);
     end
 
-    logic [23:0] held;
+    always_ff @(posedge clk)
+      operand[e] <= load_operand ? limited : delta[e];
+
+    logic signed [PRODUCT_W-1:0] product;
+    logic [5:0]                  product_shift;
+
+    always_ff @(posedge clk) begin
+      product <= PRODUCT_W'(multiply(18'(signed'(mantissa[0])), 34'(operand[e]), 6, OPERAND_W));
+      product_shift <= shift[0];
+    end
+
+    // rnd(p, t) = (floor(2p / 2^t) + 1) / 2, saturated to 6 bits
+    logic signed [PRODUCT_W:0] halves;
+    logic                      wide;
+    logic signed [7:0]         narrow;
+
+    always_comb begin
+      halves = $signed({product, 1'b0}) >>> product_shift;
+      wide = halves[PRODUCT_W:7] != {(PRODUCT_W - 6){halves[PRODUCT_W]}};
+      narrow = halves[7:0];
+      if (wide)
+        rounded[e] = halves[PRODUCT_W] ? 6'h20 : 6'd31;
+      else if (narrow > 8'sd62)
+        rounded[e] = 6'd31;
+      else if (narrow < -8'sd65)
+        rounded[e] = 6'h20;
+      else
+        rounded[e] = 6'((9'(narrow) + 9'd1) >> 1);
+    end
 
     always_ff @(posedge clk) begin
       for (int l = 0; l < 4; l++) begin
         if ((stage_valid[3] && enum_late == 2'(l))
             || (stage_valid[4] && hard_layer(0, enum_late) == 2'(l))
             || (stage_valid[5] && hard_layer(1, enum_late) == 2'(l)))
-          held[6 * l +: 6] <= value;
+          held[e][6 * l +: 6] <= rounded[e];
       end
     end
-
-    assign unit_held[24 * e +: 24] = held;
   end
 
   // OUTPUT
+  // The next RE reloads enum_late and meta_late in c5 at LANES 4, so the output keeps its own.
+  logic [1:0]        enum_output;
+  logic [META_W-1:0] meta_output;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[3]) begin
+      enum_output <= enum_late;
+      meta_output <= meta_late;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_output) begin
       for (int l = 0; l < 4; l++) begin
         for (int e = 0; e < 4; e++) begin
-          if (2'(l) == hard_layer(2, enum_late))
-            llr[6 * (4 * l + e) +: 6] <= unit_value[e];
+          if (2'(l) == hard_layer(2, enum_output))
+            llr[6 * (4 * l + e) +: 6] <= rounded[e];
           else
-            llr[6 * (4 * l + e) +: 6] <= unit_held[24 * e + 6 * l +: 6];
+            llr[6 * (4 * l + e) +: 6] <= held[e][6 * l +: 6];
         end
       end
-      out_meta <= meta_late;
+      out_meta <= meta_output;
     end
   end
 

@@ -6,7 +6,7 @@ module tb_llr;
 
   localparam int SLOT = 16 / LANES;
   localparam int LATENCY = 7;
-  localparam int PRE_CYCLES = LANES == 4 ? 2 : (LANES == 2 ? 6 : 9);
+  localparam int SHORTEST = 6;
   localparam int VECTOR_COUNT = 800;
   localparam int DIRECTED = 160;
   localparam int COUNT = VECTOR_COUNT + DIRECTED;
@@ -42,10 +42,23 @@ module tb_llr;
   // DIRECTED SCALE CORNERS
   // Zero gains make every hard-layer LLR 0, so the enumerated layer alone checks the scale units
   // at the widths where the product saturates (the largest operand of each width meets the
-  // largest scale), at the rounding edges, beyond 22 bits and at scale 0. Expected values follow the model: sat(rnd(sat(delta, 29) * scale, 16), 6).
+  // largest scale), at the rounding edges, beyond 22 bits and at scale 0. Expected values follow
+  // the model: the difference saturated to 22 bits times the scale rounded to ten significant bits.
   function automatic logic [5:0] scale_llr(input longint delta, input longint scale);
+    longint limited;
+    longint mantissa;
     longint product;
-    product = (delta * scale + 32768) >>> 16;
+    int     length;
+    int     shift;
+    limited = delta > 2097151 ? 2097151 : (delta < -2097152 ? -2097152 : delta);
+    length = 0;
+    for (int i = 0; i < 16; i++) begin
+      if (scale[i])
+        length = i + 1;
+    end
+    shift = length > 10 ? length - 10 : 0;
+    mantissa = shift == 0 ? scale : (scale + (longint'(1) << (shift - 1))) >>> shift;
+    product = (limited * mantissa + (longint'(1) << (15 - shift))) >>> (16 - shift);
     if (product > 31)
       return 6'd31;
     if (product < -32)
@@ -147,7 +160,7 @@ module tb_llr;
           term_cycle[n]++;
       end while (waiting > 2);
       roll = $urandom % 8;
-      delay = roll < 5 ? SLOT + 6 : (roll < 7 ? PRE_CYCLES + 2 : SLOT + 6 + $urandom % (3 * SLOT));
+      delay = roll < 5 ? SLOT + 6 : (roll < 7 ? SHORTEST : SLOT + 6 + $urandom % (3 * SLOT));
       min_cycle[n] = term_cycle[n] + delay;
       if (n > 0 && min_cycle[n] < min_cycle[n - 1] + SLOT)
         min_cycle[n] = min_cycle[n - 1] + SLOT;
@@ -209,12 +222,8 @@ module tb_llr;
 
   always @(posedge clk) begin
     if (!reset) begin
-      if (min_valid && !(dut.prep_issued && dut.store_job == '0)) begin
-        $display("ERROR cycle %0d: minima arrived before the precompute finished", cycle);
-        errors++;
-      end
-      if (int'(dut.count) > queue_peak)
-        queue_peak = int'(dut.count);
+      if (next_term - next_min > queue_peak)
+        queue_peak = next_term - next_min;
       if (out_valid === 1'b1) begin
         int n;
         n = checked;
