@@ -9,7 +9,8 @@ module tb_llr;
   localparam int SHORTEST = 6;
   localparam int VECTOR_COUNT = 800;
   localparam int DIRECTED = 160;
-  localparam int COUNT = VECTOR_COUNT + DIRECTED;
+  localparam int HARD = 320;
+  localparam int COUNT = VECTOR_COUNT + DIRECTED + HARD;
   localparam int META_W = 17;
 
   logic clk = 1'b0;
@@ -31,6 +32,7 @@ module tb_llr;
 
   logic [651:0] vectors [VECTOR_COUNT];
   logic [651:0] directed [DIRECTED];
+  logic [651:0] boundary [HARD];
 
   always #5 clk = !clk;
 
@@ -132,8 +134,126 @@ module tb_llr;
     end
   end
 
+  // DIRECTED HARD-LAYER CORNERS
+  // Estimates on the slicing threshold, one step to either side, on the slicing unit and at 0,
+  // with small gains whose threshold is not twice the unit, and energies and scales at their
+  // limits. Expected values follow the model's rule, written out again here.
+  function automatic longint round_shift(input longint value, input int shift);
+    if (shift == 0)
+      return value;
+    return (value + (longint'(1) << (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic logic [5:0] saturate(input longint value);
+    if (value > 31)
+      return 6'd31;
+    if (value < -32)
+      return 6'h20;
+    return 6'(value);
+  endfunction
+
+  function automatic logic [5:0] hard_llr(input longint value, input longint gain, input longint energy,
+                                          input longint scale, input bit magnitude);
+    longint unit;
+    longint threshold;
+    longint delta;
+    longint joined;
+    longint mantissa;
+    int     length;
+    int     shift;
+    unit = round_shift(gain, 4);
+    threshold = round_shift(gain, 3);
+    if (magnitude)
+      delta = (value < 0 ? -value : value) - threshold;
+    else if (value > threshold)
+      delta = 2 * (unit - value);
+    else if (value < -threshold)
+      delta = -2 * (value + unit);
+    else
+      delta = -value;
+    joined = gain * (energy < 0 ? -energy : energy) * scale;
+    length = 0;
+    for (int i = 0; i < 63; i++) begin
+      if (joined[i])
+        length = i + 1;
+    end
+    shift = length > 10 ? length - 10 : 0;
+    mantissa = round_shift(joined, shift);
+    if (energy < 0)
+      mantissa = -mantissa;
+    return saturate(round_shift(delta * mantissa, shift > 38 ? 0 : 38 - shift));
+  endfunction
+
+  function automatic longint pick(input longint choices [6]);
+    return choices[$urandom % 6];
+  endfunction
+
+  initial begin
+    for (int n = 0; n < HARD; n++) begin
+      logic [1:0]   layer;
+      logic [3:0]   index;
+      logic [15:0]  scale;
+      logic [95:0]  f_word;
+      logic [95:0]  c_word;
+      logic [44:0]  gain_word;
+      logic [71:0]  energy_word;
+      logic [223:0] minima_word;
+      logic [95:0]  llr_word;
+      longint       level [2];
+      layer = 2'(n);
+      index = 4'($urandom);
+      level[0] = (index[0] ? -1 : 1) * (index[2] ? 3 : 1);
+      level[1] = (index[1] ? -1 : 1) * (index[3] ? 3 : 1);
+      scale = 16'(pick('{65535, 65535, 1024, 1023, 0, $urandom % 65536}));
+      for (int l = 0; l < 4; l++)
+        energy_word[18 * l +: 18] = 18'(pick('{131071, -131072, 131071, -131072, 0, longint'($urandom % 262144) - 131072}));
+      minima_word = '0;
+      llr_word = '0;
+      for (int j = 0; j < 4; j++) begin
+        longint delta;
+        delta = longint'($urandom % 4096) - 2048;
+        minima_word[56 * j +: 28] = 28'(delta);
+        llr_word[6 * (4 * layer + j) +: 6] = scale_llr(delta, scale);
+      end
+      for (int m = 0; m < 3; m++) begin
+        longint gain;
+        longint unit;
+        longint threshold;
+        longint value [2];
+        longint c [2];
+        longint energy;
+        logic [1:0] hard;
+        hard = 2'(m) + (2'(m) >= layer ? 2'd1 : 2'd0);
+        energy = longint'($signed(energy_word[18 * hard +: 18]));
+        gain = pick('{24, 40, 56, longint'($urandom % 64), 32759, longint'($urandom % 32768)});
+        unit = round_shift(gain, 4);
+        threshold = round_shift(gain, 3);
+        for (int axis = 0; axis < 2; axis++) begin
+          value[axis] = pick('{threshold, threshold + 1, -threshold, -threshold - 1, unit, 0});
+          if ($urandom % 4 == 0)
+            value[axis] = pick('{threshold - 1, -threshold + 1, -unit, 1, -1, longint'($urandom % 8192) - 4096});
+          c[axis] = $urandom % 3 == 0 ? 0 : longint'($urandom % 2048) - 1024;
+        end
+        gain_word[15 * m +: 15] = 15'(gain);
+        f_word[32 * m +: 16] = 16'(value[0] + c[0] * level[0] - c[1] * level[1]);
+        f_word[32 * m + 16 +: 16] = 16'(value[1] + c[0] * level[1] + c[1] * level[0]);
+        c_word[32 * m +: 16] = 16'(c[0]);
+        c_word[32 * m + 16 +: 16] = 16'(c[1]);
+        for (int axis = 0; axis < 2; axis++) begin
+          llr_word[6 * (4 * hard + axis) +: 6] = hard_llr(value[axis], gain, energy, scale, 1'b0);
+          llr_word[6 * (4 * hard + axis + 2) +: 6] = hard_llr(value[axis], gain, energy, scale, 1'b1);
+        end
+      end
+      boundary[n] = {layer, scale, f_word, c_word, gain_word, energy_word, minima_word, index, llr_word};
+    end
+  end
+
   function automatic logic [651:0] entry(input int n);
-    return n < VECTOR_COUNT ? vectors[n] : directed[n - VECTOR_COUNT];
+    if (n < VECTOR_COUNT)
+      return vectors[n];
+    if (n < VECTOR_COUNT + DIRECTED)
+      return directed[n - VECTOR_COUNT];
+    return boundary[n - VECTOR_COUNT - DIRECTED];
   endfunction
 
   // SCHEDULE
