@@ -37,7 +37,9 @@ DIST_W = 28
 LLR_W = 6
 SCALE_SHIFT = 16
 LLR_MANT_W = 10
-LLR_OPERAND_W = 22
+LLR_OPERAND_W = 12
+LLR_GUARD = 14
+DELTA_W = 22
 # 2^(14 + 10 + 16) for gain, energy and scale, less 2^2 kept in the axis deltas
 LAYER_SHIFT = 38
 
@@ -327,22 +329,31 @@ def min_search(distances):
 
 
 def normalize(value):
-    """Unsigned value as (mantissa, shift), rounded to LLR_MANT_W significant bits."""
-    shift = max(0, value.bit_length() - LLR_MANT_W)
-    return rnd(value, shift), shift
+    """Unsigned value as (mantissa, exponent) with LLR_MANT_W significant bits, value ~ mantissa * 2^exponent."""
+    exponent = value.bit_length() - LLR_MANT_W
+    return rnd(value, exponent), exponent
+
+
+def scale_product(delta, mantissa, shift):
+    """rnd(delta * mantissa, shift), the delta first rounded to LLR_OPERAND_W bits of the output's reach."""
+    operand = sat(rnd(delta, shift - LLR_GUARD), LLR_OPERAND_W)
+    return sat(rnd(operand * mantissa, LLR_GUARD), LLR_W)
 
 
 def scale_llr(delta, scale):
-    mantissa, shift = normalize(scale)
-    return sat(rnd(sat(delta, LLR_OPERAND_W) * mantissa, SCALE_SHIFT - shift), LLR_W)
+    mantissa, exponent = normalize(scale)
+    return scale_product(sat(delta, DELTA_W), mantissa, SCALE_SHIFT - exponent)
 
 
 def layer_factor(gain, energy, scale):
-    """Joined gain, energy and scale of a hard layer as a signed mantissa and a rounding shift."""
-    mantissa, shift = normalize(gain * abs(energy) * scale)
-    if energy < 0:
-        mantissa = -mantissa
-    return mantissa, max(0, LAYER_SHIFT - shift)
+    """gain * |G_kk| * scale from normalized factors as a signed mantissa and a rounding shift."""
+    gain_mantissa, gain_exponent = normalize(gain)
+    energy_mantissa, energy_exponent = normalize(abs(energy))
+    scale_mantissa, scale_exponent = normalize(scale)
+    first, first_exponent = normalize(gain_mantissa * energy_mantissa)
+    joined, joined_exponent = normalize(first * scale_mantissa)
+    exponent = gain_exponent + energy_exponent + scale_exponent + first_exponent + joined_exponent
+    return (-joined if energy < 0 else joined), LAYER_SHIFT - exponent
 
 
 def axis_deltas(value, gain):
@@ -369,8 +380,8 @@ def llr_generate(entries, terms, minima, best, enum_layer, scale):
         mantissa, shift = layer_factor(terms[m]["gain"], entries[layer], scale)
         for axis in range(2):
             sign_delta, magnitude_delta = axis_deltas(est[axis], terms[m]["gain"])
-            llrs[layer][axis] = sat(rnd(sign_delta * mantissa, shift), LLR_W)
-            llrs[layer][axis + 2] = sat(rnd(magnitude_delta * mantissa, shift), LLR_W)
+            llrs[layer][axis] = scale_product(sign_delta, mantissa, shift)
+            llrs[layer][axis + 2] = scale_product(magnitude_delta, mantissa, shift)
     return llrs
 
 

@@ -23,26 +23,25 @@ module mdet_llr_gen #(
 
   // SCHEDULE
   // Each term forms its three layer factors on one pipelined unit in the six cycles after
-  // term_valid, so min_valid must come at least six cycles after its own term_valid. The
-  // queue holds three terms: a term may arrive only while at most two wait for their minima.
+  // term_valid, so min_valid must come at least six cycles after its own term_valid. A term
+  // may arrive only while at most QUEUE_DEPTH - 1 terms wait for their minima.
   // Cycles after min_valid (c0):
   //   c1  estimates of the three hard layers, minima differences
-  //   c2  product of the enumerated layer, deltas of hard layer 0
-  //   c3  product of hard layer 0, deltas of hard layer 1
-  //   c4  product of hard layer 1, deltas of hard layer 2
-  //   c5  product of hard layer 2
-  //   c6  rounding of hard layer 2 into the output register
-  // Each product is rounded in the cycle after it. Unit e serves LLR bit e of every layer.
+  //   c2  deltas of hard layer 0, operand of the enumerated layer
+  //   c3  deltas of hard layer 1, operand of hard layer 0, product of the enumerated layer
+  //   c4  deltas of hard layer 2, operand of hard layer 1, product of hard layer 0
+  //   c5  operand of hard layer 2, product of hard layer 1
+  //   c6  product of hard layer 2 into the output register
+  // Unit e serves LLR bit e of every layer.
 
-  localparam int QUEUE_DEPTH = 3;
-  localparam int ROW_W       = 52;
+  localparam int QUEUE_DEPTH = LANES >= 4 ? 3 : 2;
+  localparam int ROW_W       = 26;
   localparam int VALUE_W     = 19;
-  localparam int OPERAND_W   = 22;
-  localparam int PRODUCT_W   = 34;
+  localparam int DELTA_W     = 22;
 
   typedef logic [ROW_W-1:0] row_t;
   typedef logic signed [VALUE_W-1:0] value_t;
-  typedef logic signed [OPERAND_W-1:0] operand_t;
+  typedef logic signed [DELTA_W-1:0] delta_t;
 
   function automatic logic [1:0] hard_layer(input int m, input logic [1:0] enumerated);
     return 2'(m) + (2'(m) >= enumerated ? 2'd1 : 2'd0);
@@ -77,18 +76,18 @@ module mdet_llr_gen #(
     return current[0] + current[1];
   endfunction
 
-  // x * y by radix-4 Booth digits of x, for signed x of 2 * digits bits and y sign-extended from
+  // x * y + addend by radix-4 Booth digits of x, for signed x of 2 * digits bits and signed y of
   // width bits. Each row keeps its inverted sign bit in place of the sign extension, and the
   // constant restores it.
-  function automatic row_t multiply(input logic [17:0] x, input logic [33:0] y, input int digits,
-                                    input int width);
+  function automatic row_t multiply(input logic [11:0] x, input logic [11:0] y, input int digits,
+                                    input int width, input row_t addend);
     row_t        rows [12];
     row_t        correction;
     row_t        negative;
-    logic [18:0] extended;
+    logic [12:0] extended;
     logic [2:0]  window;
-    logic [34:0] magnitude;
-    logic [34:0] row;
+    logic [12:0] magnitude;
+    logic [12:0] row;
     row_t        kept;
     rows = '{default: '0};
     correction = '0;
@@ -97,12 +96,12 @@ module mdet_llr_gen #(
     for (int i = 0; i < digits; i++) begin
       window = extended[2 * i +: 3];
       if (window[0] ^ window[1])
-        magnitude = {y[33], y};
+        magnitude = {y[11], y};
       else if (window == 3'b011 || window == 3'b100)
         magnitude = {y, 1'b0};
       else
         magnitude = '0;
-      row = magnitude ^ {35{window[2]}};
+      row = magnitude ^ {13{window[2]}};
       kept = row_t'(row) & ((row_t'(1) << width) - row_t'(1));
       kept[width] = !row[width];
       rows[i] = kept << (2 * i);
@@ -110,18 +109,43 @@ module mdet_llr_gen #(
       correction = correction - (row_t'(1) << (width + 2 * i));
     end
     rows[digits] = correction | negative;
-    return add_rows(rows, digits + 1);
+    rows[digits + 1] = addend;
+    return add_rows(rows, digits + 2);
+  endfunction
+
+  // Ten significant bits: mantissa rnd(x, n - 10) of at most 2^10 and exponent n - 10, for n
+  // the bit length of x
+  function automatic logic [16:0] normalize(input logic [17:0] x);
+    logic [4:0]  length;
+    logic [10:0] top;
+    length = '0;
+    for (int i = 0; i < 18; i++) begin
+      if (x[i])
+        length = 5'(i + 1);
+    end
+    top = 11'({x, 11'b0} >> length);
+    return {6'(length) - 6'd10, 11'((12'(top) + 12'd1) >> 1)};
+  endfunction
+
+  // The same for a product of two mantissas, which is 0 or at least 2^18
+  function automatic logic [12:0] renormalize(input logic [20:0] x);
+    logic [1:0]  length;
+    logic [10:0] top;
+    length = x[20] ? 2'd2 : (x[19] ? 2'd1 : 2'd0);
+    top = 11'(x >> (5'd8 + 5'(length)));
+    return {length, 11'((12'(top) + 12'd1) >> 1)};
   endfunction
 
   // TERM QUEUE
   logic [95:0]       queue_f [QUEUE_DEPTH];
   logic [95:0]       queue_c [QUEUE_DEPTH];
   logic [44:0]       queue_gain [QUEUE_DEPTH];
-  logic [15:0]       queue_scale [QUEUE_DEPTH];
+  logic [10:0]       queue_scale [QUEUE_DEPTH];
+  logic [4:0]        queue_scale_shift [QUEUE_DEPTH];
   logic [1:0]        queue_enum [QUEUE_DEPTH];
   logic [META_W-1:0] queue_meta [QUEUE_DEPTH];
   logic [11:0]       queue_mantissa [QUEUE_DEPTH][3];
-  logic [5:0]        queue_shift [QUEUE_DEPTH][3];
+  logic [5:0]        queue_shift [QUEUE_DEPTH][3];   // operand rounding shift + 11
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
   logic [1:0]        last_pointer;
@@ -146,20 +170,19 @@ module mdet_llr_gen #(
       queue_f[write_pointer] <= filter_f;
       queue_c[write_pointer] <= filter_c;
       queue_gain[write_pointer] <= gains;
-      queue_scale[write_pointer] <= llr_scale;
       queue_enum[write_pointer] <= enum_layer;
       queue_meta[write_pointer] <= term_meta;
     end
   end
 
   // LAYER FACTORS
-  // W = gain * |G_kk| * LLR_SCALE to ten significant bits, one hard layer per cycle:
-  // operand select, gain times energy, times scale, normalization.
+  // gain * |G_kk| * LLR_SCALE from normalized factors, one hard layer per cycle: gain and energy
+  // normalized, their product, normalized and times the scale, normalized again.
   logic [44:0] prep_gain;
   logic [53:0] prep_energy;
   logic [15:0] prep_scale;
   logic [1:0]  prep_slot;
-  logic [2:0]  prep_layer;        // one-hot, hard layer in the select cycle
+  logic [2:0]  prep_layer;        // one-hot, hard layer in the first cycle
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -180,6 +203,9 @@ module mdet_llr_gen #(
 
   logic [14:0] select_gain;
   logic [17:0] select_energy;
+  logic [16:0] gain_normal;
+  logic [16:0] energy_normal;
+  logic [16:0] scale_normal;
 
   always_comb begin
     select_gain = '0;
@@ -190,91 +216,73 @@ module mdet_llr_gen #(
         select_energy = prep_energy[18 * m +: 18];
       end
     end
+    gain_normal = normalize(18'(select_gain));
+    energy_normal = normalize(select_energy[17] ? 18'(-select_energy) : select_energy);
+    scale_normal = normalize(18'(prep_scale));
   end
 
-  logic [2:0]  operand_layer;
-  logic [1:0]  operand_slot;
-  logic [14:0] operand_gain;
-  logic [17:0] operand_energy;    // magnitude, at most 2^17
-  logic        operand_negative;
-  logic [15:0] operand_scale;
+  // The scale mantissa stays until the next term's first cycle, after this term's last product.
+  // The enumerated layer's operand shift is 16 - e - 14 + 11.
+  logic [10:0] term_scale;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      operand_layer <= '0;
-    else
-      operand_layer <= prep_layer;
-  end
-
-  always_ff @(posedge clk) begin
-    operand_slot <= prep_slot;
-    operand_gain <= select_gain;
-    operand_energy <= select_energy[17] ? 18'(-select_energy) : select_energy;
-    operand_negative <= select_energy[17];
-    operand_scale <= prep_scale;
-  end
-
-  logic [2:0]  partial_layer;
-  logic [1:0]  partial_slot;
-  logic [32:0] partial;
-  logic        partial_negative;
-  logic [15:0] partial_scale;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      partial_layer <= '0;
-    else
-      partial_layer <= operand_layer;
-  end
-
-  always_ff @(posedge clk) begin
-    partial_slot <= operand_slot;
-    partial <= 33'(multiply({3'b000, operand_gain}, 34'(operand_energy), 8, 19));
-    partial_negative <= operand_negative;
-    partial_scale <= operand_scale;
-  end
-
-  logic [2:0]  joined_layer;
-  logic [1:0]  joined_slot;
-  logic [48:0] joined;
-  logic        joined_negative;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      joined_layer <= '0;
-    else
-      joined_layer <= partial_layer;
-  end
-
-  always_ff @(posedge clk) begin
-    joined_slot <= partial_slot;
-    joined <= 49'(multiply({2'b00, partial_scale}, 34'(partial), 9, 34));
-    joined_negative <= partial_negative;
-  end
-
-  // Mantissa rnd(W, s) with s = max(0, length - 10), at most 2^10, and rounding shift
-  // max(0, 38 - s); a shift of 35 or more rounds every product to 0, as the model's does.
-  logic [5:0]  joined_length;
-  logic [5:0]  joined_shift;
-  logic [10:0] joined_top;
-  logic [10:0] joined_mantissa;
-
-  always_comb begin
-    joined_length = '0;
-    for (int i = 0; i < 49; i++) begin
-      if (joined[i])
-        joined_length = 6'(i + 1);
+    if (prep_layer[0]) begin
+      term_scale <= scale_normal[10:0];
+      queue_scale[prep_slot] <= scale_normal[10:0];
+      queue_scale_shift[prep_slot] <= 5'(6'd13 - scale_normal[16:11]);
     end
-    joined_shift = joined_length > 6'd10 ? joined_length - 6'd10 : '0;
-    joined_top = 11'({joined, 1'b0} >> joined_shift);
-    joined_mantissa = 11'((12'(joined_top) + 12'd1) >> 1);
   end
+
+  logic [2:0]        factor_layer [1:3];
+  logic [1:0]        factor_slot [1:3];
+  logic              factor_negative [1:3];
+  logic signed [7:0] factor_exponent [1:3];
+  logic [10:0]       gain_mantissa;
+  logic [10:0]       energy_mantissa;
+  logic [20:0]       pair;
+  logic [12:0]       pair_normal;
+  logic [20:0]       joined;
+  logic [12:0]       joined_normal;
+  logic signed [7:0] exponent;
+  logic signed [7:0] operand_shift;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      factor_layer <= '{default: '0};
+    else
+      factor_layer <= '{prep_layer, factor_layer[1], factor_layer[2]};
+  end
+
+  always_ff @(posedge clk) begin
+    factor_slot <= '{prep_slot, factor_slot[1], factor_slot[2]};
+    factor_negative <= '{select_energy[17], factor_negative[1], factor_negative[2]};
+    factor_exponent[1] <= 8'(signed'(gain_normal[16:11])) + 8'(signed'(energy_normal[16:11]))
+                          + 8'(signed'(scale_normal[16:11]));
+    factor_exponent[2] <= factor_exponent[1];
+    factor_exponent[3] <= factor_exponent[2] + 8'sd9 + 8'(pair_normal[12:11]);
+    gain_mantissa <= gain_normal[10:0];
+    energy_mantissa <= energy_normal[10:0];
+    pair <= 21'(multiply(12'(gain_mantissa), 12'(energy_mantissa), 6, 12, '0));
+    joined <= 21'(multiply(12'(pair_normal[10:0]), 12'(term_scale), 6, 12, '0));
+  end
+
+  // The operand shift s = 38 - e - 14 is kept at -11 to 22, plus 11: from 22 on every 22-bit
+  // delta rounds to 0, and from -11 down every nonzero one saturates the operand.
+  assign pair_normal = renormalize(pair);
+  assign joined_normal = renormalize(joined);
+  assign exponent = factor_exponent[3] + 8'sd9 + 8'(joined_normal[12:11]);
+  assign operand_shift = 8'sd35 - exponent;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 3; m++) begin
-      if (joined_layer[m]) begin
-        queue_mantissa[joined_slot][m] <= joined_negative ? 12'(-joined_mantissa) : 12'(joined_mantissa);
-        queue_shift[joined_slot][m] <= joined_shift > 6'd38 ? 6'd0 : 6'd38 - joined_shift;
+      if (factor_layer[3][m]) begin
+        queue_mantissa[factor_slot[3]][m] <= factor_negative[3] ? -12'(joined_normal[10:0]) : 12'(joined_normal[10:0]);
+        if (operand_shift < 0)
+          queue_shift[factor_slot[3]][m] <= '0;
+        else if (operand_shift > 8'sd33)
+          queue_shift[factor_slot[3]][m] <= 6'd33;
+        else
+          queue_shift[factor_slot[3]][m] <= 6'(operand_shift);
       end
     end
   end
@@ -319,7 +327,6 @@ module mdet_llr_gen #(
   logic [95:0]       last_f;
   logic [95:0]       last_c;
   logic [44:0]       last_gain;
-  logic [15:0]       last_scale;
   value_t            estimate [3][2];
   logic [11:0]       unit [3];
   logic [12:0]       threshold [3];
@@ -331,7 +338,6 @@ module mdet_llr_gen #(
   assign last_f = queue_f[last_pointer];
   assign last_c = queue_c[last_pointer];
   assign last_gain = queue_gain[last_pointer];
-  assign last_scale = queue_scale[last_pointer];
 
   // est_re = f_re - c_re x_re + c_im x_im, est_im = f_im - c_re x_im - c_im x_re; a level of
   // -1 or -3 has sign bit 1 and 3 magnitude bit 1, bits 0 to 3 of the best index carry I sign,
@@ -395,26 +401,11 @@ module mdet_llr_gen #(
     end
   end
 
-  // The enumerated layer's factor is LLR_SCALE to ten significant bits, ahead of the three
-  // hard layers' factors in the factor shift register.
-  logic [4:0]  scale_length;
-  logic [2:0]  scale_shift;
-  logic [10:0] scale_top;
-
-  always_comb begin
-    scale_length = '0;
-    for (int i = 0; i < 16; i++) begin
-      if (last_scale[i])
-        scale_length = 5'(i + 1);
-    end
-    scale_shift = scale_length > 5'd10 ? 3'(scale_length - 5'd10) : '0;
-    scale_top = 11'({last_scale, 1'b0} >> scale_shift);
-  end
-
+  // Factors in order of use: the enumerated layer's scale, then hard layers 0 to 2
   always_ff @(posedge clk) begin
     if (load_estimate) begin
-      mantissa[0] <= 12'((12'(scale_top) + 12'd1) >> 1);
-      shift[0] <= 6'd16 - 6'(scale_shift);
+      mantissa[0] <= 12'(queue_scale[last_pointer]);
+      shift[0] <= 6'(queue_scale_shift[last_pointer]);
       for (int m = 0; m < 3; m++) begin
         mantissa[m + 1] <= queue_mantissa[last_pointer][m];
         shift[m + 1] <= queue_shift[last_pointer][m];
@@ -431,7 +422,7 @@ module mdet_llr_gen #(
 
   // C2 TO C4: AXIS DELTAS
   // Sign: 2 (u - v) above the threshold, -2 (v + u) below it, -v between. Magnitude: |v| - thr.
-  operand_t delta [4];
+  delta_t delta [4];
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_delta
     logic signed [20:0] value;
@@ -448,21 +439,27 @@ module mdet_llr_gen #(
       outer = excess > 0;
       level = negative ? -21'(unit[0]) : 21'(unit[0]);
       toward = level - value;
-      delta[axis] = outer ? OPERAND_W'(toward) <<< 1 : OPERAND_W'(-value);
-      delta[axis + 2] = OPERAND_W'(excess);
+      delta[axis] = outer ? DELTA_W'(toward) <<< 1 : DELTA_W'(-value);
+      delta[axis + 2] = DELTA_W'(excess);
     end
   end
 
-  // PRODUCTS AND ROUNDING
-  // Operand: the minima difference saturated to 22 bits in c1, which changes no LLR since any
-  // nonzero scale then saturates it as well, and the hard-layer deltas in c2 to c4.
-  operand_t operand [4];
-  logic [5:0] rounded [4];
-  logic [23:0] held [4];          // layer l at [6 l +: 6]
+  // C2 TO C6: OPERANDS AND PRODUCTS
+  // A delta is the minima difference saturated to 22 bits in c1, which changes no LLR since any
+  // nonzero scale then saturates it too, or a hard-layer delta in c2 to c4. Its operand is
+  // rnd(delta, s) saturated to 12 bits, and the LLR rnd(operand * mantissa, 14) saturated.
+  delta_t            operand [4];
+  logic signed [11:0] scaled [4];
+  logic [11:0]       product_mantissa;
+  logic [5:0]        rounded [4];
+  logic [23:0]       held [4];          // layer l at [6 l +: 6]
+
+  always_ff @(posedge clk)
+    product_mantissa <= mantissa[0];
 
   for (genvar e = 0; e < 4; e++) begin : g_unit
     logic signed [28:0] difference;
-    operand_t           limited;
+    delta_t             limited;
 
     always_comb begin
       difference = 29'($signed(minima_held[56 * e +: 28])) - 29'($signed(minima_held[56 * e + 28 +: 28]));
@@ -471,37 +468,44 @@ module mdet_llr_gen #(
       else if (difference < -29'sd2097152)
         limited = 22'h200000;
       else
-        limited = OPERAND_W'(difference);
+        limited = DELTA_W'(difference);
     end
 
     always_ff @(posedge clk)
       operand[e] <= load_operand ? limited : delta[e];
 
-    logic signed [PRODUCT_W-1:0] product;
-    logic [5:0]                  product_shift;
-
-    always_ff @(posedge clk) begin
-      product <= PRODUCT_W'(multiply(18'(signed'(mantissa[0])), 34'(operand[e]), 6, OPERAND_W));
-      product_shift <= shift[0];
-    end
-
-    // rnd(p, t) = (floor(2p / 2^t) + 1) / 2, saturated to 6 bits
-    logic signed [PRODUCT_W:0] halves;
-    logic                      wide;
-    logic signed [7:0]         narrow;
+    // halves = floor(delta / 2^(s - 1)), operand = (halves + 1) / 2
+    logic signed [33:0] halves;
+    logic               wide;
+    logic signed [13:0] narrow;
 
     always_comb begin
-      halves = $signed({product, 1'b0}) >>> product_shift;
-      wide = halves[PRODUCT_W:7] != {(PRODUCT_W - 6){halves[PRODUCT_W]}};
-      narrow = halves[7:0];
+      halves = $signed({operand[e], 12'b0}) >>> shift[0];
+      wide = halves[33:13] != {21{halves[33]}};
+      narrow = halves[13:0];
+    end
+
+    always_ff @(posedge clk) begin
       if (wide)
-        rounded[e] = halves[PRODUCT_W] ? 6'h20 : 6'd31;
-      else if (narrow > 8'sd62)
+        scaled[e] <= halves[33] ? 12'h800 : 12'h7FF;
+      else if (narrow > 14'sd4094)
+        scaled[e] <= 12'h7FF;
+      else if (narrow < -14'sd4097)
+        scaled[e] <= 12'h800;
+      else
+        scaled[e] <= 12'((15'(narrow) + 15'd1) >> 1);
+    end
+
+    logic signed [11:0] product;
+
+    always_comb begin
+      product = 12'(multiply(scaled[e], product_mantissa, 6, 12, row_t'(8192)) >> 14);
+      if (product > 12'sd31)
         rounded[e] = 6'd31;
-      else if (narrow < -8'sd65)
+      else if (product < -12'sd32)
         rounded[e] = 6'h20;
       else
-        rounded[e] = 6'((9'(narrow) + 9'd1) >> 1);
+        rounded[e] = product[5:0];
     end
 
     always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module tb_llr;
   localparam int SLOT = 16 / LANES;
   localparam int LATENCY = 7;
   localparam int SHORTEST = 6;
+  localparam int QUEUE_DEPTH = LANES >= 4 ? 3 : 2;
   localparam int VECTOR_COUNT = 800;
   localparam int DIRECTED = 160;
   localparam int HARD = 320;
@@ -45,27 +46,42 @@ module tb_llr;
   // Zero gains make every hard-layer LLR 0, so the enumerated layer alone checks the scale units
   // at the widths where the product saturates (the largest operand of each width meets the
   // largest scale), at the rounding edges, beyond 22 bits and at scale 0. Expected values follow
-  // the model: the difference saturated to 22 bits times the scale rounded to ten significant bits.
-  function automatic logic [5:0] scale_llr(input longint delta, input longint scale);
-    longint limited;
-    longint mantissa;
-    longint product;
-    int     length;
-    int     shift;
-    limited = delta > 2097151 ? 2097151 : (delta < -2097152 ? -2097152 : delta);
+  // the model's rule, written out again here: every factor to ten significant bits, the delta
+  // rounded to an operand of 12 bits, the product rounded by 2^14.
+  function automatic longint round_shift(input longint value, input int shift);
+    if (shift <= 0)
+      return value <<< -shift;
+    return (value + (longint'(1) << (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint limit(input longint value, input int width);
+    longint top;
+    top = (longint'(1) << (width - 1)) - 1;
+    return value > top ? top : (value < -top - 1 ? -top - 1 : value);
+  endfunction
+
+  function automatic longint normal(input longint value, output int exponent);
+    int length;
     length = 0;
-    for (int i = 0; i < 16; i++) begin
-      if (scale[i])
+    for (int i = 0; i < 62; i++) begin
+      if (value[i])
         length = i + 1;
     end
-    shift = length > 10 ? length - 10 : 0;
-    mantissa = shift == 0 ? scale : (scale + (longint'(1) << (shift - 1))) >>> shift;
-    product = (limited * mantissa + (longint'(1) << (15 - shift))) >>> (16 - shift);
-    if (product > 31)
-      return 6'd31;
-    if (product < -32)
-      return 6'h20;
-    return 6'(product);
+    exponent = length - 10;
+    return round_shift(value, exponent);
+  endfunction
+
+  function automatic logic [5:0] scaled_llr(input longint delta, input longint mantissa, input int shift);
+    longint operand;
+    operand = limit(round_shift(delta, shift - 14), 12);
+    return 6'(limit(round_shift(operand * mantissa, 14), 6));
+  endfunction
+
+  function automatic logic [5:0] scale_llr(input longint delta, input longint scale);
+    longint mantissa;
+    int     exponent;
+    mantissa = normal(scale, exponent);
+    return scaled_llr(limit(delta, 22), mantissa, 16 - exponent);
   endfunction
 
   longint corner_delta [$];
@@ -137,30 +153,15 @@ module tb_llr;
   // DIRECTED HARD-LAYER CORNERS
   // Estimates on the slicing threshold, one step to either side, on the slicing unit and at 0,
   // with small gains whose threshold is not twice the unit, and energies and scales at their
-  // limits. Expected values follow the model's rule, written out again here.
-  function automatic longint round_shift(input longint value, input int shift);
-    if (shift == 0)
-      return value;
-    return (value + (longint'(1) << (shift - 1))) >>> shift;
-  endfunction
-
-  function automatic logic [5:0] saturate(input longint value);
-    if (value > 31)
-      return 6'd31;
-    if (value < -32)
-      return 6'h20;
-    return 6'(value);
-  endfunction
-
+  // limits.
   function automatic logic [5:0] hard_llr(input longint value, input longint gain, input longint energy,
                                           input longint scale, input bit magnitude);
     longint unit;
     longint threshold;
     longint delta;
-    longint joined;
     longint mantissa;
-    int     length;
-    int     shift;
+    int     exponent;
+    int     total;
     unit = round_shift(gain, 4);
     threshold = round_shift(gain, 3);
     if (magnitude)
@@ -171,17 +172,17 @@ module tb_llr;
       delta = -2 * (value + unit);
     else
       delta = -value;
-    joined = gain * (energy < 0 ? -energy : energy) * scale;
-    length = 0;
-    for (int i = 0; i < 63; i++) begin
-      if (joined[i])
-        length = i + 1;
-    end
-    shift = length > 10 ? length - 10 : 0;
-    mantissa = round_shift(joined, shift);
-    if (energy < 0)
-      mantissa = -mantissa;
-    return saturate(round_shift(delta * mantissa, shift > 38 ? 0 : 38 - shift));
+    mantissa = normal(gain, exponent);
+    total = exponent;
+    mantissa = mantissa * normal(energy < 0 ? -energy : energy, exponent);
+    total += exponent;
+    mantissa = normal(mantissa, exponent);
+    total += exponent;
+    mantissa = mantissa * normal(scale, exponent);
+    total += exponent;
+    mantissa = normal(mantissa, exponent);
+    total += exponent;
+    return scaled_llr(delta, energy < 0 ? -mantissa : mantissa, 38 - total);
   endfunction
 
   function automatic longint pick(input longint choices [6]);
@@ -276,9 +277,9 @@ module tb_llr;
           if (min_cycle[k] >= term_cycle[n])
             waiting++;
         end
-        if (waiting > 2)
+        if (waiting >= QUEUE_DEPTH)
           term_cycle[n]++;
-      end while (waiting > 2);
+      end while (waiting >= QUEUE_DEPTH);
       roll = $urandom % 8;
       delay = roll < 5 ? SLOT + 6 : (roll < 7 ? SHORTEST : SLOT + 6 + $urandom % (3 * SLOT));
       min_cycle[n] = term_cycle[n] + delay;
