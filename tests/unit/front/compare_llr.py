@@ -45,11 +45,13 @@ def previous_generate(entries, terms, minima, best, enum_layer, scale):
 
 
 # BENCH RUNS
-# Every RE pass of the bench runs goes through both definitions.
+# Every RE pass of the bench runs goes through both definitions. An LLR counts as inside when
+# neither definition saturates it.
 
 current_generate = model.llr_generate
-counts = {"enumerated": collections.Counter(), "hard": collections.Counter()}
+counts = collections.defaultdict(collections.Counter)
 largest = []
+run = ""
 
 
 def both(entries, terms, minima, best, enum_layer, scale):
@@ -58,30 +60,33 @@ def both(entries, terms, minima, best, enum_layer, scale):
     for layer in range(4):
         kind = "enumerated" if layer == enum_layer else "hard"
         for j in range(4):
-            change = new[layer][j] - old[layer][j]
-            counts[kind][abs(change)] += 1
-            if abs(change) > 1 and len(largest) < 10:
-                largest.append((kind, old[layer][j], new[layer][j], scale, entries[layer]))
+            change = abs(new[layer][j] - old[layer][j])
+            inside = all(value not in (31, -32) for value in (new[layer][j], old[layer][j]))
+            for key in ((run, kind), ("all", kind), ("all", kind + " inside")):
+                if key[1].endswith("inside") and not inside:
+                    continue
+                counts[key][change] += 1
+            if change > 1 and len(largest) < 10:
+                largest.append((run, kind, old[layer][j], new[layer][j], scale, entries[layer]))
     return new
 
 
 model.llr_generate = both
-runs = sys.argv[1:] or list(gen_vectors.RUNS)
-for name in runs:
-    gen_vectors.RUNS[name]()
+for run in sys.argv[1:] or list(gen_vectors.RUNS):
+    gen_vectors.RUNS[run]()
 
 failed = False
-for kind in ("enumerated", "hard"):
-    total = sum(counts[kind].values())
-    if total == 0:
-        print(f"{kind}: no LLRs")
-        failed = True
-        continue
-    changed = total - counts[kind][0]
-    spread = ", ".join(f"{size} LSB: {counts[kind][size]}" for size in sorted(counts[kind]) if size)
-    print(f"{kind}: {total} LLRs, {changed} changed ({100.0 * changed / total:.3f}%){'; ' + spread if spread else ''}")
-for kind, old, new, scale, energy in largest:
-    print(f"  {kind} LLR {old} now {new} at scale {scale}, energy {energy}")
+for (name, kind), counter in sorted(counts.items()):
+    total = sum(counter.values())
+    changed = total - counter[0]
+    spread = ", ".join(f"{size} LSB: {counter[size]}" for size in sorted(counter) if size)
+    print(f"{name} {kind}: {total} LLRs, {changed} changed ({100.0 * changed / total:.2f}%)"
+          f"{'; ' + spread if spread else ''}")
+if not counts:
+    print("no LLRs compared")
+    failed = True
+for name, kind, old, new, scale, energy in largest:
+    print(f"  {name} {kind} LLR {old} now {new} at scale {scale}, energy {energy}")
 if largest:
     failed = True
 print("COMPARE FAIL" if failed else "COMPARE PASS")
