@@ -50,7 +50,7 @@ module mdet_llr_gen #(
   // ARITHMETIC
   // Sums are written as carry-save levels and one final two-operand add, so the final add maps
   // to the fast carry network and no chain of full-adder rows forms.
-  function automatic row_t add_rows(input row_t rows [12], input int count);
+  function automatic logic [2*ROW_W-1:0] compress_rows(input row_t rows [12], input int count);
     row_t current [12];
     row_t next [12];
     int   size;
@@ -73,7 +73,13 @@ module mdet_llr_gen #(
       current = next;
       size = kept;
     end
-    return current[0] + current[1];
+    return {current[1], current[0]};
+  endfunction
+
+  function automatic row_t add_rows(input row_t rows [12], input int count);
+    logic [2*ROW_W-1:0] pair;
+    pair = compress_rows(rows, count);
+    return pair[ROW_W +: ROW_W] + pair[0 +: ROW_W];
   endfunction
 
   // x * y + addend by radix-4 Booth digits of x, for signed x of 2 * digits bits and signed y of
@@ -293,7 +299,7 @@ module mdet_llr_gen #(
   logic       load_estimate;
   logic       load_operand;
   logic       shift_factor;
-  logic       load_output;
+  logic [3:0] store_layer;        // layer in the product stage, enumerated first
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -301,14 +307,14 @@ module mdet_llr_gen #(
       load_estimate <= 1'b0;
       load_operand <= 1'b0;
       shift_factor <= 1'b0;
-      load_output <= 1'b0;
+      store_layer <= '0;
       out_valid <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[5:1], min_valid};
       load_estimate <= min_valid;
       load_operand <= min_valid;
       shift_factor <= stage_valid[1] || stage_valid[2] || stage_valid[3];
-      load_output <= stage_valid[5];
+      store_layer <= stage_valid[5:2];
       out_valid <= stage_valid[6];
     end
   end
@@ -327,7 +333,8 @@ module mdet_llr_gen #(
   logic [95:0]       last_f;
   logic [95:0]       last_c;
   logic [44:0]       last_gain;
-  value_t            estimate [3][2];
+  value_t            estimate_sum [3][2];     // carry-save estimate, added in the delta stage
+  value_t            estimate_carry [3][2];
   logic [11:0]       unit [3];
   logic [12:0]       threshold [3];
   logic [11:0]       mantissa [4];
@@ -387,14 +394,23 @@ module mdet_llr_gen #(
 
     assign gain = last_gain[15 * m +: 15];
 
+    logic [2*ROW_W-1:0] pair_re;
+    logic [2*ROW_W-1:0] pair_im;
+
+    assign pair_re = compress_rows(rows_re, 6);
+    assign pair_im = compress_rows(rows_im, 6);
+
     always_ff @(posedge clk) begin
       if (load_estimate) begin
-        estimate[m][0] <= VALUE_W'(add_rows(rows_re, 6));
-        estimate[m][1] <= VALUE_W'(add_rows(rows_im, 6));
+        estimate_sum[m][0] <= VALUE_W'(pair_re[0 +: ROW_W]);
+        estimate_carry[m][0] <= VALUE_W'(pair_re[ROW_W +: ROW_W]);
+        estimate_sum[m][1] <= VALUE_W'(pair_im[0 +: ROW_W]);
+        estimate_carry[m][1] <= VALUE_W'(pair_im[ROW_W +: ROW_W]);
         unit[m] <= 12'((16'(gain) + 16'd8) >> 4);
         threshold[m] <= 13'((16'(gain) + 16'd4) >> 3);
       end else begin
-        estimate[m] <= estimate[NEXT];
+        estimate_sum[m] <= estimate_sum[NEXT];
+        estimate_carry[m] <= estimate_carry[NEXT];
         unit[m] <= unit[NEXT];
         threshold[m] <= threshold[NEXT];
       end
@@ -433,7 +449,7 @@ module mdet_llr_gen #(
     logic               outer;
 
     always_comb begin
-      value = 21'(estimate[0][axis]);
+      value = 21'(value_t'(estimate_sum[0][axis] + estimate_carry[0][axis]));
       negative = value < 0;
       excess = (negative ? -value : value) - 21'(threshold[0]);
       outer = excess > 0;
@@ -452,7 +468,6 @@ module mdet_llr_gen #(
   logic signed [11:0] scaled [4];
   logic [11:0]       product_mantissa;
   logic [5:0]        rounded [4];
-  logic [23:0]       held [4];          // layer l at [6 l +: 6]
 
   always_ff @(posedge clk)
     product_mantissa <= mantissa[0];
@@ -508,39 +523,26 @@ module mdet_llr_gen #(
         rounded[e] = product[5:0];
     end
 
+    // The FIFO takes the word at out_valid only, so each layer lands in the output as it is rounded
     always_ff @(posedge clk) begin
       for (int l = 0; l < 4; l++) begin
-        if ((stage_valid[3] && enum_late == 2'(l))
-            || (stage_valid[4] && hard_layer(0, enum_late) == 2'(l))
-            || (stage_valid[5] && hard_layer(1, enum_late) == 2'(l)))
-          held[e][6 * l +: 6] <= rounded[e];
+        if ((store_layer[0] && enum_late == 2'(l))
+            || (store_layer[1] && hard_layer(0, enum_late) == 2'(l))
+            || (store_layer[2] && hard_layer(1, enum_late) == 2'(l))
+            || (store_layer[3] && hard_layer(2, enum_output) == 2'(l)))
+          llr[6 * (4 * l + e) +: 6] <= rounded[e];
       end
     end
   end
 
   // OUTPUT
   // The next RE reloads enum_late and meta_late in c5 at LANES 4, so the output keeps its own.
-  logic [1:0]        enum_output;
-  logic [META_W-1:0] meta_output;
+  logic [1:0] enum_output;
 
   always_ff @(posedge clk) begin
     if (stage_valid[3]) begin
       enum_output <= enum_late;
-      meta_output <= meta_late;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_output) begin
-      for (int l = 0; l < 4; l++) begin
-        for (int e = 0; e < 4; e++) begin
-          if (2'(l) == hard_layer(2, enum_output))
-            llr[6 * (4 * l + e) +: 6] <= rounded[e];
-          else
-            llr[6 * (4 * l + e) +: 6] <= held[e][6 * l +: 6];
-        end
-      end
-      out_meta <= meta_output;
+      out_meta <= meta_late;
     end
   end
 

@@ -337,10 +337,6 @@ module tb_llr;
     cycle <= cycle + 1;
 
   // CHECKS
-  logic [95:0] last_llr;
-  logic [META_W-1:0] last_meta;
-  logic seen = 1'b0;
-
   always @(posedge clk) begin
     if (!reset) begin
       if (next_term - next_min > queue_peak)
@@ -360,9 +356,6 @@ module tb_llr;
           $display("ERROR RE %0d: llr %h expected %h", n, llr, entry(n)[0 +: 96]);
           errors++;
         end
-        last_llr <= llr;
-        last_meta <= out_meta;
-        seen <= 1'b1;
         checked++;
         if (checked == COUNT) begin
           $display("LANES %0d: %0d REs, queue peak %0d, %0d errors", LANES, checked, queue_peak, errors);
@@ -372,9 +365,6 @@ module tb_llr;
             $display("UNIT FAIL");
           $finish;
         end
-      end else if (seen && (llr !== last_llr || out_meta !== last_meta)) begin
-        $display("ERROR cycle %0d: outputs changed between out_valid pulses", cycle);
-        errors++;
       end
     end
   end
