@@ -328,7 +328,7 @@ low. Reads of unlisted addresses return zero and writes to them are ignored.
      - RW
      - ``[15:0]``
      - 0
-     - LLR scale, ``LLR = metric * LLR_SCALE / 2^16``
+     - LLR scale, ``LLR = metric * LLR_SCALE / 2^16``, the scale taken to ten significant bits
    * - ``0x0010``
      - ``COMMIT``
      - W / RO

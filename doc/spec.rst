@@ -43,7 +43,8 @@ minimum distance over candidates with that bit 0 less the minimum over those wit
 layers' LLRs come from the best candidate's estimates by the per-axis max-log formulas of 4-PAM,
 scaled by the layer's own channel energy ``G_kk`` so that they share the distance's units. Every
 LLR is then multiplied by ``LLR_SCALE``, which software sets near ``2^16 / N`` times the
-decoder's LLR unit. The 16-bit register reaches that scale for any noise variance of 2 Gram units
+decoder's LLR unit. The gain, the energy and the scale of a hard layer are joined into one factor
+of ten significant bits. The 16-bit register reaches that scale for any noise variance of 2 Gram units
 or more.
 
 Units
@@ -245,12 +246,30 @@ stated width saturates. Symbols sit on the integer grid -3, -1, 1, 3 per axis.
    * - candidate distance
      - 28-bit signed, Gram units
      - exact integer sum, saturated
-   * - metric differences
-     - 29-bit signed
-     - hard layers: axis formula in Q.10 times ``G_kk``, rounded by ``2^10``
+   * - enumerated delta
+     - 22-bit signed, Gram units
+     - minimum distance with the bit 0 less the minimum with it 1, saturated
+   * - hard-layer deltas
+     - Q.10, 22-bit signed
+     - sign bit ``2 (u - t)`` for ``t > thr``, ``-2 (t + u)`` for ``t < -thr``, ``-t`` between,
+       magnitude bit ``|t| - thr``, with ``u = round(mu / 2^4)``
+   * - normalized value
+     - mantissa of 10 significant bits (at most ``2^10``), exponent ``n - 10``
+     - ``round(v / 2^(n - 10))`` for ``v`` of bit length ``n``, a shift left when ``n < 10``
+   * - enumerated factor
+     - mantissa and shift ``s = 16 - e``
+     - normalized ``LLR_SCALE``
+   * - hard-layer factor ``W_k``
+     - signed mantissa and shift ``s = 38 - e``
+     - ``mu`` and ``|G_kk|`` normalized, their product normalized, times normalized
+       ``LLR_SCALE``, normalized again, with the sign of ``G_kk`` and ``e`` the sum of the five
+       exponents
+   * - LLR operand
+     - 12-bit signed
+     - ``round(delta / 2^(s - 14))``, saturated
    * - LLR
      - 6-bit signed
-     - ``round(delta * LLR_SCALE / 2^16)``, saturated to -32 .. 31
+     - ``round(operand * mantissa / 2^14)``, saturated to -32 .. 31
 
 A noise variance of 0 is taken as 1, each pivot is clamped before its reciprocal and the
 reciprocal table cannot overflow, so a zero channel column with zero noise still gives defined
@@ -269,12 +288,14 @@ cycles later with the fetched words and finish together. The inversion then runs
 chain and solves, the lanes evaluate the sixteen candidates over one slot, the min-search tree
 closes the RE, and the LLR generator forms the word that enters the output FIFO.
 
-The LLR generator forms the gain products of each hard layer (``mu f``, ``mu c``, ``mu`` times
-the slicing unit and threshold) while the RE is still in the lanes, on three shared multipliers at
-``L = 2``. Once the minima arrive it registers the best index, adds the estimate from those
-products, and then runs one hard layer per cycle through four energy units and four scale units,
-one per LLR bit of a layer. The scale units take the enumerated bits in the cycle before the first
-hard layer.
+The LLR generator forms each hard layer's factor ``W_k`` when the RE's terms arrive, one layer
+per cycle on a unit with two 12-by-12-bit multipliers, and queues it with the terms. The queue
+holds two terms, three at ``L = 4``. Once the minima arrive it registers the best index, forms
+the six hard estimates in carry-save form, and then runs one hard layer per cycle through the
+delta stage, the operand stage and four 12-by-12-bit product units, one per LLR bit of a layer.
+The product units take the enumerated bits in the cycle before the first hard layer. Each
+layer's LLRs enter the output register as they are rounded, so the word is complete only in the
+cycle of the unit's valid, when the FIFO takes it.
 
 .. list-table:: Latency budget, cycles from the sample's transfer to ``llr_valid``
    :header-rows: 1

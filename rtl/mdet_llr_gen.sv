@@ -82,41 +82,57 @@ module mdet_llr_gen #(
     return pair[ROW_W +: ROW_W] + pair[0 +: ROW_W];
   endfunction
 
-  // x * y + addend by radix-4 Booth digits of x, for signed x of 2 * digits bits and signed y of
-  // width bits. Each row keeps its inverted sign bit in place of the sign extension, and the
-  // constant restores it.
-  function automatic row_t multiply(input logic [11:0] x, input logic [11:0] y, input int digits,
-                                    input int width, input row_t addend);
+  // Radix-4 Booth digits of a signed x of 2 * digits bits: negate, once and twice per digit
+  function automatic logic [17:0] booth_code(input logic [11:0] x, input int digits);
+    logic [12:0] extended;
+    logic [2:0]  window;
+    logic [17:0] code;
+    code = '0;
+    extended = {x, 1'b0};
+    for (int i = 0; i < digits; i++) begin
+      window = extended[2 * i +: 3];
+      code[3 * i] = window[2];
+      code[3 * i + 1] = window[0] ^ window[1];
+      code[3 * i + 2] = window == 3'b011 || window == 3'b100;
+    end
+    return code;
+  endfunction
+
+  // x * y + addend from the Booth digits of x, for signed y of width bits. Each row keeps its
+  // inverted sign bit in place of the sign extension, and the constant restores it.
+  function automatic row_t multiply_code(input logic [17:0] code, input logic [11:0] y, input int digits,
+                                         input int width, input row_t addend);
     row_t        rows [12];
     row_t        correction;
     row_t        negative;
-    logic [12:0] extended;
-    logic [2:0]  window;
     logic [12:0] magnitude;
     logic [12:0] row;
     row_t        kept;
     rows = '{default: '0};
     correction = '0;
     negative = '0;
-    extended = {x, 1'b0};
     for (int i = 0; i < digits; i++) begin
-      window = extended[2 * i +: 3];
-      if (window[0] ^ window[1])
+      if (code[3 * i + 1])
         magnitude = {y[11], y};
-      else if (window == 3'b011 || window == 3'b100)
+      else if (code[3 * i + 2])
         magnitude = {y, 1'b0};
       else
         magnitude = '0;
-      row = magnitude ^ {13{window[2]}};
+      row = magnitude ^ {13{code[3 * i]}};
       kept = row_t'(row) & ((row_t'(1) << width) - row_t'(1));
       kept[width] = !row[width];
       rows[i] = kept << (2 * i);
-      negative[2 * i] = window[2];
+      negative[2 * i] = code[3 * i];
       correction = correction - (row_t'(1) << (width + 2 * i));
     end
     rows[digits] = correction | negative;
     rows[digits + 1] = addend;
     return add_rows(rows, digits + 2);
+  endfunction
+
+  function automatic row_t multiply(input logic [11:0] x, input logic [11:0] y, input int digits,
+                                    input int width, input row_t addend);
+    return multiply_code(booth_code(x, digits), y, digits, width, addend);
   endfunction
 
   // Ten significant bits: mantissa rnd(x, n - 10) of at most 2^10 and exponent n - 10, for n
@@ -466,11 +482,11 @@ module mdet_llr_gen #(
   // rnd(delta, s) saturated to 12 bits, and the LLR rnd(operand * mantissa, 14) saturated.
   delta_t            operand [4];
   logic signed [11:0] scaled [4];
-  logic [11:0]       product_mantissa;
+  logic [17:0]       mantissa_code;   // Booth digits of the mantissa, ahead of the product
   logic [5:0]        rounded [4];
 
   always_ff @(posedge clk)
-    product_mantissa <= mantissa[0];
+    mantissa_code <= booth_code(mantissa[0], 6);
 
   for (genvar e = 0; e < 4; e++) begin : g_unit
     logic signed [28:0] difference;
@@ -514,7 +530,7 @@ module mdet_llr_gen #(
     logic signed [11:0] product;
 
     always_comb begin
-      product = 12'(multiply(scaled[e], product_mantissa, 6, 12, row_t'(8192)) >> 14);
+      product = 12'(multiply_code(mantissa_code, scaled[e], 6, 12, row_t'(8192)) >> 14);
       if (product > 12'sd31)
         rounded[e] = 6'd31;
       else if (product < -12'sd32)
