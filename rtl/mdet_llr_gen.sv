@@ -468,7 +468,7 @@ module mdet_llr_gen #(
       value = 21'(value_t'(estimate_sum[0][axis] + estimate_carry[0][axis]));
       negative = value < 0;
       excess = (negative ? -value : value) - 21'(threshold[0]);
-      outer = excess > 0;
+      outer = (negative ? -value : value) > 21'(threshold[0]);
       level = negative ? -21'(unit[0]) : 21'(unit[0]);
       toward = level - value;
       delta[axis] = outer ? DELTA_W'(toward) <<< 1 : DELTA_W'(-value);
