@@ -42,8 +42,10 @@ sliced hard symbols) and its distance ``d(s)``. The enumerated layer's LLR of bi
 minimum distance over candidates with that bit 0 less the minimum over those with it 1. The hard
 layers' LLRs come from the best candidate's estimates by the per-axis max-log formulas of 4-PAM,
 scaled by the layer's own channel energy ``G_kk`` so that they share the distance's units. Every
-LLR is then multiplied by ``LLR_SCALE``, which software sets near ``2^24 / N`` times the
-decoder's LLR unit.
+LLR is then multiplied by ``LLR_SCALE``, which software sets near ``2^16 / N`` times the
+decoder's LLR unit. The gain, the energy and the scale of a hard layer are joined into one factor
+of ten significant bits. The 16-bit register reaches that scale for any noise variance of 2 Gram units
+or more.
 
 Units
 -----
@@ -245,12 +247,30 @@ stated width saturates. Symbols sit on the integer grid -3, -1, 1, 3 per axis.
    * - candidate distance
      - 28-bit signed, Gram units
      - exact integer sum, saturated
-   * - metric differences
-     - 29-bit signed
-     - hard layers: axis formula in Q.10 times ``G_kk``, rounded by ``2^10``
+   * - enumerated delta
+     - 22-bit signed, Gram units
+     - minimum distance with the bit 0 less the minimum with it 1, saturated
+   * - hard-layer deltas
+     - Q.10, 22-bit signed
+     - sign bit ``2 (u - t)`` for ``t > thr``, ``-2 (t + u)`` for ``t < -thr``, ``-t`` between,
+       magnitude bit ``|t| - thr``, with ``u = round(mu / 2^4)``
+   * - normalized value
+     - mantissa of 10 significant bits (at most ``2^10``), exponent ``n - 10``
+     - ``round(v / 2^(n - 10))`` for ``v`` of bit length ``n``, a shift left when ``n < 10``
+   * - enumerated factor
+     - mantissa and shift ``s = 16 - e``
+     - normalized ``LLR_SCALE``
+   * - hard-layer factor ``W_k``
+     - signed mantissa and shift ``s = 38 - e``
+     - ``mu`` and ``|G_kk|`` normalized, their product normalized, times normalized
+       ``LLR_SCALE``, normalized again, with the sign of ``G_kk`` and ``e`` the sum of the five
+       exponents
+   * - LLR operand
+     - 12-bit signed
+     - ``round(delta / 2^(s - 14))``, saturated
    * - LLR
      - 6-bit signed
-     - ``round(delta * LLR_SCALE / 2^24)``, saturated to -32 .. 31
+     - ``round(operand * mantissa / 2^14)``, saturated to -32 .. 31
 
 A noise variance of 0 is taken as 1, each pivot is clamped before its reciprocal and the
 reciprocal table cannot overflow, so a zero channel column with zero noise still gives defined
@@ -291,6 +311,15 @@ constant together with the diagonal's base term.
 The min-search tree hands over its minima and best index with its valid, in that cycle only,
 since its running registers start over with the next RE in the cycle after.
 
+The LLR generator forms each hard layer's factor ``W_k`` when the RE's terms arrive, one layer
+per cycle on a unit with two 12-by-12-bit multipliers, and queues it with the terms. The queue
+holds two terms, three at ``L = 4``. Once the minima arrive it registers the best index, forms
+the six hard estimates in carry-save form, and then runs one hard layer per cycle through the
+delta stage, the operand stage and four 12-by-12-bit product units, one per LLR bit of a layer.
+The product units take the enumerated bits in the cycle before the first hard layer. Each
+layer's LLRs enter the output register as they are rounded, so the word is complete only in the
+cycle of the unit's valid, when the FIFO takes it.
+
 .. list-table:: Latency budget, cycles from the sample's transfer to ``llr_valid``
    :header-rows: 1
 
@@ -323,24 +352,24 @@ since its running registers start over with the next RE in the cycle after.
      - 2
      - 2
    * - LLR generator
-     - 6
-     - 6
-     - 6
+     - 7
+     - 7
+     - 7
    * - output FIFO
      - 1
      - 1
      - 1
    * - total
-     - 76
-     - 60
-     - 52
+     - 77
+     - 61
+     - 53
 
-The budget meets the limit of 64 cycles at ``L`` = 2 and 4. At ``L = 1`` it misses by 12
+The budget meets the limit of 64 cycles at ``L`` = 2 and 4. At ``L = 1`` it misses by 13
 cycles, because every RE waits for the Gram unit's 16-cycle slot. The plan's budget reached 53
 there by starting the pivot chain from Gram entries in pivot order, which this RTL does not do, so
-``L = 1`` is not a supported build. The testbench measured 60 cycles in the sustained run at
-``L = 2``. The totals at ``L = 4`` and 1 add the Gram unit's and the lanes' added cycles to the
-earlier bench figures of 50 and 74.
+``L = 1`` is not a supported build. The testbench measured 61 cycles in the sustained run at
+``L = 2``. The totals at ``L = 4`` and 1 add the cycles that the Gram unit, the lanes and the LLR
+generator gained to the earlier bench figures of 50 and 74.
 
 The Gram unit takes the ports in its first cycle and then works on one receive antenna per
 cycle, so each group of layers or pairs sees its four antennas back to back. Its products are

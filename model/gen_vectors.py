@@ -520,7 +520,9 @@ def finish(case):
 # RUNS
 
 NOISE = 50
-SCALE = 0xE000
+# LLR_SCALE divides by 2^16, so 224 is about 2^16 / N at N = 292, which leaves most LLRs below
+# saturation at the bench's noise variance of 50.
+SCALE = 0xE0
 # The register reset that cuts a waiting commit lasts three cfg_clk cycles, in core cycles. The shift
 # and the delay make it clear the register side after the core has taken the commit but before the
 # core sees the request fall, where a reset of the transfer register would show.
@@ -558,7 +560,7 @@ def workload():
         case.sample(re, 1, 0)
         if re in second:
             case.prior(re, 2, decoder_priors(rng, case.stimulus(0, re)[1], strength=7))
-    case.commit(settings(3, NOISE + 4, SCALE + 0x800))
+    case.commit(settings(3, NOISE + 4, SCALE + 0x8))
     for re in second:
         case.sample(re, 2, 0)
 
@@ -590,7 +592,7 @@ def passes():
     case.snapshot()
 
     # window 1 repeats the pass count, so only the pass-0 writes keep window 0's priors out
-    case.commit(settings(0, NOISE + 20, SCALE - 0x400))
+    case.commit(settings(0, NOISE + 20, SCALE - 0x4))
     pass_zero(case, 1, 64)
     order = rng.sample(range(64), 64)
     iterated_pass(case, 1, 1, order, lead=2, paired_every=4, missing=(order[5], order[6], order[40]), late=(order[50],))
@@ -617,7 +619,7 @@ def gaps():
     case.llr_ready(0)
     case.emit("llr", "idle", 400, item=False)
     case.llr_ready(30)
-    case.commit(settings(1, NOISE + 8, SCALE + 0x1000))
+    case.commit(settings(1, NOISE + 8, SCALE + 0x10))
     pass_zero(case, 1, 72)
     iterated_pass(case, 1, 1, rng.sample(range(72), 40), lead=3, paired_every=6)
 
@@ -655,7 +657,7 @@ def core_reset():
         case.sample(re, 0, 0)
         if re % 4 == 0:
             case.prior(144 + (re - 160) // 4, 1, decoder_priors(rng, [[0] * 4] * 4))
-    applied = settings(2, NOISE + 6, SCALE + 0x600)
+    applied = settings(2, NOISE + 6, SCALE + 0x6)
     ignored = settings(3, 100, 0x00FF)
 
     # The core is held in reset while these run, so the handshake is still open when the second
@@ -718,7 +720,7 @@ def cfg_reset():
     case.read("noise_var")
     case.write(0x0020, 0xFFFFFFFF)
     case.read(0x0020, 0)
-    case.commit(settings(2, NOISE + 2, SCALE + 0x300))
+    case.commit(settings(2, NOISE + 2, SCALE + 0x3))
     case.snapshot()
     pass_zero(case, 1, 48)
     iterated_pass(case, 1, 1, rng.sample(range(48), 24), lead=2)
@@ -811,6 +813,15 @@ def review():
     # The later pass-1 RE of that subcarrier must still find the new Gram.
     case.sample(167, 0, 0, early=True)
     iterated_pass(case, 0, 1, rng.sample(range(39), 19) + [39], lead=2)
+
+    # window 3: high SNR, noise variance 20 and the scale near 2^16 / 20, strong and weak layers
+    graded = [[[(saturate(rng.gauss(0, sigma), 12), saturate(rng.gauss(0, sigma), 12)) for sigma in (160, 60, 24, 10)]
+               for _ in range(4)] for _ in range(SUBCARRIERS)]
+    case.load(graded)
+    case.commit(settings(3, 20, 3277))
+    for re in range(64):
+        case.sample(re, 0, 1, noise_sigma=12.0)
+    iterated_pass(case, 1, 1, rng.sample(range(64), 32), lead=2)
     finish(case)
     return case
 
@@ -820,7 +831,7 @@ def banks():
     rng = case.rng
     plan = [
         settings(2, NOISE, SCALE),
-        settings(0, NOISE + 10, SCALE - 0x800),
+        settings(0, NOISE + 10, SCALE - 0x8),
         settings(3, 30, 0x9000),
         settings(1, NOISE, 0x7000),
         settings(2, 70, 0xB000),
@@ -861,7 +872,7 @@ def commits():
     rng = case.rng
     plan = [
         settings(0, NOISE, SCALE),
-        settings(2, NOISE + 30, SCALE - 0x1000),
+        settings(2, NOISE + 30, SCALE - 0x10),
         settings(1, 40, 0xA000),
         settings(3, NOISE, 0x6000),
         settings(0, 90, 0xC000),

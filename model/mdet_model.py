@@ -34,9 +34,14 @@ SOLVE_W = 18
 FILTER_W = 16
 GAIN_ONE = 1 << FACTOR_FRAC
 DIST_W = 28
-DELTA_W = 29
 LLR_W = 6
-SCALE_SHIFT = 24
+SCALE_SHIFT = 16
+LLR_MANT_W = 10
+LLR_OPERAND_W = 12
+LLR_GUARD = 14
+DELTA_W = 22
+# 2^(14 + 10 + 16) for gain, energy and scale, less 2^2 kept in the axis deltas
+LAYER_SHIFT = 38
 
 # Sign mean -tanh(lambda / 2) in Q1.7, indexed by lambda + 8
 SIGN_MEAN = [127, 127, 127, 126, 123, 116, 97, 59, 0, -59, -97, -116, -123, -126, -127, -127]
@@ -323,21 +328,45 @@ def min_search(distances):
 # LLR GENERATOR
 
 
+def normalize(value):
+    """Unsigned value as (mantissa, exponent) with LLR_MANT_W significant bits, value ~ mantissa * 2^exponent."""
+    exponent = value.bit_length() - LLR_MANT_W
+    return rnd(value, exponent), exponent
+
+
+def scale_product(delta, mantissa, shift):
+    """rnd(delta * mantissa, shift), the delta first rounded to LLR_OPERAND_W bits of the output's reach."""
+    operand = sat(rnd(delta, shift - LLR_GUARD), LLR_OPERAND_W)
+    return sat(rnd(operand * mantissa, LLR_GUARD), LLR_W)
+
+
 def scale_llr(delta, scale):
-    return sat(rnd(sat(delta, DELTA_W) * scale, SCALE_SHIFT), LLR_W)
+    mantissa, exponent = normalize(scale)
+    return scale_product(sat(delta, DELTA_W), mantissa, SCALE_SHIFT - exponent)
+
+
+def layer_factor(gain, energy, scale):
+    """gain * |G_kk| * scale from normalized factors as a signed mantissa and a rounding shift."""
+    gain_mantissa, gain_exponent = normalize(gain)
+    energy_mantissa, energy_exponent = normalize(abs(energy))
+    scale_mantissa, scale_exponent = normalize(scale)
+    first, first_exponent = normalize(gain_mantissa * energy_mantissa)
+    joined, joined_exponent = normalize(first * scale_mantissa)
+    exponent = gain_exponent + energy_exponent + scale_exponent + first_exponent + joined_exponent
+    return (-joined if energy < 0 else joined), LAYER_SHIFT - exponent
 
 
 def axis_deltas(value, gain):
-    """Max-log metric differences of the sign and magnitude bits, Q.10 symbol units."""
+    """Max-log metric differences of the sign and magnitude bits in Q.10, before a factor of 4."""
     unit = rnd(gain, 4)
     threshold = rnd(gain, 3)
     if value > threshold:
-        sign_delta = -8 * rnd(gain * (value - unit), FACTOR_FRAC)
+        sign_delta = 2 * (unit - value)
     elif value < -threshold:
-        sign_delta = -8 * rnd(gain * (value + unit), FACTOR_FRAC)
+        sign_delta = -2 * (value + unit)
     else:
-        sign_delta = -4 * rnd(gain * value, FACTOR_FRAC)
-    magnitude_delta = 4 * rnd(gain * (abs(value) - threshold), FACTOR_FRAC)
+        sign_delta = -value
+    magnitude_delta = abs(value) - threshold
     return sign_delta, magnitude_delta
 
 
@@ -348,11 +377,11 @@ def llr_generate(entries, terms, minima, best, enum_layer, scale):
     symbol = candidate_symbol(best)
     for m, layer in enumerate(hard_layers(enum_layer)):
         est = hard_estimate(terms[m], symbol)
-        energy = entries[layer]
+        mantissa, shift = layer_factor(terms[m]["gain"], entries[layer], scale)
         for axis in range(2):
             sign_delta, magnitude_delta = axis_deltas(est[axis], terms[m]["gain"])
-            llrs[layer][axis] = scale_llr(sat(rnd(sign_delta * energy, SOLVE_FRAC), DELTA_W), scale)
-            llrs[layer][axis + 2] = scale_llr(sat(rnd(magnitude_delta * energy, SOLVE_FRAC), DELTA_W), scale)
+            llrs[layer][axis] = scale_product(sign_delta, mantissa, shift)
+            llrs[layer][axis + 2] = scale_product(magnitude_delta, mantissa, shift)
     return llrs
 
 

@@ -22,74 +22,168 @@ module mdet_llr_gen #(
 );
 
   // SCHEDULE
-  // The hard-layer estimate is linear in the best symbol, so gain * estimate is built from
-  // the products gain * f, gain * c, gain * unit and gain * threshold. These are formed for
-  // the oldest queued RE before its minima arrive, by PRE_UNITS multipliers over PRE_CYCLES
-  // cycles. Job n = 6 m + k (hard layer m, k = f_re f_im c_re c_im unit threshold) runs on
-  // unit n / PRE_CYCLES in precompute cycle n % PRE_CYCLES.
-  //
-  //   LANES  SLOT  PRE_UNITS  PRE_CYCLES
-  //     1     16       2          9
-  //     2      8       3          6
-  //     4      4       6          3
-  //
-  // Cycles after min_valid (c0), for every LANES:
-  //   c0  gain * estimate of the six hard axes, minima differences
-  //   c1  sign and magnitude deltas of the six hard axes
-  //   c2  energy units e = 0..3 on hard layer 0, scale units on the enumerated bits
-  //   c3  energy units on hard layer 1, scale units on hard layer 0
-  //   c4  energy units on hard layer 2, scale units on hard layer 1
-  //   c5  scale units on hard layer 2, output register loaded
-  // Unit e serves LLR bit e: I sign, Q sign, I magnitude, Q magnitude. A unit is busy for at
-  // most four consecutive cycles per RE, which matches the shortest slot (LANES 4).
-  //
-  // The precompute for the next RE runs from c1, so min_valid must come at least
-  // PRE_CYCLES + 1 cycles after its own term_valid and SLOT cycles after the previous one.
+  // Each term forms its three layer factors on one pipelined unit in the six cycles after
+  // term_valid, so min_valid must come at least six cycles after its own term_valid. A term
+  // may arrive only while at most QUEUE_DEPTH - 1 terms wait for their minima.
+  // Cycles after min_valid (c0):
+  //   c1  estimates of the three hard layers, minima differences
+  //   c2  deltas of hard layer 0, operand of the enumerated layer
+  //   c3  deltas of hard layer 1, operand of hard layer 0, product of the enumerated layer
+  //   c4  deltas of hard layer 2, operand of hard layer 1, product of hard layer 0
+  //   c5  operand of hard layer 2, product of hard layer 1
+  //   c6  product of hard layer 2 into the output register
+  // Unit e serves LLR bit e of every layer.
 
-  localparam int QUEUE_DEPTH = 3;
-  localparam int PRE_UNITS   = LANES == 4 ? 6 : (LANES == 2 ? 3 : 2);
-  localparam int PRE_CYCLES  = 18 / PRE_UNITS;
-  localparam int PHASE_W     = $clog2(PRE_CYCLES);
-  localparam int TERM_W      = 31;
-  localparam int ESTIMATE_W  = 34;
-  localparam int DELTA_W     = 20;
-  localparam int METRIC_W    = 29;
+  localparam int QUEUE_DEPTH = LANES >= 4 ? 3 : 2;
+  localparam int ROW_W       = 26;
+  localparam int VALUE_W     = 19;
+  localparam int DELTA_W     = 22;
 
-  typedef logic signed [TERM_W-1:0] term_t;
-  typedef logic signed [ESTIMATE_W-1:0] estimate_t;
+  typedef logic [ROW_W-1:0] row_t;
+  typedef logic signed [VALUE_W-1:0] value_t;
   typedef logic signed [DELTA_W-1:0] delta_t;
-  typedef logic signed [METRIC_W-1:0] metric_t;
 
   function automatic logic [1:0] hard_layer(input int m, input logic [1:0] enumerated);
     return 2'(m) + (2'(m) >= enumerated ? 2'd1 : 2'd0);
+  endfunction
+
+  // ARITHMETIC
+  // Sums are written as carry-save levels and one final two-operand add, so the final add maps
+  // to the fast carry network and no chain of full-adder rows forms.
+  function automatic logic [2*ROW_W-1:0] compress_rows(input row_t rows [12], input int count);
+    row_t current [12];
+    row_t next [12];
+    int   size;
+    int   kept;
+    current = rows;
+    size = count;
+    while (size > 2) begin
+      kept = 0;
+      next = '{default: '0};
+      for (int i = 0; i + 2 < size; i += 3) begin
+        next[kept] = current[i] ^ current[i + 1] ^ current[i + 2];
+        next[kept + 1] = ((current[i] & current[i + 1]) | (current[i] & current[i + 2])
+                          | (current[i + 1] & current[i + 2])) << 1;
+        kept += 2;
+      end
+      for (int i = size - size % 3; i < size; i++) begin
+        next[kept] = current[i];
+        kept++;
+      end
+      current = next;
+      size = kept;
+    end
+    return {current[1], current[0]};
+  endfunction
+
+  function automatic row_t add_rows(input row_t rows [12], input int count);
+    logic [2*ROW_W-1:0] pair;
+    pair = compress_rows(rows, count);
+    return pair[ROW_W +: ROW_W] + pair[0 +: ROW_W];
+  endfunction
+
+  // Radix-4 Booth digits of a signed x of 2 * digits bits: negate, once and twice per digit
+  function automatic logic [17:0] booth_code(input logic [11:0] x, input int digits);
+    logic [12:0] extended;
+    logic [2:0]  window;
+    logic [17:0] code;
+    code = '0;
+    extended = {x, 1'b0};
+    for (int i = 0; i < digits; i++) begin
+      window = extended[2 * i +: 3];
+      code[3 * i] = window[2];
+      code[3 * i + 1] = window[0] ^ window[1];
+      code[3 * i + 2] = window == 3'b011 || window == 3'b100;
+    end
+    return code;
+  endfunction
+
+  // x * y + addend from the Booth digits of x, for signed y of width bits. Each row keeps its
+  // inverted sign bit in place of the sign extension, and the constant restores it.
+  function automatic row_t multiply_code(input logic [17:0] code, input logic [11:0] y, input int digits,
+                                         input int width, input row_t addend);
+    row_t        rows [12];
+    row_t        correction;
+    row_t        negative;
+    logic [12:0] magnitude;
+    logic [12:0] row;
+    row_t        kept;
+    rows = '{default: '0};
+    correction = '0;
+    negative = '0;
+    for (int i = 0; i < digits; i++) begin
+      if (code[3 * i + 1])
+        magnitude = {y[11], y};
+      else if (code[3 * i + 2])
+        magnitude = {y, 1'b0};
+      else
+        magnitude = '0;
+      row = magnitude ^ {13{code[3 * i]}};
+      kept = row_t'(row) & ((row_t'(1) << width) - row_t'(1));
+      kept[width] = !row[width];
+      rows[i] = kept << (2 * i);
+      negative[2 * i] = code[3 * i];
+      correction = correction - (row_t'(1) << (width + 2 * i));
+    end
+    rows[digits] = correction | negative;
+    rows[digits + 1] = addend;
+    return add_rows(rows, digits + 2);
+  endfunction
+
+  function automatic row_t multiply(input logic [11:0] x, input logic [11:0] y, input int digits,
+                                    input int width, input row_t addend);
+    return multiply_code(booth_code(x, digits), y, digits, width, addend);
+  endfunction
+
+  // Ten significant bits: mantissa rnd(x, n - 10) of at most 2^10 and exponent n - 10, for n
+  // the bit length of x
+  function automatic logic [16:0] normalize(input logic [17:0] x);
+    logic [4:0]  length;
+    logic [10:0] top;
+    length = '0;
+    for (int i = 0; i < 18; i++) begin
+      if (x[i])
+        length = 5'(i + 1);
+    end
+    top = 11'({x, 11'b0} >> length);
+    return {6'(length) - 6'd10, 11'((12'(top) + 12'd1) >> 1)};
+  endfunction
+
+  // The same for a product of two mantissas, which is 0 or at least 2^18
+  function automatic logic [12:0] renormalize(input logic [20:0] x);
+    logic [1:0]  length;
+    logic [10:0] top;
+    length = x[20] ? 2'd2 : (x[19] ? 2'd1 : 2'd0);
+    top = 11'(x >> (5'd8 + 5'(length)));
+    return {length, 11'((12'(top) + 12'd1) >> 1)};
   endfunction
 
   // TERM QUEUE
   logic [95:0]       queue_f [QUEUE_DEPTH];
   logic [95:0]       queue_c [QUEUE_DEPTH];
   logic [44:0]       queue_gain [QUEUE_DEPTH];
-  logic [53:0]       queue_energy [QUEUE_DEPTH];
+  logic [10:0]       queue_scale [QUEUE_DEPTH];
+  logic [4:0]        queue_scale_shift [QUEUE_DEPTH];
   logic [1:0]        queue_enum [QUEUE_DEPTH];
-  logic [15:0]       queue_scale [QUEUE_DEPTH];
   logic [META_W-1:0] queue_meta [QUEUE_DEPTH];
+  logic [11:0]       queue_mantissa [QUEUE_DEPTH][3];
+  logic [5:0]        queue_shift [QUEUE_DEPTH][3];   // operand rounding shift + 11
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
-  logic [1:0]        count;
+  logic [1:0]        last_pointer;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      last_pointer <= '0;
     end else begin
       if (term_valid)
         write_pointer <= write_pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
-      if (min_valid)
+      if (min_valid) begin
         read_pointer <= read_pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
-      if (term_valid && !min_valid)
-        count <= count + 2'd1;
-      else if (min_valid && !term_valid)
-        count <= count - 2'd1;
+        last_pointer <= read_pointer;
+      end
     end
   end
 
@@ -98,293 +192,372 @@ module mdet_llr_gen #(
       queue_f[write_pointer] <= filter_f;
       queue_c[write_pointer] <= filter_c;
       queue_gain[write_pointer] <= gains;
-      for (int m = 0; m < 3; m++)
-        queue_energy[write_pointer][18 * m +: 18] <= gram_diag[18 * hard_layer(m, enum_layer) +: 18];
       queue_enum[write_pointer] <= enum_layer;
-      queue_scale[write_pointer] <= llr_scale;
       queue_meta[write_pointer] <= term_meta;
     end
   end
 
-  // PRECOMPUTE CONTROL
-  logic                 prep_busy;
-  logic                 prep_done;
-  logic                 prep_run;
-  logic [PHASE_W-1:0]   prep_step;
-  logic [PHASE_W-1:0]   prep_phase;
-
-  assign prep_run = prep_busy || (!prep_done && count != 2'd0);
-  assign prep_phase = prep_busy ? prep_step : '0;
+  // LAYER FACTORS
+  // gain * |G_kk| * LLR_SCALE from normalized factors, one hard layer per cycle: gain and energy
+  // normalized, their product, normalized and times the scale, normalized again.
+  logic [44:0] prep_gain;
+  logic [53:0] prep_energy;
+  logic [15:0] prep_scale;
+  logic [1:0]  prep_slot;
+  logic [2:0]  prep_layer;        // one-hot, hard layer in the first cycle
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      prep_busy <= 1'b0;
-      prep_done <= 1'b0;
-      prep_step <= '0;
-    end else if (min_valid) begin
-      prep_busy <= 1'b0;
-      prep_done <= 1'b0;
-    end else if (prep_run) begin
-      if (prep_phase == PHASE_W'(PRE_CYCLES - 1)) begin
-        prep_busy <= 1'b0;
-        prep_done <= 1'b1;
-      end else begin
-        prep_busy <= 1'b1;
-        prep_step <= prep_phase + PHASE_W'(1);
+    if (reset)
+      prep_layer <= '0;
+    else
+      prep_layer <= {prep_layer[1:0], term_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_valid) begin
+      prep_gain <= gains;
+      for (int m = 0; m < 3; m++)
+        prep_energy[18 * m +: 18] <= gram_diag[18 * hard_layer(m, enum_layer) +: 18];
+      prep_scale <= llr_scale;
+      prep_slot <= write_pointer;
+    end
+  end
+
+  logic [14:0] select_gain;
+  logic [17:0] select_energy;
+  logic [16:0] gain_normal;
+  logic [16:0] energy_normal;
+  logic [16:0] scale_normal;
+
+  always_comb begin
+    select_gain = '0;
+    select_energy = '0;
+    for (int m = 0; m < 3; m++) begin
+      if (prep_layer[m]) begin
+        select_gain = prep_gain[15 * m +: 15];
+        select_energy = prep_energy[18 * m +: 18];
       end
     end
+    gain_normal = normalize(18'(select_gain));
+    energy_normal = normalize(select_energy[17] ? 18'(-select_energy) : select_energy);
+    scale_normal = normalize(18'(prep_scale));
   end
 
-  // PRECOMPUTE PRODUCTS
-  logic [95:0] head_f;
-  logic [95:0] head_c;
-  logic [44:0] head_gain;
-  term_t       pre_product [PRE_UNITS];
+  // The scale mantissa stays until the next term's first cycle, after this term's last product.
+  // The enumerated layer's operand shift is 16 - e - 14 + 11.
+  logic [10:0] term_scale;
 
-  assign head_f = queue_f[read_pointer];
-  assign head_c = queue_c[read_pointer];
-  assign head_gain = queue_gain[read_pointer];
-
-  for (genvar u = 0; u < PRE_UNITS; u++) begin : g_pre_unit
-    int                 job;
-    int                 m;
-    logic [14:0]        gain;
-    logic signed [15:0] value;
-
-    always_comb begin
-      job = u * PRE_CYCLES + int'(prep_phase);
-      m = job / 6;
-      gain = head_gain[15 * m +: 15];
-      case (job % 6)
-        0:       value = head_f[32 * m +: 16];
-        1:       value = head_f[32 * m + 16 +: 16];
-        2:       value = head_c[32 * m +: 16];
-        3:       value = head_c[32 * m + 16 +: 16];
-        4:       value = 16'((17'(gain) + 17'd8) >> 4);
-        default: value = 16'((17'(gain) + 17'd4) >> 3);
-      endcase
-      pre_product[u] = $signed({1'b0, gain}) * value;
+  always_ff @(posedge clk) begin
+    if (prep_layer[0]) begin
+      term_scale <= scale_normal[10:0];
+      queue_scale[prep_slot] <= scale_normal[10:0];
+      queue_scale_shift[prep_slot] <= 5'(6'd13 - scale_normal[16:11]);
     end
   end
 
-  term_t       gain_f_re [3];
-  term_t       gain_f_im [3];
-  term_t       gain_c_re [3];
-  term_t       gain_c_im [3];
-  logic [25:0] gain_unit [3];
-  logic [26:0] gain_threshold [3];
+  logic [2:0]        factor_layer [1:3];
+  logic [1:0]        factor_slot [1:3];
+  logic              factor_negative [1:3];
+  logic signed [7:0] factor_exponent [1:3];
+  logic [10:0]       gain_mantissa;
+  logic [10:0]       energy_mantissa;
+  logic [20:0]       pair;
+  logic [12:0]       pair_normal;
+  logic [20:0]       joined;
+  logic [12:0]       joined_normal;
+  logic signed [7:0] exponent;
+  logic signed [7:0] operand_shift;
 
-  for (genvar m = 0; m < 3; m++) begin : g_pre_store
-    localparam int JOB = 6 * m;
+  always_ff @(posedge clk) begin
+    if (reset)
+      factor_layer <= '{default: '0};
+    else
+      factor_layer <= '{prep_layer, factor_layer[1], factor_layer[2]};
+  end
 
-    always_ff @(posedge clk) begin
-      if (prep_run) begin
-        if (prep_phase == PHASE_W'((JOB + 0) % PRE_CYCLES))
-          gain_f_re[m] <= pre_product[(JOB + 0) / PRE_CYCLES];
-        if (prep_phase == PHASE_W'((JOB + 1) % PRE_CYCLES))
-          gain_f_im[m] <= pre_product[(JOB + 1) / PRE_CYCLES];
-        if (prep_phase == PHASE_W'((JOB + 2) % PRE_CYCLES))
-          gain_c_re[m] <= pre_product[(JOB + 2) / PRE_CYCLES];
-        if (prep_phase == PHASE_W'((JOB + 3) % PRE_CYCLES))
-          gain_c_im[m] <= pre_product[(JOB + 3) / PRE_CYCLES];
-        if (prep_phase == PHASE_W'((JOB + 4) % PRE_CYCLES))
-          gain_unit[m] <= pre_product[(JOB + 4) / PRE_CYCLES][25:0];
-        if (prep_phase == PHASE_W'((JOB + 5) % PRE_CYCLES))
-          gain_threshold[m] <= pre_product[(JOB + 5) / PRE_CYCLES][26:0];
+  always_ff @(posedge clk) begin
+    factor_slot <= '{prep_slot, factor_slot[1], factor_slot[2]};
+    factor_negative <= '{select_energy[17], factor_negative[1], factor_negative[2]};
+    factor_exponent[1] <= 8'(signed'(gain_normal[16:11])) + 8'(signed'(energy_normal[16:11]))
+                          + 8'(signed'(scale_normal[16:11]));
+    factor_exponent[2] <= factor_exponent[1];
+    factor_exponent[3] <= factor_exponent[2] + 8'sd9 + 8'(pair_normal[12:11]);
+    gain_mantissa <= gain_normal[10:0];
+    energy_mantissa <= energy_normal[10:0];
+    pair <= 21'(multiply(12'(gain_mantissa), 12'(energy_mantissa), 6, 12, '0));
+    joined <= 21'(multiply(12'(pair_normal[10:0]), 12'(term_scale), 6, 12, '0));
+  end
+
+  // The operand shift s = 38 - e - 14 is kept at -11 to 22, plus 11: from 22 on every 22-bit
+  // delta rounds to 0, and from -11 down every nonzero one saturates the operand.
+  assign pair_normal = renormalize(pair);
+  assign joined_normal = renormalize(joined);
+  assign exponent = factor_exponent[3] + 8'sd9 + 8'(joined_normal[12:11]);
+  assign operand_shift = 8'sd35 - exponent;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 3; m++) begin
+      if (factor_layer[3][m]) begin
+        queue_mantissa[factor_slot[3]][m] <= factor_negative[3] ? -12'(joined_normal[10:0]) : 12'(joined_normal[10:0]);
+        if (operand_shift < 0)
+          queue_shift[factor_slot[3]][m] <= '0;
+        else if (operand_shift > 8'sd33)
+          queue_shift[factor_slot[3]][m] <= 6'd33;
+        else
+          queue_shift[factor_slot[3]][m] <= 6'(operand_shift);
       end
     end
   end
 
   // STAGE VALIDS
-  logic [5:1] stage_valid;
+  // Local copies of the stage valids load the wide register groups.
+  logic [6:1] stage_valid;
+  logic       load_estimate;
+  logic       load_operand;
+  logic       shift_factor;
+  logic [3:0] store_layer;        // layer in the product stage, enumerated first
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= '0;
+      load_estimate <= 1'b0;
+      load_operand <= 1'b0;
+      shift_factor <= 1'b0;
+      store_layer <= '0;
       out_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[4:1], min_valid};
-      out_valid <= stage_valid[5];
+      stage_valid <= {stage_valid[5:1], min_valid};
+      load_estimate <= min_valid;
+      load_operand <= min_valid;
+      shift_factor <= stage_valid[1] || stage_valid[2] || stage_valid[3];
+      store_layer <= stage_valid[5:2];
+      out_valid <= stage_valid[6];
     end
   end
 
-  // C0: GAIN TIMES ESTIMATE
-  logic signed [2:0] symbol_re;
-  logic signed [2:0] symbol_im;
-  estimate_t         estimate [3][2];
-  metric_t           difference [4];
-  logic [17:0]       energy [3];
-  logic [15:0]       scale_early;
-  logic [1:0]        enum_early;
-  logic [META_W-1:0] meta_early;
-
-  always_comb begin
-    symbol_re = best[0] ? (best[2] ? -3'sd3 : -3'sd1) : (best[2] ? 3'sd3 : 3'sd1);
-    symbol_im = best[1] ? (best[3] ? -3'sd3 : -3'sd1) : (best[3] ? 3'sd3 : 3'sd1);
-  end
+  // C0: BEST AND MINIMA
+  logic [3:0]   best_held [3];     // one copy per hard layer
+  logic [223:0] minima_held;
 
   always_ff @(posedge clk) begin
-    if (min_valid) begin
-      for (int m = 0; m < 3; m++) begin
-        estimate[m][0] <= gain_f_re[m] - gain_c_re[m] * symbol_re + gain_c_im[m] * symbol_im;
-        estimate[m][1] <= gain_f_im[m] - gain_c_re[m] * symbol_im - gain_c_im[m] * symbol_re;
-        energy[m] <= queue_energy[read_pointer][18 * m +: 18];
-      end
-      for (int j = 0; j < 4; j++)
-        difference[j] <= $signed(minima[56 * j +: 28]) - $signed(minima[56 * j + 28 +: 28]);
-      scale_early <= queue_scale[read_pointer];
-      enum_early <= queue_enum[read_pointer];
-      meta_early <= queue_meta[read_pointer];
-    end
+    for (int m = 0; m < 3; m++)
+      best_held[m] <= best;
+    minima_held <= minima;
   end
 
-  // C1: AXIS DELTAS
-  // The sign delta is kept negated, -rnd(x, 14) = (8191 - x) >> 14, so the energy unit
-  // multiplies it directly. Its factor of 8 or 4 becomes a rounding shift of 7 or 8.
-  delta_t      sign_delta [3][2];
-  delta_t      magnitude_delta [3][2];
-  logic        sign_outer [3][2];
-  logic [15:0] scale;
-  logic [1:0]  enum_late;
+  // C1: ESTIMATES AND DIFFERENCES
+  logic [95:0]       last_f;
+  logic [95:0]       last_c;
+  logic [44:0]       last_gain;
+  value_t            estimate_sum [3][2];     // carry-save estimate, added in the delta stage
+  value_t            estimate_carry [3][2];
+  logic [11:0]       unit [3];
+  logic [12:0]       threshold [3];
+  logic [11:0]       mantissa [4];
+  logic [5:0]        shift [4];
+  logic [1:0]        enum_late;
   logic [META_W-1:0] meta_late;
 
-  for (genvar m = 0; m < 3; m++) begin : g_delta
-    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-      logic signed [ESTIMATE_W:0] value;
-      logic signed [ESTIMATE_W:0] unit;
-      logic signed [ESTIMATE_W:0] threshold;
-      logic signed [ESTIMATE_W:0] offset;
-      logic signed [ESTIMATE_W:0] negated;
-      logic signed [ESTIMATE_W:0] excess;
-      logic                       above;
-      logic                       below;
+  assign last_f = queue_f[last_pointer];
+  assign last_c = queue_c[last_pointer];
+  assign last_gain = queue_gain[last_pointer];
 
-      always_comb begin
-        value = estimate[m][axis];
-        unit = $signed({1'b0, gain_unit[m]});
-        threshold = $signed({1'b0, gain_threshold[m]});
-        above = value > threshold;
-        below = value < -threshold;
-        offset = above ? unit : (below ? -unit : '0);
-        negated = 35'sd8191 + offset - value;
-        excess = (value < 0 ? -value : value) - threshold + 35'sd8192;
-      end
+  // est_re = f_re - c_re x_re + c_im x_im, est_im = f_im - c_re x_im - c_im x_re; a level of
+  // -1 or -3 has sign bit 1 and 3 magnitude bit 1, bits 0 to 3 of the best index carry I sign,
+  // Q sign, I magnitude and Q magnitude.
+  function automatic row_t level_row(input logic [15:0] term, input logic negate, input logic twice);
+    row_t base;
+    base = twice ? row_t'(signed'({term, 1'b0})) : row_t'(signed'(term));
+    return negate ? ~base : base;
+  endfunction
 
-      always_ff @(posedge clk) begin
-        if (stage_valid[1]) begin
-          sign_delta[m][axis] <= negated[14 +: DELTA_W];
-          sign_outer[m][axis] <= above || below;
-          magnitude_delta[m][axis] <= excess[14 +: DELTA_W];
-        end
+  for (genvar m = 0; m < 3; m++) begin : g_estimate
+    localparam int NEXT = m < 2 ? m + 1 : m;
+
+    logic [15:0] f_re;
+    logic [15:0] f_im;
+    logic [15:0] c_re;
+    logic [15:0] c_im;
+    row_t        rows_re [12];
+    row_t        rows_im [12];
+
+    assign f_re = last_f[32 * m +: 16];
+    assign f_im = last_f[32 * m + 16 +: 16];
+    assign c_re = last_c[32 * m +: 16];
+    assign c_im = last_c[32 * m + 16 +: 16];
+
+    // Negated rows are inverted, and the ones that complete them sit in the constant row
+    always_comb begin
+      rows_re = '{default: '0};
+      rows_re[0] = row_t'(signed'(f_re));
+      rows_re[1] = level_row(c_re, !best_held[m][0], 1'b0);
+      rows_re[2] = best_held[m][2] ? level_row(c_re, !best_held[m][0], 1'b1) : '0;
+      rows_re[3] = level_row(c_im, best_held[m][1], 1'b0);
+      rows_re[4] = best_held[m][3] ? level_row(c_im, best_held[m][1], 1'b1) : '0;
+      rows_re[5] = row_t'(3'(!best_held[m][0]) + 3'(!best_held[m][0] && best_held[m][2])
+                          + 3'(best_held[m][1]) + 3'(best_held[m][1] && best_held[m][3]));
+      rows_im = '{default: '0};
+      rows_im[0] = row_t'(signed'(f_im));
+      rows_im[1] = level_row(c_re, !best_held[m][1], 1'b0);
+      rows_im[2] = best_held[m][3] ? level_row(c_re, !best_held[m][1], 1'b1) : '0;
+      rows_im[3] = level_row(c_im, !best_held[m][0], 1'b0);
+      rows_im[4] = best_held[m][2] ? level_row(c_im, !best_held[m][0], 1'b1) : '0;
+      rows_im[5] = row_t'(3'(!best_held[m][1]) + 3'(!best_held[m][1] && best_held[m][3])
+                          + 3'(!best_held[m][0]) + 3'(!best_held[m][0] && best_held[m][2]));
+    end
+
+    logic [14:0] gain;
+
+    assign gain = last_gain[15 * m +: 15];
+
+    logic [2*ROW_W-1:0] pair_re;
+    logic [2*ROW_W-1:0] pair_im;
+
+    assign pair_re = compress_rows(rows_re, 6);
+    assign pair_im = compress_rows(rows_im, 6);
+
+    always_ff @(posedge clk) begin
+      if (load_estimate) begin
+        estimate_sum[m][0] <= VALUE_W'(pair_re[0 +: ROW_W]);
+        estimate_carry[m][0] <= VALUE_W'(pair_re[ROW_W +: ROW_W]);
+        estimate_sum[m][1] <= VALUE_W'(pair_im[0 +: ROW_W]);
+        estimate_carry[m][1] <= VALUE_W'(pair_im[ROW_W +: ROW_W]);
+        unit[m] <= 12'((16'(gain) + 16'd8) >> 4);
+        threshold[m] <= 13'((16'(gain) + 16'd4) >> 3);
+      end else begin
+        estimate_sum[m] <= estimate_sum[NEXT];
+        estimate_carry[m] <= estimate_carry[NEXT];
+        unit[m] <= unit[NEXT];
+        threshold[m] <= threshold[NEXT];
       end
     end
   end
 
+  // Factors in order of use: the enumerated layer's scale, then hard layers 0 to 2
   always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      scale <= scale_early;
-      enum_late <= enum_early;
-      meta_late <= meta_early;
+    if (load_estimate) begin
+      mantissa[0] <= 12'(queue_scale[last_pointer]);
+      shift[0] <= 6'(queue_scale_shift[last_pointer]);
+      for (int m = 0; m < 3; m++) begin
+        mantissa[m + 1] <= queue_mantissa[last_pointer][m];
+        shift[m + 1] <= queue_shift[last_pointer][m];
+      end
+      enum_late <= queue_enum[last_pointer];
+      meta_late <= queue_meta[last_pointer];
+    end else if (shift_factor) begin
+      for (int k = 0; k < 3; k++) begin
+        mantissa[k] <= mantissa[k + 1];
+        shift[k] <= shift[k + 1];
+      end
     end
   end
 
-  // C2 TO C5: ENERGY AND SCALE UNITS
-  logic [95:0] unit_held;      // unit e, layer l at [24e + 6l +: 6]
-  logic [5:0]  unit_value [4];
+  // C2 TO C4: AXIS DELTAS
+  // Sign: 2 (u - v) above the threshold, -2 (v + u) below it, -v between. Magnitude: |v| - thr.
+  delta_t delta [4];
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_delta
+    logic signed [20:0] value;
+    logic signed [20:0] level;
+    logic signed [20:0] excess;
+    logic signed [20:0] toward;
+    logic               negative;
+    logic               outer;
+
+    always_comb begin
+      value = 21'(value_t'(estimate_sum[0][axis] + estimate_carry[0][axis]));
+      negative = value < 0;
+      excess = (negative ? -value : value) - 21'(threshold[0]);
+      outer = (negative ? -value : value) > 21'(threshold[0]);
+      level = negative ? -21'(unit[0]) : 21'(unit[0]);
+      toward = level - value;
+      delta[axis] = outer ? DELTA_W'(toward) <<< 1 : DELTA_W'(-value);
+      delta[axis + 2] = DELTA_W'(excess);
+    end
+  end
+
+  // C2 TO C6: OPERANDS AND PRODUCTS
+  // A delta is the minima difference saturated to 22 bits in c1, which changes no LLR since any
+  // nonzero scale then saturates it too, or a hard-layer delta in c2 to c4. Its operand is
+  // rnd(delta, s) saturated to 12 bits, and the LLR rnd(operand * mantissa, 14) saturated.
+  delta_t            operand [4];
+  logic signed [11:0] scaled [4];
+  logic [17:0]       mantissa_code;   // Booth digits of the mantissa, ahead of the product
+  logic [5:0]        rounded [4];
+
+  always_ff @(posedge clk)
+    mantissa_code <= booth_code(mantissa[0], 6);
 
   for (genvar e = 0; e < 4; e++) begin : g_unit
-    localparam int AXIS = e % 2;
-    delta_t             energy_operand;
-    logic signed [17:0] energy_value;
-    logic               outer;
-    logic signed [37:0] energy_product;
-    logic signed [30:0] energy_shifted;
-    metric_t            weighted;
-    metric_t            scale_operand;
-    logic signed [31:0] scale_product;
-    logic signed [7:0]  scale_shifted;
-    logic [28:15]       operand_wide;
-    logic [28:15]       scale_wide;
-    logic               scale_large;
-    logic [5:0]         value;
+    logic signed [28:0] difference;
+    delta_t             limited;
 
     always_comb begin
-      if (stage_valid[2]) begin
-        energy_operand = e < 2 ? sign_delta[0][AXIS] : magnitude_delta[0][AXIS];
-        energy_value = energy[0];
-        outer = e < 2 && sign_outer[0][AXIS];
-      end else if (stage_valid[3]) begin
-        energy_operand = e < 2 ? sign_delta[1][AXIS] : magnitude_delta[1][AXIS];
-        energy_value = energy[1];
-        outer = e < 2 && sign_outer[1][AXIS];
-      end else begin
-        energy_operand = e < 2 ? sign_delta[2][AXIS] : magnitude_delta[2][AXIS];
-        energy_value = energy[2];
-        outer = e < 2 && sign_outer[2][AXIS];
-      end
-      energy_product = energy_operand * energy_value + (outer ? 38'sd64 : 38'sd128);
-      energy_shifted = outer ? $signed(energy_product[37:7]) : 31'($signed(energy_product[37:8]));
-      if (energy_shifted > 31'sd268435455)
-        energy_shifted = 31'sd268435455;
-      else if (energy_shifted < -31'sd268435456)
-        energy_shifted = -31'sd268435456;
+      difference = 29'($signed(minima_held[56 * e +: 28])) - 29'($signed(minima_held[56 * e + 28 +: 28]));
+      if (difference > 29'sd2097151)
+        limited = 22'sd2097151;
+      else if (difference < -29'sd2097152)
+        limited = 22'h200000;
+      else
+        limited = DELTA_W'(difference);
+    end
+
+    always_ff @(posedge clk)
+      operand[e] <= load_operand ? limited : delta[e];
+
+    // halves = floor(delta / 2^(s - 1)), operand = (halves + 1) / 2
+    logic signed [33:0] halves;
+    logic               wide;
+    logic signed [13:0] narrow;
+
+    always_comb begin
+      halves = $signed({operand[e], 12'b0}) >>> shift[0];
+      wide = halves[33:13] != {21{halves[33]}};
+      narrow = halves[13:0];
     end
 
     always_ff @(posedge clk) begin
-      if (stage_valid[2] || stage_valid[3] || stage_valid[4])
-        weighted <= energy_shifted[METRIC_W-1:0];
+      if (wide)
+        scaled[e] <= halves[33] ? 12'h800 : 12'h7FF;
+      else if (narrow > 14'sd4094)
+        scaled[e] <= 12'h7FF;
+      else if (narrow < -14'sd4097)
+        scaled[e] <= 12'h800;
+      else
+        scaled[e] <= 12'((15'(narrow) + 15'd1) >> 1);
     end
 
-    // Scale product kept to its low 32 bits. When the operand needs n signed bits and
-    // the scale m bits with n + m >= 31, the product is at least 2^29 in magnitude and the
-    // result saturates by the operand's sign; otherwise it is below 2^30 and fits.
-    assign scale_operand = stage_valid[2] ? difference[e] : weighted;
-
-    for (genvar k = 15; k <= 28; k++) begin : g_width
-      assign operand_wide[k] = scale_operand[28:k-1] != {(30 - k){scale_operand[28]}};
-      assign scale_wide[k] = scale[15:30-k] != '0;
-    end
+    logic signed [11:0] product;
 
     always_comb begin
-      scale_large = |(operand_wide & scale_wide);
-      scale_product = scale_operand * $signed({1'b0, scale}) + 32'sd8388608;
-      scale_shifted = scale_product[31:24];
-      if (scale_large)
-        value = scale_operand[28] ? 6'h20 : 6'd31;
-      else if (scale_shifted > 8'sd31)
-        value = 6'd31;
-      else if (scale_shifted < -8'sd32)
-        value = 6'h20;
+      product = 12'(multiply_code(mantissa_code, scaled[e], 6, 12, row_t'(8192)) >> 14);
+      if (product > 12'sd31)
+        rounded[e] = 6'd31;
+      else if (product < -12'sd32)
+        rounded[e] = 6'h20;
       else
-        value = scale_shifted[5:0];
-      unit_value[e] = value;
+        rounded[e] = product[5:0];
     end
 
-    logic [23:0] held;
-
+    // The FIFO takes the word at out_valid only, so each layer lands in the output as it is rounded
     always_ff @(posedge clk) begin
       for (int l = 0; l < 4; l++) begin
-        if ((stage_valid[2] && enum_late == 2'(l))
-            || (stage_valid[3] && hard_layer(0, enum_late) == 2'(l))
-            || (stage_valid[4] && hard_layer(1, enum_late) == 2'(l)))
-          held[6 * l +: 6] <= value;
+        if ((store_layer[0] && enum_late == 2'(l))
+            || (store_layer[1] && hard_layer(0, enum_late) == 2'(l))
+            || (store_layer[2] && hard_layer(1, enum_late) == 2'(l))
+            || (store_layer[3] && hard_layer(2, enum_output) == 2'(l)))
+          llr[6 * (4 * l + e) +: 6] <= rounded[e];
       end
     end
-
-    assign unit_held[24 * e +: 24] = held;
   end
 
   // OUTPUT
+  // The next RE reloads enum_late and meta_late in c5 at LANES 4, so the output keeps its own.
+  logic [1:0] enum_output;
+
   always_ff @(posedge clk) begin
-    if (stage_valid[5]) begin
-      for (int l = 0; l < 4; l++) begin
-        for (int e = 0; e < 4; e++) begin
-          if (2'(l) == hard_layer(2, enum_late))
-            llr[6 * (4 * l + e) +: 6] <= unit_value[e];
-          else
-            llr[6 * (4 * l + e) +: 6] <= unit_held[24 * e + 6 * l +: 6];
-        end
-      end
+    if (stage_valid[3]) begin
+      enum_output <= enum_late;
       out_meta <= meta_late;
     end
   end
