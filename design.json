@@ -66,7 +66,10 @@
       "+test=settings",
       "+test=review",
       "+test=banks",
-      "+test=commits"
+      "+test=commits",
+      "+test=status",
+      "+test=resend",
+      "+test=gram_wait"
     ]
   },
   "spec": "doc/spec.rst",

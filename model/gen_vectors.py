@@ -120,8 +120,6 @@ class Case:
         self.waited = {}
         self.gram = [None] * SUBCARRIERS
         self.gram_position = [None] * SUBCARRIERS
-        self.gram_before = [None] * SUBCARRIERS
-        self.gram_line = [None] * SUBCARRIERS
         self.gaps = {}
         self.ready_percent = 100
         self.prior_memory = [None] * PRIOR_ENTRIES
@@ -214,8 +212,8 @@ class Case:
             self.replay[key] = (receive(self.rng, channel, bits, noise_sigma), bits)
         return self.replay[key]
 
-    def sample(self, re, pass_number, bank, samples=None, noise_sigma=80.0, paired=False, early=False):
-        """Queues a sample. An early one takes the slot right after the RE that computes its subcarrier's Gram."""
+    def sample(self, re, pass_number, bank, samples=None, noise_sigma=80.0, paired=False):
+        """Queues a sample. The block holds one that follows its subcarrier's Gram write too closely, so it reads the new Gram."""
         assert 0 <= re < 1792 and 0 <= pass_number < 16
         tag = (bank << 15) | (pass_number << 11) | re
         sc = re % SUBCARRIERS
@@ -249,23 +247,13 @@ class Case:
             self.expected = re + 1
         else:
             compute = False
-        assert not (early and compute), "an early RE computes no Gram"
         if compute:
-            self.gram_before[sc] = self.gram[sc]
             self.gram[sc] = model.gram(channel)
             self.gram_position[sc] = position
-            self.gram_line[sc] = len(self.lines)
             self.note(("gram", sc), None)
-        elif early:
-            # Both samples must take consecutive issue slots, so nothing may hold the second one back.
-            assert self.gram_position[sc] == position - 1 and self.gram_before[sc] is not None
-            assert not any(line.startswith("smp ") for line in self.lines[self.gram_line[sc] + 1:])
-            assert self.gaps.get("smp", (0, 0)) == (0, 0) and self.ready_percent == 100
         else:
             assert self.gram[sc] is not None, f"RE {re} reads a Gram that was never written"
-            if self.gram_position[sc] is not None:
-                assert position - self.gram_position[sc] >= GRAM_SETTLE, f"RE {re} reads a Gram still in flight"
-        entries = self.gram_before[sc] if early else self.gram[sc]
+        entries = self.gram[sc]
 
         # prior memory
         priors = [[0] * 4 for _ in range(4)]
@@ -720,7 +708,11 @@ def cfg_reset():
     case.read("noise_var")
     case.write(0x0020, 0xFFFFFFFF)
     case.read(0x0020, 0)
-    case.commit(settings(2, NOISE + 2, SCALE + 0x3))
+
+    # the core took the cut commit before the request fell, so software does not send it again
+    status_request(case, status_word((1, 1), 1, 2))
+    case.pending[1] = settings(3, NOISE, SCALE)
+    case.assigned += 1
     case.snapshot()
     pass_zero(case, 1, 48)
     iterated_pass(case, 1, 1, rng.sample(range(48), 24), lead=2)
@@ -758,7 +750,7 @@ def settings_switch():
         iterated_pass(case, bank, 1, rng.sample(range(56), 16), lead=3)
 
     # register port corners
-    for address in (0x0002, 0x0020, 0x0024, 0x0100, 0x8000, 0xFFFC):
+    for address in (0x0002, 0x0024, 0x0028, 0x0100, 0x8000, 0xFFFC):
         case.write(address, 0xFFFFFFFF)
         case.read(address, 0)
     case.write("enum_layer", 0xFFFFFFFF)
@@ -809,9 +801,9 @@ def review():
     case.commit(settings(0, 0, SCALE))
     pass_zero(case, 0, 40)
 
-    # Symbol 1 of subcarrier 39 follows its symbol 0 in the next slot, so it reads window 1's Gram.
-    # The later pass-1 RE of that subcarrier must still find the new Gram.
-    case.sample(167, 0, 0, early=True)
+    # Symbol 1 of subcarrier 39 follows its symbol 0 in the next slot and is held until the new Gram
+    # has landed. The later pass-1 RE of that subcarrier finds the same Gram.
+    case.sample(167, 0, 0)
     iterated_pass(case, 0, 1, rng.sample(range(39), 19) + [39], lead=2)
 
     # window 3: high SNR, noise variance 20 and the scale near 2^16 / 20, strong and weak layers
@@ -916,14 +908,164 @@ def commits():
     case.idle("smp", CUT_SHIFT)
     pass_zero(case, 1, 8)
 
-    # A register reset cuts the commit for window 2, which waits for window 0 to retire. The commit is
-    # repeated, so window 2 must run with these settings whether the core took the cut one or not.
+    # A register reset cuts the commit for window 2, which waits for window 0 to retire. The core has
+    # taken it, so the status shows a third set since the core reset and software sends it no more.
     case.commit(plan[3], poll=False)
     case.cfg_reset(after=case.position["cfg"], hold=CUT_HOLD, delay=CUT_DELAY)
-    case.commit(plan[3], poll=False)
+    case.pending[0] = dict(plan[3])
+    status_request(case, status_word((1, 1), 1, 3))
+    case.wait("smp", "cfg", case.position["cfg"])
     pass_zero(case, 0, 48)
     for name in ("enum_layer", "noise_var", "llr_scale"):
         case.read(name)
+    return case
+
+
+STATUS = 0x0020
+
+
+def status_word(full, reset_seen, sets):
+    return full[0] | full[1] << 1 | reset_seen << 2 | (sets & 0xFF) << 8
+
+
+def status_request(case, expected, clear=False):
+    """A COMMIT write with bit 0 clear, optionally clearing the core reset flag, then the status it returned."""
+    case.write("commit", 4 if clear else 0)
+    case.copies = [None, None, None]
+    case.poll()
+    case.read(STATUS, expected)
+
+
+def held_commit(case, chosen, bank):
+    """Sends a commit that waits for its bank's window to retire; the caller hands the set over later."""
+    kept = case.pending[bank]
+    case.commit(chosen, poll=False, bank=bank)
+    case.pending[bank] = kept
+    return dict(case.registers)
+
+
+def status():
+    case = Case("status", 10, 40000)
+    rng = case.rng
+    plan = [
+        settings(1, NOISE, SCALE),
+        settings(3, NOISE + 12, SCALE + 0x20),
+        settings(0, 60, 0x9000),
+        settings(2, 35, 0xB000),
+    ]
+    case.capability()
+    case.read(STATUS, 0)
+    status_request(case, status_word((0, 0), 1, 0), clear=True)
+    status_request(case, status_word((0, 0), 0, 0))
+    case.llr_ready(100)
+    for index in range(4):
+        case.load(channel_set(rng))
+
+    # Windows 0, 1 and 2 are committed before window 0's first sample. The commit for window 2 finds
+    # bank 0 full and waits for window 0 to retire instead of replacing its set.
+    case.commit(plan[0], bank=0)
+    case.commit(plan[1], bank=1)
+    status_request(case, status_word((1, 1), 0, 2))
+    third = held_commit(case, plan[2], 0)
+    case.wait("smp", "cfg", case.position["cfg"])
+    case.idle("smp", 40)
+
+    # window 0 ends its pass 0 at RE 99, and window 1's RE 0 is in order
+    pass_zero(case, 0, 100)
+    iterated_pass(case, 0, 1, rng.sample(range(100), 20), lead=3)
+    pass_zero(case, 1, 24)
+    case.poll()
+    case.pending[0] = third
+    status_request(case, status_word((1, 1), 0, 3))
+
+    # window 3's commit waits for window 1, which retires only after window 2 has started
+    fourth = held_commit(case, plan[3], 1)
+    pass_zero(case, 0, 24)
+    case.poll()
+    case.pending[1] = fourth
+    pass_zero(case, 1, 16)
+    case.snapshot()
+
+    # a core reset alone empties both sets and raises the flag until software clears it
+    case.mark_stable()
+    case.core_reset(case.position["smp"], hold=3)
+    case.wait("cfg", "ctl", case.position["ctl"])
+    status_request(case, status_word((0, 0), 1, 0), clear=True)
+    status_request(case, status_word((0, 0), 0, 0))
+    case.load(channel_set(rng))
+    case.commit(plan[1], bank=0)
+    pass_zero(case, 0, 16)
+    finish(case)
+    return case
+
+
+def resend():
+    case = Case("resend", 11, 40000)
+    rng = case.rng
+    plan = [
+        settings(2, NOISE, SCALE),
+        settings(0, NOISE + 8, SCALE + 0x10),
+        settings(3, 45, 0xA000),
+        settings(1, NOISE, 0x8000),
+        settings(2, 80, 0xC000),
+    ]
+    case.capability()
+    case.llr_ready(100)
+    for index in range(5):
+        case.load(channel_set(rng))
+    case.commit(plan[0], bank=0)
+    case.commit(plan[1], bank=1)
+    pass_zero(case, 0, 40)
+    pass_zero(case, 1, 8)
+
+    # A register reset cuts window 2's commit after the core has written the set. Window 2 starts
+    # before software asks, and the status shows three sets taken, so the commit is not sent again.
+    case.wait("cfg", "smp", case.position["smp"])
+    case.idle("cfg", 20)
+    case.commit(plan[2], poll=False, bank=0)
+    case.cfg_reset(after=case.position["cfg"], hold=CUT_HOLD, delay=CUT_SHIFT)
+    case.window_waits_commit = False
+    case.pending[0] = dict(plan[2])
+    pass_zero(case, 0, 24)
+    case.wait("cfg", "smp", case.position["smp"])
+    status_request(case, status_word((1, 0), 1, 3))
+    case.window_waits_commit = True
+    case.commit(plan[3], bank=1)
+
+    # Window 4's commit waits for window 2 and is cut before the core could take it. The status
+    # still shows four sets, so software sends it again.
+    case.commit(plan[4], poll=False, bank=0)
+    case.cfg_reset(after=case.position["cfg"], hold=CUT_HOLD)
+    status_request(case, status_word((1, 1), 1, 4))
+    fifth = held_commit(case, plan[4], 0)
+    case.wait("smp", "cfg", case.position["cfg"])
+    pass_zero(case, 1, 24)
+    case.poll()
+    case.pending[0] = fifth
+    pass_zero(case, 0, 24)
+    finish(case)
+    return case
+
+
+def gram_wait():
+    case = Case("gram_wait", 12, 40000)
+    rng = case.rng
+    start(case, settings(2, NOISE, SCALE))
+    case.llr_ready(100)
+    for index in range(3):
+        case.load(channel_set(rng))
+    pass_zero(case, 0, 128)
+
+    # Pass 1 runs in descending order right behind a pass 0 of symbol 0 only, so its first REs would
+    # read the Gram of the window before unless the block holds them until the write lands.
+    for bank, count in ((1, 128), (0, 40)):
+        case.commit(settings(bank * 3, NOISE + 4 * bank, SCALE + 0x8))
+        pass_zero(case, bank, count)
+        for re in range(count - 1, -1, -1):
+            if re % 3:
+                case.prior(re, 1, decoder_priors(rng, case.stimulus(case.window["load"], re)[1]))
+            case.sample(re, 1, bank)
+    finish(case)
     return case
 
 
@@ -937,6 +1079,9 @@ RUNS = {
     "review": review,
     "banks": banks,
     "commits": commits,
+    "status": status,
+    "resend": resend,
+    "gram_wait": gram_wait,
 }
 
 

@@ -68,6 +68,7 @@ module mdet #(
     logic        commit_req;
     logic        commit_apply;
     logic        commit_bank;
+    logic        commit_clear;
     logic [1:0]  commit_enum_layer;
     logic [15:0] commit_noise_var;
     logic [15:0] commit_llr_scale;
@@ -75,6 +76,7 @@ module mdet #(
     logic [15:0] status_stale;
     logic [15:0] status_order;
     logic [15:0] status_channel;
+    logic [15:0] status_core;
     logic [15:0] stale_count;
     logic [15:0] order_count;
     logic [15:0] channel_count;
@@ -102,13 +104,15 @@ module mdet #(
         .commit_req        (commit_req),
         .commit_apply      (commit_apply),
         .commit_bank       (commit_bank),
+        .commit_clear      (commit_clear),
         .commit_enum_layer (commit_enum_layer),
         .commit_noise_var  (commit_noise_var),
         .commit_llr_scale  (commit_llr_scale),
         .commit_ack        (commit_ack),
         .status_stale      (status_stale),
         .status_order      (status_order),
-        .status_channel    (status_channel)
+        .status_channel    (status_channel),
+        .status_core       (status_core)
     );
 
     mdet_core_settings u_core_settings (
@@ -117,6 +121,7 @@ module mdet #(
         .commit_req        (commit_req),
         .commit_apply      (commit_apply),
         .commit_bank       (commit_bank),
+        .commit_clear      (commit_clear),
         .commit_enum_layer (commit_enum_layer),
         .commit_noise_var  (commit_noise_var),
         .commit_llr_scale  (commit_llr_scale),
@@ -127,6 +132,7 @@ module mdet #(
         .status_stale      (status_stale),
         .status_order      (status_order),
         .status_channel    (status_channel),
+        .status_core       (status_core),
         .bank_in_use       (bank_in_use),
         .retire            (retire),
         .retire_bank       (retire_bank),

@@ -17,13 +17,15 @@ module mdet_cfg_regs #(
     output logic        commit_req,
     output logic        commit_apply,
     output logic        commit_bank,
+    output logic        commit_clear,
     output logic [1:0]  commit_enum_layer,
     output logic [15:0] commit_noise_var,
     output logic [15:0] commit_llr_scale,
     input  logic        commit_ack,
     input  logic [15:0] status_stale,
     input  logic [15:0] status_order,
-    input  logic [15:0] status_channel
+    input  logic [15:0] status_channel,
+    input  logic [15:0] status_core
 );
 
     localparam logic [15:0] ADDR_CAPABILITY = 16'h0000;
@@ -34,6 +36,7 @@ module mdet_cfg_regs #(
     localparam logic [15:0] ADDR_STALE_PRIORS = 16'h0014;
     localparam logic [15:0] ADDR_ORDER_ERRORS = 16'h0018;
     localparam logic [15:0] ADDR_CHANNEL_ERRORS = 16'h001C;
+    localparam logic [15:0] ADDR_CORE_STATUS = 16'h0020;
 
     typedef enum logic [1:0] {
         IDLE,
@@ -50,6 +53,7 @@ module mdet_cfg_regs #(
     logic [15:0]   stale_q;
     logic [15:0]   order_q;
     logic [15:0]   channel_q;
+    logic [15:0]   core_q;
     commit_state_t state_q;
     logic          req_q;
     logic          ack_synced;
@@ -73,6 +77,7 @@ module mdet_cfg_regs #(
             ADDR_STALE_PRIORS:   read_value = {16'b0, stale_q};
             ADDR_ORDER_ERRORS:   read_value = {16'b0, order_q};
             ADDR_CHANNEL_ERRORS: read_value = {16'b0, channel_q};
+            ADDR_CORE_STATUS:    read_value = {16'b0, core_q};
             default:             read_value = 32'b0;
         endcase
     end
@@ -116,6 +121,7 @@ module mdet_cfg_regs #(
         if (write_access && cfg_addr == ADDR_COMMIT && !busy) begin
             commit_apply <= cfg_wdata[0];
             commit_bank <= cfg_wdata[1];
+            commit_clear <= cfg_wdata[2];
             commit_enum_layer <= enum_layer_q;
             commit_noise_var <= noise_var_q;
             commit_llr_scale <= llr_scale_q;
@@ -170,10 +176,12 @@ module mdet_cfg_regs #(
             stale_q <= 16'b0;
             order_q <= 16'b0;
             channel_q <= 16'b0;
+            core_q <= 16'b0;
         end else if (state_q == REQUEST && ack_synced) begin
             stale_q <= status_stale;
             order_q <= status_order;
             channel_q <= status_channel;
+            core_q <= status_core;
         end
     end
 

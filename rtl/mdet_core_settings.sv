@@ -7,6 +7,7 @@ module mdet_core_settings (
     input  logic        commit_req,
     input  logic        commit_apply,
     input  logic        commit_bank,
+    input  logic        commit_clear,
     input  logic [1:0]  commit_enum_layer,
     input  logic [15:0] commit_noise_var,
     input  logic [15:0] commit_llr_scale,
@@ -19,6 +20,7 @@ module mdet_core_settings (
     output logic [15:0] status_stale,
     output logic [15:0] status_order,
     output logic [15:0] status_channel,
+    output logic [15:0] status_core,
 
     // BANK SETS
     input  logic [1:0]  bank_in_use,
@@ -33,6 +35,8 @@ module mdet_core_settings (
     logic        req_synced;
     logic        ack_q;
     logic [1:0]  full_q;
+    logic        reset_seen_q;
+    logic [7:0]  sets_q;           // sets written since the core reset
     logic [1:0]  set_enum_layer_q [2];
     logic [15:0] set_noise_var_q [2];
     logic [15:0] set_llr_scale_q [2];
@@ -40,6 +44,8 @@ module mdet_core_settings (
     logic        bank_free;
     logic        take;
     logic        apply;
+    logic [1:0]  full_next;
+    logic [7:0]  sets_next;
 
     // HANDSHAKE
     mdet_sync_bit u_req_sync (
@@ -49,9 +55,10 @@ module mdet_core_settings (
         .data_out (req_synced)
     );
 
-    // A commit for a bank whose window still runs is answered only after that
-    // window retires, so the running window never sees its set change.
-    assign bank_free = ~commit_apply | ~bank_in_use[commit_bank];
+    // A commit for a bank whose set is full or whose window still runs is
+    // answered only after that window retires. A full set is never replaced,
+    // since its window may not have started yet.
+    assign bank_free = ~commit_apply | ~(bank_in_use[commit_bank] | full_q[commit_bank]);
     assign take = req_synced & ~ack_q & bank_free;
     assign apply = take & commit_apply;
 
@@ -66,26 +73,46 @@ module mdet_core_settings (
 
     assign commit_ack = ack_q;
 
+    // BANK SETS
+    // A set is filled by a commit and emptied when its window retires, so
+    // every window runs on a set committed for it.
+    always_comb begin
+        full_next = full_q;
+        if (retire)
+            full_next[retire_bank] = 1'b0;
+        if (apply)
+            full_next[commit_bank] = 1'b1;
+    end
+
+    assign sets_next = sets_q + 8'(apply);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            full_q <= 2'b00;
+            sets_q <= 8'd0;
+        end else begin
+            full_q <= full_next;
+            sets_q <= sets_next;
+        end
+    end
+
+    // CORE RESET FLAG
+    // Set by every core reset and cleared only by a handshake that asks for
+    // it, so software learns of a reset that emptied the sets.
+    always_ff @(posedge clk) begin
+        if (reset)
+            reset_seen_q <= 1'b1;
+        else if (take && commit_clear)
+            reset_seen_q <= 1'b0;
+    end
+
     // STATUS SNAPSHOT
     always_ff @(posedge clk) begin
         if (take) begin
             status_stale <= stale_count;
             status_order <= order_count;
             status_channel <= channel_count;
-        end
-    end
-
-    // BANK SETS
-    // A set is filled by a commit and emptied when its window retires, so
-    // every window runs on a set committed for it.
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            full_q <= 2'b00;
-        end else begin
-            if (retire)
-                full_q[retire_bank] <= 1'b0;
-            if (apply)
-                full_q[commit_bank] <= 1'b1;
+            status_core <= {sets_next, 5'b0, reset_seen_q, full_next};
         end
     end
 

@@ -84,6 +84,8 @@ module mdet_issue #(
     logic [CREDIT_W-1:0] in_flight_q;
     logic [15:0]         stale_q;
     logic [15:0]         order_q;
+    logic [1:0]          gram_busy_q;           // RE of this slot and of the one before computes a Gram
+    logic [6:0]          gram_subcarrier_q [2];
 
     logic                sample_bank;
     logic [7:0]          sample_loaded;
@@ -98,6 +100,7 @@ module mdet_issue #(
     logic                in_order;
     logic                compute;
     logic                stale;
+    logic                gram_hazard;
 
     // LOCAL RESET
     // The synchronized reset fans out to the whole core, so the issue flops
@@ -125,6 +128,7 @@ module mdet_issue #(
 
     assign admit = (phase_q == 4'(SLOT - 2))
                  & smp_valid
+                 & ~gram_hazard
                  & ({1'b0, smp_tag[6:0]} < sample_loaded)
                  & ((window_active_q & (window_bank_q == sample_bank))
                     | (~bank_in_use[sample_bank] & settings_ready[sample_bank]))
@@ -213,6 +217,27 @@ module mdet_issue #(
 
     assign retire = retire_pending_q & (retire_timer_q == '0);
     assign retire_bank = retire_bank_q;
+
+    // GRAM WRITES IN FLIGHT
+    // A computed Gram reaches the memory in the second slot after its RE, so a
+    // sample of that subcarrier is held for up to two slots and then reads the
+    // new entry.
+    always_ff @(posedge clk) begin
+        if (reset_q)
+            gram_busy_q <= 2'b00;
+        else if (phase_q == 4'd0)
+            gram_busy_q <= {gram_busy_q[0], issue_q & compute};
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase_q == 4'd0) begin
+            gram_subcarrier_q[1] <= gram_subcarrier_q[0];
+            gram_subcarrier_q[0] <= tag_q[6:0];
+        end
+    end
+
+    assign gram_hazard = (gram_busy_q[0] & (gram_subcarrier_q[0] == smp_tag[6:0]))
+                       | (gram_busy_q[1] & (gram_subcarrier_q[1] == smp_tag[6:0]));
 
     // MEMORY READS
     assign channel_read_enable = issue_q;
