@@ -199,3 +199,70 @@ but before the core sees the request fall).
        software commits again. The register file does not resend by itself, because a resent
        set and the software's own commit would be taken by two windows.
      - ``commits`` (a three-cycle core reset after a completed commit, samples offered at once)
+
+Second review of the changed plan
+---------------------------------
+
+A reader with only the requirements and the changed plan went through the per-bank commits, the
+prior bank bit and the empty sets after a core reset. Each finding got a bench run on the design
+as it stood before any change. Findings 17, 19 and 21 failed there, finding 18 locked the port
+when software followed the old port note, and findings 20 and 22 needed only text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - Commits for windows 0, 1 and 2 before window 0's first sample. The commit for window 2
+       replaced window 0's full set, so window 0 ran on window 2's settings and the port locked
+       when window 3 was committed.
+     - high
+     - A full set is never replaced. A commit for a bank whose set is full or whose window runs
+       waits for the retirement. Every snapshot returns the two full flags, a set count and a
+       core reset flag, readable as ``CORE_STATUS``, and a commit with bit 0 clear asks for them
+       alone.
+     - ``status`` (three commits ahead of window 0, window 3's commit waiting for window 1)
+   * - 18
+     - After a register reset cut a commit that the core had taken, sending it again as the port
+       note asked waited for a window that retires only after the next commit, so ``COMMIT``
+       stayed 1.
+     - high
+     - Software sends a status request after the reset and sends the commit again only if the
+       set count shows the core did not take it. The port note states the rule.
+     - ``resend`` (one cut commit taken, one not), ``commits``, ``cfg_reset``
+   * - 19
+     - A core reset alone emptied the sets without a trace on the register side, and an
+       acknowledge cut by the reset could go unseen.
+     - medium
+     - A core reset flag stays set until a handshake with bit 2 of ``COMMIT`` clears it. The
+       handshake was already four-phase, so the core answers again a request whose acknowledge
+       the reset cut.
+     - ``status`` (flag after power-up and after a three-cycle core reset, then cleared),
+       ``core_reset``
+   * - 20
+     - The order of a retirement's flag clear against a waiting commit's write, and the restart
+       of the expected pass-0 index with a new window, were not stated.
+     - low
+     - The RTL already wrote a waiting set in the cycle after the clear and restarted the index
+       at 0. The port note and the specification now say so.
+     - ``status`` (window 0 ends pass 0 at RE 99, ``ORDER_ERRORS`` stays 0, two waiting commits
+       written at retirement)
+   * - 21
+     - A window with only symbol-0 REs in pass 0 and pass 1 in descending order read the previous
+       window's Gram for its first REs, uncounted.
+     - medium
+     - The issue unit keeps the subcarriers of the Gram writes still in flight and holds a
+       sample of either at the port for up to two slots.
+     - ``gram_wait`` (two windows, 128 and 40 REs), ``review``
+   * - 22
+     - The ``COMMIT`` row listed bit 0 only, the ready rule ignored the reset gate, retirement
+       had two definitions, and the table indices were not excepted from rounding.
+     - low
+     - The port note and the specification now give the bits, the reset gate, one retirement
+       rule of 64 cycles and the cut table indices.
+     - none (text)

@@ -11,8 +11,8 @@ Ports
 
 Every stream is valid/ready. A transfer happens in a cycle in which valid and ready are both
 high at the rising edge of ``core_clk``. A sender holds data and tag stable while valid is
-high and ready is low, and never drops valid before the transfer. Every ready is driven
-straight from a register of the block.
+high and ready is low, and never drops valid before the transfer. Every ready comes from a
+register of the block, gated by the synchronized reset of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +222,11 @@ front end sends all passes of one window before the first sample of the next.
 Pass 0 carries no priors and sends its REs in ascending RE index, so symbol 0 of every
 subcarrier comes first. The block computes the Gram matrix of a subcarrier from its symbol-0
 RE in pass 0 and reuses it for the rest of the window. A pass-0 RE whose index is not the
-previous pass-0 index plus one (or 0 for the first) is out of order. It is counted in
-``ORDER_ERRORS`` and detected with whatever Gram matrix the subcarrier holds, and it does
-not compute a Gram matrix even on symbol 0. The expected index then continues from it.
+previous pass-0 index plus one (or 0 for the first of a window) is out of order. It is counted
+in ``ORDER_ERRORS`` and detected with whatever Gram matrix the subcarrier holds, and it does
+not compute a Gram matrix even on symbol 0. The expected index then continues from it. It
+restarts at 0 with every new window, so a short window that ends at index 99 leaves the next
+window's RE 0 in order.
 
 An iterated pass (1 to 15) may send its REs in any order. Each RE reads the priors stored
 for its index. Priors are used when their pass and bank equal the sample's pass and bank,
@@ -233,10 +235,12 @@ the energy of the alphabet) and counted in ``STALE_PRIORS``. The bank check matt
 change. A prior of the old window that arrives after the new window's pass-0 RE has cleared the
 entry is stored, but the new window never uses it.
 
-A Gram matrix computed by a pass-0 symbol-0 RE reaches the memory about two slots later. An RE
-of the same subcarrier issued in the next slot or the one after reads the entry the subcarrier
-held before, and an entry that was never written is undefined. In-order traffic never meets
-this, since the next RE of a subcarrier follows 128 REs later.
+A Gram matrix computed by a pass-0 symbol-0 RE reaches the memory in the second slot after
+that RE issues. A sample of the same subcarrier offered in those two slots, of any pass, is
+held at the port until the write has landed, so every RE reads the Gram matrix of its own
+window. In-order traffic never waits for this, since the next RE of a subcarrier follows 128
+REs later. A window whose pass 0 has only symbol 0 and whose pass 1 starts from its last
+subcarrier waits up to two slots.
 
 Channel port
 ~~~~~~~~~~~~
@@ -244,9 +248,11 @@ Channel port
 A bank is loaded with 384 beats: subcarriers 0 to 127 in ascending order, beats 0, 1 and 2
 of each in turn. The block loads bank 0 first and then alternates. It accepts beats for a
 bank while fewer than 128 of its subcarriers are complete, and holds ``chn_ready`` low once
-the bank is complete until the bank is freed. A bank is freed when its window retires: the
-first sample of the other bank has issued and every RE pass of the window has left the
-pipeline. The first beats of the next bank may arrive while the current window runs.
+the bank is complete until the bank is freed. A bank is freed when its window retires, which
+is exactly 64 cycles after the first sample of the next window issues. Every RE pass of the
+retiring window has left the pipeline by then, since each was issued earlier and takes at
+most 64 cycles to its LLR word. The first beats of the next bank may arrive while the current
+window runs.
 
 The bank state does not depend on the samples. A bank is closed to beats from its 128th
 complete subcarrier until its window retires, whether or not a sample of the window has issued,
@@ -260,8 +266,9 @@ Sample port
 
 The block issues one RE pass every ``16 / L`` cycles, where ``L`` is the number of lanes
 (``CAPABILITY``). ``smp_ready`` is high only in the cycle before an issue slot, and only
-when ``smp_valid`` was already high in the cycle before that, an output credit is free, and
-the sample's subcarrier is complete in its bank. A sample that starts a new window also needs
+when ``smp_valid`` was already high in the cycle before that, an output credit is free, the
+sample's subcarrier is complete in its bank, and no Gram matrix of that subcarrier is still
+on its way to the memory. A sample that starts a new window also needs
 its bank to have been freed since that bank's previous window, so a short window can never let
 a later window reuse a bank whose old channel is still stored, and it needs a settings set
 committed for its bank (see Registers). The sample is then issued in the next cycle, so an
@@ -341,10 +348,10 @@ low. Reads of unlisted addresses return zero and writes to them are ignored.
    * - ``0x0010``
      - ``COMMIT``
      - W / RO
-     - ``[0]``
+     - ``[2:0]``
      - 0
-     - write: start a handshake, bit 0 set applies the settings to the bank in bit 1; read:
-       handshake busy
+     - write: start a handshake, bit 0 set applies the settings to the bank in bit 1, bit 2 set
+       clears the core reset flag; read: handshake busy in bit 0
    * - ``0x0014``
      - ``STALE_PRIORS``
      - RO
@@ -363,32 +370,59 @@ low. Reads of unlisted addresses return zero and writes to them are ignored.
      - ``[15:0]``
      - 0
      - channel beats whose tag disagreed with the load order
+   * - ``0x0020``
+     - ``CORE_STATUS``
+     - RO
+     - ``[15:0]``
+     - 0
+     - the core's settings state: bits 0 and 1 set when the set of bank 0 or 1 is full, bit 2
+       set after a core reset until cleared, bits ``[15:8]`` sets written since the core reset,
+       modulo 256
 
-The three counters belong to the core and saturate at 65535. The register file holds the
-copy that the last handshake returned.
+The three counters and ``CORE_STATUS`` belong to the core, and the counters saturate at 65535.
+The register file holds the copy that the last handshake returned.
 
-A write to ``COMMIT`` copies ``ENUM_LAYER``, ``NOISE_VAR``, ``LLR_SCALE`` and bits 0 and 1 into
+A write to ``COMMIT`` copies ``ENUM_LAYER``, ``NOISE_VAR``, ``LLR_SCALE`` and bits 0 to 2 into
 a transfer register and starts a request/acknowledge handshake with the core. ``COMMIT`` reads 1
 from the write until the handshake has ended. A write to ``COMMIT`` while it reads 1 is ignored.
 Writes to the setting registers during a handshake change only the registers, never the
 transfer in progress.
 
-With bit 0 clear the core only returns a snapshot of the counters. With bit 0 set the settings
-are meant for the next window on the bank given by bit 1, and the core keeps one set per bank:
+With bit 0 clear the handshake is a status request, and the core only returns its snapshot.
+With bit 0 set the settings are meant for the next window on the bank given by bit 1, and the
+core keeps one set per bank:
 
-- If no window of that bank is running, the set is written at once (a set that is already full
-  and not yet started is replaced), and the handshake ends.
-- If a window of that bank is running, the handshake waits until that window retires, and the
-  set is then written for the next window on the bank. ``COMMIT`` reads 1 meanwhile. A
-  window retires only after the first sample of the other bank, so the commit for window N+2
-  ends after window N+1 has started.
-- The snapshot is taken when the core answers.
+- If the bank's set is empty and no window of that bank is running, the set is written at once
+  and the handshake ends.
+- Otherwise the handshake waits until the bank's window retires, which empties the set, and the
+  set is written in the next cycle for the next window on the bank. A full set is never
+  replaced, whether or not its window has started. ``COMMIT`` reads 1 meanwhile. A window
+  retires only after the first sample of the other bank, so the commit for window N+2 ends
+  after window N+1 has started.
+- The snapshot is taken when the core answers. It holds the counters and ``CORE_STATUS`` as
+  they stand after the handshake's own write.
+- With bit 2 set the core clears its reset flag after taking the snapshot, so the snapshot
+  still shows a reset that the clear acknowledges.
 
 Software commits once per window, in window order, naming the bank of the window. Settings
 committed for window N+1 may therefore be sent at any time while window N runs, and those for
 N+2 right behind them. A window whose first sample arrives before its commit waits for it, and
 a window never runs on a set meant for another. A commit for N+2 sent before the one for N+1
 would block the port while N+1 waits, so the order is the software's to keep.
+
+After a reset, software learns from ``CORE_STATUS`` what the core holds:
+
+- After a register reset that cut a commit short, software sends a status request. If the set
+  count is one more than after its last completed commit, the core took the cut commit and it
+  is not sent again. Otherwise software sends it again. A second copy of a commit that the core
+  took would wait for a window that retires only after the next commit, and lock the port.
+- After a core reset both sets are empty, the set count is 0 and bit 2 reads 1 in every snapshot
+  until a handshake with bit 2 set clears it. Software then commits again, bank 0 first.
+- The acknowledge stays high until the core sees the request low. A core reset that drops it
+  before the register side has seen it leaves the request high, and the core answers again
+  after the reset, with bit 2 set in the snapshot. If the register side had already seen it,
+  the commit completed before the reset emptied its set, and bit 2 shows in the next
+  handshake.
 
 Resets
 ------
@@ -405,7 +439,8 @@ active every ready and ``cfg_ack`` is low, and every valid the block drives is l
    * - ``core_rst_n`` alone
      - Every RE pass in flight and every LLR word in the FIFO is discarded. Both banks are
        free, the load order restarts at bank 0, both settings sets are empty, the prior write
-       buffer is emptied and the counters clear. The first window after the reset waits at the
+       buffer is emptied and the counters and the set count clear. The core reset flag of
+       ``CORE_STATUS`` is set. The first window after the reset waits at the
        port for a commit naming bank 0, since the register file does not send its values
        again by itself. Memory
        contents are kept, so a prior entry written before the reset can still match. The
@@ -416,9 +451,9 @@ active every ready and ``cfg_ack`` is low, and every valid the block drives is l
        progress is dropped by the register side. The transfer register has no reset and
        keeps its value, so the core either applied the settings whole before it saw the
        request fall, or not at all, and returns to idle. This also holds for a commit that
-       was waiting for its bank. Software sends such a commit again after the reset, which
-       replaces the set if the core had taken it. A new handshake starts only after the core
-       has dropped its acknowledge.
+       was waiting for its bank. Software sends a status request after the reset and sends the
+       commit again only if the set count shows that the core did not take it. A new handshake
+       starts only after the core has dropped its acknowledge.
 
 At power-up both resets are asserted, and ``core_rst_n`` rises only after ``cfg_rst_n`` has
 been low for at least three ``cfg_clk`` cycles. Until the register reset has taken effect the

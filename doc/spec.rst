@@ -165,10 +165,11 @@ are typical-only, so every SRAM timing figure in this project is an estimate.
 
 The Gram memory holds one window, so each pass-0 symbol-0 RE overwrites its subcarrier's entry.
 The previous window's RE passes read their Gram at issue, before the new window's first Gram
-write lands. An RE of any pass issued one or two slots after the symbol-0 RE of its own
-subcarrier reads the entry the subcarrier held before, since the write has not landed yet. From
-the third slot on it reads the new entry. In-order traffic never does this, as the next symbol of
-a subcarrier follows 128 REs later.
+write lands. The write lands in the second slot after the computing RE issues, so the issue unit
+keeps the subcarriers of the REs that compute a Gram in the current and the previous slot, and
+holds a sample of either subcarrier at the port. The held sample issues in the third slot or
+later and reads the new entry. In-order traffic never waits, as the next symbol of a subcarrier
+follows 128 REs later.
 
 The 16 Gram values are stored in the order ``G00, G11, G22, G33``, then the real and imaginary
 parts of ``G01, G02, G03, G12, G13, G23``, 18 bits each.
@@ -180,7 +181,8 @@ Arithmetic
 ----------
 
 Every truncation rounds half up, ``round(x / 2^k) = floor((x + 2^(k-1)) / 2^k)``, and every
-stated width saturates. Symbols sit on the integer grid -3, -1, 1, 3 per axis.
+stated width saturates. The table indices are the exception: the mantissas that address the
+pivot reciprocal and ``rho`` tables are cut, not rounded. Symbols sit on the integer grid -3, -1, 1, 3 per axis.
 
 .. list-table::
    :header-rows: 1
@@ -390,13 +392,20 @@ while the request is high, and the counter snapshot by the core while the acknow
 both are captured as qualified data.
 
 The core settings unit holds one set per channel bank, each with a full flag. A commit with
-bit 0 set writes the set of its bank and raises the flag, but only while no window of that bank
-is in use. Otherwise the acknowledge is held back until the window retires. The issue unit
-admits the first sample of a window only when its bank is free and its flag is up, and every RE
-pass selects its set by the bank bit of its tag. Retirement clears the flag, so each window runs
-on exactly the set committed for it. The window state comes from the issue unit, the bank state
-from the channel write path, and a window retires ``RETIRE_CYCLES`` (64) cycles after the first
-issue of the next window, which covers the pipeline at ``L`` = 2 and 4.
+bit 0 set writes the set of its bank and raises the flag, but only while the set is empty and no
+window of that bank is in use. Otherwise the acknowledge is held back until the window retires.
+The issue unit admits the first sample of a window only when its bank is free and its flag is
+up, and every RE pass selects its set by the bank bit of its tag. Retirement clears the flag, so
+each window runs on exactly the set committed for it. A commit that waited for the retirement
+writes the set in the next cycle, so a clear and a write of one bank never fall in the same
+cycle. The window state comes from the issue unit, the bank state from the channel write path,
+and a window retires ``RETIRE_CYCLES`` (64) cycles after the first issue of the next window,
+which covers the pipeline at ``L`` = 2 and 4. The port note states the same rule.
+
+The unit also counts the sets written since the core reset, modulo 256, and keeps a flag that
+every core reset raises and only a handshake with bit 2 set clears. Both go with the full flags
+into every snapshot, which software reads as ``CORE_STATUS``. The count tells software whether
+the core took a commit that a register reset cut short.
 
 Each raw reset passes a two-flop synchronizer of scan flops, so resets assert and release
 synchronously and every flop is a scan flop. The synchronized reset clears the control state,

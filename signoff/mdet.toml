@@ -41,13 +41,13 @@ reason = "commit acknowledge from the core, synchronized by two flops in the reg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_regs.commit_apply", "u_cfg_regs.commit_bank", "u_cfg_regs.commit_enum_layer", "u_cfg_regs.commit_noise_var", "u_cfg_regs.commit_llr_scale"]
+from = ["u_cfg_regs.commit_apply", "u_cfg_regs.commit_bank", "u_cfg_regs.commit_clear", "u_cfg_regs.commit_enum_layer", "u_cfg_regs.commit_noise_var", "u_cfg_regs.commit_llr_scale"]
 reason = "transfer register, held while the request is high and taken by the core while its synchronized request is high; it has no reset, so a register reset cannot change it under the request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_settings.status_stale", "u_core_settings.status_order", "u_core_settings.status_channel"]
-reason = "counter snapshot, held while the acknowledge is high and taken by the register file after the synchronized acknowledge"
+from = ["u_core_settings.status_stale", "u_core_settings.status_order", "u_core_settings.status_channel", "u_core_settings.status_core"]
+reason = "counter and status snapshot, held while the acknowledge is high and taken by the register file after the synchronized acknowledge"
 
 # SCAN
 [[inserted]]
