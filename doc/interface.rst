@@ -250,8 +250,8 @@ of each in turn. The block loads bank 0 first and then alternates. It accepts be
 bank while fewer than 128 of its subcarriers are complete, and holds ``chn_ready`` low once
 the bank is complete until the bank is freed. A bank is freed when its window retires, which
 is exactly 64 cycles after the first sample of the next window issues. Every RE pass of the
-retiring window has left the pipeline by then, since each was issued earlier and takes at
-most 64 cycles to its LLR word. The first beats of the next bank may arrive while the current
+retiring window has left the pipeline by then, since each was issued earlier and reaches the
+output FIFO within 64 cycles. The first beats of the next bank may arrive while the current
 window runs.
 
 The bank state does not depend on the samples. A bank is closed to beats from its 128th

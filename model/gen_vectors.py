@@ -928,9 +928,13 @@ def status_word(full, reset_seen, sets):
     return full[0] | full[1] << 1 | reset_seen << 2 | (sets & 0xFF) << 8
 
 
-def status_request(case, expected, clear=False):
-    """A COMMIT write with bit 0 clear, optionally clearing the core reset flag, then the status it returned."""
+def status_request(case, expected, clear=False, meanwhile=None):
+    """A COMMIT write with bit 0 clear, optionally clearing the core reset flag, then the status it returned.
+
+    A register write given as meanwhile lands while the handshake is open and must not reach it."""
     case.write("commit", 4 if clear else 0)
+    if meanwhile is not None:
+        case.write(*meanwhile)
     case.copies = [None, None, None]
     case.poll()
     case.read(STATUS, expected)
@@ -1028,7 +1032,7 @@ def resend():
     case.pending[0] = dict(plan[2])
     pass_zero(case, 0, 24)
     case.wait("cfg", "smp", case.position["smp"])
-    status_request(case, status_word((1, 0), 1, 3))
+    status_request(case, status_word((1, 0), 1, 3), meanwhile=("noise_var", 0x0004))
     case.window_waits_commit = True
     case.commit(plan[3], bank=1)
 
@@ -1038,10 +1042,17 @@ def resend():
     case.cfg_reset(after=case.position["cfg"], hold=CUT_HOLD)
     status_request(case, status_word((1, 1), 1, 4))
     fifth = held_commit(case, plan[4], 0)
+    case.write("noise_var", 0x0004)
     case.wait("smp", "cfg", case.position["cfg"])
     pass_zero(case, 1, 24)
-    case.poll()
+
+    # The waiting commit is taken while the bus still carries the last write, whose bit 2 is set,
+    # and must keep its own bit 2 clear, so the reset flag survives.
+    case.wait("cfg", "smp", case.position["smp"])
+    case.read("commit", 0)
+    case.commit_pending = False
     case.pending[0] = fifth
+    status_request(case, status_word((1, 1), 1, 5))
     pass_zero(case, 0, 24)
     finish(case)
     return case
