@@ -206,7 +206,9 @@ Second review of the changed plan
 A reader with only the requirements and the changed plan went through the per-bank commits, the
 prior bank bit and the empty sets after a core reset. Each finding got a bench run on the design
 as it stood before any change. Findings 17, 19 and 21 failed there, finding 18 locked the port
-when software followed the old port note, and findings 20 and 22 needed only text.
+when software followed the old port note, and findings 20 and 22 needed only text. The same reading
+also covered latency, arithmetic and the floorplan (findings 23 to 26). Those are open or did not
+hold, and no bench run covers them.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +268,34 @@ when software followed the old port note, and findings 20 and 22 needed only tex
      - The port note and the specification now give the bits, the reset gate, one retirement
        rule of 64 cycles and the cut table indices.
      - none (text)
+   * - 23
+     - ``L = 1`` takes 77 cycles against the limit of 64, while ``CAPABILITY`` can report 1 and the
+       port note promises 64 cycles at every ``L``.
+     - high
+     - Open. Starting the pivot chain from the Gram words (finding 8) is still the fix. ``L = 1``
+       is not a supported build until then.
+     - none: ``L = 1`` is not built
+   * - 24
+     - The 16-bit ``LLR_SCALE`` divided by ``2^16`` keeps ten significant bits only up to a noise
+       variance of 64 at an LLR unit of 1. At ``N`` of 40,000 the scale of 1.64 is set as 2, 22%
+       off in every LLR.
+     - medium
+     - Open. A scale exponent register would keep the precision at low SNR; the port note does not
+       yet state the decoder's LLR unit.
+     - none yet
+   * - 25
+     - ``G_00`` of 131,071 with a noise variance of 65,535 and confident priors (variance 16) gives a
+       first pivot of 393,211, which the 18-bit clamp cuts to 262,143, so the layer's gain is about
+       30% off.
+     - low
+     - Open. Wider pivots or a clamp on ``rho`` at ``2^17`` would remove it. The case needs a noise
+       register near full scale with a near-full-scale channel.
+     - none yet
+   * - 26
+     - The plan put the matched filter between the sample pins and the channel macros, so macros
+       with pins facing east would send every read bit back across them.
+     - medium
+     - Did not hold for this floorplan. The channel macros stand at the west end of the south edge
+       and the matched filter is placed east and north of them, where their pins face. The
+       floorplan table now says so.
+     - the floorplan check (``macro_orientation``)

@@ -468,7 +468,7 @@ recorded with the outline in the run records.
      - south edge, east half, pins facing the lanes
      - read by the inversion and the lanes every RE
    * - matched filter and Gram unit
-     - southwest, between the sample pins and the H macros
+     - southwest, east and north of the H macros, which face it
      - shortest sample and H buses
    * - inversion, lanes, trees, LLR generator
      - around the inner corner of the L
