@@ -303,8 +303,6 @@ module mdet_inversion #(
 
   typedef struct packed {
     logic [META_W-1:0] meta;
-    logic [287:0]      gram;
-    logic [143:0]      mf;
   } pass_t;
 
   typedef struct packed {
@@ -873,21 +871,19 @@ module mdet_inversion #(
     prior_new.mean2.re = means[44:36];
     prior_new.mean2.im = means[53:45];
     pass_new.meta = in_meta;
-    pass_new.gram = gram_in;
-    pass_new.mf = mf_in;
   end
 
   // COMPLEX ENGINE OPERANDS
-  // Every operation is a plain product a b. For conj(a) b the imaginary part of
-  // a is negated here, and the rho mean products take the mean scaled by 2^8 so
-  // that the shared rounding by 14 equals the model's rounding by 6.
+  // Every operation is a product a b or conj(a) b, the engine applies the conjugate.
+  // The rho mean products take the mean scaled by 2^8 so that the shared rounding
+  // by 14 equals the model's rounding by 6.
   c19_t c_a [C_OPS];
   c20_t c_b [C_OPS];
 
-  function automatic c19_t to_a(input c18_t value, input logic conj);
+  function automatic c19_t to_a(input c18_t value);
     c19_t result;
     result.re = 19'(value.re);
-    result.im = conj ? -19'(value.im) : 19'(value.im);
+    result.im = 19'(value.im);
     return result;
   endfunction
 
@@ -922,7 +918,6 @@ module mdet_inversion #(
   always_comb begin
     prior_t p;
     front_t f;
-    c19_t   a;
 
     p = prior_q[hop(1, 0)];
     c_a[C_RHSM0] = rho_a(p.rho0);
@@ -935,68 +930,66 @@ module mdet_inversion #(
     c_b[C_RHSM2] = mean_b(p.mean2);
 
     f = front_q[hop(5, 0)];
-    c_a[C_D1T] = to_a(st4_q[hop(5, 4)].l10, 1'b1);
+    c_a[C_D1T] = to_a(st4_q[hop(5, 4)].l10);
     c_b[C_D1T] = widen_b(f.a10);
 
     f = front_q[hop(6, 0)];
-    a = f.a10;
-    a.im = -a.im;
-    c_a[C_A21T] = a;
+    c_a[C_A21T] = f.a10;
     c_b[C_A21T] = to_b(st5_q[hop(6, 5)].l20);
 
     f = front_q[hop(7, 0)];
-    c_a[C_D2A] = to_a(st5_q[hop(7, 5)].l20, 1'b1);
+    c_a[C_D2A] = to_a(st5_q[hop(7, 5)].l20);
     c_b[C_D2A] = widen_b(f.a20);
 
-    c_a[C_W1M] = to_a(st4_q[hop(8, 4)].l10, 1'b0);
+    c_a[C_W1M] = to_a(st4_q[hop(8, 4)].l10);
     c_b[C_W1M] = st2_q[hop(8, 2)].w0m;
 
-    c_a[C_W1E] = to_a(st4_q[hop(9, 4)].l10, 1'b0);
+    c_a[C_W1E] = to_a(st4_q[hop(9, 4)].l10);
     c_b[C_W1E] = widen_b(column_q[hop(9, 0)].e0);
 
-    c_a[C_W2AM] = to_a(st5_q[hop(8, 5)].l20, 1'b0);
+    c_a[C_W2AM] = to_a(st5_q[hop(8, 5)].l20);
     c_b[C_W2AM] = st2_q[hop(8, 2)].w0m;
 
-    c_a[C_W2AE] = to_a(st5_q[hop(9, 5)].l20, 1'b0);
+    c_a[C_W2AE] = to_a(st5_q[hop(9, 5)].l20);
     c_b[C_W2AE] = widen_b(column_q[hop(9, 0)].e0);
 
-    c_a[C_D2B] = to_a(st10_q[hop(11, 10)].l21, 1'b1);
+    c_a[C_D2B] = to_a(st10_q[hop(11, 10)].l21);
     c_b[C_D2B] = widen_b(st7_q[hop(11, 7)].a21p);
 
-    c_a[C_W2BM] = to_a(st10_q[hop(12, 10)].l21, 1'b0);
+    c_a[C_W2BM] = to_a(st10_q[hop(12, 10)].l21);
     c_b[C_W2BM] = st9_q[hop(12, 9)].w1m;
 
-    c_a[C_W2BE] = to_a(st10_q[hop(13, 10)].l21, 1'b0);
+    c_a[C_W2BE] = to_a(st10_q[hop(13, 10)].l21);
     c_b[C_W2BE] = st10_q[hop(13, 10)].w1e;
 
-    c_a[C_K20T] = to_a(st4_q[hop(14, 4)].l10, 1'b0);
+    c_a[C_K20T] = to_a(st4_q[hop(14, 4)].l10);
     c_b[C_K20T] = to_b(st10_q[hop(14, 10)].l21);
 
-    c_a[C_N10] = to_a(st4_q[hop(14, 4)].l10, 1'b1);
+    c_a[C_N10] = to_a(st4_q[hop(14, 4)].l10);
     c_b[C_N10] = to_b(st4_q[hop(14, 4)].l10);
 
-    c_a[C_N21] = to_a(st10_q[hop(15, 10)].l21, 1'b1);
+    c_a[C_N21] = to_a(st10_q[hop(15, 10)].l21);
     c_b[C_N21] = to_b(st10_q[hop(15, 10)].l21);
 
-    c_a[C_NK20] = to_a(st15_q[hop(16, 15)].k20, 1'b1);
+    c_a[C_NK20] = to_a(st15_q[hop(16, 15)].k20);
     c_b[C_NK20] = to_b(st15_q[hop(16, 15)].k20);
 
-    c_a[C_X1M] = to_a(st10_q[hop(18, 10)].l21, 1'b1);
+    c_a[C_X1M] = to_a(st10_q[hop(18, 10)].l21);
     c_b[C_X1M] = to_b(st17_q[hop(18, 17)].x2m);
 
-    c_a[C_X0BM] = to_a(st5_q[hop(18, 5)].l20, 1'b1);
+    c_a[C_X0BM] = to_a(st5_q[hop(18, 5)].l20);
     c_b[C_X0BM] = to_b(st17_q[hop(18, 17)].x2m);
 
-    c_a[C_X1E] = to_a(st10_q[hop(19, 10)].l21, 1'b1);
+    c_a[C_X1E] = to_a(st10_q[hop(19, 10)].l21);
     c_b[C_X1E] = to_b(st18_q[hop(19, 18)].x2e);
 
-    c_a[C_X0AM] = to_a(st4_q[hop(20, 4)].l10, 1'b1);
+    c_a[C_X0AM] = to_a(st4_q[hop(20, 4)].l10);
     c_b[C_X0AM] = to_b(st19_q[hop(20, 19)].x1m);
 
-    c_a[C_X0BE] = to_a(st5_q[hop(20, 5)].l20, 1'b1);
+    c_a[C_X0BE] = to_a(st5_q[hop(20, 5)].l20);
     c_b[C_X0BE] = to_b(st18_q[hop(20, 18)].x2e);
 
-    c_a[C_X0AE] = to_a(st4_q[hop(21, 4)].l10, 1'b1);
+    c_a[C_X0AE] = to_a(st4_q[hop(21, 4)].l10);
     c_b[C_X0AE] = to_b(st20_q[hop(21, 20)].x1e);
   end
 
@@ -1005,6 +998,12 @@ module mdet_inversion #(
   // for both parts of its product p, saturated to the operation's width. Width
   // 0 means no saturation, an inner saturation is applied only where the model
   // rounds into a narrower value before the subtraction.
+  function automatic logic c_conj(input int op);
+    return op == C_D1T || op == C_A21T || op == C_D2A || op == C_D2B || op == C_N10 || op == C_N21
+        || op == C_NK20 || op == C_X1M || op == C_X0BM || op == C_X1E || op == C_X0AM || op == C_X0BE
+        || op == C_X0AE;
+  endfunction
+
   function automatic logic c_minus(input int op);
     return op == C_D1T || op == C_A21T || op == C_D2A || op == C_W1M || op == C_W1E || op == C_W2AM
         || op == C_W2AE || op == C_D2B || op == C_W2BM || op == C_W2BE || op == C_X1M || op == C_X1E
@@ -1098,34 +1097,54 @@ module mdet_inversion #(
 
   // COMPLEX ENGINES
   // Three products per operation: k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
-  // for (a + jb)(c + jd), so re = k1 - k3 and im = k1 + k2.
+  // for (a + jb)(c + jd), so re = k1 - k3 and im = k1 + k2. For conj(a) b the
+  // engine forms k1 = c (a - b) instead and takes re = k1 + k3.
   logic signed [25:0] c_out [C_ENGINES][2];
 
   for (genvar e = 0; e < C_ENGINES; e++) begin : g_complex
     localparam logic [C_OPS-1:0] SERVED = c_mask(e);
+    logic [C_OPS-1:0]   pick_q;  // local copies of the valid bits the engine reads
+    logic [C_OPS-1:0]   result_pick_q;
     c19_t               a;
     c20_t               b;
+    logic               conj;
     logic signed [39:0] k1;
     logic signed [39:0] k2;
     logic signed [39:0] k3;
+    logic               conj_q;
     logic               minus;
     logic               inner;
     logic [2:0]         width;
     logic signed [25:0] w [2];
 
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pick_q <= '0;
+        result_pick_q <= '0;
+      end else begin
+        for (int i = 0; i < C_OPS; i++) begin
+          pick_q[i] <= SERVED[i] && vld[c_at(i) - 1];
+        end
+        result_pick_q <= pick_q;
+      end
+    end
+
     always_comb begin
       a = '0;
       b = '0;
+      conj = 1'b0;
       for (int i = 0; i < C_OPS; i++) begin
-        a = a | (c_a[i] & {38{SERVED[i] & vld[c_at(i)]}});
-        b = b | (c_b[i] & {40{SERVED[i] & vld[c_at(i)]}});
+        a = a | (c_a[i] & {38{pick_q[i]}});
+        b = b | (c_b[i] & {40{pick_q[i]}});
+        conj = conj | (pick_q[i] & c_conj(i));
       end
     end
 
     always_ff @(posedge clk) begin
-      k1 <= b.re * (20'(a.re) + 20'(a.im));
+      k1 <= b.re * (conj ? 20'(a.re) - 20'(a.im) : 20'(a.re) + 20'(a.im));
       k2 <= a.re * (21'(b.im) - 21'(b.re));
       k3 <= a.im * (21'(b.re) + 21'(b.im));
+      conj_q <= conj;
     end
 
     // rounding and saturation
@@ -1136,13 +1155,13 @@ module mdet_inversion #(
       w[0] = '0;
       w[1] = '0;
       for (int i = 0; i < C_OPS; i++) begin
-        if (SERVED[i] && vld[c_at(i) + 1]) begin
+        if (result_pick_q[i]) begin
           minus = minus | c_minus(i);
           inner = inner | c_inner(i);
           width = width | {c_width(i) == 20, c_width(i) == 19, c_width(i) == 18};
         end
-        w[0] = w[0] | (c_w[i][0] & {26{SERVED[i] & vld[c_at(i) + 1]}});
-        w[1] = w[1] | (c_w[i][1] & {26{SERVED[i] & vld[c_at(i) + 1]}});
+        w[0] = w[0] | (c_w[i][0] & {26{result_pick_q[i]}});
+        w[1] = w[1] | (c_w[i][1] & {26{result_pick_q[i]}});
       end
     end
 
@@ -1158,9 +1177,9 @@ module mdet_inversion #(
       // selected by it, so the stage holds one carry chain instead of three.
       always_comb begin
         if (part == 0) begin
-          rounded = (48'(k1) - 48'(k3) + 48'sd8192) >>> 14;
-          combined = ((48'(w[0]) <<< 14) + 48'(signed'(k1 ^ {40{minus}})) + 48'(signed'(k3 ^ {40{!minus}}))
-                      + (minus ? 48'sd8192 : 48'sd8193)) >>> 14;
+          rounded = (48'(k1) + 48'(signed'(k3 ^ {40{!conj_q}})) + (conj_q ? 48'sd8192 : 48'sd8193)) >>> 14;
+          combined = ((48'(w[0]) <<< 14) + 48'(signed'(k1 ^ {40{minus}})) + 48'(signed'(k3 ^ {40{minus == conj_q}}))
+                      + (minus == conj_q ? 48'sd8193 : 48'sd8192)) >>> 14;
         end else begin
           rounded = (48'(k1) + 48'(k2) + 48'sd8192) >>> 14;
           combined = ((48'(w[1]) <<< 14) + 48'(signed'(k1 ^ {40{minus}})) + 48'(signed'(k2 ^ {40{minus}}))
@@ -1271,6 +1290,18 @@ module mdet_inversion #(
 
   for (genvar e = 0; e < D_ENGINES; e++) begin : g_divider
     localparam logic [D_OPS-1:0] SERVED = d_mask(e);
+    logic [D_OPS-1:0] pick_q;  // local copy of the valid bits the engine reads
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pick_q <= '0;
+      end else begin
+        for (int i = 0; i < D_OPS; i++) begin
+          pick_q[i] <= SERVED[i] && vld[d_at(i) - 1];
+        end
+      end
+    end
+
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [19:0] value;
       recip_t             operand;
@@ -1286,9 +1317,9 @@ module mdet_inversion #(
         operand = '0;
         factor = 1'b0;
         for (int i = 0; i < D_OPS; i++) begin
-          value = value | (d_value[i][half] & {20{SERVED[i] & vld[d_at(i)]}});
-          operand = operand | (d_recip[i][half] & {15{SERVED[i] & vld[d_at(i)]}});
-          factor = factor | (D_FACTOR[i] & SERVED[i] & vld[d_at(i)]);
+          value = value | (d_value[i][half] & {20{pick_q[i]}});
+          operand = operand | (d_recip[i][half] & {15{pick_q[i]}});
+          factor = factor | (D_FACTOR[i] & pick_q[i]);
         end
         mantissa = {1'b0, operand.mantissa};
         shift = factor ? operand.length - 5'd5 : operand.length - 5'd1;
@@ -1357,6 +1388,17 @@ module mdet_inversion #(
 
   for (genvar e = 0; e < P_ENGINES; e++) begin : g_product
     localparam logic [P_OPS-1:0] SERVED = p_mask(e);
+    logic [P_OPS-1:0] pick_q;  // local copy of the valid bits the engine reads
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pick_q <= '0;
+      end else begin
+        for (int i = 0; i < P_OPS; i++) begin
+          pick_q[i] <= SERVED[i] && vld[p_at(i) - 1];
+        end
+      end
+    end
 
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [22:0] a;
@@ -1366,8 +1408,8 @@ module mdet_inversion #(
         a = '0;
         b = '0;
         for (int i = 0; i < P_OPS; i++) begin
-          a = a | (p_a[i][half] & {23{SERVED[i] & vld[p_at(i)]}});
-          b = b | (p_b[i][half] & {16{SERVED[i] & vld[p_at(i)]}});
+          a = a | (p_a[i][half] & {23{pick_q[i]}});
+          b = b | (p_b[i][half] & {16{pick_q[i]}});
         end
       end
 
@@ -1555,9 +1597,36 @@ module mdet_inversion #(
         thresholds[12 * m +: 12] <= 12'((15'd16388 - qc[m]) >> 3);
       end
       out_meta <= pass_q[hop(LATENCY - 1, 0)].meta;
-      gram_out <= pass_q[hop(LATENCY - 1, 0)].gram;
-      mf_out <= pass_q[hop(LATENCY - 1, 0)].mf;
     end
   end
+
+  // GRAM AND MATCHED-FILTER PASS-THROUGH
+  // The words cross the pipeline in SLOT pieces through a narrow delay and meet again in the output shift
+  // register, so they are valid in the cycle of out_valid only. The lanes and the LLR generator take them there.
+  localparam int WORD_W = 432;
+  localparam int PIECE_W = (WORD_W + SLOT - 1) / SLOT;
+  localparam int DELAY = LATENCY - SLOT - 1;
+
+  logic [SLOT*PIECE_W-1:0] word_q;
+  logic [PIECE_W-1:0]      piece_q [DELAY];
+  logic [SLOT*PIECE_W-1:0] assembly_q;
+
+  always_ff @(posedge clk) begin
+    if (vld[0]) begin
+      word_q <= (SLOT * PIECE_W)'({mf_in, gram_in});
+    end else begin
+      word_q <= word_q >> PIECE_W;
+    end
+
+    piece_q[0] <= word_q[PIECE_W-1:0];
+    for (int k = 1; k < DELAY; k++) begin
+      piece_q[k] <= piece_q[k - 1];
+    end
+
+    assembly_q <= {piece_q[DELAY - 1], assembly_q[SLOT*PIECE_W-1:PIECE_W]};
+  end
+
+  assign gram_out = assembly_q[287:0];
+  assign mf_out = assembly_q[WORD_W-1:288];
 
 endmodule
