@@ -50,41 +50,41 @@ module mdet_inversion #(
   //   S2E   17         w2 enum / r2                   2 1 0
   //   R2B   18         rho0 / r0, rho2 / r2           2 1 0
   //
-  //   complex          three products, a b or conj(a) b, rounded by 14 (RHSM by 6)
-  //   RHSM0 1          rho0 mean0                     0 0 0
-  //   RHSM2 3          rho2 mean2                     1 0 0
-  //   D1T   5          conj(l10) a10                  1 0 0
+  //   complex          three products, a b or conj(a) b, rounded by 14
+  //   D1T   5          conj(l10) a10                  0 0 0
   //   A21T  6          conj(a10) l20                  0 0 0
-  //   RHSM1 7          rho1 mean1                     0 0 0
-  //   D2A   7          conj(l20) a20                  2 1 1
+  //   D2A   7          conj(l20) a20                  0 0 0
   //   W1M   8          l10 w0 mean                    0 0 0
   //   W2AM  8          l20 w0 mean                    1 1 1
-  //   W1E   9          l10 w0 enum                    2 1 0
-  //   W2AE  9          l20 w0 enum                    3 2 1
-  //   D2B   11         conj(l21) a21'                 3 1 0
+  //   W1E   9          l10 w0 enum                    1 0 0
+  //   W2AE  9          l20 w0 enum                    2 1 1
+  //   D2B   11         conj(l21) a21'                 1 0 0
   //   W2BM  12         l21 w1 mean                    2 0 0
-  //   W2BE  13         l21 w1 enum                    4 1 0
+  //   W2BE  13         l21 w1 enum                    3 1 0
   //   K20T  14         l10 l21                        1 1 0
   //   N10   14         conj(l10) l10                  2 2 1
-  //   N21   15         conj(l21) l21                  4 2 0
+  //   N21   15         conj(l21) l21                  2 1 0
   //   NK20  16         conj(k20) k20                  3 2 0
   //   X1M   18         conj(l21) x2 mean              3 0 0
   //   X0BM  18         conj(l20) x2 mean              4 1 1
-  //   X1E   19         conj(l21) x2 enum              5 2 1
+  //   X1E   19         conj(l21) x2 enum              3 1 0
+  //   X0BE  19         conj(l20) x2 enum              4 2 1
   //   X0AM  20         conj(l10) x1 mean              4 1 0
-  //   X0BE  20         conj(l20) x2 enum              5 2 1
-  //   X0AE  21         conj(l10) x1 enum              5 2 1
+  //   X0AE  21         conj(l10) x1 enum              4 2 1
   //
-  //   product          two real products, rounded by 14 or 10
-  //   PB    17         |l10|^2 R01                    0 0 0
+  //   product          two real products, rounded by 14, 10 or 6
+  //   RHSM0 1          rho0 mean0                     1 0 0
+  //   RHSM2 3          rho2 mean2                     1 0 0
+  //   RHSM1 7          rho1 mean1                     0 0 0
+  //   PB    16         |l10|^2 R01                    0 0 0
   //   PA    18         |l21|^2 R12, |k20|^2 R02       0 0 0
-  //   OFF1  20         q1 mean1                       0 0 0
-  //   OFF0  21         q0 mean0                       1 0 0
+  //   OFF1  20         q1 mean1                       1 0 0
+  //   OFF0  21         q0 mean0                       0 0 0
   //   OFF2  22         q2 mean2                       1 0 0
   //
   //   engines          LANES 4   LANES 2   LANES 1
   //   divider          3         2         2          two 20 x 11 multipliers each
-  //   complex          6         3         2          three multipliers each (20 x 20, 19 x 21, 19 x 21)
+  //   complex          5         3         2          three multipliers each (20 x 20, 19 x 21, 19 x 21)
   //   product          2         1         1          two 23 x 16 multipliers each
 
   // TYPES
@@ -379,11 +379,11 @@ module mdet_inversion #(
     c18_t        x2m;
     logic [14:0] r02;
     logic [14:0] r12;
+    logic [23:0] t2;
   } st17_t;
 
   typedef struct packed {
-    c18_t        x2e;
-    logic [23:0] t2;
+    c18_t x2e;
   } st18_t;
 
   typedef struct packed {
@@ -397,12 +397,12 @@ module mdet_inversion #(
 
   typedef struct packed {
     c18_t        x1e;
+    c18_t        be;
     logic [14:0] qc0;
   } st20_t;
 
   typedef struct packed {
     c18_t um;
-    c18_t be;
     c16_t off1;
   } st21_t;
 
@@ -419,7 +419,7 @@ module mdet_inversion #(
   localparam int ST2_N = hops(8, 2);
   localparam int ST3_N = hops(18, 3);
   localparam int ST4_N = hops(21, 4);
-  localparam int ST5_N = hops(20, 5);
+  localparam int ST5_N = hops(19, 5);
   localparam int ST7_N = hops(22, 7);
   localparam int ST8_N = hops(21, 8);
   localparam int ST9_N = hops(15, 9);
@@ -562,55 +562,49 @@ module mdet_inversion #(
   end
 
   // OPERATION TABLES
-  localparam int C_RHSM0 = 0;
-  localparam int C_RHSM1 = 1;
-  localparam int C_RHSM2 = 2;
-  localparam int C_D1T = 3;
-  localparam int C_A21T = 4;
-  localparam int C_D2A = 5;
-  localparam int C_W1M = 6;
-  localparam int C_W1E = 7;
-  localparam int C_W2AM = 8;
-  localparam int C_W2AE = 9;
-  localparam int C_D2B = 10;
-  localparam int C_W2BM = 11;
-  localparam int C_W2BE = 12;
-  localparam int C_K20T = 13;
-  localparam int C_N10 = 14;
-  localparam int C_N21 = 15;
-  localparam int C_NK20 = 16;
-  localparam int C_X1M = 17;
-  localparam int C_X0BM = 18;
-  localparam int C_X1E = 19;
-  localparam int C_X0AM = 20;
-  localparam int C_X0BE = 21;
-  localparam int C_X0AE = 22;
-  localparam int C_OPS = 23;
+  localparam int C_D1T = 0;
+  localparam int C_A21T = 1;
+  localparam int C_D2A = 2;
+  localparam int C_W1M = 3;
+  localparam int C_W1E = 4;
+  localparam int C_W2AM = 5;
+  localparam int C_W2AE = 6;
+  localparam int C_D2B = 7;
+  localparam int C_W2BM = 8;
+  localparam int C_W2BE = 9;
+  localparam int C_K20T = 10;
+  localparam int C_N10 = 11;
+  localparam int C_N21 = 12;
+  localparam int C_NK20 = 13;
+  localparam int C_X1M = 14;
+  localparam int C_X0BM = 15;
+  localparam int C_X1E = 16;
+  localparam int C_X0AM = 17;
+  localparam int C_X0BE = 18;
+  localparam int C_X0AE = 19;
+  localparam int C_OPS = 20;
 
   function automatic int c_at(input int op);
     case (op)
-      0: return 1;
-      1: return 7;
-      2: return 3;
-      3: return 5;
-      4: return 6;
-      5: return 7;
-      6: return 8;
-      7: return 9;
-      8: return 8;
-      9: return 9;
-      10: return 11;
-      11: return 12;
-      12: return 13;
-      13: return 14;
-      14: return 14;
-      15: return 15;
-      16: return 16;
-      17: return 18;
-      18: return 18;
-      19: return 19;
-      20: return 20;
-      21: return 20;
+      0: return 5;
+      1: return 6;
+      2: return 7;
+      3: return 8;
+      4: return 9;
+      5: return 8;
+      6: return 9;
+      7: return 11;
+      8: return 12;
+      9: return 13;
+      10: return 14;
+      11: return 14;
+      12: return 15;
+      13: return 16;
+      14: return 18;
+      15: return 18;
+      16: return 19;
+      17: return 20;
+      18: return 19;
       default: return 21;
     endcase
   endfunction
@@ -653,15 +647,21 @@ module mdet_inversion #(
   localparam int P_OFF1 = 2;
   localparam int P_OFF0 = 3;
   localparam int P_OFF2 = 4;
-  localparam int P_OPS = 5;
+  localparam int P_RHSM0 = 5;
+  localparam int P_RHSM1 = 6;
+  localparam int P_RHSM2 = 7;
+  localparam int P_OPS = 8;
 
   function automatic int p_at(input int op);
     case (op)
-      0: return 17;
+      0: return 16;
       1: return 18;
       2: return 20;
       3: return 21;
-      default: return 22;
+      4: return 22;
+      5: return 1;
+      6: return 7;
+      default: return 3;
     endcase
   endfunction
 
@@ -875,8 +875,6 @@ module mdet_inversion #(
 
   // COMPLEX ENGINE OPERANDS
   // Every operation is a product a b or conj(a) b, the engine applies the conjugate.
-  // The rho mean products take the mean scaled by 2^8 so that the shared rounding
-  // by 14 equals the model's rounding by 6.
   c19_t c_a [C_OPS];
   c20_t c_b [C_OPS];
 
@@ -901,33 +899,8 @@ module mdet_inversion #(
     return result;
   endfunction
 
-  function automatic c19_t rho_a(input logic [17:0] rho);
-    c19_t result;
-    result.re = 19'(rho);
-    result.im = '0;
-    return result;
-  endfunction
-
-  function automatic c20_t mean_b(input c9_t mean);
-    c20_t result;
-    result.re = 20'(mean.re) <<< 8;
-    result.im = 20'(mean.im) <<< 8;
-    return result;
-  endfunction
-
   always_comb begin
-    prior_t p;
     front_t f;
-
-    p = prior_q[hop(1, 0)];
-    c_a[C_RHSM0] = rho_a(p.rho0);
-    c_b[C_RHSM0] = mean_b(p.mean0);
-    p = prior_q[hop(7, 0)];
-    c_a[C_RHSM1] = rho_a(p.rho1);
-    c_b[C_RHSM1] = mean_b(p.mean1);
-    p = prior_q[hop(3, 0)];
-    c_a[C_RHSM2] = rho_a(p.rho2);
-    c_b[C_RHSM2] = mean_b(p.mean2);
 
     f = front_q[hop(5, 0)];
     c_a[C_D1T] = to_a(st4_q[hop(5, 4)].l10);
@@ -986,8 +959,8 @@ module mdet_inversion #(
     c_a[C_X0AM] = to_a(st4_q[hop(20, 4)].l10);
     c_b[C_X0AM] = to_b(st19_q[hop(20, 19)].x1m);
 
-    c_a[C_X0BE] = to_a(st5_q[hop(20, 5)].l20);
-    c_b[C_X0BE] = to_b(st18_q[hop(20, 18)].x2e);
+    c_a[C_X0BE] = to_a(st5_q[hop(19, 5)].l20);
+    c_b[C_X0BE] = to_b(st18_q[hop(19, 18)].x2e);
 
     c_a[C_X0AE] = to_a(st4_q[hop(21, 4)].l10);
     c_b[C_X0AE] = to_b(st20_q[hop(21, 20)].x1e);
@@ -995,9 +968,8 @@ module mdet_inversion #(
 
   // COMPLEX RESULT CONTROL
   // An engine forms w - clip(rnd(p, 14)) (minus) or w + clip(rnd(p, 14)) (plus)
-  // for both parts of its product p, saturated to the operation's width. Width
-  // 0 means no saturation, an inner saturation is applied only where the model
-  // rounds into a narrower value before the subtraction.
+  // for both parts of its product p, both saturations to the operation's width.
+  // Width 0 means no saturation.
   function automatic logic c_conj(input int op);
     return op == C_D1T || op == C_A21T || op == C_D2A || op == C_D2B || op == C_N10 || op == C_N21
         || op == C_NK20 || op == C_X1M || op == C_X0BM || op == C_X1E || op == C_X0AM || op == C_X0BE
@@ -1011,8 +983,7 @@ module mdet_inversion #(
   endfunction
 
   function automatic int c_width(input int op);
-    if (op == C_RHSM0 || op == C_RHSM1 || op == C_RHSM2 || op == C_W1M || op == C_W1E || op == C_W2AM
-        || op == C_W2AE || op == C_W2BM || op == C_W2BE) begin
+    if (op == C_W1M || op == C_W1E || op == C_W2AM || op == C_W2AE || op == C_W2BM || op == C_W2BE) begin
       return 20;
     end
     if (op == C_A21T) begin
@@ -1024,25 +995,11 @@ module mdet_inversion #(
     return 18;
   endfunction
 
-  function automatic logic c_inner(input int op);
-    return c_width(op) != 0 && op != C_RHSM0 && op != C_RHSM1 && op != C_RHSM2;
-  endfunction
-
   // Addend of each operation, read in the cycle after its offset
   logic signed [25:0] c_w [C_OPS][2];
 
   always_comb begin
     front_t f;
-
-    f = front_q[hop(2, 0)];
-    c_w[C_RHSM0][0] = 26'(f.z0.re);
-    c_w[C_RHSM0][1] = 26'(f.z0.im);
-    f = front_q[hop(8, 0)];
-    c_w[C_RHSM1][0] = 26'(f.z1.re);
-    c_w[C_RHSM1][1] = 26'(f.z1.im);
-    f = front_q[hop(4, 0)];
-    c_w[C_RHSM2][0] = 26'(f.z2.re);
-    c_w[C_RHSM2][1] = 26'(f.z2.im);
 
     f = front_q[hop(6, 0)];
     c_w[C_D1T][0] = 26'(f.diag1);
@@ -1113,7 +1070,6 @@ module mdet_inversion #(
     logic signed [39:0] k3;
     logic               conj_q;
     logic               minus;
-    logic               inner;
     logic [2:0]         width;
     logic signed [25:0] w [2];
 
@@ -1150,14 +1106,12 @@ module mdet_inversion #(
     // rounding and saturation
     always_comb begin
       minus = 1'b0;
-      inner = 1'b0;
       width = '0;
       w[0] = '0;
       w[1] = '0;
       for (int i = 0; i < C_OPS; i++) begin
         if (result_pick_q[i]) begin
           minus = minus | c_minus(i);
-          inner = inner | c_inner(i);
           width = width | {c_width(i) == 20, c_width(i) == 19, c_width(i) == 18};
         end
         w[0] = w[0] | (c_w[i][0] & {26{result_pick_q[i]}});
@@ -1190,7 +1144,7 @@ module mdet_inversion #(
         fit = width[0] ? fits(rounded, 18) : (width[1] ? fits(rounded, 19) : fits(rounded, 20));
 
         value = combined;
-        if (inner && !fit) begin
+        if (width != '0 && !fit) begin
           value = 48'(w[part]) + ((rounded[47] ^ minus) ? -limit - 48'sd1 + 48'(minus) : limit + 48'(minus));
         end
 
@@ -1354,8 +1308,8 @@ module mdet_inversion #(
   always_comb begin
     prior_t p;
 
-    p_a[P_PB][0] = 23'(st15_q[hop(17, 15)].n10);
-    p_b[P_PB][0] = 16'(st11_q[hop(17, 11)].r01);
+    p_a[P_PB][0] = 23'(st15_q[hop(16, 15)].n10);
+    p_b[P_PB][0] = 16'(st11_q[hop(16, 11)].r01);
     p_a[P_PB][1] = '0;
     p_b[P_PB][1] = '0;
 
@@ -1381,6 +1335,24 @@ module mdet_inversion #(
     p_a[P_OFF2][1] = 23'(p.mean2.im);
     p_b[P_OFF2][0] = 16'(st19_q[hop(22, 19)].qc2);
     p_b[P_OFF2][1] = 16'(st19_q[hop(22, 19)].qc2);
+
+    p = prior_q[hop(1, 0)];
+    p_a[P_RHSM0][0] = 23'(p.rho0);
+    p_a[P_RHSM0][1] = 23'(p.rho0);
+    p_b[P_RHSM0][0] = 16'(p.mean0.re);
+    p_b[P_RHSM0][1] = 16'(p.mean0.im);
+
+    p = prior_q[hop(7, 0)];
+    p_a[P_RHSM1][0] = 23'(p.rho1);
+    p_a[P_RHSM1][1] = 23'(p.rho1);
+    p_b[P_RHSM1][0] = 16'(p.mean1.re);
+    p_b[P_RHSM1][1] = 16'(p.mean1.im);
+
+    p = prior_q[hop(3, 0)];
+    p_a[P_RHSM2][0] = 23'(p.rho2);
+    p_a[P_RHSM2][1] = 23'(p.rho2);
+    p_b[P_RHSM2][0] = 16'(p.mean2.re);
+    p_b[P_RHSM2][1] = 16'(p.mean2.im);
   end
 
   // PRODUCT ENGINES
@@ -1428,14 +1400,18 @@ module mdet_inversion #(
 
   // RESULT STAGES
   always_comb begin
+    front_t f;
+
     // RHS of the mean solve
-    st2_new.w0m.re = 20'(c_out[c_engine(C_RHSM0)][0]);
-    st2_new.w0m.im = 20'(c_out[c_engine(C_RHSM0)][1]);
+    f = front_q[hop(2, 0)];
+    st2_new.w0m.re = 20'(clip(plus_round(48'(f.z0.re), p_out[P_RHSM0][0], 6), 20));
+    st2_new.w0m.im = 20'(clip(plus_round(48'(f.z0.im), p_out[P_RHSM0][1], 6), 20));
 
     st3_new.r0 = recip;
 
-    st4_new.rm2.re = 20'(c_out[c_engine(C_RHSM2)][0]);
-    st4_new.rm2.im = 20'(c_out[c_engine(C_RHSM2)][1]);
+    f = front_q[hop(4, 0)];
+    st4_new.rm2.re = 20'(clip(plus_round(48'(f.z2.re), p_out[P_RHSM2][0], 6), 20));
+    st4_new.rm2.im = 20'(clip(plus_round(48'(f.z2.im), p_out[P_RHSM2][1], 6), 20));
     st4_new.l10.re = d_clip[d_engine(D_L10)][0];
     st4_new.l10.im = d_clip[d_engine(D_L10)][1];
 
@@ -1450,8 +1426,9 @@ module mdet_inversion #(
     st7_new.s0e.re = d_clip[d_engine(D_S0E)][0];
     st7_new.s0e.im = d_clip[d_engine(D_S0E)][1];
 
-    st8_new.rm1.re = 20'(c_out[c_engine(C_RHSM1)][0]);
-    st8_new.rm1.im = 20'(c_out[c_engine(C_RHSM1)][1]);
+    f = front_q[hop(8, 0)];
+    st8_new.rm1.re = 20'(clip(plus_round(48'(f.z1.re), p_out[P_RHSM1][0], 6), 20));
+    st8_new.rm1.im = 20'(clip(plus_round(48'(f.z1.im), p_out[P_RHSM1][1], 6), 20));
     st8_new.e2 = 24'(c_out[c_engine(C_D2A)][0]);
     st8_new.s0m.re = d_clip[d_engine(D_S0M)][0];
     st8_new.s0m.im = d_clip[d_engine(D_S0M)][1];
@@ -1497,6 +1474,7 @@ module mdet_inversion #(
     st16_new.r2 = recip;
 
     st17_new.nk20 = 22'(c_out[c_engine(C_NK20)][0]);
+    st17_new.t2 = 24'(round_sum(p_out[P_PB][0], 48'sd0, 1'b1, 14));
     st17_new.x2m.re = d_clip[d_engine(D_S2M)][0];
     st17_new.x2m.im = d_clip[d_engine(D_S2M)][1];
     st17_new.r02 = d_ratio[d_engine(D_R2A)][0];
@@ -1504,7 +1482,6 @@ module mdet_inversion #(
 
     st18_new.x2e.re = d_clip[d_engine(D_S2E)][0];
     st18_new.x2e.im = d_clip[d_engine(D_S2E)][1];
-    st18_new.t2 = 24'(round_sum(p_out[P_PB][0], 48'sd0, 1'b1, 14));
 
     // back substitution
     st19_new.x1m.re = 18'(c_out[c_engine(C_X1M)][0]);
@@ -1518,12 +1495,12 @@ module mdet_inversion #(
 
     st20_new.x1e.re = 18'(c_out[c_engine(C_X1E)][0]);
     st20_new.x1e.im = 18'(c_out[c_engine(C_X1E)][1]);
-    st20_new.qc0 = gain_limit(25'(st19_q[hop(20, 19)].r00) + 25'(st18_q[hop(20, 18)].t2) + 25'(st19_q[hop(20, 19)].t3));
+    st20_new.be.re = 18'(c_out[c_engine(C_X0BE)][0]);
+    st20_new.be.im = 18'(c_out[c_engine(C_X0BE)][1]);
+    st20_new.qc0 = gain_limit(25'(st19_q[hop(20, 19)].r00) + 25'(st17_q[hop(20, 17)].t2) + 25'(st19_q[hop(20, 19)].t3));
 
     st21_new.um.re = 18'(c_out[c_engine(C_X0AM)][0]);
     st21_new.um.im = 18'(c_out[c_engine(C_X0AM)][1]);
-    st21_new.be.re = 18'(c_out[c_engine(C_X0BE)][0]);
-    st21_new.be.im = 18'(c_out[c_engine(C_X0BE)][1]);
     st21_new.off1.re = 16'(round_sum(p_out[P_OFF1][0], 48'sd0, 1'b1, 10));
     st21_new.off1.im = 16'(round_sum(p_out[P_OFF1][1], 48'sd0, 1'b1, 10));
 
@@ -1574,8 +1551,8 @@ module mdet_inversion #(
     f_new[2].im = 16'(clip(less_round(48'(a.x2m.im), p_out[P_OFF2][1], 48'sd0, 1'b1, 10), 16));
 
     // Nested saturations of one difference reduce to the narrower one.
-    c_new[0].re = 16'(clip(48'(k.ue.re) - 48'(g.be.re), 16));
-    c_new[0].im = 16'(clip(48'(k.ue.im) - 48'(g.be.im), 16));
+    c_new[0].re = 16'(clip(48'(k.ue.re) - 48'(d.be.re), 16));
+    c_new[0].im = 16'(clip(48'(k.ue.im) - 48'(d.be.im), 16));
     c_new[1].re = 16'(clip(48'(d.x1e.re), 16));
     c_new[1].im = 16'(clip(48'(d.x1e.im), 16));
     c_new[2].re = 16'(clip(48'(b.x2e.re), 16));

@@ -8,9 +8,13 @@ mkdir -p "$build"
 
 python3 "$root/tests/unit/inversion/gen_vectors.py" --out "$build/vectors" --count "$count" --seed "${SEED:-1}"
 
+# Split the large evaluation function and cap the compiler's memory, since one
+# unsplit function can take tens of gigabytes in the C++ compiler.
+ulimit -v 16000000
+
 status=0
 for lanes in 1 2 4; do
-  verilator --binary --timing --assert -j 2 -Wno-fatal -GLANES="$lanes" --top-module tb_inversion \
+  verilator --binary --timing --assert -j 2 -Wno-fatal -GLANES="$lanes" --output-split-cfuncs 1000 --top-module tb_inversion \
     -Mdir "$build/obj_l$lanes" \
     "$root/rtl/mdet_reciprocal.sv" "$root/rtl/mdet_inversion.sv" "$root/tests/unit/inversion/tb_inversion.sv" \
     > "$build/build_l$lanes.log" 2>&1
