@@ -1060,8 +1060,6 @@ module mdet_inversion #(
 
   for (genvar e = 0; e < C_ENGINES; e++) begin : g_complex
     localparam logic [C_OPS-1:0] SERVED = c_mask(e);
-    logic [C_OPS-1:0]   pick_q;  // local copies of the valid bits the engine reads
-    logic [C_OPS-1:0]   result_pick_q;
     c19_t               a;
     c20_t               b;
     logic               conj;
@@ -1073,26 +1071,14 @@ module mdet_inversion #(
     logic [2:0]         width;
     logic signed [25:0] w [2];
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        pick_q <= '0;
-        result_pick_q <= '0;
-      end else begin
-        for (int i = 0; i < C_OPS; i++) begin
-          pick_q[i] <= SERVED[i] && vld[c_at(i) - 1];
-        end
-        result_pick_q <= pick_q;
-      end
-    end
-
     always_comb begin
       a = '0;
       b = '0;
       conj = 1'b0;
       for (int i = 0; i < C_OPS; i++) begin
-        a = a | (c_a[i] & {38{pick_q[i]}});
-        b = b | (c_b[i] & {40{pick_q[i]}});
-        conj = conj | (pick_q[i] & c_conj(i));
+        a = a | (c_a[i] & {38{SERVED[i] & vld[c_at(i)]}});
+        b = b | (c_b[i] & {40{SERVED[i] & vld[c_at(i)]}});
+        conj = conj | (SERVED[i] & vld[c_at(i)] & c_conj(i));
       end
     end
 
@@ -1110,12 +1096,12 @@ module mdet_inversion #(
       w[0] = '0;
       w[1] = '0;
       for (int i = 0; i < C_OPS; i++) begin
-        if (result_pick_q[i]) begin
+        if (SERVED[i] && vld[c_at(i) + 1]) begin
           minus = minus | c_minus(i);
           width = width | {c_width(i) == 20, c_width(i) == 19, c_width(i) == 18};
         end
-        w[0] = w[0] | (c_w[i][0] & {26{result_pick_q[i]}});
-        w[1] = w[1] | (c_w[i][1] & {26{result_pick_q[i]}});
+        w[0] = w[0] | (c_w[i][0] & {26{SERVED[i] & vld[c_at(i) + 1]}});
+        w[1] = w[1] | (c_w[i][1] & {26{SERVED[i] & vld[c_at(i) + 1]}});
       end
     end
 
@@ -1244,18 +1230,6 @@ module mdet_inversion #(
 
   for (genvar e = 0; e < D_ENGINES; e++) begin : g_divider
     localparam logic [D_OPS-1:0] SERVED = d_mask(e);
-    logic [D_OPS-1:0] pick_q;  // local copy of the valid bits the engine reads
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        pick_q <= '0;
-      end else begin
-        for (int i = 0; i < D_OPS; i++) begin
-          pick_q[i] <= SERVED[i] && vld[d_at(i) - 1];
-        end
-      end
-    end
-
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [19:0] value;
       recip_t             operand;
@@ -1264,16 +1238,16 @@ module mdet_inversion #(
       logic [4:0]         shift;
       logic signed [30:0] product_q;
       logic [4:0]         shift_q;
-      logic signed [33:0] bias_q;
+      logic [32:0]        spaced;
 
       always_comb begin
         value = '0;
         operand = '0;
         factor = 1'b0;
         for (int i = 0; i < D_OPS; i++) begin
-          value = value | (d_value[i][half] & {20{pick_q[i]}});
-          operand = operand | (d_recip[i][half] & {15{pick_q[i]}});
-          factor = factor | (D_FACTOR[i] & pick_q[i]);
+          value = value | (d_value[i][half] & {20{SERVED[i] & vld[d_at(i)]}});
+          operand = operand | (d_recip[i][half] & {15{SERVED[i] & vld[d_at(i)]}});
+          factor = factor | (D_FACTOR[i] & SERVED[i] & vld[d_at(i)]);
         end
         mantissa = {1'b0, operand.mantissa};
         shift = factor ? operand.length - 5'd5 : operand.length - 5'd1;
@@ -1282,12 +1256,13 @@ module mdet_inversion #(
       always_ff @(posedge clk) begin
         product_q <= value * mantissa;
         shift_q <= shift;
-        bias_q <= shift == 5'd0 ? 34'sd0 : 34'sd1 <<< (shift - 5'd1);
       end
 
-      // The result is rnd(p, shift - 1), written as (2p + 2^(shift-1)) >> shift so that
-      // the left shift of a 5-bit pivot length (shift 0) needs no separate path.
-      assign d_engine_out[e][half] = ((34'(product_q) <<< 1) + bias_q) >>> shift_q;
+      // The result is rnd(p, shift - 1), taken as (2p >> shift) plus bit shift - 1 of 2p, so the
+      // shift comes before a one-bit increment instead of after a full-width add. Shift 0 is the
+      // left shift of a 5-bit pivot length, and its round bit is 0.
+      assign spaced = {product_q, 2'b00};
+      assign d_engine_out[e][half] = ((34'(product_q) <<< 1) >>> shift_q) + 34'(signed'({1'b0, spaced[shift_q]}));
     end
   end
 
@@ -1360,18 +1335,6 @@ module mdet_inversion #(
 
   for (genvar e = 0; e < P_ENGINES; e++) begin : g_product
     localparam logic [P_OPS-1:0] SERVED = p_mask(e);
-    logic [P_OPS-1:0] pick_q;  // local copy of the valid bits the engine reads
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        pick_q <= '0;
-      end else begin
-        for (int i = 0; i < P_OPS; i++) begin
-          pick_q[i] <= SERVED[i] && vld[p_at(i) - 1];
-        end
-      end
-    end
-
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [22:0] a;
       logic signed [15:0] b;
@@ -1380,8 +1343,8 @@ module mdet_inversion #(
         a = '0;
         b = '0;
         for (int i = 0; i < P_OPS; i++) begin
-          a = a | (p_a[i][half] & {23{pick_q[i]}});
-          b = b | (p_b[i][half] & {16{pick_q[i]}});
+          a = a | (p_a[i][half] & {23{SERVED[i] & vld[p_at(i)]}});
+          b = b | (p_b[i][half] & {16{SERVED[i] & vld[p_at(i)]}});
         end
       end
 

@@ -66,6 +66,19 @@ def raw_case(rng):
     return entries, mf, mapped, rng.randint(0, 3)
 
 
+def small_pivot_case(rng):
+    """Pivots near the clamp, so the divider shifts by little or nothing, and extreme rho mean products."""
+    entries = [rng.randint(-8, 40) for _ in range(4)]
+    entries += [rng.choice([-131072, 131071, rng.randint(-131072, 131071), rng.randint(-64, 64)]) for _ in range(12)]
+    mf = [(rng.choice([-131072, 131071, rng.randint(-131072, 131071)]), rng.randint(-131072, 131071)) for _ in range(4)]
+    mapped = []
+    for _ in range(3):
+        mean = (rng.choice([-256, 255, rng.randint(-256, 255)]), rng.choice([-256, 255, rng.randint(-256, 255)]))
+        rho = rng.choice([0, 1, rng.randint(0, 24), 262143])
+        mapped.append((mean, rho))
+    return entries, mf, mapped, rng.randint(0, 3)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -75,7 +88,8 @@ def main():
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
 
-    kinds = ["random", "random", "random", "zero_column", "full_scale", "zero_noise", "aligned", "raw", "raw"]
+    kinds = ["random", "random", "random", "zero_column", "full_scale", "zero_noise", "aligned", "raw", "raw",
+             "small_pivot"]
     inputs = []
     expected = []
     gaps = []
@@ -85,6 +99,8 @@ def main():
             entries, mf, mapped, enum_layer = [0] * 16, [(0, 0)] * 4, [((0, 0), 0)] * 3, index % 4
         elif kind == "raw":
             entries, mf, mapped, enum_layer = raw_case(rng)
+        elif kind == "small_pivot":
+            entries, mf, mapped, enum_layer = small_pivot_case(rng)
         else:
             entries, mf, mapped, enum_layer = detected_case(rng, kind)
         terms, _ = model.inversion(entries, mf, mapped, enum_layer)
