@@ -268,6 +268,10 @@ cycles later with the fetched words and finish together. The inversion then runs
 chain and solves, the lanes evaluate the sixteen candidates over one slot, the min-search tree
 closes the RE, and the LLR generator forms the word that enters the output FIFO.
 
+The inversion carries the RE's Gram and matched-filter words along in narrow pieces and hands
+them over with its terms. They are valid in the cycle of its output valid only, which is when the
+lanes and the LLR generator take them. The terms and the tag stay until the next RE's terms.
+
 .. list-table:: Latency budget, cycles from the sample's transfer to ``llr_valid``
    :header-rows: 1
 
