@@ -26,14 +26,15 @@ module mdet_inversion #(
   localparam int LATENCY = 24;
 
   // SCHEDULE
-  // Offsets count cycles from in_valid. An operation issued at offset t reads
-  // its operands in cycle t, its engine registers the raw products at the end
-  // of t, and the rounded result is saturated and stored at the end of t + 1.
+  // Offsets count cycles from in_valid. An operation issued at offset t has its
+  // operands registered at the end of t - 1, its engine registers the raw
+  // products at the end of t, and the rounded result is saturated and stored
+  // at the end of t + 1.
   // Operations whose offsets share a residue modulo SLOT go to different
   // engines, the first to engine 0 and so on. RE passes issue on a grid of
   // SLOT cycles, so two operations on one engine never meet.
   //
-  //   reciprocal       pivot d0 @0, d1 @6, d2 @13, result three cycles later
+  //   reciprocal       pivot d0 @1, d1 @7, d2 @14, result two cycles later
   //
   //   divider          value x pivot mantissa, two halves, frac 14 or 10
   //   op    offset     operation                      engine at LANES 4 / 2 / 1
@@ -84,7 +85,7 @@ module mdet_inversion #(
   //
   //   engines          LANES 4   LANES 2   LANES 1
   //   divider          3         2         2          two 20 x 11 multipliers each
-  //   complex          5         3         2          three multipliers each (20 x 20, 19 x 21, 19 x 21)
+  //   complex          5         3         2          four 19 x 20 multipliers each
   //   product          2         1         1          two 23 x 16 multipliers each
 
   // TYPES
@@ -180,6 +181,19 @@ module mdet_inversion #(
     return rounded[47] ? clip(-top - 48'sd1 - v, width) : clip(top - v, width);
   endfunction
 
+  // Products are sums of shifted rows, the last one subtracted for the sign bit of b. Synthesis builds
+  // the rows as one carry-save tree with a prefix final add, where its Booth multipliers end in a long
+  // ripple carry.
+  function automatic logic signed [47:0] times(input logic signed [47:0] a, input logic signed [47:0] b,
+                                               input int width);
+    logic signed [47:0] sum;
+    sum = '0;
+    for (int i = 0; i < width - 1; i++) begin
+      sum = sum + ((a <<< i) & {48{b[i]}});
+    end
+    return sum - ((a <<< (width - 1)) & {48{b[width - 1]}});
+  endfunction
+
   function automatic logic [14:0] ratio(input logic signed [47:0] value);
     if (value[47]) begin
       return 15'd0;
@@ -255,8 +269,9 @@ module mdet_inversion #(
   assign out_valid = vld[LATENCY];
 
   // The engines are shared by residue modulo SLOT, so an RE pass that leaves the SLOT grid corrupts older passes.
-  // The check waits for a reset to have cleared the valid pipeline, since flops start undefined.
-  logic armed;
+  // The check waits for a reset to have cleared the valid pipeline, since flops start undefined. Its enable
+  // starts at 0 so that a random power-up state never arms it before the first reset.
+  logic armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -425,7 +440,7 @@ module mdet_inversion #(
   localparam int ST9_N = hops(15, 9);
   localparam int ST10_N = hops(19, 10);
   localparam int ST11_N = hops(19, 11);
-  localparam int ST12_N = hops(13, 12);
+  localparam int ST12_N = hops(14, 12);
   localparam int ST13_N = hops(16, 13);
   localparam int ST14_N = hops(20, 14);
   localparam int ST15_N = hops(17, 15);
@@ -463,102 +478,177 @@ module mdet_inversion #(
   st22_t  st22_new;
 
   front_t [FRONT_N-1:0]  front_q;
+  front_t [FRONT_N-1:0]  front_d;
   column_t [COLUMN_N-1:0] column_q;
+  column_t [COLUMN_N-1:0] column_d;
   prior_t [PRIOR_N-1:0]  prior_q;
+  prior_t [PRIOR_N-1:0]  prior_d;
   pass_t [PASS_N-1:0]    pass_q;
+  pass_t [PASS_N-1:0]    pass_d;
   st2_t [ST2_N-1:0]      st2_q;
+  st2_t [ST2_N-1:0]      st2_d;
   st3_t [ST3_N-1:0]      st3_q;
+  st3_t [ST3_N-1:0]      st3_d;
   st4_t [ST4_N-1:0]      st4_q;
+  st4_t [ST4_N-1:0]      st4_d;
   st5_t [ST5_N-1:0]      st5_q;
+  st5_t [ST5_N-1:0]      st5_d;
   st7_t [ST7_N-1:0]      st7_q;
+  st7_t [ST7_N-1:0]      st7_d;
   st8_t [ST8_N-1:0]      st8_q;
+  st8_t [ST8_N-1:0]      st8_d;
   st9_t [ST9_N-1:0]      st9_q;
+  st9_t [ST9_N-1:0]      st9_d;
   st10_t [ST10_N-1:0]    st10_q;
+  st10_t [ST10_N-1:0]    st10_d;
   st11_t [ST11_N-1:0]    st11_q;
+  st11_t [ST11_N-1:0]    st11_d;
   st12_t [ST12_N-1:0]    st12_q;
+  st12_t [ST12_N-1:0]    st12_d;
   st13_t [ST13_N-1:0]    st13_q;
+  st13_t [ST13_N-1:0]    st13_d;
   st14_t [ST14_N-1:0]    st14_q;
+  st14_t [ST14_N-1:0]    st14_d;
   st15_t [ST15_N-1:0]    st15_q;
+  st15_t [ST15_N-1:0]    st15_d;
   st16_t [ST16_N-1:0]    st16_q;
+  st16_t [ST16_N-1:0]    st16_d;
   st17_t [ST17_N-1:0]    st17_q;
+  st17_t [ST17_N-1:0]    st17_d;
   st18_t [ST18_N-1:0]    st18_q;
+  st18_t [ST18_N-1:0]    st18_d;
   st19_t [ST19_N-1:0]    st19_q;
+  st19_t [ST19_N-1:0]    st19_d;
   st20_t [ST20_N-1:0]    st20_q;
+  st20_t [ST20_N-1:0]    st20_d;
   st21_t [ST21_N-1:0]    st21_q;
+  st21_t [ST21_N-1:0]    st21_d;
   st22_t [ST22_N-1:0]    st22_q;
+  st22_t [ST22_N-1:0]    st22_d;
+
+  always_comb begin
+    front_d = front_q;
+    if (vld[0]) front_d[0] = front_new;
+    for (int h = 1; h < FRONT_N; h++) if (vld[h * SLOT]) front_d[h] = front_q[h - 1];
+
+    column_d = column_q;
+    if (vld[0]) column_d[0] = column_new;
+    for (int h = 1; h < COLUMN_N; h++) if (vld[h * SLOT]) column_d[h] = column_q[h - 1];
+
+    prior_d = prior_q;
+    if (vld[0]) prior_d[0] = prior_new;
+    for (int h = 1; h < PRIOR_N; h++) if (vld[h * SLOT]) prior_d[h] = prior_q[h - 1];
+
+    pass_d = pass_q;
+    if (vld[0]) pass_d[0] = pass_new;
+    for (int h = 1; h < PASS_N; h++) if (vld[h * SLOT]) pass_d[h] = pass_q[h - 1];
+
+    st2_d = st2_q;
+    if (vld[2]) st2_d[0] = st2_new;
+    for (int h = 1; h < ST2_N; h++) if (vld[2 + h * SLOT]) st2_d[h] = st2_q[h - 1];
+
+    st3_d = st3_q;
+    if (vld[3]) st3_d[0] = st3_new;
+    for (int h = 1; h < ST3_N; h++) if (vld[3 + h * SLOT]) st3_d[h] = st3_q[h - 1];
+
+    st4_d = st4_q;
+    if (vld[4]) st4_d[0] = st4_new;
+    for (int h = 1; h < ST4_N; h++) if (vld[4 + h * SLOT]) st4_d[h] = st4_q[h - 1];
+
+    st5_d = st5_q;
+    if (vld[5]) st5_d[0] = st5_new;
+    for (int h = 1; h < ST5_N; h++) if (vld[5 + h * SLOT]) st5_d[h] = st5_q[h - 1];
+
+    st7_d = st7_q;
+    if (vld[7]) st7_d[0] = st7_new;
+    for (int h = 1; h < ST7_N; h++) if (vld[7 + h * SLOT]) st7_d[h] = st7_q[h - 1];
+
+    st8_d = st8_q;
+    if (vld[8]) st8_d[0] = st8_new;
+    for (int h = 1; h < ST8_N; h++) if (vld[8 + h * SLOT]) st8_d[h] = st8_q[h - 1];
+
+    st9_d = st9_q;
+    if (vld[9]) st9_d[0] = st9_new;
+    for (int h = 1; h < ST9_N; h++) if (vld[9 + h * SLOT]) st9_d[h] = st9_q[h - 1];
+
+    st10_d = st10_q;
+    if (vld[10]) st10_d[0] = st10_new;
+    for (int h = 1; h < ST10_N; h++) if (vld[10 + h * SLOT]) st10_d[h] = st10_q[h - 1];
+
+    st11_d = st11_q;
+    if (vld[11]) st11_d[0] = st11_new;
+    for (int h = 1; h < ST11_N; h++) if (vld[11 + h * SLOT]) st11_d[h] = st11_q[h - 1];
+
+    st12_d = st12_q;
+    if (vld[12]) st12_d[0] = st12_new;
+    for (int h = 1; h < ST12_N; h++) if (vld[12 + h * SLOT]) st12_d[h] = st12_q[h - 1];
+
+    st13_d = st13_q;
+    if (vld[13]) st13_d[0] = st13_new;
+    for (int h = 1; h < ST13_N; h++) if (vld[13 + h * SLOT]) st13_d[h] = st13_q[h - 1];
+
+    st14_d = st14_q;
+    if (vld[14]) st14_d[0] = st14_new;
+    for (int h = 1; h < ST14_N; h++) if (vld[14 + h * SLOT]) st14_d[h] = st14_q[h - 1];
+
+    st15_d = st15_q;
+    if (vld[15]) st15_d[0] = st15_new;
+    for (int h = 1; h < ST15_N; h++) if (vld[15 + h * SLOT]) st15_d[h] = st15_q[h - 1];
+
+    st16_d = st16_q;
+    if (vld[16]) st16_d[0] = st16_new;
+    for (int h = 1; h < ST16_N; h++) if (vld[16 + h * SLOT]) st16_d[h] = st16_q[h - 1];
+
+    st17_d = st17_q;
+    if (vld[17]) st17_d[0] = st17_new;
+    for (int h = 1; h < ST17_N; h++) if (vld[17 + h * SLOT]) st17_d[h] = st17_q[h - 1];
+
+    st18_d = st18_q;
+    if (vld[18]) st18_d[0] = st18_new;
+    for (int h = 1; h < ST18_N; h++) if (vld[18 + h * SLOT]) st18_d[h] = st18_q[h - 1];
+
+    st19_d = st19_q;
+    if (vld[19]) st19_d[0] = st19_new;
+    for (int h = 1; h < ST19_N; h++) if (vld[19 + h * SLOT]) st19_d[h] = st19_q[h - 1];
+
+    st20_d = st20_q;
+    if (vld[20]) st20_d[0] = st20_new;
+    for (int h = 1; h < ST20_N; h++) if (vld[20 + h * SLOT]) st20_d[h] = st20_q[h - 1];
+
+    st21_d = st21_q;
+    if (vld[21]) st21_d[0] = st21_new;
+    for (int h = 1; h < ST21_N; h++) if (vld[21 + h * SLOT]) st21_d[h] = st21_q[h - 1];
+
+    st22_d = st22_q;
+    if (vld[22]) st22_d[0] = st22_new;
+    for (int h = 1; h < ST22_N; h++) if (vld[22 + h * SLOT]) st22_d[h] = st22_q[h - 1];
+  end
 
   always_ff @(posedge clk) begin
-    if (vld[0]) front_q[0] <= front_new;
-    for (int h = 1; h < FRONT_N; h++) if (vld[h * SLOT]) front_q[h] <= front_q[h - 1];
-
-    if (vld[0]) column_q[0] <= column_new;
-    for (int h = 1; h < COLUMN_N; h++) if (vld[h * SLOT]) column_q[h] <= column_q[h - 1];
-
-    if (vld[0]) prior_q[0] <= prior_new;
-    for (int h = 1; h < PRIOR_N; h++) if (vld[h * SLOT]) prior_q[h] <= prior_q[h - 1];
-
-    if (vld[0]) pass_q[0] <= pass_new;
-    for (int h = 1; h < PASS_N; h++) if (vld[h * SLOT]) pass_q[h] <= pass_q[h - 1];
-
-    if (vld[2]) st2_q[0] <= st2_new;
-    for (int h = 1; h < ST2_N; h++) if (vld[2 + h * SLOT]) st2_q[h] <= st2_q[h - 1];
-
-    if (vld[3]) st3_q[0] <= st3_new;
-    for (int h = 1; h < ST3_N; h++) if (vld[3 + h * SLOT]) st3_q[h] <= st3_q[h - 1];
-
-    if (vld[4]) st4_q[0] <= st4_new;
-    for (int h = 1; h < ST4_N; h++) if (vld[4 + h * SLOT]) st4_q[h] <= st4_q[h - 1];
-
-    if (vld[5]) st5_q[0] <= st5_new;
-    for (int h = 1; h < ST5_N; h++) if (vld[5 + h * SLOT]) st5_q[h] <= st5_q[h - 1];
-
-    if (vld[7]) st7_q[0] <= st7_new;
-    for (int h = 1; h < ST7_N; h++) if (vld[7 + h * SLOT]) st7_q[h] <= st7_q[h - 1];
-
-    if (vld[8]) st8_q[0] <= st8_new;
-    for (int h = 1; h < ST8_N; h++) if (vld[8 + h * SLOT]) st8_q[h] <= st8_q[h - 1];
-
-    if (vld[9]) st9_q[0] <= st9_new;
-    for (int h = 1; h < ST9_N; h++) if (vld[9 + h * SLOT]) st9_q[h] <= st9_q[h - 1];
-
-    if (vld[10]) st10_q[0] <= st10_new;
-    for (int h = 1; h < ST10_N; h++) if (vld[10 + h * SLOT]) st10_q[h] <= st10_q[h - 1];
-
-    if (vld[11]) st11_q[0] <= st11_new;
-    for (int h = 1; h < ST11_N; h++) if (vld[11 + h * SLOT]) st11_q[h] <= st11_q[h - 1];
-
-    if (vld[12]) st12_q[0] <= st12_new;
-    for (int h = 1; h < ST12_N; h++) if (vld[12 + h * SLOT]) st12_q[h] <= st12_q[h - 1];
-
-    if (vld[13]) st13_q[0] <= st13_new;
-    for (int h = 1; h < ST13_N; h++) if (vld[13 + h * SLOT]) st13_q[h] <= st13_q[h - 1];
-
-    if (vld[14]) st14_q[0] <= st14_new;
-    for (int h = 1; h < ST14_N; h++) if (vld[14 + h * SLOT]) st14_q[h] <= st14_q[h - 1];
-
-    if (vld[15]) st15_q[0] <= st15_new;
-    for (int h = 1; h < ST15_N; h++) if (vld[15 + h * SLOT]) st15_q[h] <= st15_q[h - 1];
-
-    if (vld[16]) st16_q[0] <= st16_new;
-    for (int h = 1; h < ST16_N; h++) if (vld[16 + h * SLOT]) st16_q[h] <= st16_q[h - 1];
-
-    if (vld[17]) st17_q[0] <= st17_new;
-    for (int h = 1; h < ST17_N; h++) if (vld[17 + h * SLOT]) st17_q[h] <= st17_q[h - 1];
-
-    if (vld[18]) st18_q[0] <= st18_new;
-    for (int h = 1; h < ST18_N; h++) if (vld[18 + h * SLOT]) st18_q[h] <= st18_q[h - 1];
-
-    if (vld[19]) st19_q[0] <= st19_new;
-    for (int h = 1; h < ST19_N; h++) if (vld[19 + h * SLOT]) st19_q[h] <= st19_q[h - 1];
-
-    if (vld[20]) st20_q[0] <= st20_new;
-    for (int h = 1; h < ST20_N; h++) if (vld[20 + h * SLOT]) st20_q[h] <= st20_q[h - 1];
-
-    if (vld[21]) st21_q[0] <= st21_new;
-    for (int h = 1; h < ST21_N; h++) if (vld[21 + h * SLOT]) st21_q[h] <= st21_q[h - 1];
-
-    if (vld[22]) st22_q[0] <= st22_new;
-    for (int h = 1; h < ST22_N; h++) if (vld[22 + h * SLOT]) st22_q[h] <= st22_q[h - 1];
+    front_q <= front_d;
+    column_q <= column_d;
+    prior_q <= prior_d;
+    pass_q <= pass_d;
+    st2_q <= st2_d;
+    st3_q <= st3_d;
+    st4_q <= st4_d;
+    st5_q <= st5_d;
+    st7_q <= st7_d;
+    st8_q <= st8_d;
+    st9_q <= st9_d;
+    st10_q <= st10_d;
+    st11_q <= st11_d;
+    st12_q <= st12_d;
+    st13_q <= st13_d;
+    st14_q <= st14_d;
+    st15_q <= st15_d;
+    st16_q <= st16_d;
+    st17_q <= st17_d;
+    st18_q <= st18_d;
+    st19_q <= st19_d;
+    st20_q <= st20_d;
+    st21_q <= st21_d;
+    st22_q <= st22_d;
   end
 
   // OPERATION TABLES
@@ -761,13 +851,28 @@ module mdet_inversion #(
   localparam int P_ENGINES = p_engines();
 
   // RECIPROCAL
-  logic [17:0] pivot0;
-  logic [17:0] pivot1;
-  logic [17:0] pivot2;
-  logic [17:0] pivot;
-  recip_t      recip;
+  // The pivots enter at offsets 1, 7 and 14 from registers, and their reciprocals are readable
+  // at 3, 9 and 16. The first pivot's diagonal is registered from the ports before its add.
+  logic [17:0]        diag0_gram;
+  logic [17:0]        diag0_gram_q;
+  logic signed [19:0] diag0;
+  logic [17:0]        pivot0;
+  logic signed [25:0] pivot1_sum;
+  logic signed [25:0] pivot1_sum_q;
+  logic [17:0]        pivot1;
+  logic [17:0]        pivot2;
+  logic [17:0]        pivot;
+  recip_t             recip;
 
-  assign pivot = (pivot0 & {18{vld[0]}}) | (pivot1 & {18{vld[6]}}) | (pivot2 & {18{vld[13]}});
+  always_ff @(posedge clk) begin
+    if (vld[0]) diag0_gram_q <= diag0_gram;
+    pivot1_sum_q <= pivot1_sum;
+  end
+
+  assign diag0 = 20'(signed'(diag0_gram_q)) + 20'(prior_q[hop(1, 0)].rho0);
+  assign pivot0 = clamp_pivot(48'(diag0));
+  assign pivot1 = clamp_pivot(48'(pivot1_sum_q));
+  assign pivot = (pivot0 & {18{vld[1]}}) | (pivot1 & {18{vld[7]}}) | (pivot2 & {18{vld[14]}});
 
   mdet_reciprocal u_reciprocal (
     .clk      (clk),
@@ -787,7 +892,6 @@ module mdet_inversion #(
     logic [1:0]  h0;
     logic [1:0]  h1;
     logic [1:0]  h2;
-    logic signed [19:0] diag0;
     logic signed [19:0] diag1;
     logic signed [19:0] diag2;
 
@@ -838,7 +942,7 @@ module mdet_inversion #(
       end
     endcase
 
-    diag0 = 20'(signed'(gram_in[18 * h0 +: 18])) + 20'(rhos[17:0]);
+    diag0_gram = gram_in[18 * h0 +: 18];
     diag1 = 20'(signed'(gram_in[18 * h1 +: 18])) + 20'(rhos[35:18]);
     diag2 = 20'(signed'(gram_in[18 * h2 +: 18])) + 20'(rhos[53:36]);
 
@@ -856,8 +960,6 @@ module mdet_inversion #(
     front_new.z1.im = mf_in[36 * h1 + 18 +: 18];
     front_new.z2.re = mf_in[36 * h2 +: 18];
     front_new.z2.im = mf_in[36 * h2 + 18 +: 18];
-
-    pivot0 = clamp_pivot(48'(diag0));
   end
 
   always_comb begin
@@ -874,7 +976,9 @@ module mdet_inversion #(
   end
 
   // COMPLEX ENGINE OPERANDS
-  // Every operation is a product a b or conj(a) b, the engine applies the conjugate.
+  // Every operation is a product a b or conj(a) b, the engine applies the conjugate. The operands
+  // are taken from the hold chains' next values, so an engine registers them in the cycle before
+  // the offset and multiplies from flops.
   c19_t c_a [C_OPS];
   c20_t c_b [C_OPS];
 
@@ -902,68 +1006,68 @@ module mdet_inversion #(
   always_comb begin
     front_t f;
 
-    f = front_q[hop(5, 0)];
-    c_a[C_D1T] = to_a(st4_q[hop(5, 4)].l10);
+    f = front_d[hop(5, 0)];
+    c_a[C_D1T] = to_a(st4_d[hop(5, 4)].l10);
     c_b[C_D1T] = widen_b(f.a10);
 
-    f = front_q[hop(6, 0)];
+    f = front_d[hop(6, 0)];
     c_a[C_A21T] = f.a10;
-    c_b[C_A21T] = to_b(st5_q[hop(6, 5)].l20);
+    c_b[C_A21T] = to_b(st5_d[hop(6, 5)].l20);
 
-    f = front_q[hop(7, 0)];
-    c_a[C_D2A] = to_a(st5_q[hop(7, 5)].l20);
+    f = front_d[hop(7, 0)];
+    c_a[C_D2A] = to_a(st5_d[hop(7, 5)].l20);
     c_b[C_D2A] = widen_b(f.a20);
 
-    c_a[C_W1M] = to_a(st4_q[hop(8, 4)].l10);
-    c_b[C_W1M] = st2_q[hop(8, 2)].w0m;
+    c_a[C_W1M] = to_a(st4_d[hop(8, 4)].l10);
+    c_b[C_W1M] = st2_d[hop(8, 2)].w0m;
 
-    c_a[C_W1E] = to_a(st4_q[hop(9, 4)].l10);
-    c_b[C_W1E] = widen_b(column_q[hop(9, 0)].e0);
+    c_a[C_W1E] = to_a(st4_d[hop(9, 4)].l10);
+    c_b[C_W1E] = widen_b(column_d[hop(9, 0)].e0);
 
-    c_a[C_W2AM] = to_a(st5_q[hop(8, 5)].l20);
-    c_b[C_W2AM] = st2_q[hop(8, 2)].w0m;
+    c_a[C_W2AM] = to_a(st5_d[hop(8, 5)].l20);
+    c_b[C_W2AM] = st2_d[hop(8, 2)].w0m;
 
-    c_a[C_W2AE] = to_a(st5_q[hop(9, 5)].l20);
-    c_b[C_W2AE] = widen_b(column_q[hop(9, 0)].e0);
+    c_a[C_W2AE] = to_a(st5_d[hop(9, 5)].l20);
+    c_b[C_W2AE] = widen_b(column_d[hop(9, 0)].e0);
 
-    c_a[C_D2B] = to_a(st10_q[hop(11, 10)].l21);
-    c_b[C_D2B] = widen_b(st7_q[hop(11, 7)].a21p);
+    c_a[C_D2B] = to_a(st10_d[hop(11, 10)].l21);
+    c_b[C_D2B] = widen_b(st7_d[hop(11, 7)].a21p);
 
-    c_a[C_W2BM] = to_a(st10_q[hop(12, 10)].l21);
-    c_b[C_W2BM] = st9_q[hop(12, 9)].w1m;
+    c_a[C_W2BM] = to_a(st10_d[hop(12, 10)].l21);
+    c_b[C_W2BM] = st9_d[hop(12, 9)].w1m;
 
-    c_a[C_W2BE] = to_a(st10_q[hop(13, 10)].l21);
-    c_b[C_W2BE] = st10_q[hop(13, 10)].w1e;
+    c_a[C_W2BE] = to_a(st10_d[hop(13, 10)].l21);
+    c_b[C_W2BE] = st10_d[hop(13, 10)].w1e;
 
-    c_a[C_K20T] = to_a(st4_q[hop(14, 4)].l10);
-    c_b[C_K20T] = to_b(st10_q[hop(14, 10)].l21);
+    c_a[C_K20T] = to_a(st4_d[hop(14, 4)].l10);
+    c_b[C_K20T] = to_b(st10_d[hop(14, 10)].l21);
 
-    c_a[C_N10] = to_a(st4_q[hop(14, 4)].l10);
-    c_b[C_N10] = to_b(st4_q[hop(14, 4)].l10);
+    c_a[C_N10] = to_a(st4_d[hop(14, 4)].l10);
+    c_b[C_N10] = to_b(st4_d[hop(14, 4)].l10);
 
-    c_a[C_N21] = to_a(st10_q[hop(15, 10)].l21);
-    c_b[C_N21] = to_b(st10_q[hop(15, 10)].l21);
+    c_a[C_N21] = to_a(st10_d[hop(15, 10)].l21);
+    c_b[C_N21] = to_b(st10_d[hop(15, 10)].l21);
 
-    c_a[C_NK20] = to_a(st15_q[hop(16, 15)].k20);
-    c_b[C_NK20] = to_b(st15_q[hop(16, 15)].k20);
+    c_a[C_NK20] = to_a(st15_d[hop(16, 15)].k20);
+    c_b[C_NK20] = to_b(st15_d[hop(16, 15)].k20);
 
-    c_a[C_X1M] = to_a(st10_q[hop(18, 10)].l21);
-    c_b[C_X1M] = to_b(st17_q[hop(18, 17)].x2m);
+    c_a[C_X1M] = to_a(st10_d[hop(18, 10)].l21);
+    c_b[C_X1M] = to_b(st17_d[hop(18, 17)].x2m);
 
-    c_a[C_X0BM] = to_a(st5_q[hop(18, 5)].l20);
-    c_b[C_X0BM] = to_b(st17_q[hop(18, 17)].x2m);
+    c_a[C_X0BM] = to_a(st5_d[hop(18, 5)].l20);
+    c_b[C_X0BM] = to_b(st17_d[hop(18, 17)].x2m);
 
-    c_a[C_X1E] = to_a(st10_q[hop(19, 10)].l21);
-    c_b[C_X1E] = to_b(st18_q[hop(19, 18)].x2e);
+    c_a[C_X1E] = to_a(st10_d[hop(19, 10)].l21);
+    c_b[C_X1E] = to_b(st18_d[hop(19, 18)].x2e);
 
-    c_a[C_X0AM] = to_a(st4_q[hop(20, 4)].l10);
-    c_b[C_X0AM] = to_b(st19_q[hop(20, 19)].x1m);
+    c_a[C_X0AM] = to_a(st4_d[hop(20, 4)].l10);
+    c_b[C_X0AM] = to_b(st19_d[hop(20, 19)].x1m);
 
-    c_a[C_X0BE] = to_a(st5_q[hop(19, 5)].l20);
-    c_b[C_X0BE] = to_b(st18_q[hop(19, 18)].x2e);
+    c_a[C_X0BE] = to_a(st5_d[hop(19, 5)].l20);
+    c_b[C_X0BE] = to_b(st18_d[hop(19, 18)].x2e);
 
-    c_a[C_X0AE] = to_a(st4_q[hop(21, 4)].l10);
-    c_b[C_X0AE] = to_b(st20_q[hop(21, 20)].x1e);
+    c_a[C_X0AE] = to_a(st4_d[hop(21, 4)].l10);
+    c_b[C_X0AE] = to_b(st20_d[hop(21, 20)].x1e);
   end
 
   // COMPLEX RESULT CONTROL
@@ -1053,9 +1157,10 @@ module mdet_inversion #(
   end
 
   // COMPLEX ENGINES
-  // Three products per operation: k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
-  // for (a + jb)(c + jd), so re = k1 - k3 and im = k1 + k2. For conj(a) b the
-  // engine forms k1 = c (a - b) instead and takes re = k1 + k3.
+  // Four products per operation, rr = a.re b.re, ii = a.im b.im, ri = a.re b.im
+  // and ir = a.im b.re, so re = rr - ii and im = ri + ir, or re = rr + ii and
+  // im = ri - ir for conj(a) b. The fourth multiplier replaces the pre-adds of
+  // the three-product form, which would sit ahead of the multiply in its stage.
   logic signed [25:0] c_out [C_ENGINES][2];
 
   for (genvar e = 0; e < C_ENGINES; e++) begin : g_complex
@@ -1063,30 +1168,42 @@ module mdet_inversion #(
     c19_t               a;
     c20_t               b;
     logic               conj;
-    logic signed [39:0] k1;
-    logic signed [39:0] k2;
-    logic signed [39:0] k3;
+    c19_t               a_q;
+    c20_t               b_q;
+    logic               conj_op;
+    logic signed [38:0] rr;
+    logic signed [38:0] ii;
+    logic signed [38:0] ri;
+    logic signed [38:0] ir;
     logic               conj_q;
     logic               minus;
     logic [2:0]         width;
     logic signed [25:0] w [2];
 
+    // operand selection, one cycle ahead
     always_comb begin
       a = '0;
       b = '0;
       conj = 1'b0;
       for (int i = 0; i < C_OPS; i++) begin
-        a = a | (c_a[i] & {38{SERVED[i] & vld[c_at(i)]}});
-        b = b | (c_b[i] & {40{SERVED[i] & vld[c_at(i)]}});
-        conj = conj | (SERVED[i] & vld[c_at(i)] & c_conj(i));
+        a = a | (c_a[i] & {38{SERVED[i] & vld[c_at(i) - 1]}});
+        b = b | (c_b[i] & {40{SERVED[i] & vld[c_at(i) - 1]}});
+        conj = conj | (SERVED[i] & vld[c_at(i) - 1] & c_conj(i));
       end
     end
 
     always_ff @(posedge clk) begin
-      k1 <= b.re * (conj ? 20'(a.re) - 20'(a.im) : 20'(a.re) + 20'(a.im));
-      k2 <= a.re * (21'(b.im) - 21'(b.re));
-      k3 <= a.im * (21'(b.re) + 21'(b.im));
-      conj_q <= conj;
+      a_q <= a;
+      b_q <= b;
+      conj_op <= conj;
+    end
+
+    always_ff @(posedge clk) begin
+      rr <= 39'(times(48'(a_q.re), 48'(b_q.re), 20));
+      ii <= 39'(times(48'(a_q.im), 48'(b_q.im), 20));
+      ri <= 39'(times(48'(a_q.re), 48'(b_q.im), 20));
+      ir <= 39'(times(48'(a_q.im), 48'(b_q.re), 20));
+      conj_q <= conj_op;
     end
 
     // rounding and saturation
@@ -1117,13 +1234,13 @@ module mdet_inversion #(
       // selected by it, so the stage holds one carry chain instead of three.
       always_comb begin
         if (part == 0) begin
-          rounded = (48'(k1) + 48'(signed'(k3 ^ {40{!conj_q}})) + (conj_q ? 48'sd8192 : 48'sd8193)) >>> 14;
-          combined = ((48'(w[0]) <<< 14) + 48'(signed'(k1 ^ {40{minus}})) + 48'(signed'(k3 ^ {40{minus == conj_q}}))
+          rounded = (48'(rr) + 48'(signed'(ii ^ {39{!conj_q}})) + (conj_q ? 48'sd8192 : 48'sd8193)) >>> 14;
+          combined = ((48'(w[0]) <<< 14) + 48'(signed'(rr ^ {39{minus}})) + 48'(signed'(ii ^ {39{minus == conj_q}}))
                       + (minus == conj_q ? 48'sd8193 : 48'sd8192)) >>> 14;
         end else begin
-          rounded = (48'(k1) + 48'(k2) + 48'sd8192) >>> 14;
-          combined = ((48'(w[1]) <<< 14) + 48'(signed'(k1 ^ {40{minus}})) + 48'(signed'(k2 ^ {40{minus}}))
-                      + (minus ? 48'sd8193 : 48'sd8192)) >>> 14;
+          rounded = (48'(ri) + 48'(signed'(ir ^ {39{conj_q}})) + (conj_q ? 48'sd8193 : 48'sd8192)) >>> 14;
+          combined = ((48'(w[1]) <<< 14) + 48'(signed'(ri ^ {39{minus}})) + 48'(signed'(ir ^ {39{minus != conj_q}}))
+                      + (minus != conj_q ? 48'sd8193 : 48'sd8192)) >>> 14;
         end
 
         limit = width[0] ? 48'sd131071 : (width[1] ? 48'sd262143 : 48'sd524287);
@@ -1151,6 +1268,8 @@ module mdet_inversion #(
   end
 
   // DIVIDER ENGINE OPERANDS
+  // Values are registered a cycle ahead like the complex operands. The mantissa is selected
+  // in the multiply cycle, as it comes straight from the reciprocal for the first use of a pivot.
   logic signed [19:0] d_value [D_OPS][2];
   recip_t             d_recip [D_OPS][2];
 
@@ -1158,67 +1277,66 @@ module mdet_inversion #(
     front_t f;
     prior_t p;
 
-    f = front_q[hop(3, 0)];
+    f = front_d[hop(3, 0)];
     d_value[D_L10][0] = 20'(f.a10.re);
     d_value[D_L10][1] = 20'(f.a10.im);
     d_recip[D_L10][0] = recip;
     d_recip[D_L10][1] = recip;
 
-    f = front_q[hop(4, 0)];
+    f = front_d[hop(4, 0)];
     d_value[D_L20][0] = 20'(f.a20.re);
     d_value[D_L20][1] = 20'(f.a20.im);
     d_recip[D_L20][0] = st3_q[hop(4, 3)].r0;
     d_recip[D_L20][1] = st3_q[hop(4, 3)].r0;
 
-    f = front_q[hop(6, 0)];
-    d_value[D_S0E][0] = 20'(column_q[hop(6, 0)].e0.re);
-    d_value[D_S0E][1] = 20'(column_q[hop(6, 0)].e0.im);
+    d_value[D_S0E][0] = 20'(column_d[hop(6, 0)].e0.re);
+    d_value[D_S0E][1] = 20'(column_d[hop(6, 0)].e0.im);
     d_recip[D_S0E][0] = st3_q[hop(6, 3)].r0;
     d_recip[D_S0E][1] = st3_q[hop(6, 3)].r0;
 
-    d_value[D_S0M][0] = st2_q[hop(7, 2)].w0m.re;
-    d_value[D_S0M][1] = st2_q[hop(7, 2)].w0m.im;
+    d_value[D_S0M][0] = st2_d[hop(7, 2)].w0m.re;
+    d_value[D_S0M][1] = st2_d[hop(7, 2)].w0m.im;
     d_recip[D_S0M][0] = st3_q[hop(7, 3)].r0;
     d_recip[D_S0M][1] = st3_q[hop(7, 3)].r0;
 
-    d_value[D_L21][0] = 20'(st7_q[hop(9, 7)].a21p.re);
-    d_value[D_L21][1] = 20'(st7_q[hop(9, 7)].a21p.im);
+    d_value[D_L21][0] = 20'(st7_d[hop(9, 7)].a21p.re);
+    d_value[D_L21][1] = 20'(st7_d[hop(9, 7)].a21p.im);
     d_recip[D_L21][0] = recip;
     d_recip[D_L21][1] = recip;
 
-    p = prior_q[hop(10, 0)];
+    p = prior_d[hop(10, 0)];
     d_value[D_R1][0] = 20'(p.rho0);
     d_value[D_R1][1] = 20'(p.rho1);
     d_recip[D_R1][0] = st9_q[hop(10, 9)].r1;
     d_recip[D_R1][1] = st9_q[hop(10, 9)].r1;
 
-    d_value[D_S1E][0] = st10_q[hop(13, 10)].w1e.re;
-    d_value[D_S1E][1] = st10_q[hop(13, 10)].w1e.im;
+    d_value[D_S1E][0] = st10_d[hop(13, 10)].w1e.re;
+    d_value[D_S1E][1] = st10_d[hop(13, 10)].w1e.im;
     d_recip[D_S1E][0] = st9_q[hop(13, 9)].r1;
     d_recip[D_S1E][1] = st9_q[hop(13, 9)].r1;
 
-    d_value[D_S1M][0] = st9_q[hop(15, 9)].w1m.re;
-    d_value[D_S1M][1] = st9_q[hop(15, 9)].w1m.im;
+    d_value[D_S1M][0] = st9_d[hop(15, 9)].w1m.re;
+    d_value[D_S1M][1] = st9_d[hop(15, 9)].w1m.im;
     d_recip[D_S1M][0] = st9_q[hop(15, 9)].r1;
     d_recip[D_S1M][1] = st9_q[hop(15, 9)].r1;
 
-    d_value[D_S2M][0] = st13_q[hop(16, 13)].w2m.re;
-    d_value[D_S2M][1] = st13_q[hop(16, 13)].w2m.im;
+    d_value[D_S2M][0] = st13_d[hop(16, 13)].w2m.re;
+    d_value[D_S2M][1] = st13_d[hop(16, 13)].w2m.im;
     d_recip[D_S2M][0] = recip;
     d_recip[D_S2M][1] = recip;
 
-    p = prior_q[hop(16, 0)];
+    p = prior_d[hop(16, 0)];
     d_value[D_R2A][0] = 20'(p.rho0);
     d_value[D_R2A][1] = 20'(p.rho1);
     d_recip[D_R2A][0] = recip;
     d_recip[D_R2A][1] = recip;
 
-    d_value[D_S2E][0] = st14_q[hop(17, 14)].w2e.re;
-    d_value[D_S2E][1] = st14_q[hop(17, 14)].w2e.im;
+    d_value[D_S2E][0] = st14_d[hop(17, 14)].w2e.re;
+    d_value[D_S2E][1] = st14_d[hop(17, 14)].w2e.im;
     d_recip[D_S2E][0] = st16_q[hop(17, 16)].r2;
     d_recip[D_S2E][1] = st16_q[hop(17, 16)].r2;
 
-    p = prior_q[hop(18, 0)];
+    p = prior_d[hop(18, 0)];
     d_value[D_R2B][0] = 20'(p.rho0);
     d_value[D_R2B][1] = 20'(p.rho2);
     d_recip[D_R2B][0] = st3_q[hop(18, 3)].r0;
@@ -1232,6 +1350,7 @@ module mdet_inversion #(
     localparam logic [D_OPS-1:0] SERVED = d_mask(e);
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [19:0] value;
+      logic signed [19:0] value_q;
       recip_t             operand;
       logic               factor;
       logic signed [10:0] mantissa;
@@ -1242,10 +1361,19 @@ module mdet_inversion #(
 
       always_comb begin
         value = '0;
+        for (int i = 0; i < D_OPS; i++) begin
+          value = value | (d_value[i][half] & {20{SERVED[i] & vld[d_at(i) - 1]}});
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        value_q <= value;
+      end
+
+      always_comb begin
         operand = '0;
         factor = 1'b0;
         for (int i = 0; i < D_OPS; i++) begin
-          value = value | (d_value[i][half] & {20{SERVED[i] & vld[d_at(i)]}});
           operand = operand | (d_recip[i][half] & {15{SERVED[i] & vld[d_at(i)]}});
           factor = factor | (D_FACTOR[i] & SERVED[i] & vld[d_at(i)]);
         end
@@ -1254,7 +1382,7 @@ module mdet_inversion #(
       end
 
       always_ff @(posedge clk) begin
-        product_q <= value * mantissa;
+        product_q <= 31'(times(48'(value_q), 48'(mantissa), 11));
         shift_q <= shift;
       end
 
@@ -1277,53 +1405,54 @@ module mdet_inversion #(
   end
 
   // PRODUCT ENGINE OPERANDS
+  // registered a cycle ahead
   logic signed [22:0] p_a [P_OPS][2];
   logic signed [15:0] p_b [P_OPS][2];
 
   always_comb begin
     prior_t p;
 
-    p_a[P_PB][0] = 23'(st15_q[hop(16, 15)].n10);
-    p_b[P_PB][0] = 16'(st11_q[hop(16, 11)].r01);
+    p_a[P_PB][0] = 23'(st15_d[hop(16, 15)].n10);
+    p_b[P_PB][0] = 16'(st11_d[hop(16, 11)].r01);
     p_a[P_PB][1] = '0;
     p_b[P_PB][1] = '0;
 
-    p_a[P_PA][0] = 23'(st16_q[hop(18, 16)].n21);
-    p_b[P_PA][0] = 16'(st17_q[hop(18, 17)].r12);
-    p_a[P_PA][1] = 23'(st17_q[hop(18, 17)].nk20);
-    p_b[P_PA][1] = 16'(st17_q[hop(18, 17)].r02);
+    p_a[P_PA][0] = 23'(st16_d[hop(18, 16)].n21);
+    p_b[P_PA][0] = 16'(st17_d[hop(18, 17)].r12);
+    p_a[P_PA][1] = 23'(st17_d[hop(18, 17)].nk20);
+    p_b[P_PA][1] = 16'(st17_d[hop(18, 17)].r02);
 
-    p = prior_q[hop(20, 0)];
+    p = prior_d[hop(20, 0)];
     p_a[P_OFF1][0] = 23'(p.mean1.re);
     p_a[P_OFF1][1] = 23'(p.mean1.im);
-    p_b[P_OFF1][0] = 16'(st19_q[hop(20, 19)].qc1);
-    p_b[P_OFF1][1] = 16'(st19_q[hop(20, 19)].qc1);
+    p_b[P_OFF1][0] = 16'(st19_d[hop(20, 19)].qc1);
+    p_b[P_OFF1][1] = 16'(st19_d[hop(20, 19)].qc1);
 
-    p = prior_q[hop(21, 0)];
+    p = prior_d[hop(21, 0)];
     p_a[P_OFF0][0] = 23'(p.mean0.re);
     p_a[P_OFF0][1] = 23'(p.mean0.im);
-    p_b[P_OFF0][0] = 16'(st20_q[hop(21, 20)].qc0);
-    p_b[P_OFF0][1] = 16'(st20_q[hop(21, 20)].qc0);
+    p_b[P_OFF0][0] = 16'(st20_d[hop(21, 20)].qc0);
+    p_b[P_OFF0][1] = 16'(st20_d[hop(21, 20)].qc0);
 
-    p = prior_q[hop(22, 0)];
+    p = prior_d[hop(22, 0)];
     p_a[P_OFF2][0] = 23'(p.mean2.re);
     p_a[P_OFF2][1] = 23'(p.mean2.im);
-    p_b[P_OFF2][0] = 16'(st19_q[hop(22, 19)].qc2);
-    p_b[P_OFF2][1] = 16'(st19_q[hop(22, 19)].qc2);
+    p_b[P_OFF2][0] = 16'(st19_d[hop(22, 19)].qc2);
+    p_b[P_OFF2][1] = 16'(st19_d[hop(22, 19)].qc2);
 
-    p = prior_q[hop(1, 0)];
+    p = prior_d[hop(1, 0)];
     p_a[P_RHSM0][0] = 23'(p.rho0);
     p_a[P_RHSM0][1] = 23'(p.rho0);
     p_b[P_RHSM0][0] = 16'(p.mean0.re);
     p_b[P_RHSM0][1] = 16'(p.mean0.im);
 
-    p = prior_q[hop(7, 0)];
+    p = prior_d[hop(7, 0)];
     p_a[P_RHSM1][0] = 23'(p.rho1);
     p_a[P_RHSM1][1] = 23'(p.rho1);
     p_b[P_RHSM1][0] = 16'(p.mean1.re);
     p_b[P_RHSM1][1] = 16'(p.mean1.im);
 
-    p = prior_q[hop(3, 0)];
+    p = prior_d[hop(3, 0)];
     p_a[P_RHSM2][0] = 23'(p.rho2);
     p_a[P_RHSM2][1] = 23'(p.rho2);
     p_b[P_RHSM2][0] = 16'(p.mean2.re);
@@ -1338,18 +1467,25 @@ module mdet_inversion #(
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [22:0] a;
       logic signed [15:0] b;
+      logic signed [22:0] a_q;
+      logic signed [15:0] b_q;
 
       always_comb begin
         a = '0;
         b = '0;
         for (int i = 0; i < P_OPS; i++) begin
-          a = a | (p_a[i][half] & {23{SERVED[i] & vld[p_at(i)]}});
-          b = b | (p_b[i][half] & {16{SERVED[i] & vld[p_at(i)]}});
+          a = a | (p_a[i][half] & {23{SERVED[i] & vld[p_at(i) - 1]}});
+          b = b | (p_b[i][half] & {16{SERVED[i] & vld[p_at(i) - 1]}});
         end
       end
 
       always_ff @(posedge clk) begin
-        p_engine_out[e][half] <= a * b;
+        a_q <= a;
+        b_q <= b;
+      end
+
+      always_ff @(posedge clk) begin
+        p_engine_out[e][half] <= 39'(times(48'(a_q), 48'(b_q), 16));
       end
     end
   end
@@ -1382,7 +1518,7 @@ module mdet_inversion #(
     st5_new.l20.im = d_clip[d_engine(D_L20)][1];
 
     // second pivot
-    pivot1 = clamp_pivot(48'(c_out[c_engine(C_D1T)][0]));
+    pivot1_sum = c_out[c_engine(C_D1T)][0];
 
     st7_new.a21p.re = 19'(c_out[c_engine(C_A21T)][0]);
     st7_new.a21p.im = 19'(c_out[c_engine(C_A21T)][1]);
@@ -1415,7 +1551,7 @@ module mdet_inversion #(
 
     // third pivot
     st12_new.e2b = 24'(c_out[c_engine(C_D2B)][0]);
-    pivot2 = clamp_pivot(48'(st12_q[hop(13, 12)].e2b));
+    pivot2 = clamp_pivot(48'(st12_q[hop(14, 12)].e2b));
 
     // forward solve, second column
     st13_new.w2m.re = 20'(c_out[c_engine(C_W2BM)][0]);

@@ -1,4 +1,4 @@
-// Pivot reciprocal by an 8-bit mantissa table, three register stages.
+// Pivot reciprocal by an 8-bit mantissa table, two register stages.
 module mdet_reciprocal (
   input  logic        clk,
   input  logic [17:0] pivot,
@@ -23,8 +23,6 @@ module mdet_reciprocal (
   // STAGE 2
   logic [4:0]  bit_length;
   logic [17:0] justified;
-  logic [6:0]  index_q;
-  logic [4:0]  length_q;
 
   always_comb begin
     bit_length = 5'd0;
@@ -37,14 +35,8 @@ module mdet_reciprocal (
   end
 
   always_ff @(posedge clk) begin
-    index_q <= justified[16:10];
-    length_q <= bit_length;
-  end
-
-  // STAGE 3
-  always_ff @(posedge clk) begin
-    mantissa <= table_word[index_q];
-    length <= length_q;
+    mantissa <= table_word[justified[16:10]];
+    length <= bit_length;
   end
 
 endmodule
