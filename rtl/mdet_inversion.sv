@@ -137,61 +137,119 @@ module mdet_inversion #(
     return value[47] ? -top - 48'sd1 : top;
   endfunction
 
-  function automatic logic signed [47:0] round_sum(input logic signed [47:0] a, input logic signed [47:0] b,
-                                                   input logic plus, input int shift);
-    return ((plus ? a + b : a - b) + (48'sd1 <<< (shift - 1))) >>> shift;
+  function automatic logic signed [47:0] round_shift(input logic signed [47:0] value, input int shift);
+    return prefix_add(value, 48'sd1 <<< (shift - 1)) >>> shift;
   endfunction
 
-  // w + rnd(a, shift) and w - rnd(a +- b, shift) as single sums
+  // w + rnd(a, shift) and w - rnd(a, shift) as single sums
   function automatic logic signed [47:0] plus_round(input logic signed [47:0] w, input logic signed [47:0] a,
                                                     input int shift);
-    return ((w <<< shift) + a + (48'sd1 <<< (shift - 1))) >>> shift;
+    return add3(w <<< shift, a, 48'sd1 <<< (shift - 1)) >>> shift;
   endfunction
 
   function automatic logic signed [47:0] less_round(input logic signed [47:0] w, input logic signed [47:0] a,
-                                                    input logic signed [47:0] b, input logic plus, input int shift);
-    return ((w <<< shift) + (48'sd1 <<< (shift - 1)) - 48'sd1 - (plus ? a + b : a - b)) >>> shift;
+                                                    input int shift);
+    return add3(w <<< shift, ~a, 48'sd1 <<< (shift - 1)) >>> shift;
   endfunction
 
-  // clip(w - clip(rnd(a +- b, 14), width), width)
-  // Both outcomes of the inner saturation are formed in parallel and selected
-  // by it, so the stage holds one carry chain instead of three.
-  function automatic logic signed [47:0] less_clipped(input logic signed [47:0] w, input logic signed [47:0] a,
-                                                      input logic signed [47:0] b, input logic plus, input int width);
-    logic signed [47:0] top;
-    logic signed [47:0] rounded;
-    top = (48'sd1 <<< (width - 1)) - 48'sd1;
-    rounded = round_sum(a, b, plus, 14);
-    if (fits(rounded, width)) begin
-      return clip(less_round(w, a, b, plus, 14), width);
+  function automatic logic signed [47:0] difference(input logic signed [47:0] a, input logic signed [47:0] b);
+    return add3(a, ~b, 48'sd1);
+  endfunction
+
+  // CARRY-SAVE AND PREFIX ADDERS
+  // Products and the sums of the busy stages are written as carry-save trees and Kogge-Stone adders,
+  // since the flow maps plain additions to long ripple carries.
+  typedef struct packed {
+    logic [47:0] sum;
+    logic [47:0] carry;
+  } redundant_t;
+
+  function automatic redundant_t compress(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    redundant_t result;
+    result.sum = a ^ b ^ c;
+    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  function automatic logic signed [47:0] prefix_add(input logic [47:0] a, input logic [47:0] b);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    for (int span = 1; span < 48; span = span * 2) begin
+      generate_bits = generate_bits | (propagate_bits & (generate_bits << span));
+      propagate_bits = propagate_bits & (propagate_bits << span);
     end
-    return rounded[47] ? clip(w + top + 48'sd1, width) : clip(w - top, width);
+    return (a ^ b) ^ (generate_bits << 1);
   endfunction
 
-  // clip(clip(rnd(a +- b, 14), width) - v, width)
-  function automatic logic signed [47:0] clipped_less(input logic signed [47:0] a, input logic signed [47:0] b,
-                                                      input logic plus, input logic signed [47:0] v, input int width);
-    logic signed [47:0] top;
-    logic signed [47:0] rounded;
-    top = (48'sd1 <<< (width - 1)) - 48'sd1;
-    rounded = round_sum(a, b, plus, 14);
-    if (fits(rounded, width)) begin
-      return clip(((plus ? a + b : a - b) + 48'sd8192 - (v <<< 14)) >>> 14, width);
-    end
-    return rounded[47] ? clip(-top - 48'sd1 - v, width) : clip(top - v, width);
+  function automatic logic signed [47:0] add3(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    redundant_t level;
+    level = compress(a, b, c);
+    return prefix_add(level.sum, level.carry);
   endfunction
 
-  // Products are sums of shifted rows, the last one subtracted for the sign bit of b. Synthesis builds
-  // the rows as one carry-save tree with a prefix final add, where its Booth multipliers end in a long
-  // ripple carry.
+  function automatic logic signed [47:0] add4(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c,
+                                              input logic [47:0] d);
+    redundant_t first;
+    redundant_t second;
+    first = compress(a, b, c);
+    second = compress(first.sum, first.carry, d);
+    return prefix_add(second.sum, second.carry);
+  endfunction
+
+  // a b for a b of width bits: one row per bit of b, the sign row inverted with its +1 as a row
+  // of its own, reduced three to two per level
   function automatic logic signed [47:0] times(input logic signed [47:0] a, input logic signed [47:0] b,
                                                input int width);
-    logic signed [47:0] sum;
-    sum = '0;
-    for (int i = 0; i < width - 1; i++) begin
-      sum = sum + ((a <<< i) & {48{b[i]}});
+    logic [47:0] rows [24];
+    redundant_t  level;
+    int          count;
+    int          next;
+    for (int i = 0; i < 24; i++) begin
+      rows[i] = '0;
     end
-    return sum - ((a <<< (width - 1)) & {48{b[width - 1]}});
+    for (int i = 0; i < width - 1; i++) begin
+      rows[i] = (a <<< i) & {48{b[i]}};
+    end
+    rows[width - 1] = ~(a <<< (width - 1)) & {48{b[width - 1]}};
+    rows[width] = 48'(b[width - 1]);
+    count = width + 1;
+    for (int round = 0; round < 8; round++) begin
+      if (count > 2) begin
+        next = 0;
+        for (int j = 0; j < 24; j += 3) begin
+          if (j + 2 < count) begin
+            level = compress(rows[j], rows[j + 1], rows[j + 2]);
+            rows[next] = level.sum;
+            rows[next + 1] = level.carry;
+            next += 2;
+          end
+        end
+        for (int j = 0; j < 24; j++) begin
+          if (j >= count - count % 3 && j < count) begin
+            rows[next] = rows[j];
+            next++;
+          end
+        end
+        count = next;
+      end
+    end
+    return prefix_add(rows[0], rows[1]);
+  endfunction
+
+  // saturation to 18, 19 or 20 bits by a one-hot width, none for width 0
+  function automatic logic signed [25:0] saturate(input logic signed [47:0] value, input logic [2:0] width);
+    if (width[0] && !fits(value, 18)) begin
+      return value[47] ? -26'sd131072 : 26'sd131071;
+    end
+    if (width[1] && !fits(value, 19)) begin
+      return value[47] ? -26'sd262144 : 26'sd262143;
+    end
+    if (width[2] && !fits(value, 20)) begin
+      return value[47] ? -26'sd524288 : 26'sd524287;
+    end
+    return 26'(value);
   endfunction
 
   function automatic logic [14:0] ratio(input logic signed [47:0] value);
@@ -869,7 +927,7 @@ module mdet_inversion #(
     pivot1_sum_q <= pivot1_sum;
   end
 
-  assign diag0 = 20'(signed'(diag0_gram_q)) + 20'(prior_q[hop(1, 0)].rho0);
+  assign diag0 = 20'(prefix_add(48'(signed'(diag0_gram_q)), 48'(prior_q[hop(1, 0)].rho0)));
   assign pivot0 = clamp_pivot(48'(diag0));
   assign pivot1 = clamp_pivot(48'(pivot1_sum_q));
   assign pivot = (pivot0 & {18{vld[1]}}) | (pivot1 & {18{vld[7]}}) | (pivot2 & {18{vld[14]}});
@@ -943,8 +1001,8 @@ module mdet_inversion #(
     endcase
 
     diag0_gram = gram_in[18 * h0 +: 18];
-    diag1 = 20'(signed'(gram_in[18 * h1 +: 18])) + 20'(rhos[35:18]);
-    diag2 = 20'(signed'(gram_in[18 * h2 +: 18])) + 20'(rhos[53:36]);
+    diag1 = 20'(prefix_add(48'(signed'(gram_in[18 * h1 +: 18])), 48'(rhos[35:18])));
+    diag2 = 20'(prefix_add(48'(signed'(gram_in[18 * h2 +: 18])), 48'(rhos[53:36])));
 
     front_new.a10 = a10;
     front_new.a20 = a20;
@@ -1099,44 +1157,44 @@ module mdet_inversion #(
     return 18;
   endfunction
 
-  // Addend of each operation, read in the cycle after its offset
+  // Addend of each operation for the cycle after its offset, registered at the offset
   logic signed [25:0] c_w [C_OPS][2];
 
   always_comb begin
     front_t f;
 
-    f = front_q[hop(6, 0)];
+    f = front_d[hop(6, 0)];
     c_w[C_D1T][0] = 26'(f.diag1);
     c_w[C_D1T][1] = '0;
 
-    f = front_q[hop(7, 0)];
+    f = front_d[hop(7, 0)];
     c_w[C_A21T][0] = 26'(f.a21.re);
     c_w[C_A21T][1] = 26'(f.a21.im);
 
-    f = front_q[hop(8, 0)];
+    f = front_d[hop(8, 0)];
     c_w[C_D2A][0] = 26'(f.diag2);
     c_w[C_D2A][1] = '0;
 
-    c_w[C_W1M][0] = 26'(st8_q[hop(9, 8)].rm1.re);
-    c_w[C_W1M][1] = 26'(st8_q[hop(9, 8)].rm1.im);
-    c_w[C_W2AM][0] = 26'(st4_q[hop(9, 4)].rm2.re);
-    c_w[C_W2AM][1] = 26'(st4_q[hop(9, 4)].rm2.im);
+    c_w[C_W1M][0] = 26'(st8_d[hop(9, 8)].rm1.re);
+    c_w[C_W1M][1] = 26'(st8_d[hop(9, 8)].rm1.im);
+    c_w[C_W2AM][0] = 26'(st4_d[hop(9, 4)].rm2.re);
+    c_w[C_W2AM][1] = 26'(st4_d[hop(9, 4)].rm2.im);
 
-    c_w[C_W1E][0] = 26'(column_q[hop(10, 0)].e1.re);
-    c_w[C_W1E][1] = 26'(column_q[hop(10, 0)].e1.im);
-    c_w[C_W2AE][0] = 26'(column_q[hop(10, 0)].e2.re);
-    c_w[C_W2AE][1] = 26'(column_q[hop(10, 0)].e2.im);
+    c_w[C_W1E][0] = 26'(column_d[hop(10, 0)].e1.re);
+    c_w[C_W1E][1] = 26'(column_d[hop(10, 0)].e1.im);
+    c_w[C_W2AE][0] = 26'(column_d[hop(10, 0)].e2.re);
+    c_w[C_W2AE][1] = 26'(column_d[hop(10, 0)].e2.im);
 
-    c_w[C_D2B][0] = 26'(st8_q[hop(12, 8)].e2);
+    c_w[C_D2B][0] = 26'(st8_d[hop(12, 8)].e2);
     c_w[C_D2B][1] = '0;
 
-    c_w[C_W2BM][0] = 26'(st9_q[hop(13, 9)].t2m.re);
-    c_w[C_W2BM][1] = 26'(st9_q[hop(13, 9)].t2m.im);
-    c_w[C_W2BE][0] = 26'(st10_q[hop(14, 10)].t2e.re);
-    c_w[C_W2BE][1] = 26'(st10_q[hop(14, 10)].t2e.im);
+    c_w[C_W2BM][0] = 26'(st9_d[hop(13, 9)].t2m.re);
+    c_w[C_W2BM][1] = 26'(st9_d[hop(13, 9)].t2m.im);
+    c_w[C_W2BE][0] = 26'(st10_d[hop(14, 10)].t2e.re);
+    c_w[C_W2BE][1] = 26'(st10_d[hop(14, 10)].t2e.im);
 
-    c_w[C_K20T][0] = -26'(st5_q[hop(15, 5)].l20.re);
-    c_w[C_K20T][1] = -26'(st5_q[hop(15, 5)].l20.im);
+    c_w[C_K20T][0] = -26'(st5_d[hop(15, 5)].l20.re);
+    c_w[C_K20T][1] = -26'(st5_d[hop(15, 5)].l20.im);
 
     for (int part = 0; part < 2; part++) begin
       c_w[C_N10][part] = '0;
@@ -1146,14 +1204,14 @@ module mdet_inversion #(
       c_w[C_X0BE][part] = '0;
     end
 
-    c_w[C_X1M][0] = 26'(st16_q[hop(19, 16)].s1m.re);
-    c_w[C_X1M][1] = 26'(st16_q[hop(19, 16)].s1m.im);
-    c_w[C_X1E][0] = 26'(st14_q[hop(20, 14)].s1e.re);
-    c_w[C_X1E][1] = 26'(st14_q[hop(20, 14)].s1e.im);
-    c_w[C_X0AM][0] = 26'(st8_q[hop(21, 8)].s0m.re);
-    c_w[C_X0AM][1] = 26'(st8_q[hop(21, 8)].s0m.im);
-    c_w[C_X0AE][0] = 26'(st7_q[hop(22, 7)].s0e.re);
-    c_w[C_X0AE][1] = 26'(st7_q[hop(22, 7)].s0e.im);
+    c_w[C_X1M][0] = 26'(st16_d[hop(19, 16)].s1m.re);
+    c_w[C_X1M][1] = 26'(st16_d[hop(19, 16)].s1m.im);
+    c_w[C_X1E][0] = 26'(st14_d[hop(20, 14)].s1e.re);
+    c_w[C_X1E][1] = 26'(st14_d[hop(20, 14)].s1e.im);
+    c_w[C_X0AM][0] = 26'(st8_d[hop(21, 8)].s0m.re);
+    c_w[C_X0AM][1] = 26'(st8_d[hop(21, 8)].s0m.im);
+    c_w[C_X0AE][0] = 26'(st7_d[hop(22, 7)].s0e.re);
+    c_w[C_X0AE][1] = 26'(st7_d[hop(22, 7)].s0e.im);
   end
 
   // COMPLEX ENGINES
@@ -1176,8 +1234,11 @@ module mdet_inversion #(
     logic signed [38:0] ri;
     logic signed [38:0] ir;
     logic               conj_q;
+    logic               minus_op;
+    logic [2:0]         width_op;
     logic               minus;
     logic [2:0]         width;
+    logic signed [25:0] w_op [2];
     logic signed [25:0] w [2];
 
     // operand selection, one cycle ahead
@@ -1204,62 +1265,68 @@ module mdet_inversion #(
       ri <= 39'(times(48'(a_q.re), 48'(b_q.im), 20));
       ir <= 39'(times(48'(a_q.im), 48'(b_q.re), 20));
       conj_q <= conj_op;
+      minus <= minus_op;
+      width <= width_op;
+    end
+
+    always_comb begin
+      minus_op = 1'b0;
+      width_op = '0;
+      for (int i = 0; i < C_OPS; i++) begin
+        if (SERVED[i] && vld[c_at(i)]) begin
+          minus_op = minus_op | c_minus(i);
+          width_op = width_op | {c_width(i) == 20, c_width(i) == 19, c_width(i) == 18};
+        end
+      end
     end
 
     // rounding and saturation
     always_comb begin
-      minus = 1'b0;
-      width = '0;
-      w[0] = '0;
-      w[1] = '0;
+      w_op[0] = '0;
+      w_op[1] = '0;
       for (int i = 0; i < C_OPS; i++) begin
-        if (SERVED[i] && vld[c_at(i) + 1]) begin
-          minus = minus | c_minus(i);
-          width = width | {c_width(i) == 20, c_width(i) == 19, c_width(i) == 18};
-        end
-        w[0] = w[0] | (c_w[i][0] & {26{SERVED[i] & vld[c_at(i) + 1]}});
-        w[1] = w[1] | (c_w[i][1] & {26{SERVED[i] & vld[c_at(i) + 1]}});
+        w_op[0] = w_op[0] | (c_w[i][0] & {26{SERVED[i] & vld[c_at(i)]}});
+        w_op[1] = w_op[1] | (c_w[i][1] & {26{SERVED[i] & vld[c_at(i)]}});
       end
+    end
+
+    always_ff @(posedge clk) begin
+      w <= w_op;
     end
 
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic signed [47:0] rounded;
       logic signed [47:0] combined;
       logic signed [47:0] limit;
-      logic signed [47:0] value;
+      logic signed [47:0] low;
+      logic signed [47:0] high;
       logic               fit;
       logic signed [25:0] result;
 
       // Both outcomes of the inner saturation are formed in parallel and
       // selected by it, so the stage holds one carry chain instead of three.
+      // The outer saturation is applied to each outcome before the selection.
       always_comb begin
         if (part == 0) begin
-          rounded = (48'(rr) + 48'(signed'(ii ^ {39{!conj_q}})) + (conj_q ? 48'sd8192 : 48'sd8193)) >>> 14;
-          combined = ((48'(w[0]) <<< 14) + 48'(signed'(rr ^ {39{minus}})) + 48'(signed'(ii ^ {39{minus == conj_q}}))
-                      + (minus == conj_q ? 48'sd8193 : 48'sd8192)) >>> 14;
+          rounded = add3(48'(rr), 48'(signed'(ii ^ {39{!conj_q}})), conj_q ? 48'sd8192 : 48'sd8193) >>> 14;
+          combined = add4(48'(w[0]) <<< 14, 48'(signed'(rr ^ {39{minus}})), 48'(signed'(ii ^ {39{minus == conj_q}})),
+                          minus == conj_q ? 48'sd8193 : 48'sd8192) >>> 14;
         end else begin
-          rounded = (48'(ri) + 48'(signed'(ir ^ {39{conj_q}})) + (conj_q ? 48'sd8193 : 48'sd8192)) >>> 14;
-          combined = ((48'(w[1]) <<< 14) + 48'(signed'(ri ^ {39{minus}})) + 48'(signed'(ir ^ {39{minus != conj_q}}))
-                      + (minus != conj_q ? 48'sd8193 : 48'sd8192)) >>> 14;
+          rounded = add3(48'(ri), 48'(signed'(ir ^ {39{conj_q}})), conj_q ? 48'sd8193 : 48'sd8192) >>> 14;
+          combined = add4(48'(w[1]) <<< 14, 48'(signed'(ri ^ {39{minus}})), 48'(signed'(ir ^ {39{minus != conj_q}})),
+                          minus != conj_q ? 48'sd8193 : 48'sd8192) >>> 14;
         end
 
         limit = width[0] ? 48'sd131071 : (width[1] ? 48'sd262143 : 48'sd524287);
         fit = width[0] ? fits(rounded, 18) : (width[1] ? fits(rounded, 19) : fits(rounded, 20));
 
-        value = combined;
-        if (width != '0 && !fit) begin
-          value = 48'(w[part]) + ((rounded[47] ^ minus) ? -limit - 48'sd1 + 48'(minus) : limit + 48'(minus));
-        end
+        low = add3(48'(w[part]), ~limit, 48'(minus));
+        high = add3(48'(w[part]), limit, 48'(minus));
 
-        result = 26'(value);
-        if (width[0] && !fits(value, 18)) begin
-          result = value[47] ? -26'sd131072 : 26'sd131071;
-        end
-        if (width[1] && !fits(value, 19)) begin
-          result = value[47] ? -26'sd262144 : 26'sd262143;
-        end
-        if (width[2] && !fits(value, 20)) begin
-          result = value[47] ? -26'sd524288 : 26'sd524287;
+        if (width != '0 && !fit) begin
+          result = (rounded[47] ^ minus) ? saturate(low, width) : saturate(high, width);
+        end else begin
+          result = saturate(combined, width);
         end
       end
 
@@ -1390,7 +1457,7 @@ module mdet_inversion #(
       // shift comes before a one-bit increment instead of after a full-width add. Shift 0 is the
       // left shift of a 5-bit pivot length, and its round bit is 0.
       assign spaced = {product_q, 2'b00};
-      assign d_engine_out[e][half] = ((34'(product_q) <<< 1) >>> shift_q) + 34'(signed'({1'b0, spaced[shift_q]}));
+      assign d_engine_out[e][half] = 34'(prefix_add(48'((34'(product_q) <<< 1) >>> shift_q), 48'(spaced[shift_q])));
     end
   end
 
@@ -1573,7 +1640,7 @@ module mdet_inversion #(
     st16_new.r2 = recip;
 
     st17_new.nk20 = 22'(c_out[c_engine(C_NK20)][0]);
-    st17_new.t2 = 24'(round_sum(p_out[P_PB][0], 48'sd0, 1'b1, 14));
+    st17_new.t2 = 24'(round_shift(p_out[P_PB][0], 14));
     st17_new.x2m.re = d_clip[d_engine(D_S2M)][0];
     st17_new.x2m.im = d_clip[d_engine(D_S2M)][1];
     st17_new.r02 = d_ratio[d_engine(D_R2A)][0];
@@ -1590,23 +1657,23 @@ module mdet_inversion #(
     st19_new.r00 = d_ratio[d_engine(D_R2B)][0];
     st19_new.qc2 = gain_limit(25'(d_ratio[d_engine(D_R2B)][1]));
     st19_new.qc1 = gain_limit(25'(plus_round(48'(st11_q[hop(19, 11)].r11), p_out[P_PA][0], 14)));
-    st19_new.t3 = 24'(round_sum(p_out[P_PA][1], 48'sd0, 1'b1, 14));
+    st19_new.t3 = 24'(round_shift(p_out[P_PA][1], 14));
 
     st20_new.x1e.re = 18'(c_out[c_engine(C_X1E)][0]);
     st20_new.x1e.im = 18'(c_out[c_engine(C_X1E)][1]);
     st20_new.be.re = 18'(c_out[c_engine(C_X0BE)][0]);
     st20_new.be.im = 18'(c_out[c_engine(C_X0BE)][1]);
-    st20_new.qc0 = gain_limit(25'(st19_q[hop(20, 19)].r00) + 25'(st17_q[hop(20, 17)].t2) + 25'(st19_q[hop(20, 19)].t3));
+    st20_new.qc0 = gain_limit(25'(add3(48'(st19_q[hop(20, 19)].r00), 48'(st17_q[hop(20, 17)].t2), 48'(st19_q[hop(20, 19)].t3))));
 
     st21_new.um.re = 18'(c_out[c_engine(C_X0AM)][0]);
     st21_new.um.im = 18'(c_out[c_engine(C_X0AM)][1]);
-    st21_new.off1.re = 16'(round_sum(p_out[P_OFF1][0], 48'sd0, 1'b1, 10));
-    st21_new.off1.im = 16'(round_sum(p_out[P_OFF1][1], 48'sd0, 1'b1, 10));
+    st21_new.off1.re = 16'(round_shift(p_out[P_OFF1][0], 10));
+    st21_new.off1.im = 16'(round_shift(p_out[P_OFF1][1], 10));
 
     st22_new.ue.re = 18'(c_out[c_engine(C_X0AE)][0]);
     st22_new.ue.im = 18'(c_out[c_engine(C_X0AE)][1]);
-    st22_new.off0.re = 16'(round_sum(p_out[P_OFF0][0], 48'sd0, 1'b1, 10));
-    st22_new.off0.im = 16'(round_sum(p_out[P_OFF0][1], 48'sd0, 1'b1, 10));
+    st22_new.off0.re = 16'(round_shift(p_out[P_OFF0][0], 10));
+    st22_new.off0.im = 16'(round_shift(p_out[P_OFF0][1], 10));
   end
 
   // OUTPUT REGISTERS
@@ -1621,6 +1688,8 @@ module mdet_inversion #(
     st20_t d;
     st21_t g;
     st22_t k;
+    logic signed [47:0] x0_re;
+    logic signed [47:0] x0_im;
 
     a = st17_q[hop(23, 17)];
     b = st18_q[hop(23, 18)];
@@ -1629,29 +1698,31 @@ module mdet_inversion #(
     g = st21_q[hop(23, 21)];
     k = st22_q[hop(23, 22)];
 
-    // x0 = clip(um - bm, 18) feeds f0 through a second saturation, selected as in less_clipped
-    if (fits(48'(g.um.re) - 48'(c.bm.re), 18)) begin
-      f_new[0].re = 16'(clip(48'(g.um.re) - 48'(c.bm.re) - 48'(k.off0.re), 16));
-    end else if (g.um.re < c.bm.re) begin
-      f_new[0].re = 16'(clip(-48'sd131072 - 48'(k.off0.re), 16));
+    // x0 = clip(um - bm, 18) feeds f0 through a second saturation, both outcomes formed in parallel
+    x0_re = difference(48'(g.um.re), 48'(c.bm.re));
+    if (fits(x0_re, 18)) begin
+      f_new[0].re = 16'(clip(add4(48'(g.um.re), ~48'(c.bm.re), ~48'(k.off0.re), 48'sd2), 16));
+    end else if (x0_re[47]) begin
+      f_new[0].re = 16'(clip(difference(-48'sd131072, 48'(k.off0.re)), 16));
     end else begin
-      f_new[0].re = 16'(clip(48'sd131071 - 48'(k.off0.re), 16));
+      f_new[0].re = 16'(clip(difference(48'sd131071, 48'(k.off0.re)), 16));
     end
-    if (fits(48'(g.um.im) - 48'(c.bm.im), 18)) begin
-      f_new[0].im = 16'(clip(48'(g.um.im) - 48'(c.bm.im) - 48'(k.off0.im), 16));
-    end else if (g.um.im < c.bm.im) begin
-      f_new[0].im = 16'(clip(-48'sd131072 - 48'(k.off0.im), 16));
+    x0_im = difference(48'(g.um.im), 48'(c.bm.im));
+    if (fits(x0_im, 18)) begin
+      f_new[0].im = 16'(clip(add4(48'(g.um.im), ~48'(c.bm.im), ~48'(k.off0.im), 48'sd2), 16));
+    end else if (x0_im[47]) begin
+      f_new[0].im = 16'(clip(difference(-48'sd131072, 48'(k.off0.im)), 16));
     end else begin
-      f_new[0].im = 16'(clip(48'sd131071 - 48'(k.off0.im), 16));
+      f_new[0].im = 16'(clip(difference(48'sd131071, 48'(k.off0.im)), 16));
     end
-    f_new[1].re = 16'(clip(48'(c.x1m.re) - 48'(g.off1.re), 16));
-    f_new[1].im = 16'(clip(48'(c.x1m.im) - 48'(g.off1.im), 16));
-    f_new[2].re = 16'(clip(less_round(48'(a.x2m.re), p_out[P_OFF2][0], 48'sd0, 1'b1, 10), 16));
-    f_new[2].im = 16'(clip(less_round(48'(a.x2m.im), p_out[P_OFF2][1], 48'sd0, 1'b1, 10), 16));
+    f_new[1].re = 16'(clip(difference(48'(c.x1m.re), 48'(g.off1.re)), 16));
+    f_new[1].im = 16'(clip(difference(48'(c.x1m.im), 48'(g.off1.im)), 16));
+    f_new[2].re = 16'(clip(less_round(48'(a.x2m.re), p_out[P_OFF2][0], 10), 16));
+    f_new[2].im = 16'(clip(less_round(48'(a.x2m.im), p_out[P_OFF2][1], 10), 16));
 
     // Nested saturations of one difference reduce to the narrower one.
-    c_new[0].re = 16'(clip(48'(k.ue.re) - 48'(d.be.re), 16));
-    c_new[0].im = 16'(clip(48'(k.ue.im) - 48'(d.be.im), 16));
+    c_new[0].re = 16'(clip(difference(48'(k.ue.re), 48'(d.be.re)), 16));
+    c_new[0].im = 16'(clip(difference(48'(k.ue.im), 48'(d.be.im)), 16));
     c_new[1].re = 16'(clip(48'(d.x1e.re), 16));
     c_new[1].im = 16'(clip(48'(d.x1e.im), 16));
     c_new[2].re = 16'(clip(48'(b.x2e.re), 16));

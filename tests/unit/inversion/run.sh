@@ -24,4 +24,18 @@ for lanes in 1 2 4; do
     status=1
   fi
 done
+
+# Random power-up state with valids before the first reset, at LANES 2.
+verilator --binary --timing --assert -j 2 -Wno-fatal -GLANES=2 --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+  --top-module tb_inversion -Mdir "$build/obj_powerup" \
+  "$root/rtl/mdet_reciprocal.sv" "$root/rtl/mdet_inversion.sv" "$root/tests/unit/inversion/tb_inversion.sv" \
+  > "$build/build_powerup.log" 2>&1
+for seed in 1 2 3 4 5 6 7 8; do
+  (cd "$build/vectors" && "$build/obj_powerup/Vtb_inversion" +count=200 +powerup +verilator+rand+reset+2 +verilator+seed+"$seed") \
+    > "$build/run_powerup_$seed.log" 2>&1 || true
+  echo "POWER-UP seed $seed: $(grep -E "^LANES|Assertion failed" "$build/run_powerup_$seed.log" | head -1)"
+  if ! grep -q "^UNIT PASS" "$build/run_powerup_$seed.log"; then
+    status=1
+  fi
+done
 exit $status

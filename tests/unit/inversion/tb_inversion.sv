@@ -39,11 +39,14 @@ module tb_inversion;
   logic [272:0] held;
   logic [META_W-1:0] held_meta;
   logic have_output = 1'b0;
+  logic checking = 1'b0;
+  logic powerup;
 
   // OUTPUT CHECK
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (out_valid) begin
+    if (reset) checking <= 1'b1;
+    if (out_valid && checking) begin
       logic [639:0] stimulus;
       logic [272:0] result;
       stimulus = inputs[received];
@@ -82,7 +85,16 @@ module tb_inversion;
     $readmemh("expected.hex", expected);
     $readmemh("gaps.hex", gaps);
     if (!$value$plusargs("count=%d", count)) count = 0;
+    powerup = $test$plusargs("powerup");
     {in_meta, enum_layer, rhos, means, mf_in, gram_in} = '1;
+    // Power-up: the unit runs from its random initial state with valids arriving before the first reset.
+    if (powerup) begin
+      reset = 1'b0;
+      in_valid = 1'b1;
+      repeat (3) @(posedge clk);
+      reset <= 1'b1;
+      in_valid <= 1'b0;
+    end
     repeat (4) @(posedge clk);
     reset <= 1'b0;
     repeat (SLOT * 2) @(posedge clk);
