@@ -291,6 +291,10 @@ cycles later with the fetched words and finish together, a slot and two cycles o
 chain and solves, the lanes evaluate the sixteen candidates over one slot, the min-search tree
 closes the RE, and the LLR generator forms the word that enters the output FIFO.
 
+The inversion carries the RE's Gram and matched-filter words along in narrow pieces and hands
+them over with its terms. They are valid in the cycle of its output valid only, which is when the
+lanes and the LLR generator take them. The terms and the tag stay until the next RE's terms.
+
 The lanes run in step from one capture of the RE's filter terms, thresholds, Gram matrix and
 matched filter. A lane takes five stages per candidate:
 

@@ -26,14 +26,15 @@ module mdet_inversion #(
   localparam int LATENCY = 24;
 
   // SCHEDULE
-  // Offsets count cycles from in_valid. An operation issued at offset t reads
-  // its operands in cycle t, its engine registers the raw products at the end
-  // of t, and the rounded result is saturated and stored at the end of t + 1.
+  // Offsets count cycles from in_valid. An operation issued at offset t has its
+  // operands registered at the end of t - 1, its engine registers the raw
+  // products at the end of t, and the rounded result is saturated and stored
+  // at the end of t + 1.
   // Operations whose offsets share a residue modulo SLOT go to different
   // engines, the first to engine 0 and so on. RE passes issue on a grid of
   // SLOT cycles, so two operations on one engine never meet.
   //
-  //   reciprocal       pivot d0 @0, d1 @6, d2 @13, result three cycles later
+  //   reciprocal       pivot d0 @1, d1 @7, d2 @14, result two cycles later
   //
   //   divider          value x pivot mantissa, two halves, frac 14 or 10
   //   op    offset     operation                      engine at LANES 4 / 2 / 1
@@ -50,41 +51,41 @@ module mdet_inversion #(
   //   S2E   17         w2 enum / r2                   2 1 0
   //   R2B   18         rho0 / r0, rho2 / r2           2 1 0
   //
-  //   complex          three products, a b or conj(a) b, rounded by 14 (RHSM by 6)
-  //   RHSM0 1          rho0 mean0                     0 0 0
-  //   RHSM2 3          rho2 mean2                     1 0 0
-  //   D1T   5          conj(l10) a10                  1 0 0
+  //   complex          three products, a b or conj(a) b, rounded by 14
+  //   D1T   5          conj(l10) a10                  0 0 0
   //   A21T  6          conj(a10) l20                  0 0 0
-  //   RHSM1 7          rho1 mean1                     0 0 0
-  //   D2A   7          conj(l20) a20                  2 1 1
+  //   D2A   7          conj(l20) a20                  0 0 0
   //   W1M   8          l10 w0 mean                    0 0 0
   //   W2AM  8          l20 w0 mean                    1 1 1
-  //   W1E   9          l10 w0 enum                    2 1 0
-  //   W2AE  9          l20 w0 enum                    3 2 1
-  //   D2B   11         conj(l21) a21'                 3 1 0
+  //   W1E   9          l10 w0 enum                    1 0 0
+  //   W2AE  9          l20 w0 enum                    2 1 1
+  //   D2B   11         conj(l21) a21'                 1 0 0
   //   W2BM  12         l21 w1 mean                    2 0 0
-  //   W2BE  13         l21 w1 enum                    4 1 0
+  //   W2BE  13         l21 w1 enum                    3 1 0
   //   K20T  14         l10 l21                        1 1 0
   //   N10   14         conj(l10) l10                  2 2 1
-  //   N21   15         conj(l21) l21                  4 2 0
+  //   N21   15         conj(l21) l21                  2 1 0
   //   NK20  16         conj(k20) k20                  3 2 0
   //   X1M   18         conj(l21) x2 mean              3 0 0
   //   X0BM  18         conj(l20) x2 mean              4 1 1
-  //   X1E   19         conj(l21) x2 enum              5 2 1
+  //   X1E   19         conj(l21) x2 enum              3 1 0
+  //   X0BE  19         conj(l20) x2 enum              4 2 1
   //   X0AM  20         conj(l10) x1 mean              4 1 0
-  //   X0BE  20         conj(l20) x2 enum              5 2 1
-  //   X0AE  21         conj(l10) x1 enum              5 2 1
+  //   X0AE  21         conj(l10) x1 enum              4 2 1
   //
-  //   product          two real products, rounded by 14 or 10
-  //   PB    17         |l10|^2 R01                    0 0 0
+  //   product          two real products, rounded by 14, 10 or 6
+  //   RHSM0 1          rho0 mean0                     1 0 0
+  //   RHSM2 3          rho2 mean2                     1 0 0
+  //   RHSM1 7          rho1 mean1                     0 0 0
+  //   PB    16         |l10|^2 R01                    0 0 0
   //   PA    18         |l21|^2 R12, |k20|^2 R02       0 0 0
-  //   OFF1  20         q1 mean1                       0 0 0
-  //   OFF0  21         q0 mean0                       1 0 0
+  //   OFF1  20         q1 mean1                       1 0 0
+  //   OFF0  21         q0 mean0                       0 0 0
   //   OFF2  22         q2 mean2                       1 0 0
   //
   //   engines          LANES 4   LANES 2   LANES 1
   //   divider          3         2         2          two 20 x 11 multipliers each
-  //   complex          6         3         2          three multipliers each (20 x 20, 19 x 21, 19 x 21)
+  //   complex          5         3         2          four 19 x 20 multipliers each
   //   product          2         1         1          two 23 x 16 multipliers each
 
   // TYPES
@@ -136,48 +137,119 @@ module mdet_inversion #(
     return value[47] ? -top - 48'sd1 : top;
   endfunction
 
-  function automatic logic signed [47:0] round_sum(input logic signed [47:0] a, input logic signed [47:0] b,
-                                                   input logic plus, input int shift);
-    return ((plus ? a + b : a - b) + (48'sd1 <<< (shift - 1))) >>> shift;
+  function automatic logic signed [47:0] round_shift(input logic signed [47:0] value, input int shift);
+    return prefix_add(value, 48'sd1 <<< (shift - 1)) >>> shift;
   endfunction
 
-  // w + rnd(a, shift) and w - rnd(a +- b, shift) as single sums
+  // w + rnd(a, shift) and w - rnd(a, shift) as single sums
   function automatic logic signed [47:0] plus_round(input logic signed [47:0] w, input logic signed [47:0] a,
                                                     input int shift);
-    return ((w <<< shift) + a + (48'sd1 <<< (shift - 1))) >>> shift;
+    return add3(w <<< shift, a, 48'sd1 <<< (shift - 1)) >>> shift;
   endfunction
 
   function automatic logic signed [47:0] less_round(input logic signed [47:0] w, input logic signed [47:0] a,
-                                                    input logic signed [47:0] b, input logic plus, input int shift);
-    return ((w <<< shift) + (48'sd1 <<< (shift - 1)) - 48'sd1 - (plus ? a + b : a - b)) >>> shift;
+                                                    input int shift);
+    return add3(w <<< shift, ~a, 48'sd1 <<< (shift - 1)) >>> shift;
   endfunction
 
-  // clip(w - clip(rnd(a +- b, 14), width), width)
-  // Both outcomes of the inner saturation are formed in parallel and selected
-  // by it, so the stage holds one carry chain instead of three.
-  function automatic logic signed [47:0] less_clipped(input logic signed [47:0] w, input logic signed [47:0] a,
-                                                      input logic signed [47:0] b, input logic plus, input int width);
-    logic signed [47:0] top;
-    logic signed [47:0] rounded;
-    top = (48'sd1 <<< (width - 1)) - 48'sd1;
-    rounded = round_sum(a, b, plus, 14);
-    if (fits(rounded, width)) begin
-      return clip(less_round(w, a, b, plus, 14), width);
-    end
-    return rounded[47] ? clip(w + top + 48'sd1, width) : clip(w - top, width);
+  function automatic logic signed [47:0] difference(input logic signed [47:0] a, input logic signed [47:0] b);
+    return add3(a, ~b, 48'sd1);
   endfunction
 
-  // clip(clip(rnd(a +- b, 14), width) - v, width)
-  function automatic logic signed [47:0] clipped_less(input logic signed [47:0] a, input logic signed [47:0] b,
-                                                      input logic plus, input logic signed [47:0] v, input int width);
-    logic signed [47:0] top;
-    logic signed [47:0] rounded;
-    top = (48'sd1 <<< (width - 1)) - 48'sd1;
-    rounded = round_sum(a, b, plus, 14);
-    if (fits(rounded, width)) begin
-      return clip(((plus ? a + b : a - b) + 48'sd8192 - (v <<< 14)) >>> 14, width);
+  // CARRY-SAVE AND PREFIX ADDERS
+  // Products and the sums of the busy stages are written as carry-save trees and Kogge-Stone adders,
+  // since the flow maps plain additions to long ripple carries.
+  typedef struct packed {
+    logic [47:0] sum;
+    logic [47:0] carry;
+  } redundant_t;
+
+  function automatic redundant_t compress(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    redundant_t result;
+    result.sum = a ^ b ^ c;
+    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  function automatic logic signed [47:0] prefix_add(input logic [47:0] a, input logic [47:0] b);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    for (int span = 1; span < 48; span = span * 2) begin
+      generate_bits = generate_bits | (propagate_bits & (generate_bits << span));
+      propagate_bits = propagate_bits & (propagate_bits << span);
     end
-    return rounded[47] ? clip(-top - 48'sd1 - v, width) : clip(top - v, width);
+    return (a ^ b) ^ (generate_bits << 1);
+  endfunction
+
+  function automatic logic signed [47:0] add3(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    redundant_t level;
+    level = compress(a, b, c);
+    return prefix_add(level.sum, level.carry);
+  endfunction
+
+  function automatic logic signed [47:0] add4(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c,
+                                              input logic [47:0] d);
+    redundant_t first;
+    redundant_t second;
+    first = compress(a, b, c);
+    second = compress(first.sum, first.carry, d);
+    return prefix_add(second.sum, second.carry);
+  endfunction
+
+  // a b for a b of width bits: one row per bit of b, the sign row inverted with its +1 as a row
+  // of its own, reduced three to two per level
+  function automatic logic signed [47:0] times(input logic signed [47:0] a, input logic signed [47:0] b,
+                                               input int width);
+    logic [47:0] rows [24];
+    redundant_t  level;
+    int          count;
+    int          next;
+    for (int i = 0; i < 24; i++) begin
+      rows[i] = '0;
+    end
+    for (int i = 0; i < width - 1; i++) begin
+      rows[i] = (a <<< i) & {48{b[i]}};
+    end
+    rows[width - 1] = ~(a <<< (width - 1)) & {48{b[width - 1]}};
+    rows[width] = 48'(b[width - 1]);
+    count = width + 1;
+    for (int round = 0; round < 8; round++) begin
+      if (count > 2) begin
+        next = 0;
+        for (int j = 0; j < 24; j += 3) begin
+          if (j + 2 < count) begin
+            level = compress(rows[j], rows[j + 1], rows[j + 2]);
+            rows[next] = level.sum;
+            rows[next + 1] = level.carry;
+            next += 2;
+          end
+        end
+        for (int j = 0; j < 24; j++) begin
+          if (j >= count - count % 3 && j < count) begin
+            rows[next] = rows[j];
+            next++;
+          end
+        end
+        count = next;
+      end
+    end
+    return prefix_add(rows[0], rows[1]);
+  endfunction
+
+  // saturation to 18, 19 or 20 bits by a one-hot width, none for width 0
+  function automatic logic signed [25:0] saturate(input logic signed [47:0] value, input logic [2:0] width);
+    if (width[0] && !fits(value, 18)) begin
+      return value[47] ? -26'sd131072 : 26'sd131071;
+    end
+    if (width[1] && !fits(value, 19)) begin
+      return value[47] ? -26'sd262144 : 26'sd262143;
+    end
+    if (width[2] && !fits(value, 20)) begin
+      return value[47] ? -26'sd524288 : 26'sd524287;
+    end
+    return 26'(value);
   endfunction
 
   function automatic logic [14:0] ratio(input logic signed [47:0] value);
@@ -255,8 +327,9 @@ module mdet_inversion #(
   assign out_valid = vld[LATENCY];
 
   // The engines are shared by residue modulo SLOT, so an RE pass that leaves the SLOT grid corrupts older passes.
-  // The check waits for a reset to have cleared the valid pipeline, since flops start undefined.
-  logic armed;
+  // The check waits for a reset to have cleared the valid pipeline, since flops start undefined. Its enable
+  // starts at 0 so that a random power-up state never arms it before the first reset.
+  logic armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -303,8 +376,6 @@ module mdet_inversion #(
 
   typedef struct packed {
     logic [META_W-1:0] meta;
-    logic [287:0]      gram;
-    logic [143:0]      mf;
   } pass_t;
 
   typedef struct packed {
@@ -381,11 +452,11 @@ module mdet_inversion #(
     c18_t        x2m;
     logic [14:0] r02;
     logic [14:0] r12;
+    logic [23:0] t2;
   } st17_t;
 
   typedef struct packed {
-    c18_t        x2e;
-    logic [23:0] t2;
+    c18_t x2e;
   } st18_t;
 
   typedef struct packed {
@@ -399,12 +470,12 @@ module mdet_inversion #(
 
   typedef struct packed {
     c18_t        x1e;
+    c18_t        be;
     logic [14:0] qc0;
   } st20_t;
 
   typedef struct packed {
     c18_t um;
-    c18_t be;
     c16_t off1;
   } st21_t;
 
@@ -421,13 +492,13 @@ module mdet_inversion #(
   localparam int ST2_N = hops(8, 2);
   localparam int ST3_N = hops(18, 3);
   localparam int ST4_N = hops(21, 4);
-  localparam int ST5_N = hops(20, 5);
+  localparam int ST5_N = hops(19, 5);
   localparam int ST7_N = hops(22, 7);
   localparam int ST8_N = hops(21, 8);
   localparam int ST9_N = hops(15, 9);
   localparam int ST10_N = hops(19, 10);
   localparam int ST11_N = hops(19, 11);
-  localparam int ST12_N = hops(13, 12);
+  localparam int ST12_N = hops(14, 12);
   localparam int ST13_N = hops(16, 13);
   localparam int ST14_N = hops(20, 14);
   localparam int ST15_N = hops(17, 15);
@@ -465,154 +536,223 @@ module mdet_inversion #(
   st22_t  st22_new;
 
   front_t [FRONT_N-1:0]  front_q;
+  front_t [FRONT_N-1:0]  front_d;
   column_t [COLUMN_N-1:0] column_q;
+  column_t [COLUMN_N-1:0] column_d;
   prior_t [PRIOR_N-1:0]  prior_q;
+  prior_t [PRIOR_N-1:0]  prior_d;
   pass_t [PASS_N-1:0]    pass_q;
+  pass_t [PASS_N-1:0]    pass_d;
   st2_t [ST2_N-1:0]      st2_q;
+  st2_t [ST2_N-1:0]      st2_d;
   st3_t [ST3_N-1:0]      st3_q;
+  st3_t [ST3_N-1:0]      st3_d;
   st4_t [ST4_N-1:0]      st4_q;
+  st4_t [ST4_N-1:0]      st4_d;
   st5_t [ST5_N-1:0]      st5_q;
+  st5_t [ST5_N-1:0]      st5_d;
   st7_t [ST7_N-1:0]      st7_q;
+  st7_t [ST7_N-1:0]      st7_d;
   st8_t [ST8_N-1:0]      st8_q;
+  st8_t [ST8_N-1:0]      st8_d;
   st9_t [ST9_N-1:0]      st9_q;
+  st9_t [ST9_N-1:0]      st9_d;
   st10_t [ST10_N-1:0]    st10_q;
+  st10_t [ST10_N-1:0]    st10_d;
   st11_t [ST11_N-1:0]    st11_q;
+  st11_t [ST11_N-1:0]    st11_d;
   st12_t [ST12_N-1:0]    st12_q;
+  st12_t [ST12_N-1:0]    st12_d;
   st13_t [ST13_N-1:0]    st13_q;
+  st13_t [ST13_N-1:0]    st13_d;
   st14_t [ST14_N-1:0]    st14_q;
+  st14_t [ST14_N-1:0]    st14_d;
   st15_t [ST15_N-1:0]    st15_q;
+  st15_t [ST15_N-1:0]    st15_d;
   st16_t [ST16_N-1:0]    st16_q;
+  st16_t [ST16_N-1:0]    st16_d;
   st17_t [ST17_N-1:0]    st17_q;
+  st17_t [ST17_N-1:0]    st17_d;
   st18_t [ST18_N-1:0]    st18_q;
+  st18_t [ST18_N-1:0]    st18_d;
   st19_t [ST19_N-1:0]    st19_q;
+  st19_t [ST19_N-1:0]    st19_d;
   st20_t [ST20_N-1:0]    st20_q;
+  st20_t [ST20_N-1:0]    st20_d;
   st21_t [ST21_N-1:0]    st21_q;
+  st21_t [ST21_N-1:0]    st21_d;
   st22_t [ST22_N-1:0]    st22_q;
+  st22_t [ST22_N-1:0]    st22_d;
+
+  always_comb begin
+    front_d = front_q;
+    if (vld[0]) front_d[0] = front_new;
+    for (int h = 1; h < FRONT_N; h++) if (vld[h * SLOT]) front_d[h] = front_q[h - 1];
+
+    column_d = column_q;
+    if (vld[0]) column_d[0] = column_new;
+    for (int h = 1; h < COLUMN_N; h++) if (vld[h * SLOT]) column_d[h] = column_q[h - 1];
+
+    prior_d = prior_q;
+    if (vld[0]) prior_d[0] = prior_new;
+    for (int h = 1; h < PRIOR_N; h++) if (vld[h * SLOT]) prior_d[h] = prior_q[h - 1];
+
+    pass_d = pass_q;
+    if (vld[0]) pass_d[0] = pass_new;
+    for (int h = 1; h < PASS_N; h++) if (vld[h * SLOT]) pass_d[h] = pass_q[h - 1];
+
+    st2_d = st2_q;
+    if (vld[2]) st2_d[0] = st2_new;
+    for (int h = 1; h < ST2_N; h++) if (vld[2 + h * SLOT]) st2_d[h] = st2_q[h - 1];
+
+    st3_d = st3_q;
+    if (vld[3]) st3_d[0] = st3_new;
+    for (int h = 1; h < ST3_N; h++) if (vld[3 + h * SLOT]) st3_d[h] = st3_q[h - 1];
+
+    st4_d = st4_q;
+    if (vld[4]) st4_d[0] = st4_new;
+    for (int h = 1; h < ST4_N; h++) if (vld[4 + h * SLOT]) st4_d[h] = st4_q[h - 1];
+
+    st5_d = st5_q;
+    if (vld[5]) st5_d[0] = st5_new;
+    for (int h = 1; h < ST5_N; h++) if (vld[5 + h * SLOT]) st5_d[h] = st5_q[h - 1];
+
+    st7_d = st7_q;
+    if (vld[7]) st7_d[0] = st7_new;
+    for (int h = 1; h < ST7_N; h++) if (vld[7 + h * SLOT]) st7_d[h] = st7_q[h - 1];
+
+    st8_d = st8_q;
+    if (vld[8]) st8_d[0] = st8_new;
+    for (int h = 1; h < ST8_N; h++) if (vld[8 + h * SLOT]) st8_d[h] = st8_q[h - 1];
+
+    st9_d = st9_q;
+    if (vld[9]) st9_d[0] = st9_new;
+    for (int h = 1; h < ST9_N; h++) if (vld[9 + h * SLOT]) st9_d[h] = st9_q[h - 1];
+
+    st10_d = st10_q;
+    if (vld[10]) st10_d[0] = st10_new;
+    for (int h = 1; h < ST10_N; h++) if (vld[10 + h * SLOT]) st10_d[h] = st10_q[h - 1];
+
+    st11_d = st11_q;
+    if (vld[11]) st11_d[0] = st11_new;
+    for (int h = 1; h < ST11_N; h++) if (vld[11 + h * SLOT]) st11_d[h] = st11_q[h - 1];
+
+    st12_d = st12_q;
+    if (vld[12]) st12_d[0] = st12_new;
+    for (int h = 1; h < ST12_N; h++) if (vld[12 + h * SLOT]) st12_d[h] = st12_q[h - 1];
+
+    st13_d = st13_q;
+    if (vld[13]) st13_d[0] = st13_new;
+    for (int h = 1; h < ST13_N; h++) if (vld[13 + h * SLOT]) st13_d[h] = st13_q[h - 1];
+
+    st14_d = st14_q;
+    if (vld[14]) st14_d[0] = st14_new;
+    for (int h = 1; h < ST14_N; h++) if (vld[14 + h * SLOT]) st14_d[h] = st14_q[h - 1];
+
+    st15_d = st15_q;
+    if (vld[15]) st15_d[0] = st15_new;
+    for (int h = 1; h < ST15_N; h++) if (vld[15 + h * SLOT]) st15_d[h] = st15_q[h - 1];
+
+    st16_d = st16_q;
+    if (vld[16]) st16_d[0] = st16_new;
+    for (int h = 1; h < ST16_N; h++) if (vld[16 + h * SLOT]) st16_d[h] = st16_q[h - 1];
+
+    st17_d = st17_q;
+    if (vld[17]) st17_d[0] = st17_new;
+    for (int h = 1; h < ST17_N; h++) if (vld[17 + h * SLOT]) st17_d[h] = st17_q[h - 1];
+
+    st18_d = st18_q;
+    if (vld[18]) st18_d[0] = st18_new;
+    for (int h = 1; h < ST18_N; h++) if (vld[18 + h * SLOT]) st18_d[h] = st18_q[h - 1];
+
+    st19_d = st19_q;
+    if (vld[19]) st19_d[0] = st19_new;
+    for (int h = 1; h < ST19_N; h++) if (vld[19 + h * SLOT]) st19_d[h] = st19_q[h - 1];
+
+    st20_d = st20_q;
+    if (vld[20]) st20_d[0] = st20_new;
+    for (int h = 1; h < ST20_N; h++) if (vld[20 + h * SLOT]) st20_d[h] = st20_q[h - 1];
+
+    st21_d = st21_q;
+    if (vld[21]) st21_d[0] = st21_new;
+    for (int h = 1; h < ST21_N; h++) if (vld[21 + h * SLOT]) st21_d[h] = st21_q[h - 1];
+
+    st22_d = st22_q;
+    if (vld[22]) st22_d[0] = st22_new;
+    for (int h = 1; h < ST22_N; h++) if (vld[22 + h * SLOT]) st22_d[h] = st22_q[h - 1];
+  end
 
   always_ff @(posedge clk) begin
-    if (vld[0]) front_q[0] <= front_new;
-    for (int h = 1; h < FRONT_N; h++) if (vld[h * SLOT]) front_q[h] <= front_q[h - 1];
-
-    if (vld[0]) column_q[0] <= column_new;
-    for (int h = 1; h < COLUMN_N; h++) if (vld[h * SLOT]) column_q[h] <= column_q[h - 1];
-
-    if (vld[0]) prior_q[0] <= prior_new;
-    for (int h = 1; h < PRIOR_N; h++) if (vld[h * SLOT]) prior_q[h] <= prior_q[h - 1];
-
-    if (vld[0]) pass_q[0] <= pass_new;
-    for (int h = 1; h < PASS_N; h++) if (vld[h * SLOT]) pass_q[h] <= pass_q[h - 1];
-
-    if (vld[2]) st2_q[0] <= st2_new;
-    for (int h = 1; h < ST2_N; h++) if (vld[2 + h * SLOT]) st2_q[h] <= st2_q[h - 1];
-
-    if (vld[3]) st3_q[0] <= st3_new;
-    for (int h = 1; h < ST3_N; h++) if (vld[3 + h * SLOT]) st3_q[h] <= st3_q[h - 1];
-
-    if (vld[4]) st4_q[0] <= st4_new;
-    for (int h = 1; h < ST4_N; h++) if (vld[4 + h * SLOT]) st4_q[h] <= st4_q[h - 1];
-
-    if (vld[5]) st5_q[0] <= st5_new;
-    for (int h = 1; h < ST5_N; h++) if (vld[5 + h * SLOT]) st5_q[h] <= st5_q[h - 1];
-
-    if (vld[7]) st7_q[0] <= st7_new;
-    for (int h = 1; h < ST7_N; h++) if (vld[7 + h * SLOT]) st7_q[h] <= st7_q[h - 1];
-
-    if (vld[8]) st8_q[0] <= st8_new;
-    for (int h = 1; h < ST8_N; h++) if (vld[8 + h * SLOT]) st8_q[h] <= st8_q[h - 1];
-
-    if (vld[9]) st9_q[0] <= st9_new;
-    for (int h = 1; h < ST9_N; h++) if (vld[9 + h * SLOT]) st9_q[h] <= st9_q[h - 1];
-
-    if (vld[10]) st10_q[0] <= st10_new;
-    for (int h = 1; h < ST10_N; h++) if (vld[10 + h * SLOT]) st10_q[h] <= st10_q[h - 1];
-
-    if (vld[11]) st11_q[0] <= st11_new;
-    for (int h = 1; h < ST11_N; h++) if (vld[11 + h * SLOT]) st11_q[h] <= st11_q[h - 1];
-
-    if (vld[12]) st12_q[0] <= st12_new;
-    for (int h = 1; h < ST12_N; h++) if (vld[12 + h * SLOT]) st12_q[h] <= st12_q[h - 1];
-
-    if (vld[13]) st13_q[0] <= st13_new;
-    for (int h = 1; h < ST13_N; h++) if (vld[13 + h * SLOT]) st13_q[h] <= st13_q[h - 1];
-
-    if (vld[14]) st14_q[0] <= st14_new;
-    for (int h = 1; h < ST14_N; h++) if (vld[14 + h * SLOT]) st14_q[h] <= st14_q[h - 1];
-
-    if (vld[15]) st15_q[0] <= st15_new;
-    for (int h = 1; h < ST15_N; h++) if (vld[15 + h * SLOT]) st15_q[h] <= st15_q[h - 1];
-
-    if (vld[16]) st16_q[0] <= st16_new;
-    for (int h = 1; h < ST16_N; h++) if (vld[16 + h * SLOT]) st16_q[h] <= st16_q[h - 1];
-
-    if (vld[17]) st17_q[0] <= st17_new;
-    for (int h = 1; h < ST17_N; h++) if (vld[17 + h * SLOT]) st17_q[h] <= st17_q[h - 1];
-
-    if (vld[18]) st18_q[0] <= st18_new;
-    for (int h = 1; h < ST18_N; h++) if (vld[18 + h * SLOT]) st18_q[h] <= st18_q[h - 1];
-
-    if (vld[19]) st19_q[0] <= st19_new;
-    for (int h = 1; h < ST19_N; h++) if (vld[19 + h * SLOT]) st19_q[h] <= st19_q[h - 1];
-
-    if (vld[20]) st20_q[0] <= st20_new;
-    for (int h = 1; h < ST20_N; h++) if (vld[20 + h * SLOT]) st20_q[h] <= st20_q[h - 1];
-
-    if (vld[21]) st21_q[0] <= st21_new;
-    for (int h = 1; h < ST21_N; h++) if (vld[21 + h * SLOT]) st21_q[h] <= st21_q[h - 1];
-
-    if (vld[22]) st22_q[0] <= st22_new;
-    for (int h = 1; h < ST22_N; h++) if (vld[22 + h * SLOT]) st22_q[h] <= st22_q[h - 1];
+    front_q <= front_d;
+    column_q <= column_d;
+    prior_q <= prior_d;
+    pass_q <= pass_d;
+    st2_q <= st2_d;
+    st3_q <= st3_d;
+    st4_q <= st4_d;
+    st5_q <= st5_d;
+    st7_q <= st7_d;
+    st8_q <= st8_d;
+    st9_q <= st9_d;
+    st10_q <= st10_d;
+    st11_q <= st11_d;
+    st12_q <= st12_d;
+    st13_q <= st13_d;
+    st14_q <= st14_d;
+    st15_q <= st15_d;
+    st16_q <= st16_d;
+    st17_q <= st17_d;
+    st18_q <= st18_d;
+    st19_q <= st19_d;
+    st20_q <= st20_d;
+    st21_q <= st21_d;
+    st22_q <= st22_d;
   end
 
   // OPERATION TABLES
-  localparam int C_RHSM0 = 0;
-  localparam int C_RHSM1 = 1;
-  localparam int C_RHSM2 = 2;
-  localparam int C_D1T = 3;
-  localparam int C_A21T = 4;
-  localparam int C_D2A = 5;
-  localparam int C_W1M = 6;
-  localparam int C_W1E = 7;
-  localparam int C_W2AM = 8;
-  localparam int C_W2AE = 9;
-  localparam int C_D2B = 10;
-  localparam int C_W2BM = 11;
-  localparam int C_W2BE = 12;
-  localparam int C_K20T = 13;
-  localparam int C_N10 = 14;
-  localparam int C_N21 = 15;
-  localparam int C_NK20 = 16;
-  localparam int C_X1M = 17;
-  localparam int C_X0BM = 18;
-  localparam int C_X1E = 19;
-  localparam int C_X0AM = 20;
-  localparam int C_X0BE = 21;
-  localparam int C_X0AE = 22;
-  localparam int C_OPS = 23;
+  localparam int C_D1T = 0;
+  localparam int C_A21T = 1;
+  localparam int C_D2A = 2;
+  localparam int C_W1M = 3;
+  localparam int C_W1E = 4;
+  localparam int C_W2AM = 5;
+  localparam int C_W2AE = 6;
+  localparam int C_D2B = 7;
+  localparam int C_W2BM = 8;
+  localparam int C_W2BE = 9;
+  localparam int C_K20T = 10;
+  localparam int C_N10 = 11;
+  localparam int C_N21 = 12;
+  localparam int C_NK20 = 13;
+  localparam int C_X1M = 14;
+  localparam int C_X0BM = 15;
+  localparam int C_X1E = 16;
+  localparam int C_X0AM = 17;
+  localparam int C_X0BE = 18;
+  localparam int C_X0AE = 19;
+  localparam int C_OPS = 20;
 
   function automatic int c_at(input int op);
     case (op)
-      0: return 1;
-      1: return 7;
-      2: return 3;
-      3: return 5;
-      4: return 6;
-      5: return 7;
-      6: return 8;
-      7: return 9;
-      8: return 8;
-      9: return 9;
-      10: return 11;
-      11: return 12;
-      12: return 13;
-      13: return 14;
-      14: return 14;
-      15: return 15;
-      16: return 16;
-      17: return 18;
-      18: return 18;
-      19: return 19;
-      20: return 20;
-      21: return 20;
+      0: return 5;
+      1: return 6;
+      2: return 7;
+      3: return 8;
+      4: return 9;
+      5: return 8;
+      6: return 9;
+      7: return 11;
+      8: return 12;
+      9: return 13;
+      10: return 14;
+      11: return 14;
+      12: return 15;
+      13: return 16;
+      14: return 18;
+      15: return 18;
+      16: return 19;
+      17: return 20;
+      18: return 19;
       default: return 21;
     endcase
   endfunction
@@ -655,15 +795,21 @@ module mdet_inversion #(
   localparam int P_OFF1 = 2;
   localparam int P_OFF0 = 3;
   localparam int P_OFF2 = 4;
-  localparam int P_OPS = 5;
+  localparam int P_RHSM0 = 5;
+  localparam int P_RHSM1 = 6;
+  localparam int P_RHSM2 = 7;
+  localparam int P_OPS = 8;
 
   function automatic int p_at(input int op);
     case (op)
-      0: return 17;
+      0: return 16;
       1: return 18;
       2: return 20;
       3: return 21;
-      default: return 22;
+      4: return 22;
+      5: return 1;
+      6: return 7;
+      default: return 3;
     endcase
   endfunction
 
@@ -763,13 +909,28 @@ module mdet_inversion #(
   localparam int P_ENGINES = p_engines();
 
   // RECIPROCAL
-  logic [17:0] pivot0;
-  logic [17:0] pivot1;
-  logic [17:0] pivot2;
-  logic [17:0] pivot;
-  recip_t      recip;
+  // The pivots enter at offsets 1, 7 and 14 from registers, and their reciprocals are readable
+  // at 3, 9 and 16. The first pivot's diagonal is registered from the ports before its add.
+  logic [17:0]        diag0_gram;
+  logic [17:0]        diag0_gram_q;
+  logic signed [19:0] diag0;
+  logic [17:0]        pivot0;
+  logic signed [25:0] pivot1_sum;
+  logic signed [25:0] pivot1_sum_q;
+  logic [17:0]        pivot1;
+  logic [17:0]        pivot2;
+  logic [17:0]        pivot;
+  recip_t             recip;
 
-  assign pivot = (pivot0 & {18{vld[0]}}) | (pivot1 & {18{vld[6]}}) | (pivot2 & {18{vld[13]}});
+  always_ff @(posedge clk) begin
+    if (vld[0]) diag0_gram_q <= diag0_gram;
+    pivot1_sum_q <= pivot1_sum;
+  end
+
+  assign diag0 = 20'(prefix_add(48'(signed'(diag0_gram_q)), 48'(prior_q[hop(1, 0)].rho0)));
+  assign pivot0 = clamp_pivot(48'(diag0));
+  assign pivot1 = clamp_pivot(48'(pivot1_sum_q));
+  assign pivot = (pivot0 & {18{vld[1]}}) | (pivot1 & {18{vld[7]}}) | (pivot2 & {18{vld[14]}});
 
   mdet_reciprocal u_reciprocal (
     .clk      (clk),
@@ -789,7 +950,6 @@ module mdet_inversion #(
     logic [1:0]  h0;
     logic [1:0]  h1;
     logic [1:0]  h2;
-    logic signed [19:0] diag0;
     logic signed [19:0] diag1;
     logic signed [19:0] diag2;
 
@@ -840,9 +1000,9 @@ module mdet_inversion #(
       end
     endcase
 
-    diag0 = 20'(signed'(gram_in[18 * h0 +: 18])) + 20'(rhos[17:0]);
-    diag1 = 20'(signed'(gram_in[18 * h1 +: 18])) + 20'(rhos[35:18]);
-    diag2 = 20'(signed'(gram_in[18 * h2 +: 18])) + 20'(rhos[53:36]);
+    diag0_gram = gram_in[18 * h0 +: 18];
+    diag1 = 20'(prefix_add(48'(signed'(gram_in[18 * h1 +: 18])), 48'(rhos[35:18])));
+    diag2 = 20'(prefix_add(48'(signed'(gram_in[18 * h2 +: 18])), 48'(rhos[53:36])));
 
     front_new.a10 = a10;
     front_new.a20 = a20;
@@ -858,8 +1018,6 @@ module mdet_inversion #(
     front_new.z1.im = mf_in[36 * h1 + 18 +: 18];
     front_new.z2.re = mf_in[36 * h2 +: 18];
     front_new.z2.im = mf_in[36 * h2 + 18 +: 18];
-
-    pivot0 = clamp_pivot(48'(diag0));
   end
 
   always_comb begin
@@ -873,21 +1031,19 @@ module mdet_inversion #(
     prior_new.mean2.re = means[44:36];
     prior_new.mean2.im = means[53:45];
     pass_new.meta = in_meta;
-    pass_new.gram = gram_in;
-    pass_new.mf = mf_in;
   end
 
   // COMPLEX ENGINE OPERANDS
-  // Every operation is a plain product a b. For conj(a) b the imaginary part of
-  // a is negated here, and the rho mean products take the mean scaled by 2^8 so
-  // that the shared rounding by 14 equals the model's rounding by 6.
+  // Every operation is a product a b or conj(a) b, the engine applies the conjugate. The operands
+  // are taken from the hold chains' next values, so an engine registers them in the cycle before
+  // the offset and multiplies from flops.
   c19_t c_a [C_OPS];
   c20_t c_b [C_OPS];
 
-  function automatic c19_t to_a(input c18_t value, input logic conj);
+  function automatic c19_t to_a(input c18_t value);
     c19_t result;
     result.re = 19'(value.re);
-    result.im = conj ? -19'(value.im) : 19'(value.im);
+    result.im = 19'(value.im);
     return result;
   endfunction
 
@@ -905,106 +1061,83 @@ module mdet_inversion #(
     return result;
   endfunction
 
-  function automatic c19_t rho_a(input logic [17:0] rho);
-    c19_t result;
-    result.re = 19'(rho);
-    result.im = '0;
-    return result;
-  endfunction
-
-  function automatic c20_t mean_b(input c9_t mean);
-    c20_t result;
-    result.re = 20'(mean.re) <<< 8;
-    result.im = 20'(mean.im) <<< 8;
-    return result;
-  endfunction
-
   always_comb begin
-    prior_t p;
     front_t f;
-    c19_t   a;
 
-    p = prior_q[hop(1, 0)];
-    c_a[C_RHSM0] = rho_a(p.rho0);
-    c_b[C_RHSM0] = mean_b(p.mean0);
-    p = prior_q[hop(7, 0)];
-    c_a[C_RHSM1] = rho_a(p.rho1);
-    c_b[C_RHSM1] = mean_b(p.mean1);
-    p = prior_q[hop(3, 0)];
-    c_a[C_RHSM2] = rho_a(p.rho2);
-    c_b[C_RHSM2] = mean_b(p.mean2);
-
-    f = front_q[hop(5, 0)];
-    c_a[C_D1T] = to_a(st4_q[hop(5, 4)].l10, 1'b1);
+    f = front_d[hop(5, 0)];
+    c_a[C_D1T] = to_a(st4_d[hop(5, 4)].l10);
     c_b[C_D1T] = widen_b(f.a10);
 
-    f = front_q[hop(6, 0)];
-    a = f.a10;
-    a.im = -a.im;
-    c_a[C_A21T] = a;
-    c_b[C_A21T] = to_b(st5_q[hop(6, 5)].l20);
+    f = front_d[hop(6, 0)];
+    c_a[C_A21T] = f.a10;
+    c_b[C_A21T] = to_b(st5_d[hop(6, 5)].l20);
 
-    f = front_q[hop(7, 0)];
-    c_a[C_D2A] = to_a(st5_q[hop(7, 5)].l20, 1'b1);
+    f = front_d[hop(7, 0)];
+    c_a[C_D2A] = to_a(st5_d[hop(7, 5)].l20);
     c_b[C_D2A] = widen_b(f.a20);
 
-    c_a[C_W1M] = to_a(st4_q[hop(8, 4)].l10, 1'b0);
-    c_b[C_W1M] = st2_q[hop(8, 2)].w0m;
+    c_a[C_W1M] = to_a(st4_d[hop(8, 4)].l10);
+    c_b[C_W1M] = st2_d[hop(8, 2)].w0m;
 
-    c_a[C_W1E] = to_a(st4_q[hop(9, 4)].l10, 1'b0);
-    c_b[C_W1E] = widen_b(column_q[hop(9, 0)].e0);
+    c_a[C_W1E] = to_a(st4_d[hop(9, 4)].l10);
+    c_b[C_W1E] = widen_b(column_d[hop(9, 0)].e0);
 
-    c_a[C_W2AM] = to_a(st5_q[hop(8, 5)].l20, 1'b0);
-    c_b[C_W2AM] = st2_q[hop(8, 2)].w0m;
+    c_a[C_W2AM] = to_a(st5_d[hop(8, 5)].l20);
+    c_b[C_W2AM] = st2_d[hop(8, 2)].w0m;
 
-    c_a[C_W2AE] = to_a(st5_q[hop(9, 5)].l20, 1'b0);
-    c_b[C_W2AE] = widen_b(column_q[hop(9, 0)].e0);
+    c_a[C_W2AE] = to_a(st5_d[hop(9, 5)].l20);
+    c_b[C_W2AE] = widen_b(column_d[hop(9, 0)].e0);
 
-    c_a[C_D2B] = to_a(st10_q[hop(11, 10)].l21, 1'b1);
-    c_b[C_D2B] = widen_b(st7_q[hop(11, 7)].a21p);
+    c_a[C_D2B] = to_a(st10_d[hop(11, 10)].l21);
+    c_b[C_D2B] = widen_b(st7_d[hop(11, 7)].a21p);
 
-    c_a[C_W2BM] = to_a(st10_q[hop(12, 10)].l21, 1'b0);
-    c_b[C_W2BM] = st9_q[hop(12, 9)].w1m;
+    c_a[C_W2BM] = to_a(st10_d[hop(12, 10)].l21);
+    c_b[C_W2BM] = st9_d[hop(12, 9)].w1m;
 
-    c_a[C_W2BE] = to_a(st10_q[hop(13, 10)].l21, 1'b0);
-    c_b[C_W2BE] = st10_q[hop(13, 10)].w1e;
+    c_a[C_W2BE] = to_a(st10_d[hop(13, 10)].l21);
+    c_b[C_W2BE] = st10_d[hop(13, 10)].w1e;
 
-    c_a[C_K20T] = to_a(st4_q[hop(14, 4)].l10, 1'b0);
-    c_b[C_K20T] = to_b(st10_q[hop(14, 10)].l21);
+    c_a[C_K20T] = to_a(st4_d[hop(14, 4)].l10);
+    c_b[C_K20T] = to_b(st10_d[hop(14, 10)].l21);
 
-    c_a[C_N10] = to_a(st4_q[hop(14, 4)].l10, 1'b1);
-    c_b[C_N10] = to_b(st4_q[hop(14, 4)].l10);
+    c_a[C_N10] = to_a(st4_d[hop(14, 4)].l10);
+    c_b[C_N10] = to_b(st4_d[hop(14, 4)].l10);
 
-    c_a[C_N21] = to_a(st10_q[hop(15, 10)].l21, 1'b1);
-    c_b[C_N21] = to_b(st10_q[hop(15, 10)].l21);
+    c_a[C_N21] = to_a(st10_d[hop(15, 10)].l21);
+    c_b[C_N21] = to_b(st10_d[hop(15, 10)].l21);
 
-    c_a[C_NK20] = to_a(st15_q[hop(16, 15)].k20, 1'b1);
-    c_b[C_NK20] = to_b(st15_q[hop(16, 15)].k20);
+    c_a[C_NK20] = to_a(st15_d[hop(16, 15)].k20);
+    c_b[C_NK20] = to_b(st15_d[hop(16, 15)].k20);
 
-    c_a[C_X1M] = to_a(st10_q[hop(18, 10)].l21, 1'b1);
-    c_b[C_X1M] = to_b(st17_q[hop(18, 17)].x2m);
+    c_a[C_X1M] = to_a(st10_d[hop(18, 10)].l21);
+    c_b[C_X1M] = to_b(st17_d[hop(18, 17)].x2m);
 
-    c_a[C_X0BM] = to_a(st5_q[hop(18, 5)].l20, 1'b1);
-    c_b[C_X0BM] = to_b(st17_q[hop(18, 17)].x2m);
+    c_a[C_X0BM] = to_a(st5_d[hop(18, 5)].l20);
+    c_b[C_X0BM] = to_b(st17_d[hop(18, 17)].x2m);
 
-    c_a[C_X1E] = to_a(st10_q[hop(19, 10)].l21, 1'b1);
-    c_b[C_X1E] = to_b(st18_q[hop(19, 18)].x2e);
+    c_a[C_X1E] = to_a(st10_d[hop(19, 10)].l21);
+    c_b[C_X1E] = to_b(st18_d[hop(19, 18)].x2e);
 
-    c_a[C_X0AM] = to_a(st4_q[hop(20, 4)].l10, 1'b1);
-    c_b[C_X0AM] = to_b(st19_q[hop(20, 19)].x1m);
+    c_a[C_X0AM] = to_a(st4_d[hop(20, 4)].l10);
+    c_b[C_X0AM] = to_b(st19_d[hop(20, 19)].x1m);
 
-    c_a[C_X0BE] = to_a(st5_q[hop(20, 5)].l20, 1'b1);
-    c_b[C_X0BE] = to_b(st18_q[hop(20, 18)].x2e);
+    c_a[C_X0BE] = to_a(st5_d[hop(19, 5)].l20);
+    c_b[C_X0BE] = to_b(st18_d[hop(19, 18)].x2e);
 
-    c_a[C_X0AE] = to_a(st4_q[hop(21, 4)].l10, 1'b1);
-    c_b[C_X0AE] = to_b(st20_q[hop(21, 20)].x1e);
+    c_a[C_X0AE] = to_a(st4_d[hop(21, 4)].l10);
+    c_b[C_X0AE] = to_b(st20_d[hop(21, 20)].x1e);
   end
 
   // COMPLEX RESULT CONTROL
   // An engine forms w - clip(rnd(p, 14)) (minus) or w + clip(rnd(p, 14)) (plus)
-  // for both parts of its product p, saturated to the operation's width. Width
-  // 0 means no saturation, an inner saturation is applied only where the model
-  // rounds into a narrower value before the subtraction.
+  // for both parts of its product p, both saturations to the operation's width.
+  // Width 0 means no saturation.
+  function automatic logic c_conj(input int op);
+    return op == C_D1T || op == C_A21T || op == C_D2A || op == C_D2B || op == C_N10 || op == C_N21
+        || op == C_NK20 || op == C_X1M || op == C_X0BM || op == C_X1E || op == C_X0AM || op == C_X0BE
+        || op == C_X0AE;
+  endfunction
+
   function automatic logic c_minus(input int op);
     return op == C_D1T || op == C_A21T || op == C_D2A || op == C_W1M || op == C_W1E || op == C_W2AM
         || op == C_W2AE || op == C_D2B || op == C_W2BM || op == C_W2BE || op == C_X1M || op == C_X1E
@@ -1012,8 +1145,7 @@ module mdet_inversion #(
   endfunction
 
   function automatic int c_width(input int op);
-    if (op == C_RHSM0 || op == C_RHSM1 || op == C_RHSM2 || op == C_W1M || op == C_W1E || op == C_W2AM
-        || op == C_W2AE || op == C_W2BM || op == C_W2BE) begin
+    if (op == C_W1M || op == C_W1E || op == C_W2AM || op == C_W2AE || op == C_W2BM || op == C_W2BE) begin
       return 20;
     end
     if (op == C_A21T) begin
@@ -1025,58 +1157,44 @@ module mdet_inversion #(
     return 18;
   endfunction
 
-  function automatic logic c_inner(input int op);
-    return c_width(op) != 0 && op != C_RHSM0 && op != C_RHSM1 && op != C_RHSM2;
-  endfunction
-
-  // Addend of each operation, read in the cycle after its offset
+  // Addend of each operation for the cycle after its offset, registered at the offset
   logic signed [25:0] c_w [C_OPS][2];
 
   always_comb begin
     front_t f;
 
-    f = front_q[hop(2, 0)];
-    c_w[C_RHSM0][0] = 26'(f.z0.re);
-    c_w[C_RHSM0][1] = 26'(f.z0.im);
-    f = front_q[hop(8, 0)];
-    c_w[C_RHSM1][0] = 26'(f.z1.re);
-    c_w[C_RHSM1][1] = 26'(f.z1.im);
-    f = front_q[hop(4, 0)];
-    c_w[C_RHSM2][0] = 26'(f.z2.re);
-    c_w[C_RHSM2][1] = 26'(f.z2.im);
-
-    f = front_q[hop(6, 0)];
+    f = front_d[hop(6, 0)];
     c_w[C_D1T][0] = 26'(f.diag1);
     c_w[C_D1T][1] = '0;
 
-    f = front_q[hop(7, 0)];
+    f = front_d[hop(7, 0)];
     c_w[C_A21T][0] = 26'(f.a21.re);
     c_w[C_A21T][1] = 26'(f.a21.im);
 
-    f = front_q[hop(8, 0)];
+    f = front_d[hop(8, 0)];
     c_w[C_D2A][0] = 26'(f.diag2);
     c_w[C_D2A][1] = '0;
 
-    c_w[C_W1M][0] = 26'(st8_q[hop(9, 8)].rm1.re);
-    c_w[C_W1M][1] = 26'(st8_q[hop(9, 8)].rm1.im);
-    c_w[C_W2AM][0] = 26'(st4_q[hop(9, 4)].rm2.re);
-    c_w[C_W2AM][1] = 26'(st4_q[hop(9, 4)].rm2.im);
+    c_w[C_W1M][0] = 26'(st8_d[hop(9, 8)].rm1.re);
+    c_w[C_W1M][1] = 26'(st8_d[hop(9, 8)].rm1.im);
+    c_w[C_W2AM][0] = 26'(st4_d[hop(9, 4)].rm2.re);
+    c_w[C_W2AM][1] = 26'(st4_d[hop(9, 4)].rm2.im);
 
-    c_w[C_W1E][0] = 26'(column_q[hop(10, 0)].e1.re);
-    c_w[C_W1E][1] = 26'(column_q[hop(10, 0)].e1.im);
-    c_w[C_W2AE][0] = 26'(column_q[hop(10, 0)].e2.re);
-    c_w[C_W2AE][1] = 26'(column_q[hop(10, 0)].e2.im);
+    c_w[C_W1E][0] = 26'(column_d[hop(10, 0)].e1.re);
+    c_w[C_W1E][1] = 26'(column_d[hop(10, 0)].e1.im);
+    c_w[C_W2AE][0] = 26'(column_d[hop(10, 0)].e2.re);
+    c_w[C_W2AE][1] = 26'(column_d[hop(10, 0)].e2.im);
 
-    c_w[C_D2B][0] = 26'(st8_q[hop(12, 8)].e2);
+    c_w[C_D2B][0] = 26'(st8_d[hop(12, 8)].e2);
     c_w[C_D2B][1] = '0;
 
-    c_w[C_W2BM][0] = 26'(st9_q[hop(13, 9)].t2m.re);
-    c_w[C_W2BM][1] = 26'(st9_q[hop(13, 9)].t2m.im);
-    c_w[C_W2BE][0] = 26'(st10_q[hop(14, 10)].t2e.re);
-    c_w[C_W2BE][1] = 26'(st10_q[hop(14, 10)].t2e.im);
+    c_w[C_W2BM][0] = 26'(st9_d[hop(13, 9)].t2m.re);
+    c_w[C_W2BM][1] = 26'(st9_d[hop(13, 9)].t2m.im);
+    c_w[C_W2BE][0] = 26'(st10_d[hop(14, 10)].t2e.re);
+    c_w[C_W2BE][1] = 26'(st10_d[hop(14, 10)].t2e.im);
 
-    c_w[C_K20T][0] = -26'(st5_q[hop(15, 5)].l20.re);
-    c_w[C_K20T][1] = -26'(st5_q[hop(15, 5)].l20.im);
+    c_w[C_K20T][0] = -26'(st5_d[hop(15, 5)].l20.re);
+    c_w[C_K20T][1] = -26'(st5_d[hop(15, 5)].l20.im);
 
     for (int part = 0; part < 2; part++) begin
       c_w[C_N10][part] = '0;
@@ -1086,104 +1204,129 @@ module mdet_inversion #(
       c_w[C_X0BE][part] = '0;
     end
 
-    c_w[C_X1M][0] = 26'(st16_q[hop(19, 16)].s1m.re);
-    c_w[C_X1M][1] = 26'(st16_q[hop(19, 16)].s1m.im);
-    c_w[C_X1E][0] = 26'(st14_q[hop(20, 14)].s1e.re);
-    c_w[C_X1E][1] = 26'(st14_q[hop(20, 14)].s1e.im);
-    c_w[C_X0AM][0] = 26'(st8_q[hop(21, 8)].s0m.re);
-    c_w[C_X0AM][1] = 26'(st8_q[hop(21, 8)].s0m.im);
-    c_w[C_X0AE][0] = 26'(st7_q[hop(22, 7)].s0e.re);
-    c_w[C_X0AE][1] = 26'(st7_q[hop(22, 7)].s0e.im);
+    c_w[C_X1M][0] = 26'(st16_d[hop(19, 16)].s1m.re);
+    c_w[C_X1M][1] = 26'(st16_d[hop(19, 16)].s1m.im);
+    c_w[C_X1E][0] = 26'(st14_d[hop(20, 14)].s1e.re);
+    c_w[C_X1E][1] = 26'(st14_d[hop(20, 14)].s1e.im);
+    c_w[C_X0AM][0] = 26'(st8_d[hop(21, 8)].s0m.re);
+    c_w[C_X0AM][1] = 26'(st8_d[hop(21, 8)].s0m.im);
+    c_w[C_X0AE][0] = 26'(st7_d[hop(22, 7)].s0e.re);
+    c_w[C_X0AE][1] = 26'(st7_d[hop(22, 7)].s0e.im);
   end
 
   // COMPLEX ENGINES
-  // Three products per operation: k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
-  // for (a + jb)(c + jd), so re = k1 - k3 and im = k1 + k2.
+  // Four products per operation, rr = a.re b.re, ii = a.im b.im, ri = a.re b.im
+  // and ir = a.im b.re, so re = rr - ii and im = ri + ir, or re = rr + ii and
+  // im = ri - ir for conj(a) b. The fourth multiplier replaces the pre-adds of
+  // the three-product form, which would sit ahead of the multiply in its stage.
   logic signed [25:0] c_out [C_ENGINES][2];
 
   for (genvar e = 0; e < C_ENGINES; e++) begin : g_complex
     localparam logic [C_OPS-1:0] SERVED = c_mask(e);
     c19_t               a;
     c20_t               b;
-    logic signed [39:0] k1;
-    logic signed [39:0] k2;
-    logic signed [39:0] k3;
+    logic               conj;
+    c19_t               a_q;
+    c20_t               b_q;
+    logic               conj_op;
+    logic signed [38:0] rr;
+    logic signed [38:0] ii;
+    logic signed [38:0] ri;
+    logic signed [38:0] ir;
+    logic               conj_q;
+    logic               minus_op;
+    logic [2:0]         width_op;
     logic               minus;
-    logic               inner;
     logic [2:0]         width;
+    logic signed [25:0] w_op [2];
     logic signed [25:0] w [2];
 
+    // operand selection, one cycle ahead
     always_comb begin
       a = '0;
       b = '0;
+      conj = 1'b0;
       for (int i = 0; i < C_OPS; i++) begin
-        a = a | (c_a[i] & {38{SERVED[i] & vld[c_at(i)]}});
-        b = b | (c_b[i] & {40{SERVED[i] & vld[c_at(i)]}});
+        a = a | (c_a[i] & {38{SERVED[i] & vld[c_at(i) - 1]}});
+        b = b | (c_b[i] & {40{SERVED[i] & vld[c_at(i) - 1]}});
+        conj = conj | (SERVED[i] & vld[c_at(i) - 1] & c_conj(i));
       end
     end
 
     always_ff @(posedge clk) begin
-      k1 <= b.re * (20'(a.re) + 20'(a.im));
-      k2 <= a.re * (21'(b.im) - 21'(b.re));
-      k3 <= a.im * (21'(b.re) + 21'(b.im));
+      a_q <= a;
+      b_q <= b;
+      conj_op <= conj;
+    end
+
+    always_ff @(posedge clk) begin
+      rr <= 39'(times(48'(a_q.re), 48'(b_q.re), 20));
+      ii <= 39'(times(48'(a_q.im), 48'(b_q.im), 20));
+      ri <= 39'(times(48'(a_q.re), 48'(b_q.im), 20));
+      ir <= 39'(times(48'(a_q.im), 48'(b_q.re), 20));
+      conj_q <= conj_op;
+      minus <= minus_op;
+      width <= width_op;
+    end
+
+    always_comb begin
+      minus_op = 1'b0;
+      width_op = '0;
+      for (int i = 0; i < C_OPS; i++) begin
+        if (SERVED[i] && vld[c_at(i)]) begin
+          minus_op = minus_op | c_minus(i);
+          width_op = width_op | {c_width(i) == 20, c_width(i) == 19, c_width(i) == 18};
+        end
+      end
     end
 
     // rounding and saturation
     always_comb begin
-      minus = 1'b0;
-      inner = 1'b0;
-      width = '0;
-      w[0] = '0;
-      w[1] = '0;
+      w_op[0] = '0;
+      w_op[1] = '0;
       for (int i = 0; i < C_OPS; i++) begin
-        if (SERVED[i] && vld[c_at(i) + 1]) begin
-          minus = minus | c_minus(i);
-          inner = inner | c_inner(i);
-          width = width | {c_width(i) == 20, c_width(i) == 19, c_width(i) == 18};
-        end
-        w[0] = w[0] | (c_w[i][0] & {26{SERVED[i] & vld[c_at(i) + 1]}});
-        w[1] = w[1] | (c_w[i][1] & {26{SERVED[i] & vld[c_at(i) + 1]}});
+        w_op[0] = w_op[0] | (c_w[i][0] & {26{SERVED[i] & vld[c_at(i)]}});
+        w_op[1] = w_op[1] | (c_w[i][1] & {26{SERVED[i] & vld[c_at(i)]}});
       end
+    end
+
+    always_ff @(posedge clk) begin
+      w <= w_op;
     end
 
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic signed [47:0] rounded;
       logic signed [47:0] combined;
       logic signed [47:0] limit;
-      logic signed [47:0] value;
+      logic signed [47:0] low;
+      logic signed [47:0] high;
       logic               fit;
       logic signed [25:0] result;
 
       // Both outcomes of the inner saturation are formed in parallel and
       // selected by it, so the stage holds one carry chain instead of three.
+      // The outer saturation is applied to each outcome before the selection.
       always_comb begin
         if (part == 0) begin
-          rounded = (48'(k1) - 48'(k3) + 48'sd8192) >>> 14;
-          combined = ((48'(w[0]) <<< 14) + 48'(signed'(k1 ^ {40{minus}})) + 48'(signed'(k3 ^ {40{!minus}}))
-                      + (minus ? 48'sd8192 : 48'sd8193)) >>> 14;
+          rounded = add3(48'(rr), 48'(signed'(ii ^ {39{!conj_q}})), conj_q ? 48'sd8192 : 48'sd8193) >>> 14;
+          combined = add4(48'(w[0]) <<< 14, 48'(signed'(rr ^ {39{minus}})), 48'(signed'(ii ^ {39{minus == conj_q}})),
+                          minus == conj_q ? 48'sd8193 : 48'sd8192) >>> 14;
         end else begin
-          rounded = (48'(k1) + 48'(k2) + 48'sd8192) >>> 14;
-          combined = ((48'(w[1]) <<< 14) + 48'(signed'(k1 ^ {40{minus}})) + 48'(signed'(k2 ^ {40{minus}}))
-                      + (minus ? 48'sd8193 : 48'sd8192)) >>> 14;
+          rounded = add3(48'(ri), 48'(signed'(ir ^ {39{conj_q}})), conj_q ? 48'sd8193 : 48'sd8192) >>> 14;
+          combined = add4(48'(w[1]) <<< 14, 48'(signed'(ri ^ {39{minus}})), 48'(signed'(ir ^ {39{minus != conj_q}})),
+                          minus != conj_q ? 48'sd8193 : 48'sd8192) >>> 14;
         end
 
         limit = width[0] ? 48'sd131071 : (width[1] ? 48'sd262143 : 48'sd524287);
         fit = width[0] ? fits(rounded, 18) : (width[1] ? fits(rounded, 19) : fits(rounded, 20));
 
-        value = combined;
-        if (inner && !fit) begin
-          value = 48'(w[part]) + ((rounded[47] ^ minus) ? -limit - 48'sd1 + 48'(minus) : limit + 48'(minus));
-        end
+        low = add3(48'(w[part]), ~limit, 48'(minus));
+        high = add3(48'(w[part]), limit, 48'(minus));
 
-        result = 26'(value);
-        if (width[0] && !fits(value, 18)) begin
-          result = value[47] ? -26'sd131072 : 26'sd131071;
-        end
-        if (width[1] && !fits(value, 19)) begin
-          result = value[47] ? -26'sd262144 : 26'sd262143;
-        end
-        if (width[2] && !fits(value, 20)) begin
-          result = value[47] ? -26'sd524288 : 26'sd524287;
+        if (width != '0 && !fit) begin
+          result = (rounded[47] ^ minus) ? saturate(low, width) : saturate(high, width);
+        end else begin
+          result = saturate(combined, width);
         end
       end
 
@@ -1192,6 +1335,8 @@ module mdet_inversion #(
   end
 
   // DIVIDER ENGINE OPERANDS
+  // Values are registered a cycle ahead like the complex operands. The mantissa is selected
+  // in the multiply cycle, as it comes straight from the reciprocal for the first use of a pivot.
   logic signed [19:0] d_value [D_OPS][2];
   recip_t             d_recip [D_OPS][2];
 
@@ -1199,67 +1344,66 @@ module mdet_inversion #(
     front_t f;
     prior_t p;
 
-    f = front_q[hop(3, 0)];
+    f = front_d[hop(3, 0)];
     d_value[D_L10][0] = 20'(f.a10.re);
     d_value[D_L10][1] = 20'(f.a10.im);
     d_recip[D_L10][0] = recip;
     d_recip[D_L10][1] = recip;
 
-    f = front_q[hop(4, 0)];
+    f = front_d[hop(4, 0)];
     d_value[D_L20][0] = 20'(f.a20.re);
     d_value[D_L20][1] = 20'(f.a20.im);
     d_recip[D_L20][0] = st3_q[hop(4, 3)].r0;
     d_recip[D_L20][1] = st3_q[hop(4, 3)].r0;
 
-    f = front_q[hop(6, 0)];
-    d_value[D_S0E][0] = 20'(column_q[hop(6, 0)].e0.re);
-    d_value[D_S0E][1] = 20'(column_q[hop(6, 0)].e0.im);
+    d_value[D_S0E][0] = 20'(column_d[hop(6, 0)].e0.re);
+    d_value[D_S0E][1] = 20'(column_d[hop(6, 0)].e0.im);
     d_recip[D_S0E][0] = st3_q[hop(6, 3)].r0;
     d_recip[D_S0E][1] = st3_q[hop(6, 3)].r0;
 
-    d_value[D_S0M][0] = st2_q[hop(7, 2)].w0m.re;
-    d_value[D_S0M][1] = st2_q[hop(7, 2)].w0m.im;
+    d_value[D_S0M][0] = st2_d[hop(7, 2)].w0m.re;
+    d_value[D_S0M][1] = st2_d[hop(7, 2)].w0m.im;
     d_recip[D_S0M][0] = st3_q[hop(7, 3)].r0;
     d_recip[D_S0M][1] = st3_q[hop(7, 3)].r0;
 
-    d_value[D_L21][0] = 20'(st7_q[hop(9, 7)].a21p.re);
-    d_value[D_L21][1] = 20'(st7_q[hop(9, 7)].a21p.im);
+    d_value[D_L21][0] = 20'(st7_d[hop(9, 7)].a21p.re);
+    d_value[D_L21][1] = 20'(st7_d[hop(9, 7)].a21p.im);
     d_recip[D_L21][0] = recip;
     d_recip[D_L21][1] = recip;
 
-    p = prior_q[hop(10, 0)];
+    p = prior_d[hop(10, 0)];
     d_value[D_R1][0] = 20'(p.rho0);
     d_value[D_R1][1] = 20'(p.rho1);
     d_recip[D_R1][0] = st9_q[hop(10, 9)].r1;
     d_recip[D_R1][1] = st9_q[hop(10, 9)].r1;
 
-    d_value[D_S1E][0] = st10_q[hop(13, 10)].w1e.re;
-    d_value[D_S1E][1] = st10_q[hop(13, 10)].w1e.im;
+    d_value[D_S1E][0] = st10_d[hop(13, 10)].w1e.re;
+    d_value[D_S1E][1] = st10_d[hop(13, 10)].w1e.im;
     d_recip[D_S1E][0] = st9_q[hop(13, 9)].r1;
     d_recip[D_S1E][1] = st9_q[hop(13, 9)].r1;
 
-    d_value[D_S1M][0] = st9_q[hop(15, 9)].w1m.re;
-    d_value[D_S1M][1] = st9_q[hop(15, 9)].w1m.im;
+    d_value[D_S1M][0] = st9_d[hop(15, 9)].w1m.re;
+    d_value[D_S1M][1] = st9_d[hop(15, 9)].w1m.im;
     d_recip[D_S1M][0] = st9_q[hop(15, 9)].r1;
     d_recip[D_S1M][1] = st9_q[hop(15, 9)].r1;
 
-    d_value[D_S2M][0] = st13_q[hop(16, 13)].w2m.re;
-    d_value[D_S2M][1] = st13_q[hop(16, 13)].w2m.im;
+    d_value[D_S2M][0] = st13_d[hop(16, 13)].w2m.re;
+    d_value[D_S2M][1] = st13_d[hop(16, 13)].w2m.im;
     d_recip[D_S2M][0] = recip;
     d_recip[D_S2M][1] = recip;
 
-    p = prior_q[hop(16, 0)];
+    p = prior_d[hop(16, 0)];
     d_value[D_R2A][0] = 20'(p.rho0);
     d_value[D_R2A][1] = 20'(p.rho1);
     d_recip[D_R2A][0] = recip;
     d_recip[D_R2A][1] = recip;
 
-    d_value[D_S2E][0] = st14_q[hop(17, 14)].w2e.re;
-    d_value[D_S2E][1] = st14_q[hop(17, 14)].w2e.im;
+    d_value[D_S2E][0] = st14_d[hop(17, 14)].w2e.re;
+    d_value[D_S2E][1] = st14_d[hop(17, 14)].w2e.im;
     d_recip[D_S2E][0] = st16_q[hop(17, 16)].r2;
     d_recip[D_S2E][1] = st16_q[hop(17, 16)].r2;
 
-    p = prior_q[hop(18, 0)];
+    p = prior_d[hop(18, 0)];
     d_value[D_R2B][0] = 20'(p.rho0);
     d_value[D_R2B][1] = 20'(p.rho2);
     d_recip[D_R2B][0] = st3_q[hop(18, 3)].r0;
@@ -1273,20 +1417,30 @@ module mdet_inversion #(
     localparam logic [D_OPS-1:0] SERVED = d_mask(e);
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [19:0] value;
+      logic signed [19:0] value_q;
       recip_t             operand;
       logic               factor;
       logic signed [10:0] mantissa;
       logic [4:0]         shift;
       logic signed [30:0] product_q;
       logic [4:0]         shift_q;
-      logic signed [33:0] bias_q;
+      logic [32:0]        spaced;
 
       always_comb begin
         value = '0;
+        for (int i = 0; i < D_OPS; i++) begin
+          value = value | (d_value[i][half] & {20{SERVED[i] & vld[d_at(i) - 1]}});
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        value_q <= value;
+      end
+
+      always_comb begin
         operand = '0;
         factor = 1'b0;
         for (int i = 0; i < D_OPS; i++) begin
-          value = value | (d_value[i][half] & {20{SERVED[i] & vld[d_at(i)]}});
           operand = operand | (d_recip[i][half] & {15{SERVED[i] & vld[d_at(i)]}});
           factor = factor | (D_FACTOR[i] & SERVED[i] & vld[d_at(i)]);
         end
@@ -1295,14 +1449,15 @@ module mdet_inversion #(
       end
 
       always_ff @(posedge clk) begin
-        product_q <= value * mantissa;
+        product_q <= 31'(times(48'(value_q), 48'(mantissa), 11));
         shift_q <= shift;
-        bias_q <= shift == 5'd0 ? 34'sd0 : 34'sd1 <<< (shift - 5'd1);
       end
 
-      // The result is rnd(p, shift - 1), written as (2p + 2^(shift-1)) >> shift so that
-      // the left shift of a 5-bit pivot length (shift 0) needs no separate path.
-      assign d_engine_out[e][half] = ((34'(product_q) <<< 1) + bias_q) >>> shift_q;
+      // The result is rnd(p, shift - 1), taken as (2p >> shift) plus bit shift - 1 of 2p, so the
+      // shift comes before a one-bit increment instead of after a full-width add. Shift 0 is the
+      // left shift of a 5-bit pivot length, and its round bit is 0.
+      assign spaced = {product_q, 2'b00};
+      assign d_engine_out[e][half] = 34'(prefix_add(48'((34'(product_q) <<< 1) >>> shift_q), 48'(spaced[shift_q])));
     end
   end
 
@@ -1317,39 +1472,58 @@ module mdet_inversion #(
   end
 
   // PRODUCT ENGINE OPERANDS
+  // registered a cycle ahead
   logic signed [22:0] p_a [P_OPS][2];
   logic signed [15:0] p_b [P_OPS][2];
 
   always_comb begin
     prior_t p;
 
-    p_a[P_PB][0] = 23'(st15_q[hop(17, 15)].n10);
-    p_b[P_PB][0] = 16'(st11_q[hop(17, 11)].r01);
+    p_a[P_PB][0] = 23'(st15_d[hop(16, 15)].n10);
+    p_b[P_PB][0] = 16'(st11_d[hop(16, 11)].r01);
     p_a[P_PB][1] = '0;
     p_b[P_PB][1] = '0;
 
-    p_a[P_PA][0] = 23'(st16_q[hop(18, 16)].n21);
-    p_b[P_PA][0] = 16'(st17_q[hop(18, 17)].r12);
-    p_a[P_PA][1] = 23'(st17_q[hop(18, 17)].nk20);
-    p_b[P_PA][1] = 16'(st17_q[hop(18, 17)].r02);
+    p_a[P_PA][0] = 23'(st16_d[hop(18, 16)].n21);
+    p_b[P_PA][0] = 16'(st17_d[hop(18, 17)].r12);
+    p_a[P_PA][1] = 23'(st17_d[hop(18, 17)].nk20);
+    p_b[P_PA][1] = 16'(st17_d[hop(18, 17)].r02);
 
-    p = prior_q[hop(20, 0)];
+    p = prior_d[hop(20, 0)];
     p_a[P_OFF1][0] = 23'(p.mean1.re);
     p_a[P_OFF1][1] = 23'(p.mean1.im);
-    p_b[P_OFF1][0] = 16'(st19_q[hop(20, 19)].qc1);
-    p_b[P_OFF1][1] = 16'(st19_q[hop(20, 19)].qc1);
+    p_b[P_OFF1][0] = 16'(st19_d[hop(20, 19)].qc1);
+    p_b[P_OFF1][1] = 16'(st19_d[hop(20, 19)].qc1);
 
-    p = prior_q[hop(21, 0)];
+    p = prior_d[hop(21, 0)];
     p_a[P_OFF0][0] = 23'(p.mean0.re);
     p_a[P_OFF0][1] = 23'(p.mean0.im);
-    p_b[P_OFF0][0] = 16'(st20_q[hop(21, 20)].qc0);
-    p_b[P_OFF0][1] = 16'(st20_q[hop(21, 20)].qc0);
+    p_b[P_OFF0][0] = 16'(st20_d[hop(21, 20)].qc0);
+    p_b[P_OFF0][1] = 16'(st20_d[hop(21, 20)].qc0);
 
-    p = prior_q[hop(22, 0)];
+    p = prior_d[hop(22, 0)];
     p_a[P_OFF2][0] = 23'(p.mean2.re);
     p_a[P_OFF2][1] = 23'(p.mean2.im);
-    p_b[P_OFF2][0] = 16'(st19_q[hop(22, 19)].qc2);
-    p_b[P_OFF2][1] = 16'(st19_q[hop(22, 19)].qc2);
+    p_b[P_OFF2][0] = 16'(st19_d[hop(22, 19)].qc2);
+    p_b[P_OFF2][1] = 16'(st19_d[hop(22, 19)].qc2);
+
+    p = prior_d[hop(1, 0)];
+    p_a[P_RHSM0][0] = 23'(p.rho0);
+    p_a[P_RHSM0][1] = 23'(p.rho0);
+    p_b[P_RHSM0][0] = 16'(p.mean0.re);
+    p_b[P_RHSM0][1] = 16'(p.mean0.im);
+
+    p = prior_d[hop(7, 0)];
+    p_a[P_RHSM1][0] = 23'(p.rho1);
+    p_a[P_RHSM1][1] = 23'(p.rho1);
+    p_b[P_RHSM1][0] = 16'(p.mean1.re);
+    p_b[P_RHSM1][1] = 16'(p.mean1.im);
+
+    p = prior_d[hop(3, 0)];
+    p_a[P_RHSM2][0] = 23'(p.rho2);
+    p_a[P_RHSM2][1] = 23'(p.rho2);
+    p_b[P_RHSM2][0] = 16'(p.mean2.re);
+    p_b[P_RHSM2][1] = 16'(p.mean2.im);
   end
 
   // PRODUCT ENGINES
@@ -1357,22 +1531,28 @@ module mdet_inversion #(
 
   for (genvar e = 0; e < P_ENGINES; e++) begin : g_product
     localparam logic [P_OPS-1:0] SERVED = p_mask(e);
-
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [22:0] a;
       logic signed [15:0] b;
+      logic signed [22:0] a_q;
+      logic signed [15:0] b_q;
 
       always_comb begin
         a = '0;
         b = '0;
         for (int i = 0; i < P_OPS; i++) begin
-          a = a | (p_a[i][half] & {23{SERVED[i] & vld[p_at(i)]}});
-          b = b | (p_b[i][half] & {16{SERVED[i] & vld[p_at(i)]}});
+          a = a | (p_a[i][half] & {23{SERVED[i] & vld[p_at(i) - 1]}});
+          b = b | (p_b[i][half] & {16{SERVED[i] & vld[p_at(i) - 1]}});
         end
       end
 
       always_ff @(posedge clk) begin
-        p_engine_out[e][half] <= a * b;
+        a_q <= a;
+        b_q <= b;
+      end
+
+      always_ff @(posedge clk) begin
+        p_engine_out[e][half] <= 39'(times(48'(a_q), 48'(b_q), 16));
       end
     end
   end
@@ -1386,14 +1566,18 @@ module mdet_inversion #(
 
   // RESULT STAGES
   always_comb begin
+    front_t f;
+
     // RHS of the mean solve
-    st2_new.w0m.re = 20'(c_out[c_engine(C_RHSM0)][0]);
-    st2_new.w0m.im = 20'(c_out[c_engine(C_RHSM0)][1]);
+    f = front_q[hop(2, 0)];
+    st2_new.w0m.re = 20'(clip(plus_round(48'(f.z0.re), p_out[P_RHSM0][0], 6), 20));
+    st2_new.w0m.im = 20'(clip(plus_round(48'(f.z0.im), p_out[P_RHSM0][1], 6), 20));
 
     st3_new.r0 = recip;
 
-    st4_new.rm2.re = 20'(c_out[c_engine(C_RHSM2)][0]);
-    st4_new.rm2.im = 20'(c_out[c_engine(C_RHSM2)][1]);
+    f = front_q[hop(4, 0)];
+    st4_new.rm2.re = 20'(clip(plus_round(48'(f.z2.re), p_out[P_RHSM2][0], 6), 20));
+    st4_new.rm2.im = 20'(clip(plus_round(48'(f.z2.im), p_out[P_RHSM2][1], 6), 20));
     st4_new.l10.re = d_clip[d_engine(D_L10)][0];
     st4_new.l10.im = d_clip[d_engine(D_L10)][1];
 
@@ -1401,15 +1585,16 @@ module mdet_inversion #(
     st5_new.l20.im = d_clip[d_engine(D_L20)][1];
 
     // second pivot
-    pivot1 = clamp_pivot(48'(c_out[c_engine(C_D1T)][0]));
+    pivot1_sum = c_out[c_engine(C_D1T)][0];
 
     st7_new.a21p.re = 19'(c_out[c_engine(C_A21T)][0]);
     st7_new.a21p.im = 19'(c_out[c_engine(C_A21T)][1]);
     st7_new.s0e.re = d_clip[d_engine(D_S0E)][0];
     st7_new.s0e.im = d_clip[d_engine(D_S0E)][1];
 
-    st8_new.rm1.re = 20'(c_out[c_engine(C_RHSM1)][0]);
-    st8_new.rm1.im = 20'(c_out[c_engine(C_RHSM1)][1]);
+    f = front_q[hop(8, 0)];
+    st8_new.rm1.re = 20'(clip(plus_round(48'(f.z1.re), p_out[P_RHSM1][0], 6), 20));
+    st8_new.rm1.im = 20'(clip(plus_round(48'(f.z1.im), p_out[P_RHSM1][1], 6), 20));
     st8_new.e2 = 24'(c_out[c_engine(C_D2A)][0]);
     st8_new.s0m.re = d_clip[d_engine(D_S0M)][0];
     st8_new.s0m.im = d_clip[d_engine(D_S0M)][1];
@@ -1433,7 +1618,7 @@ module mdet_inversion #(
 
     // third pivot
     st12_new.e2b = 24'(c_out[c_engine(C_D2B)][0]);
-    pivot2 = clamp_pivot(48'(st12_q[hop(13, 12)].e2b));
+    pivot2 = clamp_pivot(48'(st12_q[hop(14, 12)].e2b));
 
     // forward solve, second column
     st13_new.w2m.re = 20'(c_out[c_engine(C_W2BM)][0]);
@@ -1455,6 +1640,7 @@ module mdet_inversion #(
     st16_new.r2 = recip;
 
     st17_new.nk20 = 22'(c_out[c_engine(C_NK20)][0]);
+    st17_new.t2 = 24'(round_shift(p_out[P_PB][0], 14));
     st17_new.x2m.re = d_clip[d_engine(D_S2M)][0];
     st17_new.x2m.im = d_clip[d_engine(D_S2M)][1];
     st17_new.r02 = d_ratio[d_engine(D_R2A)][0];
@@ -1462,7 +1648,6 @@ module mdet_inversion #(
 
     st18_new.x2e.re = d_clip[d_engine(D_S2E)][0];
     st18_new.x2e.im = d_clip[d_engine(D_S2E)][1];
-    st18_new.t2 = 24'(round_sum(p_out[P_PB][0], 48'sd0, 1'b1, 14));
 
     // back substitution
     st19_new.x1m.re = 18'(c_out[c_engine(C_X1M)][0]);
@@ -1472,23 +1657,23 @@ module mdet_inversion #(
     st19_new.r00 = d_ratio[d_engine(D_R2B)][0];
     st19_new.qc2 = gain_limit(25'(d_ratio[d_engine(D_R2B)][1]));
     st19_new.qc1 = gain_limit(25'(plus_round(48'(st11_q[hop(19, 11)].r11), p_out[P_PA][0], 14)));
-    st19_new.t3 = 24'(round_sum(p_out[P_PA][1], 48'sd0, 1'b1, 14));
+    st19_new.t3 = 24'(round_shift(p_out[P_PA][1], 14));
 
     st20_new.x1e.re = 18'(c_out[c_engine(C_X1E)][0]);
     st20_new.x1e.im = 18'(c_out[c_engine(C_X1E)][1]);
-    st20_new.qc0 = gain_limit(25'(st19_q[hop(20, 19)].r00) + 25'(st18_q[hop(20, 18)].t2) + 25'(st19_q[hop(20, 19)].t3));
+    st20_new.be.re = 18'(c_out[c_engine(C_X0BE)][0]);
+    st20_new.be.im = 18'(c_out[c_engine(C_X0BE)][1]);
+    st20_new.qc0 = gain_limit(25'(add3(48'(st19_q[hop(20, 19)].r00), 48'(st17_q[hop(20, 17)].t2), 48'(st19_q[hop(20, 19)].t3))));
 
     st21_new.um.re = 18'(c_out[c_engine(C_X0AM)][0]);
     st21_new.um.im = 18'(c_out[c_engine(C_X0AM)][1]);
-    st21_new.be.re = 18'(c_out[c_engine(C_X0BE)][0]);
-    st21_new.be.im = 18'(c_out[c_engine(C_X0BE)][1]);
-    st21_new.off1.re = 16'(round_sum(p_out[P_OFF1][0], 48'sd0, 1'b1, 10));
-    st21_new.off1.im = 16'(round_sum(p_out[P_OFF1][1], 48'sd0, 1'b1, 10));
+    st21_new.off1.re = 16'(round_shift(p_out[P_OFF1][0], 10));
+    st21_new.off1.im = 16'(round_shift(p_out[P_OFF1][1], 10));
 
     st22_new.ue.re = 18'(c_out[c_engine(C_X0AE)][0]);
     st22_new.ue.im = 18'(c_out[c_engine(C_X0AE)][1]);
-    st22_new.off0.re = 16'(round_sum(p_out[P_OFF0][0], 48'sd0, 1'b1, 10));
-    st22_new.off0.im = 16'(round_sum(p_out[P_OFF0][1], 48'sd0, 1'b1, 10));
+    st22_new.off0.re = 16'(round_shift(p_out[P_OFF0][0], 10));
+    st22_new.off0.im = 16'(round_shift(p_out[P_OFF0][1], 10));
   end
 
   // OUTPUT REGISTERS
@@ -1503,6 +1688,8 @@ module mdet_inversion #(
     st20_t d;
     st21_t g;
     st22_t k;
+    logic signed [47:0] x0_re;
+    logic signed [47:0] x0_im;
 
     a = st17_q[hop(23, 17)];
     b = st18_q[hop(23, 18)];
@@ -1511,29 +1698,31 @@ module mdet_inversion #(
     g = st21_q[hop(23, 21)];
     k = st22_q[hop(23, 22)];
 
-    // x0 = clip(um - bm, 18) feeds f0 through a second saturation, selected as in less_clipped
-    if (fits(48'(g.um.re) - 48'(c.bm.re), 18)) begin
-      f_new[0].re = 16'(clip(48'(g.um.re) - 48'(c.bm.re) - 48'(k.off0.re), 16));
-    end else if (g.um.re < c.bm.re) begin
-      f_new[0].re = 16'(clip(-48'sd131072 - 48'(k.off0.re), 16));
+    // x0 = clip(um - bm, 18) feeds f0 through a second saturation, both outcomes formed in parallel
+    x0_re = difference(48'(g.um.re), 48'(c.bm.re));
+    if (fits(x0_re, 18)) begin
+      f_new[0].re = 16'(clip(add4(48'(g.um.re), ~48'(c.bm.re), ~48'(k.off0.re), 48'sd2), 16));
+    end else if (x0_re[47]) begin
+      f_new[0].re = 16'(clip(difference(-48'sd131072, 48'(k.off0.re)), 16));
     end else begin
-      f_new[0].re = 16'(clip(48'sd131071 - 48'(k.off0.re), 16));
+      f_new[0].re = 16'(clip(difference(48'sd131071, 48'(k.off0.re)), 16));
     end
-    if (fits(48'(g.um.im) - 48'(c.bm.im), 18)) begin
-      f_new[0].im = 16'(clip(48'(g.um.im) - 48'(c.bm.im) - 48'(k.off0.im), 16));
-    end else if (g.um.im < c.bm.im) begin
-      f_new[0].im = 16'(clip(-48'sd131072 - 48'(k.off0.im), 16));
+    x0_im = difference(48'(g.um.im), 48'(c.bm.im));
+    if (fits(x0_im, 18)) begin
+      f_new[0].im = 16'(clip(add4(48'(g.um.im), ~48'(c.bm.im), ~48'(k.off0.im), 48'sd2), 16));
+    end else if (x0_im[47]) begin
+      f_new[0].im = 16'(clip(difference(-48'sd131072, 48'(k.off0.im)), 16));
     end else begin
-      f_new[0].im = 16'(clip(48'sd131071 - 48'(k.off0.im), 16));
+      f_new[0].im = 16'(clip(difference(48'sd131071, 48'(k.off0.im)), 16));
     end
-    f_new[1].re = 16'(clip(48'(c.x1m.re) - 48'(g.off1.re), 16));
-    f_new[1].im = 16'(clip(48'(c.x1m.im) - 48'(g.off1.im), 16));
-    f_new[2].re = 16'(clip(less_round(48'(a.x2m.re), p_out[P_OFF2][0], 48'sd0, 1'b1, 10), 16));
-    f_new[2].im = 16'(clip(less_round(48'(a.x2m.im), p_out[P_OFF2][1], 48'sd0, 1'b1, 10), 16));
+    f_new[1].re = 16'(clip(difference(48'(c.x1m.re), 48'(g.off1.re)), 16));
+    f_new[1].im = 16'(clip(difference(48'(c.x1m.im), 48'(g.off1.im)), 16));
+    f_new[2].re = 16'(clip(less_round(48'(a.x2m.re), p_out[P_OFF2][0], 10), 16));
+    f_new[2].im = 16'(clip(less_round(48'(a.x2m.im), p_out[P_OFF2][1], 10), 16));
 
     // Nested saturations of one difference reduce to the narrower one.
-    c_new[0].re = 16'(clip(48'(k.ue.re) - 48'(g.be.re), 16));
-    c_new[0].im = 16'(clip(48'(k.ue.im) - 48'(g.be.im), 16));
+    c_new[0].re = 16'(clip(difference(48'(k.ue.re), 48'(d.be.re)), 16));
+    c_new[0].im = 16'(clip(difference(48'(k.ue.im), 48'(d.be.im)), 16));
     c_new[1].re = 16'(clip(48'(d.x1e.re), 16));
     c_new[1].im = 16'(clip(48'(d.x1e.im), 16));
     c_new[2].re = 16'(clip(48'(b.x2e.re), 16));
@@ -1555,9 +1744,36 @@ module mdet_inversion #(
         thresholds[12 * m +: 12] <= 12'((15'd16388 - qc[m]) >> 3);
       end
       out_meta <= pass_q[hop(LATENCY - 1, 0)].meta;
-      gram_out <= pass_q[hop(LATENCY - 1, 0)].gram;
-      mf_out <= pass_q[hop(LATENCY - 1, 0)].mf;
     end
   end
+
+  // GRAM AND MATCHED-FILTER PASS-THROUGH
+  // The words cross the pipeline in SLOT pieces through a narrow delay and meet again in the output shift
+  // register, so they are valid in the cycle of out_valid only. The lanes and the LLR generator take them there.
+  localparam int WORD_W = 432;
+  localparam int PIECE_W = (WORD_W + SLOT - 1) / SLOT;
+  localparam int DELAY = LATENCY - SLOT - 1;
+
+  logic [SLOT*PIECE_W-1:0] word_q;
+  logic [PIECE_W-1:0]      piece_q [DELAY];
+  logic [SLOT*PIECE_W-1:0] assembly_q;
+
+  always_ff @(posedge clk) begin
+    if (vld[0]) begin
+      word_q <= (SLOT * PIECE_W)'({mf_in, gram_in});
+    end else begin
+      word_q <= word_q >> PIECE_W;
+    end
+
+    piece_q[0] <= word_q[PIECE_W-1:0];
+    for (int k = 1; k < DELAY; k++) begin
+      piece_q[k] <= piece_q[k - 1];
+    end
+
+    assembly_q <= {piece_q[DELAY - 1], assembly_q[SLOT*PIECE_W-1:PIECE_W]};
+  end
+
+  assign gram_out = assembly_q[287:0];
+  assign mf_out = assembly_q[WORD_W-1:288];
 
 endmodule
