@@ -449,8 +449,9 @@ pin. The L-shaped core is therefore ``(1 - 0.4 * 0.45) = 0.82`` of the box.
 Utilization counts cells and macros over the L-shaped core at 53%. With a box of width ``W``
 and height ``1.6 W`` the core area is ``1.312 W^2``, so
 ``W = sqrt((cells + macros) / (0.53 * 1.312))``. The seven macros take 13,796 um2
-(5 x 16.72 x 84 and 2 x 20.33 x 166.6). The cell area comes from the first synthesis and is
-recorded with the outline in the run records.
+(5 x 16.72 x 84 and 2 x 20.33 x 166.6). The cell area is the synthesized netlist's without the
+buffers of synthesis, which the floorplan stage removes, plus the growth of the scan flop swap.
+It is recorded with the outline in the run records.
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Slack is core_clk setup at the slow corner in ps, from
-the stage's own timer (ideal clocks, estimated parasitics); TNS in ns. Hold, overflow and DRC
-need a clock tree and routing, which no run has reached yet.
+the stage's own timer (ideal clocks and estimated parasitics before the clock tree, propagated
+clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +91,61 @@ need a clock tree and routing, which no run has reached yet.
      - function checks (signoff)
      -
      -
+     -
+     -
+     -
+     -
+     -
+   * - ``r05``
+     - 12-20 06:10
+     - ``4f93468`` RTL, flow of ``82a3bdc``, no setup repair
+     - clock trees, hold repair
+     - -1,570
+     - -5,364
+     - -110
+     -
+     -
+     - 40,647 (with macros)
+     -
+   * - ``r05``
+     - 12-20 07:00
+     - same
+     - global route (detail route stopped in pin access, DRT-0073)
+     - -1,592
+     -
+     - -115
+     - 0
+     -
+     -
+     -
+   * - ``r07``
+     - 12-20 06:52
+     - ``45ad51e``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 22,400 (without macros)
+     - 182,914
+   * - ``r07``
+     - 12-20 07:37
+     - ``8e35ddd``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 18,500 (without macros)
+     - 147,618
+   * - ``r07``
+     - 12-20 08:13
+     - ``8e35ddd``, ABC buffers kept
+     - placement repair (``repair_design``), stopped in ``repair_timing``
+     - -1,408
+     - -2,070
      -
      -
      -

@@ -41,6 +41,12 @@ set ::scan_enable_free 0
 read_constraints constraints/mdet_func.sdc
 check_constraints
 
+# SYNTHESIS BUFFERS
+# ABC buffers a high-fanout net as a chain of small buffers with ten loads each. Placed,
+# such a chain put 750 ps on the inversion's valid, so the buffers go before the outline
+# is sized, and the placement stage buffers those nets as trees.
+remove_buffers
+
 set site_width 0.054
 set row_height 0.27
 
@@ -131,11 +137,5 @@ puts [format "die %.3f x %.3f um, notch from (%.3f, %.3f), L-shaped core %.1f um
           $die_width $die_height $notch_x $notch_y $core_area]
 puts [format "utilization after scan replacement %.2f%%" \
           [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / $core_area}]]
-
-# SYNTHESIS BUFFERS
-# ABC buffers a high-fanout net as a chain of small buffers with ten loads each. Placed,
-# such a chain put 750 ps on the inversion's valid, so the buffers go here, after the
-# outline has counted them, and the placement stage buffers those nets as trees.
-remove_buffers
 
 save_stage 2_floorplan
