@@ -517,6 +517,10 @@ SCALE = 0xE0
 CUT_HOLD = 13
 CUT_SHIFT = 8
 CUT_DELAY = 19
+# The core reset that cuts a Gram write follows the sample of the cut RE by this many core cycles.
+# It then falls after the Gram unit's output and before the write in the next slot, a window of 7 to
+# 14 cycles at two lanes, so a change of the pipeline's latency moves it.
+GRAM_CUT = 11
 
 
 def workload():
@@ -579,8 +583,9 @@ def passes():
     iterated_pass(case, 0, 2, rng.sample(range(64), 40), lead=1, paired_every=3, late=(order[3],))
     case.snapshot()
 
-    # window 1 repeats the pass count, so only the pass-0 writes keep window 0's priors out
-    case.commit(settings(0, NOISE + 20, SCALE - 0x4))
+    # Window 1 repeats the pass count, so only the pass-0 writes keep window 0's priors out. Its
+    # scale has bit 9 as its top bit, the one length of the scale normalizer no other run reaches.
+    case.commit(settings(0, NOISE + 20, 0x0260))
     pass_zero(case, 1, 64)
     order = rng.sample(range(64), 64)
     iterated_pass(case, 1, 1, order, lead=2, paired_every=4, missing=(order[5], order[6], order[40]), late=(order[50],))
@@ -1076,6 +1081,25 @@ def gram_wait():
             if re % 3:
                 case.prior(re, 1, decoder_priors(rng, case.stimulus(case.window["load"], re)[1]))
             case.sample(re, 1, bank)
+
+    # A core reset falls between the Gram unit's output for RE 0 of the next window and the memory
+    # write, so the write goes with the discarded pass and symbol 1 of subcarrier 0 after the reset
+    # still reads the Gram of the window before. The cut sample waits for an empty pipeline, so the
+    # reset's delay counts from a fixed cycle.
+    case.load(channel_set(rng))
+    case.commit(settings(1, NOISE, SCALE))
+    kept = (case.gram[0], case.gram_position[0])
+    case.mark_stable(drain=False)
+    case.wait("smp", "llr", case.position["smp"])
+    cut = case.sample(0, 0, 1)
+    case.wait("ctl", "smp", cut + 1)
+    case.idle("ctl", GRAM_CUT)
+    case.core_reset(cut + 1, hold=3)
+    case.gram[0], case.gram_position[0] = kept
+    case.wait("cfg", "ctl", case.position["ctl"])
+    case.load(channel_set(rng))
+    case.commit(settings(2, NOISE, SCALE))
+    case.sample(128, 0, 0)
     finish(case)
     return case
 
