@@ -59,9 +59,12 @@ module mdet_tb;
   expected_t expected[$];
 
   // PORTS
-  logic core_clk;
+  // Start both clocks low at their declaration. Set low in an initial block, a clock that starts high
+  // falls at time zero and its driver counts an extra cycle, which moves the register stream against
+  // the core stream.
+  logic core_clk = 1'b0;
   logic core_rst_n;
-  logic cfg_clk;
+  logic cfg_clk = 1'b0;
   logic cfg_rst_n;
   logic smp_valid;
   logic smp_ready;
@@ -142,7 +145,6 @@ module mdet_tb;
   initial begin
     period_ns = 0.943;
     void'($value$plusargs("period_ns=%f", period_ns));
-    core_clk = 1'b0;
     forever begin
       #(period_ns / 2.0);
       core_clk = ~core_clk;
@@ -150,7 +152,6 @@ module mdet_tb;
   end
 
   initial begin
-    cfg_clk = 1'b0;
     #1.3;
     forever begin
       #2.0;
