@@ -151,3 +151,58 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      -
      -
+   * - ``r08``
+     - 12-20 09:10
+     - ``4ab46e9``
+     - function checks (signoff), mutants 27 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``r09``
+     - 12-20 08:13
+     - ``8e35ddd``, synthesis buffers kept, outside make
+     - placement, ``repair_design`` only
+     - -1,409
+     - -3,097
+     -
+     -
+     -
+     -
+     -
+   * - ``r09``
+     - 12-20 08:32
+     - same
+     - clock trees, hold repair
+     - -1,452
+     - -3,386
+     - +9.8
+     -
+     -
+     -
+     -
+   * - ``r09``
+     - 12-20 08:48
+     - same
+     - global route
+     - -1,482
+     - -3,531
+     - -9
+     - 0
+     -
+     -
+     -
+   * - ``r09``
+     - 12-20 08:20
+     - ``d994b69``, synthesis buffers removed
+     - synthesis, floorplan, global placement
+     -
+     -
+     -
+     -
+     -
+     - 19,385 (without macros)
+     - 153,010
