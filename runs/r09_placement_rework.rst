@@ -93,7 +93,7 @@ without them: die 221.832 x 355.050 um, notch from (133.110, 195.210), L-shaped 
 and left the global placement at 52.06%, below the floorplan check's window.
 
 On ``build/flow`` the floorplan check on the global placement passes every item (bit-slice
-@BITSLICE@), and ``signoff --early`` on it gives @EARLY@.
+2,702 of 2,795 registers, 96.7%), and ``signoff --early`` on it gives SIGNOFF PARTIAL with lock, placement, sdc, constrained and exceptions passing (9 minutes).
 
 What went wrong or is open:
 

@@ -46,7 +46,7 @@ Open, in order of weight:
   late, which costs hold buffers at their inputs (`runs/r05`).
 - `signoff/pending` lists every sign-off check that fails or has not run, with its reason. No
   routed database of this RTL exists yet, so the layout and timing checks have not run on it.
-- CI takes about 45 minutes, most of it synthesis and global placement of 153,000 cells, against
+- CI takes about 50 minutes, most of it synthesis, global placement and the early sign-off of 153,000 cells, against
   an aim of 20 minutes.
 
 ## Documents
