@@ -45,7 +45,7 @@ endef
 COMMON = flow/scripts/load.tcl
 FUNC_SDC = constraints/mdet_func.sdc
 
-.PHONY: synth floorplan global place cts global_route route final check clean_flow
+.PHONY: synth floorplan global place cts global_route route final views check clean_flow
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/config.mk $(FUNC_SDC),\
@@ -102,6 +102,15 @@ GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 final: route
 	$(call stage,11_final,$(BUILD)/10_detail_route.odb $(COMMON) $(FUNC_SDC) flow/scripts/finish.tcl flow/scripts/bumps.tcl,\
 		$(OPENROAD) flow/scripts/finish.tcl && $(OPENROAD) flow/scripts/bumps.tcl && $(GDS))
+
+# HAND-OFF VIEWS
+# Netlist, abstract, parasitics, flat SDC and one timing model for each corner, each
+# corner in a session of its own.
+views: final
+	$(call stage,12_views,$(BUILD)/11_final.odb $(COMMON) $(FUNC_SDC) flow/scripts/views.tcl,\
+		VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl \
+		&& VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl \
+		&& cp $(BUILD)/views/mdet.v $(BUILD)/12_views.v)
 
 check: place
 	PLACED_DB=$(BUILD)/7_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -24,11 +24,16 @@ lappend liberty_files $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/
 
 # A stage that sets fast_corner before sourcing this file times the FF views as a
 # second corner, for hold. The fakeram macros have a single view, used at both.
+# One that sets fast_only reads the FF views alone.
 if {[info exists ::fast_corner] && $::fast_corner} {
     define_corners slow fast
     foreach path $liberty_files {
         read_liberty -corner slow $path
         read_liberty -corner fast [string map {_SS_ _FF_} $path]
+    }
+} elseif {[info exists ::fast_only] && $::fast_only} {
+    foreach path $liberty_files {
+        read_liberty [string map {_SS_ _FF_} $path]
     }
 } else {
     foreach path $liberty_files {
