@@ -46,9 +46,10 @@ foreach net [$block getNets] {
 }
 
 # REPAIR_SETUP=0 skips setup repair, for trial passes on a netlist too far from the
-# clock for repair_timing to converge.
+# clock for repair_timing to converge. The TNS pass is held to the worst 5% of the
+# endpoints: with 11,000 failing, the full pass would run for hours.
 if {$::env(REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 5 -verbose
 }
 unset_dont_touch [get_nets scan_en]
 build_enable_tree scan_en 24 BUFx4_ASAP7_75t_R
