@@ -46,7 +46,7 @@ endef
 COMMON = flow/scripts/load.tcl
 FUNC_SDC = constraints/mdet_func.sdc
 
-.PHONY: synth floorplan global place cts global_route route final views check clean_flow
+.PHONY: synth floorplan global place cts global_route route eco final views check clean_flow
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/config.mk $(FUNC_SDC),\
@@ -82,6 +82,12 @@ route: global_route
 	$(call stage,10_detail_route,$(BUILD)/9_global_route.odb $(COMMON) flow/scripts/detail_route.tcl,\
 		$(OPENROAD) flow/scripts/detail_route.tcl)
 
+# The ECO repairs hold and setup on extracted parasitics of the routed database and
+# routes the touched nets again.
+eco: route
+	$(call stage,10_eco,$(BUILD)/10_detail_route.odb $(COMMON) $(FUNC_SDC) flow/scripts/eco.tcl,\
+		REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) flow/scripts/eco.tcl)
+
 # GDS
 # The kit ships no layout for the fakeram macros, so they stay empty cells in the GDS,
 # as in ORFS. The LEF paths of the layer file count from the DEF's folder.
@@ -100,8 +106,8 @@ GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 
 # The supply bumps for sign-off follow the grid's M9 straps. They are written again
 # with every final stage and committed with the outline.
-final: route
-	$(call stage,11_final,$(BUILD)/10_detail_route.odb $(COMMON) $(FUNC_SDC) flow/scripts/finish.tcl flow/scripts/bumps.tcl,\
+final: eco
+	$(call stage,11_final,$(BUILD)/10_eco.odb $(COMMON) $(FUNC_SDC) flow/scripts/finish.tcl flow/scripts/bumps.tcl,\
 		$(OPENROAD) flow/scripts/finish.tcl && $(OPENROAD) flow/scripts/bumps.tcl && $(GDS))
 
 # HAND-OFF VIEWS

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-read_db $build/10_detail_route.odb
+read_db $build/10_eco.odb
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
