@@ -53,9 +53,27 @@ module mdet_llr_fifo #(
     end
 
     // STORAGE
+    // Every push writes the entry under the write pointer, which the credits keep free,
+    // and only a stored push moves the pointer. The entry enables then do not wait for
+    // llr_ready, which arrives late and would reach all 1,008 storage flops.
     always_ff @(posedge clk) begin
-        if (store_push)
+        if (push)
             store_q[write_pointer_q] <= {push_tag, push_llr};
+    end
+
+    // CREDIT CHECK
+    // Checked once a reset has been seen, since the count is unknown at power-up.
+    logic armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset_q)
+            armed <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (armed && !reset_q)
+            assert (!(store_push && !load_from_store && count_q == COUNT_W'(STORE)))
+                else $error("LLR FIFO overflow");
     end
 
     always_ff @(posedge clk) begin
