@@ -1064,68 +1064,68 @@ module mdet_inversion #(
   always_comb begin
     front_t f;
 
-    f = front_d[hop(5, 0)];
-    c_a[C_D1T] = to_a(st4_d[hop(5, 4)].l10);
+    f = front_q[hop(4, 0)];
+    c_a[C_D1T] = to_a(st4_new.l10);
     c_b[C_D1T] = widen_b(f.a10);
 
-    f = front_d[hop(6, 0)];
+    f = front_q[hop(5, 0)];
     c_a[C_A21T] = f.a10;
-    c_b[C_A21T] = to_b(st5_d[hop(6, 5)].l20);
+    c_b[C_A21T] = to_b(st5_new.l20);
 
-    f = front_d[hop(7, 0)];
-    c_a[C_D2A] = to_a(st5_d[hop(7, 5)].l20);
+    f = front_q[hop(6, 0)];
+    c_a[C_D2A] = to_a(st5_q[hop(6, 5)].l20);
     c_b[C_D2A] = widen_b(f.a20);
 
-    c_a[C_W1M] = to_a(st4_d[hop(8, 4)].l10);
-    c_b[C_W1M] = st2_d[hop(8, 2)].w0m;
+    c_a[C_W1M] = to_a(st4_q[hop(7, 4)].l10);
+    c_b[C_W1M] = st2_q[hop(7, 2)].w0m;
 
-    c_a[C_W1E] = to_a(st4_d[hop(9, 4)].l10);
-    c_b[C_W1E] = widen_b(column_d[hop(9, 0)].e0);
+    c_a[C_W1E] = to_a(st4_q[hop(8, 4)].l10);
+    c_b[C_W1E] = widen_b(column_q[hop(8, 0)].e0);
 
-    c_a[C_W2AM] = to_a(st5_d[hop(8, 5)].l20);
-    c_b[C_W2AM] = st2_d[hop(8, 2)].w0m;
+    c_a[C_W2AM] = to_a(st5_q[hop(7, 5)].l20);
+    c_b[C_W2AM] = st2_q[hop(7, 2)].w0m;
 
-    c_a[C_W2AE] = to_a(st5_d[hop(9, 5)].l20);
-    c_b[C_W2AE] = widen_b(column_d[hop(9, 0)].e0);
+    c_a[C_W2AE] = to_a(st5_q[hop(8, 5)].l20);
+    c_b[C_W2AE] = widen_b(column_q[hop(8, 0)].e0);
 
-    c_a[C_D2B] = to_a(st10_d[hop(11, 10)].l21);
-    c_b[C_D2B] = widen_b(st7_d[hop(11, 7)].a21p);
+    c_a[C_D2B] = to_a(st10_new.l21);
+    c_b[C_D2B] = widen_b(st7_q[hop(10, 7)].a21p);
 
-    c_a[C_W2BM] = to_a(st10_d[hop(12, 10)].l21);
-    c_b[C_W2BM] = st9_d[hop(12, 9)].w1m;
+    c_a[C_W2BM] = to_a(st10_q[hop(11, 10)].l21);
+    c_b[C_W2BM] = st9_q[hop(11, 9)].w1m;
 
-    c_a[C_W2BE] = to_a(st10_d[hop(13, 10)].l21);
-    c_b[C_W2BE] = st10_d[hop(13, 10)].w1e;
+    c_a[C_W2BE] = to_a(st10_q[hop(12, 10)].l21);
+    c_b[C_W2BE] = st10_q[hop(12, 10)].w1e;
 
-    c_a[C_K20T] = to_a(st4_d[hop(14, 4)].l10);
-    c_b[C_K20T] = to_b(st10_d[hop(14, 10)].l21);
+    c_a[C_K20T] = to_a(st4_q[hop(13, 4)].l10);
+    c_b[C_K20T] = to_b(st10_q[hop(13, 10)].l21);
 
-    c_a[C_N10] = to_a(st4_d[hop(14, 4)].l10);
-    c_b[C_N10] = to_b(st4_d[hop(14, 4)].l10);
+    c_a[C_N10] = to_a(st4_q[hop(13, 4)].l10);
+    c_b[C_N10] = to_b(st4_q[hop(13, 4)].l10);
 
-    c_a[C_N21] = to_a(st10_d[hop(15, 10)].l21);
-    c_b[C_N21] = to_b(st10_d[hop(15, 10)].l21);
+    c_a[C_N21] = to_a(st10_q[hop(14, 10)].l21);
+    c_b[C_N21] = to_b(st10_q[hop(14, 10)].l21);
 
-    c_a[C_NK20] = to_a(st15_d[hop(16, 15)].k20);
-    c_b[C_NK20] = to_b(st15_d[hop(16, 15)].k20);
+    c_a[C_NK20] = to_a(st15_new.k20);
+    c_b[C_NK20] = to_b(st15_new.k20);
 
-    c_a[C_X1M] = to_a(st10_d[hop(18, 10)].l21);
-    c_b[C_X1M] = to_b(st17_d[hop(18, 17)].x2m);
+    c_a[C_X1M] = to_a(st10_q[hop(17, 10)].l21);
+    c_b[C_X1M] = to_b(st17_new.x2m);
 
-    c_a[C_X0BM] = to_a(st5_d[hop(18, 5)].l20);
-    c_b[C_X0BM] = to_b(st17_d[hop(18, 17)].x2m);
+    c_a[C_X0BM] = to_a(st5_q[hop(17, 5)].l20);
+    c_b[C_X0BM] = to_b(st17_new.x2m);
 
-    c_a[C_X1E] = to_a(st10_d[hop(19, 10)].l21);
-    c_b[C_X1E] = to_b(st18_d[hop(19, 18)].x2e);
+    c_a[C_X1E] = to_a(st10_q[hop(18, 10)].l21);
+    c_b[C_X1E] = to_b(st18_new.x2e);
 
-    c_a[C_X0AM] = to_a(st4_d[hop(20, 4)].l10);
-    c_b[C_X0AM] = to_b(st19_d[hop(20, 19)].x1m);
+    c_a[C_X0AM] = to_a(st4_q[hop(19, 4)].l10);
+    c_b[C_X0AM] = to_b(st19_new.x1m);
 
-    c_a[C_X0BE] = to_a(st5_d[hop(19, 5)].l20);
-    c_b[C_X0BE] = to_b(st18_d[hop(19, 18)].x2e);
+    c_a[C_X0BE] = to_a(st5_q[hop(18, 5)].l20);
+    c_b[C_X0BE] = to_b(st18_new.x2e);
 
-    c_a[C_X0AE] = to_a(st4_d[hop(21, 4)].l10);
-    c_b[C_X0AE] = to_b(st20_d[hop(21, 20)].x1e);
+    c_a[C_X0AE] = to_a(st4_q[hop(20, 4)].l10);
+    c_b[C_X0AE] = to_b(st20_new.x1e);
   end
 
   // COMPLEX RESULT CONTROL
@@ -1163,38 +1163,38 @@ module mdet_inversion #(
   always_comb begin
     front_t f;
 
-    f = front_d[hop(6, 0)];
+    f = front_q[hop(5, 0)];
     c_w[C_D1T][0] = 26'(f.diag1);
     c_w[C_D1T][1] = '0;
 
-    f = front_d[hop(7, 0)];
+    f = front_q[hop(6, 0)];
     c_w[C_A21T][0] = 26'(f.a21.re);
     c_w[C_A21T][1] = 26'(f.a21.im);
 
-    f = front_d[hop(8, 0)];
+    f = front_q[hop(7, 0)];
     c_w[C_D2A][0] = 26'(f.diag2);
     c_w[C_D2A][1] = '0;
 
-    c_w[C_W1M][0] = 26'(st8_d[hop(9, 8)].rm1.re);
-    c_w[C_W1M][1] = 26'(st8_d[hop(9, 8)].rm1.im);
-    c_w[C_W2AM][0] = 26'(st4_d[hop(9, 4)].rm2.re);
-    c_w[C_W2AM][1] = 26'(st4_d[hop(9, 4)].rm2.im);
+    c_w[C_W1M][0] = 26'(st8_new.rm1.re);
+    c_w[C_W1M][1] = 26'(st8_new.rm1.im);
+    c_w[C_W2AM][0] = 26'(st4_q[hop(8, 4)].rm2.re);
+    c_w[C_W2AM][1] = 26'(st4_q[hop(8, 4)].rm2.im);
 
-    c_w[C_W1E][0] = 26'(column_d[hop(10, 0)].e1.re);
-    c_w[C_W1E][1] = 26'(column_d[hop(10, 0)].e1.im);
-    c_w[C_W2AE][0] = 26'(column_d[hop(10, 0)].e2.re);
-    c_w[C_W2AE][1] = 26'(column_d[hop(10, 0)].e2.im);
+    c_w[C_W1E][0] = 26'(column_q[hop(9, 0)].e1.re);
+    c_w[C_W1E][1] = 26'(column_q[hop(9, 0)].e1.im);
+    c_w[C_W2AE][0] = 26'(column_q[hop(9, 0)].e2.re);
+    c_w[C_W2AE][1] = 26'(column_q[hop(9, 0)].e2.im);
 
-    c_w[C_D2B][0] = 26'(st8_d[hop(12, 8)].e2);
+    c_w[C_D2B][0] = 26'(st8_q[hop(11, 8)].e2);
     c_w[C_D2B][1] = '0;
 
-    c_w[C_W2BM][0] = 26'(st9_d[hop(13, 9)].t2m.re);
-    c_w[C_W2BM][1] = 26'(st9_d[hop(13, 9)].t2m.im);
-    c_w[C_W2BE][0] = 26'(st10_d[hop(14, 10)].t2e.re);
-    c_w[C_W2BE][1] = 26'(st10_d[hop(14, 10)].t2e.im);
+    c_w[C_W2BM][0] = 26'(st9_q[hop(12, 9)].t2m.re);
+    c_w[C_W2BM][1] = 26'(st9_q[hop(12, 9)].t2m.im);
+    c_w[C_W2BE][0] = 26'(st10_q[hop(13, 10)].t2e.re);
+    c_w[C_W2BE][1] = 26'(st10_q[hop(13, 10)].t2e.im);
 
-    c_w[C_K20T][0] = -26'(st5_d[hop(15, 5)].l20.re);
-    c_w[C_K20T][1] = -26'(st5_d[hop(15, 5)].l20.im);
+    c_w[C_K20T][0] = -26'(st5_q[hop(14, 5)].l20.re);
+    c_w[C_K20T][1] = -26'(st5_q[hop(14, 5)].l20.im);
 
     for (int part = 0; part < 2; part++) begin
       c_w[C_N10][part] = '0;
@@ -1204,14 +1204,14 @@ module mdet_inversion #(
       c_w[C_X0BE][part] = '0;
     end
 
-    c_w[C_X1M][0] = 26'(st16_d[hop(19, 16)].s1m.re);
-    c_w[C_X1M][1] = 26'(st16_d[hop(19, 16)].s1m.im);
-    c_w[C_X1E][0] = 26'(st14_d[hop(20, 14)].s1e.re);
-    c_w[C_X1E][1] = 26'(st14_d[hop(20, 14)].s1e.im);
-    c_w[C_X0AM][0] = 26'(st8_d[hop(21, 8)].s0m.re);
-    c_w[C_X0AM][1] = 26'(st8_d[hop(21, 8)].s0m.im);
-    c_w[C_X0AE][0] = 26'(st7_d[hop(22, 7)].s0e.re);
-    c_w[C_X0AE][1] = 26'(st7_d[hop(22, 7)].s0e.im);
+    c_w[C_X1M][0] = 26'(st16_q[hop(18, 16)].s1m.re);
+    c_w[C_X1M][1] = 26'(st16_q[hop(18, 16)].s1m.im);
+    c_w[C_X1E][0] = 26'(st14_q[hop(19, 14)].s1e.re);
+    c_w[C_X1E][1] = 26'(st14_q[hop(19, 14)].s1e.im);
+    c_w[C_X0AM][0] = 26'(st8_q[hop(20, 8)].s0m.re);
+    c_w[C_X0AM][1] = 26'(st8_q[hop(20, 8)].s0m.im);
+    c_w[C_X0AE][0] = 26'(st7_q[hop(21, 7)].s0e.re);
+    c_w[C_X0AE][1] = 26'(st7_q[hop(21, 7)].s0e.im);
   end
 
   // COMPLEX ENGINES
@@ -1344,66 +1344,66 @@ module mdet_inversion #(
     front_t f;
     prior_t p;
 
-    f = front_d[hop(3, 0)];
+    f = front_q[hop(2, 0)];
     d_value[D_L10][0] = 20'(f.a10.re);
     d_value[D_L10][1] = 20'(f.a10.im);
     d_recip[D_L10][0] = recip;
     d_recip[D_L10][1] = recip;
 
-    f = front_d[hop(4, 0)];
+    f = front_q[hop(3, 0)];
     d_value[D_L20][0] = 20'(f.a20.re);
     d_value[D_L20][1] = 20'(f.a20.im);
     d_recip[D_L20][0] = st3_q[hop(4, 3)].r0;
     d_recip[D_L20][1] = st3_q[hop(4, 3)].r0;
 
-    d_value[D_S0E][0] = 20'(column_d[hop(6, 0)].e0.re);
-    d_value[D_S0E][1] = 20'(column_d[hop(6, 0)].e0.im);
+    d_value[D_S0E][0] = 20'(column_q[hop(5, 0)].e0.re);
+    d_value[D_S0E][1] = 20'(column_q[hop(5, 0)].e0.im);
     d_recip[D_S0E][0] = st3_q[hop(6, 3)].r0;
     d_recip[D_S0E][1] = st3_q[hop(6, 3)].r0;
 
-    d_value[D_S0M][0] = st2_d[hop(7, 2)].w0m.re;
-    d_value[D_S0M][1] = st2_d[hop(7, 2)].w0m.im;
+    d_value[D_S0M][0] = st2_q[hop(6, 2)].w0m.re;
+    d_value[D_S0M][1] = st2_q[hop(6, 2)].w0m.im;
     d_recip[D_S0M][0] = st3_q[hop(7, 3)].r0;
     d_recip[D_S0M][1] = st3_q[hop(7, 3)].r0;
 
-    d_value[D_L21][0] = 20'(st7_d[hop(9, 7)].a21p.re);
-    d_value[D_L21][1] = 20'(st7_d[hop(9, 7)].a21p.im);
+    d_value[D_L21][0] = 20'(st7_q[hop(8, 7)].a21p.re);
+    d_value[D_L21][1] = 20'(st7_q[hop(8, 7)].a21p.im);
     d_recip[D_L21][0] = recip;
     d_recip[D_L21][1] = recip;
 
-    p = prior_d[hop(10, 0)];
+    p = prior_q[hop(9, 0)];
     d_value[D_R1][0] = 20'(p.rho0);
     d_value[D_R1][1] = 20'(p.rho1);
     d_recip[D_R1][0] = st9_q[hop(10, 9)].r1;
     d_recip[D_R1][1] = st9_q[hop(10, 9)].r1;
 
-    d_value[D_S1E][0] = st10_d[hop(13, 10)].w1e.re;
-    d_value[D_S1E][1] = st10_d[hop(13, 10)].w1e.im;
+    d_value[D_S1E][0] = st10_q[hop(12, 10)].w1e.re;
+    d_value[D_S1E][1] = st10_q[hop(12, 10)].w1e.im;
     d_recip[D_S1E][0] = st9_q[hop(13, 9)].r1;
     d_recip[D_S1E][1] = st9_q[hop(13, 9)].r1;
 
-    d_value[D_S1M][0] = st9_d[hop(15, 9)].w1m.re;
-    d_value[D_S1M][1] = st9_d[hop(15, 9)].w1m.im;
+    d_value[D_S1M][0] = st9_q[hop(14, 9)].w1m.re;
+    d_value[D_S1M][1] = st9_q[hop(14, 9)].w1m.im;
     d_recip[D_S1M][0] = st9_q[hop(15, 9)].r1;
     d_recip[D_S1M][1] = st9_q[hop(15, 9)].r1;
 
-    d_value[D_S2M][0] = st13_d[hop(16, 13)].w2m.re;
-    d_value[D_S2M][1] = st13_d[hop(16, 13)].w2m.im;
+    d_value[D_S2M][0] = st13_q[hop(15, 13)].w2m.re;
+    d_value[D_S2M][1] = st13_q[hop(15, 13)].w2m.im;
     d_recip[D_S2M][0] = recip;
     d_recip[D_S2M][1] = recip;
 
-    p = prior_d[hop(16, 0)];
+    p = prior_q[hop(15, 0)];
     d_value[D_R2A][0] = 20'(p.rho0);
     d_value[D_R2A][1] = 20'(p.rho1);
     d_recip[D_R2A][0] = recip;
     d_recip[D_R2A][1] = recip;
 
-    d_value[D_S2E][0] = st14_d[hop(17, 14)].w2e.re;
-    d_value[D_S2E][1] = st14_d[hop(17, 14)].w2e.im;
+    d_value[D_S2E][0] = st14_q[hop(16, 14)].w2e.re;
+    d_value[D_S2E][1] = st14_q[hop(16, 14)].w2e.im;
     d_recip[D_S2E][0] = st16_q[hop(17, 16)].r2;
     d_recip[D_S2E][1] = st16_q[hop(17, 16)].r2;
 
-    p = prior_d[hop(18, 0)];
+    p = prior_q[hop(17, 0)];
     d_value[D_R2B][0] = 20'(p.rho0);
     d_value[D_R2B][1] = 20'(p.rho2);
     d_recip[D_R2B][0] = st3_q[hop(18, 3)].r0;
@@ -1479,47 +1479,47 @@ module mdet_inversion #(
   always_comb begin
     prior_t p;
 
-    p_a[P_PB][0] = 23'(st15_d[hop(16, 15)].n10);
-    p_b[P_PB][0] = 16'(st11_d[hop(16, 11)].r01);
+    p_a[P_PB][0] = 23'(st15_new.n10);
+    p_b[P_PB][0] = 16'(st11_q[hop(15, 11)].r01);
     p_a[P_PB][1] = '0;
     p_b[P_PB][1] = '0;
 
-    p_a[P_PA][0] = 23'(st16_d[hop(18, 16)].n21);
-    p_b[P_PA][0] = 16'(st17_d[hop(18, 17)].r12);
-    p_a[P_PA][1] = 23'(st17_d[hop(18, 17)].nk20);
-    p_b[P_PA][1] = 16'(st17_d[hop(18, 17)].r02);
+    p_a[P_PA][0] = 23'(st16_q[hop(17, 16)].n21);
+    p_b[P_PA][0] = 16'(st17_new.r12);
+    p_a[P_PA][1] = 23'(st17_new.nk20);
+    p_b[P_PA][1] = 16'(st17_new.r02);
 
-    p = prior_d[hop(20, 0)];
+    p = prior_q[hop(19, 0)];
     p_a[P_OFF1][0] = 23'(p.mean1.re);
     p_a[P_OFF1][1] = 23'(p.mean1.im);
-    p_b[P_OFF1][0] = 16'(st19_d[hop(20, 19)].qc1);
-    p_b[P_OFF1][1] = 16'(st19_d[hop(20, 19)].qc1);
+    p_b[P_OFF1][0] = 16'(st19_new.qc1);
+    p_b[P_OFF1][1] = 16'(st19_new.qc1);
 
-    p = prior_d[hop(21, 0)];
+    p = prior_q[hop(20, 0)];
     p_a[P_OFF0][0] = 23'(p.mean0.re);
     p_a[P_OFF0][1] = 23'(p.mean0.im);
-    p_b[P_OFF0][0] = 16'(st20_d[hop(21, 20)].qc0);
-    p_b[P_OFF0][1] = 16'(st20_d[hop(21, 20)].qc0);
+    p_b[P_OFF0][0] = 16'(st20_new.qc0);
+    p_b[P_OFF0][1] = 16'(st20_new.qc0);
 
-    p = prior_d[hop(22, 0)];
+    p = prior_q[hop(21, 0)];
     p_a[P_OFF2][0] = 23'(p.mean2.re);
     p_a[P_OFF2][1] = 23'(p.mean2.im);
-    p_b[P_OFF2][0] = 16'(st19_d[hop(22, 19)].qc2);
-    p_b[P_OFF2][1] = 16'(st19_d[hop(22, 19)].qc2);
+    p_b[P_OFF2][0] = 16'(st19_q[hop(21, 19)].qc2);
+    p_b[P_OFF2][1] = 16'(st19_q[hop(21, 19)].qc2);
 
-    p = prior_d[hop(1, 0)];
+    p = prior_new;
     p_a[P_RHSM0][0] = 23'(p.rho0);
     p_a[P_RHSM0][1] = 23'(p.rho0);
     p_b[P_RHSM0][0] = 16'(p.mean0.re);
     p_b[P_RHSM0][1] = 16'(p.mean0.im);
 
-    p = prior_d[hop(7, 0)];
+    p = prior_q[hop(6, 0)];
     p_a[P_RHSM1][0] = 23'(p.rho1);
     p_a[P_RHSM1][1] = 23'(p.rho1);
     p_b[P_RHSM1][0] = 16'(p.mean1.re);
     p_b[P_RHSM1][1] = 16'(p.mean1.im);
 
-    p = prior_d[hop(3, 0)];
+    p = prior_q[hop(2, 0)];
     p_a[P_RHSM2][0] = 23'(p.rho2);
     p_a[P_RHSM2][1] = 23'(p.rho2);
     p_b[P_RHSM2][0] = 16'(p.mean2.re);
