@@ -1215,25 +1215,85 @@ module mdet_inversion #(
   end
 
   // COMPLEX ENGINES
-  // Four products per operation, rr = a.re b.re, ii = a.im b.im, ri = a.re b.im
-  // and ir = a.im b.re, so re = rr - ii and im = ri + ir, or re = rr + ii and
-  // im = ri - ir for conj(a) b. The fourth multiplier replaces the pre-adds of
-  // the three-product form, which would sit ahead of the multiply in its stage.
+  // Each part is a sum of two products, re = a.re b.re -+ a.im b.im and im = a.re b.im +- a.im b.re
+  // with the signs swapped for conj(a) b. The multiply cycle reduces both products of a part and the
+  // rounding constant in one carry-save tree and registers the two rows. A subtracted product
+  // takes ~a.im as its multiplicand plus one row of b, since -x b = ~x b + b, and the operand
+  // stage stores a.im already inverted for each part.
+  localparam int SUM_W = 42;   // |a b + a b| < 2^39, plus the addend shifted by 14
+
+  function automatic redundant_t product_pair(input logic signed [47:0] a1, input logic signed [47:0] b1,
+                                              input logic signed [47:0] a2, input logic signed [47:0] b2,
+                                              input logic [47:0] extra);
+    logic [47:0] rows [42];
+    redundant_t  level;
+    int          count;
+    int          next;
+    for (int i = 0; i < 19; i++) begin
+      rows[i] = (a1 <<< i) & {48{b1[i]}};
+      rows[20 + i] = (a2 <<< i) & {48{b2[i]}};
+    end
+    rows[19] = ~(a1 <<< 19) & {48{b1[19]}};
+    rows[39] = ~(a2 <<< 19) & {48{b2[19]}};
+    rows[40] = extra;
+    rows[41] = {34'd0, 1'b1, 11'd0, b1[19] & b2[19], b1[19] ^ b2[19]};
+    count = 42;
+    for (int round = 0; round < 9; round++) begin
+      if (count > 2) begin
+        next = 0;
+        for (int j = 0; j < 42; j += 3) begin
+          if (j + 2 < count) begin
+            level = compress(rows[j], rows[j + 1], rows[j + 2]);
+            rows[next] = level.sum;
+            rows[next + 1] = level.carry;
+            next += 2;
+          end
+        end
+        for (int j = 0; j < 42; j++) begin
+          if (j >= count - count % 3 && j < count) begin
+            rows[next] = rows[j];
+            next++;
+          end
+        end
+        count = next;
+      end
+    end
+    level.sum = rows[0];
+    level.carry = rows[1];
+    return level;
+  endfunction
+
+  function automatic logic signed [47:0] prefix_add_in(input logic [47:0] a, input logic [47:0] b, input logic carry_in);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 48; span = span * 2) begin
+      generate_bits = generate_bits | (propagate_bits & (generate_bits << span));
+      propagate_bits = propagate_bits & (propagate_bits << span);
+    end
+    return (a ^ b) ^ {generate_bits[46:0], carry_in};
+  endfunction
+
+  function automatic logic signed [47:0] wrap(input logic [47:0] value);
+    return 48'(signed'(value[SUM_W-1:0]));
+  endfunction
+
   logic signed [25:0] c_out [C_ENGINES][2];
 
   for (genvar e = 0; e < C_ENGINES; e++) begin : g_complex
     localparam logic [C_OPS-1:0] SERVED = c_mask(e);
-    c19_t               a;
+    logic signed [18:0] a_re;
+    logic signed [18:0] a_im [2];
     c20_t               b;
     logic               conj;
-    c19_t               a_q;
+    logic signed [18:0] a_re_q;
+    logic signed [18:0] a_im_q [2];
     c20_t               b_q;
     logic               conj_op;
-    logic signed [38:0] rr;
-    logic signed [38:0] ii;
-    logic signed [38:0] ri;
-    logic signed [38:0] ir;
-    logic               conj_q;
+    logic [SUM_W-1:0]   sum_q [2];
+    logic [SUM_W-1:0]   carry_q [2];
     logic               minus_op;
     logic [2:0]         width_op;
     logic               minus;
@@ -1243,28 +1303,37 @@ module mdet_inversion #(
 
     // operand selection, one cycle ahead
     always_comb begin
-      a = '0;
+      a_re = '0;
+      a_im[0] = '0;
+      a_im[1] = '0;
       b = '0;
       conj = 1'b0;
       for (int i = 0; i < C_OPS; i++) begin
-        a = a | (c_a[i] & {38{SERVED[i] & vld[c_at(i) - 1]}});
+        a_re = a_re | (c_a[i].re & {19{SERVED[i] & vld[c_at(i) - 1]}});
+        a_im[0] = a_im[0] | ((c_a[i].im ^ {19{!c_conj(i)}}) & {19{SERVED[i] & vld[c_at(i) - 1]}});
+        a_im[1] = a_im[1] | ((c_a[i].im ^ {19{c_conj(i)}}) & {19{SERVED[i] & vld[c_at(i) - 1]}});
         b = b | (c_b[i] & {40{SERVED[i] & vld[c_at(i) - 1]}});
         conj = conj | (SERVED[i] & vld[c_at(i) - 1] & c_conj(i));
       end
     end
 
     always_ff @(posedge clk) begin
-      a_q <= a;
+      a_re_q <= a_re;
+      a_im_q <= a_im;
       b_q <= b;
       conj_op <= conj;
     end
 
+    // products and rounding constant in carry-save form
     always_ff @(posedge clk) begin
-      rr <= 39'(times(48'(a_q.re), 48'(b_q.re), 20));
-      ii <= 39'(times(48'(a_q.im), 48'(b_q.im), 20));
-      ri <= 39'(times(48'(a_q.re), 48'(b_q.im), 20));
-      ir <= 39'(times(48'(a_q.im), 48'(b_q.re), 20));
-      conj_q <= conj_op;
+      redundant_t re;
+      redundant_t im;
+      re = product_pair(48'(a_re_q), 48'(b_q.re), 48'(a_im_q[0]), 48'(b_q.im), 48'(b_q.im) & {48{!conj_op}});
+      im = product_pair(48'(a_re_q), 48'(b_q.im), 48'(a_im_q[1]), 48'(b_q.re), 48'(b_q.re) & {48{conj_op}});
+      sum_q[0] <= re.sum[SUM_W-1:0];
+      carry_q[0] <= re.carry[SUM_W-1:0];
+      sum_q[1] <= im.sum[SUM_W-1:0];
+      carry_q[1] <= im.carry[SUM_W-1:0];
       minus <= minus_op;
       width <= width_op;
     end
@@ -1295,6 +1364,8 @@ module mdet_inversion #(
     end
 
     for (genvar part = 0; part < 2; part++) begin : g_part
+      logic [47:0]        sum_bits;
+      logic [47:0]        carry_bits;
       logic signed [47:0] rounded;
       logic signed [47:0] combined;
       logic signed [47:0] limit;
@@ -1302,20 +1373,19 @@ module mdet_inversion #(
       logic signed [47:0] high;
       logic               fit;
       logic signed [25:0] result;
+      redundant_t         level;
 
-      // Both outcomes of the inner saturation are formed in parallel and
-      // selected by it, so the stage holds one carry chain instead of three.
-      // The outer saturation is applied to each outcome before the selection.
+      // The rounded product p is Q >> 14 with Q the registered pair. The result w +- clip(p)
+      // is w + (Q >> 14) or, for minus, (w 2^14 + ~Q + 2^14) >> 14, one carry-save level and
+      // one carry chain either way. When p does not fit, w +- limit is taken instead.
       always_comb begin
-        if (part == 0) begin
-          rounded = add3(48'(rr), 48'(signed'(ii ^ {39{!conj_q}})), conj_q ? 48'sd8192 : 48'sd8193) >>> 14;
-          combined = add4(48'(w[0]) <<< 14, 48'(signed'(rr ^ {39{minus}})), 48'(signed'(ii ^ {39{minus == conj_q}})),
-                          minus == conj_q ? 48'sd8193 : 48'sd8192) >>> 14;
-        end else begin
-          rounded = add3(48'(ri), 48'(signed'(ir ^ {39{conj_q}})), conj_q ? 48'sd8193 : 48'sd8192) >>> 14;
-          combined = add4(48'(w[1]) <<< 14, 48'(signed'(ri ^ {39{minus}})), 48'(signed'(ir ^ {39{minus != conj_q}})),
-                          minus != conj_q ? 48'sd8193 : 48'sd8192) >>> 14;
-        end
+        sum_bits = 48'(sum_q[part]);
+        carry_bits = 48'(carry_q[part]);
+        rounded = wrap(prefix_add(sum_bits, carry_bits)) >>> 14;
+
+        level = compress((48'(w[part]) << 14) | {34'd0, {14{minus}}}, sum_bits ^ {48{minus}},
+                         carry_bits ^ {48{minus}});
+        combined = wrap(prefix_add_in(level.sum, level.carry | 48'(minus), minus)) >>> 14;
 
         limit = width[0] ? 48'sd131071 : (width[1] ? 48'sd262143 : 48'sd524287);
         fit = width[0] ? fits(rounded, 18) : (width[1] ? fits(rounded, 19) : fits(rounded, 20));
