@@ -137,21 +137,6 @@ module mdet_inversion #(
     return value[47] ? -top - 48'sd1 : top;
   endfunction
 
-  function automatic logic signed [47:0] round_shift(input logic signed [47:0] value, input int shift);
-    return prefix_add(value, 48'sd1 <<< (shift - 1)) >>> shift;
-  endfunction
-
-  // w + rnd(a, shift) and w - rnd(a, shift) as single sums
-  function automatic logic signed [47:0] plus_round(input logic signed [47:0] w, input logic signed [47:0] a,
-                                                    input int shift);
-    return add3(w <<< shift, a, 48'sd1 <<< (shift - 1)) >>> shift;
-  endfunction
-
-  function automatic logic signed [47:0] less_round(input logic signed [47:0] w, input logic signed [47:0] a,
-                                                    input int shift);
-    return add3(w <<< shift, ~a, 48'sd1 <<< (shift - 1)) >>> shift;
-  endfunction
-
   function automatic logic signed [47:0] difference(input logic signed [47:0] a, input logic signed [47:0] b);
     return add3(a, ~b, 48'sd1);
   endfunction
@@ -200,8 +185,8 @@ module mdet_inversion #(
 
   // a b for a b of width bits: one row per bit of b, the sign row inverted with its +1 as a row
   // of its own, reduced three to two per level
-  function automatic logic signed [47:0] times(input logic signed [47:0] a, input logic signed [47:0] b,
-                                               input int width);
+  function automatic redundant_t product_rows(input logic signed [47:0] a, input logic signed [47:0] b,
+                                              input int width);
     logic [47:0] rows [24];
     redundant_t  level;
     int          count;
@@ -235,7 +220,16 @@ module mdet_inversion #(
         count = next;
       end
     end
-    return prefix_add(rows[0], rows[1]);
+    level.sum = rows[0];
+    level.carry = rows[1];
+    return level;
+  endfunction
+
+  function automatic logic signed [47:0] times(input logic signed [47:0] a, input logic signed [47:0] b,
+                                               input int width);
+    redundant_t product;
+    product = product_rows(a, b, width);
+    return prefix_add(product.sum, product.carry);
   endfunction
 
   // saturation to 18, 19 or 20 bits by a one-hot width, none for width 0
@@ -1405,8 +1399,10 @@ module mdet_inversion #(
   end
 
   // DIVIDER ENGINE OPERANDS
-  // Values are registered a cycle ahead like the complex operands. The mantissa is selected
-  // in the multiply cycle, as it comes straight from the reciprocal for the first use of a pivot.
+  // Values and stored reciprocals are registered a cycle ahead like the complex operands. The
+  // first use of a pivot takes the reciprocal's own output in the multiply cycle instead.
+  localparam logic [D_OPS-1:0] D_DIRECT = (1 << D_L10) | (1 << D_L21) | (1 << D_S2M) | (1 << D_R2A);
+
   logic signed [19:0] d_value [D_OPS][2];
   recip_t             d_recip [D_OPS][2];
 
@@ -1417,67 +1413,67 @@ module mdet_inversion #(
     f = front_q[hop(2, 0)];
     d_value[D_L10][0] = 20'(f.a10.re);
     d_value[D_L10][1] = 20'(f.a10.im);
-    d_recip[D_L10][0] = recip;
-    d_recip[D_L10][1] = recip;
+    d_recip[D_L10][0] = '0;
+    d_recip[D_L10][1] = '0;
 
     f = front_q[hop(3, 0)];
     d_value[D_L20][0] = 20'(f.a20.re);
     d_value[D_L20][1] = 20'(f.a20.im);
-    d_recip[D_L20][0] = st3_q[hop(4, 3)].r0;
-    d_recip[D_L20][1] = st3_q[hop(4, 3)].r0;
+    d_recip[D_L20][0] = st3_new.r0;
+    d_recip[D_L20][1] = st3_new.r0;
 
     d_value[D_S0E][0] = 20'(column_q[hop(5, 0)].e0.re);
     d_value[D_S0E][1] = 20'(column_q[hop(5, 0)].e0.im);
-    d_recip[D_S0E][0] = st3_q[hop(6, 3)].r0;
-    d_recip[D_S0E][1] = st3_q[hop(6, 3)].r0;
+    d_recip[D_S0E][0] = st3_q[hop(5, 3)].r0;
+    d_recip[D_S0E][1] = st3_q[hop(5, 3)].r0;
 
     d_value[D_S0M][0] = st2_q[hop(6, 2)].w0m.re;
     d_value[D_S0M][1] = st2_q[hop(6, 2)].w0m.im;
-    d_recip[D_S0M][0] = st3_q[hop(7, 3)].r0;
-    d_recip[D_S0M][1] = st3_q[hop(7, 3)].r0;
+    d_recip[D_S0M][0] = st3_q[hop(6, 3)].r0;
+    d_recip[D_S0M][1] = st3_q[hop(6, 3)].r0;
 
     d_value[D_L21][0] = 20'(st7_q[hop(8, 7)].a21p.re);
     d_value[D_L21][1] = 20'(st7_q[hop(8, 7)].a21p.im);
-    d_recip[D_L21][0] = recip;
-    d_recip[D_L21][1] = recip;
+    d_recip[D_L21][0] = '0;
+    d_recip[D_L21][1] = '0;
 
     p = prior_q[hop(9, 0)];
     d_value[D_R1][0] = 20'(p.rho0);
     d_value[D_R1][1] = 20'(p.rho1);
-    d_recip[D_R1][0] = st9_q[hop(10, 9)].r1;
-    d_recip[D_R1][1] = st9_q[hop(10, 9)].r1;
+    d_recip[D_R1][0] = st9_new.r1;
+    d_recip[D_R1][1] = st9_new.r1;
 
     d_value[D_S1E][0] = st10_q[hop(12, 10)].w1e.re;
     d_value[D_S1E][1] = st10_q[hop(12, 10)].w1e.im;
-    d_recip[D_S1E][0] = st9_q[hop(13, 9)].r1;
-    d_recip[D_S1E][1] = st9_q[hop(13, 9)].r1;
+    d_recip[D_S1E][0] = st9_q[hop(12, 9)].r1;
+    d_recip[D_S1E][1] = st9_q[hop(12, 9)].r1;
 
     d_value[D_S1M][0] = st9_q[hop(14, 9)].w1m.re;
     d_value[D_S1M][1] = st9_q[hop(14, 9)].w1m.im;
-    d_recip[D_S1M][0] = st9_q[hop(15, 9)].r1;
-    d_recip[D_S1M][1] = st9_q[hop(15, 9)].r1;
+    d_recip[D_S1M][0] = st9_q[hop(14, 9)].r1;
+    d_recip[D_S1M][1] = st9_q[hop(14, 9)].r1;
 
     d_value[D_S2M][0] = st13_q[hop(15, 13)].w2m.re;
     d_value[D_S2M][1] = st13_q[hop(15, 13)].w2m.im;
-    d_recip[D_S2M][0] = recip;
-    d_recip[D_S2M][1] = recip;
+    d_recip[D_S2M][0] = '0;
+    d_recip[D_S2M][1] = '0;
 
     p = prior_q[hop(15, 0)];
     d_value[D_R2A][0] = 20'(p.rho0);
     d_value[D_R2A][1] = 20'(p.rho1);
-    d_recip[D_R2A][0] = recip;
-    d_recip[D_R2A][1] = recip;
+    d_recip[D_R2A][0] = '0;
+    d_recip[D_R2A][1] = '0;
 
     d_value[D_S2E][0] = st14_q[hop(16, 14)].w2e.re;
     d_value[D_S2E][1] = st14_q[hop(16, 14)].w2e.im;
-    d_recip[D_S2E][0] = st16_q[hop(17, 16)].r2;
-    d_recip[D_S2E][1] = st16_q[hop(17, 16)].r2;
+    d_recip[D_S2E][0] = st16_new.r2;
+    d_recip[D_S2E][1] = st16_new.r2;
 
     p = prior_q[hop(17, 0)];
     d_value[D_R2B][0] = 20'(p.rho0);
     d_value[D_R2B][1] = 20'(p.rho2);
-    d_recip[D_R2B][0] = st3_q[hop(18, 3)].r0;
-    d_recip[D_R2B][1] = st16_q[hop(18, 16)].r2;
+    d_recip[D_R2B][0] = st3_q[hop(17, 3)].r0;
+    d_recip[D_R2B][1] = st16_q[hop(17, 16)].r2;
   end
 
   // DIVIDER ENGINES
@@ -1488,8 +1484,13 @@ module mdet_inversion #(
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [19:0] value;
       logic signed [19:0] value_q;
-      recip_t             operand;
+      recip_t             stored;
+      logic               direct;
       logic               factor;
+      recip_t             stored_q;
+      logic               direct_q;
+      logic               factor_q;
+      recip_t             operand;
       logic signed [10:0] mantissa;
       logic [4:0]         shift;
       logic signed [30:0] product_q;
@@ -1498,24 +1499,28 @@ module mdet_inversion #(
 
       always_comb begin
         value = '0;
+        stored = '0;
+        direct = 1'b0;
+        factor = 1'b0;
         for (int i = 0; i < D_OPS; i++) begin
           value = value | (d_value[i][half] & {20{SERVED[i] & vld[d_at(i) - 1]}});
+          stored = stored | (d_recip[i][half] & {15{SERVED[i] & vld[d_at(i) - 1]}});
+          direct = direct | (D_DIRECT[i] & SERVED[i] & vld[d_at(i) - 1]);
+          factor = factor | (D_FACTOR[i] & SERVED[i] & vld[d_at(i) - 1]);
         end
       end
 
       always_ff @(posedge clk) begin
         value_q <= value;
+        stored_q <= stored;
+        direct_q <= direct;
+        factor_q <= factor;
       end
 
       always_comb begin
-        operand = '0;
-        factor = 1'b0;
-        for (int i = 0; i < D_OPS; i++) begin
-          operand = operand | (d_recip[i][half] & {15{SERVED[i] & vld[d_at(i)]}});
-          factor = factor | (D_FACTOR[i] & SERVED[i] & vld[d_at(i)]);
-        end
+        operand = direct_q ? recip : stored_q;
         mantissa = {1'b0, operand.mantissa};
-        shift = factor ? operand.length - 5'd5 : operand.length - 5'd1;
+        shift = factor_q ? operand.length - 5'd5 : operand.length - 5'd1;
       end
 
       always_ff @(posedge clk) begin
@@ -1597,7 +1602,11 @@ module mdet_inversion #(
   end
 
   // PRODUCT ENGINES
-  logic signed [38:0] p_engine_out [P_ENGINES][2];
+  // The products leave in carry-save form, and each use adds the two rows with its own rounding.
+  localparam int PRODUCT_W = 41;   // |a b| < 2^37, plus a shifted addend
+
+  logic [PRODUCT_W-1:0] p_sum_q [P_ENGINES][2];
+  logic [PRODUCT_W-1:0] p_carry_q [P_ENGINES][2];
 
   for (genvar e = 0; e < P_ENGINES; e++) begin : g_product
     localparam logic [P_OPS-1:0] SERVED = p_mask(e);
@@ -1622,17 +1631,41 @@ module mdet_inversion #(
       end
 
       always_ff @(posedge clk) begin
-        p_engine_out[e][half] <= 39'(times(48'(a_q), 48'(b_q), 16));
+        redundant_t product;
+        product = product_rows(48'(a_q), 48'(b_q), 16);
+        p_sum_q[e][half] <= product.sum[PRODUCT_W-1:0];
+        p_carry_q[e][half] <= product.carry[PRODUCT_W-1:0];
       end
     end
   end
 
-  logic signed [47:0] p_out [P_OPS][2];
+  redundant_t p_out [P_OPS][2];
 
   for (genvar i = 0; i < P_OPS; i++) begin : g_product_result
-    assign p_out[i][0] = 48'(p_engine_out[p_engine(i)][0]);
-    assign p_out[i][1] = 48'(p_engine_out[p_engine(i)][1]);
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      assign p_out[i][half].sum = 48'(p_sum_q[p_engine(i)][half]);
+      assign p_out[i][half].carry = 48'(p_carry_q[p_engine(i)][half]);
+    end
   end
+
+  function automatic logic signed [47:0] product_wrap(input logic [47:0] value);
+    return 48'(signed'(value[PRODUCT_W-1:0]));
+  endfunction
+
+  // rnd(p, shift), w + rnd(p, shift) and w - rnd(p, shift) of a carry-save product
+  function automatic logic signed [47:0] product_round(input redundant_t p, input int shift);
+    return product_wrap(add3(p.sum, p.carry, 48'sd1 <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic logic signed [47:0] product_plus(input logic signed [47:0] w, input redundant_t p,
+                                                     input int shift);
+    return product_wrap(add4(w <<< shift, p.sum, p.carry, 48'sd1 <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic logic signed [47:0] product_less(input logic signed [47:0] w, input redundant_t p,
+                                                     input int shift);
+    return product_wrap(add4(w <<< shift, ~p.sum, ~p.carry, (48'sd1 <<< (shift - 1)) + 48'sd1)) >>> shift;
+  endfunction
 
   // RESULT STAGES
   always_comb begin
@@ -1640,14 +1673,14 @@ module mdet_inversion #(
 
     // RHS of the mean solve
     f = front_q[hop(2, 0)];
-    st2_new.w0m.re = 20'(clip(plus_round(48'(f.z0.re), p_out[P_RHSM0][0], 6), 20));
-    st2_new.w0m.im = 20'(clip(plus_round(48'(f.z0.im), p_out[P_RHSM0][1], 6), 20));
+    st2_new.w0m.re = 20'(clip(product_plus(48'(f.z0.re), p_out[P_RHSM0][0], 6), 20));
+    st2_new.w0m.im = 20'(clip(product_plus(48'(f.z0.im), p_out[P_RHSM0][1], 6), 20));
 
     st3_new.r0 = recip;
 
     f = front_q[hop(4, 0)];
-    st4_new.rm2.re = 20'(clip(plus_round(48'(f.z2.re), p_out[P_RHSM2][0], 6), 20));
-    st4_new.rm2.im = 20'(clip(plus_round(48'(f.z2.im), p_out[P_RHSM2][1], 6), 20));
+    st4_new.rm2.re = 20'(clip(product_plus(48'(f.z2.re), p_out[P_RHSM2][0], 6), 20));
+    st4_new.rm2.im = 20'(clip(product_plus(48'(f.z2.im), p_out[P_RHSM2][1], 6), 20));
     st4_new.l10.re = d_clip[d_engine(D_L10)][0];
     st4_new.l10.im = d_clip[d_engine(D_L10)][1];
 
@@ -1663,8 +1696,8 @@ module mdet_inversion #(
     st7_new.s0e.im = d_clip[d_engine(D_S0E)][1];
 
     f = front_q[hop(8, 0)];
-    st8_new.rm1.re = 20'(clip(plus_round(48'(f.z1.re), p_out[P_RHSM1][0], 6), 20));
-    st8_new.rm1.im = 20'(clip(plus_round(48'(f.z1.im), p_out[P_RHSM1][1], 6), 20));
+    st8_new.rm1.re = 20'(clip(product_plus(48'(f.z1.re), p_out[P_RHSM1][0], 6), 20));
+    st8_new.rm1.im = 20'(clip(product_plus(48'(f.z1.im), p_out[P_RHSM1][1], 6), 20));
     st8_new.e2 = 24'(c_out[c_engine(C_D2A)][0]);
     st8_new.s0m.re = d_clip[d_engine(D_S0M)][0];
     st8_new.s0m.im = d_clip[d_engine(D_S0M)][1];
@@ -1710,7 +1743,7 @@ module mdet_inversion #(
     st16_new.r2 = recip;
 
     st17_new.nk20 = 22'(c_out[c_engine(C_NK20)][0]);
-    st17_new.t2 = 24'(round_shift(p_out[P_PB][0], 14));
+    st17_new.t2 = 24'(product_round(p_out[P_PB][0], 14));
     st17_new.x2m.re = d_clip[d_engine(D_S2M)][0];
     st17_new.x2m.im = d_clip[d_engine(D_S2M)][1];
     st17_new.r02 = d_ratio[d_engine(D_R2A)][0];
@@ -1726,8 +1759,8 @@ module mdet_inversion #(
     st19_new.bm.im = 18'(c_out[c_engine(C_X0BM)][1]);
     st19_new.r00 = d_ratio[d_engine(D_R2B)][0];
     st19_new.qc2 = gain_limit(25'(d_ratio[d_engine(D_R2B)][1]));
-    st19_new.qc1 = gain_limit(25'(plus_round(48'(st11_q[hop(19, 11)].r11), p_out[P_PA][0], 14)));
-    st19_new.t3 = 24'(round_shift(p_out[P_PA][1], 14));
+    st19_new.qc1 = gain_limit(25'(product_plus(48'(st11_q[hop(19, 11)].r11), p_out[P_PA][0], 14)));
+    st19_new.t3 = 24'(product_round(p_out[P_PA][1], 14));
 
     st20_new.x1e.re = 18'(c_out[c_engine(C_X1E)][0]);
     st20_new.x1e.im = 18'(c_out[c_engine(C_X1E)][1]);
@@ -1737,13 +1770,13 @@ module mdet_inversion #(
 
     st21_new.um.re = 18'(c_out[c_engine(C_X0AM)][0]);
     st21_new.um.im = 18'(c_out[c_engine(C_X0AM)][1]);
-    st21_new.off1.re = 16'(round_shift(p_out[P_OFF1][0], 10));
-    st21_new.off1.im = 16'(round_shift(p_out[P_OFF1][1], 10));
+    st21_new.off1.re = 16'(product_round(p_out[P_OFF1][0], 10));
+    st21_new.off1.im = 16'(product_round(p_out[P_OFF1][1], 10));
 
     st22_new.ue.re = 18'(c_out[c_engine(C_X0AE)][0]);
     st22_new.ue.im = 18'(c_out[c_engine(C_X0AE)][1]);
-    st22_new.off0.re = 16'(round_shift(p_out[P_OFF0][0], 10));
-    st22_new.off0.im = 16'(round_shift(p_out[P_OFF0][1], 10));
+    st22_new.off0.re = 16'(product_round(p_out[P_OFF0][0], 10));
+    st22_new.off0.im = 16'(product_round(p_out[P_OFF0][1], 10));
   end
 
   // OUTPUT REGISTERS
@@ -1787,8 +1820,8 @@ module mdet_inversion #(
     end
     f_new[1].re = 16'(clip(difference(48'(c.x1m.re), 48'(g.off1.re)), 16));
     f_new[1].im = 16'(clip(difference(48'(c.x1m.im), 48'(g.off1.im)), 16));
-    f_new[2].re = 16'(clip(less_round(48'(a.x2m.re), p_out[P_OFF2][0], 10), 16));
-    f_new[2].im = 16'(clip(less_round(48'(a.x2m.im), p_out[P_OFF2][1], 10), 16));
+    f_new[2].re = 16'(clip(product_less(48'(a.x2m.re), p_out[P_OFF2][0], 10), 16));
+    f_new[2].im = 16'(clip(product_less(48'(a.x2m.im), p_out[P_OFF2][1], 10), 16));
 
     // Nested saturations of one difference reduce to the narrower one.
     c_new[0].re = 16'(clip(difference(48'(k.ue.re), 48'(d.be.re)), 16));
