@@ -578,102 +578,172 @@ module mdet_inversion #(
   st22_t [ST22_N-1:0]    st22_q;
   st22_t [ST22_N-1:0]    st22_d;
 
+  // HOLD CHAIN VALIDS
+  function automatic int stage_count(input int stage);
+    case (stage)
+      2: return ST2_N;
+      3: return ST3_N;
+      4: return ST4_N;
+      5: return ST5_N;
+      7: return ST7_N;
+      8: return ST8_N;
+      9: return ST9_N;
+      10: return ST10_N;
+      11: return ST11_N;
+      12: return ST12_N;
+      13: return ST13_N;
+      14: return ST14_N;
+      15: return ST15_N;
+      16: return ST16_N;
+      17: return ST17_N;
+      18: return ST18_N;
+      19: return ST19_N;
+      20: return ST20_N;
+      21: return ST21_N;
+      22: return ST22_N;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [LATENCY:0] chain_bits(input int written, input int count);
+    logic [LATENCY:0] bits;
+    bits = '0;
+    for (int h = 0; h < count; h++) begin
+      bits[written + h * SLOT] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  logic [LATENCY:0] front_valid;
+  logic [LATENCY:0] column_valid;
+  logic [LATENCY:0] prior_valid;
+  logic [LATENCY:0] pass_valid;
+  logic [LATENCY:0] stage_valid [2:22];
+
+  mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(0, FRONT_N) >> 1))) u_front_valid (
+    .clk, .reset, .d(vld[LATENCY-1:0]), .q(front_valid[LATENCY:1])
+  );
+  mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(0, COLUMN_N) >> 1))) u_column_valid (
+    .clk, .reset, .d(vld[LATENCY-1:0]), .q(column_valid[LATENCY:1])
+  );
+  mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(0, PRIOR_N) >> 1))) u_prior_valid (
+    .clk, .reset, .d(vld[LATENCY-1:0]), .q(prior_valid[LATENCY:1])
+  );
+  mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(0, PASS_N) >> 1))) u_pass_valid (
+    .clk, .reset, .d(vld[LATENCY-1:0]), .q(pass_valid[LATENCY:1])
+  );
+  assign front_valid[0] = vld[0];
+  assign column_valid[0] = vld[0];
+  assign prior_valid[0] = vld[0];
+  assign pass_valid[0] = vld[0];
+
+  for (genvar n = 2; n < 23; n++) begin : g_stage_valid
+    if (stage_count(n) > 0) begin : g_copy
+      mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(n, stage_count(n)) >> 1))) u_valid (
+        .clk, .reset, .d(vld[LATENCY-1:0]), .q(stage_valid[n][LATENCY:1])
+      );
+      assign stage_valid[n][0] = 1'b0;
+    end else begin : g_none
+      assign stage_valid[n] = '0;
+    end
+  end
+
   always_comb begin
     front_d = front_q;
     if (vld[0]) front_d[0] = front_new;
-    for (int h = 1; h < FRONT_N; h++) if (vld[h * SLOT]) front_d[h] = front_q[h - 1];
+    for (int h = 1; h < FRONT_N; h++) if (front_valid[h * SLOT]) front_d[h] = front_q[h - 1];
 
     column_d = column_q;
     if (vld[0]) column_d[0] = column_new;
-    for (int h = 1; h < COLUMN_N; h++) if (vld[h * SLOT]) column_d[h] = column_q[h - 1];
+    for (int h = 1; h < COLUMN_N; h++) if (column_valid[h * SLOT]) column_d[h] = column_q[h - 1];
 
     prior_d = prior_q;
     if (vld[0]) prior_d[0] = prior_new;
-    for (int h = 1; h < PRIOR_N; h++) if (vld[h * SLOT]) prior_d[h] = prior_q[h - 1];
+    for (int h = 1; h < PRIOR_N; h++) if (prior_valid[h * SLOT]) prior_d[h] = prior_q[h - 1];
 
     pass_d = pass_q;
     if (vld[0]) pass_d[0] = pass_new;
-    for (int h = 1; h < PASS_N; h++) if (vld[h * SLOT]) pass_d[h] = pass_q[h - 1];
+    for (int h = 1; h < PASS_N; h++) if (pass_valid[h * SLOT]) pass_d[h] = pass_q[h - 1];
 
     st2_d = st2_q;
-    if (vld[2]) st2_d[0] = st2_new;
-    for (int h = 1; h < ST2_N; h++) if (vld[2 + h * SLOT]) st2_d[h] = st2_q[h - 1];
+    if (stage_valid[2][2]) st2_d[0] = st2_new;
+    for (int h = 1; h < ST2_N; h++) if (stage_valid[2][2 + h * SLOT]) st2_d[h] = st2_q[h - 1];
 
     st3_d = st3_q;
-    if (vld[3]) st3_d[0] = st3_new;
-    for (int h = 1; h < ST3_N; h++) if (vld[3 + h * SLOT]) st3_d[h] = st3_q[h - 1];
+    if (stage_valid[3][3]) st3_d[0] = st3_new;
+    for (int h = 1; h < ST3_N; h++) if (stage_valid[3][3 + h * SLOT]) st3_d[h] = st3_q[h - 1];
 
     st4_d = st4_q;
-    if (vld[4]) st4_d[0] = st4_new;
-    for (int h = 1; h < ST4_N; h++) if (vld[4 + h * SLOT]) st4_d[h] = st4_q[h - 1];
+    if (stage_valid[4][4]) st4_d[0] = st4_new;
+    for (int h = 1; h < ST4_N; h++) if (stage_valid[4][4 + h * SLOT]) st4_d[h] = st4_q[h - 1];
 
     st5_d = st5_q;
-    if (vld[5]) st5_d[0] = st5_new;
-    for (int h = 1; h < ST5_N; h++) if (vld[5 + h * SLOT]) st5_d[h] = st5_q[h - 1];
+    if (stage_valid[5][5]) st5_d[0] = st5_new;
+    for (int h = 1; h < ST5_N; h++) if (stage_valid[5][5 + h * SLOT]) st5_d[h] = st5_q[h - 1];
 
     st7_d = st7_q;
-    if (vld[7]) st7_d[0] = st7_new;
-    for (int h = 1; h < ST7_N; h++) if (vld[7 + h * SLOT]) st7_d[h] = st7_q[h - 1];
+    if (stage_valid[7][7]) st7_d[0] = st7_new;
+    for (int h = 1; h < ST7_N; h++) if (stage_valid[7][7 + h * SLOT]) st7_d[h] = st7_q[h - 1];
 
     st8_d = st8_q;
-    if (vld[8]) st8_d[0] = st8_new;
-    for (int h = 1; h < ST8_N; h++) if (vld[8 + h * SLOT]) st8_d[h] = st8_q[h - 1];
+    if (stage_valid[8][8]) st8_d[0] = st8_new;
+    for (int h = 1; h < ST8_N; h++) if (stage_valid[8][8 + h * SLOT]) st8_d[h] = st8_q[h - 1];
 
     st9_d = st9_q;
-    if (vld[9]) st9_d[0] = st9_new;
-    for (int h = 1; h < ST9_N; h++) if (vld[9 + h * SLOT]) st9_d[h] = st9_q[h - 1];
+    if (stage_valid[9][9]) st9_d[0] = st9_new;
+    for (int h = 1; h < ST9_N; h++) if (stage_valid[9][9 + h * SLOT]) st9_d[h] = st9_q[h - 1];
 
     st10_d = st10_q;
-    if (vld[10]) st10_d[0] = st10_new;
-    for (int h = 1; h < ST10_N; h++) if (vld[10 + h * SLOT]) st10_d[h] = st10_q[h - 1];
+    if (stage_valid[10][10]) st10_d[0] = st10_new;
+    for (int h = 1; h < ST10_N; h++) if (stage_valid[10][10 + h * SLOT]) st10_d[h] = st10_q[h - 1];
 
     st11_d = st11_q;
-    if (vld[11]) st11_d[0] = st11_new;
-    for (int h = 1; h < ST11_N; h++) if (vld[11 + h * SLOT]) st11_d[h] = st11_q[h - 1];
+    if (stage_valid[11][11]) st11_d[0] = st11_new;
+    for (int h = 1; h < ST11_N; h++) if (stage_valid[11][11 + h * SLOT]) st11_d[h] = st11_q[h - 1];
 
     st12_d = st12_q;
-    if (vld[12]) st12_d[0] = st12_new;
-    for (int h = 1; h < ST12_N; h++) if (vld[12 + h * SLOT]) st12_d[h] = st12_q[h - 1];
+    if (stage_valid[12][12]) st12_d[0] = st12_new;
+    for (int h = 1; h < ST12_N; h++) if (stage_valid[12][12 + h * SLOT]) st12_d[h] = st12_q[h - 1];
 
     st13_d = st13_q;
-    if (vld[13]) st13_d[0] = st13_new;
-    for (int h = 1; h < ST13_N; h++) if (vld[13 + h * SLOT]) st13_d[h] = st13_q[h - 1];
+    if (stage_valid[13][13]) st13_d[0] = st13_new;
+    for (int h = 1; h < ST13_N; h++) if (stage_valid[13][13 + h * SLOT]) st13_d[h] = st13_q[h - 1];
 
     st14_d = st14_q;
-    if (vld[14]) st14_d[0] = st14_new;
-    for (int h = 1; h < ST14_N; h++) if (vld[14 + h * SLOT]) st14_d[h] = st14_q[h - 1];
+    if (stage_valid[14][14]) st14_d[0] = st14_new;
+    for (int h = 1; h < ST14_N; h++) if (stage_valid[14][14 + h * SLOT]) st14_d[h] = st14_q[h - 1];
 
     st15_d = st15_q;
-    if (vld[15]) st15_d[0] = st15_new;
-    for (int h = 1; h < ST15_N; h++) if (vld[15 + h * SLOT]) st15_d[h] = st15_q[h - 1];
+    if (stage_valid[15][15]) st15_d[0] = st15_new;
+    for (int h = 1; h < ST15_N; h++) if (stage_valid[15][15 + h * SLOT]) st15_d[h] = st15_q[h - 1];
 
     st16_d = st16_q;
-    if (vld[16]) st16_d[0] = st16_new;
-    for (int h = 1; h < ST16_N; h++) if (vld[16 + h * SLOT]) st16_d[h] = st16_q[h - 1];
+    if (stage_valid[16][16]) st16_d[0] = st16_new;
+    for (int h = 1; h < ST16_N; h++) if (stage_valid[16][16 + h * SLOT]) st16_d[h] = st16_q[h - 1];
 
     st17_d = st17_q;
-    if (vld[17]) st17_d[0] = st17_new;
-    for (int h = 1; h < ST17_N; h++) if (vld[17 + h * SLOT]) st17_d[h] = st17_q[h - 1];
+    if (stage_valid[17][17]) st17_d[0] = st17_new;
+    for (int h = 1; h < ST17_N; h++) if (stage_valid[17][17 + h * SLOT]) st17_d[h] = st17_q[h - 1];
 
     st18_d = st18_q;
-    if (vld[18]) st18_d[0] = st18_new;
-    for (int h = 1; h < ST18_N; h++) if (vld[18 + h * SLOT]) st18_d[h] = st18_q[h - 1];
+    if (stage_valid[18][18]) st18_d[0] = st18_new;
+    for (int h = 1; h < ST18_N; h++) if (stage_valid[18][18 + h * SLOT]) st18_d[h] = st18_q[h - 1];
 
     st19_d = st19_q;
-    if (vld[19]) st19_d[0] = st19_new;
-    for (int h = 1; h < ST19_N; h++) if (vld[19 + h * SLOT]) st19_d[h] = st19_q[h - 1];
+    if (stage_valid[19][19]) st19_d[0] = st19_new;
+    for (int h = 1; h < ST19_N; h++) if (stage_valid[19][19 + h * SLOT]) st19_d[h] = st19_q[h - 1];
 
     st20_d = st20_q;
-    if (vld[20]) st20_d[0] = st20_new;
-    for (int h = 1; h < ST20_N; h++) if (vld[20 + h * SLOT]) st20_d[h] = st20_q[h - 1];
+    if (stage_valid[20][20]) st20_d[0] = st20_new;
+    for (int h = 1; h < ST20_N; h++) if (stage_valid[20][20 + h * SLOT]) st20_d[h] = st20_q[h - 1];
 
     st21_d = st21_q;
-    if (vld[21]) st21_d[0] = st21_new;
-    for (int h = 1; h < ST21_N; h++) if (vld[21 + h * SLOT]) st21_d[h] = st21_q[h - 1];
+    if (stage_valid[21][21]) st21_d[0] = st21_new;
+    for (int h = 1; h < ST21_N; h++) if (stage_valid[21][21 + h * SLOT]) st21_d[h] = st21_q[h - 1];
 
     st22_d = st22_q;
-    if (vld[22]) st22_d[0] = st22_new;
-    for (int h = 1; h < ST22_N; h++) if (vld[22 + h * SLOT]) st22_d[h] = st22_q[h - 1];
+    if (stage_valid[22][22]) st22_d[0] = st22_new;
+    for (int h = 1; h < ST22_N; h++) if (stage_valid[22][22 + h * SLOT]) st22_d[h] = st22_q[h - 1];
   end
 
   always_ff @(posedge clk) begin
@@ -901,6 +971,41 @@ module mdet_inversion #(
   localparam int C_ENGINES = c_engines();
   localparam int D_ENGINES = d_engines();
   localparam int P_ENGINES = p_engines();
+
+  // valid bits read by each engine
+  function automatic logic [LATENCY:0] c_valid_bits(input int engine);
+    logic [LATENCY:0] bits;
+    bits = '0;
+    for (int i = 0; i < C_OPS; i++) begin
+      if (c_engine(i) == engine) begin
+        bits[c_at(i) - 1] = 1'b1;
+        bits[c_at(i)] = 1'b1;
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [LATENCY:0] d_valid_bits(input int engine);
+    logic [LATENCY:0] bits;
+    bits = '0;
+    for (int i = 0; i < D_OPS; i++) begin
+      if (d_engine(i) == engine) begin
+        bits[d_at(i) - 1] = 1'b1;
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [LATENCY:0] p_valid_bits(input int engine);
+    logic [LATENCY:0] bits;
+    bits = '0;
+    for (int i = 0; i < P_OPS; i++) begin
+      if (p_engine(i) == engine) begin
+        bits[p_at(i) - 1] = 1'b1;
+      end
+    end
+    return bits;
+  endfunction
 
   // RECIPROCAL
   // The pivots enter at offsets 1, 7 and 14 from registers, and their reciprocals are readable
@@ -1278,6 +1383,7 @@ module mdet_inversion #(
 
   for (genvar e = 0; e < C_ENGINES; e++) begin : g_complex
     localparam logic [C_OPS-1:0] SERVED = c_mask(e);
+    logic [LATENCY:0]   valid;
     logic signed [18:0] a_re;
     logic signed [18:0] a_im [2];
     c20_t               b;
@@ -1295,6 +1401,11 @@ module mdet_inversion #(
     logic signed [25:0] w_op [2];
     logic signed [25:0] w [2];
 
+    mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(c_valid_bits(e) >> 1))) u_valid (
+      .clk, .reset, .d(vld[LATENCY-1:0]), .q(valid[LATENCY:1])
+    );
+    assign valid[0] = 1'b0;
+
     // operand selection, one cycle ahead
     always_comb begin
       a_re = '0;
@@ -1303,11 +1414,11 @@ module mdet_inversion #(
       b = '0;
       conj = 1'b0;
       for (int i = 0; i < C_OPS; i++) begin
-        a_re = a_re | (c_a[i].re & {19{SERVED[i] & vld[c_at(i) - 1]}});
-        a_im[0] = a_im[0] | ((c_a[i].im ^ {19{!c_conj(i)}}) & {19{SERVED[i] & vld[c_at(i) - 1]}});
-        a_im[1] = a_im[1] | ((c_a[i].im ^ {19{c_conj(i)}}) & {19{SERVED[i] & vld[c_at(i) - 1]}});
-        b = b | (c_b[i] & {40{SERVED[i] & vld[c_at(i) - 1]}});
-        conj = conj | (SERVED[i] & vld[c_at(i) - 1] & c_conj(i));
+        a_re = a_re | (c_a[i].re & {19{SERVED[i] & valid[c_at(i) - 1]}});
+        a_im[0] = a_im[0] | ((c_a[i].im ^ {19{!c_conj(i)}}) & {19{SERVED[i] & valid[c_at(i) - 1]}});
+        a_im[1] = a_im[1] | ((c_a[i].im ^ {19{c_conj(i)}}) & {19{SERVED[i] & valid[c_at(i) - 1]}});
+        b = b | (c_b[i] & {40{SERVED[i] & valid[c_at(i) - 1]}});
+        conj = conj | (SERVED[i] & valid[c_at(i) - 1] & c_conj(i));
       end
     end
 
@@ -1336,7 +1447,7 @@ module mdet_inversion #(
       minus_op = 1'b0;
       width_op = '0;
       for (int i = 0; i < C_OPS; i++) begin
-        if (SERVED[i] && vld[c_at(i)]) begin
+        if (SERVED[i] && valid[c_at(i)]) begin
           minus_op = minus_op | c_minus(i);
           width_op = width_op | {c_width(i) == 20, c_width(i) == 19, c_width(i) == 18};
         end
@@ -1348,8 +1459,8 @@ module mdet_inversion #(
       w_op[0] = '0;
       w_op[1] = '0;
       for (int i = 0; i < C_OPS; i++) begin
-        w_op[0] = w_op[0] | (c_w[i][0] & {26{SERVED[i] & vld[c_at(i)]}});
-        w_op[1] = w_op[1] | (c_w[i][1] & {26{SERVED[i] & vld[c_at(i)]}});
+        w_op[0] = w_op[0] | (c_w[i][0] & {26{SERVED[i] & valid[c_at(i)]}});
+        w_op[1] = w_op[1] | (c_w[i][1] & {26{SERVED[i] & valid[c_at(i)]}});
       end
     end
 
@@ -1481,6 +1592,13 @@ module mdet_inversion #(
 
   for (genvar e = 0; e < D_ENGINES; e++) begin : g_divider
     localparam logic [D_OPS-1:0] SERVED = d_mask(e);
+    logic [LATENCY:0] valid;
+
+    mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(d_valid_bits(e) >> 1))) u_valid (
+      .clk, .reset, .d(vld[LATENCY-1:0]), .q(valid[LATENCY:1])
+    );
+    assign valid[0] = 1'b0;
+
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [19:0] value;
       logic signed [19:0] value_q;
@@ -1503,10 +1621,10 @@ module mdet_inversion #(
         direct = 1'b0;
         factor = 1'b0;
         for (int i = 0; i < D_OPS; i++) begin
-          value = value | (d_value[i][half] & {20{SERVED[i] & vld[d_at(i) - 1]}});
-          stored = stored | (d_recip[i][half] & {15{SERVED[i] & vld[d_at(i) - 1]}});
-          direct = direct | (D_DIRECT[i] & SERVED[i] & vld[d_at(i) - 1]);
-          factor = factor | (D_FACTOR[i] & SERVED[i] & vld[d_at(i) - 1]);
+          value = value | (d_value[i][half] & {20{SERVED[i] & valid[d_at(i) - 1]}});
+          stored = stored | (d_recip[i][half] & {15{SERVED[i] & valid[d_at(i) - 1]}});
+          direct = direct | (D_DIRECT[i] & SERVED[i] & valid[d_at(i) - 1]);
+          factor = factor | (D_FACTOR[i] & SERVED[i] & valid[d_at(i) - 1]);
         end
       end
 
@@ -1610,6 +1728,13 @@ module mdet_inversion #(
 
   for (genvar e = 0; e < P_ENGINES; e++) begin : g_product
     localparam logic [P_OPS-1:0] SERVED = p_mask(e);
+    logic [LATENCY:0] valid;
+
+    mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(p_valid_bits(e) >> 1))) u_valid (
+      .clk, .reset, .d(vld[LATENCY-1:0]), .q(valid[LATENCY:1])
+    );
+    assign valid[0] = vld[0];
+
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [22:0] a;
       logic signed [15:0] b;
@@ -1620,8 +1745,8 @@ module mdet_inversion #(
         a = '0;
         b = '0;
         for (int i = 0; i < P_OPS; i++) begin
-          a = a | (p_a[i][half] & {23{SERVED[i] & vld[p_at(i) - 1]}});
-          b = b | (p_b[i][half] & {16{SERVED[i] & vld[p_at(i) - 1]}});
+          a = a | (p_a[i][half] & {23{SERVED[i] & valid[p_at(i) - 1]}});
+          b = b | (p_b[i][half] & {16{SERVED[i] & valid[p_at(i) - 1]}});
         end
       end
 
@@ -1836,8 +1961,15 @@ module mdet_inversion #(
     qc[2] = c.qc2;
   end
 
+  logic [LATENCY:0] output_valid;
+
+  mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(1) << (LATENCY - 2))) u_output_valid (
+    .clk, .reset, .d(vld[LATENCY-1:0]), .q(output_valid[LATENCY:1])
+  );
+  assign output_valid[0] = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (vld[LATENCY-1]) begin
+    if (output_valid[LATENCY-1]) begin
       for (int m = 0; m < 3; m++) begin
         filter_f[32 * m +: 16] <= f_new[m].re;
         filter_f[32 * m + 16 +: 16] <= f_new[m].im;
@@ -1878,5 +2010,23 @@ module mdet_inversion #(
 
   assign gram_out = assembly_q[287:0];
   assign mf_out = assembly_q[WORD_W-1:288];
+
+endmodule
+
+// Private copy of selected valid bits for one group of loads.
+(* keep_hierarchy *)
+module mdet_valid_copy #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] MASK = '1
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    q <= reset ? '0 : d & MASK;
+  end
 
 endmodule
