@@ -1020,6 +1020,7 @@ module mdet_inversion #(
   logic [17:0]        pivot2;
   logic [17:0]        pivot;
   recip_t             recip;
+  recip_t             recip_next;
 
   always_ff @(posedge clk) begin
     if (vld[0]) diag0_gram_q <= diag0_gram;
@@ -1033,9 +1034,11 @@ module mdet_inversion #(
 
   mdet_reciprocal u_reciprocal (
     .clk      (clk),
-    .pivot    (pivot),
-    .mantissa (recip.mantissa),
-    .length   (recip.length)
+    .pivot         (pivot),
+    .next_mantissa (recip_next.mantissa),
+    .next_length   (recip_next.length),
+    .mantissa      (recip.mantissa),
+    .length        (recip.length)
   );
 
   // INPUT SELECTION
@@ -1379,6 +1382,30 @@ module mdet_inversion #(
     return 48'(signed'(value[SUM_W-1:0]));
   endfunction
 
+  function automatic logic carry_into(input logic [47:0] a, input logic [47:0] b, input logic carry_in,
+                                      input int position);
+    logic [47:0] mask;
+    logic [47:0] total;
+    mask = (48'd1 << position) - 48'd1;
+    total = prefix_add_in(a & mask, b & mask, carry_in);
+    return total[position];
+  endfunction
+
+  // Bits low and up of the SUM_W-bit sum a + b are all equal, given the carry into bit low. After a
+  // zero bit the carry is a | b, and after a one bit it is a & b, so each later bit is checked
+  // from the rows alone.
+  function automatic logic top_equal(input logic [47:0] a, input logic [47:0] b, input logic carry, input int low);
+    logic zeros;
+    logic ones;
+    zeros = !(a[low] ^ b[low] ^ carry);
+    ones = a[low] ^ b[low] ^ carry;
+    for (int i = low + 1; i < SUM_W; i++) begin
+      zeros = zeros & ((a[i] ^ b[i]) == (a[i - 1] | b[i - 1]));
+      ones = ones & ((a[i] ^ b[i]) != (a[i - 1] & b[i - 1]));
+    end
+    return zeros | ones;
+  endfunction
+
   logic signed [25:0] c_out [C_ENGINES][2];
 
   for (genvar e = 0; e < C_ENGINES; e++) begin : g_complex
@@ -1471,37 +1498,54 @@ module mdet_inversion #(
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic [47:0]        sum_bits;
       logic [47:0]        carry_bits;
-      logic signed [47:0] rounded;
+      logic [47:0]        total_sum;
+      logic [47:0]        total_carry;
       logic signed [47:0] combined;
       logic signed [47:0] limit;
       logic signed [47:0] low;
       logic signed [47:0] high;
+      logic [2:0]         fit_rounded;
+      logic [2:0]         fit_combined;
       logic               fit;
+      logic               fit_result;
+      logic               negative;
       logic signed [25:0] result;
       redundant_t         level;
 
       // The rounded product p is Q >> 14 with Q the registered pair. The result w +- clip(p)
       // is w + (Q >> 14) or, for minus, (w 2^14 + ~Q + 2^14) >> 14, one carry-save level and
-      // one carry chain either way. When p does not fit, w +- limit is taken instead.
+      // one carry chain either way. When p does not fit, w +- limit is taken instead. Both
+      // saturation tests and the sign of Q come from the rows and single carries, so they
+      // settle with the sum instead of after it.
       always_comb begin
         sum_bits = 48'(sum_q[part]);
         carry_bits = 48'(carry_q[part]);
-        rounded = wrap(prefix_add(sum_bits, carry_bits)) >>> 14;
 
         level = compress((48'(w[part]) << 14) | {34'd0, {14{minus}}}, sum_bits ^ {48{minus}},
                          carry_bits ^ {48{minus}});
-        combined = wrap(prefix_add_in(level.sum, level.carry | 48'(minus), minus)) >>> 14;
+        total_sum = level.sum;
+        total_carry = level.carry | 48'(minus);
+        combined = wrap(prefix_add_in(total_sum, total_carry, minus)) >>> 14;
+
+        for (int k = 0; k < 3; k++) begin
+          fit_rounded[k] = top_equal(sum_bits, carry_bits, carry_into(sum_bits, carry_bits, 1'b0, 31 + k), 31 + k);
+          fit_combined[k] = top_equal(total_sum, total_carry, carry_into(total_sum, total_carry, minus, 31 + k), 31 + k);
+        end
+        negative = sum_bits[SUM_W-1] ^ carry_bits[SUM_W-1] ^ carry_into(sum_bits, carry_bits, 1'b0, SUM_W - 1);
 
         limit = width[0] ? 48'sd131071 : (width[1] ? 48'sd262143 : 48'sd524287);
-        fit = width[0] ? fits(rounded, 18) : (width[1] ? fits(rounded, 19) : fits(rounded, 20));
+        fit = |(width & fit_rounded);
+        fit_result = |(width & fit_combined);
 
         low = add3(48'(w[part]), ~limit, 48'(minus));
         high = add3(48'(w[part]), limit, 48'(minus));
 
         if (width != '0 && !fit) begin
-          result = (rounded[47] ^ minus) ? saturate(low, width) : saturate(high, width);
+          result = (negative ^ minus) ? saturate(low, width) : saturate(high, width);
+        end else if (width == '0 || fit_result) begin
+          result = 26'(combined);
         end else begin
-          result = saturate(combined, width);
+          result = 26'(combined[47] ? -limit - 48'sd1 : limit);
         end
       end
 
@@ -1510,9 +1554,8 @@ module mdet_inversion #(
   end
 
   // DIVIDER ENGINE OPERANDS
-  // Values and stored reciprocals are registered a cycle ahead like the complex operands. The
-  // first use of a pivot takes the reciprocal's own output in the multiply cycle instead.
-  localparam logic [D_OPS-1:0] D_DIRECT = (1 << D_L10) | (1 << D_L21) | (1 << D_S2M) | (1 << D_R2A);
+  // Values and reciprocals are registered a cycle ahead like the complex operands. The first use
+  // of a pivot takes the reciprocal's next value, the others a stored one.
 
   logic signed [19:0] d_value [D_OPS][2];
   recip_t             d_recip [D_OPS][2];
@@ -1524,8 +1567,8 @@ module mdet_inversion #(
     f = front_q[hop(2, 0)];
     d_value[D_L10][0] = 20'(f.a10.re);
     d_value[D_L10][1] = 20'(f.a10.im);
-    d_recip[D_L10][0] = '0;
-    d_recip[D_L10][1] = '0;
+    d_recip[D_L10][0] = recip_next;
+    d_recip[D_L10][1] = recip_next;
 
     f = front_q[hop(3, 0)];
     d_value[D_L20][0] = 20'(f.a20.re);
@@ -1545,8 +1588,8 @@ module mdet_inversion #(
 
     d_value[D_L21][0] = 20'(st7_q[hop(8, 7)].a21p.re);
     d_value[D_L21][1] = 20'(st7_q[hop(8, 7)].a21p.im);
-    d_recip[D_L21][0] = '0;
-    d_recip[D_L21][1] = '0;
+    d_recip[D_L21][0] = recip_next;
+    d_recip[D_L21][1] = recip_next;
 
     p = prior_q[hop(9, 0)];
     d_value[D_R1][0] = 20'(p.rho0);
@@ -1566,14 +1609,14 @@ module mdet_inversion #(
 
     d_value[D_S2M][0] = st13_q[hop(15, 13)].w2m.re;
     d_value[D_S2M][1] = st13_q[hop(15, 13)].w2m.im;
-    d_recip[D_S2M][0] = '0;
-    d_recip[D_S2M][1] = '0;
+    d_recip[D_S2M][0] = recip_next;
+    d_recip[D_S2M][1] = recip_next;
 
     p = prior_q[hop(15, 0)];
     d_value[D_R2A][0] = 20'(p.rho0);
     d_value[D_R2A][1] = 20'(p.rho1);
-    d_recip[D_R2A][0] = '0;
-    d_recip[D_R2A][1] = '0;
+    d_recip[D_R2A][0] = recip_next;
+    d_recip[D_R2A][1] = recip_next;
 
     d_value[D_S2E][0] = st14_q[hop(16, 14)].w2e.re;
     d_value[D_S2E][1] = st14_q[hop(16, 14)].w2e.im;
@@ -1602,13 +1645,10 @@ module mdet_inversion #(
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [19:0] value;
       logic signed [19:0] value_q;
-      recip_t             stored;
-      logic               direct;
-      logic               factor;
-      recip_t             stored_q;
-      logic               direct_q;
-      logic               factor_q;
       recip_t             operand;
+      logic               factor;
+      recip_t             operand_q;
+      logic               factor_q;
       logic signed [10:0] mantissa;
       logic [4:0]         shift;
       logic signed [30:0] product_q;
@@ -1617,28 +1657,24 @@ module mdet_inversion #(
 
       always_comb begin
         value = '0;
-        stored = '0;
-        direct = 1'b0;
+        operand = '0;
         factor = 1'b0;
         for (int i = 0; i < D_OPS; i++) begin
           value = value | (d_value[i][half] & {20{SERVED[i] & valid[d_at(i) - 1]}});
-          stored = stored | (d_recip[i][half] & {15{SERVED[i] & valid[d_at(i) - 1]}});
-          direct = direct | (D_DIRECT[i] & SERVED[i] & valid[d_at(i) - 1]);
+          operand = operand | (d_recip[i][half] & {15{SERVED[i] & valid[d_at(i) - 1]}});
           factor = factor | (D_FACTOR[i] & SERVED[i] & valid[d_at(i) - 1]);
         end
       end
 
       always_ff @(posedge clk) begin
         value_q <= value;
-        stored_q <= stored;
-        direct_q <= direct;
+        operand_q <= operand;
         factor_q <= factor;
       end
 
       always_comb begin
-        operand = direct_q ? recip : stored_q;
-        mantissa = {1'b0, operand.mantissa};
-        shift = factor_q ? operand.length - 5'd5 : operand.length - 5'd1;
+        mantissa = {1'b0, operand_q.mantissa};
+        shift = factor_q ? operand_q.length - 5'd5 : operand_q.length - 5'd1;
       end
 
       always_ff @(posedge clk) begin

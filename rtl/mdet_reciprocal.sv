@@ -2,6 +2,8 @@
 module mdet_reciprocal (
   input  logic        clk,
   input  logic [17:0] pivot,
+  output logic [9:0]  next_mantissa,   // loaded into mantissa at the next edge
+  output logic [4:0]  next_length,
   output logic [9:0]  mantissa,
   output logic [4:0]  length
 );
@@ -34,9 +36,12 @@ module mdet_reciprocal (
     justified = pivot_q << (5'd18 - bit_length);
   end
 
+  assign next_mantissa = table_word[justified[16:10]];
+  assign next_length = bit_length;
+
   always_ff @(posedge clk) begin
-    mantissa <= table_word[justified[16:10]];
-    length <= bit_length;
+    mantissa <= next_mantissa;
+    length <= next_length;
   end
 
 endmodule
