@@ -27,9 +27,15 @@ module mdet_inversion #(
 
   // SCHEDULE
   // Offsets count cycles from in_valid. An operation issued at offset t has its
-  // operands registered at the end of t - 1, its engine registers the raw
-  // products at the end of t, and the rounded result is saturated and stored
-  // at the end of t + 1.
+  // operands registered at the end of t - 1, its engine registers the products
+  // at the end of t, and the rounded result is saturated and stored at the end
+  // of t + 1. The complex and product engines register two carry-save rows.
+  // An operand stored at t - 2 or earlier is read from its hold register. One
+  // stored at t - 1 comes straight from the result stage, which the pivot chain
+  // and the back substitution need: l10 into D1T, l20 into A21T, l21 into D2B,
+  // k20 into NK20, x2 into X1M, X0BM, X1E and X0BE, x1 into X0AM and X0AE,
+  // n10, nk20, r02, r12, q1 and q0 into the product engine, and rm1 as the
+  // addend of W1M.
   // Operations whose offsets share a residue modulo SLOT go to different
   // engines, the first to engine 0 and so on. RE passes issue on a grid of
   // SLOT cycles, so two operations on one engine never meet.
@@ -85,7 +91,7 @@ module mdet_inversion #(
   //
   //   engines          LANES 4   LANES 2   LANES 1
   //   divider          3         2         2          two 20 x 11 multipliers each
-  //   complex          5         3         2          four 19 x 20 multipliers each
+  //   complex          5         3         2          two sums of two 19 x 20 products each
   //   product          2         1         1          two 23 x 16 multipliers each
 
   // TYPES
@@ -306,6 +312,9 @@ module mdet_inversion #(
   endfunction
 
   // VALID PIPELINE
+  // The chain loads kept copies, one per engine, hold chain and the output register, so a
+  // valid bit drives one group of loads. Yosys merges equal flops within a module and slang
+  // drops keep on a register, so the copies are a module of their own that is not flattened.
   logic [LATENCY:0] vld;
 
   assign vld[0] = in_valid;
