@@ -299,10 +299,10 @@ The inversion shares its divider, complex and product engines between operations
 modulo the slot. An operation takes three cycles: its operands are registered in the cycle before
 its offset, the engine multiplies at the offset, and the result is rounded, saturated and stored
 in the cycle after. The complex and product engines register their products as two carry-save
-rows, so each result cycle holds one carry chain, and the complex engine takes its saturation
-tests from the rows. An operand is read from its hold register unless its operation follows the
-producer's result cycle directly, as in the pivot chain and the back substitution. Every engine,
-hold chain and the output register take their valid bits from a copy of their own.
+rows, so no result cycle has two carry chains in series, and the complex engine takes its
+saturation tests from the rows. An operand is read from its hold register unless its operation
+follows the producer's result cycle directly, as in the pivot chain and the back substitution.
+Every engine, hold chain and the output register take their valid bits from a copy of their own.
 
 The lanes run in step from one capture of the RE's filter terms, thresholds, Gram matrix and
 matched filter. A lane takes five stages per candidate:

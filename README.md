@@ -34,8 +34,9 @@ in the last column, unless the row says otherwise.
 Open, in order of weight:
 - Timing. After placement repair of the previous netlist core_clk missed by 1.4 ns, 740 ps of
   it in synthesis buffer chains, which the floorplan now removes (`runs/r09`). Placement repair
-  without them is slow and had not finished on this RTL. The inversion is the worst unit: alone
-  it misses by 190 ps, since its multiplies and wide sums still fill one stage each (`runs/r07`).
+  without them is slow and had not finished on this RTL. The inversion alone now meets the clock
+  by 49.7 ps at `L = 2`, short of the 80 ps kept for wires. Its worst path is the divider's
+  result cycle forwarded into a complex operand (`runs/r10`).
 - Area. 142,930 logic cells pass the size check but are nearly three times the estimate of
   50,000. The Gram unit and the inversion carry about 15 multipliers each at one RE pass every
   8 cycles.
