@@ -27,9 +27,15 @@ module mdet_inversion #(
 
   // SCHEDULE
   // Offsets count cycles from in_valid. An operation issued at offset t has its
-  // operands registered at the end of t - 1, its engine registers the raw
-  // products at the end of t, and the rounded result is saturated and stored
-  // at the end of t + 1.
+  // operands registered at the end of t - 1, its engine registers the products
+  // at the end of t, and the rounded result is saturated and stored at the end
+  // of t + 1. The complex and product engines register two carry-save rows.
+  // An operand stored at t - 2 or earlier is read from its hold register. One
+  // stored at t - 1 comes straight from the result stage, which the pivot chain
+  // and the back substitution need: l10 into D1T, l20 into A21T, l21 into D2B,
+  // k20 into NK20, x2 into X1M, X0BM, X1E and X0BE, x1 into X0AM and X0AE,
+  // n10, nk20, r02, r12, q1 and q0 into the product engine, and rm1 as the
+  // addend of W1M.
   // Operations whose offsets share a residue modulo SLOT go to different
   // engines, the first to engine 0 and so on. RE passes issue on a grid of
   // SLOT cycles, so two operations on one engine never meet.
@@ -85,7 +91,7 @@ module mdet_inversion #(
   //
   //   engines          LANES 4   LANES 2   LANES 1
   //   divider          3         2         2          two 20 x 11 multipliers each
-  //   complex          5         3         2          four 19 x 20 multipliers each
+  //   complex          5         3         2          two sums of two 19 x 20 products each
   //   product          2         1         1          two 23 x 16 multipliers each
 
   // TYPES
@@ -137,21 +143,6 @@ module mdet_inversion #(
     return value[47] ? -top - 48'sd1 : top;
   endfunction
 
-  function automatic logic signed [47:0] round_shift(input logic signed [47:0] value, input int shift);
-    return prefix_add(value, 48'sd1 <<< (shift - 1)) >>> shift;
-  endfunction
-
-  // w + rnd(a, shift) and w - rnd(a, shift) as single sums
-  function automatic logic signed [47:0] plus_round(input logic signed [47:0] w, input logic signed [47:0] a,
-                                                    input int shift);
-    return add3(w <<< shift, a, 48'sd1 <<< (shift - 1)) >>> shift;
-  endfunction
-
-  function automatic logic signed [47:0] less_round(input logic signed [47:0] w, input logic signed [47:0] a,
-                                                    input int shift);
-    return add3(w <<< shift, ~a, 48'sd1 <<< (shift - 1)) >>> shift;
-  endfunction
-
   function automatic logic signed [47:0] difference(input logic signed [47:0] a, input logic signed [47:0] b);
     return add3(a, ~b, 48'sd1);
   endfunction
@@ -200,8 +191,8 @@ module mdet_inversion #(
 
   // a b for a b of width bits: one row per bit of b, the sign row inverted with its +1 as a row
   // of its own, reduced three to two per level
-  function automatic logic signed [47:0] times(input logic signed [47:0] a, input logic signed [47:0] b,
-                                               input int width);
+  function automatic redundant_t product_rows(input logic signed [47:0] a, input logic signed [47:0] b,
+                                              input int width);
     logic [47:0] rows [24];
     redundant_t  level;
     int          count;
@@ -235,7 +226,16 @@ module mdet_inversion #(
         count = next;
       end
     end
-    return prefix_add(rows[0], rows[1]);
+    level.sum = rows[0];
+    level.carry = rows[1];
+    return level;
+  endfunction
+
+  function automatic logic signed [47:0] times(input logic signed [47:0] a, input logic signed [47:0] b,
+                                               input int width);
+    redundant_t product;
+    product = product_rows(a, b, width);
+    return prefix_add(product.sum, product.carry);
   endfunction
 
   // saturation to 18, 19 or 20 bits by a one-hot width, none for width 0
@@ -312,6 +312,9 @@ module mdet_inversion #(
   endfunction
 
   // VALID PIPELINE
+  // The chain loads kept copies, one per engine, hold chain and the output register, so a
+  // valid bit drives one group of loads. Yosys merges equal flops within a module and slang
+  // drops keep on a register, so the copies are a module of their own that is not flattened.
   logic [LATENCY:0] vld;
 
   assign vld[0] = in_valid;
@@ -584,102 +587,172 @@ module mdet_inversion #(
   st22_t [ST22_N-1:0]    st22_q;
   st22_t [ST22_N-1:0]    st22_d;
 
+  // HOLD CHAIN VALIDS
+  function automatic int stage_count(input int stage);
+    case (stage)
+      2: return ST2_N;
+      3: return ST3_N;
+      4: return ST4_N;
+      5: return ST5_N;
+      7: return ST7_N;
+      8: return ST8_N;
+      9: return ST9_N;
+      10: return ST10_N;
+      11: return ST11_N;
+      12: return ST12_N;
+      13: return ST13_N;
+      14: return ST14_N;
+      15: return ST15_N;
+      16: return ST16_N;
+      17: return ST17_N;
+      18: return ST18_N;
+      19: return ST19_N;
+      20: return ST20_N;
+      21: return ST21_N;
+      22: return ST22_N;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [LATENCY:0] chain_bits(input int written, input int count);
+    logic [LATENCY:0] bits;
+    bits = '0;
+    for (int h = 0; h < count; h++) begin
+      bits[written + h * SLOT] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  logic [LATENCY:0] front_valid;
+  logic [LATENCY:0] column_valid;
+  logic [LATENCY:0] prior_valid;
+  logic [LATENCY:0] pass_valid;
+  logic [LATENCY:0] stage_valid [2:22];
+
+  mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(0, FRONT_N) >> 1))) u_front_valid (
+    .clk, .reset, .d(vld[LATENCY-1:0]), .q(front_valid[LATENCY:1])
+  );
+  mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(0, COLUMN_N) >> 1))) u_column_valid (
+    .clk, .reset, .d(vld[LATENCY-1:0]), .q(column_valid[LATENCY:1])
+  );
+  mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(0, PRIOR_N) >> 1))) u_prior_valid (
+    .clk, .reset, .d(vld[LATENCY-1:0]), .q(prior_valid[LATENCY:1])
+  );
+  mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(0, PASS_N) >> 1))) u_pass_valid (
+    .clk, .reset, .d(vld[LATENCY-1:0]), .q(pass_valid[LATENCY:1])
+  );
+  assign front_valid[0] = vld[0];
+  assign column_valid[0] = vld[0];
+  assign prior_valid[0] = vld[0];
+  assign pass_valid[0] = vld[0];
+
+  for (genvar n = 2; n < 23; n++) begin : g_stage_valid
+    if (stage_count(n) > 0) begin : g_copy
+      mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(n, stage_count(n)) >> 1))) u_valid (
+        .clk, .reset, .d(vld[LATENCY-1:0]), .q(stage_valid[n][LATENCY:1])
+      );
+      assign stage_valid[n][0] = 1'b0;
+    end else begin : g_none
+      assign stage_valid[n] = '0;
+    end
+  end
+
   always_comb begin
     front_d = front_q;
     if (vld[0]) front_d[0] = front_new;
-    for (int h = 1; h < FRONT_N; h++) if (vld[h * SLOT]) front_d[h] = front_q[h - 1];
+    for (int h = 1; h < FRONT_N; h++) if (front_valid[h * SLOT]) front_d[h] = front_q[h - 1];
 
     column_d = column_q;
     if (vld[0]) column_d[0] = column_new;
-    for (int h = 1; h < COLUMN_N; h++) if (vld[h * SLOT]) column_d[h] = column_q[h - 1];
+    for (int h = 1; h < COLUMN_N; h++) if (column_valid[h * SLOT]) column_d[h] = column_q[h - 1];
 
     prior_d = prior_q;
     if (vld[0]) prior_d[0] = prior_new;
-    for (int h = 1; h < PRIOR_N; h++) if (vld[h * SLOT]) prior_d[h] = prior_q[h - 1];
+    for (int h = 1; h < PRIOR_N; h++) if (prior_valid[h * SLOT]) prior_d[h] = prior_q[h - 1];
 
     pass_d = pass_q;
     if (vld[0]) pass_d[0] = pass_new;
-    for (int h = 1; h < PASS_N; h++) if (vld[h * SLOT]) pass_d[h] = pass_q[h - 1];
+    for (int h = 1; h < PASS_N; h++) if (pass_valid[h * SLOT]) pass_d[h] = pass_q[h - 1];
 
     st2_d = st2_q;
-    if (vld[2]) st2_d[0] = st2_new;
-    for (int h = 1; h < ST2_N; h++) if (vld[2 + h * SLOT]) st2_d[h] = st2_q[h - 1];
+    if (stage_valid[2][2]) st2_d[0] = st2_new;
+    for (int h = 1; h < ST2_N; h++) if (stage_valid[2][2 + h * SLOT]) st2_d[h] = st2_q[h - 1];
 
     st3_d = st3_q;
-    if (vld[3]) st3_d[0] = st3_new;
-    for (int h = 1; h < ST3_N; h++) if (vld[3 + h * SLOT]) st3_d[h] = st3_q[h - 1];
+    if (stage_valid[3][3]) st3_d[0] = st3_new;
+    for (int h = 1; h < ST3_N; h++) if (stage_valid[3][3 + h * SLOT]) st3_d[h] = st3_q[h - 1];
 
     st4_d = st4_q;
-    if (vld[4]) st4_d[0] = st4_new;
-    for (int h = 1; h < ST4_N; h++) if (vld[4 + h * SLOT]) st4_d[h] = st4_q[h - 1];
+    if (stage_valid[4][4]) st4_d[0] = st4_new;
+    for (int h = 1; h < ST4_N; h++) if (stage_valid[4][4 + h * SLOT]) st4_d[h] = st4_q[h - 1];
 
     st5_d = st5_q;
-    if (vld[5]) st5_d[0] = st5_new;
-    for (int h = 1; h < ST5_N; h++) if (vld[5 + h * SLOT]) st5_d[h] = st5_q[h - 1];
+    if (stage_valid[5][5]) st5_d[0] = st5_new;
+    for (int h = 1; h < ST5_N; h++) if (stage_valid[5][5 + h * SLOT]) st5_d[h] = st5_q[h - 1];
 
     st7_d = st7_q;
-    if (vld[7]) st7_d[0] = st7_new;
-    for (int h = 1; h < ST7_N; h++) if (vld[7 + h * SLOT]) st7_d[h] = st7_q[h - 1];
+    if (stage_valid[7][7]) st7_d[0] = st7_new;
+    for (int h = 1; h < ST7_N; h++) if (stage_valid[7][7 + h * SLOT]) st7_d[h] = st7_q[h - 1];
 
     st8_d = st8_q;
-    if (vld[8]) st8_d[0] = st8_new;
-    for (int h = 1; h < ST8_N; h++) if (vld[8 + h * SLOT]) st8_d[h] = st8_q[h - 1];
+    if (stage_valid[8][8]) st8_d[0] = st8_new;
+    for (int h = 1; h < ST8_N; h++) if (stage_valid[8][8 + h * SLOT]) st8_d[h] = st8_q[h - 1];
 
     st9_d = st9_q;
-    if (vld[9]) st9_d[0] = st9_new;
-    for (int h = 1; h < ST9_N; h++) if (vld[9 + h * SLOT]) st9_d[h] = st9_q[h - 1];
+    if (stage_valid[9][9]) st9_d[0] = st9_new;
+    for (int h = 1; h < ST9_N; h++) if (stage_valid[9][9 + h * SLOT]) st9_d[h] = st9_q[h - 1];
 
     st10_d = st10_q;
-    if (vld[10]) st10_d[0] = st10_new;
-    for (int h = 1; h < ST10_N; h++) if (vld[10 + h * SLOT]) st10_d[h] = st10_q[h - 1];
+    if (stage_valid[10][10]) st10_d[0] = st10_new;
+    for (int h = 1; h < ST10_N; h++) if (stage_valid[10][10 + h * SLOT]) st10_d[h] = st10_q[h - 1];
 
     st11_d = st11_q;
-    if (vld[11]) st11_d[0] = st11_new;
-    for (int h = 1; h < ST11_N; h++) if (vld[11 + h * SLOT]) st11_d[h] = st11_q[h - 1];
+    if (stage_valid[11][11]) st11_d[0] = st11_new;
+    for (int h = 1; h < ST11_N; h++) if (stage_valid[11][11 + h * SLOT]) st11_d[h] = st11_q[h - 1];
 
     st12_d = st12_q;
-    if (vld[12]) st12_d[0] = st12_new;
-    for (int h = 1; h < ST12_N; h++) if (vld[12 + h * SLOT]) st12_d[h] = st12_q[h - 1];
+    if (stage_valid[12][12]) st12_d[0] = st12_new;
+    for (int h = 1; h < ST12_N; h++) if (stage_valid[12][12 + h * SLOT]) st12_d[h] = st12_q[h - 1];
 
     st13_d = st13_q;
-    if (vld[13]) st13_d[0] = st13_new;
-    for (int h = 1; h < ST13_N; h++) if (vld[13 + h * SLOT]) st13_d[h] = st13_q[h - 1];
+    if (stage_valid[13][13]) st13_d[0] = st13_new;
+    for (int h = 1; h < ST13_N; h++) if (stage_valid[13][13 + h * SLOT]) st13_d[h] = st13_q[h - 1];
 
     st14_d = st14_q;
-    if (vld[14]) st14_d[0] = st14_new;
-    for (int h = 1; h < ST14_N; h++) if (vld[14 + h * SLOT]) st14_d[h] = st14_q[h - 1];
+    if (stage_valid[14][14]) st14_d[0] = st14_new;
+    for (int h = 1; h < ST14_N; h++) if (stage_valid[14][14 + h * SLOT]) st14_d[h] = st14_q[h - 1];
 
     st15_d = st15_q;
-    if (vld[15]) st15_d[0] = st15_new;
-    for (int h = 1; h < ST15_N; h++) if (vld[15 + h * SLOT]) st15_d[h] = st15_q[h - 1];
+    if (stage_valid[15][15]) st15_d[0] = st15_new;
+    for (int h = 1; h < ST15_N; h++) if (stage_valid[15][15 + h * SLOT]) st15_d[h] = st15_q[h - 1];
 
     st16_d = st16_q;
-    if (vld[16]) st16_d[0] = st16_new;
-    for (int h = 1; h < ST16_N; h++) if (vld[16 + h * SLOT]) st16_d[h] = st16_q[h - 1];
+    if (stage_valid[16][16]) st16_d[0] = st16_new;
+    for (int h = 1; h < ST16_N; h++) if (stage_valid[16][16 + h * SLOT]) st16_d[h] = st16_q[h - 1];
 
     st17_d = st17_q;
-    if (vld[17]) st17_d[0] = st17_new;
-    for (int h = 1; h < ST17_N; h++) if (vld[17 + h * SLOT]) st17_d[h] = st17_q[h - 1];
+    if (stage_valid[17][17]) st17_d[0] = st17_new;
+    for (int h = 1; h < ST17_N; h++) if (stage_valid[17][17 + h * SLOT]) st17_d[h] = st17_q[h - 1];
 
     st18_d = st18_q;
-    if (vld[18]) st18_d[0] = st18_new;
-    for (int h = 1; h < ST18_N; h++) if (vld[18 + h * SLOT]) st18_d[h] = st18_q[h - 1];
+    if (stage_valid[18][18]) st18_d[0] = st18_new;
+    for (int h = 1; h < ST18_N; h++) if (stage_valid[18][18 + h * SLOT]) st18_d[h] = st18_q[h - 1];
 
     st19_d = st19_q;
-    if (vld[19]) st19_d[0] = st19_new;
-    for (int h = 1; h < ST19_N; h++) if (vld[19 + h * SLOT]) st19_d[h] = st19_q[h - 1];
+    if (stage_valid[19][19]) st19_d[0] = st19_new;
+    for (int h = 1; h < ST19_N; h++) if (stage_valid[19][19 + h * SLOT]) st19_d[h] = st19_q[h - 1];
 
     st20_d = st20_q;
-    if (vld[20]) st20_d[0] = st20_new;
-    for (int h = 1; h < ST20_N; h++) if (vld[20 + h * SLOT]) st20_d[h] = st20_q[h - 1];
+    if (stage_valid[20][20]) st20_d[0] = st20_new;
+    for (int h = 1; h < ST20_N; h++) if (stage_valid[20][20 + h * SLOT]) st20_d[h] = st20_q[h - 1];
 
     st21_d = st21_q;
-    if (vld[21]) st21_d[0] = st21_new;
-    for (int h = 1; h < ST21_N; h++) if (vld[21 + h * SLOT]) st21_d[h] = st21_q[h - 1];
+    if (stage_valid[21][21]) st21_d[0] = st21_new;
+    for (int h = 1; h < ST21_N; h++) if (stage_valid[21][21 + h * SLOT]) st21_d[h] = st21_q[h - 1];
 
     st22_d = st22_q;
-    if (vld[22]) st22_d[0] = st22_new;
-    for (int h = 1; h < ST22_N; h++) if (vld[22 + h * SLOT]) st22_d[h] = st22_q[h - 1];
+    if (stage_valid[22][22]) st22_d[0] = st22_new;
+    for (int h = 1; h < ST22_N; h++) if (stage_valid[22][22 + h * SLOT]) st22_d[h] = st22_q[h - 1];
   end
 
   always_ff @(posedge clk) begin
@@ -908,6 +981,41 @@ module mdet_inversion #(
   localparam int D_ENGINES = d_engines();
   localparam int P_ENGINES = p_engines();
 
+  // valid bits read by each engine
+  function automatic logic [LATENCY:0] c_valid_bits(input int engine);
+    logic [LATENCY:0] bits;
+    bits = '0;
+    for (int i = 0; i < C_OPS; i++) begin
+      if (c_engine(i) == engine) begin
+        bits[c_at(i) - 1] = 1'b1;
+        bits[c_at(i)] = 1'b1;
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [LATENCY:0] d_valid_bits(input int engine);
+    logic [LATENCY:0] bits;
+    bits = '0;
+    for (int i = 0; i < D_OPS; i++) begin
+      if (d_engine(i) == engine) begin
+        bits[d_at(i) - 1] = 1'b1;
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [LATENCY:0] p_valid_bits(input int engine);
+    logic [LATENCY:0] bits;
+    bits = '0;
+    for (int i = 0; i < P_OPS; i++) begin
+      if (p_engine(i) == engine) begin
+        bits[p_at(i) - 1] = 1'b1;
+      end
+    end
+    return bits;
+  endfunction
+
   // RECIPROCAL
   // The pivots enter at offsets 1, 7 and 14 from registers, and their reciprocals are readable
   // at 3, 9 and 16. The first pivot's diagonal is registered from the ports before its add.
@@ -921,6 +1029,7 @@ module mdet_inversion #(
   logic [17:0]        pivot2;
   logic [17:0]        pivot;
   recip_t             recip;
+  recip_t             recip_next;
 
   always_ff @(posedge clk) begin
     if (vld[0]) diag0_gram_q <= diag0_gram;
@@ -934,9 +1043,11 @@ module mdet_inversion #(
 
   mdet_reciprocal u_reciprocal (
     .clk      (clk),
-    .pivot    (pivot),
-    .mantissa (recip.mantissa),
-    .length   (recip.length)
+    .pivot         (pivot),
+    .next_mantissa (recip_next.mantissa),
+    .next_length   (recip_next.length),
+    .mantissa      (recip.mantissa),
+    .length        (recip.length)
   );
 
   // INPUT SELECTION
@@ -1064,68 +1175,68 @@ module mdet_inversion #(
   always_comb begin
     front_t f;
 
-    f = front_d[hop(5, 0)];
-    c_a[C_D1T] = to_a(st4_d[hop(5, 4)].l10);
+    f = front_q[hop(4, 0)];
+    c_a[C_D1T] = to_a(st4_new.l10);
     c_b[C_D1T] = widen_b(f.a10);
 
-    f = front_d[hop(6, 0)];
+    f = front_q[hop(5, 0)];
     c_a[C_A21T] = f.a10;
-    c_b[C_A21T] = to_b(st5_d[hop(6, 5)].l20);
+    c_b[C_A21T] = to_b(st5_new.l20);
 
-    f = front_d[hop(7, 0)];
-    c_a[C_D2A] = to_a(st5_d[hop(7, 5)].l20);
+    f = front_q[hop(6, 0)];
+    c_a[C_D2A] = to_a(st5_q[hop(6, 5)].l20);
     c_b[C_D2A] = widen_b(f.a20);
 
-    c_a[C_W1M] = to_a(st4_d[hop(8, 4)].l10);
-    c_b[C_W1M] = st2_d[hop(8, 2)].w0m;
+    c_a[C_W1M] = to_a(st4_q[hop(7, 4)].l10);
+    c_b[C_W1M] = st2_q[hop(7, 2)].w0m;
 
-    c_a[C_W1E] = to_a(st4_d[hop(9, 4)].l10);
-    c_b[C_W1E] = widen_b(column_d[hop(9, 0)].e0);
+    c_a[C_W1E] = to_a(st4_q[hop(8, 4)].l10);
+    c_b[C_W1E] = widen_b(column_q[hop(8, 0)].e0);
 
-    c_a[C_W2AM] = to_a(st5_d[hop(8, 5)].l20);
-    c_b[C_W2AM] = st2_d[hop(8, 2)].w0m;
+    c_a[C_W2AM] = to_a(st5_q[hop(7, 5)].l20);
+    c_b[C_W2AM] = st2_q[hop(7, 2)].w0m;
 
-    c_a[C_W2AE] = to_a(st5_d[hop(9, 5)].l20);
-    c_b[C_W2AE] = widen_b(column_d[hop(9, 0)].e0);
+    c_a[C_W2AE] = to_a(st5_q[hop(8, 5)].l20);
+    c_b[C_W2AE] = widen_b(column_q[hop(8, 0)].e0);
 
-    c_a[C_D2B] = to_a(st10_d[hop(11, 10)].l21);
-    c_b[C_D2B] = widen_b(st7_d[hop(11, 7)].a21p);
+    c_a[C_D2B] = to_a(st10_new.l21);
+    c_b[C_D2B] = widen_b(st7_q[hop(10, 7)].a21p);
 
-    c_a[C_W2BM] = to_a(st10_d[hop(12, 10)].l21);
-    c_b[C_W2BM] = st9_d[hop(12, 9)].w1m;
+    c_a[C_W2BM] = to_a(st10_q[hop(11, 10)].l21);
+    c_b[C_W2BM] = st9_q[hop(11, 9)].w1m;
 
-    c_a[C_W2BE] = to_a(st10_d[hop(13, 10)].l21);
-    c_b[C_W2BE] = st10_d[hop(13, 10)].w1e;
+    c_a[C_W2BE] = to_a(st10_q[hop(12, 10)].l21);
+    c_b[C_W2BE] = st10_q[hop(12, 10)].w1e;
 
-    c_a[C_K20T] = to_a(st4_d[hop(14, 4)].l10);
-    c_b[C_K20T] = to_b(st10_d[hop(14, 10)].l21);
+    c_a[C_K20T] = to_a(st4_q[hop(13, 4)].l10);
+    c_b[C_K20T] = to_b(st10_q[hop(13, 10)].l21);
 
-    c_a[C_N10] = to_a(st4_d[hop(14, 4)].l10);
-    c_b[C_N10] = to_b(st4_d[hop(14, 4)].l10);
+    c_a[C_N10] = to_a(st4_q[hop(13, 4)].l10);
+    c_b[C_N10] = to_b(st4_q[hop(13, 4)].l10);
 
-    c_a[C_N21] = to_a(st10_d[hop(15, 10)].l21);
-    c_b[C_N21] = to_b(st10_d[hop(15, 10)].l21);
+    c_a[C_N21] = to_a(st10_q[hop(14, 10)].l21);
+    c_b[C_N21] = to_b(st10_q[hop(14, 10)].l21);
 
-    c_a[C_NK20] = to_a(st15_d[hop(16, 15)].k20);
-    c_b[C_NK20] = to_b(st15_d[hop(16, 15)].k20);
+    c_a[C_NK20] = to_a(st15_new.k20);
+    c_b[C_NK20] = to_b(st15_new.k20);
 
-    c_a[C_X1M] = to_a(st10_d[hop(18, 10)].l21);
-    c_b[C_X1M] = to_b(st17_d[hop(18, 17)].x2m);
+    c_a[C_X1M] = to_a(st10_q[hop(17, 10)].l21);
+    c_b[C_X1M] = to_b(st17_new.x2m);
 
-    c_a[C_X0BM] = to_a(st5_d[hop(18, 5)].l20);
-    c_b[C_X0BM] = to_b(st17_d[hop(18, 17)].x2m);
+    c_a[C_X0BM] = to_a(st5_q[hop(17, 5)].l20);
+    c_b[C_X0BM] = to_b(st17_new.x2m);
 
-    c_a[C_X1E] = to_a(st10_d[hop(19, 10)].l21);
-    c_b[C_X1E] = to_b(st18_d[hop(19, 18)].x2e);
+    c_a[C_X1E] = to_a(st10_q[hop(18, 10)].l21);
+    c_b[C_X1E] = to_b(st18_new.x2e);
 
-    c_a[C_X0AM] = to_a(st4_d[hop(20, 4)].l10);
-    c_b[C_X0AM] = to_b(st19_d[hop(20, 19)].x1m);
+    c_a[C_X0AM] = to_a(st4_q[hop(19, 4)].l10);
+    c_b[C_X0AM] = to_b(st19_new.x1m);
 
-    c_a[C_X0BE] = to_a(st5_d[hop(19, 5)].l20);
-    c_b[C_X0BE] = to_b(st18_d[hop(19, 18)].x2e);
+    c_a[C_X0BE] = to_a(st5_q[hop(18, 5)].l20);
+    c_b[C_X0BE] = to_b(st18_new.x2e);
 
-    c_a[C_X0AE] = to_a(st4_d[hop(21, 4)].l10);
-    c_b[C_X0AE] = to_b(st20_d[hop(21, 20)].x1e);
+    c_a[C_X0AE] = to_a(st4_q[hop(20, 4)].l10);
+    c_b[C_X0AE] = to_b(st20_new.x1e);
   end
 
   // COMPLEX RESULT CONTROL
@@ -1163,38 +1274,38 @@ module mdet_inversion #(
   always_comb begin
     front_t f;
 
-    f = front_d[hop(6, 0)];
+    f = front_q[hop(5, 0)];
     c_w[C_D1T][0] = 26'(f.diag1);
     c_w[C_D1T][1] = '0;
 
-    f = front_d[hop(7, 0)];
+    f = front_q[hop(6, 0)];
     c_w[C_A21T][0] = 26'(f.a21.re);
     c_w[C_A21T][1] = 26'(f.a21.im);
 
-    f = front_d[hop(8, 0)];
+    f = front_q[hop(7, 0)];
     c_w[C_D2A][0] = 26'(f.diag2);
     c_w[C_D2A][1] = '0;
 
-    c_w[C_W1M][0] = 26'(st8_d[hop(9, 8)].rm1.re);
-    c_w[C_W1M][1] = 26'(st8_d[hop(9, 8)].rm1.im);
-    c_w[C_W2AM][0] = 26'(st4_d[hop(9, 4)].rm2.re);
-    c_w[C_W2AM][1] = 26'(st4_d[hop(9, 4)].rm2.im);
+    c_w[C_W1M][0] = 26'(st8_new.rm1.re);
+    c_w[C_W1M][1] = 26'(st8_new.rm1.im);
+    c_w[C_W2AM][0] = 26'(st4_q[hop(8, 4)].rm2.re);
+    c_w[C_W2AM][1] = 26'(st4_q[hop(8, 4)].rm2.im);
 
-    c_w[C_W1E][0] = 26'(column_d[hop(10, 0)].e1.re);
-    c_w[C_W1E][1] = 26'(column_d[hop(10, 0)].e1.im);
-    c_w[C_W2AE][0] = 26'(column_d[hop(10, 0)].e2.re);
-    c_w[C_W2AE][1] = 26'(column_d[hop(10, 0)].e2.im);
+    c_w[C_W1E][0] = 26'(column_q[hop(9, 0)].e1.re);
+    c_w[C_W1E][1] = 26'(column_q[hop(9, 0)].e1.im);
+    c_w[C_W2AE][0] = 26'(column_q[hop(9, 0)].e2.re);
+    c_w[C_W2AE][1] = 26'(column_q[hop(9, 0)].e2.im);
 
-    c_w[C_D2B][0] = 26'(st8_d[hop(12, 8)].e2);
+    c_w[C_D2B][0] = 26'(st8_q[hop(11, 8)].e2);
     c_w[C_D2B][1] = '0;
 
-    c_w[C_W2BM][0] = 26'(st9_d[hop(13, 9)].t2m.re);
-    c_w[C_W2BM][1] = 26'(st9_d[hop(13, 9)].t2m.im);
-    c_w[C_W2BE][0] = 26'(st10_d[hop(14, 10)].t2e.re);
-    c_w[C_W2BE][1] = 26'(st10_d[hop(14, 10)].t2e.im);
+    c_w[C_W2BM][0] = 26'(st9_q[hop(12, 9)].t2m.re);
+    c_w[C_W2BM][1] = 26'(st9_q[hop(12, 9)].t2m.im);
+    c_w[C_W2BE][0] = 26'(st10_q[hop(13, 10)].t2e.re);
+    c_w[C_W2BE][1] = 26'(st10_q[hop(13, 10)].t2e.im);
 
-    c_w[C_K20T][0] = -26'(st5_d[hop(15, 5)].l20.re);
-    c_w[C_K20T][1] = -26'(st5_d[hop(15, 5)].l20.im);
+    c_w[C_K20T][0] = -26'(st5_q[hop(14, 5)].l20.re);
+    c_w[C_K20T][1] = -26'(st5_q[hop(14, 5)].l20.im);
 
     for (int part = 0; part < 2; part++) begin
       c_w[C_N10][part] = '0;
@@ -1204,36 +1315,121 @@ module mdet_inversion #(
       c_w[C_X0BE][part] = '0;
     end
 
-    c_w[C_X1M][0] = 26'(st16_d[hop(19, 16)].s1m.re);
-    c_w[C_X1M][1] = 26'(st16_d[hop(19, 16)].s1m.im);
-    c_w[C_X1E][0] = 26'(st14_d[hop(20, 14)].s1e.re);
-    c_w[C_X1E][1] = 26'(st14_d[hop(20, 14)].s1e.im);
-    c_w[C_X0AM][0] = 26'(st8_d[hop(21, 8)].s0m.re);
-    c_w[C_X0AM][1] = 26'(st8_d[hop(21, 8)].s0m.im);
-    c_w[C_X0AE][0] = 26'(st7_d[hop(22, 7)].s0e.re);
-    c_w[C_X0AE][1] = 26'(st7_d[hop(22, 7)].s0e.im);
+    c_w[C_X1M][0] = 26'(st16_q[hop(18, 16)].s1m.re);
+    c_w[C_X1M][1] = 26'(st16_q[hop(18, 16)].s1m.im);
+    c_w[C_X1E][0] = 26'(st14_q[hop(19, 14)].s1e.re);
+    c_w[C_X1E][1] = 26'(st14_q[hop(19, 14)].s1e.im);
+    c_w[C_X0AM][0] = 26'(st8_q[hop(20, 8)].s0m.re);
+    c_w[C_X0AM][1] = 26'(st8_q[hop(20, 8)].s0m.im);
+    c_w[C_X0AE][0] = 26'(st7_q[hop(21, 7)].s0e.re);
+    c_w[C_X0AE][1] = 26'(st7_q[hop(21, 7)].s0e.im);
   end
 
   // COMPLEX ENGINES
-  // Four products per operation, rr = a.re b.re, ii = a.im b.im, ri = a.re b.im
-  // and ir = a.im b.re, so re = rr - ii and im = ri + ir, or re = rr + ii and
-  // im = ri - ir for conj(a) b. The fourth multiplier replaces the pre-adds of
-  // the three-product form, which would sit ahead of the multiply in its stage.
+  // Each part is a sum of two products, re = a.re b.re -+ a.im b.im and im = a.re b.im +- a.im b.re
+  // with the signs swapped for conj(a) b. The multiply cycle reduces both products of a part and the
+  // rounding constant in one carry-save tree and registers the two rows. A subtracted product
+  // takes ~a.im as its multiplicand plus one row of b, since -x b = ~x b + b, and the operand
+  // stage stores a.im already inverted for each part.
+  localparam int SUM_W = 42;   // |a b + a b| < 2^39, plus the addend shifted by 14
+
+  function automatic redundant_t product_pair(input logic signed [47:0] a1, input logic signed [47:0] b1,
+                                              input logic signed [47:0] a2, input logic signed [47:0] b2,
+                                              input logic [47:0] extra);
+    logic [47:0] rows [42];
+    redundant_t  level;
+    int          count;
+    int          next;
+    for (int i = 0; i < 19; i++) begin
+      rows[i] = (a1 <<< i) & {48{b1[i]}};
+      rows[20 + i] = (a2 <<< i) & {48{b2[i]}};
+    end
+    rows[19] = ~(a1 <<< 19) & {48{b1[19]}};
+    rows[39] = ~(a2 <<< 19) & {48{b2[19]}};
+    rows[40] = extra;
+    rows[41] = {34'd0, 1'b1, 11'd0, b1[19] & b2[19], b1[19] ^ b2[19]};
+    count = 42;
+    for (int round = 0; round < 9; round++) begin
+      if (count > 2) begin
+        next = 0;
+        for (int j = 0; j < 42; j += 3) begin
+          if (j + 2 < count) begin
+            level = compress(rows[j], rows[j + 1], rows[j + 2]);
+            rows[next] = level.sum;
+            rows[next + 1] = level.carry;
+            next += 2;
+          end
+        end
+        for (int j = 0; j < 42; j++) begin
+          if (j >= count - count % 3 && j < count) begin
+            rows[next] = rows[j];
+            next++;
+          end
+        end
+        count = next;
+      end
+    end
+    level.sum = rows[0];
+    level.carry = rows[1];
+    return level;
+  endfunction
+
+  function automatic logic signed [47:0] prefix_add_in(input logic [47:0] a, input logic [47:0] b, input logic carry_in);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 48; span = span * 2) begin
+      generate_bits = generate_bits | (propagate_bits & (generate_bits << span));
+      propagate_bits = propagate_bits & (propagate_bits << span);
+    end
+    return (a ^ b) ^ {generate_bits[46:0], carry_in};
+  endfunction
+
+  function automatic logic signed [47:0] wrap(input logic [47:0] value);
+    return 48'(signed'(value[SUM_W-1:0]));
+  endfunction
+
+  function automatic logic carry_into(input logic [47:0] a, input logic [47:0] b, input logic carry_in,
+                                      input int position);
+    logic [47:0] mask;
+    logic [47:0] total;
+    mask = (48'd1 << position) - 48'd1;
+    total = prefix_add_in(a & mask, b & mask, carry_in);
+    return total[position];
+  endfunction
+
+  // Bits low and up of the SUM_W-bit sum a + b are all equal, given the carry into bit low. After a
+  // zero bit the carry is a | b, and after a one bit it is a & b, so each later bit is checked
+  // from the rows alone.
+  function automatic logic top_equal(input logic [47:0] a, input logic [47:0] b, input logic carry, input int low);
+    logic zeros;
+    logic ones;
+    zeros = !(a[low] ^ b[low] ^ carry);
+    ones = a[low] ^ b[low] ^ carry;
+    for (int i = low + 1; i < SUM_W; i++) begin
+      zeros = zeros & ((a[i] ^ b[i]) == (a[i - 1] | b[i - 1]));
+      ones = ones & ((a[i] ^ b[i]) != (a[i - 1] & b[i - 1]));
+    end
+    return zeros | ones;
+  endfunction
+
   logic signed [25:0] c_out [C_ENGINES][2];
 
   for (genvar e = 0; e < C_ENGINES; e++) begin : g_complex
     localparam logic [C_OPS-1:0] SERVED = c_mask(e);
-    c19_t               a;
+    logic [LATENCY:0]   valid;
+    logic signed [18:0] a_re;
+    logic signed [18:0] a_im [2];
     c20_t               b;
     logic               conj;
-    c19_t               a_q;
+    logic signed [18:0] a_re_q;
+    logic signed [18:0] a_im_q [2];
     c20_t               b_q;
     logic               conj_op;
-    logic signed [38:0] rr;
-    logic signed [38:0] ii;
-    logic signed [38:0] ri;
-    logic signed [38:0] ir;
-    logic               conj_q;
+    logic [SUM_W-1:0]   sum_q [2];
+    logic [SUM_W-1:0]   carry_q [2];
     logic               minus_op;
     logic [2:0]         width_op;
     logic               minus;
@@ -1241,30 +1437,44 @@ module mdet_inversion #(
     logic signed [25:0] w_op [2];
     logic signed [25:0] w [2];
 
+    mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(c_valid_bits(e) >> 1))) u_valid (
+      .clk, .reset, .d(vld[LATENCY-1:0]), .q(valid[LATENCY:1])
+    );
+    assign valid[0] = 1'b0;
+
     // operand selection, one cycle ahead
     always_comb begin
-      a = '0;
+      a_re = '0;
+      a_im[0] = '0;
+      a_im[1] = '0;
       b = '0;
       conj = 1'b0;
       for (int i = 0; i < C_OPS; i++) begin
-        a = a | (c_a[i] & {38{SERVED[i] & vld[c_at(i) - 1]}});
-        b = b | (c_b[i] & {40{SERVED[i] & vld[c_at(i) - 1]}});
-        conj = conj | (SERVED[i] & vld[c_at(i) - 1] & c_conj(i));
+        a_re = a_re | (c_a[i].re & {19{SERVED[i] & valid[c_at(i) - 1]}});
+        a_im[0] = a_im[0] | ((c_a[i].im ^ {19{!c_conj(i)}}) & {19{SERVED[i] & valid[c_at(i) - 1]}});
+        a_im[1] = a_im[1] | ((c_a[i].im ^ {19{c_conj(i)}}) & {19{SERVED[i] & valid[c_at(i) - 1]}});
+        b = b | (c_b[i] & {40{SERVED[i] & valid[c_at(i) - 1]}});
+        conj = conj | (SERVED[i] & valid[c_at(i) - 1] & c_conj(i));
       end
     end
 
     always_ff @(posedge clk) begin
-      a_q <= a;
+      a_re_q <= a_re;
+      a_im_q <= a_im;
       b_q <= b;
       conj_op <= conj;
     end
 
+    // products and rounding constant in carry-save form
     always_ff @(posedge clk) begin
-      rr <= 39'(times(48'(a_q.re), 48'(b_q.re), 20));
-      ii <= 39'(times(48'(a_q.im), 48'(b_q.im), 20));
-      ri <= 39'(times(48'(a_q.re), 48'(b_q.im), 20));
-      ir <= 39'(times(48'(a_q.im), 48'(b_q.re), 20));
-      conj_q <= conj_op;
+      redundant_t re;
+      redundant_t im;
+      re = product_pair(48'(a_re_q), 48'(b_q.re), 48'(a_im_q[0]), 48'(b_q.im), 48'(b_q.im) & {48{!conj_op}});
+      im = product_pair(48'(a_re_q), 48'(b_q.im), 48'(a_im_q[1]), 48'(b_q.re), 48'(b_q.re) & {48{conj_op}});
+      sum_q[0] <= re.sum[SUM_W-1:0];
+      carry_q[0] <= re.carry[SUM_W-1:0];
+      sum_q[1] <= im.sum[SUM_W-1:0];
+      carry_q[1] <= im.carry[SUM_W-1:0];
       minus <= minus_op;
       width <= width_op;
     end
@@ -1273,7 +1483,7 @@ module mdet_inversion #(
       minus_op = 1'b0;
       width_op = '0;
       for (int i = 0; i < C_OPS; i++) begin
-        if (SERVED[i] && vld[c_at(i)]) begin
+        if (SERVED[i] && valid[c_at(i)]) begin
           minus_op = minus_op | c_minus(i);
           width_op = width_op | {c_width(i) == 20, c_width(i) == 19, c_width(i) == 18};
         end
@@ -1285,8 +1495,8 @@ module mdet_inversion #(
       w_op[0] = '0;
       w_op[1] = '0;
       for (int i = 0; i < C_OPS; i++) begin
-        w_op[0] = w_op[0] | (c_w[i][0] & {26{SERVED[i] & vld[c_at(i)]}});
-        w_op[1] = w_op[1] | (c_w[i][1] & {26{SERVED[i] & vld[c_at(i)]}});
+        w_op[0] = w_op[0] | (c_w[i][0] & {26{SERVED[i] & valid[c_at(i)]}});
+        w_op[1] = w_op[1] | (c_w[i][1] & {26{SERVED[i] & valid[c_at(i)]}});
       end
     end
 
@@ -1295,38 +1505,56 @@ module mdet_inversion #(
     end
 
     for (genvar part = 0; part < 2; part++) begin : g_part
-      logic signed [47:0] rounded;
+      logic [47:0]        sum_bits;
+      logic [47:0]        carry_bits;
+      logic [47:0]        total_sum;
+      logic [47:0]        total_carry;
       logic signed [47:0] combined;
       logic signed [47:0] limit;
       logic signed [47:0] low;
       logic signed [47:0] high;
+      logic [2:0]         fit_rounded;
+      logic [2:0]         fit_combined;
       logic               fit;
+      logic               fit_result;
+      logic               negative;
       logic signed [25:0] result;
+      redundant_t         level;
 
-      // Both outcomes of the inner saturation are formed in parallel and
-      // selected by it, so the stage holds one carry chain instead of three.
-      // The outer saturation is applied to each outcome before the selection.
+      // The rounded product p is Q >> 14 with Q the registered pair. The result w +- clip(p)
+      // is w + (Q >> 14) or, for minus, (w 2^14 + ~Q + 2^14) >> 14, one carry-save level and
+      // one carry chain either way. When p does not fit, w +- limit is taken instead. Both
+      // saturation tests and the sign of Q come from the rows and single carries, so they
+      // settle with the sum instead of after it.
       always_comb begin
-        if (part == 0) begin
-          rounded = add3(48'(rr), 48'(signed'(ii ^ {39{!conj_q}})), conj_q ? 48'sd8192 : 48'sd8193) >>> 14;
-          combined = add4(48'(w[0]) <<< 14, 48'(signed'(rr ^ {39{minus}})), 48'(signed'(ii ^ {39{minus == conj_q}})),
-                          minus == conj_q ? 48'sd8193 : 48'sd8192) >>> 14;
-        end else begin
-          rounded = add3(48'(ri), 48'(signed'(ir ^ {39{conj_q}})), conj_q ? 48'sd8193 : 48'sd8192) >>> 14;
-          combined = add4(48'(w[1]) <<< 14, 48'(signed'(ri ^ {39{minus}})), 48'(signed'(ir ^ {39{minus != conj_q}})),
-                          minus != conj_q ? 48'sd8193 : 48'sd8192) >>> 14;
+        sum_bits = 48'(sum_q[part]);
+        carry_bits = 48'(carry_q[part]);
+
+        level = compress((48'(w[part]) << 14) | {34'd0, {14{minus}}}, sum_bits ^ {48{minus}},
+                         carry_bits ^ {48{minus}});
+        total_sum = level.sum;
+        total_carry = level.carry | 48'(minus);
+        combined = wrap(prefix_add_in(total_sum, total_carry, minus)) >>> 14;
+
+        for (int k = 0; k < 3; k++) begin
+          fit_rounded[k] = top_equal(sum_bits, carry_bits, carry_into(sum_bits, carry_bits, 1'b0, 31 + k), 31 + k);
+          fit_combined[k] = top_equal(total_sum, total_carry, carry_into(total_sum, total_carry, minus, 31 + k), 31 + k);
         end
+        negative = sum_bits[SUM_W-1] ^ carry_bits[SUM_W-1] ^ carry_into(sum_bits, carry_bits, 1'b0, SUM_W - 1);
 
         limit = width[0] ? 48'sd131071 : (width[1] ? 48'sd262143 : 48'sd524287);
-        fit = width[0] ? fits(rounded, 18) : (width[1] ? fits(rounded, 19) : fits(rounded, 20));
+        fit = |(width & fit_rounded);
+        fit_result = |(width & fit_combined);
 
         low = add3(48'(w[part]), ~limit, 48'(minus));
         high = add3(48'(w[part]), limit, 48'(minus));
 
         if (width != '0 && !fit) begin
-          result = (rounded[47] ^ minus) ? saturate(low, width) : saturate(high, width);
+          result = (negative ^ minus) ? saturate(low, width) : saturate(high, width);
+        end else if (width == '0 || fit_result) begin
+          result = 26'(combined);
         end else begin
-          result = saturate(combined, width);
+          result = 26'(combined[47] ? -limit - 48'sd1 : limit);
         end
       end
 
@@ -1335,8 +1563,9 @@ module mdet_inversion #(
   end
 
   // DIVIDER ENGINE OPERANDS
-  // Values are registered a cycle ahead like the complex operands. The mantissa is selected
-  // in the multiply cycle, as it comes straight from the reciprocal for the first use of a pivot.
+  // Values and reciprocals are registered a cycle ahead like the complex operands. The first use
+  // of a pivot takes the reciprocal's next value, the others a stored one.
+
   logic signed [19:0] d_value [D_OPS][2];
   recip_t             d_recip [D_OPS][2];
 
@@ -1344,70 +1573,70 @@ module mdet_inversion #(
     front_t f;
     prior_t p;
 
-    f = front_d[hop(3, 0)];
+    f = front_q[hop(2, 0)];
     d_value[D_L10][0] = 20'(f.a10.re);
     d_value[D_L10][1] = 20'(f.a10.im);
-    d_recip[D_L10][0] = recip;
-    d_recip[D_L10][1] = recip;
+    d_recip[D_L10][0] = recip_next;
+    d_recip[D_L10][1] = recip_next;
 
-    f = front_d[hop(4, 0)];
+    f = front_q[hop(3, 0)];
     d_value[D_L20][0] = 20'(f.a20.re);
     d_value[D_L20][1] = 20'(f.a20.im);
-    d_recip[D_L20][0] = st3_q[hop(4, 3)].r0;
-    d_recip[D_L20][1] = st3_q[hop(4, 3)].r0;
+    d_recip[D_L20][0] = st3_new.r0;
+    d_recip[D_L20][1] = st3_new.r0;
 
-    d_value[D_S0E][0] = 20'(column_d[hop(6, 0)].e0.re);
-    d_value[D_S0E][1] = 20'(column_d[hop(6, 0)].e0.im);
-    d_recip[D_S0E][0] = st3_q[hop(6, 3)].r0;
-    d_recip[D_S0E][1] = st3_q[hop(6, 3)].r0;
+    d_value[D_S0E][0] = 20'(column_q[hop(5, 0)].e0.re);
+    d_value[D_S0E][1] = 20'(column_q[hop(5, 0)].e0.im);
+    d_recip[D_S0E][0] = st3_q[hop(5, 3)].r0;
+    d_recip[D_S0E][1] = st3_q[hop(5, 3)].r0;
 
-    d_value[D_S0M][0] = st2_d[hop(7, 2)].w0m.re;
-    d_value[D_S0M][1] = st2_d[hop(7, 2)].w0m.im;
-    d_recip[D_S0M][0] = st3_q[hop(7, 3)].r0;
-    d_recip[D_S0M][1] = st3_q[hop(7, 3)].r0;
+    d_value[D_S0M][0] = st2_q[hop(6, 2)].w0m.re;
+    d_value[D_S0M][1] = st2_q[hop(6, 2)].w0m.im;
+    d_recip[D_S0M][0] = st3_q[hop(6, 3)].r0;
+    d_recip[D_S0M][1] = st3_q[hop(6, 3)].r0;
 
-    d_value[D_L21][0] = 20'(st7_d[hop(9, 7)].a21p.re);
-    d_value[D_L21][1] = 20'(st7_d[hop(9, 7)].a21p.im);
-    d_recip[D_L21][0] = recip;
-    d_recip[D_L21][1] = recip;
+    d_value[D_L21][0] = 20'(st7_q[hop(8, 7)].a21p.re);
+    d_value[D_L21][1] = 20'(st7_q[hop(8, 7)].a21p.im);
+    d_recip[D_L21][0] = recip_next;
+    d_recip[D_L21][1] = recip_next;
 
-    p = prior_d[hop(10, 0)];
+    p = prior_q[hop(9, 0)];
     d_value[D_R1][0] = 20'(p.rho0);
     d_value[D_R1][1] = 20'(p.rho1);
-    d_recip[D_R1][0] = st9_q[hop(10, 9)].r1;
-    d_recip[D_R1][1] = st9_q[hop(10, 9)].r1;
+    d_recip[D_R1][0] = st9_new.r1;
+    d_recip[D_R1][1] = st9_new.r1;
 
-    d_value[D_S1E][0] = st10_d[hop(13, 10)].w1e.re;
-    d_value[D_S1E][1] = st10_d[hop(13, 10)].w1e.im;
-    d_recip[D_S1E][0] = st9_q[hop(13, 9)].r1;
-    d_recip[D_S1E][1] = st9_q[hop(13, 9)].r1;
+    d_value[D_S1E][0] = st10_q[hop(12, 10)].w1e.re;
+    d_value[D_S1E][1] = st10_q[hop(12, 10)].w1e.im;
+    d_recip[D_S1E][0] = st9_q[hop(12, 9)].r1;
+    d_recip[D_S1E][1] = st9_q[hop(12, 9)].r1;
 
-    d_value[D_S1M][0] = st9_d[hop(15, 9)].w1m.re;
-    d_value[D_S1M][1] = st9_d[hop(15, 9)].w1m.im;
-    d_recip[D_S1M][0] = st9_q[hop(15, 9)].r1;
-    d_recip[D_S1M][1] = st9_q[hop(15, 9)].r1;
+    d_value[D_S1M][0] = st9_q[hop(14, 9)].w1m.re;
+    d_value[D_S1M][1] = st9_q[hop(14, 9)].w1m.im;
+    d_recip[D_S1M][0] = st9_q[hop(14, 9)].r1;
+    d_recip[D_S1M][1] = st9_q[hop(14, 9)].r1;
 
-    d_value[D_S2M][0] = st13_d[hop(16, 13)].w2m.re;
-    d_value[D_S2M][1] = st13_d[hop(16, 13)].w2m.im;
-    d_recip[D_S2M][0] = recip;
-    d_recip[D_S2M][1] = recip;
+    d_value[D_S2M][0] = st13_q[hop(15, 13)].w2m.re;
+    d_value[D_S2M][1] = st13_q[hop(15, 13)].w2m.im;
+    d_recip[D_S2M][0] = recip_next;
+    d_recip[D_S2M][1] = recip_next;
 
-    p = prior_d[hop(16, 0)];
+    p = prior_q[hop(15, 0)];
     d_value[D_R2A][0] = 20'(p.rho0);
     d_value[D_R2A][1] = 20'(p.rho1);
-    d_recip[D_R2A][0] = recip;
-    d_recip[D_R2A][1] = recip;
+    d_recip[D_R2A][0] = recip_next;
+    d_recip[D_R2A][1] = recip_next;
 
-    d_value[D_S2E][0] = st14_d[hop(17, 14)].w2e.re;
-    d_value[D_S2E][1] = st14_d[hop(17, 14)].w2e.im;
-    d_recip[D_S2E][0] = st16_q[hop(17, 16)].r2;
-    d_recip[D_S2E][1] = st16_q[hop(17, 16)].r2;
+    d_value[D_S2E][0] = st14_q[hop(16, 14)].w2e.re;
+    d_value[D_S2E][1] = st14_q[hop(16, 14)].w2e.im;
+    d_recip[D_S2E][0] = st16_new.r2;
+    d_recip[D_S2E][1] = st16_new.r2;
 
-    p = prior_d[hop(18, 0)];
+    p = prior_q[hop(17, 0)];
     d_value[D_R2B][0] = 20'(p.rho0);
     d_value[D_R2B][1] = 20'(p.rho2);
-    d_recip[D_R2B][0] = st3_q[hop(18, 3)].r0;
-    d_recip[D_R2B][1] = st16_q[hop(18, 16)].r2;
+    d_recip[D_R2B][0] = st3_q[hop(17, 3)].r0;
+    d_recip[D_R2B][1] = st16_q[hop(17, 16)].r2;
   end
 
   // DIVIDER ENGINES
@@ -1415,11 +1644,20 @@ module mdet_inversion #(
 
   for (genvar e = 0; e < D_ENGINES; e++) begin : g_divider
     localparam logic [D_OPS-1:0] SERVED = d_mask(e);
+    logic [LATENCY:0] valid;
+
+    mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(d_valid_bits(e) >> 1))) u_valid (
+      .clk, .reset, .d(vld[LATENCY-1:0]), .q(valid[LATENCY:1])
+    );
+    assign valid[0] = 1'b0;
+
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [19:0] value;
       logic signed [19:0] value_q;
       recip_t             operand;
       logic               factor;
+      recip_t             operand_q;
+      logic               factor_q;
       logic signed [10:0] mantissa;
       logic [4:0]         shift;
       logic signed [30:0] product_q;
@@ -1428,24 +1666,24 @@ module mdet_inversion #(
 
       always_comb begin
         value = '0;
+        operand = '0;
+        factor = 1'b0;
         for (int i = 0; i < D_OPS; i++) begin
-          value = value | (d_value[i][half] & {20{SERVED[i] & vld[d_at(i) - 1]}});
+          value = value | (d_value[i][half] & {20{SERVED[i] & valid[d_at(i) - 1]}});
+          operand = operand | (d_recip[i][half] & {15{SERVED[i] & valid[d_at(i) - 1]}});
+          factor = factor | (D_FACTOR[i] & SERVED[i] & valid[d_at(i) - 1]);
         end
       end
 
       always_ff @(posedge clk) begin
         value_q <= value;
+        operand_q <= operand;
+        factor_q <= factor;
       end
 
       always_comb begin
-        operand = '0;
-        factor = 1'b0;
-        for (int i = 0; i < D_OPS; i++) begin
-          operand = operand | (d_recip[i][half] & {15{SERVED[i] & vld[d_at(i)]}});
-          factor = factor | (D_FACTOR[i] & SERVED[i] & vld[d_at(i)]);
-        end
-        mantissa = {1'b0, operand.mantissa};
-        shift = factor ? operand.length - 5'd5 : operand.length - 5'd1;
+        mantissa = {1'b0, operand_q.mantissa};
+        shift = factor_q ? operand_q.length - 5'd5 : operand_q.length - 5'd1;
       end
 
       always_ff @(posedge clk) begin
@@ -1479,47 +1717,47 @@ module mdet_inversion #(
   always_comb begin
     prior_t p;
 
-    p_a[P_PB][0] = 23'(st15_d[hop(16, 15)].n10);
-    p_b[P_PB][0] = 16'(st11_d[hop(16, 11)].r01);
+    p_a[P_PB][0] = 23'(st15_new.n10);
+    p_b[P_PB][0] = 16'(st11_q[hop(15, 11)].r01);
     p_a[P_PB][1] = '0;
     p_b[P_PB][1] = '0;
 
-    p_a[P_PA][0] = 23'(st16_d[hop(18, 16)].n21);
-    p_b[P_PA][0] = 16'(st17_d[hop(18, 17)].r12);
-    p_a[P_PA][1] = 23'(st17_d[hop(18, 17)].nk20);
-    p_b[P_PA][1] = 16'(st17_d[hop(18, 17)].r02);
+    p_a[P_PA][0] = 23'(st16_q[hop(17, 16)].n21);
+    p_b[P_PA][0] = 16'(st17_new.r12);
+    p_a[P_PA][1] = 23'(st17_new.nk20);
+    p_b[P_PA][1] = 16'(st17_new.r02);
 
-    p = prior_d[hop(20, 0)];
+    p = prior_q[hop(19, 0)];
     p_a[P_OFF1][0] = 23'(p.mean1.re);
     p_a[P_OFF1][1] = 23'(p.mean1.im);
-    p_b[P_OFF1][0] = 16'(st19_d[hop(20, 19)].qc1);
-    p_b[P_OFF1][1] = 16'(st19_d[hop(20, 19)].qc1);
+    p_b[P_OFF1][0] = 16'(st19_new.qc1);
+    p_b[P_OFF1][1] = 16'(st19_new.qc1);
 
-    p = prior_d[hop(21, 0)];
+    p = prior_q[hop(20, 0)];
     p_a[P_OFF0][0] = 23'(p.mean0.re);
     p_a[P_OFF0][1] = 23'(p.mean0.im);
-    p_b[P_OFF0][0] = 16'(st20_d[hop(21, 20)].qc0);
-    p_b[P_OFF0][1] = 16'(st20_d[hop(21, 20)].qc0);
+    p_b[P_OFF0][0] = 16'(st20_new.qc0);
+    p_b[P_OFF0][1] = 16'(st20_new.qc0);
 
-    p = prior_d[hop(22, 0)];
+    p = prior_q[hop(21, 0)];
     p_a[P_OFF2][0] = 23'(p.mean2.re);
     p_a[P_OFF2][1] = 23'(p.mean2.im);
-    p_b[P_OFF2][0] = 16'(st19_d[hop(22, 19)].qc2);
-    p_b[P_OFF2][1] = 16'(st19_d[hop(22, 19)].qc2);
+    p_b[P_OFF2][0] = 16'(st19_q[hop(21, 19)].qc2);
+    p_b[P_OFF2][1] = 16'(st19_q[hop(21, 19)].qc2);
 
-    p = prior_d[hop(1, 0)];
+    p = prior_new;
     p_a[P_RHSM0][0] = 23'(p.rho0);
     p_a[P_RHSM0][1] = 23'(p.rho0);
     p_b[P_RHSM0][0] = 16'(p.mean0.re);
     p_b[P_RHSM0][1] = 16'(p.mean0.im);
 
-    p = prior_d[hop(7, 0)];
+    p = prior_q[hop(6, 0)];
     p_a[P_RHSM1][0] = 23'(p.rho1);
     p_a[P_RHSM1][1] = 23'(p.rho1);
     p_b[P_RHSM1][0] = 16'(p.mean1.re);
     p_b[P_RHSM1][1] = 16'(p.mean1.im);
 
-    p = prior_d[hop(3, 0)];
+    p = prior_q[hop(2, 0)];
     p_a[P_RHSM2][0] = 23'(p.rho2);
     p_a[P_RHSM2][1] = 23'(p.rho2);
     p_b[P_RHSM2][0] = 16'(p.mean2.re);
@@ -1527,10 +1765,21 @@ module mdet_inversion #(
   end
 
   // PRODUCT ENGINES
-  logic signed [38:0] p_engine_out [P_ENGINES][2];
+  // The products leave in carry-save form, and each use adds the two rows with its own rounding.
+  localparam int PRODUCT_W = 41;   // |a b| < 2^37, plus a shifted addend
+
+  logic [PRODUCT_W-1:0] p_sum_q [P_ENGINES][2];
+  logic [PRODUCT_W-1:0] p_carry_q [P_ENGINES][2];
 
   for (genvar e = 0; e < P_ENGINES; e++) begin : g_product
     localparam logic [P_OPS-1:0] SERVED = p_mask(e);
+    logic [LATENCY:0] valid;
+
+    mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(p_valid_bits(e) >> 1))) u_valid (
+      .clk, .reset, .d(vld[LATENCY-1:0]), .q(valid[LATENCY:1])
+    );
+    assign valid[0] = vld[0];
+
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic signed [22:0] a;
       logic signed [15:0] b;
@@ -1541,8 +1790,8 @@ module mdet_inversion #(
         a = '0;
         b = '0;
         for (int i = 0; i < P_OPS; i++) begin
-          a = a | (p_a[i][half] & {23{SERVED[i] & vld[p_at(i) - 1]}});
-          b = b | (p_b[i][half] & {16{SERVED[i] & vld[p_at(i) - 1]}});
+          a = a | (p_a[i][half] & {23{SERVED[i] & valid[p_at(i) - 1]}});
+          b = b | (p_b[i][half] & {16{SERVED[i] & valid[p_at(i) - 1]}});
         end
       end
 
@@ -1552,17 +1801,41 @@ module mdet_inversion #(
       end
 
       always_ff @(posedge clk) begin
-        p_engine_out[e][half] <= 39'(times(48'(a_q), 48'(b_q), 16));
+        redundant_t product;
+        product = product_rows(48'(a_q), 48'(b_q), 16);
+        p_sum_q[e][half] <= product.sum[PRODUCT_W-1:0];
+        p_carry_q[e][half] <= product.carry[PRODUCT_W-1:0];
       end
     end
   end
 
-  logic signed [47:0] p_out [P_OPS][2];
+  redundant_t p_out [P_OPS][2];
 
   for (genvar i = 0; i < P_OPS; i++) begin : g_product_result
-    assign p_out[i][0] = 48'(p_engine_out[p_engine(i)][0]);
-    assign p_out[i][1] = 48'(p_engine_out[p_engine(i)][1]);
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      assign p_out[i][half].sum = 48'(p_sum_q[p_engine(i)][half]);
+      assign p_out[i][half].carry = 48'(p_carry_q[p_engine(i)][half]);
+    end
   end
+
+  function automatic logic signed [47:0] product_wrap(input logic [47:0] value);
+    return 48'(signed'(value[PRODUCT_W-1:0]));
+  endfunction
+
+  // rnd(p, shift), w + rnd(p, shift) and w - rnd(p, shift) of a carry-save product
+  function automatic logic signed [47:0] product_round(input redundant_t p, input int shift);
+    return product_wrap(add3(p.sum, p.carry, 48'sd1 <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic logic signed [47:0] product_plus(input logic signed [47:0] w, input redundant_t p,
+                                                     input int shift);
+    return product_wrap(add4(w <<< shift, p.sum, p.carry, 48'sd1 <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic logic signed [47:0] product_less(input logic signed [47:0] w, input redundant_t p,
+                                                     input int shift);
+    return product_wrap(add4(w <<< shift, ~p.sum, ~p.carry, (48'sd1 <<< (shift - 1)) + 48'sd1)) >>> shift;
+  endfunction
 
   // RESULT STAGES
   always_comb begin
@@ -1570,14 +1843,14 @@ module mdet_inversion #(
 
     // RHS of the mean solve
     f = front_q[hop(2, 0)];
-    st2_new.w0m.re = 20'(clip(plus_round(48'(f.z0.re), p_out[P_RHSM0][0], 6), 20));
-    st2_new.w0m.im = 20'(clip(plus_round(48'(f.z0.im), p_out[P_RHSM0][1], 6), 20));
+    st2_new.w0m.re = 20'(clip(product_plus(48'(f.z0.re), p_out[P_RHSM0][0], 6), 20));
+    st2_new.w0m.im = 20'(clip(product_plus(48'(f.z0.im), p_out[P_RHSM0][1], 6), 20));
 
     st3_new.r0 = recip;
 
     f = front_q[hop(4, 0)];
-    st4_new.rm2.re = 20'(clip(plus_round(48'(f.z2.re), p_out[P_RHSM2][0], 6), 20));
-    st4_new.rm2.im = 20'(clip(plus_round(48'(f.z2.im), p_out[P_RHSM2][1], 6), 20));
+    st4_new.rm2.re = 20'(clip(product_plus(48'(f.z2.re), p_out[P_RHSM2][0], 6), 20));
+    st4_new.rm2.im = 20'(clip(product_plus(48'(f.z2.im), p_out[P_RHSM2][1], 6), 20));
     st4_new.l10.re = d_clip[d_engine(D_L10)][0];
     st4_new.l10.im = d_clip[d_engine(D_L10)][1];
 
@@ -1593,8 +1866,8 @@ module mdet_inversion #(
     st7_new.s0e.im = d_clip[d_engine(D_S0E)][1];
 
     f = front_q[hop(8, 0)];
-    st8_new.rm1.re = 20'(clip(plus_round(48'(f.z1.re), p_out[P_RHSM1][0], 6), 20));
-    st8_new.rm1.im = 20'(clip(plus_round(48'(f.z1.im), p_out[P_RHSM1][1], 6), 20));
+    st8_new.rm1.re = 20'(clip(product_plus(48'(f.z1.re), p_out[P_RHSM1][0], 6), 20));
+    st8_new.rm1.im = 20'(clip(product_plus(48'(f.z1.im), p_out[P_RHSM1][1], 6), 20));
     st8_new.e2 = 24'(c_out[c_engine(C_D2A)][0]);
     st8_new.s0m.re = d_clip[d_engine(D_S0M)][0];
     st8_new.s0m.im = d_clip[d_engine(D_S0M)][1];
@@ -1640,7 +1913,7 @@ module mdet_inversion #(
     st16_new.r2 = recip;
 
     st17_new.nk20 = 22'(c_out[c_engine(C_NK20)][0]);
-    st17_new.t2 = 24'(round_shift(p_out[P_PB][0], 14));
+    st17_new.t2 = 24'(product_round(p_out[P_PB][0], 14));
     st17_new.x2m.re = d_clip[d_engine(D_S2M)][0];
     st17_new.x2m.im = d_clip[d_engine(D_S2M)][1];
     st17_new.r02 = d_ratio[d_engine(D_R2A)][0];
@@ -1656,8 +1929,8 @@ module mdet_inversion #(
     st19_new.bm.im = 18'(c_out[c_engine(C_X0BM)][1]);
     st19_new.r00 = d_ratio[d_engine(D_R2B)][0];
     st19_new.qc2 = gain_limit(25'(d_ratio[d_engine(D_R2B)][1]));
-    st19_new.qc1 = gain_limit(25'(plus_round(48'(st11_q[hop(19, 11)].r11), p_out[P_PA][0], 14)));
-    st19_new.t3 = 24'(round_shift(p_out[P_PA][1], 14));
+    st19_new.qc1 = gain_limit(25'(product_plus(48'(st11_q[hop(19, 11)].r11), p_out[P_PA][0], 14)));
+    st19_new.t3 = 24'(product_round(p_out[P_PA][1], 14));
 
     st20_new.x1e.re = 18'(c_out[c_engine(C_X1E)][0]);
     st20_new.x1e.im = 18'(c_out[c_engine(C_X1E)][1]);
@@ -1667,13 +1940,13 @@ module mdet_inversion #(
 
     st21_new.um.re = 18'(c_out[c_engine(C_X0AM)][0]);
     st21_new.um.im = 18'(c_out[c_engine(C_X0AM)][1]);
-    st21_new.off1.re = 16'(round_shift(p_out[P_OFF1][0], 10));
-    st21_new.off1.im = 16'(round_shift(p_out[P_OFF1][1], 10));
+    st21_new.off1.re = 16'(product_round(p_out[P_OFF1][0], 10));
+    st21_new.off1.im = 16'(product_round(p_out[P_OFF1][1], 10));
 
     st22_new.ue.re = 18'(c_out[c_engine(C_X0AE)][0]);
     st22_new.ue.im = 18'(c_out[c_engine(C_X0AE)][1]);
-    st22_new.off0.re = 16'(round_shift(p_out[P_OFF0][0], 10));
-    st22_new.off0.im = 16'(round_shift(p_out[P_OFF0][1], 10));
+    st22_new.off0.re = 16'(product_round(p_out[P_OFF0][0], 10));
+    st22_new.off0.im = 16'(product_round(p_out[P_OFF0][1], 10));
   end
 
   // OUTPUT REGISTERS
@@ -1717,8 +1990,8 @@ module mdet_inversion #(
     end
     f_new[1].re = 16'(clip(difference(48'(c.x1m.re), 48'(g.off1.re)), 16));
     f_new[1].im = 16'(clip(difference(48'(c.x1m.im), 48'(g.off1.im)), 16));
-    f_new[2].re = 16'(clip(less_round(48'(a.x2m.re), p_out[P_OFF2][0], 10), 16));
-    f_new[2].im = 16'(clip(less_round(48'(a.x2m.im), p_out[P_OFF2][1], 10), 16));
+    f_new[2].re = 16'(clip(product_less(48'(a.x2m.re), p_out[P_OFF2][0], 10), 16));
+    f_new[2].im = 16'(clip(product_less(48'(a.x2m.im), p_out[P_OFF2][1], 10), 16));
 
     // Nested saturations of one difference reduce to the narrower one.
     c_new[0].re = 16'(clip(difference(48'(k.ue.re), 48'(d.be.re)), 16));
@@ -1733,8 +2006,15 @@ module mdet_inversion #(
     qc[2] = c.qc2;
   end
 
+  logic [LATENCY:0] output_valid;
+
+  mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(1) << (LATENCY - 2))) u_output_valid (
+    .clk, .reset, .d(vld[LATENCY-1:0]), .q(output_valid[LATENCY:1])
+  );
+  assign output_valid[0] = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (vld[LATENCY-1]) begin
+    if (output_valid[LATENCY-1]) begin
       for (int m = 0; m < 3; m++) begin
         filter_f[32 * m +: 16] <= f_new[m].re;
         filter_f[32 * m + 16 +: 16] <= f_new[m].im;
@@ -1775,5 +2055,23 @@ module mdet_inversion #(
 
   assign gram_out = assembly_q[287:0];
   assign mf_out = assembly_q[WORD_W-1:288];
+
+endmodule
+
+// Private copy of selected valid bits for one group of loads.
+(* keep_hierarchy *)
+module mdet_valid_copy #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] MASK = '1
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    q <= reset ? '0 : d & MASK;
+  end
 
 endmodule
