@@ -26,11 +26,12 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 export FLOW_HOME BUILD THREADS REPAIR_SETUP
 
 # A stage runs again only when the hash of its input files and its command
-# changes. The hash is recorded after the stage succeeds. The build folder's path
-# is left out of the hash, so a copy of a build in another folder carries on.
+# changes. The hash is recorded after the stage succeeds. The paths of the build
+# folder and of the checkout are left out of the hash, so a build carries on when
+# either is copied.
 define stage
 	@mkdir -p $(BUILD)/logs
-	@key=$$( { sha256sum $(2) | sed 's|$(BUILD)/||'; echo '$(subst $(BUILD)/,,$(subst $(abspath $(BUILD))/,,$(3)))'; } | sha256sum | cut -c1-64 ); \
+	@key=$$( { sha256sum $(2) | sed 's|$(BUILD)/||'; echo '$(subst $(CURDIR)/,,$(subst $(BUILD)/,,$(subst $(abspath $(BUILD))/,,$(3))))'; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(BUILD)/$(1).odb -o -f $(BUILD)/$(1).v ] && [ "$$(cat $(BUILD)/$(1).hash 2>/dev/null)" = "$$key" ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \
