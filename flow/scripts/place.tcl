@@ -8,16 +8,18 @@ read_constraints constraints/mdet_func.sdc
 source $platform/setRC.tcl
 
 # HIGH-FANOUT TREES
-# repair_design stalls on nets of some hundreds of loads: on this netlist it had
-# 10,000 drivers left after 40 minutes. Valids, enables and resets of over 64 loads
-# get a tree from the placement first, as scan_en does below, and repair_design then
-# finished in under half an hour. Clock nets, which reach a CLK pin, are left to the
-# tree builder. The trees are open to timing repair afterwards.
+# repair_design stalls on nets of some hundreds of loads, in parasitic updates of the
+# whole net after each change. Resizing a scan flop redid scan_en's 16,000 pins, and
+# runs that left scan_en alone stopped with 9,000 drivers to go. scan_en, valids,
+# enables and resets of over 64 loads therefore get a tree from the placement first.
+# Clock nets, which reach a CLK pin, are left to the tree builder. The scan_en tree is
+# kept as built, since the enable is static in functional mode, and the other trees
+# are open to timing repair after repair_design.
 set block [ord::get_db_block]
+build_enable_tree scan_en 24 BUFx4_ASAP7_75t_R
 set fanout_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 65} continue
-    if {[$net getName] eq "scan_en"} continue
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] <= 65} continue
     set clock 0
     foreach iterm [$net getITerms] {
         if {[string tolower [[$iterm getMTerm] getName]] eq "clk"} {
@@ -30,18 +32,17 @@ foreach net [$block getNets] {
     }
 }
 foreach name $fanout_nets {
-    build_enable_tree $name 16 BUFx4_ASAP7_75t_R
+    build_enable_tree $name 24 BUFx4_ASAP7_75t_R
 }
 
 # REPAIR
-# scan_en is left to its own tree below. The enable is static in functional mode, so
-# the repairs do not need it.
-set_dont_touch [get_nets scan_en]
 estimate_parasitics -placement
 repair_design -verbose
 foreach net [$block getNets] {
     if {[$net getName] in $fanout_nets || [regexp {_tree_\d+_\d+$} [$net getName]]} {
-        $net setDoNotTouch 0
+        if {![string match scan_en* [$net getName]]} {
+            $net setDoNotTouch 0
+        }
     }
 }
 
@@ -51,8 +52,6 @@ foreach net [$block getNets] {
 if {$::env(REPAIR_SETUP)} {
     repair_timing -setup -setup_margin 0 -repair_tns 5 -verbose
 }
-unset_dont_touch [get_nets scan_en]
-build_enable_tree scan_en 24 BUFx4_ASAP7_75t_R
 
 # DETAIL PLACEMENT
 detailed_placement
