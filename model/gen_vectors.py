@@ -64,6 +64,28 @@ def rounding_corners(chosen, count, seed):
     return found
 
 
+def confident_priors(bits):
+    """Prior LLRs at full strength for the sent bits."""
+    return [[7 if bit else -8 for bit in row] for row in bits]
+
+
+def w1_clips_on_sum(entries, mf, priors, chosen):
+    """The imaginary part of w1 = rhs1 - l10 w0 in the mean solve leaves 20 bits only after the
+    subtraction, with the rounded product itself in range."""
+    hard = model.hard_layers(chosen["enum_layer"])
+    mapped = model.prior_map(priors, True, chosen["enum_layer"], chosen["noise_var"])
+    _, debug = model.inversion(entries, mf, mapped, chosen["enum_layer"])
+    rhs = []
+    for m in (0, 1):
+        (mean_re, mean_im), rho = mapped[m]
+        z_re, z_im = mf[hard[m]]
+        rhs.append((model.sat(z_re + model.rnd(rho * mean_re, model.MEAN_FRAC), model.RHS_W),
+                    model.sat(z_im + model.rnd(rho * mean_im, model.MEAN_FRAC), model.RHS_W)))
+    product = model.rnd(model.cmul(debug["factors"][0], rhs[0])[1], model.FACTOR_FRAC)
+    difference = rhs[1][1] - product
+    return model.sat(product, model.RHS_W) == product and model.sat(difference, model.RHS_W) != difference
+
+
 def symbol_bits(rng):
     return [[rng.randrange(2) for _ in range(4)] for _ in range(4)]
 
@@ -819,6 +841,24 @@ def review():
     for re in range(64):
         case.sample(re, 0, 1, noise_sigma=12.0)
     iterated_pass(case, 1, 1, rng.sample(range(64), 32), lead=2)
+
+    # window 4: confident priors at the largest noise variance saturate the mean right-hand sides, and
+    # the REs of pass 1 are those whose w1 clips only after the product is subtracted
+    case.load(channel_set(rng))
+    chosen = settings(1, 0xFFFF, SCALE)
+    case.commit(chosen)
+    pass_zero(case, 0, 64)
+    load = case.window["load"]
+    clipped = []
+    for re in range(64):
+        samples, bits = case.stimulus(load, re)
+        mf = model.matched_filter(case.loads[load][re], samples)
+        if w1_clips_on_sum(case.gram[re], mf, confident_priors(bits), chosen):
+            clipped.append(re)
+    assert len(clipped) >= 8, "too few REs clip w1 after the subtraction"
+    for re in settled_order(case, clipped):
+        case.prior(re, 1, confident_priors(case.stimulus(load, re)[1]))
+        case.sample(re, 1, 0)
     finish(case)
     return case
 
