@@ -206,3 +206,14 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      - 19,385 (without macros)
      - 153,010
+   * - ``r12``
+     - 12-20 13:36
+     - ``ca5c349``
+     - function checks (signoff), mutants 27 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
