@@ -20,6 +20,7 @@
     "rtl/mdet_sram_2048x39.sv",
     "rtl/mdet_sram_256x128.sv",
     "rtl/mdet_sync_bit.sv",
+    "rtl/mdet_valid_copy.sv",
     "rtl/mdet.sv"
   ],
   "inc": [],
