@@ -13,8 +13,8 @@ source $platform/setRC.tcl
 # runs that left scan_en alone stopped with 9,000 drivers to go. scan_en, valids,
 # enables and resets of over 64 loads therefore get a tree from the placement first.
 # Clock nets, which reach a CLK pin, are left to the tree builder. The scan_en tree is
-# kept as built, since the enable is static in functional mode, and the other trees
-# are open to timing repair after repair_design.
+# kept as built, since the enable is static in functional mode. The other trees lose
+# the dont-touch mark at once, so that repair_design sizes the gates that drive them.
 set block [ord::get_db_block]
 build_enable_tree scan_en 24 BUFx4_ASAP7_75t_R
 set fanout_nets {}
@@ -34,17 +34,16 @@ foreach net [$block getNets] {
 foreach name $fanout_nets {
     build_enable_tree $name 24 BUFx4_ASAP7_75t_R
 }
+foreach net [$block getNets] {
+    if {[string match scan_en* [$net getName]]} continue
+    if {[$net getName] in $fanout_nets || [regexp {_tree_\d+_\d+$} [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
 
 # REPAIR
 estimate_parasitics -placement
 repair_design -verbose
-foreach net [$block getNets] {
-    if {[$net getName] in $fanout_nets || [regexp {_tree_\d+_\d+$} [$net getName]]} {
-        if {![string match scan_en* [$net getName]]} {
-            $net setDoNotTouch 0
-        }
-    }
-}
 
 # REPAIR_SETUP=0 skips setup repair, for trial passes on a netlist too far from the
 # clock for repair_timing to converge. The TNS pass is held to the worst 5% of the
