@@ -217,3 +217,91 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      -
      -
+   * - ``r10``
+     - 12-20 12:40
+     - ``af4452b``, inversion alone
+     - synthesis and STA of the unit, ``L = 2``
+     - +49.7
+     -
+     -
+     -
+     -
+     -
+     - 73,237
+   * - ``r11``
+     - 12-20 11:45
+     - ``d994b69``, trial script
+     - placement, ``repair_design`` after trees
+     - -2,253
+     - -7,520
+     -
+     -
+     -
+     -
+     -
+   * - ``r11``
+     - 12-20 12:52
+     - ``d994b69``, trial script
+     - placement, ``repair_timing`` TNS 100%
+     - -442
+     - -2,421
+     -
+     -
+     -
+     -
+     -
+   * - ``r11``
+     - 12-20 13:10
+     - ``22b7d36``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 157,326
+   * - ``r11``
+     - 12-20 13:27
+     - ``22b7d36``
+     - floorplan, global placement, ``signoff --early`` passes
+     - -36,031
+     - -109,932
+     -
+     -
+     -
+     -
+     -
+   * - ``r11``
+     - 12-20 14:12
+     - ``22b7d36``, flow ``e34395d``
+     - placement
+     - -691
+     - -2,165
+     -
+     -
+     -
+     - 35,172
+     - 153,606
+   * - ``r13``
+     - 12-20 14:20
+     - ``22b7d36``, ``REPAIR_SETUP=0``
+     - clock trees, hold repair
+     - -1,988
+     - -6,263
+     - -3.0
+     -
+     -
+     - 36,194
+     -
+   * - ``r13``
+     - 12-20 14:48
+     - same
+     - global route
+     - -1,028
+     - -2,420
+     - -28.7
+     - 0
+     -
+     - 36,288
+     -
