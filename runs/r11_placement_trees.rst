@@ -168,3 +168,45 @@ slew of 400 to 900 ps, and each tree buffer then takes 200 to 600 ps. The stage 
 with the dont-touch mark of the scan enable tree and cleared it only after ``repair_design``, so
 ``repair_design`` never sized the gates that drive the trees. The trial placements of the next
 section test the two ways out.
+
+Trees open to repair
+--------------------
+
+Two trial placements (four threads each) started from the global placement of ``build/next``:
+
+- E1 built trees only on ``scan_en`` and on nets of more than 1,000 loads, and left the rest to
+  ``repair_design``. Its timing repair was stopped unfinished.
+- E2 built every tree as the flow does but cleared the dont-touch mark before
+  ``repair_design``.
+
+.. list-table:: core_clk WNS from the same global placement (ps)
+   :header-rows: 1
+
+   * - Placement
+     - ``repair_design``
+     - WNS after it
+     - WNS after ``repair_timing``
+   * - flow of ``e34395d`` (marked trees), ``REPAIR_SETUP=0`` build
+     - about 25 min
+     - -1,974 (after detail placement)
+     -
+   * - flow of ``e34395d`` (marked trees)
+     - about 25 min
+     -
+     - -617 (-691 after detail placement)
+   * - E1
+     - 34.5 min
+     - -966
+     - not run
+   * - E2
+     - 30.3 min
+     - -963
+     - -637, unchanged from iteration 280 to 1,350 of the WNS pass, where it was stopped
+
+Sizing the tree drivers halves the slack before timing repair, and E1 shows that trees on the
+mid-sized nets cost nothing in slack against ``repair_design``'s own buffering. The placement
+stage now clears the mark at once (``80e6a64``). After timing repair both ways end near
+-620 to -640 ps, where the worst path is the LLR generator's normalizer: from ``factor_layer``
+through a chain of about 15 AO21 gates to ``energy_mantissa``, 1,487 ps of arrival. Alone the
+LLR generator met the clock by 107 ps (``r07``), so most of the loss is the wire and the fanout
+of the factor registers after placement.

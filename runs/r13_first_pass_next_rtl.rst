@@ -79,7 +79,40 @@ of the interface note, since a synchronizer's first stage must not feed several 
 Hold
 ----
 
-Before repair, 4,134 endpoints missed hold by up to 141 ps, most of them the scan inputs of
-flops next to each other in a chain (``SI`` pins). Repair with a 10 ps margin inserted 4,825
-buffers and left -3.0 ps. On global-route parasitics hold read -28.7 ps. The ECO stage, added
-for this, repairs hold on extracted parasitics of the routed database.
+Before repair, 4,134 endpoints missed hold by up to 141 ps. The endpoints that the repair
+log names first are scan inputs (``SI`` pins) of the LLR FIFO and the prior write buffer,
+reached from the previous flop of a chain. Repair with a 10 ps margin inserted 4,825
+buffers and left -3.0 ps. On global-route parasitics hold read -28.7 ps. The ECO stage,
+between detail routing and fill, repairs hold on extracted parasitics of the routed database.
+It has not run yet, since no detail route has finished.
+
+Detail routing
+--------------
+
+Detail routing of ``build/next_dirty`` started at 14:48 at eight threads. Pin access took 16.5
+minutes and track assignment 1.2 minutes. The first pass over the die went on from 15:06:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.      elapsed time = 00:02:38, memory = 8644.25 (MB).
+       Completing 30% with 7655 violations.   elapsed time = 00:09:17, memory = 17036.71 (MB).
+       Completing 60% with 15015 violations.  elapsed time = 00:21:25, memory = 18713.33 (MB).
+       Completing 80% with 21112 violations.  elapsed time = 00:28:18, memory = 20581.04 (MB).
+   [INFO DRT-0199]   Number of violations = 36019.
+   [INFO DRT-0267] cpu time = 04:23:40, elapsed time = 00:36:06, memory = 21066.68 (MB), peak = 22252.92 (MB)
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0      0   2310      0    464      0     83      0      2      0      0
+   Metal Spacing      222      0    941      0   2249      0     74      0      5      0      0
+   Recheck             10      0   5310      0   2978      0    688      0    152      0     25
+   Short                0      1   3209     85    777     16    114      9     66     10     81
+   eolKeepOut           0      0  13935      0   1521      0    367      0      6      0      0
+
+About 70% of the violations lie on M2 (25,705), most of them end-of-line keep-outs, and 1,280,002 um of
+wire was laid. The first pass is the slowest, and we did not see whether the later passes
+converge: the run was stopped in its second pass when the session's work was landed, so no
+routed database or GDS of this RTL exists.
+
+The first pass took 36 minutes and 22 GB at eight threads. A whole detail route of the die
+will take two hours or more, so the next routing run starts early in a session.

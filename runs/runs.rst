@@ -305,3 +305,14 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      - 36,288
      -
+   * - ``r13``
+     - 12-20 15:42
+     - same
+     - detail route, first pass (stopped in the second)
+     - -1,028
+     - -2,420
+     - -28.7
+     - 0
+     - 36,019
+     -
+     -

@@ -30,20 +30,26 @@ in the runs named in the last column, unless the row says otherwise.
 | core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -691 ps, TNS -2,165 ns | `runs/r11` |
 | Bit-slice registers | at least 90% by script | 2,677 of 2,795 (95.8%) after placement | `runs/r11` |
 | Scan chains | 8, within 5% | 8 of 2,027 to 2,028 flops, 1 lockup latch | `runs/r11` |
-| Routed GDS, whole sign-off | SIGNOFF PASS | no GDS of this RTL; a trial detail route is recorded in `runs/r13` | `runs/r13` |
+| Routed GDS, whole sign-off | SIGNOFF PASS | no GDS of this RTL; a trial detail route, stopped unfinished, is recorded | `runs/r13` |
 
 Open, in order of weight:
 - Timing. Every unit misses by 300 to 600 ps after placement, on paths where a register or a
   small gate drives a high-fanout tree (`runs/r11`). The placement stage kept those trees out of
-  `repair_design`, which is being fixed in the flow. After the clock tree the datapath clock
+  `repair_design`. It no longer does, which halved the slack before timing repair (-963 ps),
+  but the trial repairs then stopped near -640 ps at the LLR generator's normalizer, which
+  met the clock alone (`runs/r11`). After the clock tree the datapath clock
   gate sees the clock 576 ps before the registers that compute its enable, and the synchronized
   core reset drives about 190 loads across the die; both call for RTL changes (one gate for each
   unit, a reset copy for each unit) that are not made yet (`runs/r13`). The inversion alone meets
   the clock by 49.7 ps (`runs/r10`).
 - No routed database, GDS or whole sign-off run of this RTL. The trial routing of `runs/r13`
-  had no global-route overflow.
-- Hold: 4,825 buffers at the clock tree stage, mostly on scan paths between neighbouring flops
-  (`runs/r13`).
+  had no global-route overflow. Its detail route ended the first pass with 36,019 violations
+  after 36 minutes and was stopped in the second.
+- The ECO stage has not run, since no detail route has finished. The views stage wrote the
+  netlist, abstract, flat SDC and both timing models from a placed database in a trial, and
+  has not written a SPEF, which needs routed wires.
+- Hold: 4,134 endpoints missed by up to 141 ps after the clock tree, and repair took 4,825
+  buffers; the first endpoints it named were scan inputs (`runs/r13`).
 - Area. 146,350 logic cells pass the size check with 2.4% to spare but are nearly three times the
   estimate of 50,000.
 - `L = 1` misses the latency limit (review findings 8 and 23). `L = 2` is the build.
