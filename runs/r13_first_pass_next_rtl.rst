@@ -110,9 +110,14 @@ minutes and track assignment 1.2 minutes. The first pass over the die went on fr
    eolKeepOut           0      0  13935      0   1521      0    367      0      6      0      0
 
 About 70% of the violations lie on M2 (25,705), most of them end-of-line keep-outs, and 1,280,002 um of
-wire was laid. The first pass is the slowest, and we did not see whether the later passes
-converge: the run was stopped in its second pass when the session's work was landed, so no
-routed database or GDS of this RTL exists.
+wire was laid. The second pass, about 29 minutes long, brought the count down to 4,931:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4931.
+
+The run was stopped in its third pass when the session's work was landed, so no routed database
+or GDS of this RTL exists, and whether the last violations clear is not known.
 
 The first pass took 36 minutes and 22 GB at eight threads. A whole detail route of the die
 will take two hours or more, so the next routing run starts early in a session.

@@ -308,11 +308,11 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
    * - ``r13``
      - 12-20 15:42
      - same
-     - detail route, first pass (stopped in the second)
+     - detail route, two passes (stopped in the third)
      - -1,028
      - -2,420
      - -28.7
      - 0
-     - 36,019
+     - 4,931 (36,019 after the first)
      -
      -

@@ -43,8 +43,8 @@ Open, in order of weight:
   unit, a reset copy for each unit) that are not made yet (`runs/r13`). The inversion alone meets
   the clock by 49.7 ps (`runs/r10`).
 - No routed database, GDS or whole sign-off run of this RTL. The trial routing of `runs/r13`
-  had no global-route overflow. Its detail route ended the first pass with 36,019 violations
-  after 36 minutes and was stopped in the second.
+  had no global-route overflow. Its detail route went from 36,019 violations after the first
+  pass to 4,931 after the second and was stopped in the third.
 - The ECO stage has not run, since no detail route has finished. The views stage wrote the
   netlist, abstract, flat SDC and both timing models from a placed database in a trial, and
   has not written a SPEF, which needs routed wires.
