@@ -47,9 +47,11 @@ repair_design -verbose
 
 # REPAIR_SETUP=0 skips setup repair, for trial passes on a netlist too far from the
 # clock for repair_timing to converge. The TNS pass is held to the worst 5% of the
-# endpoints: with 11,000 failing, the full pass would run for hours.
+# endpoints: with 11,000 failing, the full pass would run for hours. The iteration cap
+# ends a pass that holds one endpoint for thousands of iterations, as the LLR
+# generator's normalizer did at -637 ps for over an hour.
 if {$::env(REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin 0 -repair_tns 5 -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 1500 -verbose
 }
 
 # DETAIL PLACEMENT
@@ -65,5 +67,21 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     > $build/logs/7_place_paths.rpt
 report_design_area
+
+# WORST PATH BY UNIT
+set units {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit]} {
+        dict set units $unit 1
+    }
+}
+file delete $build/logs/7_place_units.rpt
+foreach unit [lsort [dict keys $units]] {
+    set ends [get_pins -quiet $unit.*/D]
+    if {[llength $ends]} {
+        report_checks -to $ends -path_delay max -format full -fields {fanout cap slew} \
+            >> $build/logs/7_place_units.rpt
+    }
+}
 save_stage 7_place
 write_verilog $build/7_place.v
