@@ -445,8 +445,10 @@ Test
 The block has two modes. In ``func`` ``scan_en`` is 0. In ``shift`` both clock ports carry the
 100 MHz shift clock and ``scan_en`` is 1. Every flop becomes a scan flop after synthesis, and the
 chains are stitched by location into eight chains of equal length within 5%, with a lockup latch
-where a chain changes clock. No chain ends on a synchronizer's first stage. The kit's scan flop has
-only an inverted output, so every flop in a chain inverts the shifted data.
+where a chain changes clock. The core clock's flops open and close every chain, and the cfg_clk
+flops sit inside the first one, so every scan port is timed against a core_clk flop. No chain ends
+on a synchronizer's first stage. The kit's scan flop has only an inverted output, so every flop in
+a chain inverts the shifted data.
 
 Floorplan
 ---------

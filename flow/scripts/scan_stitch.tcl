@@ -125,19 +125,39 @@ proc stitch_scan_chains {chain_count} {
         error "synchronizer first stages without a second stage: [dict keys $first_stages]"
     }
 
-    # One sequence, smaller domain first, cut into equal chains on unit boundaries.
+    # One sequence cut into equal chains on unit boundaries. The largest domain opens
+    # and closes it, and the smaller ones sit inside the first chain, so that every scan
+    # port meets a flop of the core clock, as its constraints assume.
     set band [units 10.8]
-    set sequence {}
-    foreach port [lsort -command {apply {{a b} {
+    set ordered [lsort -decreasing -command {apply {{a b} {
         upvar 1 domains domains
         expr {[llength [dict get $domains $a]] - [llength [dict get $domains $b]]}
-    }}} [dict keys $domains]] {
+    }}} [dict keys $domains]]
+    set parts {}
+    foreach port $ordered {
+        set units_of_port {}
         foreach entry [snake_order [dict get $domains $port] $band] {
             set unit {}
             foreach inst [lreverse $entry] {
                 lappend unit [list $inst $port]
             }
-            lappend sequence $unit
+            lappend units_of_port $unit
+        }
+        dict set parts $port $units_of_port
+    }
+    set head_size [expr {[llength [concat {*}[dict values $domains]]] / $chain_count / 2}]
+    set sequence {}
+    set opened 0
+    foreach unit [dict get $parts [lindex $ordered 0]] {
+        if {$opened >= $head_size && $opened != -1} {
+            foreach port [lrange $ordered 1 end] {
+                lappend sequence {*}[dict get $parts $port]
+            }
+            set opened -1
+        }
+        lappend sequence $unit
+        if {$opened != -1} {
+            incr opened [llength $unit]
         }
     }
     set total 0
@@ -181,10 +201,10 @@ proc stitch_scan_chains {chain_count} {
         foreach link $chain {
             lassign $link inst port
             if {$previous_port ne "" && $port ne $previous_port} {
-                set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$i"]
+                set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${i}_$lockups"]
                 [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
                 [$latch findITerm D] connect $previous
-                set previous [odb::dbNet_create $block "scan_lockup_${i}_q"]
+                set previous [odb::dbNet_create $block "scan_lockup_${i}_${lockups}_q"]
                 [$latch findITerm Q] connect $previous
                 set box [$inst getBBox]
                 $latch setLocation [$box xMin] [$box yMin]
