@@ -72,7 +72,7 @@ place: global
 		REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) flow/scripts/place.tcl)
 
 cts: place
-	$(call stage,8_cts,$(BUILD)/7_place.odb $(COMMON) $(FUNC_SDC) flow/scripts/cts.tcl,\
+	$(call stage,8_cts,$(BUILD)/7_place.odb $(COMMON) $(FUNC_SDC) flow/scripts/cts.tcl flow/scripts/enable_tree.tcl,\
 		REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) flow/scripts/cts.tcl)
 
 global_route: cts

@@ -1,5 +1,6 @@
 set fast_corner 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] enable_tree.tcl]
 read_db $build/7_place.odb
 
 set block [ord::get_db_block]
@@ -25,6 +26,105 @@ foreach inst [$block getInsts] {
     lappend sram_clocks [list $iterm $net]
     $iterm disconnect
 }
+
+# CLOCK GATE COPIES
+# Built as a single sink of the root tree, the datapath gate took the clock 590 ps ahead
+# of the registers that compute its enable, since its own tree spanned 12,500 registers.
+# Each group of at most 640 of its loads by location gets a copy of the gate, on the
+# same clock and enable, with a shallow tree of its own. The enable reaches the copies
+# through a buffer tree, and each copy takes its test enable from the nearest leaf of
+# the scan_en tree.
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc connect_kept {iterm net} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $kept
+}
+
+set scan_leaves {}
+foreach inst [$block getInsts] {
+    if {[regexp {^scan_en_tree_0_\d+$} [$inst getName]]} {
+        lappend scan_leaves [list [[$inst findITerm Y] getNet] {*}[centre [$inst getBBox]]]
+    }
+}
+
+set gate_group 640
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lappend loads [list $iterm {*}[centre [[$iterm getInst] getBBox]]]
+    }
+    if {[llength $loads] <= $gate_group} continue
+    set copies 0
+    foreach group [split_by_location $loads $gate_group x] {
+        if {$copies == 0} {
+            set copy $gate
+            set branch $gated
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$copies"]
+            [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
+            [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+            set branch [odb::dbNet_create $block "[$gated getName]_$copies"]
+            $branch setSigType CLOCK
+            [$copy findITerm GCLK] connect $branch
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load iterm x y
+            if {$copies > 0} {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        set nearest ""
+        set best 1e18
+        foreach leaf $scan_leaves {
+            lassign $leaf leaf_net leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $leaf_net
+            }
+        }
+        if {$nearest ne ""} {
+            set test_enable [$copy findITerm SE]
+            if {[$test_enable getNet] ne "NULL"} {
+                set old [$test_enable getNet]
+                set kept [$old isDoNotTouch]
+                $old setDoNotTouch 0
+                $test_enable disconnect
+                $old setDoNotTouch $kept
+            }
+            connect_kept $test_enable $nearest
+        } elseif {$copies > 0} {
+            connect_kept [$copy findITerm SE] [[$gate findITerm SE] getNet]
+        }
+        incr copies
+    }
+    set enable [[$gate findITerm ENA] getNet]
+    build_enable_tree [$enable getName] 8 BUFx4_ASAP7_75t_R
+    foreach net [$block getNets] {
+        if {[string first "[$enable getName]_tree_" [$net getName]] == 0 || [$net getName] eq [$enable getName]} {
+            $net setDoNotTouch 0
+        }
+    }
+    puts "[$gate getName]: [llength $loads] loads on $copies copies"
+}
+detailed_placement
 
 # CLOCK TREES
 # The tree gets no non-default rule, since repair_timing after a tree with one
@@ -58,10 +158,6 @@ proc clock_root {net} {
         }
         set net [[$inst findITerm A] getNet]
     }
-}
-
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Leaf nets of the register tree by root net, with the location of their buffer.
@@ -116,8 +212,10 @@ report_worst_slack -min
 report_tns
 
 # SETUP REPAIR
+# Bounded as in placement: with thousands of failing endpoints a full TNS pass runs
+# for hours.
 if {$::env(REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 1000 -verbose
 }
 
 # HOLD REPAIR

@@ -27,7 +27,7 @@ report_tns
 global_route -start_incremental
 repair_design
 if {$::env(REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 1000 -verbose
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/9_congestion_repaired.rpt
