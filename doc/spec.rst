@@ -439,6 +439,12 @@ Gram unit to the LLR generator is gated off when no RE pass is in flight. The Gr
 a gate of their own that opens only for a pass-0 symbol-0 RE, about one RE in 14, which is where
 gating saves most. The gates' test enable is ``scan_en``.
 
+Both gates are clocked by ``core_clk`` directly, side by side, so no gate sits behind another. The
+Gram gate takes the datapath enable ANDed with its own, which gives the same edges as a gate behind
+the datapath clock, because both latch their enables in the same low phase. The clock tree balances
+every register to one latency, so a gate that feeds another gate is clocked early and its enable,
+launched on the ungated clock, misses by hundreds of picoseconds.
+
 Test
 ----
 

@@ -267,11 +267,14 @@ module mdet #(
     );
 
     // DATAPATH CLOCK
+    logic datapath_enable;
     logic datapath_clk;
+
+    assign datapath_enable = datapath_busy | core_reset;
 
     mdet_clock_gate u_datapath_gate (
         .clk         (core_clk),
-        .enable      (datapath_busy | core_reset),
+        .enable      (datapath_enable),
         .test_enable (scan_en),
         .gated_clk   (datapath_clk)
     );
@@ -289,20 +292,22 @@ module mdet #(
         .LANES  (LANES),
         .META_W (META_W)
     ) u_gram_mf (
-        .clk          (datapath_clk),
-        .reset        (core_reset),
-        .scan_en      (scan_en),
-        .in_valid     (start_valid),
-        .in_meta      (start_meta),
-        .samples      (start_samples),
-        .channel      (start_channel),
-        .gram_stored  (start_gram),
-        .gram_compute (start_gram_compute),
-        .out_valid    (gram_valid),
-        .out_meta     (gram_meta),
-        .gram_out     (gram),
-        .mf_out       (matched),
-        .gram_write   (gram_write)
+        .clk             (datapath_clk),
+        .core_clk        (core_clk),
+        .datapath_enable (datapath_enable),
+        .reset           (core_reset),
+        .scan_en         (scan_en),
+        .in_valid        (start_valid),
+        .in_meta         (start_meta),
+        .samples         (start_samples),
+        .channel         (start_channel),
+        .gram_stored     (start_gram),
+        .gram_compute    (start_gram_compute),
+        .out_valid       (gram_valid),
+        .out_meta        (gram_meta),
+        .gram_out        (gram),
+        .mf_out          (matched),
+        .gram_write      (gram_write)
     );
 
     mdet_prior_map #(

@@ -4,6 +4,8 @@ module mdet_gram_mf #(
   parameter int META_W = 17
 ) (
   input  logic              clk,
+  input  logic              core_clk,         // ungated, for the Gram gate
+  input  logic              datapath_enable,  // enable of the gate that makes clk
   input  logic              reset,
   input  logic              scan_en,
   input  logic              in_valid,
@@ -333,9 +335,12 @@ module mdet_gram_mf #(
 
   assign gram_enable = reset || (in_valid && gram_compute) || (step != '0 && compute_held);
 
+  // The gate takes core_clk with the datapath enable folded in rather than clk, which gives
+  // the same edges. A gate behind another gate is clocked early by the balanced tree, and its
+  // enable misses timing.
   mdet_clock_gate gram_gate (
-    .clk        (clk),
-    .enable     (gram_enable),
+    .clk        (core_clk),
+    .enable     (datapath_enable && gram_enable),
     .test_enable(scan_en),
     .gated_clk  (gram_clk)
   );

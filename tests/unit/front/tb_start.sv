@@ -37,8 +37,9 @@ module tb_start;
   always #5 clk = !clk;
 
   mdet_gram_mf #(.LANES(LANES), .META_W(META_W)) gram_mf (
-    .clk, .reset, .scan_en(1'b0), .in_valid, .in_meta, .samples, .channel, .gram_stored,
-    .gram_compute, .out_valid(gram_valid), .out_meta(gram_meta), .gram_out, .mf_out, .gram_write
+    .clk, .core_clk(clk), .datapath_enable(1'b1), .reset, .scan_en(1'b0), .in_valid, .in_meta,
+    .samples, .channel, .gram_stored, .gram_compute, .out_valid(gram_valid), .out_meta(gram_meta),
+    .gram_out, .mf_out, .gram_write
   );
 
   mdet_prior_map #(.LANES(LANES), .META_W(META_W)) prior_map (
