@@ -135,16 +135,25 @@ module mdet_llr_gen #(
     return multiply_code(booth_code(x, digits), y, digits, width, addend);
   endfunction
 
+  // Bit length of x, as the leading one of {x, 1} found by a tree of pairs
+  function automatic logic [4:0] bit_length(input logic [17:0] x);
+    logic [31:0] found;
+    logic [4:0]  index [32];
+    found = 32'({x, 1'b1});
+    index = '{default: '0};
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 32 >> (level + 1); i++) begin
+        index[i] = found[2 * i + 1] ? index[2 * i + 1] | 5'(1 << level) : index[2 * i];
+        found[i] = found[2 * i + 1] | found[2 * i];
+      end
+    end
+    return index[0];
+  endfunction
+
   // Ten significant bits: mantissa rnd(x, n - 10) of at most 2^10 and exponent n - 10, for n
   // the bit length of x
-  function automatic logic [16:0] normalize(input logic [17:0] x);
-    logic [4:0]  length;
+  function automatic logic [16:0] normalize(input logic [17:0] x, input logic [4:0] length);
     logic [10:0] top;
-    length = '0;
-    for (int i = 0; i < 18; i++) begin
-      if (x[i])
-        length = 5'(i + 1);
-    end
     top = 11'({x, 11'b0} >> length);
     return {6'(length) - 6'd10, 11'((12'(top) + 12'd1) >> 1)};
   endfunction
@@ -200,11 +209,15 @@ module mdet_llr_gen #(
   // LAYER FACTORS
   // gain * |G_kk| * LLR_SCALE from normalized factors, one hard layer per cycle: gain and energy
   // normalized, their product, normalized and times the scale, normalized again.
-  logic [44:0] prep_gain;
-  logic [53:0] prep_energy;
+  logic [14:0] prep_gain [3];          // hard layer of the factor stage first
+  logic [4:0]  prep_gain_length [3];
+  logic [17:0] prep_energy [3];        // magnitude
+  logic [4:0]  prep_energy_length [3];
+  logic        prep_negative [3];
   logic [15:0] prep_scale;
+  logic [4:0]  prep_scale_length;
   logic [1:0]  prep_slot;
-  logic [2:0]  prep_layer;        // one-hot, hard layer in the first cycle
+  logic [2:0]  prep_layer;             // one-hot, hard layer in the first cycle
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -213,35 +226,46 @@ module mdet_llr_gen #(
       prep_layer <= {prep_layer[1:0], term_valid};
   end
 
+  // Magnitudes and bit lengths are taken as the terms arrive, and the layers then shift
+  // towards the factor stage, so the factor stage neither selects nor searches.
+  logic [17:0] diagonal_magnitude [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      diagonal_magnitude[k] = (gram_diag[18 * k +: 18] ^ {18{gram_diag[18 * k + 17]}})
+                              + 18'(gram_diag[18 * k + 17]);
+  end
+
   always_ff @(posedge clk) begin
     if (term_valid) begin
-      prep_gain <= gains;
-      for (int m = 0; m < 3; m++)
-        prep_energy[18 * m +: 18] <= gram_diag[18 * hard_layer(m, enum_layer) +: 18];
+      for (int m = 0; m < 3; m++) begin
+        prep_gain[m] <= gains[15 * m +: 15];
+        prep_gain_length[m] <= bit_length(18'(gains[15 * m +: 15]));
+        prep_energy[m] <= diagonal_magnitude[hard_layer(m, enum_layer)];
+        prep_energy_length[m] <= bit_length(diagonal_magnitude[hard_layer(m, enum_layer)]);
+        prep_negative[m] <= gram_diag[18 * hard_layer(m, enum_layer) + 17];
+      end
       prep_scale <= llr_scale;
+      prep_scale_length <= bit_length(18'(llr_scale));
       prep_slot <= write_pointer;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        prep_gain[m] <= prep_gain[m + 1];
+        prep_gain_length[m] <= prep_gain_length[m + 1];
+        prep_energy[m] <= prep_energy[m + 1];
+        prep_energy_length[m] <= prep_energy_length[m + 1];
+        prep_negative[m] <= prep_negative[m + 1];
+      end
     end
   end
 
-  logic [14:0] select_gain;
-  logic [17:0] select_energy;
   logic [16:0] gain_normal;
   logic [16:0] energy_normal;
   logic [16:0] scale_normal;
 
-  always_comb begin
-    select_gain = '0;
-    select_energy = '0;
-    for (int m = 0; m < 3; m++) begin
-      if (prep_layer[m]) begin
-        select_gain = prep_gain[15 * m +: 15];
-        select_energy = prep_energy[18 * m +: 18];
-      end
-    end
-    gain_normal = normalize(18'(select_gain));
-    energy_normal = normalize(select_energy[17] ? 18'(-select_energy) : select_energy);
-    scale_normal = normalize(18'(prep_scale));
-  end
+  assign gain_normal = normalize(18'(prep_gain[0]), prep_gain_length[0]);
+  assign energy_normal = normalize(prep_energy[0], prep_energy_length[0]);
+  assign scale_normal = normalize(18'(prep_scale), prep_scale_length);
 
   // The scale mantissa stays until the next term's first cycle, after this term's last product.
   // The enumerated layer's operand shift is 16 - e - 14 + 11.
@@ -277,7 +301,7 @@ module mdet_llr_gen #(
 
   always_ff @(posedge clk) begin
     factor_slot <= '{prep_slot, factor_slot[1], factor_slot[2]};
-    factor_negative <= '{select_energy[17], factor_negative[1], factor_negative[2]};
+    factor_negative <= '{prep_negative[0], factor_negative[1], factor_negative[2]};
     factor_exponent[1] <= 8'(signed'(gain_normal[16:11])) + 8'(signed'(energy_normal[16:11]))
                           + 8'(signed'(scale_normal[16:11]));
     factor_exponent[2] <= factor_exponent[1];
