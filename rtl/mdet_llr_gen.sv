@@ -130,11 +130,6 @@ module mdet_llr_gen #(
     return add_rows(rows, digits + 2);
   endfunction
 
-  function automatic row_t multiply(input logic [11:0] x, input logic [11:0] y, input int digits,
-                                    input int width, input row_t addend);
-    return multiply_code(booth_code(x, digits), y, digits, width, addend);
-  endfunction
-
   // Bit length of x, as the leading one of {x, 1} found by a tree of pairs
   function automatic logic [4:0] bit_length(input logic [17:0] x);
     logic [31:0] found;
@@ -150,21 +145,21 @@ module mdet_llr_gen #(
     return index[0];
   endfunction
 
-  // Ten significant bits: mantissa rnd(x, n - 10) of at most 2^10 and exponent n - 10, for n
-  // the bit length of x
+  // Ten significant bits: exponent n - 10 and the top eleven bits x >> (n - 11), for n the bit
+  // length of x. The mantissa rnd(top, 1) is at most 2^10.
   function automatic logic [16:0] normalize(input logic [17:0] x, input logic [4:0] length);
-    logic [10:0] top;
-    top = 11'({x, 11'b0} >> length);
-    return {6'(length) - 6'd10, 11'((12'(top) + 12'd1) >> 1)};
+    return {6'(length) - 6'd10, 11'({x, 11'b0} >> length)};
   endfunction
 
   // The same for a product of two mantissas, which is 0 or at least 2^18
   function automatic logic [12:0] renormalize(input logic [20:0] x);
-    logic [1:0]  length;
-    logic [10:0] top;
+    logic [1:0] length;
     length = x[20] ? 2'd2 : (x[19] ? 2'd1 : 2'd0);
-    top = 11'(x >> (5'd8 + 5'(length)));
-    return {length, 11'((12'(top) + 12'd1) >> 1)};
+    return {length, 11'(x >> (5'd8 + 5'(length)))};
+  endfunction
+
+  function automatic logic [10:0] round_top(input logic [10:0] top);
+    return 11'((12'(top) + 12'd1) >> 1);
   endfunction
 
   // TERM QUEUE
@@ -269,12 +264,17 @@ module mdet_llr_gen #(
 
   // The scale mantissa stays until the next term's first cycle, after this term's last product.
   // The enumerated layer's operand shift is 16 - e - 14 + 11.
+  logic [10:0] scale_mantissa;
   logic [10:0] term_scale;
+  logic [17:0] term_scale_code;
+
+  assign scale_mantissa = round_top(scale_normal[10:0]);
 
   always_ff @(posedge clk) begin
     if (prep_layer[0]) begin
-      term_scale <= scale_normal[10:0];
-      queue_scale[prep_slot] <= scale_normal[10:0];
+      term_scale <= scale_mantissa;
+      term_scale_code <= booth_code(12'(scale_mantissa), 6);
+      queue_scale[prep_slot] <= scale_mantissa;
       queue_scale_shift[prep_slot] <= 5'(6'd13 - scale_normal[16:11]);
     end
   end
@@ -284,7 +284,8 @@ module mdet_llr_gen #(
   logic              factor_negative [1:3];
   logic signed [7:0] factor_exponent [1:3];
   logic [10:0]       gain_mantissa;
-  logic [10:0]       energy_mantissa;
+  logic [17:0]       gain_code;
+  logic [10:0]       energy_top;
   logic [20:0]       pair;
   logic [12:0]       pair_normal;
   logic [20:0]       joined;
@@ -306,12 +307,17 @@ module mdet_llr_gen #(
                           + 8'(signed'(scale_normal[16:11]));
     factor_exponent[2] <= factor_exponent[1];
     factor_exponent[3] <= factor_exponent[2] + 8'sd9 + 8'(pair_normal[12:11]);
-    gain_mantissa <= gain_normal[10:0];
-    energy_mantissa <= energy_normal[10:0];
-    pair <= 21'(multiply(12'(gain_mantissa), 12'(energy_mantissa), 6, 12, '0));
-    joined <= 21'(multiply(12'(pair_normal[10:0]), 12'(term_scale), 6, 12, '0));
+    gain_mantissa <= round_top(gain_normal[10:0]);
+    gain_code <= booth_code(12'(round_top(gain_normal[10:0])), 6);
+    energy_top <= energy_normal[10:0];
+    pair <= 21'(multiply_code(gain_code, 12'(energy_top[10:1]), 6, 12,
+                              energy_top[0] ? row_t'(gain_mantissa) : '0));
+    joined <= 21'(multiply_code(term_scale_code, 12'(pair_normal[10:1]), 6, 12,
+                                pair_normal[0] ? row_t'(term_scale) : '0));
   end
 
+  // The mantissas of the energy, the pair and the joined factor are rounded inside the next
+  // adder: rnd(top, 1) = top / 2 + top[0], and its negation is ~(top / 2) + !top[0].
   // The operand shift s = 38 - e - 14 is kept at -11 to 22, plus 11: from 22 on every 22-bit
   // delta rounds to 0, and from -11 down every nonzero one saturates the operand.
   assign pair_normal = renormalize(pair);
@@ -322,7 +328,8 @@ module mdet_llr_gen #(
   always_ff @(posedge clk) begin
     for (int m = 0; m < 3; m++) begin
       if (factor_layer[3][m]) begin
-        queue_mantissa[factor_slot[3]][m] <= factor_negative[3] ? -12'(joined_normal[10:0]) : 12'(joined_normal[10:0]);
+        queue_mantissa[factor_slot[3]][m] <= (12'(joined_normal[10:1]) ^ {12{factor_negative[3]}})
+                                             + 12'(joined_normal[0] ^ factor_negative[3]);
         if (operand_shift < 0)
           queue_shift[factor_slot[3]][m] <= '0;
         else if (operand_shift > 8'sd33)
