@@ -22,9 +22,11 @@ module mdet_llr_fifo #(
     localparam int STORE = DEPTH - 1;
     localparam int POINTER_W = $clog2(STORE);
     localparam int COUNT_W = $clog2(STORE + 1);
+    localparam int GROUPS = 4;
+    localparam int GROUP_W = 112 / GROUPS;
 
     logic [111:0]         store_q [STORE];
-    logic [POINTER_W-1:0] write_pointer_q;
+    logic [STORE-1:0]     write_select_q [GROUPS];  // one-hot write pointer, one copy per group
     logic [POINTER_W-1:0] read_pointer_q;
     logic [COUNT_W-1:0]   count_q;
     logic                 out_valid_q;
@@ -56,9 +58,41 @@ module mdet_llr_fifo #(
     // Every push writes the entry under the write pointer, which the credits keep free,
     // and only a stored push moves the pointer. The entry enables then do not wait for
     // llr_ready, which arrives late and would reach all 1,008 storage flops.
+    // Each group of 28 bits of an entry takes its enable from its own copy of the
+    // one-hot write pointer, so no gate loads a whole entry. The copies are kept
+    // modules, which synthesis does not merge, and their reset value of entry 0
+    // comes in through d.
+    logic [STORE-1:0] write_select_d;
+
+    always_comb begin
+        if (reset_q)
+            write_select_d = STORE'(1);
+        else if (store_push)
+            write_select_d = {write_select_q[0][STORE-2:0], write_select_q[0][STORE-1]};
+        else
+            write_select_d = write_select_q[0];
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        mdet_valid_copy #(.WIDTH(STORE)) u_write_select (
+            .clk   (clk),
+            .reset (1'b0),
+            .d     (write_select_d),
+            .q     (write_select_q[g])
+        );
+    end
+
+    logic [111:0] push_word;
+
+    assign push_word = {push_tag, push_llr};
+
     always_ff @(posedge clk) begin
-        if (push)
-            store_q[write_pointer_q] <= {push_tag, push_llr};
+        for (int i = 0; i < STORE; i++) begin
+            for (int g = 0; g < GROUPS; g++) begin
+                if (push && write_select_q[g][i])
+                    store_q[i][GROUP_W * g +: GROUP_W] <= push_word[GROUP_W * g +: GROUP_W];
+            end
+        end
     end
 
     // CREDIT CHECK
@@ -78,12 +112,9 @@ module mdet_llr_fifo #(
 
     always_ff @(posedge clk) begin
         if (reset_q) begin
-            write_pointer_q <= '0;
             read_pointer_q <= '0;
             count_q <= '0;
         end else begin
-            if (store_push)
-                write_pointer_q <= (write_pointer_q == POINTER_W'(STORE - 1)) ? '0 : write_pointer_q + 1'b1;
             if (load_from_store)
                 read_pointer_q <= (read_pointer_q == POINTER_W'(STORE - 1)) ? '0 : read_pointer_q + 1'b1;
             count_q <= count_q + COUNT_W'(store_push) - COUNT_W'(load_from_store);
