@@ -335,6 +335,13 @@ The product units take the enumerated bits in the cycle before the first hard la
 layer's LLRs enter the output register as they are rounded, so the word is complete only in the
 cycle of the unit's valid, when the FIFO takes it.
 
+The factor unit takes the magnitudes and bit lengths of the three gains, the three energies and
+the scale in the cycle of the terms, and the layers then shift towards it, so the first factor
+cycle only shifts and rounds. The energy and pair mantissas enter their products as half their
+top eleven bits, and the rounding bit adds the other factor as one more row. The final mantissa
+takes its rounding bit as the carry-in of its negation. The output FIFO keeps its write pointer
+one-hot in four copies, each of which enables 28 bits of every entry.
+
 .. list-table:: Latency budget, cycles from the sample's transfer to ``llr_valid``
    :header-rows: 1
 

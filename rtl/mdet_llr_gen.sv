@@ -300,6 +300,8 @@ module mdet_llr_gen #(
       factor_layer <= '{prep_layer, factor_layer[1], factor_layer[2]};
   end
 
+  // The energy, pair and joined mantissas are rounded inside the next adder: rnd(top, 1) is
+  // top / 2 + top[0], and its negation ~(top / 2) + !top[0].
   always_ff @(posedge clk) begin
     factor_slot <= '{prep_slot, factor_slot[1], factor_slot[2]};
     factor_negative <= '{prep_negative[0], factor_negative[1], factor_negative[2]};
@@ -316,8 +318,6 @@ module mdet_llr_gen #(
                                 pair_normal[0] ? row_t'(term_scale) : '0));
   end
 
-  // The mantissas of the energy, the pair and the joined factor are rounded inside the next
-  // adder: rnd(top, 1) = top / 2 + top[0], and its negation is ~(top / 2) + !top[0].
   // The operand shift s = 38 - e - 14 is kept at -11 to 22, plus 11: from 22 on every 22-bit
   // delta rounds to 0, and from -11 down every nonzero one saturates the operand.
   assign pair_normal = renormalize(pair);
