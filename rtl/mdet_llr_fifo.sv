@@ -20,14 +20,13 @@ module mdet_llr_fifo #(
 
     // The output register is one of the DEPTH entries.
     localparam int STORE = DEPTH - 1;
-    localparam int POINTER_W = $clog2(STORE);
     localparam int COUNT_W = $clog2(STORE + 1);
     localparam int GROUPS = 4;
     localparam int GROUP_W = 112 / GROUPS;
 
     logic [111:0]         store_q [STORE];
     logic [STORE-1:0]     write_select_q [GROUPS];  // one-hot write pointer, one copy per group
-    logic [POINTER_W-1:0] read_pointer_q;
+    logic [STORE-1:0]     read_select_q [GROUPS];   // one-hot read pointer, one copy per group
     logic [COUNT_W-1:0]   count_q;
     logic                 out_valid_q;
     logic [111:0]         out_word_q;
@@ -111,13 +110,43 @@ module mdet_llr_fifo #(
     end
 
     always_ff @(posedge clk) begin
-        if (reset_q) begin
-            read_pointer_q <= '0;
+        if (reset_q)
             count_q <= '0;
-        end else begin
-            if (load_from_store)
-                read_pointer_q <= (read_pointer_q == POINTER_W'(STORE - 1)) ? '0 : read_pointer_q + 1'b1;
+        else
             count_q <= count_q + COUNT_W'(store_push) - COUNT_W'(load_from_store);
+    end
+
+    // READ SELECT
+    // The read pointer is one-hot too, in four kept copies like the write pointer. Each
+    // copy selects its own 28 bits of every entry for the output word, so a pointer bit
+    // drives 28 AND gates rather than the read mux of all 112 bits.
+    logic [STORE-1:0] read_select_d;
+    logic [111:0]     store_word;
+
+    always_comb begin
+        if (reset_q)
+            read_select_d = STORE'(1);
+        else if (load_from_store)
+            read_select_d = {read_select_q[0][STORE-2:0], read_select_q[0][STORE-1]};
+        else
+            read_select_d = read_select_q[0];
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_read_group
+        mdet_valid_copy #(.WIDTH(STORE)) u_read_select (
+            .clk   (clk),
+            .reset (1'b0),
+            .d     (read_select_d),
+            .q     (read_select_q[g])
+        );
+    end
+
+    always_comb begin
+        store_word = '0;
+        for (int i = 0; i < STORE; i++) begin
+            for (int g = 0; g < GROUPS; g++)
+                store_word[GROUP_W * g +: GROUP_W] |=
+                    store_q[i][GROUP_W * g +: GROUP_W] & {GROUP_W{read_select_q[g][i]}};
         end
     end
 
@@ -131,7 +160,7 @@ module mdet_llr_fifo #(
 
     always_ff @(posedge clk) begin
         if (load_from_store)
-            out_word_q <= store_q[read_pointer_q];
+            out_word_q <= store_word;
         else if (load_from_push)
             out_word_q <= {push_tag, push_llr};
     end
