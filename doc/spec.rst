@@ -339,8 +339,12 @@ The factor unit takes the magnitudes and bit lengths of the three gains, the thr
 the scale in the cycle of the terms, and the layers then shift towards it, so the first factor
 cycle only shifts and rounds. The energy and pair mantissas enter their products as half their
 top eleven bits, and the rounding bit adds the other factor as one more row. The final mantissa
-takes its rounding bit as the carry-in of its negation. The output FIFO keeps its write pointer
-one-hot in four copies, each of which enables 28 bits of every entry.
+takes its rounding bit as the carry-in of its negation.
+
+The output FIFO keeps its write and read pointers one-hot, each in four copies. A write copy
+enables 28 bits of every entry, and the read copy of the same group selects those bits for the
+output register. Each group of the output register takes its load selects from its own copy of
+the output valid bit and of the store's nonempty flag.
 
 .. list-table:: Latency budget, cycles from the sample's transfer to ``llr_valid``
    :header-rows: 1

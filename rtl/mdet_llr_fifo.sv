@@ -27,6 +27,7 @@ module mdet_llr_fifo #(
     logic [111:0]         store_q [STORE];
     logic [STORE-1:0]     write_select_q [GROUPS];  // one-hot write pointer, one copy per group
     logic [STORE-1:0]     read_select_q [GROUPS];   // one-hot read pointer, one copy per group
+    logic [1:0]           out_state_q [GROUPS];     // {store nonempty, output valid}, one copy per group
     logic [COUNT_W-1:0]   count_q;
     logic                 out_valid_q;
     logic [111:0]         out_word_q;
@@ -109,11 +110,12 @@ module mdet_llr_fifo #(
                 else $error("LLR FIFO overflow");
     end
 
+    logic [COUNT_W-1:0] count_d;
+
+    assign count_d = reset_q ? '0 : count_q + COUNT_W'(store_push) - COUNT_W'(load_from_store);
+
     always_ff @(posedge clk) begin
-        if (reset_q)
-            count_q <= '0;
-        else
-            count_q <= count_q + COUNT_W'(store_push) - COUNT_W'(load_from_store);
+        count_q <= count_d;
     end
 
     // READ SELECT
@@ -151,18 +153,47 @@ module mdet_llr_fifo #(
     end
 
     // OUTPUT STAGE
-    always_ff @(posedge clk) begin
+    logic out_valid_d;
+
+    always_comb begin
         if (reset_q)
-            out_valid_q <= 1'b0;
+            out_valid_d = 1'b0;
         else if (out_free)
-            out_valid_q <= load_from_store | load_from_push;
+            out_valid_d = load_from_store | load_from_push;
+        else
+            out_valid_d = out_valid_q;
     end
 
     always_ff @(posedge clk) begin
-        if (load_from_store)
-            out_word_q <= store_word;
-        else if (load_from_push)
-            out_word_q <= {push_tag, push_llr};
+        out_valid_q <= out_valid_d;
+    end
+
+    // Each group of 28 output bits takes its store, push and hold selects from its own copy
+    // of out_valid_q and of the store's nonempty flag, so llr_ready and the count reach a few
+    // gates per group rather than all 112 bits. The three selects are one-hot, and the next
+    // word is their AND-OR.
+    for (genvar g = 0; g < GROUPS; g++) begin : g_out_group
+        logic take_store;
+        logic take_push;
+        logic hold;
+
+        mdet_valid_copy #(.WIDTH(2)) u_out_state (
+            .clk   (clk),
+            .reset (1'b0),
+            .d     ({count_d != '0, out_valid_d}),
+            .q     (out_state_q[g])
+        );
+
+        assign take_store = (~out_state_q[g][0] | llr_ready) & out_state_q[g][1];
+        assign take_push = (~out_state_q[g][0] | llr_ready) & ~out_state_q[g][1] & push;
+        assign hold = ~take_store & ~take_push;
+
+        always_ff @(posedge clk) begin
+            out_word_q[GROUP_W * g +: GROUP_W] <=
+                  {GROUP_W{take_store}} & store_word[GROUP_W * g +: GROUP_W]
+                | {GROUP_W{take_push}} & push_word[GROUP_W * g +: GROUP_W]
+                | {GROUP_W{hold}} & out_word_q[GROUP_W * g +: GROUP_W];
+        end
     end
 
     assign llr_valid = out_valid_q & ~reset;
