@@ -196,9 +196,18 @@ module mdet_llr_fifo #(
         end
     end
 
+    // Each group is masked by its own copy of the valid, so the synchronized reset reaches
+    // four gates of 28 bits rather than one gate of 112.
+    logic [GROUP_W * GROUPS - 1:0] shown_word;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_shown
+        assign shown_word[GROUP_W * g +: GROUP_W] =
+            {GROUP_W{out_state_q[g][0] & ~reset}} & out_word_q[GROUP_W * g +: GROUP_W];
+    end
+
     assign llr_valid = out_valid_q & ~reset;
-    assign llr_data = llr_valid ? out_word_q[95:0] : 96'b0;
-    assign llr_tag = llr_valid ? out_word_q[111:96] : 16'b0;
+    assign llr_data = shown_word[95:0];
+    assign llr_tag = shown_word[111:96];
     assign credit_return = pop;
 
 endmodule
