@@ -41,6 +41,11 @@ foreach net [$block getNets] {
     }
 }
 
+# PORT BUFFERS
+# Each signal port gets a buffer of its own beside its pin. buffer_ports leaves out the
+# clocks and scan_en, which is under case analysis and already drives its tree.
+buffer_ports
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -verbose
