@@ -125,8 +125,6 @@ module mdet_prior_map #(
   logic              close;
   logic [META_W-1:0] meta_in;
   logic [META_W-1:0] meta_held;
-  logic [63:0]       priors_held;
-  logic [1:0]        enum_held;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -159,15 +157,6 @@ module mdet_prior_map #(
       meta_held <= meta_in;
   end
 
-  // Without priors every LLR is taken as 0, whose axis entry is mean 0 and variance 320,
-  // so the layer variance comes out as the 640 of no priors.
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      priors_held <= use_priors ? priors : '0;
-      enum_held <= enum_layer;
-    end
-  end
-
   // LOOKUP CONTROL
   // Entry and axis of the next step's lookup, registered ahead of the table
   logic       lookup_valid;
@@ -193,6 +182,7 @@ module mdet_prior_map #(
   // Pipe p takes hard layer p + PIPES n as its entry n, the real axis on step
   // FIRST + 2 n and the imaginary axis one step later.
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
+    logic [16*ENTRIES-1:0] indices;       // table indices in lookup order
     axis_entry_t       axis;
     logic [9:0]        first_variance;
     logic [10:0]       variance;
@@ -212,17 +202,32 @@ module mdet_prior_map #(
     logic signed [8:0] mean_im [ENTRIES];
     logic [17:0]       rho [ENTRIES];
 
-    // STAGE 1: LOOKUP
-    // Hard layer m takes the priors of layer m, or of m + 1 from the enumerated layer on.
-    always_comb begin
-      logic [1:0]  hard;
-      logic [1:0]  layer;
-      logic [15:0] layer_priors;
-      hard = 2'(p) + 2'(PIPES) * lookup_entry;
-      layer = hard + (hard >= enum_held ? 2'd1 : 2'd0);
-      layer_priors = priors_held[16 * layer +: 16];
-      axis = AXIS_TABLE[{layer_priors[8 + 4 * lookup_axis +: 4], layer_priors[4 * lookup_axis +: 4]}];
+    // TABLE INDICES
+    // The table indices of the pipe's entries are queued in lookup order when the ports are
+    // taken and shifted out one per lookup, so the table is addressed straight from a
+    // register. Hard layer m takes the priors of layer m, or of m + 1 from the enumerated
+    // layer on. Without priors every LLR is taken as 0, whose axis entry is mean 0 and
+    // variance 320, so the layer variance comes out as the 640 of no priors.
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        for (int n = 0; n < ENTRIES; n++) begin
+          logic [15:0] layer_priors;
+          if (p + PIPES * n >= int'(enum_layer))
+            layer_priors = priors[16 * (p + PIPES * n + 1) +: 16];
+          else
+            layer_priors = priors[16 * (p + PIPES * n) +: 16];
+          if (!use_priors)
+            layer_priors = '0;
+          for (int a = 0; a < 2; a++)
+            indices[16 * n + 8 * a +: 8] <= {layer_priors[8 + 4 * a +: 4], layer_priors[4 * a +: 4]};
+        end
+      end else if (lookup_valid) begin
+        indices <= indices >> 8;
+      end
     end
+
+    // STAGE 1: LOOKUP
+    assign axis = AXIS_TABLE[indices[7:0]];
 
     always_ff @(posedge clk) begin
       first_variance <= axis.variance;
