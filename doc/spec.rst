@@ -392,8 +392,10 @@ radix-4 Booth products of a raw 12-bit operand and a 13-bit pre-sum, accumulated
 form, and the norms use folded squares. A group is rounded and saturated in the cycle after its
 last antenna, and the last group's rounding loads every output at once. The prior mapper runs
 the three hard layers through one table lookup, normalizer and product at ``L`` = 1 and 2, two
-cycles apart, and through three of them at ``L = 4``. Without priors it looks up LLRs of 0, whose
-axis variance of 320 gives the layer variance of 640.
+cycles apart, and through three of them at ``L = 4``. The table indices are queued in lookup order
+when the ports are taken, and the table output is registered, so the two axis variances are added
+in the normalizer's cycle. Without priors it looks up LLRs of 0, whose axis variance of 320 gives
+the layer variance of 640.
 
 Clocks and resets
 -----------------

@@ -19,10 +19,10 @@ module mdet_prior_map #(
 
   // SCHEDULE
   // The in_valid cycle captures the ports. A hard layer then takes six steps: a table
-  // lookup for each axis, normalize, regularizer product and rounding. The layers share
-  // one pipeline and enter it two steps apart, timed so that the last one rounds in the
-  // step that loads the outputs, SLOT + 1, together with mdet_gram_mf. A four-cycle slot
-  // has room for one layer only, so LANES 4 builds three pipelines.
+  // lookup for each axis, sum and normalize, regularizer product and rounding. The layers
+  // share one pipeline and enter it two steps apart, timed so that the last one rounds in
+  // the step that loads the outputs, SLOT + 1, together with mdet_gram_mf. A four-cycle
+  // slot has room for one layer only, so LANES 4 builds three pipelines.
   localparam int SLOT    = 16 / LANES;
   localparam int STEP_W  = $clog2(SLOT + 2);
   localparam int PIPES   = SLOT >= 8 ? 1 : 3;
@@ -178,16 +178,29 @@ module mdet_prior_map #(
     lookup_entry <= 2'(offset / 2);
   end
 
+  // Entry and axis of the registered table output
+  logic       held_valid;
+  logic       held_axis;
+  logic [1:0] held_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      held_valid <= 1'b0;
+    else
+      held_valid <= lookup_valid;
+    held_axis <= lookup_axis;
+    held_entry <= lookup_entry;
+  end
+
   // LAYER PIPELINES
   // Pipe p takes hard layer p + PIPES n as its entry n, the real axis on step
   // FIRST + 2 n and the imaginary axis one step later.
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
     logic [16*ENTRIES-1:0] indices;       // table indices in lookup order
     axis_entry_t       axis;
+    axis_entry_t       held;
     logic [9:0]        first_variance;
     logic [10:0]       variance;
-    logic [1:0]        variance_entry;
-    logic              variance_valid;
     logic [6:0]        recip;
     logic [2:0]        shift;
     logic [1:0]        recip_entry;
@@ -203,11 +216,11 @@ module mdet_prior_map #(
     logic [17:0]       rho [ENTRIES];
 
     // TABLE INDICES
-    // The table indices of the pipe's entries are queued in lookup order when the ports are
-    // taken and shifted out one per lookup, so the table is addressed straight from a
-    // register. Hard layer m takes the priors of layer m, or of m + 1 from the enumerated
-    // layer on. Without priors every LLR is taken as 0, whose axis entry is mean 0 and
-    // variance 320, so the layer variance comes out as the 640 of no priors.
+    // The indices are queued in lookup order when the ports are taken and shifted out one
+    // per lookup, so no layer select sits ahead of the table. Hard layer m takes the priors
+    // of layer m, or of m + 1 from the enumerated layer on. Without priors every LLR is taken
+    // as 0, whose axis entry is mean 0 and variance 320, so the layer variance comes out as
+    // the 640 of no priors.
     always_ff @(posedge clk) begin
       if (in_valid) begin
         for (int n = 0; n < ENTRIES; n++) begin
@@ -227,24 +240,37 @@ module mdet_prior_map #(
     end
 
     // STAGE 1: LOOKUP
+    // The whole table output goes to one register and nowhere else, so synthesis keeps that
+    // register behind the table. Otherwise Yosys merges the index register into the table's
+    // read port instead, and the table then follows the ports in the in_valid cycle.
     assign axis = AXIS_TABLE[indices[7:0]];
 
+    always_ff @(posedge clk)
+      held <= axis;
+
+    // MEANS
+    // A mean is taken from the table register a step after its lookup. The last one is taken
+    // on step SLOT - 1, two steps before the outputs load, so the ports see no change.
     always_ff @(posedge clk) begin
-      first_variance <= axis.variance;
-      variance <= 11'(first_variance) + 11'(axis.variance);
-      variance_entry <= lookup_entry;
       for (int n = 0; n < ENTRIES; n++) begin
-        if (lookup_valid && lookup_entry == 2'(n)) begin
-          if (lookup_axis)
-            mean_im[n] <= axis.mean;
+        if (held_valid && held_entry == 2'(n)) begin
+          if (held_axis)
+            mean_im[n] <= held.mean;
           else
-            mean_re[n] <= axis.mean;
+            mean_re[n] <= held.mean;
         end
       end
     end
 
-    // STAGE 2: NORMALIZE
+    // STAGE 2: SUM AND NORMALIZE
+    // The axis variances are added from registers in the step after the second lookup, so
+    // the table and the carry chain never share a cycle and the normalizer keeps its step.
     // A layer variance is at least 16, so its length runs from 5 to 11 bits.
+    always_ff @(posedge clk)
+      first_variance <= held.variance;
+
+    assign variance = 11'(first_variance) + 11'(held.variance);
+
     always_ff @(posedge clk) begin
       logic [3:0] length;
       logic [4:0] mantissa;
@@ -256,7 +282,7 @@ module mdet_prior_map #(
       mantissa = 5'(variance >> (length - 4'd5));
       recip <= var_recip(mantissa[3:0]);
       shift <= 3'(length - 4'd5);
-      recip_entry <= variance_entry;
+      recip_entry <= held_entry;
     end
 
     // STAGE 3: REGULARIZER PRODUCT
@@ -278,12 +304,10 @@ module mdet_prior_map #(
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        variance_valid <= 1'b0;
         recip_valid <= 1'b0;
         product_valid <= 1'b0;
       end else begin
-        variance_valid <= lookup_valid && lookup_axis;
-        recip_valid <= variance_valid;
+        recip_valid <= held_valid && held_axis;
         product_valid <= recip_valid;
       end
     end
