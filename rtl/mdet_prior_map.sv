@@ -271,16 +271,20 @@ module mdet_prior_map #(
 
     assign variance = 11'(first_variance) + 11'(held.variance);
 
+    // Every length looks up its own reciprocal from the sum, and the leading one picks among
+    // them afterwards, so the table does not wait for the mantissa shift.
     always_ff @(posedge clk) begin
       logic [3:0] length;
-      logic [4:0] mantissa;
+      logic [6:0] candidate;
       length = 4'd5;
+      candidate = var_recip(variance[3:0]);
       for (int b = 5; b < 11; b++) begin
-        if (variance[b])
+        if (variance[b]) begin
           length = 4'(b + 1);
+          candidate = var_recip(variance[b - 4 +: 4]);
+        end
       end
-      mantissa = 5'(variance >> (length - 4'd5));
-      recip <= var_recip(mantissa[3:0]);
+      recip <= candidate;
       shift <= 3'(length - 4'd5);
       recip_entry <= held_entry;
     end
