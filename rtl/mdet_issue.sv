@@ -87,10 +87,17 @@ module mdet_issue #(
     logic [1:0]          gram_busy_q;           // RE of this slot and of the one before computes a Gram
     logic [6:0]          gram_subcarrier_q [2];
 
-    logic                sample_bank;
-    logic [7:0]          sample_loaded;
+    logic                admit_slot;
+    logic [1:0]          bank_open;
     logic                admit;
     logic                accept;
+
+    // Synthesis keeps these nets, so the late port terms stay in the last gates
+    (* keep *) logic [1:0]          loaded;
+    (* keep *) logic [1:0]          gram_match;
+    (* keep *) logic [CREDIT_W-1:0] credits_kept;
+    (* keep *) logic [CREDIT_W-1:0] credits_taken;
+
     logic                tag_bank;
     logic [3:0]          tag_pass;
     logic [10:0]         tag_index;
@@ -100,7 +107,6 @@ module mdet_issue #(
     logic                in_order;
     logic                compute;
     logic                stale;
-    logic                gram_hazard;
 
     // LOCAL RESET
     // The synchronized reset fans out to the whole core, so the issue flops
@@ -123,16 +129,27 @@ module mdet_issue #(
     // SAMPLE ADMISSION
     // Decided from the tag one cycle before the ready cycle. The sender holds
     // the tag until the transfer, so the accepted sample is the one checked.
-    assign sample_bank = smp_tag[15];
-    assign sample_loaded = sample_bank ? loaded_count[15:8] : loaded_count[7:0];
+    // The tag arrives late in the cycle, so it is checked against both banks
+    // and the bank bit selects last.
+    function automatic logic below(input logic [6:0] subcarrier, input logic [7:0] count);
+        logic [6:0] same;
 
-    assign admit = (phase_q == 4'(SLOT - 2))
-                 & smp_valid
-                 & ~gram_hazard
-                 & ({1'b0, smp_tag[6:0]} < sample_loaded)
-                 & ((window_active_q & (window_bank_q == sample_bank))
-                    | (~bank_in_use[sample_bank] & settings_ready[sample_bank]))
-                 & (credits_q != '0);
+        same = ~(subcarrier ^ count[6:0]);
+        below = count[7];
+        for (int i = 0; i < 7; i++)
+            below |= count[i] & ~subcarrier[i] & (&(same | ~(7'h7F << (i + 1))));
+    endfunction
+
+    assign admit_slot = (phase_q == 4'(SLOT - 2)) & (credits_q != '0);
+
+    for (genvar b = 0; b < 2; b++) begin : gen_bank
+        assign bank_open[b] = (window_active_q & (window_bank_q == 1'(b)))
+                            | (~bank_in_use[b] & settings_ready[b]);
+        assign loaded[b] = bank_open[b] & below(smp_tag[6:0], loaded_count[8*b +: 8]);
+        assign gram_match[b] = gram_busy_q[b] & (gram_subcarrier_q[b] == smp_tag[6:0]);
+    end
+
+    assign admit = admit_slot & smp_valid & ~(|gram_match) & loaded[smp_tag[15]];
 
     always_ff @(posedge clk) begin
         if (reset_q)
@@ -144,11 +161,15 @@ module mdet_issue #(
     assign smp_ready = ready_q & ~reset;
     assign accept = smp_valid & smp_ready;
 
+    // Both credit counts are formed ahead of the port and accept selects.
+    assign credits_kept = credits_q + CREDIT_W'(credit_return);
+    assign credits_taken = credits_kept - CREDIT_W'(1);
+
     always_ff @(posedge clk) begin
         if (reset_q)
             credits_q <= CREDIT_W'(CREDITS);
         else
-            credits_q <= credits_q - CREDIT_W'(accept) + CREDIT_W'(credit_return);
+            credits_q <= accept ? credits_taken : credits_kept;
     end
 
     // INPUT REGISTER
@@ -235,9 +256,6 @@ module mdet_issue #(
             gram_subcarrier_q[0] <= tag_q[6:0];
         end
     end
-
-    assign gram_hazard = (gram_busy_q[0] & (gram_subcarrier_q[0] == smp_tag[6:0]))
-                       | (gram_busy_q[1] & (gram_subcarrier_q[1] == smp_tag[6:0]));
 
     // MEMORY READS
     assign channel_read_enable = issue_q;
