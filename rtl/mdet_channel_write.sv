@@ -42,33 +42,55 @@ module mdet_channel_write #(
     logic [127:0] write_data_q;
 
     logic         accept;
-    logic [6:0]   load_subcarrier;
-    logic         tag_error;
     logic         last_beat;
-    logic         bank_complete;
-    logic [7:0]   count_next [2];
-    logic         load_bank_next;
+    logic         last_subcarrier;
+    logic         tag_error;
+    logic         errors_open;
+
+    // Candidates formed from registers alone, one for a taken beat and one for
+    // none. chn_valid arrives late in the cycle, so it only selects between
+    // them. Keep stops synthesis from merging the select back into the logic.
+    (* keep *) logic [6:0]  load_subcarrier;
+    (* keep *) logic [1:0][7:0] count_kept;
+    (* keep *) logic [1:0][7:0] count_taken;
+    (* keep *) logic        load_bank_taken;
+    (* keep *) logic [1:0]  beat_taken;
+    (* keep *) logic        ready_kept;
+    (* keep *) logic        ready_taken;
+    (* keep *) logic [15:0] errors_next;
 
     // LOAD POSITION
     assign accept = chn_valid & chn_ready;
     assign load_subcarrier = count_q[load_bank_q][6:0];
     assign last_beat = (beat_q == 2'd2);
-    assign bank_complete = accept & last_beat & (load_subcarrier == 7'd127);
+    assign last_subcarrier = (load_subcarrier == 7'd127);
 
     assign tag_error = (chn_tag[15] != load_bank_q)
                      | (chn_tag[8:7] != beat_q)
                      | (chn_tag[6:0] != load_subcarrier);
 
+    // NEXT LOAD POSITION
     always_comb begin
-        count_next[0] = count_q[0];
-        count_next[1] = count_q[1];
-        if (accept && last_beat)
-            count_next[load_bank_q] = count_q[load_bank_q] + 8'd1;
-        if (retire)
-            count_next[retire_bank] = 8'd0;
+        for (int b = 0; b < 2; b++) begin
+            count_kept[b] = count_q[b];
+            count_taken[b] = (last_beat && load_bank_q == 1'(b)) ? count_q[b] + 8'd1 : count_q[b];
+            if (retire && retire_bank == 1'(b)) begin
+                count_kept[b] = 8'd0;
+                count_taken[b] = 8'd0;
+            end
+        end
     end
 
-    assign load_bank_next = bank_complete ? ~load_bank_q : load_bank_q;
+    assign load_bank_taken = (last_beat & last_subcarrier) ? ~load_bank_q : load_bank_q;
+    assign beat_taken = last_beat ? 2'd0 : beat_q + 2'd1;
+
+    // Ready is low in the cycle before phase 0, so the write of a beat never
+    // meets the issue read of the three macros.
+    assign ready_kept = (phase != 4'(SLOT - 2)) & ~count_kept[load_bank_q][7];
+    assign ready_taken = (phase != 4'(SLOT - 2)) & ~count_taken[load_bank_taken][7];
+
+    assign errors_next = errors_q + 16'd1;
+    assign errors_open = (errors_q != 16'hFFFF);
 
     // BANK STATE
     always_ff @(posedge clk) begin
@@ -80,13 +102,13 @@ module mdet_channel_write #(
             in_use_q <= 2'b00;
             errors_q <= 16'd0;
         end else begin
-            load_bank_q <= load_bank_next;
-            count_q[0] <= count_next[0];
-            count_q[1] <= count_next[1];
+            load_bank_q <= accept ? load_bank_taken : load_bank_q;
+            count_q[0] <= accept ? count_taken[0] : count_kept[0];
+            count_q[1] <= accept ? count_taken[1] : count_kept[1];
             if (accept)
-                beat_q <= last_beat ? 2'd0 : beat_q + 2'd1;
-            if (accept && tag_error && errors_q != 16'hFFFF)
-                errors_q <= errors_q + 16'd1;
+                beat_q <= beat_taken;
+            if (accept && tag_error && errors_open)
+                errors_q <= errors_next;
             if (window_start)
                 in_use_q[window_bank] <= 1'b1;
             if (retire)
@@ -94,13 +116,11 @@ module mdet_channel_write #(
         end
     end
 
-    // Ready is low in the cycle before phase 0, so the write of a beat never
-    // meets the issue read of the three macros.
     always_ff @(posedge clk) begin
         if (reset)
             ready_q <= 1'b1;
         else
-            ready_q <= (phase != 4'(SLOT - 2)) & ~count_next[load_bank_next][7];
+            ready_q <= accept ? ready_taken : ready_kept;
     end
 
     assign chn_ready = ready_q & ~reset;
