@@ -36,6 +36,7 @@ module mdet_channel_write #(
     logic [7:0]   count_q [2];
     logic [1:0]   in_use_q;
     logic [15:0]  errors_q;
+    logic         error_pending_q;
     logic         write_valid_q;
     logic [1:0]   write_beat_q;
     logic [7:0]   write_address_q;
@@ -57,7 +58,6 @@ module mdet_channel_write #(
     (* keep *) logic [1:0]  beat_taken;
     (* keep *) logic        ready_kept;
     (* keep *) logic        ready_taken;
-    (* keep *) logic [15:0] errors_next;
 
     // LOAD POSITION
     assign accept = chn_valid & chn_ready;
@@ -89,9 +89,6 @@ module mdet_channel_write #(
     assign ready_kept = (phase != 4'(SLOT - 2)) & ~count_kept[load_bank_q][7];
     assign ready_taken = (phase != 4'(SLOT - 2)) & ~count_taken[load_bank_taken][7];
 
-    assign errors_next = errors_q + 16'd1;
-    assign errors_open = (errors_q != 16'hFFFF);
-
     // BANK STATE
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -100,15 +97,12 @@ module mdet_channel_write #(
             count_q[0] <= 8'd0;
             count_q[1] <= 8'd0;
             in_use_q <= 2'b00;
-            errors_q <= 16'd0;
         end else begin
             load_bank_q <= accept ? load_bank_taken : load_bank_q;
             count_q[0] <= accept ? count_taken[0] : count_kept[0];
             count_q[1] <= accept ? count_taken[1] : count_kept[1];
             if (accept)
                 beat_q <= beat_taken;
-            if (accept && tag_error && errors_open)
-                errors_q <= errors_next;
             if (window_start)
                 in_use_q[window_bank] <= 1'b1;
             if (retire)
@@ -126,7 +120,25 @@ module mdet_channel_write #(
     assign chn_ready = ready_q & ~reset;
     assign loaded_count = {count_q[1], count_q[0]};
     assign bank_in_use = in_use_q;
-    assign error_count = errors_q;
+
+    // TAG ERRORS
+    // A tag error is registered first and added to the count one cycle later,
+    // so the late tag meets only its compare. The pending error is added back
+    // at the output, so error_count, which only the counter snapshot reads,
+    // holds exactly the value of a direct count in every cycle.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            error_pending_q <= 1'b0;
+            errors_q <= 16'd0;
+        end else begin
+            error_pending_q <= accept & tag_error;
+            if (error_pending_q && errors_open)
+                errors_q <= errors_q + 16'd1;
+        end
+    end
+
+    assign errors_open = (errors_q != 16'hFFFF);
+    assign error_count = errors_open ? errors_q + 16'(error_pending_q) : errors_q;
 
     // BEAT WRITE
     always_ff @(posedge clk) begin
