@@ -431,6 +431,14 @@ issue unit takes its reset through a local register copy, since the synchronized
 every unit of the core. Its flops clear one cycle later, while ``smp_ready`` is held low by the
 synchronized reset itself.
 
+The sample and channel inputs arrive late in the cycle, so only a few gates follow them. The
+issue unit checks the sample's subcarrier against the loaded counts of both banks and the Gram
+hazard in parallel, and the bank bit of the tag selects last. The channel write path forms its
+next load position and ready for a taken beat and for none from registers, and ``chn_valid``
+selects between them. Its beat capture takes the accept from a copy of ready of its own. A tag
+error is registered and counted one cycle later, and ``error_count`` adds a pending error to the
+counter, so the counter snapshot reads the same value as from a direct count in every cycle.
+
 Clock gating
 ------------
 

@@ -43,6 +43,9 @@ module mdet_channel_write #(
     logic [127:0] write_data_q;
 
     logic         accept;
+    logic         ready_next;
+    logic         beat_hold;            // copy of ~ready_q for the beat capture
+    logic         beat_accept;
     logic         last_beat;
     logic         last_subcarrier;
     logic         tag_error;
@@ -52,6 +55,7 @@ module mdet_channel_write #(
     // none. chn_valid arrives late in the cycle, so it only selects between
     // them. Keep stops synthesis from merging the select back into the logic.
     (* keep *) logic [6:0]  load_subcarrier;
+    (* keep *) logic [1:0][7:0] count_increment;
     (* keep *) logic [1:0][7:0] count_kept;
     (* keep *) logic [1:0][7:0] count_taken;
     (* keep *) logic        load_bank_taken;
@@ -70,15 +74,15 @@ module mdet_channel_write #(
                      | (chn_tag[6:0] != load_subcarrier);
 
     // NEXT LOAD POSITION
-    always_comb begin
-        for (int b = 0; b < 2; b++) begin
-            count_kept[b] = count_q[b];
-            count_taken[b] = (last_beat && load_bank_q == 1'(b)) ? count_q[b] + 8'd1 : count_q[b];
-            if (retire && retire_bank == 1'(b)) begin
-                count_kept[b] = 8'd0;
-                count_taken[b] = 8'd0;
-            end
-        end
+    for (genvar b = 0; b < 2; b++) begin : gen_count
+        logic clear;
+        logic step;
+
+        assign clear = retire & (retire_bank == 1'(b));
+        assign step = last_beat & (load_bank_q == 1'(b));
+        assign count_increment[b] = count_q[b] + 8'd1;
+        assign count_kept[b] = clear ? 8'd0 : count_q[b];
+        assign count_taken[b] = clear ? 8'd0 : step ? count_increment[b] : count_q[b];
     end
 
     assign load_bank_taken = (last_beat & last_subcarrier) ? ~load_bank_q : load_bank_q;
@@ -110,12 +114,25 @@ module mdet_channel_write #(
         end
     end
 
+    assign ready_next = accept ? ready_taken : ready_kept;
+
     always_ff @(posedge clk) begin
         if (reset)
             ready_q <= 1'b1;
         else
-            ready_q <= accept ? ready_taken : ready_kept;
+            ready_q <= ready_next;
     end
+
+    // The beat capture takes its accept from its own copy of ready, so its
+    // wide enable tree does not sit in front of the state flops.
+    mdet_valid_copy u_beat_hold (
+        .clk   (clk),
+        .reset (reset),
+        .d     (~ready_next),
+        .q     (beat_hold)
+    );
+
+    assign beat_accept = chn_valid & ~beat_hold & ~reset;
 
     assign chn_ready = ready_q & ~reset;
     assign loaded_count = {count_q[1], count_q[0]};
@@ -149,7 +166,7 @@ module mdet_channel_write #(
     end
 
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (beat_accept) begin
             write_beat_q <= beat_q;
             write_address_q <= {load_bank_q, load_subcarrier};
             write_data_q <= chn_data;
