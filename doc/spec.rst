@@ -389,8 +389,10 @@ generator gained to the earlier bench figures of 50 and 74.
 The Gram unit takes the ports in its first cycle and then works on one receive antenna per
 cycle, so each group of layers or pairs sees its four antennas back to back. Its products are
 radix-4 Booth products of a raw 12-bit operand and a 13-bit pre-sum, accumulated in carry-save
-form, and the norms use folded squares. A group is rounded and saturated in the cycle after its
-last antenna, and the last group's rounding loads every output at once. The prior mapper runs
+form, and the norms use folded squares. The pre-sums of a row are added and registered in the
+cycle before the row is used, which for the first row is the capture cycle, so no carry chain
+precedes the products. A group is rounded and saturated in the cycle after its last antenna,
+and the last group's rounding loads every output at once. The prior mapper runs
 the three hard layers through one table lookup, normalizer and product at ``L`` = 1 and 2, two
 cycles apart, and through three of them at ``L = 4``. Without priors it looks up LLRs of 0, whose
 axis variance of 320 gives the layer variance of 640.

@@ -22,11 +22,11 @@ module mdet_gram_mf #(
 );
 
   // SCHEDULE
-  // The in_valid cycle only captures the ports. Steps 1 to SLOT each work on one antenna
-  // row, r = (step - 1) % 4, for group g = (step - 1) / 4, so every group sees its four
-  // antennas back to back. A group closes in the cycle after its fourth antenna: its sums
-  // are rounded and saturated into a holding register, and the last group's close loads
-  // every output at once, one cycle before out_valid.
+  // The in_valid cycle captures the ports and forms the pre-sums of row 0. Steps 1 to SLOT
+  // each work on one antenna row, r = (step - 1) % 4, for group g = (step - 1) / 4, so
+  // every group sees its four antennas back to back. A group closes in the cycle after its
+  // fourth antenna: its sums are rounded and saturated into a holding register, and the
+  // last group's close loads every output at once, one cycle before out_valid.
   //
   //   LANES  SLOT  groups  MF units  Gram units  norm units  products  square pairs
   //     1     16     4         1          2           1           9          1
@@ -126,6 +126,12 @@ module mdet_gram_mf #(
   endfunction
 
   localparam logic [143:0][2:0] SQUARE_ROW = square_rows();
+
+  // re + im or re - im of one complex entry
+  function automatic logic [12:0] pre_sum(logic signed [11:0] re, logic signed [11:0] im,
+                                          logic subtract);
+    return subtract ? 13'(re) - 13'(im) : 13'(re) + 13'(im);
+  endfunction
 
   // Product x y of a 12-bit and a 13-bit operand added to an accumulator in carry-save
   // form, which restarts from start. x is recoded in radix-4 Booth digits, so the six
@@ -383,6 +389,7 @@ module mdet_gram_mf #(
   // INPUT CAPTURE
   // The rows turn by one antenna every cycle, so the head row is always the current one.
   logic [119:0] antennas [4];
+  logic [119:0] head_next;
   logic [287:0] stored_in;
   logic [287:0] stored_held;
 
@@ -395,6 +402,8 @@ module mdet_gram_mf #(
     end
   end
 
+  assign head_next = in_valid ? {samples[0 +: 24], channel[0 +: 96]} : antennas[1];
+
   // The next RE can arrive in the cycle before the last close, so the stored Gram is
   // taken on every cycle and kept one cycle after in_valid, past that close.
   always_ff @(posedge clk) begin
@@ -404,6 +413,8 @@ module mdet_gram_mf #(
   end
 
   // CURRENT ANTENNA
+  // The pre-sums of the head row are added while the row is on its way to the head, so
+  // the product cycle starts from registers. The first row is added in the capture cycle.
   logic signed [11:0] h_re [4];
   logic signed [11:0] h_im [4];
   logic signed [12:0] h_sum [4];
@@ -417,13 +428,18 @@ module mdet_gram_mf #(
     for (int l = 0; l < 4; l++) begin
       h_re[l] = antennas[0][24 * l +: 12];
       h_im[l] = antennas[0][24 * l + 12 +: 12];
-      h_sum[l] = 13'(h_re[l]) + 13'(h_im[l]);
-      h_diff[l] = 13'(h_re[l]) - 13'(h_im[l]);
     end
     y_re = antennas[0][96 +: 12];
     y_im = antennas[0][108 +: 12];
-    y_sum = 13'(y_re) + 13'(y_im);
-    y_diff = 13'(y_re) - 13'(y_im);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      h_sum[l] <= pre_sum(head_next[24 * l +: 12], head_next[24 * l + 12 +: 12], 1'b0);
+      h_diff[l] <= pre_sum(head_next[24 * l +: 12], head_next[24 * l + 12 +: 12], 1'b1);
+    end
+    y_sum <= pre_sum(head_next[96 +: 12], head_next[108 +: 12], 1'b0);
+    y_diff <= pre_sum(head_next[96 +: 12], head_next[108 +: 12], 1'b1);
   end
 
   // MATCHED FILTER UNITS
