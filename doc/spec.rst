@@ -391,7 +391,8 @@ cycle, so each group of layers or pairs sees its four antennas back to back. Its
 radix-4 Booth products of a raw 12-bit operand and a 13-bit pre-sum, accumulated in carry-save
 form, and the norms use folded squares. The pre-sums of a row are added and registered in the
 cycle before the row is used, which for the first row is the capture cycle, so no carry chain
-precedes the products. A group is rounded and saturated in the cycle after its last antenna,
+precedes the products. Every unit has its own restart and group flops, kept apart from those of
+the other units. A group is rounded and saturated in the cycle after its last antenna,
 and the last group's rounding loads every output at once. The prior mapper runs
 the three hard layers through one table lookup, normalizer and product at ``L`` = 1 and 2, two
 cycles apart, and through three of them at ``L = 4``. Without priors it looks up LLRs of 0, whose

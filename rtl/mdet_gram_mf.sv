@@ -449,24 +449,25 @@ module mdet_gram_mf #(
   logic [17:0] mf_im_held [MF_UNITS][GROUPS];
 
   for (genvar u = 0; u < MF_UNITS; u++) begin : g_mf_unit
-    logic               restart;
+    logic [2:0]         restart;      // one per product
     logic [GROUP_W-1:0] unit_group;
     int                 layer;
     carry_save_t        k1;
     carry_save_t        k2;
     carry_save_t        k3;
 
-    always_ff @(posedge clk) begin
-      restart <= restart_next;
-      unit_group <= group_next;
-    end
+    // Restart and group are copied per unit in a kept hierarchy. Merged into one flop,
+    // each would drive the start rows or operand selects of every accumulator.
+    mdet_valid_copy #(.WIDTH(3 + GROUP_W)) u_control (
+      .clk, .reset, .d({{3{restart_next}}, group_next}), .q({restart, unit_group})
+    );
 
     assign layer = u + LANES * int'(unit_group);
 
     always_ff @(posedge clk) begin
-      k1 <= multiply_add(k1, restart, START_BIAS, y_re, h_diff[layer]);
-      k2 <= multiply_add(k2, restart, START, h_im[layer], y_sum);
-      k3 <= multiply_add(k3, restart, START_MINUS, h_re[layer], y_diff);
+      k1 <= multiply_add(k1, restart[0], START_BIAS, y_re, h_diff[layer]);
+      k2 <= multiply_add(k2, restart[1], START, h_im[layer], y_sum);
+      k3 <= multiply_add(k3, restart[2], START_MINUS, h_re[layer], y_diff);
     end
 
     assign mf_re_value[u] = finish(k1, k2);
@@ -489,7 +490,7 @@ module mdet_gram_mf #(
   logic [17:0] gram_im_held [GRAM_UNITS][GROUPS];
 
   for (genvar u = 0; u < GRAM_UNITS; u++) begin : g_gram_unit
-    logic               restart;
+    logic [2:0]         restart;      // one per product
     logic [GROUP_W-1:0] unit_group;
     int                 pair;
     int                 row;
@@ -498,10 +499,9 @@ module mdet_gram_mf #(
     carry_save_t        k2;
     carry_save_t        k3;
 
-    always_ff @(posedge clk) begin
-      restart <= restart_next;
-      unit_group <= group_next;
-    end
+    mdet_valid_copy #(.WIDTH(3 + GROUP_W)) u_control (
+      .clk, .reset, .d({{3{restart_next}}, group_next}), .q({restart, unit_group})
+    );
 
     always_comb begin
       pair = gram_pair(u, int'(unit_group));
@@ -510,9 +510,9 @@ module mdet_gram_mf #(
     end
 
     always_ff @(posedge gram_clk) begin
-      k1 <= multiply_add(k1, restart, START_BIAS, h_re[col], h_diff[row]);
-      k2 <= multiply_add(k2, restart, START, h_im[row], h_sum[col]);
-      k3 <= multiply_add(k3, restart, START_MINUS, h_re[row], h_diff[col]);
+      k1 <= multiply_add(k1, restart[0], START_BIAS, h_re[col], h_diff[row]);
+      k2 <= multiply_add(k2, restart[1], START, h_im[row], h_sum[col]);
+      k3 <= multiply_add(k3, restart[2], START_MINUS, h_re[row], h_diff[col]);
     end
 
     assign gram_re_value[u] = finish(k1, k2);
@@ -538,10 +538,9 @@ module mdet_gram_mf #(
     int                 layer;
     carry_save_t        norm;
 
-    always_ff @(posedge clk) begin
-      restart <= restart_next;
-      unit_group <= group_next;
-    end
+    mdet_valid_copy #(.WIDTH(1 + GROUP_W)) u_control (
+      .clk, .reset, .d({restart_next, group_next}), .q({restart, unit_group})
+    );
 
     assign layer = u + LANES * int'(unit_group);
 

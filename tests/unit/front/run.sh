@@ -13,7 +13,7 @@ status=0
 for lanes in $lanes_list; do
   for bench in start llr; do
     case $bench in
-      start) sources="$root/rtl/mdet_gram_mf.sv $root/rtl/mdet_prior_map.sv $here/mdet_clock_gate.sv" ;;
+      start) sources="$root/rtl/mdet_gram_mf.sv $root/rtl/mdet_valid_copy.sv $root/rtl/mdet_prior_map.sv $here/mdet_clock_gate.sv" ;;
       llr)   sources="$root/rtl/mdet_llr_gen.sv" ;;
     esac
     work="$build/obj_${bench}_$lanes"
