@@ -22,11 +22,11 @@ module mdet_gram_mf #(
 );
 
   // SCHEDULE
-  // The in_valid cycle only captures the ports. Steps 1 to SLOT each work on one antenna
-  // row, r = (step - 1) % 4, for group g = (step - 1) / 4, so every group sees its four
-  // antennas back to back. A group closes in the cycle after its fourth antenna: its sums
-  // are rounded and saturated into a holding register, and the last group's close loads
-  // every output at once, one cycle before out_valid.
+  // The in_valid cycle captures the ports and forms the pre-sums of row 0. Steps 1 to SLOT
+  // each work on one antenna row, r = (step - 1) % 4, for group g = (step - 1) / 4, so
+  // every group sees its four antennas back to back. A group closes in the cycle after its
+  // fourth antenna: its sums are rounded and saturated into a holding register, and the
+  // last group's close loads every output at once, one cycle before out_valid.
   //
   //   LANES  SLOT  groups  MF units  Gram units  norm units  products  square pairs
   //     1     16     4         1          2           1           9          1
@@ -126,6 +126,12 @@ module mdet_gram_mf #(
   endfunction
 
   localparam logic [143:0][2:0] SQUARE_ROW = square_rows();
+
+  // re + im or re - im of one complex entry
+  function automatic logic [12:0] pre_sum(logic signed [11:0] re, logic signed [11:0] im,
+                                          logic subtract);
+    return subtract ? 13'(re) - 13'(im) : 13'(re) + 13'(im);
+  endfunction
 
   // Product x y of a 12-bit and a 13-bit operand added to an accumulator in carry-save
   // form, which restarts from start. x is recoded in radix-4 Booth digits, so the six
@@ -383,6 +389,7 @@ module mdet_gram_mf #(
   // INPUT CAPTURE
   // The rows turn by one antenna every cycle, so the head row is always the current one.
   logic [119:0] antennas [4];
+  logic [119:0] head_next;
   logic [287:0] stored_in;
   logic [287:0] stored_held;
 
@@ -395,6 +402,8 @@ module mdet_gram_mf #(
     end
   end
 
+  assign head_next = in_valid ? {samples[0 +: 24], channel[0 +: 96]} : antennas[1];
+
   // The next RE can arrive in the cycle before the last close, so the stored Gram is
   // taken on every cycle and kept one cycle after in_valid, past that close.
   always_ff @(posedge clk) begin
@@ -404,6 +413,8 @@ module mdet_gram_mf #(
   end
 
   // CURRENT ANTENNA
+  // The pre-sums of the head row are added while the row is on its way to the head, so
+  // the product cycle starts from registers. The first row is added in the capture cycle.
   logic signed [11:0] h_re [4];
   logic signed [11:0] h_im [4];
   logic signed [12:0] h_sum [4];
@@ -417,13 +428,18 @@ module mdet_gram_mf #(
     for (int l = 0; l < 4; l++) begin
       h_re[l] = antennas[0][24 * l +: 12];
       h_im[l] = antennas[0][24 * l + 12 +: 12];
-      h_sum[l] = 13'(h_re[l]) + 13'(h_im[l]);
-      h_diff[l] = 13'(h_re[l]) - 13'(h_im[l]);
     end
     y_re = antennas[0][96 +: 12];
     y_im = antennas[0][108 +: 12];
-    y_sum = 13'(y_re) + 13'(y_im);
-    y_diff = 13'(y_re) - 13'(y_im);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      h_sum[l] <= pre_sum(head_next[24 * l +: 12], head_next[24 * l + 12 +: 12], 1'b0);
+      h_diff[l] <= pre_sum(head_next[24 * l +: 12], head_next[24 * l + 12 +: 12], 1'b1);
+    end
+    y_sum <= pre_sum(head_next[96 +: 12], head_next[108 +: 12], 1'b0);
+    y_diff <= pre_sum(head_next[96 +: 12], head_next[108 +: 12], 1'b1);
   end
 
   // MATCHED FILTER UNITS
@@ -433,24 +449,25 @@ module mdet_gram_mf #(
   logic [17:0] mf_im_held [MF_UNITS][GROUPS];
 
   for (genvar u = 0; u < MF_UNITS; u++) begin : g_mf_unit
-    logic               restart;
+    logic [2:0]         restart;      // one per product
     logic [GROUP_W-1:0] unit_group;
     int                 layer;
     carry_save_t        k1;
     carry_save_t        k2;
     carry_save_t        k3;
 
-    always_ff @(posedge clk) begin
-      restart <= restart_next;
-      unit_group <= group_next;
-    end
+    // Restart and group are copied per unit in a kept hierarchy. Merged into one flop,
+    // each would drive the start rows or operand selects of every accumulator.
+    mdet_valid_copy #(.WIDTH(3 + GROUP_W)) u_control (
+      .clk, .reset, .d({{3{restart_next}}, group_next}), .q({restart, unit_group})
+    );
 
     assign layer = u + LANES * int'(unit_group);
 
     always_ff @(posedge clk) begin
-      k1 <= multiply_add(k1, restart, START_BIAS, y_re, h_diff[layer]);
-      k2 <= multiply_add(k2, restart, START, h_im[layer], y_sum);
-      k3 <= multiply_add(k3, restart, START_MINUS, h_re[layer], y_diff);
+      k1 <= multiply_add(k1, restart[0], START_BIAS, y_re, h_diff[layer]);
+      k2 <= multiply_add(k2, restart[1], START, h_im[layer], y_sum);
+      k3 <= multiply_add(k3, restart[2], START_MINUS, h_re[layer], y_diff);
     end
 
     assign mf_re_value[u] = finish(k1, k2);
@@ -473,7 +490,7 @@ module mdet_gram_mf #(
   logic [17:0] gram_im_held [GRAM_UNITS][GROUPS];
 
   for (genvar u = 0; u < GRAM_UNITS; u++) begin : g_gram_unit
-    logic               restart;
+    logic [2:0]         restart;      // one per product
     logic [GROUP_W-1:0] unit_group;
     int                 pair;
     int                 row;
@@ -482,10 +499,9 @@ module mdet_gram_mf #(
     carry_save_t        k2;
     carry_save_t        k3;
 
-    always_ff @(posedge clk) begin
-      restart <= restart_next;
-      unit_group <= group_next;
-    end
+    mdet_valid_copy #(.WIDTH(3 + GROUP_W)) u_control (
+      .clk, .reset, .d({{3{restart_next}}, group_next}), .q({restart, unit_group})
+    );
 
     always_comb begin
       pair = gram_pair(u, int'(unit_group));
@@ -494,9 +510,9 @@ module mdet_gram_mf #(
     end
 
     always_ff @(posedge gram_clk) begin
-      k1 <= multiply_add(k1, restart, START_BIAS, h_re[col], h_diff[row]);
-      k2 <= multiply_add(k2, restart, START, h_im[row], h_sum[col]);
-      k3 <= multiply_add(k3, restart, START_MINUS, h_re[row], h_diff[col]);
+      k1 <= multiply_add(k1, restart[0], START_BIAS, h_re[col], h_diff[row]);
+      k2 <= multiply_add(k2, restart[1], START, h_im[row], h_sum[col]);
+      k3 <= multiply_add(k3, restart[2], START_MINUS, h_re[row], h_diff[col]);
     end
 
     assign gram_re_value[u] = finish(k1, k2);
@@ -522,10 +538,9 @@ module mdet_gram_mf #(
     int                 layer;
     carry_save_t        norm;
 
-    always_ff @(posedge clk) begin
-      restart <= restart_next;
-      unit_group <= group_next;
-    end
+    mdet_valid_copy #(.WIDTH(1 + GROUP_W)) u_control (
+      .clk, .reset, .d({restart_next, group_next}), .q({restart, unit_group})
+    );
 
     assign layer = u + LANES * int'(unit_group);
 
