@@ -35,7 +35,9 @@ proc build_enable_tree {net_name fanout buffer_name} {
         foreach group [split_by_location $loads $fanout x] {
             set name "${net_name}_tree_${level}_${group_index}"
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            # The net must not share the buffer's name: SPEF readers take net:node as a pin
+            # of the instance of that name.
+            set branch [odb::dbNet_create $block ${name}_net]
             set sum_x 0
             set sum_y 0
             foreach load $group {

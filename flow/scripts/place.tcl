@@ -36,7 +36,7 @@ foreach name $fanout_nets {
 }
 foreach net [$block getNets] {
     if {[string match scan_en* [$net getName]]} continue
-    if {[$net getName] in $fanout_nets || [regexp {_tree_\d+_\d+$} [$net getName]]} {
+    if {[$net getName] in $fanout_nets || [regexp {_tree_\d+_\d+_net$} [$net getName]]} {
         $net setDoNotTouch 0
     }
 }
