@@ -124,7 +124,7 @@ foreach gate [$block getInsts] {
     }
     puts "[$gate getName]: [llength $loads] loads on $copies copies"
 }
-detailed_placement
+detailed_placement -max_displacement {100 100}
 
 # CLOCK TREES
 # The tree gets no non-default rule, since repair_timing after a tree with one
@@ -200,7 +200,7 @@ foreach entry $sram_clocks {
     }
 }
 
-detailed_placement
+detailed_placement -max_displacement {100 100}
 
 # PORT BUDGETS ON THE TREE
 set ::clock_tree_built 1
@@ -227,7 +227,7 @@ read_constraints constraints/mdet_func.sdc
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -verbose
 
-detailed_placement
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 
 # CHECKS AND REPORTS

@@ -29,7 +29,7 @@ repair_design
 if {$::env(REPAIR_SETUP)} {
     repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 1000 -verbose
 }
-detailed_placement
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $build/logs/9_congestion_repaired.rpt
 
 # ANTENNAS

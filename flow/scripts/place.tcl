@@ -60,7 +60,10 @@ if {$::env(REPAIR_SETUP)} {
 }
 
 # DETAIL PLACEMENT
-detailed_placement
+# The default search of 27 um left a register of the LLR FIFO unplaced in one run
+# (DPL-0036), and the gate copies of the tree stage sit at the centre of their loads,
+# which can fall on a macro. Every legalization before routing searches 100 um.
+detailed_placement -max_displacement {100 100}
 optimize_mirroring
 check_placement -verbose
 
