@@ -8,6 +8,7 @@ LANES ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build/flow
 REPAIR_SETUP ?= 1
+ECO_REPAIR ?= 1
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS with '=', so the
 # list goes on make's command line.
@@ -23,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-export FLOW_HOME BUILD THREADS REPAIR_SETUP
+export FLOW_HOME BUILD THREADS REPAIR_SETUP ECO_REPAIR
 
 # A stage runs again only when the hash of its input files and its command
 # changes. The hash is recorded after the stage succeeds. The paths of the build
@@ -87,7 +88,7 @@ route: global_route
 # routes the touched nets again.
 eco: route
 	$(call stage,10_eco,$(BUILD)/10_detail_route.odb $(COMMON) $(FUNC_SDC) flow/scripts/eco.tcl,\
-		REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) flow/scripts/eco.tcl)
+		REPAIR_SETUP=$(REPAIR_SETUP) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/scripts/eco.tcl)
 
 # GDS
 # The kit ships no layout for the fakeram macros, so they stay empty cells in the GDS,
