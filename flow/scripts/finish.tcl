@@ -18,6 +18,19 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# NET NAMES
+# A net that shares an instance's name breaks Verilog readers (Yosys) and SPEF readers.
+# The placement trees made such nets before f245e54; any that remain are renamed.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 save_stage 11_final
 write_def $build/11_final.def
 write_verilog $build/11_final.v
