@@ -17,6 +17,9 @@ SUBCARRIERS = 128
 PRIOR_ENTRIES = 2048
 GRAM_SETTLE = 6        # samples between the RE that writes a Gram and its first reader
 PRIOR_DRAIN = 40       # idle prior cycles that leave the write buffer empty
+OUTPUT_CREDITS = 10    # LLR FIFO entries at two lanes, the output register included
+LATENCY_LIMIT = 64     # cycles from a sample's transfer to its LLR word
+FILL_EVERY = 12        # samples from one filling of the LLR FIFO to the next
 
 ADDRESS = {
     "capability": 0x00,
@@ -520,6 +523,21 @@ def iterated_pass(case, bank, pass_number, res, lead=4, paired_every=0, late=(),
             case.late_prior(re, pass_number, decoder_priors(case.rng, case.stimulus(load, re)[1]))
 
 
+def fill_output(case, percent, count):
+    """Fills the LLR FIFO once every FILL_EVERY of the next count samples, then drains it at percent.
+
+    Each filling waits for the words of every earlier sample, holds llr_ready low until the next
+    OUTPUT_CREDITS samples have their words in the FIFO, and sets percent again. None of those
+    samples may wait for a commit, since a commit waits for the LLR words."""
+    start = case.position["smp"]
+    for first in range(start, start + count - OUTPUT_CREDITS + 1, FILL_EVERY):
+        case.wait("llr", "llr", first)
+        case.llr_ready(0)
+        case.wait("llr", "smp", first + OUTPUT_CREDITS)
+        case.idle("llr", LATENCY_LIMIT)
+        case.llr_ready(percent)
+
+
 def finish(case):
     case.snapshot()
     for name in ("enum_layer", "noise_var", "llr_scale"):
@@ -626,7 +644,10 @@ def gaps():
     for _ in range(3):
         case.load(channel_set(rng))
 
+    # Under a random llr_ready alone the FIFO store rarely holds more than a word, so the port is
+    # stopped often enough to fill every entry and read it back with about twenty words.
     pass_zero(case, 0, 80)
+    fill_output(case, 55, 60)
     iterated_pass(case, 0, 1, rng.sample(range(80), 60), lead=6)
 
     # the output stops long enough to fill the FIFO and stall the sample port
@@ -635,12 +656,16 @@ def gaps():
     case.emit("llr", "idle", 400, item=False)
     case.llr_ready(30)
     case.commit(settings(1, NOISE + 8, SCALE + 0x10))
+    fill_output(case, 30, 72)
     pass_zero(case, 1, 72)
+    fill_output(case, 30, 40)
     iterated_pass(case, 1, 1, rng.sample(range(72), 40), lead=3, paired_every=6)
 
     case.llr_ready(80)
     case.commit(settings(0, NOISE, SCALE))
+    fill_output(case, 80, 48)
     pass_zero(case, 0, 48)
+    fill_output(case, 80, 30)
     iterated_pass(case, 0, 3, rng.sample(range(48), 30), lead=5)
     finish(case)
     return case
