@@ -128,12 +128,16 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "NULL" && [intersects $box [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] [$die xMax] [$die yMax]]} {
-            lappend inside "wire of [$net getName]"
-        }
+}
+
+# Signal wires are read from the DEF that the final stage writes beside its database,
+# since this OpenROAD hands a wire's box to Tcl in a form it cannot read.
+if {$stage eq "final"} {
+    set def_path "[file rootname $::env(PLACED_DB)].def"
+    set counter [file join [file dirname [info script]] def_wires_in_box.py]
+    if {[catch {exec python3 $counter $def_path [ord::microns_to_dbu $notch_x] \
+                    [ord::microns_to_dbu $notch_y] [$die xMax] [$die yMax]} result]} {
+        lappend inside "signal wires ($result)"
     }
 }
 foreach bterm [$block getBTerms] {
