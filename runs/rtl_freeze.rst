@@ -18,16 +18,74 @@ gets a design review row in ``doc/design_review.rst``.
      - Change
      - Reason
      - Checked by
-   * - none yet
-     -
-     -
-     -
+   * - ``9b2f688``
+     - The Gram clock gate takes ``core_clk`` with the datapath enable folded into its own
+       enable, in place of the gated datapath clock. Same clock edges at every register.
+     - Clock tree trial (``r14``): a gate behind another gate was clocked 557 ps ahead of
+       the registers that compute its enable.
+     - Bench 16 of 16 bit-exact, latency 61 cycles; unit run of the front end; four-state
+       run; Yosys SAT: the gate's enable is 1 whenever the core reset is.
+   * - ``40ce754``, ``5b3b950``
+     - LLR generator: each factor's magnitude and bit length are taken in the capture cycle,
+       so the factor stage only selects, shifts and rounds; the roundings fold into the
+       next adder. Same latency and output bits.
+     - Worst placed path of the design, -620 ps after placement (``r14``), through the
+       normalizer.
+     - Bench bit-exact, latency 61; unit runs of the LLR generator (1,280 REs); unit
+       synthesis +99.8 to +116.5 ps, normalizer +115.6 to +307.0 ps.
+   * - ``8a1ccb4``
+     - LLR FIFO: one-hot write pointer held in four register copies, each enabling 28 bits
+       of every entry.
+     - Placed path of -540 ps through a single gate enabling a whole 112-bit entry
+       (``r11``).
+     - Bench bit-exact; four-state run; every enable gate drives 28 flops in the netlist.
 
+   * - ``3072794``, ``c84a9a2``
+     - LLR FIFO: one-hot read pointer in four register copies; each 28-bit group of the
+       output word takes its store, push and hold selects from its own copies.
+     - One read pointer bit drove 896 loads in the synthesized FIFO, the next placed path
+       of the unit after the write side.
+     - Bench bit-exact; every read-path flop or gate drives at most 30 loads; a
+       cycle-by-cycle comparison with the old FIFO over 5 x 2,000,000 random cycles, which
+       caught two deliberately broken copies (a scratch harness, not in the repository).
+   * - ``e6c6f1b``
+     - LLR outputs: each 28-bit group is masked by its own copy of the valid and the reset.
+     - Output path of -394 ps after placement, through one gate masking all 112 bits
+       (``r14``).
+     - Bench 16 of 16, latency 61.
+   * - ``cf741a5``, ``5b048f1``, ``9a2c8ea``
+     - Prior mapper: the axis table is addressed from a queue of indices, its output is
+       registered before the two variances are added, and the reciprocal is looked up for
+       every length before the leading one picks it. One step of schedule slack is used
+       for the table register; latency and outputs unchanged.
+     - Placed path of -468 ps, a table select and an add in one cycle (``r14``).
+     - Bench bit-exact, latency 61; unit runs of the front end; unit synthesis worst slack
+       +171.5 to +266.5 ps, failing path removed.
+   * - ``f2cb64f``, ``c9124bc``, ``1284f5a``, ``cdf4bc5``
+     - Issue and channel write: port terms select between results built from registers,
+       so ``smp_tag``, ``smp_valid``, ``chn_valid`` and ``chn_tag`` meet a few gates; the
+       channel tag error is registered and counted a cycle later, with ``error_count``
+       unchanged in every cycle.
+     - Placed paths of -429 ps from ``smp_tag`` and -252 ps from ``chn_valid``, with 425
+       and 470 ps of each period outside the block (``r14``).
+     - Bench bit-exact; random comparison with the old units over 300,000 and 400,000
+       cycles at every ``L``, which caught four deliberate faults (a scratch harness, not in
+       the repository); unit synthesis with the
+       port budgets: issue +260.9 to +284.0 ps, channel write +192.3 to +276.9 ps.
+   * - ``6b5dc0a``, ``a12c6c2``
+     - Gram and matched filter: the pre-sums of a row are registered a cycle ahead, out of
+       the product cycle, and every unit takes its restart and group selects from its own
+       register copies.
+     - Placed path of -425 ps through a carry ripple ahead of the Booth rows, and a restart
+       register with about 300 loads (``r11``, ``r14``).
+     - Bench bit-exact, latency 61; unit runs of the front end; four-state run; unit
+       synthesis worst slack +227.3 to +283.1 ps.
 Changes that the reports already call for, not made at the freeze:
 
 - One datapath clock gate for each unit in place of one gate for 13,533 registers. After the
   clock tree the gate saw the clock 576 ps before the registers that compute its enable
-  (``r13``).
+  (``r13``). The flow now splits a large gate into copies by location ahead of the tree
+  instead, which needs no RTL change once no gate sits behind another (``r14``).
 - A copy of the synchronized core reset for each unit. One register drives about 190 loads
   across the die and starts several of the worst placed paths (``r11``). The copies add a cycle
   to the reset timing of the interface note, since a synchronizer's first stage must not feed

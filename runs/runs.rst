@@ -316,3 +316,80 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      - 4,931 (36,019 after the first)
      -
      -
+   * - ``r14``
+     - 12-20 17:40
+     - ``22b7d36``, flow ``db6988c``, four threads
+     - placement, repair capped at 1,500 iterations
+     - -620
+     - -1,124
+     -
+     -
+     -
+     - 35,247
+     - 154,130
+   * - ``r15``
+     - 12-20 18:35
+     - ``22b7d36``, ``REPAIR_SETUP=0``
+     - detail route, six passes
+     -
+     -
+     -
+     - 0
+     - 0
+     - 36,288
+     -
+   * - ``r15``
+     - 12-20 18:51
+     - same
+     - ECO on extracted parasitics (stopped in its reroute)
+     - -1,007
+     - -1,729
+     - -24.2
+     -
+     - 3,630,511 at 60% of the first pass
+     -
+     -
+   * - ``r15``
+     - 12-20 20:46
+     - same, ``ECO_REPAIR=0``
+     - final, GDS
+     - -1,007
+     - -1,729
+     - -24.2
+     -
+     - 0
+     - 36,288
+     - 162,231
+   * - ``r16``
+     - 12-20 20:10
+     - ``d99aaca``, flow ``b4e3cf1``, four threads
+     - placement
+     - -304
+     - -924
+     -
+     -
+     -
+     - 35,182
+     - 153,538
+   * - ``r16``
+     - 12-20 20:40
+     - same
+     - clock trees, hold repair
+     - -299
+     - -865
+     - +8.3
+     -
+     -
+     -
+     -
+   * - ``r16``
+     - 12-20 21:15
+     - same
+     - global route
+     - -261
+     - -822
+     - -6.2
+     - 0
+     -
+     -
+     -
