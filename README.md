@@ -7,57 +7,55 @@ resource element pass. It is hardened flat on ASAP7 for 1.06 GHz (943 ps at SS, 
 100 C), with seven SRAM macros in an L-shaped outline. The method follows "Low-Complexity MIMO
 Detection Based on DRSD With ISMMSE-PIC" (IEEE Access, 2024), Sections III and IV.
 
-![placement of the frozen RTL](runs/place.png)
+![routed layout of the frozen RTL](runs/route.png)
 
-The block is **not signed off**. The RTL is frozen at `b5bcb9c` (see `runs/rtl_freeze.rst`):
-later RTL changes need a reason from a report, a review or a failing test. The full design at
-`L = 2` runs bit-exactly against the model and is placed on its L-shaped floorplan, but it misses
-the clock by 691 ps after placement, and no routed GDS exists yet. The figures come from the RTL
-of `b5bcb9c` (the same logic as `22b7d36`) and the flow of the commit that carries this README,
-in the runs named in the last column, unless the row says otherwise.
+The block is **not signed off**. The RTL was frozen at `b5bcb9c` (see `runs/rtl_freeze.rst`), and
+the changes made since, each with the report that called for it, are listed there. The frozen
+RTL has been carried to a routed GDS (`runs/r15`) without setup repair, to learn the routing and
+sign-off of the full design; it misses the clock by about 1 ns. The reworked RTL of `d99aaca`
+misses the clock by 304 ps after placement (`runs/r16`). Figures come from the runs named in the
+last column, on the RTL named in the row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| RE-pass rate at `L = 2` | one every 8 cycles | 8.00 cycles (`re_pass_cycles_x100` 800) | bench `workload` |
+| RE-pass rate at `L = 2` | one every 8 cycles | 8.00 cycles (`re_pass_cycles_x100` 800) | bench `workload`, on `d99aaca` |
 | Latency | at most 64 cycles | 61 cycles at `L = 2`; `L = 1` is not supported (77 by the budget) | bench `workload`, `runs/r07` |
-| Bit-exact against the model | every LLR | 12 runs pass, 0 mismatches | function checks |
-| Coverage | 90% lines and branches | 98.8% lines, 95.6% branches | function checks, `runs/r12` |
-| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20; survivors 7, 16, 21 and 92 proved or argued unable to reach a port | `runs/r08`, `runs/r12` |
-| Cells | at most 150,000 by the size check (100,000 planned) | 146,350 without buffers and ties, 157,326 in all, at `L = 2` | size check, `runs/r11` |
+| Bit-exact against the model | every LLR | 12 runs pass, 0 mismatches, frozen and reworked RTL | function checks |
+| Coverage | 90% lines and branches | 98.8% lines, 95.7% branches on the reworked RTL | CI run of `8d9bc05` |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%); survivors 7, 17, 21 and 91 are those answered in `runs/r08` and `runs/r12`; a new survivor in the LLR FIFO's read path is now caught by the `gaps` run | CI run of `8d9bc05` |
+| Cells | at most 150,000 by the size check (100,000 planned) | 154,812 in all at `L = 2` on the reworked RTL; the size check passes on the frozen RTL | `runs/r16`, `runs/r15` |
 | Outline | box 1.6:1, notch 40% by 45% | die 223.398 x 357.480 um, notch from (134.028, 196.560) | `runs/r11` |
-| Utilization over the L | 53% | 53.00% at the floorplan, 54.76% after placement | `runs/r11` |
-| SLVT share | at most 28% of cells | 13.0% of 153,606 cells after placement | `runs/r11` |
-| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -691 ps, TNS -2,165 ns | `runs/r11` |
-| Bit-slice registers | at least 90% by script | 2,677 of 2,795 (95.8%) after placement | `runs/r11` |
-| Scan chains | 8, within 5% | 8 of 2,027 to 2,028 flops, 1 lockup latch | `runs/r11` |
-| Routed GDS, whole sign-off | SIGNOFF PASS | no GDS of this RTL; a trial detail route, stopped unfinished, is recorded | `runs/r13` |
+| Utilization over the L | 53% | 53.00% at the floorplan, 54.93% after placement | `runs/r16` |
+| SLVT share | at most 28% of cells | 10.8% of 153,538 cells after placement | `runs/r16` |
+| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -304 ps, TNS -924 ns (reworked RTL); -620 ps on the frozen RTL | `runs/r16`, `runs/r14` |
+| Bit-slice registers | at least 90% by script | 2,676 of 2,795 (95.7%), all on their sites | `runs/r16` |
+| Scan chains | 8, within 5% | 8 of 2,060 to 2,061 flops, 2 lockup latches (reworked RTL); the shift simulation passes on the routed netlist of the frozen RTL | `runs/r16`, `runs/r15` |
+| Detail route | no violations | 0 violations, 0 antenna violations, 1,276,027 um of wire (frozen RTL) | `runs/r15` |
+| Routed GDS, whole sign-off | SIGNOFF PASS | GDS of the frozen RTL; its whole sign-off run is not a pass: setup -1,007 ps and hold -24.2 ps (FF) in func mode, LVS trace 7 missing M2 shapes, RTL match and structure open; equivalence, gate-level bench, crossings (after a name fix), grid, placement and antenna pass | `runs/r15` |
+| Scan shift on the final netlist | every chain | 16,223 of 16,223 scan flops shifted through (frozen RTL) | `runs/r15` |
 
 Open, in order of weight:
-- Timing. Every unit misses by 300 to 600 ps after placement, on paths where a register or a
-  small gate drives a high-fanout tree (`runs/r11`). The placement stage kept those trees out of
-  `repair_design`. It no longer does, which halved the slack before timing repair (-963 ps),
-  but the trial repairs then stopped near -640 ps at the LLR generator's normalizer, which
-  met the clock alone (`runs/r11`). After the clock tree the datapath clock
-  gate sees the clock 576 ps before the registers that compute its enable, and the synchronized
-  core reset drives about 190 loads across the die; both call for RTL changes (one gate for each
-  unit, a reset copy for each unit) that are not made yet (`runs/r13`). The inversion alone meets
-  the clock by 49.7 ps (`runs/r10`).
-- No routed database, GDS or whole sign-off run of this RTL. The trial routing of `runs/r13`
-  had no global-route overflow. Its detail route went from 36,019 violations after the first
-  pass to 4,931 after the second and was stopped in the third.
-- The ECO stage has not run, since no detail route has finished. The views stage wrote the
-  netlist, abstract, flat SDC and both timing models from a placed database in a trial, and
-  has not written a SPEF, which needs routed wires.
-- Hold: 4,134 endpoints missed by up to 141 ps after the clock tree, and repair took 4,825
-  buffers; the first endpoints it named were scan inputs (`runs/r13`).
-- Area. 146,350 logic cells pass the size check with 2.4% to spare but are nearly three times the
-  estimate of 50,000.
+- Timing. After placement the reworked RTL misses by 304 ps, TNS -924 ns, and by 261 ps at
+  global route (`runs/r16`). The worst paths are now spread over the units: logic depth in the
+  inversion's complex engine and the Booth products of the LLR generator and the prior mapper,
+  and the port paths, which have a third to a half of their period outside the block. An
+  inversion change (branch `inv-timing2`, `d0e7063`) that shortens the divider path at unit level
+  is not merged, since it lowered the unit's worst slack, and waits for a placed run.
+- The routed GDS is of the frozen RTL, built without setup repair, and misses the clock by about
+  1 ns; the reworked RTL has not been routed. The whole sign-off run of that GDS is recorded in
+  `runs/r15`, and `signoff/pending` lists every item that fails, with its figure.
+- The ECO stage's reroute reached 3.6 million violations in its first pass and was stopped
+  (`runs/r15`); the routed database went to the final stage with `ECO_REPAIR=0`, so hold rests
+  on the clock tree stage's repair.
+- Seven short M2 wires or vias of the routed database are missing from the GDS (the LVS check's
+  trace of the GDS against the database).
+- Area. 154,812 cells at `L = 2`, nearly three times the estimate of 50,000; the size check
+  passes on the frozen RTL and has not been run on the reworked one.
 - `L = 1` misses the latency limit (review findings 8 and 23). `L = 2` is the build.
 - Review findings 10 (hard-layer LLR scale), 24 (LLR scale precision at low SNR) and 25 (a
   clamped pivot at near-full-scale noise) are open in `doc/design_review.rst`.
-- `signoff/pending` lists every sign-off check that fails or has not run, with its reason.
-- CI takes about 35 minutes, most of it synthesis, global placement and the early sign-off of
-  157,000 cells, against an aim of 20 minutes.
+- CI took 46 minutes on the last run at four threads on a loaded machine, most of it synthesis,
+  global placement and the early sign-off, against an aim of 20 minutes.
 
 ## Documents
 
@@ -105,7 +103,8 @@ with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, GNU make and Python
 
 Builds go to `build/`, which is meant to be a link to a cache folder outside the checkout.
 `THREADS` (default 4) pins the thread count so runs repeat, and `LANES` (default 2) sets L.
-`REPAIR_SETUP=0` skips setup repair, for trial passes far from the clock. Every stage's hash
+`REPAIR_SETUP=0` skips setup repair, for trial passes far from the clock, and `ECO_REPAIR=0`
+passes the routed database through the ECO stage unchanged. Every stage's hash
 includes the thread count, so a stage run at another count starts the flow again from synthesis.
 The paths of the checkout and of the build folder are not part of the hash, so a build folder
 can be copied and carried on.
