@@ -125,21 +125,6 @@ sources.VDD = [
     ["M9", 134.680, 176.071],
     ["M9", 134.680, 180.071],
     ["M9", 134.680, 184.071],
-    ["M9", 134.680, 218.071],
-    ["M9", 134.680, 222.071],
-    ["M9", 134.680, 226.071],
-    ["M9", 134.680, 230.071],
-    ["M9", 134.680, 234.071],
-    ["M9", 134.680, 268.071],
-    ["M9", 134.680, 272.071],
-    ["M9", 134.680, 276.071],
-    ["M9", 134.680, 280.071],
-    ["M9", 134.680, 284.071],
-    ["M9", 134.680, 318.071],
-    ["M9", 134.680, 322.071],
-    ["M9", 134.680, 326.071],
-    ["M9", 134.680, 330.071],
-    ["M9", 134.680, 334.071],
     ["M9", 177.880, 18.071],
     ["M9", 177.880, 22.071],
     ["M9", 177.880, 26.071],
@@ -212,11 +197,6 @@ sources.VSS = [
     ["M9", 3.080, 301.071],
     ["M9", 3.080, 305.071],
     ["M9", 3.080, 309.071],
-    ["M9", 3.080, 343.071],
-    ["M9", 3.080, 347.071],
-    ["M9", 3.080, 351.071],
-    ["M9", 3.080, 355.071],
-    ["M9", 3.080, 359.071],
     ["M9", 46.280, 43.071],
     ["M9", 46.280, 47.071],
     ["M9", 46.280, 51.071],
@@ -247,11 +227,6 @@ sources.VSS = [
     ["M9", 46.280, 301.071],
     ["M9", 46.280, 305.071],
     ["M9", 46.280, 309.071],
-    ["M9", 46.280, 343.071],
-    ["M9", 46.280, 347.071],
-    ["M9", 46.280, 351.071],
-    ["M9", 46.280, 355.071],
-    ["M9", 46.280, 359.071],
     ["M9", 89.480, 43.071],
     ["M9", 89.480, 47.071],
     ["M9", 89.480, 51.071],
@@ -282,11 +257,6 @@ sources.VSS = [
     ["M9", 89.480, 301.071],
     ["M9", 89.480, 305.071],
     ["M9", 89.480, 309.071],
-    ["M9", 89.480, 343.071],
-    ["M9", 89.480, 347.071],
-    ["M9", 89.480, 351.071],
-    ["M9", 89.480, 355.071],
-    ["M9", 89.480, 359.071],
     ["M9", 132.680, 43.071],
     ["M9", 132.680, 47.071],
     ["M9", 132.680, 51.071],
@@ -302,26 +272,6 @@ sources.VSS = [
     ["M9", 132.680, 151.071],
     ["M9", 132.680, 155.071],
     ["M9", 132.680, 159.071],
-    ["M9", 132.680, 193.071],
-    ["M9", 132.680, 197.071],
-    ["M9", 132.680, 201.071],
-    ["M9", 132.680, 205.071],
-    ["M9", 132.680, 209.071],
-    ["M9", 132.680, 243.071],
-    ["M9", 132.680, 247.071],
-    ["M9", 132.680, 251.071],
-    ["M9", 132.680, 255.071],
-    ["M9", 132.680, 259.071],
-    ["M9", 132.680, 293.071],
-    ["M9", 132.680, 297.071],
-    ["M9", 132.680, 301.071],
-    ["M9", 132.680, 305.071],
-    ["M9", 132.680, 309.071],
-    ["M9", 132.680, 343.071],
-    ["M9", 132.680, 347.071],
-    ["M9", 132.680, 351.071],
-    ["M9", 132.680, 355.071],
-    ["M9", 132.680, 359.071],
     ["M9", 175.880, 43.071],
     ["M9", 175.880, 47.071],
     ["M9", 175.880, 51.071],
