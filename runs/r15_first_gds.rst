@@ -149,6 +149,14 @@ its layout results (grid, placement, LVS) matched the second run.
      - setup -1,007 ps at SS, -496 ps at TT, -241 ps at FF; hold -3.8 ps at SS, -5.1 ps at
        TT, -24.2 ps at FF
 
+When the work was landed at 22:25 the run was in the shift-mode timing, after 95 minutes. DRC had
+run its 166 windows, but its verdict and those of routing, macros, clocks, electrical, corners,
+parasitics, goals and the record had not been reported, so ``runs/signoff.csv`` was not written
+and the run ended with the session. Power passed (4 of 5, the fifth a stale pending row). The
+IR check stopped at once, since the committed bump list still held 50 bumps over the notch from
+an earlier outline; the final stage had written the right list, which is now committed
+(``6394386``), and a run of the IR check alone with it had not finished at landing either.
+
 The setup miss is this build's by design, since it had no setup repair. Hold misses at FF by
 24 ps: the hold repair of the clock tree stage used placement parasitics, and the ECO that
 should repair it on extracted parasitics did not finish.

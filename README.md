@@ -31,7 +31,7 @@ last column, on the RTL named in the row.
 | Bit-slice registers | at least 90% by script | 2,676 of 2,795 (95.7%), all on their sites | `runs/r16` |
 | Scan chains | 8, within 5% | 8 of 2,060 to 2,061 flops, 2 lockup latches (reworked RTL); the shift simulation passes on the routed netlist of the frozen RTL | `runs/r16`, `runs/r15` |
 | Detail route | no violations | 0 violations, 0 antenna violations, 1,276,027 um of wire (frozen RTL) | `runs/r15` |
-| Routed GDS, whole sign-off | SIGNOFF PASS | GDS of the frozen RTL; its whole sign-off run is not a pass: setup -1,007 ps and hold -24.2 ps (FF) in func mode, LVS trace 7 missing M2 shapes, RTL match and structure open; equivalence, gate-level bench, crossings (after a name fix), grid, placement and antenna pass | `runs/r15` |
+| Routed GDS, whole sign-off | SIGNOFF PASS | GDS of the frozen RTL; its whole sign-off run had not finished at landing (DRC, routing, shift timing and the record unreported) and is not a pass: setup -1,007 ps and hold -24.2 ps (FF) in func mode, LVS trace 7 missing M2 shapes, RTL match and structure open; equivalence, gate-level bench, crossings (after a name fix), grid, placement and antenna pass | `runs/r15` |
 | Scan shift on the final netlist | every chain | 16,223 of 16,223 scan flops shifted through (frozen RTL) | `runs/r15` |
 
 Open, in order of weight:
@@ -42,8 +42,9 @@ Open, in order of weight:
   inversion change (branch `inv-timing2`, `d0e7063`) that shortens the divider path at unit level
   is not merged, since it lowered the unit's worst slack, and waits for a placed run.
 - The routed GDS is of the frozen RTL, built without setup repair, and misses the clock by about
-  1 ns; the reworked RTL has not been routed. The whole sign-off run of that GDS is recorded in
-  `runs/r15`, and `signoff/pending` lists every item that fails, with its figure.
+  1 ns; the reworked RTL has not been routed. The whole sign-off run of that GDS had not finished
+  at landing: what it reported is in `runs/r15`, and `signoff/pending` lists every item that fails
+  or was not reported, with its figure.
 - The ECO stage's reroute reached 3.6 million violations in its first pass and was stopped
   (`runs/r15`); the routed database went to the final stage with `ECO_REPAIR=0`, so hold rests
   on the clock tree stage's repair.
