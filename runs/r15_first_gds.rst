@@ -149,7 +149,14 @@ its layout results (grid, placement, LVS) matched the second run.
      - setup -1,007 ps at SS, -496 ps at TT, -241 ps at FF; hold -3.8 ps at SS, -5.1 ps at
        TT, -24.2 ps at FF
 
-When the work was landed at 22:25 the run was in the shift-mode timing, after 95 minutes. DRC had
+Late results, reported at 22:35 after 6,060 s: parasitics, macros and corners pass (stale
+pending rows aside). DRC: 452 M2.S.6 and 2,704 M3.S.6 corner-to-corner spacings (20 nm) around
+(97 to 106, 80 to 90) um, and the 7 missing M2 shapes. Electrical: 554 slew misses at SS, worst
+0.876 ns at the input of ``scan_en_tree_2_1`` (0.32 ns allowed), and 4 capacitance misses.
+Slack: func setup -1.007 ns at SS with 7,731 of 33,234 endpoints failing, outputs -0.735 ns
+(reset to ``llr_data``), hold -3.8 ps on 10 endpoints at SS.
+
+Before those, at 22:25, the run was in the shift-mode timing, after 95 minutes. DRC had
 run its 166 windows, but its verdict and those of routing, macros, clocks, electrical, corners,
 parasitics, goals and the record had not been reported, so ``runs/signoff.csv`` was not written
 and the run ended with the session. Power passed (4 of 5, the fifth a stale pending row). The
