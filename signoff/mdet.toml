@@ -61,6 +61,21 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to the other"
 
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no register is wider than 16 bits, so bits 31 to 16 of the read bus read zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register is wider than 16 bits, so bits 31 to 16 of the write bus are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["chn_tag[9]", "chn_tag[10]", "chn_tag[11]", "chn_tag[12]", "chn_tag[13]", "chn_tag[14]"]
+reason = "channel tag bits 14 to 9 are not used and are sent as zero"
+
 # The flow's build folder, as BUILD in the Makefile.
 [vars]
 build = "build/flow"
