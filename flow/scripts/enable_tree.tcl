@@ -4,6 +4,8 @@
 # the loads are split by alternate cuts in x and y into groups of at most FANOUT, each
 # group gets a buffer at its centre, and the buffers are grouped again up to the port.
 # Every net of the tree is marked dont-touch, so later repairs keep it as built.
+# The levels above the leaves span a large share of the die, so they can take a
+# stronger buffer at a smaller fanout, and a root buffer beside the driver.
 
 proc split_by_location {loads fanout axis} {
     if {[llength $loads] <= $fanout} {
@@ -17,13 +19,17 @@ proc split_by_location {loads fanout axis} {
                    [split_by_location [lrange $sorted $half end] $fanout $next]]
 }
 
-proc build_enable_tree {net_name fanout buffer_name} {
+proc build_enable_tree {net_name fanout buffer_name {upper_fanout 0} {upper_buffer ""}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_name]
     set net [$block findNet $net_name]
     set level 0
     set added 0
     while 1 {
+        if {$level == 1 && $upper_fanout} {
+            set fanout $upper_fanout
+            set master [[ord::get_db] findMaster $upper_buffer]
+        }
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
@@ -57,6 +63,33 @@ proc build_enable_tree {net_name fanout buffer_name} {
             incr added
         }
         incr level
+    }
+
+    # Root buffer at the driver
+    if {$upper_fanout} {
+        set root [odb::dbInst_create $block $master ${net_name}_tree_root]
+        set branch [odb::dbNet_create $block ${net_name}_tree_root_net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        set driver_box ""
+        foreach bterm [$net getBTerms] {
+            set driver_box [$bterm getBBox]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver_box [[$iterm getInst] getBBox]
+            }
+        }
+        $root setLocation [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}] \
+            [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+        $root setPlacementStatus PLACED
+        [$root findITerm A] connect $net
+        [$root findITerm Y] connect $branch
+        $branch setDoNotTouch 1
+        incr added
     }
     $net setDoNotTouch 1
     puts "enable tree on $net_name: $added buffers in $level levels"

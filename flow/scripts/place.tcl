@@ -16,7 +16,9 @@ source $platform/setRC.tcl
 # kept as built, since the enable is static in functional mode. The other trees lose
 # the dont-touch mark at once, so that repair_design sizes the gates that drive them.
 set block [ord::get_db_block]
-build_enable_tree scan_en 24 BUFx4_ASAP7_75t_R
+# The scan_en tree's upper levels missed the slew limit at 554 pins with BUFx4 at a
+# fanout of 24 (build/next_dirty), so above the leaves it takes BUFx16f at 8.
+build_enable_tree scan_en 24 BUFx4_ASAP7_75t_R 8 BUFx16f_ASAP7_75t_R
 set fanout_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] <= 65} continue
