@@ -20,9 +20,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ECO_REPAIR=0 passes the routed database on unchanged. On build/next_dirty the
-# reroute after 65 hold buffers reached 3.6 million violations halfway through its
-# first pass, so a first pass to GDS goes without the repair until that is understood.
+# ECO_REPAIR=0 passes the routed database on unchanged.
 if {$::env(ECO_REPAIR)} {
     # Cells and their pins before the edits, to find what the repair touched.
     proc cell_state {} {
@@ -38,7 +36,89 @@ if {$::env(ECO_REPAIR)} {
         return $state
     }
     set before [cell_state]
+
+    # Routed cells are locked, so legalization moves only new and resized ones. Without
+    # this the legalizer shifted neighbours of the 65 hold buffers of build/next_dirty,
+    # and the reroute reached 3.6 million violations in its first pass.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     global_route -start_incremental
+
+    # CFG_CLK INSERTION DELAY
+    # In shift mode one clock drives both trees, and the register file's tree is about
+    # 0.6 ns shorter than the core's. Data from the register file into the core's
+    # synchronizers and settings then missed hold by up to 0.54 ns, and cfg_rdata its
+    # output hold by 0.32 ns (build/next_dirty). A chain of BUFx12 at the root of
+    # cfg_clk brings its mean register latency up to the core's. In functional mode the
+    # clocks are asynchronous and the register port counts from cfg_clk's own arrival.
+    proc mean_latency {clock} {
+        set sum 0.0
+        set count 0
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+        return [expr {$sum / $count}]
+    }
+    set core_latency [mean_latency core_clk]
+    set cfg_latency [mean_latency cfg_clk]
+    puts [format "cfg_clk latency %.1f ps, core_clk %.1f ps" $cfg_latency $core_latency]
+    set root_net [[$block findBTerm cfg_clk] getNet]
+    set root_loads [$root_net getITerms]
+    set anchor [[lindex $root_loads 0] getInst]
+    set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set chain_end $root_net
+    set stages 0
+    proc add_delay_stage {} {
+        global block delay_master anchor chain_end stages
+        set buffer [odb::dbInst_create $block $delay_master cfg_clk_delay_$stages]
+        set net [odb::dbNet_create $block cfg_clk_delay_${stages}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $chain_end
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$anchor getLocation]
+        $buffer setPlacementStatus PLACED
+        set chain_end $net
+        incr stages
+    }
+
+    # A first chain at 25 ps a stage, then the rest at the delay that it measured.
+    set first [expr {int(($core_latency - $cfg_latency) / 25.0)}]
+    for {set stage 0} {$stage < $first} {incr stage} {
+        add_delay_stage
+    }
+    foreach iterm $root_loads {
+        $iterm disconnect
+        $iterm connect $chain_end
+    }
+    if {$first > 0} {
+        set stage_delay [expr {([mean_latency cfg_clk] - $cfg_latency) / $first}]
+        set rest [expr {int(round(($core_latency - [mean_latency cfg_clk]) / $stage_delay))}]
+        for {set stage 0} {$stage < $rest} {incr stage} {
+            add_delay_stage
+        }
+        foreach iterm $root_loads {
+            $iterm disconnect
+            $iterm connect $chain_end
+        }
+    }
+    puts [format "cfg_clk latency %.1f ps after %d delay stages" [mean_latency cfg_clk] $stages]
+
+    # SLEW AND CAPACITANCE
+    # The scan_en tree was kept as built through placement and the clock tree stage.
+    # Its upper nets span a quarter of the die and missed the slew limit at 554 pins
+    # in build/next_dirty, so repair_design may now buffer and size it.
+    foreach net [$block getNets] {
+        if {[string match scan_en* [$net getName]]} {
+            $net setDoNotTouch 0
+        }
+    }
+    repair_design -verbose
 
     # REPAIR
     # Hold first, with scan_en free so that shift paths are repaired too, then setup in
@@ -52,12 +132,15 @@ if {$::env(ECO_REPAIR)} {
     if {$::env(REPAIR_SETUP)} {
         repair_timing -setup -setup_margin 0 -repair_tns 5 -skip_buffering -verbose
     }
-    detailed_placement
+    detailed_placement -max_displacement {100 100}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
 
     # REROUTE
     # Every net on a changed or moved cell loses its wires and is routed again from
-    # incremental global routes.
+    # incremental global routes, the root of cfg_clk among them.
     set after [cell_state]
     set touched {}
     foreach inst [$block getInsts] {
@@ -65,7 +148,7 @@ if {$::env(ECO_REPAIR)} {
         if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
                 dict set touched [$net getName] $net
             }
         }
