@@ -9,10 +9,35 @@ read_constraints constraints/mdet_func.sdc
 source $platform/setRC.tcl
 
 # EXTRACTED PARASITICS
+# Extraction orders every routed wire again, which drops the router's patches (minimum
+# area, via end caps) and joins paths whose inner end extensions KLayout's DEF reader then
+# loses. Wires are set aside before extraction and put back after it, to keep the routed
+# shapes in the saved database and the GDS.
+proc extract_spef {path} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set copy [odb::dbWire_create $block]
+            $copy append $wire
+            lappend kept $net $copy
+        }
+    }
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $path
+    foreach {net copy} $kept {
+        set ordered [$net getWire]
+        if {$ordered ne "NULL"} {
+            odb::dbWire_destroy $ordered
+        }
+        $copy attach $net
+    }
+}
+
 # The platform's extraction rules have one corner, read for both timing corners.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_eco_before.spef
+extract_spef $build/10_eco_before.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/10_eco_before.spef
 }
@@ -169,8 +194,7 @@ if {$::env(ECO_REPAIR)} {
 
 # CHECKS AND REPORTS
 check_antennas -report_file $build/logs/10_eco_antennas.rpt
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_eco.spef
+extract_spef $build/10_eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/10_eco.spef
 }
