@@ -66,20 +66,10 @@ if {$::env(ECO_REPAIR)} {
     # this the legalizer shifted neighbours of the 65 hold buffers of build/next_dirty,
     # and the reroute reached 3.6 million violations in its first pass.
     set locked {}
-    set kept {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
-        }
-    }
-
-    # The bit-slice registers stand FIRM on their sites, where the legalizer cannot move
-    # them. They are kept from resizing, since a larger flop would overlap its neighbours.
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend kept $inst
         }
     }
     global_route -start_incremental
@@ -167,19 +157,26 @@ if {$::env(ECO_REPAIR)} {
     if {$::env(REPAIR_SETUP)} {
         repair_timing -setup -setup_margin 0 -repair_tns 5 -skip_buffering -verbose
     }
-    # Resized cells are set free, since a larger cell overlaps its locked neighbours.
-    foreach inst $locked {
-        if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
-            $inst setPlacementStatus PLACED
+    # Resized cells are set free, since a larger cell overlaps its locked neighbours. The
+    # bit-slice registers stand FIRM on their sites and go back to FIRM where they land.
+    set firm {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[[$inst getMaster] getName] eq [lindex [dict get $before $name] 0]} continue
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            lappend firm $inst
         }
+        $inst setPlacementStatus PLACED
     }
     detailed_placement -max_displacement {100 100}
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    foreach inst $kept {
-        $inst setDoNotTouch 0
+    foreach inst $firm {
+        $inst setPlacementStatus FIRM
     }
+    puts "ECO: [llength $firm] bit-slice registers resized"
     check_placement -verbose
 
     # REROUTE
