@@ -393,3 +393,91 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      -
      -
+   * - ``r17``
+     - 12-21 01:40
+     - ``next_dirty`` routed database, ECO of ``92a6773``
+     - ECO repair and legalization; reroute stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``r18``
+     - 12-21 01:35
+     - ``d99aaca``, flow ``b4e3cf1``, eight threads
+     - detail route
+     -
+     -
+     -
+     - 0
+     - 2
+     -
+     -
+   * - ``r18``
+     - 12-21 02:15
+     - same, ECO and final stages of ``46eda6f``, ``ECO_REPAIR=0``
+     - GDS, whole sign-off run
+     - -293
+     - -722
+     - -16.6
+     -
+     - 6 markers
+     - 36,146
+     - 160,717
+   * - ``r17``
+     - 12-21 03:30
+     - ``build/f1e``, ECO of ``04b08a7``
+     - ECO reroute, killed for memory
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``r19``
+     - 12-21 02:40
+     - branch ``rt3`` (``75e4eae``), four threads
+     - placement
+     - -390
+     - -1,199
+     -
+     -
+     -
+     - 35,744
+     -
+   * - ``r19``
+     - 12-21 02:40
+     - same, density 0.65
+     - placement
+     - -379
+     - -1,147
+     -
+     -
+     -
+     - 35,615
+     -
+   * - ``r20``
+     - 12-21 03:10
+     - ``d99aaca``, flow ``b896830``, ABC delay script
+     - placement
+     - -204
+     - -439
+     -
+     -
+     -
+     - 35,861
+     - 170,252
+   * - ``r20``
+     - 12-21 03:10
+     - same, no SLVT
+     - placement
+     - -321
+     - -962
+     -
+     -
+     -
+     - 35,971
+     -

@@ -7,56 +7,59 @@ resource element pass. It is hardened flat on ASAP7 for 1.06 GHz (943 ps at SS, 
 100 C), with seven SRAM macros in an L-shaped outline. The method follows "Low-Complexity MIMO
 Detection Based on DRSD With ISMMSE-PIC" (IEEE Access, 2024), Sections III and IV.
 
-![routed layout of the frozen RTL](runs/route.png)
+![routed layout of the reworked RTL](runs/route.png)
 
 The block is **not signed off**. The RTL was frozen at `b5bcb9c` (see `runs/rtl_freeze.rst`), and
-the changes made since, each with the report that called for it, are listed there. The frozen
-RTL has been carried to a routed GDS (`runs/r15`) without setup repair, to learn the routing and
-sign-off of the full design; it misses the clock by about 1 ns. The reworked RTL of `d99aaca`
-misses the clock by 304 ps after placement (`runs/r16`). Figures come from the runs named in the
-last column, on the RTL named in the row.
+the changes made since, each with the report that called for it, are listed there; this commit
+holds the reworked RTL of `d99aaca`. That RTL has been carried to a routed GDS without setup
+repair (`build/f1`, `runs/r18`), and its whole sign-off run is recorded in `runs/r18` and
+`runs/signoff.csv`. It misses the clock by 304 ps after placement (`runs/r16`). Figures come
+from the runs named in the last column, on the RTL named in the row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | RE-pass rate at `L = 2` | one every 8 cycles | 8.00 cycles (`re_pass_cycles_x100` 800) | bench `workload`, on `d99aaca` |
 | Latency | at most 64 cycles | 61 cycles at `L = 2`; `L = 1` is not supported (77 by the budget) | bench `workload`, `runs/r07` |
-| Bit-exact against the model | every LLR | 12 runs pass, 0 mismatches, frozen and reworked RTL | function checks |
-| Coverage | 90% lines and branches | 98.8% lines, 95.7% branches on the reworked RTL | CI run of `8d9bc05` |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%); survivors 7, 17, 21 and 91 are those answered in `runs/r08` and `runs/r12`; a new survivor in the LLR FIFO's read path is now caught by the `gaps` run | CI run of `8d9bc05` |
-| Cells | at most 150,000 by the size check (100,000 planned) | 154,812 in all at `L = 2` on the reworked RTL; the size check passes on the frozen RTL | `runs/r16`, `runs/r15` |
+| Bit-exact against the model | every LLR | 12 runs pass, 0 mismatches; the bench also passes on the synthesized and final netlists | function checks, `runs/r18` |
+| Coverage | 90% lines and branches | 98.8% lines, 95.7% branches | CI run of `8d9bc05` |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%); survivors 7, 17, 21 and 91 are those answered in `runs/r08` and `runs/r12` | CI run of `8d9bc05`, `runs/r18` |
+| Cells | at most 150,000 logic cells by the size check (100,000 planned) | 156,058 in all, 145,426 logic cells, at `L = 2`; size check passes | `runs/r18` |
 | Outline | box 1.6:1, notch 40% by 45% | die 223.398 x 357.480 um, notch from (134.028, 196.560) | `runs/r11` |
-| Utilization over the L | 53% | 53.00% at the floorplan, 54.93% after placement | `runs/r16` |
-| SLVT share | at most 28% of cells | 10.8% of 153,538 cells after placement | `runs/r16` |
-| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -304 ps, TNS -924 ns (reworked RTL); -620 ps on the frozen RTL | `runs/r16`, `runs/r14` |
-| Bit-slice registers | at least 90% by script | 2,676 of 2,795 (95.7%), all on their sites | `runs/r16` |
-| Scan chains | 8, within 5% | 8 of 2,060 to 2,061 flops, 2 lockup latches (reworked RTL); the shift simulation passes on the routed netlist of the frozen RTL | `runs/r16`, `runs/r15` |
-| Detail route | no violations | 0 violations, 0 antenna violations, 1,276,027 um of wire (frozen RTL) | `runs/r15` |
-| Routed GDS, whole sign-off | SIGNOFF PASS | GDS of the frozen RTL; its whole sign-off run had not finished at landing (DRC, routing, shift timing and the record unreported) and is not a pass: setup -1,007 ps and hold -24.2 ps (FF) in func mode, LVS trace 7 missing M2 shapes, RTL match and structure open; equivalence, gate-level bench, crossings (after a name fix), grid, placement and antenna pass | `runs/r15` |
-| Scan shift on the final netlist | every chain | 16,223 of 16,223 scan flops shifted through (frozen RTL) | `runs/r15` |
+| Utilization over the L | 53% | 53.00% at the floorplan, 54.93% after placement, 56.44% final | `runs/r16`, `runs/r18` |
+| SLVT share | at most 28% of cells | 10.8% after placement, 14.4% of 160,717 cells final | `runs/r16`, `runs/r18` |
+| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -304 ps, TNS -924 ns; -204 ps, TNS -439 ns with ABC's delay script, which fails the size check | `runs/r16`, `runs/r20` |
+| Bit-slice registers | at least 90% by script | 2,676 of 2,795 (95.7%), none beyond 2 um after routing | `runs/r18` |
+| Scan chains | 8, within 5% | 8 of 2,060 to 2,061 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,481 of 16,481 flops) | `runs/r18` |
+| Detail route | no violations | 2 M6 spacing violations at notch-floor LLR pins, 0 antenna violations, 1,244,549 um of wire | `runs/r18` |
+| Routed GDS, whole sign-off | SIGNOFF PASS | see `runs/r18` and the open list below | `runs/r18` |
 
 Open, in order of weight:
-- Timing. After placement the reworked RTL misses by 304 ps, TNS -924 ns, and by 261 ps at
-  global route (`runs/r16`). The worst paths are now spread over the units: logic depth in the
-  inversion's complex engine and the Booth products of the LLR generator and the prior mapper,
-  and the port paths, which have a third to a half of their period outside the block. An
-  inversion change (branch `inv-timing2`, `d0e7063`) that shortens the divider path at unit level
-  is not merged, since it lowered the unit's worst slack, and waits for a placed run.
-- The routed GDS is of the frozen RTL, built without setup repair, and misses the clock by about
-  1 ns; the reworked RTL has not been routed. The whole sign-off run of that GDS had not finished
-  at landing: what it reported is in `runs/r15`, and `signoff/pending` lists every item that fails
-  or was not reported, with its figure.
-- The ECO stage's reroute reached 3.6 million violations in its first pass and was stopped
-  (`runs/r15`); the routed database went to the final stage with `ECO_REPAIR=0`, so hold rests
-  on the clock tree stage's repair.
-- Seven short M2 wires or vias of the routed database are missing from the GDS (the LVS check's
-  trace of the GDS against the database).
-- Area. 154,812 cells at `L = 2`, nearly three times the estimate of 50,000; the size check
-  passes on the frozen RTL and has not been run on the reworked one.
+- Timing. After placement the reworked RTL misses by 304 ps, TNS -924 ns (`runs/r16`). ABC's
+  delay script takes that to -204 ps and -439 ns but puts synthesis over the size check's bar
+  (161,950 logic cells against 150,000, `runs/r20`). A third round of RTL changes (branch `rt3`,
+  `runs/r19`) gained at unit level but placed worse, -390 ps, and is not merged. Placement loses
+  300 to 400 ps against unit synthesis on every large unit, mostly in wires and fanout trees.
+- The GDS of the reworked RTL was routed without setup repair and went through the ECO stage
+  with `ECO_REPAIR=0`, so hold rests on the clock tree stage's repair, the scan_en tree keeps its
+  slew misses and shift-mode hold across the two clock trees is not balanced. The repaired ECO
+  stage (`runs/r17`) reached its reroute on a copy of that database, with some 3,000 violations
+  in the first pass against 3.6 million before, and was then killed for memory (27 GB) beside the
+  sign-off run.
+- The LLR pins on the notch floor reach 0.24 um down from the die edge at 196.29 um, past the
+  ends of the M5, M6 and M7 supply straps at 196.137 um. Pins over a strap column overlap it: the
+  sign-off run found a short of VSS to `llr_data[40]`, `[67]` and `[76]`, and six DRC markers and
+  the router's two violations at `llr_data[9]` and `[67]` (`runs/r18`).
+- The RTL match (`rtl` check) pairs too few registers: 12,986 of 15,757 registers' next states
+  differ, with 1,175 RTL registers and 945 netlist registers left without a partner, while the
+  final netlist is proved equal to the synthesized one.
+- Area. 156,058 cells at `L = 2`, about three times the estimate of 50,000, and 145,426 logic
+  cells against the size check's 150,000.
 - `L = 1` misses the latency limit (review findings 8 and 23). `L = 2` is the build.
 - Review findings 10 (hard-layer LLR scale), 24 (LLR scale precision at low SNR) and 25 (a
   clamped pivot at near-full-scale noise) are open in `doc/design_review.rst`.
-- CI took 46 minutes on the last run at four threads on a loaded machine, most of it synthesis,
-  global placement and the early sign-off, against an aim of 20 minutes.
+- Timing-driven global placement stalled in its first resizer call on this netlist (`runs/r17`).
+- CI took 46 minutes on the last run before this one, most of it synthesis, global placement and
+  the early sign-off, against an aim of 20 minutes.
 
 ## Documents
 
