@@ -125,7 +125,8 @@ die costs more than the logic that was removed.
 Outcome
 -------
 
-Branch ``rt3`` is not merged: its placed timing is worse. The density of 0.65 gained 10 ps over
+Branch ``rt3`` is not merged: with the speed script its placed timing is worse. With ABC's
+delay script it placed at -156.4 ps, the best so far, but over the size bar (``r20``). The density of 0.65 gained 10 ps over
 0.55 and is not adopted on that evidence alone. Next are the flow levers that act on wires and
 mapping: ABC's delay script (``ABC_AREA = 1``, ``r20``), placement regions for the large units,
 and the stall of timing-driven placement (``r17``).

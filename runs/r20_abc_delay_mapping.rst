@@ -54,5 +54,57 @@ keeps the speed script until a mapping is found that stays under the bar (a dela
 somewhat above the period for ABC, or fewer cells from the RTL), and the -47 ps target is still
 missed by 157 ps with it.
 
-``build/g4`` places the RTL of branch ``rt3`` (``r19``) with the delay script, to see whether
-that round's restructuring pays once ABC maps for delay.
+RTL of branch ``rt3`` with the delay script
+--------------------------------------------
+
+``build/g4`` placed the RTL of branch ``rt3`` (``r19``) with the delay script, to see whether
+that round's restructuring pays once ABC maps for delay. It does: WNS -156.4 ps and TNS
+-276 ns after placement, the best of all placements so far, against -389.9 ps with the speed
+script and -205.1 ps for the older RTL with the delay script. Every unit's worst path lies
+between -16 ps (prior mapper) and -156 ps (issue). The cost is in cells: 186,112 after synthesis,
+177,890 logic cells against the size bar of 150,000, and an SLVT share of 24.3% of 185,562 cells
+after placement (cap 28%), with 54.85% utilization.
+
+.. list-table:: Worst path of each unit after placement, delay script (ps)
+   :header-rows: 1
+
+   * - Unit
+     - ``build/a1``, RTL of ``d99aaca``
+     - ``build/g4``, RTL of ``rt3``
+   * - inversion
+     - -202
+     - -155
+   * - Gram and matched filter
+     - -200
+     - -153
+   * - LLR generator
+     - -202
+     - -151
+   * - LLR FIFO
+     - -205
+     - -120
+   * - min-search
+     - -200
+     - -144
+   * - lanes
+     - -137
+     - -140
+   * - issue
+     - -200
+     - -156
+   * - prior write
+     - -156
+     - -144
+   * - prior mapper
+     - -183
+     - -16
+   * - channel write
+     - -160
+     - -68
+   * - core settings
+     - -31
+     - -46
+
+The next step is the delay script with a cell budget: the speed script's 145,426 logic cells
+show that the RTL fits the bar, so the extra cells, some 30,000, come from ABC's mapping and can be
+traded against the remaining 110 ps.

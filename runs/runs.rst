@@ -481,3 +481,14 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      - 35,971
      -
+   * - ``r20``
+     - 12-21 04:25
+     - branch ``rt3`` (``75e4eae``), ABC delay script
+     - placement
+     - -156
+     - -276
+     -
+     -
+     -
+     - 37,645
+     - 185,562

@@ -27,7 +27,7 @@ from the runs named in the last column, on the RTL named in the row.
 | Outline | box 1.6:1, notch 40% by 45% | die 223.398 x 357.480 um, notch from (134.028, 196.560) | `runs/r11` |
 | Utilization over the L | 53% | 53.00% at the floorplan, 54.93% after placement, 56.44% final | `runs/r16`, `runs/r18` |
 | SLVT share | at most 28% of cells | 10.8% after placement, 14.4% of 160,717 cells final | `runs/r16`, `runs/r18` |
-| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -304 ps, TNS -924 ns; -204 ps, TNS -439 ns with ABC's delay script, which fails the size check | `runs/r16`, `runs/r20` |
+| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -304 ps, TNS -924 ns; -204 ps, TNS -439 ns with ABC's delay script, and -156 ps, TNS -276 ns with it on the RTL of branch `rt3`, both over the size check's bar | `runs/r16`, `runs/r20` |
 | Bit-slice registers | at least 90% by script | 2,676 of 2,795 (95.7%), none beyond 2 um after routing | `runs/r18` |
 | Scan chains | 8, within 5% | 8 of 2,060 to 2,061 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,481 of 16,481 flops) | `runs/r18` |
 | Detail route | no violations | 2 M6 spacing violations at notch-floor LLR pins, 0 antenna violations, 1,244,549 um of wire | `runs/r18` |
@@ -37,7 +37,8 @@ Open, in order of weight:
 - Timing. After placement the reworked RTL misses by 304 ps, TNS -924 ns (`runs/r16`). ABC's
   delay script takes that to -204 ps and -439 ns but puts synthesis over the size check's bar
   (161,950 logic cells against 150,000, `runs/r20`). A third round of RTL changes (branch `rt3`,
-  `runs/r19`) gained at unit level but placed worse, -390 ps, and is not merged. Placement loses
+  `runs/r19`) placed worse with the speed script, -390 ps, and best of all with the delay script,
+  -156 ps and -276 ns, at 177,890 logic cells and 24.3% SLVT; it is not merged. Placement loses
   300 to 400 ps against unit synthesis on every large unit, mostly in wires and fanout trees.
 - The GDS of the reworked RTL was routed without setup repair and went through the ECO stage
   with `ECO_REPAIR=0`, so hold rests on the clock tree stage's repair, the scan_en tree keeps its
