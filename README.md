@@ -12,8 +12,10 @@ Detection Based on DRSD With ISMMSE-PIC" (IEEE Access, 2024), Sections III and I
 The block is **not signed off**. The RTL was frozen at `b5bcb9c` (see `runs/rtl_freeze.rst`), and
 the changes made since, each with the report that called for it, are listed there; this commit
 holds the reworked RTL of `d99aaca`. That RTL has been carried to a routed GDS without setup
-repair (`build/f1`, `runs/r18`), and its whole sign-off run is recorded in `runs/r18` and
-`runs/signoff.csv`. It misses the clock by 304 ps after placement (`runs/r16`). Figures come
+repair (`build/f1`, `runs/r18`). Its whole sign-off run had not finished at landing: it was in
+the shift-mode timing audit, with routing, clocks, constraints, goals and the record unreported;
+what it reported is in `runs/r18`. The RTL misses the clock by 304 ps after placement
+(`runs/r16`). Figures come
 from the runs named in the last column, on the RTL named in the row.
 
 | Target | Specification | Measured | Run |
@@ -31,7 +33,7 @@ from the runs named in the last column, on the RTL named in the row.
 | Bit-slice registers | at least 90% by script | 2,676 of 2,795 (95.7%), none beyond 2 um after routing | `runs/r18` |
 | Scan chains | 8, within 5% | 8 of 2,060 to 2,061 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,481 of 16,481 flops) | `runs/r18` |
 | Detail route | no violations | 2 M6 spacing violations at notch-floor LLR pins, 0 antenna violations, 1,244,549 um of wire | `runs/r18` |
-| Routed GDS, whole sign-off | SIGNOFF PASS | see `runs/r18` and the open list below | `runs/r18` |
+| Routed GDS, whole sign-off | SIGNOFF PASS | not a pass: run unfinished at landing; 16 checks pass, IR drop passes (2.41%, 2.34%), and setup, shift hold, slew, one LVS short, 6 DRC markers and the RTL match fail | `runs/r18` |
 
 Open, in order of weight:
 - Timing. After placement the reworked RTL misses by 304 ps, TNS -924 ns (`runs/r16`). ABC's
