@@ -58,8 +58,9 @@ Whole sign-off run
 
 ``signoff run signoff/mdet.toml -D build=build/f1 --record -j 6`` ran from a checkout of
 ``46eda6f``, whose RTL equals that of ``d99aaca``.
-It started at 02:19 at six jobs. By 05:05, when the work was landed, it was still in the
-shift-mode timing audit at SS (running since 04:14, single-threaded), so routing, clocks, sdc,
+It started at 02:19 at six jobs. By 05:07, when the work was landed, it was still in the
+timing audits (shift mode at SS from 04:14 to about 04:45, then func mode at SS, each
+single-threaded), so routing, clocks, sdc,
 constrained, exceptions, goals and the record were not reported, and ``runs/signoff.csv`` was
 not written. What it had reported:
 

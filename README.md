@@ -13,7 +13,7 @@ The block is **not signed off**. The RTL was frozen at `b5bcb9c` (see `runs/rtl_
 the changes made since, each with the report that called for it, are listed there; this commit
 holds the reworked RTL of `d99aaca`. That RTL has been carried to a routed GDS without setup
 repair (`build/f1`, `runs/r18`). Its whole sign-off run had not finished at landing: it was in
-the shift-mode timing audit, with routing, clocks, constraints, goals and the record unreported;
+the timing audits, with routing, clocks, constraints, goals and the record unreported;
 what it reported is in `runs/r18`. The RTL misses the clock by 304 ps after placement
 (`runs/r16`). Figures come
 from the runs named in the last column, on the RTL named in the row.
