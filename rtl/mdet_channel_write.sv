@@ -33,7 +33,7 @@ module mdet_channel_write #(
     logic         ready_q;
     logic         load_bank_q;
     logic [1:0]   beat_q;
-    logic [7:0]   count_q [2];
+    logic [1:0][7:0] count_q;
     logic [1:0]   in_use_q;
     logic [15:0]  errors_q;
     logic         error_pending_q;

@@ -37,9 +37,9 @@ module mdet_core_settings (
     logic [1:0]  full_q;
     logic        reset_seen_q;
     logic [7:0]  sets_q;           // sets written since the core reset
-    logic [1:0]  set_enum_layer_q [2];
-    logic [15:0] set_noise_var_q [2];
-    logic [15:0] set_llr_scale_q [2];
+    logic [1:0][1:0]  set_enum_layer_q;
+    logic [1:0][15:0] set_noise_var_q;
+    logic [1:0][15:0] set_llr_scale_q;
 
     logic        bank_free;
     logic        take;

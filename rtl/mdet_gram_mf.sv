@@ -388,7 +388,7 @@ module mdet_gram_mf #(
 
   // INPUT CAPTURE
   // The rows turn by one antenna every cycle, so the head row is always the current one.
-  logic [119:0] antennas [4];
+  logic [3:0][119:0] antennas;
   logic [119:0] head_next;
   logic [287:0] stored_in;
   logic [287:0] stored_held;
@@ -417,8 +417,8 @@ module mdet_gram_mf #(
   // the product cycle starts from registers. The first row is added in the capture cycle.
   logic signed [11:0] h_re [4];
   logic signed [11:0] h_im [4];
-  logic signed [12:0] h_sum [4];
-  logic signed [12:0] h_diff [4];
+  logic [3:0][12:0]   h_sum;
+  logic [3:0][12:0]   h_diff;
   logic signed [11:0] y_re;
   logic signed [11:0] y_im;
   logic signed [12:0] y_sum;
@@ -445,8 +445,8 @@ module mdet_gram_mf #(
   // MATCHED FILTER UNITS
   logic [17:0] mf_re_value [MF_UNITS];
   logic [17:0] mf_im_value [MF_UNITS];
-  logic [17:0] mf_re_held [MF_UNITS][GROUPS];
-  logic [17:0] mf_im_held [MF_UNITS][GROUPS];
+  logic [MF_UNITS-1:0][GROUPS-1:0][17:0] mf_re_held;
+  logic [MF_UNITS-1:0][GROUPS-1:0][17:0] mf_im_held;
 
   for (genvar u = 0; u < MF_UNITS; u++) begin : g_mf_unit
     logic [2:0]         restart;      // one per product
@@ -486,8 +486,8 @@ module mdet_gram_mf #(
   // GRAM UNITS
   logic [17:0] gram_re_value [GRAM_UNITS];
   logic [17:0] gram_im_value [GRAM_UNITS];
-  logic [17:0] gram_re_held [GRAM_UNITS][GROUPS];
-  logic [17:0] gram_im_held [GRAM_UNITS][GROUPS];
+  logic [GRAM_UNITS-1:0][GROUPS-1:0][17:0] gram_re_held;
+  logic [GRAM_UNITS-1:0][GROUPS-1:0][17:0] gram_im_held;
 
   for (genvar u = 0; u < GRAM_UNITS; u++) begin : g_gram_unit
     logic [2:0]         restart;      // one per product
@@ -530,7 +530,7 @@ module mdet_gram_mf #(
 
   // NORM UNITS
   logic [17:0] norm_value [NORM_UNITS];
-  logic [17:0] norm_held [NORM_UNITS][GROUPS];
+  logic [NORM_UNITS-1:0][GROUPS-1:0][17:0] norm_held;
 
   for (genvar u = 0; u < NORM_UNITS; u++) begin : g_norm_unit
     logic               restart;

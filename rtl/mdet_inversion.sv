@@ -1428,8 +1428,8 @@ module mdet_inversion #(
     logic signed [18:0] a_im_q [2];
     c20_t               b_q;
     logic               conj_op;
-    logic [SUM_W-1:0]   sum_q [2];
-    logic [SUM_W-1:0]   carry_q [2];
+    logic [1:0][SUM_W-1:0] sum_q;
+    logic [1:0][SUM_W-1:0] carry_q;
     logic               minus_op;
     logic [2:0]         width_op;
     logic               minus;
@@ -1768,8 +1768,8 @@ module mdet_inversion #(
   // The products leave in carry-save form, and each use adds the two rows with its own rounding.
   localparam int PRODUCT_W = 41;   // |a b| < 2^37, plus a shifted addend
 
-  logic [PRODUCT_W-1:0] p_sum_q [P_ENGINES][2];
-  logic [PRODUCT_W-1:0] p_carry_q [P_ENGINES][2];
+  logic [P_ENGINES-1:0][1:0][PRODUCT_W-1:0] p_sum_q;
+  logic [P_ENGINES-1:0][1:0][PRODUCT_W-1:0] p_carry_q;
 
   for (genvar e = 0; e < P_ENGINES; e++) begin : g_product
     localparam logic [P_OPS-1:0] SERVED = p_mask(e);
@@ -2035,7 +2035,7 @@ module mdet_inversion #(
   localparam int DELAY = LATENCY - SLOT - 1;
 
   logic [SLOT*PIECE_W-1:0] word_q;
-  logic [PIECE_W-1:0]      piece_q [DELAY];
+  logic [DELAY-1:0][PIECE_W-1:0] piece_q;
   logic [SLOT*PIECE_W-1:0] assembly_q;
 
   always_ff @(posedge clk) begin

@@ -85,7 +85,7 @@ module mdet_issue #(
     logic [15:0]         stale_q;
     logic [15:0]         order_q;
     logic [1:0]          gram_busy_q;           // RE of this slot and of the one before computes a Gram
-    logic [6:0]          gram_subcarrier_q [2];
+    logic [1:0][6:0]     gram_subcarrier_q;
 
     logic                admit_slot;
     logic [1:0]          bank_open;

@@ -25,6 +25,12 @@ module mdet_lane #(
   localparam int LANE_BITS = (LANES == 4) ? 2 : (LANES == 2) ? 1 : 0;
   localparam int COUNT_W = 4 - LANE_BITS;
 
+  // An element of a packed array is unsigned unless its type is signed, so the signed
+  // register arrays are built from these.
+  typedef logic signed [15:0] filter_t;
+  typedef logic signed [18:0] term_t;
+  typedef logic signed [19:0] triple_t;
+
   // Upper-triangle Gram pairs in memory order
   localparam int PAIR_ROW [6] = '{0, 0, 0, 1, 1, 2};
   localparam int PAIR_COL [6] = '{1, 2, 3, 2, 3, 3};
@@ -98,8 +104,8 @@ module mdet_lane #(
 
   // RE CAPTURE
   // One capture serves every lane and holds for the SLOT cycles of stage 1
-  logic signed [15:0] f_q [3][2];
-  logic signed [15:0] c_q [3][2];
+  filter_t [2:0][1:0] f_q;
+  filter_t [2:0][1:0] c_q;
   logic [11:0]        threshold_q [3];
   logic signed [17:0] gram_q [16];
   logic signed [17:0] mf_q [4][2];
@@ -135,8 +141,8 @@ module mdet_lane #(
   // magnitude bits 0, so in the capture cycle the terms come straight from c.
   logic [COUNT_W-1:0] next_count;
   logic [3:0]         next_index;
-  logic signed [18:0] cancel_q [3][4];
-  logic               cancel_negative_q [4];
+  term_t [2:0][3:0]   cancel_q;
+  logic [3:0]         cancel_negative_q;
 
   assign next_count = count_q + 1'b1;
   assign next_index = in_valid ? 4'd0 : 4'(next_count) << LANE_BITS;
@@ -174,7 +180,7 @@ module mdet_lane #(
   logic                     hold_load_q;
   logic signed [17:0]       gram_hold_q [16];
   logic signed [17:0]       mf_hold_q [4][2];
-  logic signed [19:0]       mf_triple_hold_q [4][2];
+  triple_t [3:0][1:0]       mf_triple_hold_q;
   logic signed [HALF_W-1:0] constant_hold_q;
   logic [11:0]              threshold_late_q [3];
   logic [1:0]               enum_late_q;
@@ -203,9 +209,9 @@ module mdet_lane #(
 
   // CONTROL PIPELINE
   logic               s_valid_q [1:5];
-  logic               s_first_q [1:5];
-  logic               s_last_q [1:5];
-  logic [COUNT_W-1:0] s_count_q [1:5];
+  logic [5:1]         s_first_q;
+  logic [5:1]         s_last_q;
+  logic [5:1][COUNT_W-1:0] s_count_q;
   logic [META_W-1:0]  s5_meta_q;
 
   always_ff @(posedge clk) begin
@@ -242,7 +248,7 @@ module mdet_lane #(
     localparam logic FLIP_RE = 1'((i >> 0) & 1);
     localparam logic FLIP_IM = 1'((i >> 1) & 1);
 
-    logic signed [18:0] estimate_q [3][2];
+    term_t [2:0][1:0] estimate_q;
 
     always_ff @(posedge clk) begin
       for (int m = 0; m < 3; m++) begin

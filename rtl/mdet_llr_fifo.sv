@@ -24,7 +24,7 @@ module mdet_llr_fifo #(
     localparam int GROUPS = 4;
     localparam int GROUP_W = 112 / GROUPS;
 
-    logic [111:0]         store_q [STORE];
+    logic [STORE-1:0][111:0] store_q;
     logic [STORE-1:0]     write_select_q [GROUPS];  // one-hot write pointer, one copy per group
     logic [STORE-1:0]     read_select_q [GROUPS];   // one-hot read pointer, one copy per group
     logic [1:0]           out_state_q [GROUPS];     // {store nonempty, output valid}, one copy per group

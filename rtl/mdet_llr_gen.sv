@@ -163,15 +163,15 @@ module mdet_llr_gen #(
   endfunction
 
   // TERM QUEUE
-  logic [95:0]       queue_f [QUEUE_DEPTH];
-  logic [95:0]       queue_c [QUEUE_DEPTH];
-  logic [44:0]       queue_gain [QUEUE_DEPTH];
-  logic [10:0]       queue_scale [QUEUE_DEPTH];
-  logic [4:0]        queue_scale_shift [QUEUE_DEPTH];
-  logic [1:0]        queue_enum [QUEUE_DEPTH];
-  logic [META_W-1:0] queue_meta [QUEUE_DEPTH];
-  logic [11:0]       queue_mantissa [QUEUE_DEPTH][3];
-  logic [5:0]        queue_shift [QUEUE_DEPTH][3];   // operand rounding shift + 11
+  logic [QUEUE_DEPTH-1:0][95:0]       queue_f;
+  logic [QUEUE_DEPTH-1:0][95:0]       queue_c;
+  logic [QUEUE_DEPTH-1:0][44:0]       queue_gain;
+  logic [QUEUE_DEPTH-1:0][10:0]       queue_scale;
+  logic [QUEUE_DEPTH-1:0][4:0]        queue_scale_shift;
+  logic [QUEUE_DEPTH-1:0][1:0]        queue_enum;
+  logic [QUEUE_DEPTH-1:0][META_W-1:0] queue_meta;
+  logic [QUEUE_DEPTH-1:0][2:0][11:0]  queue_mantissa;
+  logic [QUEUE_DEPTH-1:0][2:0][5:0]   queue_shift;   // operand rounding shift + 11
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
   logic [1:0]        last_pointer;
@@ -204,11 +204,11 @@ module mdet_llr_gen #(
   // LAYER FACTORS
   // gain * |G_kk| * LLR_SCALE from normalized factors, one hard layer per cycle: gain and energy
   // normalized, their product, normalized and times the scale, normalized again.
-  logic [14:0] prep_gain [3];          // hard layer of the factor stage first
-  logic [4:0]  prep_gain_length [3];
-  logic [17:0] prep_energy [3];        // magnitude
-  logic [4:0]  prep_energy_length [3];
-  logic        prep_negative [3];
+  logic [2:0][14:0] prep_gain;        // hard layer of the factor stage first
+  logic [2:0][4:0]  prep_gain_length;
+  logic [2:0][17:0] prep_energy;      // magnitude
+  logic [2:0][4:0]  prep_energy_length;
+  logic [2:0]       prep_negative;
   logic [15:0] prep_scale;
   logic [4:0]  prep_scale_length;
   logic [1:0]  prep_slot;
@@ -282,7 +282,7 @@ module mdet_llr_gen #(
   logic [2:0]        factor_layer [1:3];
   logic [1:0]        factor_slot [1:3];
   logic              factor_negative [1:3];
-  logic signed [7:0] factor_exponent [1:3];
+  logic [3:1][7:0]   factor_exponent;
   logic [10:0]       gain_mantissa;
   logic [17:0]       gain_code;
   logic [10:0]       energy_top;
@@ -367,7 +367,7 @@ module mdet_llr_gen #(
   end
 
   // C0: BEST AND MINIMA
-  logic [3:0]   best_held [3];     // one copy per hard layer
+  logic [2:0][3:0] best_held;     // one copy per hard layer
   logic [223:0] minima_held;
 
   always_ff @(posedge clk) begin
@@ -380,12 +380,12 @@ module mdet_llr_gen #(
   logic [95:0]       last_f;
   logic [95:0]       last_c;
   logic [44:0]       last_gain;
-  value_t            estimate_sum [3][2];     // carry-save estimate, added in the delta stage
-  value_t            estimate_carry [3][2];
-  logic [11:0]       unit [3];
-  logic [12:0]       threshold [3];
-  logic [11:0]       mantissa [4];
-  logic [5:0]        shift [4];
+  value_t [2:0][1:0] estimate_sum;     // carry-save estimate, added in the delta stage
+  value_t [2:0][1:0] estimate_carry;
+  logic [2:0][11:0]  unit;
+  logic [2:0][12:0]  threshold;
+  logic [3:0][11:0]  mantissa;
+  logic [3:0][5:0]   shift;
   logic [1:0]        enum_late;
   logic [META_W-1:0] meta_late;
 
@@ -511,8 +511,8 @@ module mdet_llr_gen #(
   // A delta is the minima difference saturated to 22 bits in c1, which changes no LLR since any
   // nonzero scale then saturates it too, or a hard-layer delta in c2 to c4. Its operand is
   // rnd(delta, s) saturated to 12 bits, and the LLR rnd(operand * mantissa, 14) saturated.
-  delta_t            operand [4];
-  logic signed [11:0] scaled [4];
+  delta_t [3:0]      operand;
+  logic [3:0][11:0]  scaled;
   logic [17:0]       mantissa_code;   // Booth digits of the mantissa, ahead of the product
   logic [5:0]        rounded [4];
 

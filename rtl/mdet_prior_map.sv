@@ -211,8 +211,8 @@ module mdet_prior_map #(
     logic [15:0]       noise;
     logic              product_valid;
     logic [17:0]       rounded;
-    logic signed [8:0] mean_re [ENTRIES];
-    logic signed [8:0] mean_im [ENTRIES];
+    logic [ENTRIES-1:0][8:0] mean_re;
+    logic [ENTRIES-1:0][8:0] mean_im;
     logic [17:0]       rho [ENTRIES];
 
     // TABLE INDICES

@@ -19,10 +19,10 @@ module mdet_prior_write (
 
     localparam int DEPTH = 4;
 
-    logic [10:0] entry_index_q [DEPTH];
-    logic        entry_bank_q [DEPTH];
-    logic [3:0]  entry_pass_q [DEPTH];
-    logic [63:0] entry_data_q [DEPTH];
+    logic [DEPTH-1:0][10:0] entry_index_q;
+    logic [DEPTH-1:0]       entry_bank_q;
+    logic [DEPTH-1:0][3:0]  entry_pass_q;
+    logic [DEPTH-1:0][63:0] entry_data_q;
     logic [2:0]  count_q;
     logic        ready_q;
     logic        forward_hit_q;
