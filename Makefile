@@ -8,7 +8,20 @@ LANES ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build/flow
 REPAIR_SETUP ?= 1
+PLACE_ITERATIONS ?= 3000
 ECO_REPAIR ?= 1
+
+# UNIT HIERARCHY
+# SYNTH_KEEP_UNITS=1 keeps the units' modules in synthesis (flow/config.mk), and
+# OpenROAD reads the netlist flat. SYNTH_HIERARCHICAL=1 keeps them through ORFS's
+# hierarchical script instead. UNIT_REGIONS=1 fences the Gram unit and the lanes
+# during global placement, and 2 the inversion as well. All are off: a kept
+# hierarchy puts synthesis over the size check's bar, and the register keeping step
+# flattens the design before synthesis.
+SYNTH_HIERARCHICAL ?= 0
+SYNTH_MINIMUM_KEEP_SIZE ?= 0
+SYNTH_KEEP_UNITS ?= 0
+UNIT_REGIONS ?= 0
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS with '=', so the
 # list goes on make's command line.
@@ -20,11 +33,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(THREADS) \
 	LANES=$(LANES) \
 	CORNER=WC \
+	SYNTH_HIERARCHICAL=$(SYNTH_HIERARCHICAL) \
+	SYNTH_MINIMUM_KEEP_SIZE=$(SYNTH_MINIMUM_KEEP_SIZE) \
+	SYNTH_KEEP_UNITS=$(SYNTH_KEEP_UNITS) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-export FLOW_HOME BUILD THREADS REPAIR_SETUP ECO_REPAIR
+export FLOW_HOME BUILD THREADS REPAIR_SETUP ECO_REPAIR PLACE_ITERATIONS
 
 # A stage runs again only when the hash of its input files and its command
 # changes. The hash is recorded after the stage succeeds. The paths of the build
@@ -51,7 +67,7 @@ FUNC_SDC = constraints/mdet_func.sdc
 .PHONY: synth floorplan global place cts global_route route eco final views check clean_flow
 
 synth:
-	$(call stage,1_synth,$(RTL_FILES) flow/config.mk $(FUNC_SDC),\
+	$(call stage,1_synth,$(RTL_FILES) flow/config.mk flow/scripts/keep_registers.tcl $(FUNC_SDC),\
 		$(ORFS) clean_synth && $(ORFS) synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v)
 
 floorplan: synth
@@ -59,18 +75,18 @@ floorplan: synth
 		$(OPENROAD) flow/scripts/floorplan.tcl)
 	$(call stage,3_macros,$(BUILD)/2_floorplan.odb $(COMMON) flow/scripts/macros.tcl,\
 		$(OPENROAD) flow/scripts/macros.tcl)
-	$(call stage,4_grid,$(BUILD)/3_macros.odb $(COMMON) flow/scripts/grid.tcl,\
+	$(call stage,4_grid,$(BUILD)/3_macros.odb $(COMMON) flow/scripts/grid.tcl flow/scripts/notch_band.tcl,\
 		$(OPENROAD) flow/scripts/grid.tcl)
 	$(call stage,5_scan,$(BUILD)/4_grid.odb $(COMMON) flow/scripts/scan_replace.tcl,\
 		$(OPENROAD) flow/scripts/scan_replace.tcl)
 
 global: floorplan
-	$(call stage,6_global,$(BUILD)/5_scan.odb $(COMMON) $(FUNC_SDC) flow/scripts/global.tcl flow/scripts/bitslice.tcl flow/scripts/scan_stitch.tcl,\
-		$(OPENROAD) flow/scripts/global.tcl)
+	$(call stage,6_global,$(BUILD)/5_scan.odb $(COMMON) $(FUNC_SDC) flow/scripts/global.tcl flow/scripts/bitslice.tcl flow/scripts/scan_stitch.tcl flow/scripts/regions.tcl,\
+		UNIT_REGIONS=$(UNIT_REGIONS) $(OPENROAD) flow/scripts/global.tcl)
 
 place: global
 	$(call stage,7_place,$(BUILD)/6_global.odb $(COMMON) $(FUNC_SDC) flow/scripts/place.tcl flow/scripts/enable_tree.tcl,\
-		REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) flow/scripts/place.tcl)
+		REPAIR_SETUP=$(REPAIR_SETUP) PLACE_ITERATIONS=$(PLACE_ITERATIONS) $(OPENROAD) flow/scripts/place.tcl)
 
 cts: place
 	$(call stage,8_cts,$(BUILD)/7_place.odb $(COMMON) $(FUNC_SDC) flow/scripts/cts.tcl flow/scripts/enable_tree.tcl,\
@@ -87,7 +103,7 @@ route: global_route
 # The ECO repairs hold and setup on extracted parasitics of the routed database and
 # routes the touched nets again.
 eco: route
-	$(call stage,10_eco,$(BUILD)/10_detail_route.odb $(COMMON) $(FUNC_SDC) flow/scripts/eco.tcl,\
+	$(call stage,10_eco,$(BUILD)/10_detail_route.odb $(COMMON) $(FUNC_SDC) flow/scripts/eco.tcl flow/scripts/notch_band.tcl,\
 		REPAIR_SETUP=$(REPAIR_SETUP) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/scripts/eco.tcl)
 
 # GDS

@@ -231,6 +231,70 @@ report [expr {[llength $misplaced] == 0}] pin_sides \
 report [expr {[llength $high_layers] == 0}] pin_layers \
     "signals on M1 to M7, supplies on M8 or M9[expr {[llength $high_layers] ? ": [lrange $high_layers 0 4]" : ""}]"
 
+# PIN CLEARANCE
+# Every signal pin keeps at least its layer's minimum spacing from each supply shape on
+# that layer. Straps that ran under the notch-floor pins shorted VSS to three LLR pins in
+# the GDS of runs/r18.
+proc buckets {left bottom right top} {
+    set size [ord::microns_to_dbu 10.0]
+    set found {}
+    for {set i [expr {$left / $size}]} {$i <= $right / $size} {incr i} {
+        for {set j [expr {$bottom / $size}]} {$j <= $top / $size} {incr j} {
+            lappend found "$i $j"
+        }
+    }
+    return $found
+}
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            set gap [$layer getSpacing]
+            set pin [list [$bterm getName] \
+                [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+                [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+            # Pins are filed in 10 um buckets, so each supply shape meets only its neighbours.
+            foreach bucket [buckets {*}[lrange $pin 1 end]] {
+                dict lappend pin_boxes "[$layer getName] $bucket" $pin
+            }
+        }
+    }
+}
+set crowded {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set layers {}
+                foreach via_box [[expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}] getBoxes] {
+                    if {[$via_box getTechLayer] ne "NULL"} {
+                        lappend layers [[$via_box getTechLayer] getName]
+                    }
+                }
+            } else {
+                set layers [list [[$box getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                foreach bucket [buckets [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                    if {![dict exists $pin_boxes "$layer $bucket"]} continue
+                    foreach pin [dict get $pin_boxes "$layer $bucket"] {
+                        lassign $pin name left bottom right top
+                        if {[intersects $box $left $bottom $right $top]} {
+                            dict set crowded "$name and [$net getName] on $layer" 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+set crowded [dict keys $crowded]
+report [expr {[llength $crowded] == 0}] pin_clearance \
+    "[llength $crowded] signal pins within spacing of a supply shape[expr {[llength $crowded] ? ": [lrange $crowded 0 4]" : ""}]"
+
 # MACRO ORIENTATION
 proc pin_side {inst} {
     set box [$inst getBBox]
@@ -436,7 +500,7 @@ if {![file exists $sites_file]} {
     set total 0
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
-        if {[regexp {^(u_lane|u_min_search)\.} [$inst getName]]} { incr total }
+        if {[regexp {^(u_lane|u_min_search)[./]} [$inst getName]]} { incr total }
     }
     set scripted 0
     set far 0

@@ -8,7 +8,7 @@ proc bit_slice_words {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
         set name [string map {\\ {}} [$inst getName]]
-        if {![regexp {^(u_lane|u_min_search)\.(.*)$} $name -> unit register]} continue
+        if {![regexp {^(u_lane|u_min_search)[./](.*)$} $name -> unit register]} continue
         regsub {\$_.*$} $register {} register
         if {[regexp {^(.*)\[(\d+)\]$} $register -> word bit]} {
             dict lappend words [list $unit $word] [list $bit $inst]

@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $build/10_detail_route.odb
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] notch_band.tcl]
+puts "notch band: [clip_notch_band] supply shapes cut back or removed"
 set ::clock_tree_built 1
 set ::scan_enable_free 0
 read_constraints constraints/mdet_func.sdc
@@ -134,16 +136,24 @@ if {$::env(ECO_REPAIR)} {
     }
     puts [format "cfg_clk latency %.1f ps after %d delay stages" [mean_latency cfg_clk] $stages]
 
+    # TIE CELLS
+    # One TIELO drove the 16 unused cfg_rdata bits and 22 inputs across the die, at a
+    # slew of 1.49 ns by sign-off (runs/r18). Each load gets a tie of its own.
+    repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+    repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
     # SLEW AND CAPACITANCE
     # The scan_en tree was kept as built through placement and the clock tree stage.
     # Its upper nets span a quarter of the die and missed the slew limit at 554 pins
     # in build/next_dirty, so repair_design may now buffer and size it.
+    # Sign-off's own extraction put 486 other pins of build/f1 just over the 320 ps
+    # limit (median 331 ps) where this stage saw 77, so the repair aims 20% below it.
     foreach net [$block getNets] {
         if {[string match scan_en* [$net getName]]} {
             $net setDoNotTouch 0
         }
     }
-    repair_design -verbose
+    repair_design -slew_margin 20 -cap_margin 10 -verbose
 
     # REPAIR
     # Hold first, with scan_en free so that shift paths are repaired too, then setup in

@@ -40,7 +40,13 @@ define_pdn_grid -name rotated_macros -voltage_domains CORE -macro \
     -orient {R90 R270 MXR90 MYR90} -halo {2.16 2.16 2.16 2.16} -default
 add_pdn_connect -grid rotated_macros -layers {M4 M6}
 
+# The straps on the notch pins' layers stop at the core's margin from the notch.
+source [file join [file dirname [info script]] notch_band.tcl]
+set band_obstructions [block_notch_band]
 pdngen
+foreach obstruction $band_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # SUPPLY CHECKS
 # Every supply pin must sit on its net and every net must reach its pins.

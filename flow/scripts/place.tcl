@@ -48,17 +48,90 @@ foreach net [$block getNets] {
 # clocks and scan_en, which is under case analysis and already drives its tree.
 buffer_ports
 
+# TIE CELLS
+# Synthesis leaves one tie cell for all constant inputs and outputs. Each load gets a tie
+# of its own beside it, since a single one drove a net across the die at 1.49 ns.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -verbose
+
+# WEAK DRIVERS
+# repair_timing works one path at a time and reaches only some hundreds of the
+# failing endpoints. The paths it never reached held x1 gates driving 10 to 27 fF
+# at 100 to 200 ps (build/g4), so every gate on a failing path whose output slew
+# exceeds 100 ps first takes the next drive of its own kind and VT. A third round
+# lost WNS to the larger input loads, so there are two. Flops, port buffers and
+# the fractional drives are left alone.
+proc drive_of {master} {
+    if {[regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind drive fast vt]} {
+        return [list $kind $drive $vt]
+    }
+    return {}
+}
+
+proc next_drive {master} {
+    lassign [drive_of $master] kind drive vt
+    set best ""
+    set best_drive 0
+    foreach cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+        set name [get_name $cell]
+        set parsed [drive_of $name]
+        if {[lindex $parsed 0] ne $kind} continue
+        set size [lindex $parsed 1]
+        if {$size > $drive && ($best eq "" || $size < $best_drive)} {
+            set best $name
+            set best_drive $size
+        }
+    }
+    return $best
+}
+
+proc size_weak_drivers {slew_limit} {
+    set count 0
+    foreach pin [get_pins -hierarchical -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack >= 0} continue
+        if {[get_property $pin slew_max] <= $slew_limit} continue
+        set inst [get_cells -of_objects $pin]
+        set master [get_property $inst ref_name]
+        if {[string match SDF* $master] || [drive_of $master] eq ""} continue
+        if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} continue
+        set bigger [next_drive $master]
+        if {$bigger ne ""} {
+            replace_cell $inst $bigger
+            incr count
+        }
+    }
+    estimate_parasitics -placement
+    puts "weak drivers: $count resized"
+}
 
 # REPAIR_SETUP=0 skips setup repair, for trial passes on a netlist too far from the
 # clock for repair_timing to converge. The TNS pass is held to the worst 5% of the
 # endpoints: with 11,000 failing, the full pass would run for hours. The iteration cap
 # ends a pass that holds one endpoint for thousands of iterations, as the LLR
-# generator's normalizer did at -637 ps for over an hour.
+# generator's normalizer did at -637 ps for over an hour. At 1,500 the WNS pass was
+# still gaining about 1 ps every ten iterations when the cap ended it (build/g4), so
+# the cap is 3,000, and each pass may change up to ten gates of its path.
+# PLACE_ITERATIONS sets another cap: on the full netlist an iteration takes more
+# than twice as long as on build/g4, and 1,070 iterations took 55 minutes.
 if {$::env(REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 1500 -verbose
+    size_weak_drivers 100
+    size_weak_drivers 100
+    report_worst_slack -max
+    report_tns
+
+    # Port buffers and the wire buffers of repair_design crowd the pins, and the
+    # final legalization moved 179 of them by 10 to 51 um, which cost the LLR and
+    # scan_out ports 11 ps after repair (build/rep1). Legalizing here lets
+    # repair_timing see those moves.
+    detailed_placement -max_displacement {100 100}
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations $::env(PLACE_ITERATIONS) \
+        -max_repairs_per_pass 10 -verbose
 }
 
 # DETAIL PLACEMENT
@@ -79,15 +152,16 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_design_area
 
 # WORST PATH BY UNIT
+# A flat netlist names a unit's cells u_unit.name, one with kept hierarchy u_unit/name.
 set units {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit]} {
-        dict set units $unit 1
+    if {[regexp {^(u_[a-z_]+)[./]} [$inst getName] prefix unit]} {
+        dict set units $unit $prefix
     }
 }
 file delete $build/logs/7_place_units.rpt
 foreach unit [lsort [dict keys $units]] {
-    set ends [get_pins -quiet $unit.*/D]
+    set ends [get_pins -quiet [dict get $units $unit]*/D]
     if {[llength $ends]} {
         report_checks -to $ends -path_delay max -format full -fields {fanout cap slew} \
             >> $build/logs/7_place_units.rpt
