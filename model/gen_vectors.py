@@ -494,10 +494,13 @@ def settled_order(case, res):
     return order
 
 
-def iterated_pass(case, bank, pass_number, res, lead=4, paired_every=0, late=(), doubled=(), missing=()):
-    """Streams the priors lead REs ahead of their samples, with the exceptions named."""
+def iterated_pass(case, bank, pass_number, res, lead=4, paired_every=0, late=(), doubled=(), missing=(), cut_in=None):
+    """Streams the priors lead REs ahead of their samples, with the exceptions named.
+
+    cut_in = (count, send) calls send() to queue another prior right after the pass's first count priors."""
     order = settled_order(case, res)
     load = case.window["load"]
+    first_prior = case.position["pri"]
 
     def is_paired(index):
         re = order[index]
@@ -508,6 +511,8 @@ def iterated_pass(case, bank, pass_number, res, lead=4, paired_every=0, late=(),
         if re in doubled:
             case.prior(re, pass_number, decoder_priors(case.rng, bits, error_rate=0.5))
         case.prior(re, pass_number, decoder_priors(case.rng, bits), paired=paired)
+        if cut_in is not None and case.position["pri"] - first_prior == cut_in[0]:
+            cut_in[1]()
 
     sent = 0
     for index, re in enumerate(order):
@@ -910,11 +915,17 @@ def banks():
     pass_zero(case, 0, 128)
     iterated_pass(case, 0, 1, rng.sample(range(1, 64), 31) + [0], lead=3, missing=(0,))
 
-    # window 1: window 0's prior for RE 0 arrives after window 1 rewrote the entry with pass 0
+    # Window 1: window 0's prior for RE 0 arrives after window 1 rewrote the entry with pass 0. Window
+    # 1's priors wait until its pass 0 has issued, so they enter back to back. The write buffer does
+    # not drain at phase 0 and gains an entry in every slot, so from the 17th prior on each one enters
+    # at position 2 or 3 behind priors of bank 1. The late prior cuts in after 20, and its bank must
+    # shift down with it through positions 1 and 0. RE 0 comes last in the pass and reads the memory.
     case.commit(plan[1])
     pass_zero(case, 1, 64)
-    case.late_prior(0, 1, decoder_priors(rng, case.stimulus(0, 0)[1]), bank=0)
-    iterated_pass(case, 1, 1, [0] + rng.sample(range(1, 64), 23), lead=2, missing=(0,))
+    late = decoder_priors(rng, case.stimulus(0, 0)[1])
+    case.wait("pri", "smp", case.position["smp"])
+    iterated_pass(case, 1, 1, rng.sample(range(1, 64), 23) + [0], lead=2, missing=(0,),
+                  cut_in=(20, lambda: case.late_prior(0, 1, late, bank=0)))
 
     # window 2 on bank 0, a one-RE window 3 on bank 1, and window 4 on bank 0 right behind it
     case.commit(plan[2])

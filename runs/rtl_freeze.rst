@@ -80,6 +80,20 @@ gets a design review row in ``doc/design_review.rst``.
        register with about 300 loads (``r11``, ``r14``).
      - Bench bit-exact, latency 61; unit runs of the front end; four-state run; unit
        synthesis worst slack +227.3 to +283.1 ps.
+   * - ``c31cb1f`` to ``1db6eff``, with ``143f7ca``
+     - Every unpacked register array of ten units is packed (``logic [3:0][119:0]`` in place
+       of ``logic [119:0] x [4]``), with the same bits and logic. Synthesis then keeps each
+       RTL register as a flop of its own under its RTL name (``keep_registers.tcl``), so
+       copies that split fanout are no longer merged.
+     - RTL match of ``r18``: 12,986 of 15,757 registers differ, with 1,175 RTL and 945
+       netlist registers unpaired, from widened memories and merged flops (``r23``,
+       ``r25``).
+     - Bench 16 of 16, coverage and mutants pass (survivors 6, 17 and 21 as before, and 92,
+       new, caught by the ``banks`` run since ``r27``);
+       RTL match on the synthesized netlist proves 16,798 of 16,841 registers and all 801
+       macro inputs, the rest equal over random cycles (a diagnostic, ``r25``); 148,938
+       logic cells; placed at -239.8 ps against -279.0 ps without keeping (``r25``).
+
 Changes that the reports already call for, not made at the freeze:
 
 - One datapath clock gate for each unit in place of one gate for 13,533 registers. After the

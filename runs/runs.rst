@@ -492,3 +492,179 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      - 37,645
      - 185,562
+   * - ``r21``
+     - 12-21 06:58
+     - branch ``rt3`` (``75e4eae``), ABC delay script, repair cap of ``d052dce``
+     - placement
+     - -142
+     - -170
+     -
+     -
+     -
+     - 37,655
+     - 185,612
+   * - ``r21``
+     - 12-21 08:24
+     - same, weak-driver sizing of ``42c1047``
+     - placement
+     - -112
+     - -91
+     -
+     -
+     -
+     - 37,709
+     - 185,653
+   * - ``r22``
+     - 12-21 08:34
+     - ``d99aaca``, routed database of ``r18``, flow ``394b2eb``, ``ECO_REPAIR=0``
+     - GDS
+     - -293
+     - -722
+     - -16.6
+     -
+     -
+     - 36,146
+     - 160,717
+   * - ``r23``
+     - 12-21 07:36
+     - ``394b2eb``, ``read_slang --no-implicit-memories``
+     - synthesis, RTL match
+     -
+     -
+     -
+     -
+     -
+     -
+     - 155,917
+   * - ``r23``
+     - 12-21 08:40
+     - branch ``rtl-names`` (``1db6eff``)
+     - synthesis, RTL match
+     -
+     -
+     -
+     -
+     -
+     -
+     - 155,957
+   * - ``r24``
+     - 12-21 10:44
+     - ``e46fe8c``, ``SYNTH_HIERARCHICAL=1``, ``SYNTH_OPT_HIER=1``
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - 162,658
+   * - ``r24``
+     - 12-21 11:38
+     - ``e46fe8c``, units kept (``SYNTH_KEEP_UNITS=1``), four threads
+     - placement
+     - -199
+     - -331
+     -
+     -
+     -
+     - 35,773
+     - 159,702
+   * - ``r24``
+     - 12-21 12:09
+     - same, Gram and lane fences (``UNIT_REGIONS=1``)
+     - placement
+     - -145
+     - -204
+     -
+     -
+     -
+     - 35,925
+     - 160,438
+   * - ``r24``
+     - 12-21 13:23
+     - same, Gram, lane and inversion fences (``UNIT_REGIONS=2``)
+     - placement
+     - -506
+     - -625
+     -
+     -
+     -
+     - 35,922
+     - 160,647
+   * - ``r25``
+     - 12-21 10:30
+     - branch ``keep-regs``, register keeping (``build/k2``)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 159,793
+   * - ``r25``
+     - 12-21 11:37
+     - branch ``keep-regs`` (``build/k2``)
+     - placement
+     - -240
+     - -635
+     -
+     -
+     -
+     -
+     -
+   * - ``r26``
+     - 12-21 10:58
+     - ``e46fe8c`` (``build/rel``), eight threads
+     - placement
+     - -282
+     - -751
+     -
+     -
+     -
+     - 35,285
+     -
+   * - ``r26``
+     - 12-21 11:25
+     - ``e46fe8c`` (``build/rel``)
+     - clock trees
+     - -311
+     - -787
+     - +8.0
+     -
+     -
+     - 36,186
+     -
+   * - ``r26``
+     - 12-21 11:51
+     - ``e46fe8c`` (``build/rel``)
+     - global route
+     - -262
+     - -758
+     - -28.1
+     - 0
+     -
+     - 36,238
+     -
+   * - ``r26``
+     - 12-21 13:30
+     - ``e46fe8c`` (``build/rel``)
+     - detail route
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - ``r26``
+     - 12-21 14:03
+     - ``e46fe8c`` (``build/rel``), ``ECO_REPAIR=0``
+     - GDS
+     - -297
+     - -651
+     - -23.3
+     -
+     -
+     -
+     - 160,766

@@ -7,62 +7,61 @@ resource element pass. It is hardened flat on ASAP7 for 1.06 GHz (943 ps at SS, 
 100 C), with seven SRAM macros in an L-shaped outline. The method follows "Low-Complexity MIMO
 Detection Based on DRSD With ISMMSE-PIC" (IEEE Access, 2024), Sections III and IV.
 
-![routed layout of the reworked RTL](runs/route.png)
+![routed layout of build/rel](runs/route.png)
 
 The block is **not signed off**. The RTL was frozen at `b5bcb9c` (see `runs/rtl_freeze.rst`), and
-the changes made since, each with the report that called for it, are listed there; this commit
-holds the reworked RTL of `d99aaca`. That RTL has been carried to a routed GDS without setup
-repair (`build/f1`, `runs/r18`). Its whole sign-off run had not finished at landing: it was in
-the timing audits, with routing, clocks, constraints, goals and the record unreported;
-what it reported is in `runs/r18`. The RTL misses the clock by 304 ps after placement
-(`runs/r16`). Figures come
-from the runs named in the last column, on the RTL named in the row.
+the changes made since, each with the report that called for it, are listed there. This commit
+adds packed register arrays and a synthesis step that keeps every RTL register under its name
+(`runs/r25`), which the RTL match called for. The last GDS is a clean rebuild of the RTL before
+that change, from the committed files of `e46fe8c` (`build/rel`, `runs/r26`): routed with no
+violations and passed through the ECO stage without repair. Its whole sign-off run had not
+finished at landing; the checks it had reported are in `runs/r26`, with DRC and LVS clean.
+The RTL misses the clock by 282 ps after placement (`runs/r26`). Figures come from the runs
+named in the last column, on the RTL named in the row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | RE-pass rate at `L = 2` | one every 8 cycles | 8.00 cycles (`re_pass_cycles_x100` 800) | bench `workload`, on `d99aaca` |
 | Latency | at most 64 cycles | 61 cycles at `L = 2`; `L = 1` is not supported (77 by the budget) | bench `workload`, `runs/r07` |
-| Bit-exact against the model | every LLR | 12 runs pass, 0 mismatches; the bench also passes on the synthesized and final netlists | function checks, `runs/r18` |
-| Coverage | 90% lines and branches | 98.8% lines, 95.7% branches | CI run of `8d9bc05` |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%); survivors 7, 17, 21 and 91 are those answered in `runs/r08` and `runs/r12` | CI run of `8d9bc05`, `runs/r18` |
-| Cells | at most 150,000 logic cells by the size check (100,000 planned) | 156,058 in all, 145,426 logic cells, at `L = 2`; size check passes | `runs/r18` |
-| Outline | box 1.6:1, notch 40% by 45% | die 223.398 x 357.480 um, notch from (134.028, 196.560) | `runs/r11` |
-| Utilization over the L | 53% | 53.00% at the floorplan, 54.93% after placement, 56.44% final | `runs/r16`, `runs/r18` |
-| SLVT share | at most 28% of cells | 10.8% after placement, 14.4% of 160,717 cells final | `runs/r16`, `runs/r18` |
-| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -304 ps, TNS -924 ns; -204 ps, TNS -439 ns with ABC's delay script, and -156 ps, TNS -276 ns with it on the RTL of branch `rt3`, both over the size check's bar | `runs/r16`, `runs/r20` |
-| Bit-slice registers | at least 90% by script | 2,676 of 2,795 (95.7%), none beyond 2 um after routing | `runs/r18` |
-| Scan chains | 8, within 5% | 8 of 2,060 to 2,061 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,481 of 16,481 flops) | `runs/r18` |
-| Detail route | no violations | 2 M6 spacing violations at notch-floor LLR pins, 0 antenna violations, 1,244,549 um of wire | `runs/r18` |
-| Routed GDS, whole sign-off | SIGNOFF PASS | not a pass: run unfinished at landing; 16 checks pass, IR drop passes (2.41%, 2.34%), and setup, shift hold, slew, one LVS short, 6 DRC markers and the RTL match fail | `runs/r18` |
+| Bit-exact against the model | every LLR | 12 runs pass, 0 mismatches; the bench also passes on the synthesized and final netlists of `build/rel` | sign-off run of `build/rel`, `runs/r26` |
+| Coverage | 90% lines and branches | 98.8% lines, 95.7% branches | function checks of `c42240c` (`runs/r27`); CI run of `d643682` |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%) on the packed RTL; survivors 6, 17 and 21 are those answered in `runs/r08` and `runs/r12` | function checks of `c42240c`, `runs/r27` |
+| Cells | at most 150,000 logic cells by the size check (100,000 planned) | 159,793 in all, 148,938 logic cells, with register keeping at `L = 2`; 156,065 after synthesis for the GDS of `build/rel`; size check passes on both | `runs/r25`, `runs/r26` |
+| Outline | box 1.6:1, notch 40% by 45% | die 223.074 x 356.940 um, notch from (133.866, 196.290) um, L-shaped core 64,044.6 um2 (`build/rel`); 224.694 x 359.370 um with register keeping | `runs/r26`, `runs/r25` |
+| Utilization over the L | 53% | 52.99% at the outline, 56.58% final | `runs/r26` |
+| SLVT share | at most 28% of cells | 10.5% after placement, 13.5% of 160,766 cells final | `runs/r24`, `runs/r26` |
+| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -281.9 ps, TNS -751 ns; -239.8 ps, TNS -635 ns with register keeping; -145.3 ps, TNS -204 ns with the units' hierarchy kept and two fences, over the size check's bar | `runs/r26`, `runs/r25`, `runs/r24` |
+| Bit-slice registers | at least 90% by script | 2,676 of 2,795 (95.7%), none beyond 2 um after routing | `runs/r26` |
+| Scan chains | 8, within 5% | 8 of 2,060 to 2,061 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,481 of 16,481 flops) | `runs/r26` |
+| Detail route | no violations | 0 violations after six passes, 1,246,811 um of wire; the kit has no antenna rules | `runs/r26` |
+| Routed GDS, whole sign-off | SIGNOFF PASS | not a pass: run unfinished at landing; 14 checks pass, DRC and LVS clean; slack (func setup -297.4 ps at SS, hold -23.3 ps, shift hold -359.6 ps), electrical (451 slew misses) and the RTL match open; VSS drop 2.35%; routing, IR, clocks and constraint checks unreported | `runs/r26` |
 
 Open, in order of weight:
-- Timing. After placement the reworked RTL misses by 304 ps, TNS -924 ns (`runs/r16`). ABC's
-  delay script takes that to -204 ps and -439 ns but puts synthesis over the size check's bar
-  (161,950 logic cells against 150,000, `runs/r20`). A third round of RTL changes (branch `rt3`,
-  `runs/r19`) placed worse with the speed script, -390 ps, and best of all with the delay script,
-  -156 ps and -276 ns, at 177,890 logic cells and 24.3% SLVT; it is not merged. Placement loses
-  300 to 400 ps against unit synthesis on every large unit, mostly in wires and fanout trees.
-- The GDS of the reworked RTL was routed without setup repair and went through the ECO stage
-  with `ECO_REPAIR=0`, so hold rests on the clock tree stage's repair, the scan_en tree keeps its
-  slew misses and shift-mode hold across the two clock trees is not balanced. The repaired ECO
-  stage (`runs/r17`) reached its reroute on a copy of that database, with some 3,000 violations
-  in the first pass against 3.6 million before, and was then killed for memory (27 GB) beside the
-  sign-off run.
-- The LLR pins on the notch floor reach 0.24 um down from the die edge at 196.29 um, past the
-  ends of the M5, M6 and M7 supply straps at 196.137 um. Pins over a strap column overlap it: the
-  sign-off run found a short of VSS to `llr_data[40]`, `[67]` and `[76]`, and six DRC markers and
-  the router's two violations at `llr_data[9]` and `[67]` (`runs/r18`).
-- The RTL match (`rtl` check) pairs too few registers: 12,986 of 15,757 registers' next states
-  differ, with 1,175 RTL registers and 945 netlist registers left without a partner, while the
-  final netlist is proved equal to the synthesized one.
-- Area. 156,058 cells at `L = 2`, about three times the estimate of 50,000, and 145,426 logic
+- Timing. After placement the GDS's RTL misses by 281.9 ps, TNS -751 ns (`runs/r26`), and with
+  register keeping by 239.8 ps (`runs/r25`). Keeping the units' hierarchy in synthesis and
+  fencing the Gram unit and the lanes during global placement reached -145.3 ps and -204 ns, the
+  best so far, but at 151,785 logic cells, over the size check's bar (`runs/r24`); those
+  settings are merged switched off, and are not yet combined with register keeping, whose step
+  flattens the design. The worst remaining paths lie inside the inversion, about 20 gates deep.
+  ABC's delay script and the RTL of branch `rt3` (`runs/r19`, `runs/r20`) are also over the bar.
+- The GDS went through the ECO stage without repair, so hold misses by 23 ps after routing and
+  the slew misses of the placement stay. The repaired ECO of branch `eco-split`, which routes in
+  a session of its own, repaired slew and hold on a copy and took setup from -296 to -236 ps, but
+  its setup repair has no iteration cap and was stopped after 50 minutes; its reroute is
+  untested (`runs/r26`).
+- The RTL match fails on the GDS, whose RTL predates register keeping (`runs/r26`). With packed
+  arrays and register keeping the synthesized netlist proves 16,798 of 16,841 registers and every
+  macro input, the rest equal over random cycles, in a diagnostic run (`runs/r25`); no GDS of
+  that RTL exists yet.
+- Area. 159,793 cells at `L = 2`, about three times the estimate of 50,000, and 148,938 logic
   cells against the size check's 150,000.
 - `L = 1` misses the latency limit (review findings 8 and 23). `L = 2` is the build.
 - Review findings 10 (hard-layer LLR scale), 24 (LLR scale precision at low SNR) and 25 (a
   clamped pivot at near-full-scale noise) are open in `doc/design_review.rst`.
 - Timing-driven global placement stalled in its first resizer call on this netlist (`runs/r17`).
-- CI took 46 minutes on the last run before this one, most of it synthesis, global placement and
-  the early sign-off, against an aim of 20 minutes.
+- CI took 47 min 25 s on a fresh clone of `d643682` with an empty home folder, and passed, on a
+  loaded machine (38 min 41 s for `e46fe8c` on a quieter one). Most of it is synthesis, the grid,
+  global placement and the early sign-off, one after the other, against an aim of 20 minutes.
 
 ## Documents
 
@@ -110,8 +109,9 @@ with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, GNU make and Python
 
 Builds go to `build/`, which is meant to be a link to a cache folder outside the checkout.
 `THREADS` (default 4) pins the thread count so runs repeat, and `LANES` (default 2) sets L.
-`REPAIR_SETUP=0` skips setup repair, for trial passes far from the clock, and `ECO_REPAIR=0`
-passes the routed database through the ECO stage unchanged. Every stage's hash
+`REPAIR_SETUP=0` skips setup repair, for trial passes far from the clock, `PLACE_ITERATIONS`
+(default 3000) caps the placement stage's setup repair, and `ECO_REPAIR=0` passes the routed
+database through the ECO stage unchanged. Every stage's hash
 includes the thread count, so a stage run at another count starts the flow again from synthesis.
 The paths of the checkout and of the build folder are not part of the hash, so a build folder
 can be copied and carried on.
