@@ -37,6 +37,13 @@ proc extract_spef {path} {
     }
 }
 
+# With ECO_REPAIR=0 the routed database is saved before any extraction, so that it keeps
+# every shape the router drew. The routing check of runs/r26 found end-of-line, spacing and
+# minimum-width markers at router patches in a database saved after the extraction above.
+if {!$::env(ECO_REPAIR)} {
+    save_stage 10_eco
+}
+
 # The platform's extraction rules have one corner, read for both timing corners.
 define_process_corner -ext_model_index 0 X
 extract_spef $build/10_eco_before.spef
@@ -220,6 +227,9 @@ if {$::env(ECO_REPAIR)} {
 
 # CHECKS AND REPORTS
 check_antennas -report_file $build/logs/10_eco_antennas.rpt
+if {$::env(ECO_REPAIR)} {
+    save_stage 10_eco
+}
 extract_spef $build/10_eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/10_eco.spef
@@ -229,4 +239,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-save_stage 10_eco
