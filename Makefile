@@ -89,7 +89,7 @@ place: global
 		REPAIR_SETUP=$(REPAIR_SETUP) PLACE_ITERATIONS=$(PLACE_ITERATIONS) $(OPENROAD) flow/scripts/place.tcl)
 
 cts: place
-	$(call stage,8_cts,$(BUILD)/7_place.odb $(COMMON) $(FUNC_SDC) flow/scripts/cts.tcl flow/scripts/enable_tree.tcl,\
+	$(call stage,8_cts,$(BUILD)/7_place.odb $(COMMON) $(FUNC_SDC) flow/scripts/cts.tcl flow/scripts/enable_tree.tcl flow/scripts/cfg_clk_delay.tcl,\
 		REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) flow/scripts/cts.tcl)
 
 global_route: cts
@@ -103,7 +103,7 @@ route: global_route
 # The ECO repairs hold and setup on extracted parasitics of the routed database and
 # routes the touched nets again.
 eco: route
-	$(call stage,10_eco,$(BUILD)/10_detail_route.odb $(COMMON) $(FUNC_SDC) flow/scripts/eco.tcl flow/scripts/notch_band.tcl,\
+	$(call stage,10_eco,$(BUILD)/10_detail_route.odb $(COMMON) $(FUNC_SDC) flow/scripts/eco.tcl flow/scripts/notch_band.tcl flow/scripts/cfg_clk_delay.tcl,\
 		REPAIR_SETUP=$(REPAIR_SETUP) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/scripts/eco.tcl)
 
 # GDS

@@ -206,6 +206,12 @@ detailed_placement -max_displacement {100 100}
 set ::clock_tree_built 1
 read_constraints constraints/mdet_func.sdc
 estimate_parasitics -placement
+
+# The register file's tree is brought to the core's latency here, ahead of the repairs,
+# so that the shift-mode hold across the two trees is met by the tree and not by buffers.
+source [file join [file dirname [info script]] cfg_clk_delay.tcl]
+balance_cfg_clk
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -84,64 +84,10 @@ if {$::env(ECO_REPAIR)} {
     global_route -start_incremental
 
     # CFG_CLK INSERTION DELAY
-    # In shift mode one clock drives both trees, and the register file's tree is about
-    # 0.6 ns shorter than the core's. Data from the register file into the core's
-    # synchronizers and settings then missed hold by up to 0.54 ns, and cfg_rdata its
-    # output hold by 0.32 ns (build/next_dirty). A chain of BUFx12 at the root of
-    # cfg_clk brings its mean register latency up to the core's. In functional mode the
-    # clocks are asynchronous and the register port counts from cfg_clk's own arrival.
-    proc mean_latency {clock} {
-        set sum 0.0
-        set count 0
-        foreach pin [all_registers -clock $clock -clock_pins] {
-            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-            incr count
-        }
-        return [expr {$sum / $count}]
-    }
-    set core_latency [mean_latency core_clk]
-    set cfg_latency [mean_latency cfg_clk]
-    puts [format "cfg_clk latency %.1f ps, core_clk %.1f ps" $cfg_latency $core_latency]
-    set root_net [[$block findBTerm cfg_clk] getNet]
-    set root_loads [$root_net getITerms]
-    set anchor [[lindex $root_loads 0] getInst]
-    set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-    set chain_end $root_net
-    set stages 0
-    proc add_delay_stage {} {
-        global block delay_master anchor chain_end stages
-        set buffer [odb::dbInst_create $block $delay_master cfg_clk_delay_$stages]
-        set net [odb::dbNet_create $block cfg_clk_delay_${stages}_net]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $chain_end
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}[$anchor getLocation]
-        $buffer setPlacementStatus PLACED
-        set chain_end $net
-        incr stages
-    }
-
-    # A first chain at 25 ps a stage, then the rest at the delay that it measured.
-    set first [expr {int(($core_latency - $cfg_latency) / 25.0)}]
-    for {set stage 0} {$stage < $first} {incr stage} {
-        add_delay_stage
-    }
-    foreach iterm $root_loads {
-        $iterm disconnect
-        $iterm connect $chain_end
-    }
-    if {$first > 0} {
-        set stage_delay [expr {([mean_latency cfg_clk] - $cfg_latency) / $first}]
-        set rest [expr {int(round(($core_latency - [mean_latency cfg_clk]) / $stage_delay))}]
-        for {set stage 0} {$stage < $rest} {incr stage} {
-            add_delay_stage
-        }
-        foreach iterm $root_loads {
-            $iterm disconnect
-            $iterm connect $chain_end
-        }
-    }
-    puts [format "cfg_clk latency %.1f ps after %d delay stages" [mean_latency cfg_clk] $stages]
+    # The clock tree stage balances cfg_clk against core_clk; on a database routed before
+    # it did, the chain is added here.
+    source [file join [file dirname [info script]] cfg_clk_delay.tcl]
+    balance_cfg_clk
 
     # TIE CELLS
     # One TIELO drove the 16 unused cfg_rdata bits and 22 inputs across the die, at a

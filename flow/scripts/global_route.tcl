@@ -25,7 +25,9 @@ report_tns
 # On global-route parasitics each hold repair step took minutes at 200,000 cells, and
 # the worst hold slack moved by 5 ps.
 global_route -start_incremental
-repair_design
+# Sign-off's extraction put most of the 451 slew misses of runs/r26 just over the 320 ps
+# limit, where this stage's estimate saw them under it, so the repair aims 20% below.
+repair_design -slew_margin 20 -cap_margin 10
 if {$::env(REPAIR_SETUP)} {
     repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 1000 -verbose
 }
