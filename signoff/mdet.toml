@@ -31,12 +31,12 @@ reason = "each raw reset pin enters only its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_regs.commit_req"]
+from = ["u_cfg_regs.req_q"]
 reason = "commit request from the register file, synchronized by two flops in the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_settings.commit_ack"]
+from = ["u_core_settings.ack_q"]
 reason = "commit acknowledge from the core, synchronized by two flops in the register file"
 
 [[crossing]]
