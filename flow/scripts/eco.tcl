@@ -40,8 +40,10 @@ proc extract_spef {path} {
 # With ECO_REPAIR=0 the routed database is saved before any extraction, so that it keeps
 # every shape the router drew. The routing check of runs/r26 found end-of-line, spacing and
 # minimum-width markers at router patches in a database saved after the extraction above.
+# Sign-off extracts and times the database on its own, so the stage then ends here.
 if {!$::env(ECO_REPAIR)} {
     save_stage 10_eco
+    exit
 }
 
 # The platform's extraction rules have one corner, read for both timing corners.
@@ -54,7 +56,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ECO_REPAIR=0 passes the routed database on unchanged.
 if {$::env(ECO_REPAIR)} {
     # Cells and their pins before the edits, to find what the repair touched.
     proc cell_state {} {
