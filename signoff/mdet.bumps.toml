@@ -272,6 +272,21 @@ sources.VSS = [
     ["M9", 132.680, 151.071],
     ["M9", 132.680, 155.071],
     ["M9", 132.680, 159.071],
+    ["M9", 132.680, 193.071],
+    ["M9", 132.680, 197.071],
+    ["M9", 132.680, 201.071],
+    ["M9", 132.680, 205.071],
+    ["M9", 132.680, 209.071],
+    ["M9", 132.680, 243.071],
+    ["M9", 132.680, 247.071],
+    ["M9", 132.680, 251.071],
+    ["M9", 132.680, 255.071],
+    ["M9", 132.680, 259.071],
+    ["M9", 132.680, 293.071],
+    ["M9", 132.680, 297.071],
+    ["M9", 132.680, 301.071],
+    ["M9", 132.680, 305.071],
+    ["M9", 132.680, 309.071],
     ["M9", 175.880, 43.071],
     ["M9", 175.880, 47.071],
     ["M9", 175.880, 51.071],
