@@ -668,3 +668,69 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      -
      - 160,766
+   * - ``r28``
+     - 12-21 22:10
+     - ``b18f2f6`` (``build/rel``), twelve threads
+     - placement
+     - -240
+     - -635
+     -
+     -
+     -
+     - 35,779
+     - 159,793
+   * - ``r28``
+     - 12-21 22:35
+     - ``ef6e9f3`` (``build/rel``)
+     - clock trees
+     - -252
+     - -744
+     - +9.9
+     -
+     -
+     - 36,689
+     -
+   * - ``r28``
+     - 12-21 23:08
+     - ``ef6e9f3`` (``build/rel``)
+     - global route, failed (GRT-0116 after repair)
+     - -305
+     -
+     -
+     - congestion
+     -
+     -
+     -
+   * - ``r28``
+     - 12-21 23:44
+     - ``22e6120`` (``build/rel``)
+     - global route
+     - -252
+     - -682
+     - -20.2
+     - 0
+     -
+     - 36,797
+     -
+   * - ``r28``
+     - 12-22 00:57
+     - ``22e6120`` (``build/rel``)
+     - detail route
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - ``r28``
+     - 12-22 01:11
+     - ``97b324a`` (``build/rel``), ``ECO_REPAIR=0``
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - 164,679

@@ -1,0 +1,172 @@
+Release build with register keeping, and its whole sign-off run
+===============================================================
+
+The machine was replaced again between sessions, so no build folder was left. On 21 and 22
+December we built the main branch from the committed files alone, in an empty build folder
+(``build/rel``), at twelve threads:
+
+.. code-block:: text
+
+   make route BUILD=build/rel THREADS=12 PLACE_ITERATIONS=1500
+   make final BUILD=build/rel THREADS=12 PLACE_ITERATIONS=1500 ECO_REPAIR=0
+
+This is the first GDS of the RTL with packed register arrays and of the synthesis step that
+keeps every RTL register under its name (``r25``). Synthesis to placement ran the flow of
+``b18f2f6``. Three changes were made while the build ran, each before the stage it touches
+started, and each stage ran once with its final script:
+
+- ``ef6e9f3``, clock trees and global route. The clock tree stage brings ``cfg_clk``'s mean
+  register latency up to ``core_clk``'s with a chain of BUFx12 at its root, ahead of hold
+  repair, for the shift-mode hold misses of ``r26`` (-359.6 ps at SS from the commit registers
+  into the core). The code is that of the repaired ECO, now in ``flow/scripts/cfg_clk_delay.tcl``.
+  The slew repair at global route keeps a 20% margin, for the 451 slew misses of ``r26``.
+- ``22e6120``, global route. The first run of the stage stopped with GRT-0116 when the incremental
+  route after repair closed in congestion, although the first route had no overflow at 25.6%
+  usage. The stage now closes the incremental route with congestion allowed and routes every
+  net again for the detail router's guides. That route had no overflow either.
+- ``73cef9e`` and ``97b324a``, ECO stage. With ``ECO_REPAIR=0`` it saves the routed database
+  before any extraction and ends there, since sign-off extracts and times the database on its
+  own.
+
+Stages
+------
+
+.. list-table:: ``build/rel`` (slow corner; ps, ns)
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Notes
+   * - synthesis
+     - 834
+     -
+     -
+     -
+     - 159,793 cells, as in ``r25``
+   * - floorplan, macros, grid, scan
+     - 355
+     -
+     -
+     -
+     - die 224.694 x 359.370 um, notch from (134.838, 197.640) um, L-shaped core
+       64,959.0 um2, utilization 53.01% after scan replacement
+   * - global placement
+     - 689
+     -
+     -
+     -
+     - 8 chains of 2,116 to 2,117 flops, 2 lockup latches
+   * - placement
+     - 2,633
+     - -239.8
+     - -634.6
+     -
+     - -688.5 ps and -1,705.5 ns before setup repair; 35,779 um2; equal to ``build/k2`` of
+       ``r25``
+   * - clock trees
+     - 1,373
+     - -252.3
+     - -743.9
+     - +9.9
+     - ``cfg_clk`` latency 163.8 ps against 529.8 ps for ``core_clk``, 537.2 ps after 17 delay
+       stages; 3,346 hold buffers; 36,689 um2
+   * - global route, first run
+     - about 1,950
+     - -305.3
+     -
+     -
+     - stopped with GRT-0116 after repair; no database saved
+   * - global route
+     - 2,007
+     - -251.6
+     - -682.0
+     - -20.2
+     - no overflow before and after repair (25.6% usage); 555 slew and 7 capacitance
+       violations found at the 20% margin, 665 buffers in 351 nets; 36,797 um2
+   * - detail route
+     - 3,785
+     -
+     -
+     -
+     - 0 violations, 1,228,895 um, 1,717,175 vias, peak 23.4 GB
+   * - ECO, no repair
+     - 70
+     -
+     -
+     -
+     - saved before extraction
+   * - final
+     - 662
+     -
+     -
+     -
+     - 894,705 fillers, GDS of 269 MB
+
+The router went from 34,598 violations to 4,714, 2,723 and then 1 and 0 in its later passes. At
+twelve threads detail routing took 3,785 s, against 5,923 s at eight for ``r26``.
+
+Own checks
+----------
+
+On ``build/rel/11_final.odb``, from the work tree of ``4948c4e``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - pass: 16,935 of 16,935 scan flops shifted through, 2,629 cycles, 100 s
+   * - four-state run
+     - pass, 68 s
+   * - utilization over the L
+     - 53.01% at the outline, 56.65% placed
+   * - SLVT share
+     - 13.7% of 164,679 cells
+   * - scan chains
+     - 8 of 2,116 to 2,117 flops, 2 lockup latches, none ends on a synchronizer
+   * - bit-slice registers
+     - 2,703 of 2,829 (95.5%), none beyond 2 um
+   * - notch, pins, pin clearance, macros, routing layers
+     - every item passes; 164,428 nets carry routing
+
+Routing markers and the checker's tiling
+----------------------------------------
+
+Sign-off's routing check of ``r26`` found end-of-line and spacing markers at wire ends on M2
+and M3 that the router's own check did not. We took its routing check alone
+(``--only routing``) on ``10_detail_route.odb`` of this build, which no extraction had touched:
+its first strip (x below 61.6 um) again reported 95 markers, mostly ``Lef58EolKeepOut`` on M3,
+so the extraction in the ECO stage of ``r26`` was not their cause. The check reads the wires
+back from a DEF, sets a gcell grid of 2.428 um and runs ``drt::check_drc`` on strips. In one
+window of 40 x 70 um, x from 0 to 40 um and y from 150 to 220 um, the same database gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires
+     - Gcell grid
+     - Markers
+   * - read back from DEF, as the check does
+     - 2.428 um from the die's corner, as the check does
+     - 3, at (14.976, 187.421) um on M3
+   * - the database's own
+     - 2.428 um from the die's corner
+     - the same 3
+   * - the database's own
+     - the router's, 0.57 um
+     - 10, at x = 17.93 to 17.98 um, none of them above
+   * - the database's own
+     - 2.428 um, origin moved by 9.7 um
+     - 4, at (31.140, 183.917) um, none of them above
+
+No marker is common to two tilings, so the markers follow the checker's tiles and not the
+wires, and the DEF round trip changes nothing. The pending row ``mdet:routing`` now says so,
+as a matter of the tool. What stands in is the router's own count of 0 violations at the end of
+detail routing, the kit's DRC deck (sign-off's ``drc``) and a check of our own,
+``scripts/route_tiling.tcl``: it reads the markers of the routing check's reports and checks the
+box that holds them again under two other tilings; a marker that recurs under both counts as
+confirmed and fails the check.
