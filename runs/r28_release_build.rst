@@ -170,3 +170,90 @@ detail routing, the kit's DRC deck (sign-off's ``drc``) and a check of our own,
 ``scripts/route_tiling.tcl``: it reads the markers of the routing check's reports and checks the
 box that holds them again under two other tilings; a marker that recurs under both counts as
 confirmed and fails the check.
+
+The check was seen to fail on a bad input: ``tests/route_tiling/moved_cell.tcl`` moved one
+routed cell near (20, 160) um by 0.216 um in a copy of the database, and the check confirmed all
+8 of the router's markers around it under both tilings and failed. On the first strip of the
+whole run's routing check (95 markers, ``11_final.odb``) its two tilings found 9 and 11 markers of
+their own in the strip, none overlapping the 95, and it passed.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/mdet.toml -D build=/work/main/build/rel --record -j 14`` started at 01:11
+on 22 December from a work tree of ``4948c4e``, with nothing else heavy on the machine but a CI
+run of a clean clone from 02:00. By 02:25 it had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures and findings
+   * - lock, size, design, structure, bench, coverage
+     - pass
+     - bench 16 of 16 items
+   * - mutants
+     - pass
+     - survivors 6, 17 and 21, those answered in ``r08`` and ``r12``
+   * - equiv, gatesim
+     - pass
+     - gatesim 24 of 24 items
+   * - rtl
+     - pass
+     - 7 of 7 items; 46 of 51,087 compare points rest on 20,000 random cycles, the rest are
+       proved. It failed on every GDS before register keeping (``r18``, ``r26``)
+   * - crossings
+     - pass
+     - 9 of 9, with the handshake named by ``u_cfg_regs.req_q`` and ``u_core_settings.ack_q``
+   * - grid, lvs, drc, placement, macros
+     - pass
+     - DRC on 166 of the die's 828 windows, as the check draws them
+   * - frozen, rebuilt, antenna
+     - not applicable
+     - the kit has no antenna rules
+
+Its timing sessions had then written the reports of five of the six mode and corner pairs; the
+worst slack of each path group in them:
+
+.. list-table:: Sign-off timing reports (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - core_clk setup
+     - Crossing bound (one core period)
+     - Hold
+     - Slew misses
+   * - func, SS
+     - -240.8 (``u_inversion.c_w[918]``)
+     - -128.8 (``u_cfg_regs.commit_bank`` to ``u_core_settings.set_llr_scale_q[1]``)
+     - -18.4 (``u_inversion.p_b[97]``)
+     - 6 pins, worst 0.378 ns at ``scan_en_tree_3_0/A``
+   * - func, TT
+     - -51.0 (output ``llr_data[68]``)
+     - +186.7
+     - -19.8
+     - 1 pin
+   * - func, FF
+     - +37.2
+     - +358.1
+     - -21.9
+     - 1 pin
+   * - shift, SS
+     - +4,696.3
+     -
+     - -40.8 (input ``cfg_rst_n`` into its synchronizer's first stage)
+     - 6 pins
+   * - shift, FF
+     - +4,861.1
+     -
+     - -30.0
+     - 1 pin
+
+Against ``r26``: func setup at SS is 56.6 ps better (-297.4 ps), shift hold 318.8 ps better
+(-359.6 ps), with the ``cfg_clk`` delay chain, and the slew misses fell from 451 pins to 6 with
+the margin at global route. The crossing from the register file's transfer registers into the
+core settings is a new miss: its data path runs 1.05 ns through eleven repeaters that the slew
+repair placed along a wire across the die, against a bound of 0.943 ns. The shift-mode hold miss
+moved from the commit registers to the reset input of the register file, whose port budget
+follows the core's mean arrival while its synchronizer now sits on the delayed ``cfg_clk``.

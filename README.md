@@ -10,58 +10,56 @@ Detection Based on DRSD With ISMMSE-PIC" (IEEE Access, 2024), Sections III and I
 ![routed layout of build/rel](runs/route.png)
 
 The block is **not signed off**. The RTL was frozen at `b5bcb9c` (see `runs/rtl_freeze.rst`), and
-the changes made since, each with the report that called for it, are listed there. This commit
-adds packed register arrays and a synthesis step that keeps every RTL register under its name
-(`runs/r25`), which the RTL match called for. The last GDS is a clean rebuild of the RTL before
-that change, from the committed files of `e46fe8c` (`build/rel`, `runs/r26`): routed with no
-violations and passed through the ECO stage without repair. Its whole sign-off run had not
-finished at landing; the checks it had reported are in `runs/r26`, with DRC and LVS clean.
-The RTL misses the clock by 282 ps after placement (`runs/r26`). Figures come from the runs
-named in the last column, on the RTL named in the row.
+the changes made since, each with the report that called for it, are listed there. The last GDS
+is a clean rebuild of this branch from its committed files (`build/rel`, `runs/r28`): the packed
+RTL with register keeping, routed with no violations, passed through the ECO stage without
+repair. Its whole sign-off run is in `runs/r28`, as far as it had come at landing. The RTL misses the clock by 239.8 ps
+after placement (`runs/r28`, as `runs/r25`). Figures come from the runs named in the last
+column, on the RTL named in the row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | RE-pass rate at `L = 2` | one every 8 cycles | 8.00 cycles (`re_pass_cycles_x100` 800) | bench `workload`, on `d99aaca` |
 | Latency | at most 64 cycles | 61 cycles at `L = 2`; `L = 1` is not supported (77 by the budget) | bench `workload`, `runs/r07` |
-| Bit-exact against the model | every LLR | 12 runs pass, 0 mismatches; the bench also passes on the synthesized and final netlists of `build/rel` | sign-off run of `build/rel`, `runs/r26` |
-| Coverage | 90% lines and branches | 98.8% lines, 95.7% branches | function checks of `c42240c` (`runs/r27`); CI run of `d643682` |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%) on the packed RTL; survivors 6, 17 and 21 are those answered in `runs/r08` and `runs/r12` | function checks of `c42240c`, `runs/r27` |
-| Cells | at most 150,000 logic cells by the size check (100,000 planned) | 159,793 in all, 148,938 logic cells, with register keeping at `L = 2`; 156,065 after synthesis for the GDS of `build/rel`; size check passes on both | `runs/r25`, `runs/r26` |
-| Outline | box 1.6:1, notch 40% by 45% | die 223.074 x 356.940 um, notch from (133.866, 196.290) um, L-shaped core 64,044.6 um2 (`build/rel`); 224.694 x 359.370 um with register keeping | `runs/r26`, `runs/r25` |
-| Utilization over the L | 53% | 52.99% at the outline, 56.58% final | `runs/r26` |
-| SLVT share | at most 28% of cells | 10.5% after placement, 13.5% of 160,766 cells final | `runs/r24`, `runs/r26` |
-| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -281.9 ps, TNS -751 ns; -239.8 ps, TNS -635 ns with register keeping; -145.3 ps, TNS -204 ns with the units' hierarchy kept and two fences, over the size check's bar | `runs/r26`, `runs/r25`, `runs/r24` |
-| Bit-slice registers | at least 90% by script | 2,676 of 2,795 (95.7%), none beyond 2 um after routing | `runs/r26` |
-| Scan chains | 8, within 5% | 8 of 2,060 to 2,061 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,481 of 16,481 flops) | `runs/r26` |
-| Detail route | no violations | 0 violations after six passes, 1,246,811 um of wire; the kit has no antenna rules | `runs/r26` |
-| Routed GDS, whole sign-off | SIGNOFF PASS | not a pass: run unfinished at landing; 14 checks pass, DRC and LVS clean; slack (func setup -297.4 ps at SS, hold -23.3 ps, shift hold -359.6 ps), electrical (451 slew misses) and the RTL match open; VSS drop 2.35%; routing, IR, clocks and constraint checks unreported | `runs/r26` |
+| Bit-exact against the model | every LLR | 16 bench items pass, 0 mismatches; the bench also passes on the synthesized and final netlists (24 of 24 items) | sign-off run of `build/rel`, `runs/r28` |
+| Coverage | 90% lines and branches | 98.8% lines, 95.7% branches; the coverage check passes | function checks of `c42240c` (`runs/r27`); sign-off run of `build/rel`, `runs/r28` |
+| Mutants | 85% of all, 70% of control | pass; survivors 6, 17 and 21 are those answered in `runs/r08` and `runs/r12` | sign-off run of `build/rel`, `runs/r28` |
+| Cells | at most 150,000 logic cells by the size check (100,000 planned) | 159,793 after synthesis, 148,938 logic cells, at `L = 2`; 164,679 in the final netlist; the size check passes | `runs/r25`, `runs/r28` |
+| Outline | box 1.6:1, notch 40% by 45% | die 224.694 x 359.370 um, notch from (134.838, 197.640) um, L-shaped core 64,959.0 um2 | `runs/r28` |
+| Utilization over the L | 53% | 53.01% at the outline, 56.65% final | `runs/r28` |
+| SLVT share | at most 28% of cells | 13.7% of 164,679 cells final | `runs/r28` |
+| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -239.8 ps, TNS -635 ns; -145.3 ps, TNS -204 ns with the units' hierarchy kept and two fences, over the size check's bar, on the RTL before register keeping | `runs/r28`, `runs/r24` |
+| Bit-slice registers | at least 90% by script | 2,703 of 2,829 (95.5%), none beyond 2 um after routing | `runs/r28` |
+| Scan chains | 8, within 5% | 8 of 2,116 to 2,117 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,935 of 16,935 flops) | `runs/r28` |
+| Detail route | no violations | 0 violations, 1,228,895 um of wire; the kit has no antenna rules | `runs/r28` |
+| Routed GDS, whole sign-off | SIGNOFF PASS | not a pass: the whole run had not ended at landing; 16 checks pass, among them DRC, LVS, the RTL match, crossings, equiv, gatesim, placement and macros; its timing reports give func setup -240.8 ps at SS, a register-file crossing 128.8 ps over its bound, hold -21.9 ps (func) and -40.8 ps (shift), and 6 slew misses; routing markers stand as a `tool:` row | `runs/r28` |
 
 Open, in order of weight:
-- Timing. After placement the GDS's RTL misses by 281.9 ps, TNS -751 ns (`runs/r26`), and with
-  register keeping by 239.8 ps (`runs/r25`). Keeping the units' hierarchy in synthesis and
-  fencing the Gram unit and the lanes during global placement reached -145.3 ps and -204 ns, the
-  best so far, but at 151,785 logic cells, over the size check's bar (`runs/r24`); those
-  settings are merged switched off, and are not yet combined with register keeping, whose step
-  flattens the design. The worst remaining paths lie inside the inversion, about 20 gates deep.
-  ABC's delay script and the RTL of branch `rt3` (`runs/r19`, `runs/r20`) are also over the bar.
-- The GDS went through the ECO stage without repair, so hold misses by 23 ps after routing and
-  the slew misses of the placement stay. The repaired ECO of branch `eco-split`, which routes in
-  a session of its own, repaired slew and hold on a copy and took setup from -296 to -236 ps, but
-  its setup repair has no iteration cap and was stopped after 50 minutes; its reroute is
+- Timing. After placement the RTL misses by 239.8 ps, TNS -635 ns (`runs/r28`). Keeping the
+  units' hierarchy in synthesis and fencing the Gram unit and the lanes during global placement
+  reached -145.3 ps and -204 ns on the RTL before register keeping, but at 151,785 logic cells,
+  over the size check's bar (`runs/r24`); those settings are merged switched off, and are not yet
+  combined with register keeping, whose step flattens the design. The worst remaining paths lie
+  inside the inversion, about 20 gates deep. ABC's delay script and the RTL of branch `rt3`
+  (`runs/r19`, `runs/r20`) are also over the bar.
+- The GDS went through the ECO stage without repair, so setup, hold and slew stay as routed
+  (`runs/r28`). The repaired ECO of branch `eco-split`, which routes in a session of its own,
+  repaired slew and hold on a copy of the GDS of `runs/r26` and took setup from -296 to -236 ps,
+  but its setup repair has no iteration cap and was stopped after 50 minutes; its reroute is
   untested (`runs/r26`).
-- The RTL match fails on the GDS, whose RTL predates register keeping (`runs/r26`). With packed
-  arrays and register keeping the synthesized netlist proves 16,798 of 16,841 registers and every
-  macro input, the rest equal over random cycles, in a diagnostic run (`runs/r25`); no GDS of
-  that RTL exists yet.
+- The routing check of `signoff` reports end-of-line and spacing markers that move with its
+  checker's tiling (`runs/r28`); the pending row is a `tool:` row, and `scripts/route_tiling.tcl`
+  (`make route_tiling`), which checks each reported marker again under two other tilings, stands
+  in for that part of the check.
 - Area. 159,793 cells at `L = 2`, about three times the estimate of 50,000, and 148,938 logic
   cells against the size check's 150,000.
 - `L = 1` misses the latency limit (review findings 8 and 23). `L = 2` is the build.
 - Review findings 10 (hard-layer LLR scale), 24 (LLR scale precision at low SNR) and 25 (a
   clamped pivot at near-full-scale noise) are open in `doc/design_review.rst`.
 - Timing-driven global placement stalled in its first resizer call on this netlist (`runs/r17`).
-- CI took 47 min 25 s on a fresh clone of `d643682` with an empty home folder, and passed, on a
-  loaded machine (38 min 41 s for `e46fe8c` on a quieter one). Most of it is synthesis, the grid,
-  global placement and the early sign-off, one after the other, against an aim of 20 minutes.
+- CI took 35 min 57 s on a fresh clone of `b18f2f6` with an empty home folder, and passed, beside
+  a twelve-thread build. Most of it is synthesis, the grid, global placement and the early
+  sign-off, one after the other, against an aim of 20 minutes.
 
 ## Documents
 
@@ -103,9 +101,9 @@ with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, GNU make and Python
 | `make synth`, `make floorplan`, `make global`, `make place` | the flow stages to detail placement; a stage reruns only when the content of its inputs changes |
 | `make cts`, `make global_route`, `make route`, `make eco`, `make final` | clock trees with hold repair, global and detail routing, the ECO on extracted parasitics, fill and the GDS |
 | `make views` | the hand-off views: netlist, abstract LEF, SPEF, flat SDC and a Liberty model for each corner |
-| `make signoff` | the whole flow, then `signoff run` and the project's own checks: scan shift simulation, four-state run, placement targets on the final database |
+| `make signoff` | the whole flow, then `signoff run` and the project's own checks: scan shift simulation, four-state run, placement targets on the final database, and the routing markers under other tilings |
 | `make check` | the floorplan and scan target check on the placed database |
-| `make scan_shift`, `make four_state`, `make check_final` | the project's own checks alone |
+| `make scan_shift`, `make four_state`, `make check_final`, `make route_tiling` | the project's own checks alone; `route_tiling` reads the routing check's reports of `make signoff` |
 
 Builds go to `build/`, which is meant to be a link to a cache folder outside the checkout.
 `THREADS` (default 4) pins the thread count so runs repeat, and `LANES` (default 2) sets L.
