@@ -182,7 +182,7 @@ Whole sign-off run
 
 ``signoff run signoff/mdet.toml -D build=/work/main/build/rel --record -j 14`` started at 01:11
 on 22 December from a work tree of ``4948c4e``, with nothing else heavy on the machine but a CI
-run of a clean clone from 02:00. By 02:25 it had reported:
+run of a clean clone from 01:58. By 02:15 it had reported:
 
 .. list-table::
    :header-rows: 1
