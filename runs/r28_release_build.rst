@@ -257,3 +257,33 @@ core settings is a new miss: its data path runs 1.05 ns through eleven repeaters
 repair placed along a wire across the die, against a bound of 0.943 ns. The shift-mode hold miss
 moved from the commit registers to the reset input of the register file, whose port budget
 follows the core's mean arrival while its synchronizer now sits on the delayed ``cfg_clk``.
+
+By 02:36 the run had also reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures and findings
+   * - power
+     - pass
+     - 4 of 4 items; the macros' power is an estimate from Liberty and ``power.macro_mw``
+   * - parasitics, corners
+     - pass
+     - 86,535 timed endpoints, 7 exceptions covering 408 endpoints
+   * - slack
+     - open, 27 of 36 items
+     - func setup -240.8 ps at SS, 5,832 of 34,690 endpoints, 594.6 ns in all, from
+       ``u_core_settings.set_enum_layer_q[0]`` to ``u_inversion.c_w[918]``; output setup
+       -212.1 ps at SS (118 of 141 outputs) and -51.0 ps at TT (58), from the core reset
+       synchronizer to ``llr_data[68]``; func hold -18.4, -19.8 and -21.9 ps at SS, TT and FF
+       (4, 6 and 27 endpoints), into a scan input in the inversion; shift hold -40.8, -32.6
+       and -30.0 ps (6, 11 and 36 endpoints) from ``cfg_rst_n``
+   * - electrical
+     - open, 1 of 13 items
+     - slew as in the table above; one gate output, ``_222694_/Y``, over its capacitance limit
+       at every corner (23.44 to 23.57 fF against 23.04 fF)
+
+The routing check had then finished four strips, and clocks, sdc, constrained, exceptions,
+IR, goals, levels, faults and the record were still to come.

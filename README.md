@@ -32,7 +32,7 @@ column, on the RTL named in the row.
 | Bit-slice registers | at least 90% by script | 2,703 of 2,829 (95.5%), none beyond 2 um after routing | `runs/r28` |
 | Scan chains | 8, within 5% | 8 of 2,116 to 2,117 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,935 of 16,935 flops) | `runs/r28` |
 | Detail route | no violations | 0 violations, 1,228,895 um of wire; the kit has no antenna rules | `runs/r28` |
-| Routed GDS, whole sign-off | SIGNOFF PASS | not a pass: the whole run had not ended at landing; 16 checks pass, among them DRC, LVS, the RTL match, crossings, equiv, gatesim, placement and macros; its timing reports give func setup -240.8 ps at SS, a register-file crossing 128.8 ps over its bound, hold -21.9 ps (func) and -40.8 ps (shift), and 6 slew misses; routing markers stand as a `tool:` row | `runs/r28` |
+| Routed GDS, whole sign-off | SIGNOFF PASS | not a pass: the whole run had not ended at landing; 19 checks pass, among them DRC, LVS, the RTL match, crossings, equiv, gatesim, placement and macros; slack open (func setup -240.8 ps at SS, output setup -212.1 ps, a register-file crossing 128.8 ps over its bound, hold -21.9 ps in func and -40.8 ps in shift), electrical open (6 slew pins, 1 capacitance pin); power, parasitics and corners pass; routing markers stand as a `tool:` row | `runs/r28` |
 
 Open, in order of weight:
 - Timing. After placement the RTL misses by 239.8 ps, TNS -635 ns (`runs/r28`). Keeping the
@@ -57,8 +57,8 @@ Open, in order of weight:
 - Review findings 10 (hard-layer LLR scale), 24 (LLR scale precision at low SNR) and 25 (a
   clamped pivot at near-full-scale noise) are open in `doc/design_review.rst`.
 - Timing-driven global placement stalled in its first resizer call on this netlist (`runs/r17`).
-- CI took 35 min 57 s on a fresh clone of `b18f2f6` with an empty home folder, and passed, beside
-  a twelve-thread build. Most of it is synthesis, the grid, global placement and the early
+- CI took 34 min 16 s on a fresh clone of `c8afcff` with an empty home folder, and passed, beside
+  a whole sign-off run. Most of it is synthesis, the grid, global placement and the early
   sign-off, one after the other, against an aim of 20 minutes.
 
 ## Documents
