@@ -287,3 +287,15 @@ By 02:36 the run had also reported:
 
 The routing check had then finished four strips, and clocks, sdc, constrained, exceptions,
 IR, goals, levels, faults and the record were still to come.
+
+By 03:02 the IR check had failed, with no pending row to meet it: VSS drops 14% (98 mV, at the
+output buffer ``output490``, (222.534, 196.56) um), while VDD passes. All 521 nodes over 3%
+lie on one row, the top row below the notch floor, from x = 137.1 to 223.6 um. The grid stage
+blocks the band between the notch and the core's margin from it while pdngen runs (``r22``); the
+band's lower edge was the core's edge, y = 196.56 um, where the top row's rail runs, so the M5
+straps to the right of the notch stopped at 196.137 um (VSS) and 196.313 um (VDD), and that rail
+had a single via right of the notch's corner. In ``r26`` the top rail was VDD, whose drop that
+run never reported. The band now covers the upper half of the margin. The grid stage alone, run
+on ``3_macros.odb`` of this build into a scratch folder, then gave the rail 52 vias right of the
+notch's x, with straps up to 196.583 um; the floorplan check's ``pin_clearance`` and
+``notch_keepout`` pass on it. No GDS has this grid yet, so the pending row ``mdet:ir`` stands.

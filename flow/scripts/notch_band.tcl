@@ -3,7 +3,10 @@
 # obstructions stop the supply straps only a spacing short of the notch, so straps ran
 # under those pins: runs/r18 found VSS shorted to three LLR pins and six DRC markers at
 # one of them. The band between the notch and the core's margin from it holds no rows,
-# so the straps on the pins' layers stop at the band's edge.
+# so the straps on the pins' layers stop in it. The blocked band is the upper half of
+# the margin: blocked from the core's edge, the straps stopped short of the top row's
+# rail at that edge, which then had one via right of the notch's corner, and sign-off
+# read a VSS drop of 14% on it (runs/r28).
 
 set notch_band_layers {M5 M6 M7}
 
@@ -14,7 +17,7 @@ proc notch_band {} {
     set notch_x [[odb::dbDoubleProperty_find $block mdet_notch_x] getValue]
     set notch_y [[odb::dbDoubleProperty_find $block mdet_notch_y] getValue]
     set die [$block getDieArea]
-    return [list [units [expr {$notch_x - $margin}]] [units [expr {$notch_y - $margin}]] \
+    return [list [units [expr {$notch_x - $margin / 2}]] [units [expr {$notch_y - $margin / 2}]] \
                 [$die xMax] [$die yMax]]
 }
 
