@@ -32,7 +32,7 @@ column, on the RTL named in the row.
 | Bit-slice registers | at least 90% by script | 2,703 of 2,829 (95.5%), none beyond 2 um after routing | `runs/r28` |
 | Scan chains | 8, within 5% | 8 of 2,116 to 2,117 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,935 of 16,935 flops) | `runs/r28` |
 | Detail route | no violations | 0 violations, 1,228,895 um of wire; the kit has no antenna rules | `runs/r28` |
-| Routed GDS, whole sign-off | SIGNOFF PASS | not a pass: the whole run had not ended at landing; 19 checks pass, among them DRC, LVS, the RTL match, crossings, equiv, gatesim, placement and macros; slack open (func setup -240.8 ps at SS, output setup -212.1 ps, a register-file crossing 128.8 ps over its bound, hold -21.9 ps in func and -40.8 ps in shift), electrical open (6 slew pins, 1 capacitance pin); power, parasitics and corners pass; routing markers stand as a `tool:` row | `runs/r28` |
+| Routed GDS, whole sign-off | SIGNOFF PASS | not a pass: the whole run had not ended at landing; 19 checks pass, among them DRC, LVS, the RTL match, crossings, equiv, gatesim, placement and macros; slack open (func setup -240.8 ps at SS, output setup -212.1 ps, a register-file crossing 128.8 ps over its bound, hold -21.9 ps in func and -40.8 ps in shift), electrical open (6 slew pins, 1 capacitance pin); IR fails on VSS, 14% on the top row's rail below the notch, whose straps the grid stopped short (fixed in the grid stage, not yet rebuilt); power, parasitics and corners pass; routing markers stand as a `tool:` row | `runs/r28` |
 
 Open, in order of weight:
 - Timing. After placement the RTL misses by 239.8 ps, TNS -635 ns (`runs/r28`). Keeping the
@@ -47,6 +47,9 @@ Open, in order of weight:
   repaired slew and hold on a copy of the GDS of `runs/r26` and took setup from -296 to -236 ps,
   but its setup repair has no iteration cap and was stopped after 50 minutes; its reroute is
   untested (`runs/r26`).
+- IR. VSS drops 14% on the top row's rail below the notch floor in the GDS of `runs/r28`: the
+  grid's straps stopped short of that rail. The grid stage now blocks only the upper half of the
+  notch margin, which gives the rail 52 vias in a run of the grid stage alone; no GDS has it yet.
 - The routing check of `signoff` reports end-of-line and spacing markers that move with its
   checker's tiling (`runs/r28`); the pending row is a `tool:` row, and `scripts/route_tiling.tcl`
   (`make route_tiling`), which checks each reported marker again under two other tilings, stands
