@@ -299,3 +299,11 @@ run never reported. The band now covers the upper half of the margin. The grid s
 on ``3_macros.odb`` of this build into a scratch folder, then gave the rail 52 vias right of the
 notch's x, with straps up to 196.583 um; the floorplan check's ``pin_clearance`` and
 ``notch_keepout`` pass on it. No GDS has this grid yet, so the pending row ``mdet:ir`` stands.
+
+By 03:28 the timing audits had ended: ``sdc`` (23 of 23 items), ``constrained`` (19 of 19) and
+``exceptions`` (3 of 3) pass, and ``clocks`` fails on 5 of 13 items, with no pending row to meet
+it, since no earlier run had reached it. The clock of the port registers arrives up to 84.7 ps
+from their mean at SS, against 47.15 ps (5% of the period), at 8 of 815 port registers, the
+worst ``u_llr_fifo.out_word_q[27]``; 73.2 ps and 66.0 ps at TT and FF (3 registers each). The
+clock slew is 102.5 ps at TT against 60 ps at 4 of 16,937 clock pins, the worst
+``u_gram_store.write_high_q[11]``, in both modes. A row ``mdet:clocks`` now stands for both.

@@ -32,7 +32,7 @@ column, on the RTL named in the row.
 | Bit-slice registers | at least 90% by script | 2,703 of 2,829 (95.5%), none beyond 2 um after routing | `runs/r28` |
 | Scan chains | 8, within 5% | 8 of 2,116 to 2,117 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,935 of 16,935 flops) | `runs/r28` |
 | Detail route | no violations | 0 violations, 1,228,895 um of wire; the kit has no antenna rules | `runs/r28` |
-| Routed GDS, whole sign-off | SIGNOFF PASS | not a pass: the whole run had not ended at landing; 19 checks pass, among them DRC, LVS, the RTL match, crossings, equiv, gatesim, placement and macros; slack open (func setup -240.8 ps at SS, output setup -212.1 ps, a register-file crossing 128.8 ps over its bound, hold -21.9 ps in func and -40.8 ps in shift), electrical open (6 slew pins, 1 capacitance pin); IR fails on VSS, 14% on the top row's rail below the notch, whose straps the grid stopped short (fixed in the grid stage, not yet rebuilt); power, parasitics and corners pass; routing markers stand as a `tool:` row | `runs/r28` |
+| Routed GDS, whole sign-off | SIGNOFF PASS | not a pass: the whole run had not ended at landing; 22 checks pass, among them DRC, LVS, the RTL match, crossings, equiv, gatesim, placement and macros; slack open (func setup -240.8 ps at SS, output setup -212.1 ps, a register-file crossing 128.8 ps over its bound, hold -21.9 ps in func and -40.8 ps in shift), electrical open (6 slew pins, 1 capacitance pin); clocks fail (port registers up to 84.7 ps off their mean arrival, 4 clock pins at 102.5 ps of slew at TT); sdc, constrained and exceptions pass; IR fails on VSS, 14% on the top row's rail below the notch, whose straps the grid stopped short (fixed in the grid stage, not yet rebuilt); power, parasitics and corners pass; routing markers stand as a `tool:` row | `runs/r28` |
 
 Open, in order of weight:
 - Timing. After placement the RTL misses by 239.8 ps, TNS -635 ns (`runs/r28`). Keeping the
