@@ -176,12 +176,8 @@ FINAL_DB ?= $(BUILD)/11_final.odb
 SCAN_SHIFT = bash tests/scan/run.sh $(FINAL_DB)
 FOUR_STATE = bash tests/four_state/run.sh
 CHECK_FINAL = CHECK_STAGE=final PLACED_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
-# The routing check's rule markers, checked again under two other tilings (see the
-# script's head and the pending row of the routing check).
-ROUTE_TILING = ROUTED_DB=$(FINAL_DB) REPORTS="$$(ls $(SIGNOFF_OUT)/full/routing/tile*.rpt)" \
-	$(OPENROAD) scripts/route_tiling.tcl
 
-.PHONY: signoff scan_shift four_state check_final route_tiling
+.PHONY: signoff scan_shift four_state check_final
 
 signoff: final
 	status=0; \
@@ -189,7 +185,6 @@ signoff: final
 	$(SCAN_SHIFT) || status=1; \
 	$(FOUR_STATE) || status=1; \
 	$(CHECK_FINAL) || status=1; \
-	$(ROUTE_TILING) || status=1; \
 	exit $$status
 
 scan_shift:
@@ -200,6 +195,3 @@ four_state:
 
 check_final:
 	$(CHECK_FINAL)
-
-route_tiling:
-	$(ROUTE_TILING)

@@ -136,8 +136,8 @@ On ``build/rel/11_final.odb``, from the work tree of ``4948c4e``:
 Routing markers and the checker's tiling
 ----------------------------------------
 
-Sign-off's routing check of ``r26`` found end-of-line and spacing markers at wire ends on M2
-and M3 that the router's own check did not. We took its routing check alone
+The unfinished routing check of ``r26`` had left strip reports with end-of-line and spacing
+markers at wire ends on M2 and M3 that the router's own check did not find. We took its routing check alone
 (``--only routing``) on ``10_detail_route.odb`` of this build, which no extraction had touched:
 its first strip (x below 61.6 um) again reported 95 markers, mostly ``Lef58EolKeepOut`` on M3,
 so the extraction in the ECO stage of ``r26`` was not their cause. The check reads the wires
@@ -164,18 +164,14 @@ window of 40 x 70 um, x from 0 to 40 um and y from 150 to 220 um, the same datab
      - 4, at (31.140, 183.917) um, none of them above
 
 No marker is common to two tilings, so the markers follow the checker's tiles and not the
-wires, and the DEF round trip changes nothing. The pending row ``mdet:routing`` now says so,
-as a matter of the tool. What stands in is the router's own count of 0 violations at the end of
-detail routing, the kit's DRC deck (sign-off's ``drc``) and a check of our own,
-``scripts/route_tiling.tcl``: it reads the markers of the routing check's reports and checks the
-box that holds them again under two other tilings; a marker that recurs under both counts as
-confirmed and fails the check.
-
-The check was seen to fail on a bad input: ``tests/route_tiling/moved_cell.tcl`` moved one
-routed cell near (20, 160) um by 0.216 um in a copy of the database, and the check confirmed all
-8 of the router's markers around it under both tilings and failed. On the first strip of the
-whole run's routing check (95 markers, ``11_final.odb``) its two tilings found 9 and 11 markers of
-their own in the strip, none overlapping the 95, and it passed.
+wires, and the DEF round trip changes nothing. While the whole run was under way we took this
+for a fault of the check, made the pending row ``mdet:routing`` a ``tool:`` row and wrote a check
+of our own that checked each marker again under two other tilings (it failed on a copy of the
+database with one routed cell moved by 0.216 um, and passed on the first strip). The whole run
+then showed that the check does the same: after its strips at a tile of 17 um it ran them again
+at 21 um, and its verdict left every marker of the raw strip reports out. The routing check
+passed, and failed only because the pending row no longer had a miss under it. The row and our
+own check were removed; the check had only repeated what sign-off does.
 
 Whole sign-off run
 ------------------
@@ -307,3 +303,25 @@ from their mean at SS, against 47.15 ps (5% of the period), at 8 of 815 port reg
 worst ``u_llr_fifo.out_word_q[27]``; 73.2 ps and 66.0 ps at TT and FF (3 registers each). The
 clock slew is 102.5 ps at TT against 60 ps at 4 of 16,937 clock pins, the worst
 ``u_gram_store.write_high_q[11]``, in both modes. A row ``mdet:clocks`` now stands for both.
+
+The run ended at about 03:30, after 8,348 s:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 8348 s
+           fail pending/*: nothing fails under the pending row mdet:routing: remove the row
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mdet (not signed off): 23 passed; failed: routing, ir, clocks; open: slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This is the first whole sign-off run of the project that ended. Its figures are in
+``runs/signoff.csv``: 159,793 cells after synthesis, die 80,748.3 um2, cell area 22,813.6 um2,
+1,228,900 um of wire, 129.5 mW, setup slack -240.8 ps and hold slack -40.8 ps at the period of
+0.943 ns, 86,631 timed endpoints, 8.00 cycles a RE pass and 61 cycles of latency on the bench.
+The routing item failed only on the stale row; IR and clocks failed with no row under them,
+since no earlier run had reported them, and both now have one. Slack and electrical are open on
+their rows. The pending file of this commit therefore holds rows for slack, electrical, IR and
+clocks, each with the figures above.

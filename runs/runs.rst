@@ -726,11 +726,11 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
    * - ``r28``
      - 12-22 01:11
      - ``97b324a`` (``build/rel``), ``ECO_REPAIR=0``
-     - GDS
+     - GDS, whole sign-off run (SIGNOFF FAIL)
+     - -241
+     - -595
+     - -40.8
      -
-     -
-     -
-     -
-     -
-     -
+     - 0
+     - 22,814
      - 164,679

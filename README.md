@@ -13,7 +13,7 @@ The block is **not signed off**. The RTL was frozen at `b5bcb9c` (see `runs/rtl_
 the changes made since, each with the report that called for it, are listed there. The last GDS
 is a clean rebuild of this branch from its committed files (`build/rel`, `runs/r28`): the packed
 RTL with register keeping, routed with no violations, passed through the ECO stage without
-repair. Its whole sign-off run is in `runs/r28`, as far as it had come at landing. The RTL misses the clock by 239.8 ps
+repair. Its whole sign-off run ended with SIGNOFF FAIL and is recorded in `runs/r28` and `runs/signoff.csv`. The RTL misses the clock by 239.8 ps
 after placement (`runs/r28`, as `runs/r25`). Figures come from the runs named in the last
 column, on the RTL named in the row.
 
@@ -32,7 +32,7 @@ column, on the RTL named in the row.
 | Bit-slice registers | at least 90% by script | 2,703 of 2,829 (95.5%), none beyond 2 um after routing | `runs/r28` |
 | Scan chains | 8, within 5% | 8 of 2,116 to 2,117 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,935 of 16,935 flops) | `runs/r28` |
 | Detail route | no violations | 0 violations, 1,228,895 um of wire; the kit has no antenna rules | `runs/r28` |
-| Routed GDS, whole sign-off | SIGNOFF PASS | not a pass: the whole run had not ended at landing; 22 checks pass, among them DRC, LVS, the RTL match, crossings, equiv, gatesim, placement and macros; slack open (func setup -240.8 ps at SS, output setup -212.1 ps, a register-file crossing 128.8 ps over its bound, hold -21.9 ps in func and -40.8 ps in shift), electrical open (6 slew pins, 1 capacitance pin); clocks fail (port registers up to 84.7 ps off their mean arrival, 4 clock pins at 102.5 ps of slew at TT); sdc, constrained and exceptions pass; IR fails on VSS, 14% on the top row's rail below the notch, whose straps the grid stopped short (fixed in the grid stage, not yet rebuilt); power, parasitics and corners pass; routing markers stand as a `tool:` row | `runs/r28` |
+| Routed GDS, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, among them DRC, LVS, the RTL match, crossings, equiv, gatesim, placement, power, sdc, constrained and exceptions; slack open (func setup -240.8 ps at SS, output setup -212.1 ps, a register-file crossing 128.8 ps over its bound, hold -21.9 ps in func and -40.8 ps in shift), electrical open (6 slew pins, 1 capacitance pin); clocks fail (port registers up to 84.7 ps off their mean arrival, 4 clock pins at 102.5 ps of slew at TT) and IR fails on VSS (14% on the top row's rail below the notch, fixed in the grid stage, not yet rebuilt); routing fails only on a pending row that its pass left stale; figures in `runs/signoff.csv` | whole run of `build/rel`, `runs/r28` |
 
 Open, in order of weight:
 - Timing. After placement the RTL misses by 239.8 ps, TNS -635 ns (`runs/r28`). Keeping the
@@ -50,10 +50,8 @@ Open, in order of weight:
 - IR. VSS drops 14% on the top row's rail below the notch floor in the GDS of `runs/r28`: the
   grid's straps stopped short of that rail. The grid stage now blocks only the upper half of the
   notch margin, which gives the rail 52 vias in a run of the grid stage alone; no GDS has it yet.
-- The routing check of `signoff` reports end-of-line and spacing markers that move with its
-  checker's tiling (`runs/r28`); the pending row is a `tool:` row, and `scripts/route_tiling.tcl`
-  (`make route_tiling`), which checks each reported marker again under two other tilings, stands
-  in for that part of the check.
+- Clocks. The port registers' clock arrives up to 84.7 ps from their mean at SS (5% of the
+  period is 47.15 ps), and 4 clock pins have 102.5 ps of slew at TT against 60 ps (`runs/r28`).
 - Area. 159,793 cells at `L = 2`, about three times the estimate of 50,000, and 148,938 logic
   cells against the size check's 150,000.
 - `L = 1` misses the latency limit (review findings 8 and 23). `L = 2` is the build.
@@ -104,9 +102,9 @@ with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, GNU make and Python
 | `make synth`, `make floorplan`, `make global`, `make place` | the flow stages to detail placement; a stage reruns only when the content of its inputs changes |
 | `make cts`, `make global_route`, `make route`, `make eco`, `make final` | clock trees with hold repair, global and detail routing, the ECO on extracted parasitics, fill and the GDS |
 | `make views` | the hand-off views: netlist, abstract LEF, SPEF, flat SDC and a Liberty model for each corner |
-| `make signoff` | the whole flow, then `signoff run` and the project's own checks: scan shift simulation, four-state run, placement targets on the final database, and the routing markers under other tilings |
+| `make signoff` | the whole flow, then `signoff run` and the project's own checks: scan shift simulation, four-state run, placement targets on the final database |
 | `make check` | the floorplan and scan target check on the placed database |
-| `make scan_shift`, `make four_state`, `make check_final`, `make route_tiling` | the project's own checks alone; `route_tiling` reads the routing check's reports of `make signoff` |
+| `make scan_shift`, `make four_state`, `make check_final` | the project's own checks alone |
 
 Builds go to `build/`, which is meant to be a link to a cache folder outside the checkout.
 `THREADS` (default 4) pins the thread count so runs repeat, and `LANES` (default 2) sets L.
