@@ -732,5 +732,5 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      - -40.8
      -
      - 0
-     - 22,814
+     - 36,797
      - 164,679
