@@ -58,8 +58,8 @@ Open, in order of weight:
 - Review findings 10 (hard-layer LLR scale), 24 (LLR scale precision at low SNR) and 25 (a
   clamped pivot at near-full-scale noise) are open in `doc/design_review.rst`.
 - Timing-driven global placement stalled in its first resizer call on this netlist (`runs/r17`).
-- CI took 34 min 16 s on a fresh clone of `c8afcff` with an empty home folder, and passed, beside
-  a whole sign-off run. Most of it is synthesis, the grid, global placement and the early
+- CI took 40 min 2 s on a fresh clone of `42628a2` with an empty home folder, and passed (34 min 16 s
+  for `c8afcff` beside a whole sign-off run). Most of it is synthesis, the grid, global placement and the early
   sign-off, one after the other, against an aim of 20 minutes.
 
 ## Documents
