@@ -45,7 +45,9 @@ export FLOW_HOME BUILD THREADS REPAIR_SETUP ECO_REPAIR PLACE_ITERATIONS
 # A stage runs again only when the hash of its input files and its command
 # changes. The hash is recorded after the stage succeeds. The paths of the build
 # folder and of the checkout are left out of the hash, so a build carries on when
-# either is copied.
+# either is copied. A running stage prints a line every two minutes, since its own
+# output goes to its log, and a failed one prints its exit status (above 128 for a
+# signal) with the log's tail.
 define stage
 	@mkdir -p $(BUILD)/logs
 	@key=$$( { sha256sum $(2) | sed 's|$(BUILD)/||'; echo '$(subst $(CURDIR)/,,$(subst $(BUILD)/,,$(subst $(abspath $(BUILD))/,,$(3))))'; } | sha256sum | cut -c1-64 ); \
@@ -55,7 +57,19 @@ define stage
 		rm -f $(BUILD)/$(1).hash; \
 		echo "$(1): running"; \
 		start=$$(date +%s); \
-		( $(3) ) > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; echo "$(1): failed, see $(BUILD)/logs/$(1).log"; exit 1; }; \
+		( $(3) ) > $(BUILD)/logs/$(1).log 2>&1 & pid=$$!; \
+		next=120; \
+		while kill -0 $$pid 2>/dev/null; do \
+			sleep 5; \
+			elapsed=$$(( $$(date +%s) - start )); \
+			if [ $$elapsed -ge $$next ] && kill -0 $$pid 2>/dev/null; then echo "$(1): still running after $$elapsed s"; next=$$(( next + 120 )); fi; \
+		done; \
+		wait $$pid; status=$$?; \
+		if [ $$status -ne 0 ]; then \
+			tail -30 $(BUILD)/logs/$(1).log; \
+			echo "$(1): failed with exit status $$status after $$(( $$(date +%s) - start )) s, see $(BUILD)/logs/$(1).log"; \
+			exit 1; \
+		fi; \
 		echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 		echo $$key > $(BUILD)/$(1).hash; \
 	fi
@@ -89,7 +103,7 @@ place: global
 		REPAIR_SETUP=$(REPAIR_SETUP) PLACE_ITERATIONS=$(PLACE_ITERATIONS) $(OPENROAD) flow/scripts/place.tcl)
 
 cts: place
-	$(call stage,8_cts,$(BUILD)/7_place.odb $(COMMON) $(FUNC_SDC) flow/scripts/cts.tcl flow/scripts/enable_tree.tcl flow/scripts/cfg_clk_delay.tcl,\
+	$(call stage,8_cts,$(BUILD)/7_place.odb $(COMMON) $(FUNC_SDC) flow/scripts/cts.tcl flow/scripts/enable_tree.tcl flow/scripts/cfg_clk_delay.tcl flow/scripts/port_skew.tcl,\
 		REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) flow/scripts/cts.tcl)
 
 global_route: cts

@@ -176,6 +176,7 @@ foreach inst [$block getInsts] {
     dict lappend leaves [[clock_root $net] getName] [list $net {*}[centre [$inst getBBox]]]
 }
 
+set sram_buffers 0
 foreach entry $sram_clocks {
     lassign $entry iterm net
     lassign [centre [$iterm getBBox]] x y
@@ -191,13 +192,34 @@ foreach entry $sram_clocks {
             }
         }
     }
-    $iterm connect $nearest
     if {$nearest eq $net} {
+        $iterm connect $nearest
         puts "[[$iterm getInst] getName] clock back on [$net getName], which has no register tree"
-    } else {
-        puts [format "%s clock on %s, %.1f um from its buffer" \
-                  [[$iterm getInst] getName] [$nearest getName] [microns $best]]
+        continue
     }
+    # Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the net
+    # that drives the nearest leaf buffer, so it is clocked at the registers' depth. On
+    # the registers' leaf itself, the two Gram memories slowed that leaf to a clock slew
+    # of 104 ps at TT (limit 60 ps) at their pins and at two registers (runs/r28).
+    set leaf_buffer [[driver_of $nearest] getInst]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clkbuf_$sram_buffers"]
+    set leaf_net [odb::dbNet_create $block "sram_clknet_$sram_buffers"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf_net
+    # Just outside the macro's edge that carries the pin, for the legalizer to settle.
+    set macro_box [[$iterm getInst] getBBox]
+    if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+        set buffer_x [expr {[$macro_box xMin] - [units 3]}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + [units 1]}]
+    }
+    $buffer setLocation [expr {int($buffer_x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    $iterm connect $leaf_net
+    incr sram_buffers
+    puts [format "%s clock on its own buffer beside the pin, from the parent of %s (%.1f um away)" \
+              [[$iterm getInst] getName] [$nearest getName] [microns $best]]
 }
 
 detailed_placement -max_displacement {100 100}
@@ -212,6 +234,16 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] cfg_clk_delay.tcl]
 balance_cfg_clk
 estimate_parasitics -placement
+
+# Port registers over 40 ps off their clock's mean arrival move to a leaf nearby that is
+# nearer it (flow/scripts/port_skew.tcl), twice, since each move changes the leaves' loads.
+source [file join [file dirname [info script]] port_skew.tcl]
+foreach pass {1 2} {
+    foreach clock {core_clk cfg_clk} {
+        balance_port_registers $clock 40 40 4
+    }
+    estimate_parasitics -placement
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
@@ -230,8 +262,22 @@ if {$::env(REPAIR_SETUP)} {
 set ::scan_enable_free 1
 unset_case_analysis [get_ports scan_en]
 read_constraints constraints/mdet_func.sdc
+# The reset ports have no hold check in functional mode, but shift mode checks hold from
+# every input at the shift clock's mean arrival. Here they get their clock's mean arrival
+# and a hold check, 40 ps early: sign-off takes one shift clock's mean over both trees,
+# and runs/r28 missed this hold by 40.8 ps at SS from cfg_rst_n, where a session on its
+# clock trees read 4.8 ps at the fast corner in the way set here.
+unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]
+unset_input_delay [get_ports {core_rst_n cfg_rst_n}]
+foreach {port clock} {core_rst_n core_clk cfg_rst_n cfg_clk} {
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -max 0 [get_ports $port]
+    set_input_delay {*}$reference -min -40 [get_ports $port]
+}
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -verbose
+# The margin was 10 ps until runs/r28, whose sign-off found functional hold misses of
+# 18 to 22 ps at a few endpoints after routing.
+repair_timing -hold -hold_margin 20 -verbose
 
 detailed_placement -max_displacement {100 100}
 check_placement -verbose

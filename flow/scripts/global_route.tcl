@@ -25,6 +25,15 @@ report_tns
 # On global-route parasitics each hold repair step took minutes at 200,000 cells, and
 # the worst hold slack moved by 5 ps.
 global_route -start_incremental
+# The scan_en tree is kept as built through placement and the clock tree stage, where
+# the clock gate copies take their test enables from its leaves. Its upper nets missed
+# the slew limit at sign-off (scan_en_tree_3_0/A, 0.378 ns at SS in runs/r28), so
+# repair_design may now buffer and size it.
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match scan_en* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
 # Sign-off's extraction put most of the 451 slew misses of runs/r26 just over the 320 ps
 # limit, where this stage's estimate saw them under it, so the repair aims 20% below.
 repair_design -slew_margin 20 -cap_margin 10
