@@ -68,6 +68,7 @@ define stage
 		if [ $$status -ne 0 ]; then \
 			tail -30 $(BUILD)/logs/$(1).log; \
 			echo "$(1): failed with exit status $$status after $$(( $$(date +%s) - start )) s, see $(BUILD)/logs/$(1).log"; \
+			echo "$(1): memory and disk at the failure:"; free -m | head -2; df -h $(BUILD) | tail -1; \
 			exit 1; \
 		fi; \
 		echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
