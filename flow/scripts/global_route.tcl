@@ -21,9 +21,6 @@ report_worst_slack -min
 report_tns
 
 # REPAIR ON ROUTED WIRES
-# Hold stays with the clock tree stage, on placement parasitics, with its 10 ps margin.
-# On global-route parasitics each hold repair step took minutes at 200,000 cells, and
-# the worst hold slack moved by 5 ps.
 global_route -start_incremental
 # The scan_en tree is kept as built through placement and the clock tree stage, where
 # the clock gate copies take their test enables from its leaves. Its upper nets missed
@@ -40,6 +37,28 @@ repair_design -slew_margin 20 -cap_margin 10
 if {$::env(REPAIR_SETUP)} {
     repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 1000 -verbose
 }
+
+# HOLD REPAIR ON ROUTED WIRES
+# The clock tree stage's hold pass stopped at -39.3 ps on scan inputs of the LLR FIFO
+# behind a slow leaf (RSZ-0064, build/rel2), since the drivers also start failing setup
+# paths in the inversion. The hold buffer drives only the failing scan input, so setup
+# violations are allowed here. Constraints as in the clock tree stage's hold pass.
+set ::scan_enable_free 1
+unset_case_analysis [get_ports scan_en]
+read_constraints constraints/mdet_func.sdc
+unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]
+unset_input_delay [get_ports {core_rst_n cfg_rst_n}]
+foreach {port clock} {core_rst_n core_clk cfg_rst_n cfg_clk} {
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -max 0 [get_ports $port]
+    set_input_delay {*}$reference -min -40 [get_ports $port]
+}
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+set ::scan_enable_free 0
+read_constraints constraints/mdet_func.sdc
+estimate_parasitics -global_routing
+
 detailed_placement -max_displacement {100 100}
 # With register keeping, the cfg_clk delay chain and the slew margin, the incremental
 # route after repair ended in congestion (GRT-0116) where the first route had no overflow
