@@ -7,15 +7,16 @@ resource element pass. It is hardened flat on ASAP7 for 1.06 GHz (943 ps at SS, 
 100 C), with seven SRAM macros in an L-shaped outline. The method follows "Low-Complexity MIMO
 Detection Based on DRSD With ISMMSE-PIC" (IEEE Access, 2024), Sections III and IV.
 
-![routed layout of build/rel](runs/route.png)
+![routed layout of build/rel2](runs/route.png)
 
 The block is **not signed off**. The RTL was frozen at `b5bcb9c` (see `runs/rtl_freeze.rst`), and
 the changes made since, each with the report that called for it, are listed there. The last GDS
-is a clean rebuild of this branch from its committed files (`build/rel`, `runs/r28`): the packed
-RTL with register keeping, routed with no violations, passed through the ECO stage without
-repair. Its whole sign-off run ended with SIGNOFF FAIL and is recorded in `runs/r28` and `runs/signoff.csv`. The RTL misses the clock by 239.8 ps
-after placement (`runs/r28`, as `runs/r25`). Figures come from the runs named in the last
-column, on the RTL named in the row.
+(`build/rel2`, `runs/r30`) rebuilds that of `runs/r28` from the grid stage with the flow fixes for
+its sign-off misses. The layout checks run on it pass IR drop and clock slew, and leave setup,
+hold, port register skew and slew open; its whole sign-off run is not made yet, so the whole run of
+`runs/r28` (SIGNOFF FAIL, `runs/signoff.csv`) is the last one. The RTL misses the clock by 239.8 ps
+after placement (`runs/r30`, as `runs/r25`), in logic depth (`runs/r29`). Figures come from the runs
+named in the last column, on the RTL named in the row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,6 +34,7 @@ column, on the RTL named in the row.
 | Scan chains | 8, within 5% | 8 of 2,116 to 2,117 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,935 of 16,935 flops) | `runs/r28` |
 | Detail route | no violations | 0 violations, 1,228,895 um of wire; the kit has no antenna rules | `runs/r28` |
 | Routed GDS, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, among them DRC, LVS, the RTL match, crossings, equiv, gatesim, placement, power, sdc, constrained and exceptions; slack open (func setup -240.8 ps at SS, output setup -212.1 ps, a register-file crossing 128.8 ps over its bound, hold -21.9 ps in func and -40.8 ps in shift), electrical open (6 slew pins, 1 capacitance pin); clocks fail (port registers up to 84.7 ps off their mean arrival, 4 clock pins at 102.5 ps of slew at TT) and IR fails on VSS (14% on the top row's rail below the notch, fixed in the grid stage, not yet rebuilt); routing fails only on a pending row that its pass left stale; figures in `runs/signoff.csv` | whole run of `build/rel`, `runs/r28` |
+| Layout checks of the rebuilt GDS | SIGNOFF PASS | IR, grid, placement, macros, power (130.15 mW), parasitics, corners, sdc, constrained and exceptions pass; clock slew passes; port registers up to 51.1 ps off their mean (5 of 815, limit 47.15); setup -282.5 ps at SS; hold -6.9 ps in func, -38.7 ps in shift; 12 slew pins | `--only` run of `build/rel2`, `runs/r30` |
 
 Open, in order of weight:
 - Timing. After placement the RTL misses by 239.8 ps, TNS -635 ns (`runs/r28`). Keeping the
@@ -47,11 +49,9 @@ Open, in order of weight:
   repaired slew and hold on a copy of the GDS of `runs/r26` and took setup from -296 to -236 ps,
   but its setup repair has no iteration cap and was stopped after 50 minutes; its reroute is
   untested (`runs/r26`).
-- IR. VSS drops 14% on the top row's rail below the notch floor in the GDS of `runs/r28`: the
-  grid's straps stopped short of that rail. The grid stage now blocks only the upper half of the
-  notch margin, which gives the rail 52 vias in a run of the grid stage alone; no GDS has it yet.
-- Clocks. The port registers' clock arrives up to 84.7 ps from their mean at SS (5% of the
-  period is 47.15 ps), and 4 clock pins have 102.5 ps of slew at TT against 60 ps (`runs/r28`).
+- Sign-off of `build/rel2` (`runs/r30`): IR and clock slew pass; port registers up to 51.1 ps off
+  their mean arrival (limit 47.15 ps, 5 of 815); setup -282.5 ps at SS, hold -6.9 ps in func and
+  -38.7 ps in shift (the acknowledge crossing); 12 slew pins, worst 0.395 ns on the scan_en tree.
 - Area. 159,793 cells at `L = 2`, about three times the estimate of 50,000, and 148,938 logic
   cells against the size check's 150,000.
 - `L = 1` misses the latency limit (review findings 8 and 23). `L = 2` is the build.
