@@ -81,9 +81,13 @@ FUNC_SDC = constraints/mdet_func.sdc
 
 .PHONY: synth floorplan global place cts global_route route eco final views check clean_flow
 
+# Only ORFS's Yosys netlist is taken: the floorplan stage reads it, so ORFS's own
+# database step after Yosys is not run. ORFS runs serially (-j1), since its rule for the
+# netlist and its SDC names two targets and would run Yosys twice under a parallel make
+# (make ci runs with -j3).
 synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/config.mk flow/scripts/keep_registers.tcl $(FUNC_SDC),\
-		$(ORFS) clean_synth && $(ORFS) synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v)
+		$(ORFS) -j1 clean_synth && $(ORFS) -j1 $(ORFS_RESULTS)/1_2_yosys.v && cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v)
 
 floorplan: synth
 	$(call stage,2_floorplan,$(BUILD)/1_synth.v $(COMMON) flow/scripts/floorplan.tcl $(FUNC_SDC),\
