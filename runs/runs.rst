@@ -734,3 +734,58 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      - 0
      - 36,797
      - 164,679
+   * - ``r29``
+     - 12-22
+     - ``55ec9f6`` (``build/rel`` placement of ``r28``)
+     - placement, paths split by unit
+     - -240
+     - -635
+     -
+     -
+     -
+     -
+     -
+   * - ``r30``
+     - 12-22
+     - ``b809290`` (``build/rel2``)
+     - placement
+     - -240
+     - -635
+     -
+     -
+     -
+     -
+     -
+   * - ``r30``
+     - 12-22
+     - ``b809290`` (``build/rel2``)
+     - clock trees
+     - -249
+     - -748
+     - -39.4
+     -
+     -
+     -
+     -
+   * - ``r30``
+     - 12-22
+     - ``46ea84f`` (``build/rel2``)
+     - global route
+     - -290
+     - -681
+     - +8.4
+     - 0
+     -
+     -
+     -
+   * - ``r30``
+     - 12-22
+     - ``46ea84f`` (``build/rel2``), ``ECO_REPAIR=0``
+     - GDS, sign-off layout and timing checks (SIGNOFF FAIL)
+     - -283
+     -
+     - -6.9
+     -
+     - 0
+     -
+     - 171,255
