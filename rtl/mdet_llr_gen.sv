@@ -100,8 +100,8 @@ module mdet_llr_gen #(
 
   // x * y + addend from the Booth digits of x, for signed y of width bits. Each row keeps its
   // inverted sign bit in place of the sign extension, and the constant restores it.
-  function automatic row_t multiply_code(input logic [17:0] code, input logic [11:0] y, input int digits,
-                                         input int width, input row_t addend);
+  function automatic logic [2*ROW_W-1:0] multiply_rows(input logic [17:0] code, input logic [11:0] y,
+                                                       input int digits, input int width, input row_t addend);
     row_t        rows [12];
     row_t        correction;
     row_t        negative;
@@ -127,7 +127,14 @@ module mdet_llr_gen #(
     end
     rows[digits] = correction | negative;
     rows[digits + 1] = addend;
-    return add_rows(rows, digits + 2);
+    return compress_rows(rows, digits + 2);
+  endfunction
+
+  function automatic row_t multiply_code(input logic [17:0] code, input logic [11:0] y, input int digits,
+                                         input int width, input row_t addend);
+    logic [2*ROW_W-1:0] pair;
+    pair = multiply_rows(code, y, digits, width, addend);
+    return pair[ROW_W +: ROW_W] + pair[0 +: ROW_W];
   endfunction
 
   // Bit length of x, as the leading one of {x, 1} found by a tree of pairs
@@ -174,19 +181,18 @@ module mdet_llr_gen #(
   logic [QUEUE_DEPTH-1:0][2:0][5:0]   queue_shift;   // operand rounding shift + 11
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
-  logic [1:0]        last_pointer;
+  logic [3:0][QUEUE_DEPTH-1:0] last_select;   // one-hot, a copy per hard layer and one for the factors
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      last_pointer <= '0;
     end else begin
       if (term_valid)
         write_pointer <= write_pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
       if (min_valid) begin
         read_pointer <= read_pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
-        last_pointer <= read_pointer;
+        last_select <= {4{QUEUE_DEPTH'(1) << read_pointer}};
       end
     end
   end
@@ -342,7 +348,7 @@ module mdet_llr_gen #(
 
   // STAGE VALIDS
   // Local copies of the stage valids load the wide register groups.
-  logic [6:1] stage_valid;
+  logic [7:1] stage_valid;
   logic       load_estimate;
   logic       load_operand;
   logic       shift_factor;
@@ -357,41 +363,83 @@ module mdet_llr_gen #(
       store_layer <= '0;
       out_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[5:1], min_valid};
+      stage_valid <= {stage_valid[6:1], min_valid};
       load_estimate <= min_valid;
       load_operand <= min_valid;
       shift_factor <= stage_valid[1] || stage_valid[2] || stage_valid[3];
-      store_layer <= stage_valid[5:2];
-      out_valid <= stage_valid[6];
+      store_layer <= stage_valid[6:3];
+      out_valid <= stage_valid[7];
     end
   end
 
-  // C0: BEST AND MINIMA
+  // C0: BEST AND MINIMA DIFFERENCES
+  // A minima difference is saturated to 22 bits, which changes no LLR since any nonzero scale
+  // then saturates its operand too.
   logic [2:0][3:0] best_held;     // one copy per hard layer
-  logic [223:0] minima_held;
+  delta_t [3:0]    difference;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 3; m++)
       best_held[m] <= best;
-    minima_held <= minima;
   end
 
-  // C1: ESTIMATES AND DIFFERENCES
+  for (genvar e = 0; e < 4; e++) begin : g_difference
+    logic signed [28:0] full;
+
+    assign full = 29'($signed(minima[56 * e +: 28])) - 29'($signed(minima[56 * e + 28 +: 28]));
+
+    always_ff @(posedge clk) begin
+      if (full > 29'sd2097151)
+        difference[e] <= 22'sd2097151;
+      else if (full < -29'sd2097152)
+        difference[e] <= 22'h200000;
+      else
+        difference[e] <= DELTA_W'(full);
+    end
+  end
+
+  // C1: ESTIMATES
   logic [95:0]       last_f;
   logic [95:0]       last_c;
   logic [44:0]       last_gain;
-  value_t [2:0][1:0] estimate_sum;     // carry-save estimate, added in the delta stage
-  value_t [2:0][1:0] estimate_carry;
+  logic [11:0]       last_scale;
+  logic [5:0]        last_scale_shift;
+  logic [2:0][11:0]  last_mantissa;
+  logic [2:0][5:0]   last_shift;
+  logic [1:0]        last_enum;
+  logic [META_W-1:0] last_meta;
+  value_t [2:0][1:0] estimate;
   logic [2:0][11:0]  unit;
   logic [2:0][12:0]  threshold;
   logic [3:0][11:0]  mantissa;
-  logic [3:0][5:0]   shift;
+  logic [3:1][5:0]   shift;         // hard layers, the first of them in unit_shift
   logic [1:0]        enum_late;
   logic [META_W-1:0] meta_late;
 
-  assign last_f = queue_f[last_pointer];
-  assign last_c = queue_c[last_pointer];
-  assign last_gain = queue_gain[last_pointer];
+  always_comb begin
+    last_f = '0;
+    last_c = '0;
+    last_gain = '0;
+    last_scale = '0;
+    last_scale_shift = '0;
+    last_mantissa = '0;
+    last_shift = '0;
+    last_enum = '0;
+    last_meta = '0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      for (int m = 0; m < 3; m++) begin
+        last_f[32 * m +: 32] |= queue_f[k][32 * m +: 32] & {32{last_select[m][k]}};
+        last_c[32 * m +: 32] |= queue_c[k][32 * m +: 32] & {32{last_select[m][k]}};
+        last_gain[15 * m +: 15] |= queue_gain[k][15 * m +: 15] & {15{last_select[m][k]}};
+        last_mantissa[m] |= queue_mantissa[k][m] & {12{last_select[3][k]}};
+        last_shift[m] |= queue_shift[k][m] & {6{last_select[3][k]}};
+      end
+      last_scale |= 12'(queue_scale[k]) & {12{last_select[3][k]}};
+      last_scale_shift |= 6'(queue_scale_shift[k]) & {6{last_select[3][k]}};
+      last_enum |= queue_enum[k] & {2{last_select[3][k]}};
+      last_meta |= queue_meta[k] & {META_W{last_select[3][k]}};
+    end
+  end
 
   // est_re = f_re - c_re x_re + c_im x_im, est_im = f_im - c_re x_im - c_im x_re; a level of
   // -1 or -3 has sign bit 1 and 3 magnitude bit 1, bits 0 to 3 of the best index carry I sign,
@@ -441,23 +489,14 @@ module mdet_llr_gen #(
 
     assign gain = last_gain[15 * m +: 15];
 
-    logic [2*ROW_W-1:0] pair_re;
-    logic [2*ROW_W-1:0] pair_im;
-
-    assign pair_re = compress_rows(rows_re, 6);
-    assign pair_im = compress_rows(rows_im, 6);
-
     always_ff @(posedge clk) begin
       if (load_estimate) begin
-        estimate_sum[m][0] <= VALUE_W'(pair_re[0 +: ROW_W]);
-        estimate_carry[m][0] <= VALUE_W'(pair_re[ROW_W +: ROW_W]);
-        estimate_sum[m][1] <= VALUE_W'(pair_im[0 +: ROW_W]);
-        estimate_carry[m][1] <= VALUE_W'(pair_im[ROW_W +: ROW_W]);
+        estimate[m][0] <= VALUE_W'(add_rows(rows_re, 6));
+        estimate[m][1] <= VALUE_W'(add_rows(rows_im, 6));
         unit[m] <= 12'((16'(gain) + 16'd8) >> 4);
         threshold[m] <= 13'((16'(gain) + 16'd4) >> 3);
       end else begin
-        estimate_sum[m] <= estimate_sum[NEXT];
-        estimate_carry[m] <= estimate_carry[NEXT];
+        estimate[m] <= estimate[NEXT];
         unit[m] <= unit[NEXT];
         threshold[m] <= threshold[NEXT];
       end
@@ -465,76 +504,73 @@ module mdet_llr_gen #(
   end
 
   // Factors in order of use: the enumerated layer's scale, then hard layers 0 to 2
+  logic [3:0][5:0]   unit_shift;    // shift of the operand stage, a copy per unit
+
   always_ff @(posedge clk) begin
     if (load_estimate) begin
-      mantissa[0] <= 12'(queue_scale[last_pointer]);
-      shift[0] <= 6'(queue_scale_shift[last_pointer]);
+      mantissa[0] <= last_scale;
+      unit_shift <= {4{last_scale_shift}};
       for (int m = 0; m < 3; m++) begin
-        mantissa[m + 1] <= queue_mantissa[last_pointer][m];
-        shift[m + 1] <= queue_shift[last_pointer][m];
+        mantissa[m + 1] <= last_mantissa[m];
+        shift[m + 1] <= last_shift[m];
       end
-      enum_late <= queue_enum[last_pointer];
-      meta_late <= queue_meta[last_pointer];
+      enum_late <= last_enum;
+      meta_late <= last_meta;
     end else if (shift_factor) begin
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 3; k++)
         mantissa[k] <= mantissa[k + 1];
+      for (int k = 1; k < 3; k++)
         shift[k] <= shift[k + 1];
-      end
+      unit_shift <= {4{shift[1]}};
     end
   end
 
   // C2 TO C4: AXIS DELTAS
   // Sign: 2 (u - v) above the threshold, -2 (v + u) below it, -v between. Magnitude: |v| - thr.
+  // Every sum is taken from the registered estimate and its sign in parallel, and the
+  // comparison with the threshold only selects.
   delta_t delta [4];
 
+  function automatic logic [20:0] add_three(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c);
+    return (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
+  endfunction
+
   for (genvar axis = 0; axis < 2; axis++) begin : g_delta
-    logic signed [20:0] value;
-    logic signed [20:0] level;
-    logic signed [20:0] excess;
-    logic signed [20:0] toward;
-    logic               negative;
-    logic               outer;
+    logic [20:0] value;
+    logic        negative;
+    logic [20:0] folded;        // |v| - negative
+    logic [20:0] below;         // |v| - thr - 1
+    logic [20:0] excess;
+    logic [20:0] toward;
+    logic [20:0] negated;
 
     always_comb begin
-      value = 21'(value_t'(estimate_sum[0][axis] + estimate_carry[0][axis]));
-      negative = value < 0;
-      excess = (negative ? -value : value) - 21'(threshold[0]);
-      outer = (negative ? -value : value) > 21'(threshold[0]);
-      level = negative ? -21'(unit[0]) : 21'(unit[0]);
-      toward = level - value;
-      delta[axis] = outer ? DELTA_W'(toward) <<< 1 : DELTA_W'(-value);
-      delta[axis + 2] = DELTA_W'(excess);
+      value = 21'(estimate[0][axis]);
+      negative = value[20];
+      folded = value ^ {21{negative}};
+      below = add_three(folded, ~21'(threshold[0]), 21'(negative));
+      excess = add_three(folded, ~21'(threshold[0]), {19'd0, negative, !negative});
+      toward = add_three(21'(unit[0]) ^ {21{negative}}, ~value, {19'd0, negative, !negative});
+      negated = -value;
+      delta[axis] = below[20] ? DELTA_W'(signed'(negated)) : {toward, 1'b0};
+      delta[axis + 2] = DELTA_W'(signed'(excess));
     end
   end
 
   // C2 TO C6: OPERANDS AND PRODUCTS
-  // A delta is the minima difference saturated to 22 bits in c1, which changes no LLR since any
-  // nonzero scale then saturates it too, or a hard-layer delta in c2 to c4. Its operand is
+  // A delta is the minima difference in c1 or a hard-layer delta in c2 to c4. Its operand is
   // rnd(delta, s) saturated to 12 bits, and the LLR rnd(operand * mantissa, 14) saturated.
   delta_t [3:0]      operand;
   logic [3:0][11:0]  scaled;
-  logic [17:0]       mantissa_code;   // Booth digits of the mantissa, ahead of the product
+  logic [3:0][17:0]  mantissa_code;   // Booth digits of the mantissa, one copy per unit
   logic [5:0]        rounded [4];
 
   always_ff @(posedge clk)
-    mantissa_code <= booth_code(mantissa[0], 6);
+    mantissa_code <= {4{booth_code(mantissa[0], 6)}};
 
   for (genvar e = 0; e < 4; e++) begin : g_unit
-    logic signed [28:0] difference;
-    delta_t             limited;
-
-    always_comb begin
-      difference = 29'($signed(minima_held[56 * e +: 28])) - 29'($signed(minima_held[56 * e + 28 +: 28]));
-      if (difference > 29'sd2097151)
-        limited = 22'sd2097151;
-      else if (difference < -29'sd2097152)
-        limited = 22'h200000;
-      else
-        limited = DELTA_W'(difference);
-    end
-
     always_ff @(posedge clk)
-      operand[e] <= load_operand ? limited : delta[e];
+      operand[e] <= load_operand ? difference[e] : delta[e];
 
     // halves = floor(delta / 2^(s - 1)), operand = (halves + 1) / 2
     logic signed [33:0] halves;
@@ -542,7 +578,7 @@ module mdet_llr_gen #(
     logic signed [13:0] narrow;
 
     always_comb begin
-      halves = $signed({operand[e], 12'b0}) >>> shift[0];
+      halves = $signed({operand[e], 12'b0}) >>> unit_shift[e];
       wide = halves[33:13] != {21{halves[33]}};
       narrow = halves[13:0];
     end
@@ -558,13 +594,29 @@ module mdet_llr_gen #(
         scaled[e] <= 12'((15'(narrow) + 15'd1) >> 1);
     end
 
-    logic signed [11:0] product;
+    // The product is kept in carry-save form above bit 14, with the carry of the low bits
+    logic [2*ROW_W-1:0] rows;
+    logic [14:0]        low;
+    logic [8:0]         high_sum;
+    logic [8:0]         high_carry;
+    logic               low_carry;
+
+    assign rows = multiply_rows(mantissa_code[e], scaled[e], 6, 12, row_t'(8192));
+    assign low = 15'(rows[0 +: 14]) + 15'(rows[ROW_W +: 14]);
+
+    always_ff @(posedge clk) begin
+      high_sum <= rows[14 +: 9];
+      high_carry <= rows[ROW_W + 14 +: 9];
+      low_carry <= low[14];
+    end
+
+    logic signed [8:0] product;
 
     always_comb begin
-      product = 12'(multiply_code(mantissa_code, scaled[e], 6, 12, row_t'(8192)) >> 14);
-      if (product > 12'sd31)
+      product = high_sum + high_carry + 9'(low_carry);
+      if (product > 9'sd31)
         rounded[e] = 6'd31;
-      else if (product < -12'sd32)
+      else if (product < -9'sd32)
         rounded[e] = 6'h20;
       else
         rounded[e] = product[5:0];
@@ -575,7 +627,7 @@ module mdet_llr_gen #(
       for (int l = 0; l < 4; l++) begin
         if ((store_layer[0] && enum_late == 2'(l))
             || (store_layer[1] && hard_layer(0, enum_late) == 2'(l))
-            || (store_layer[2] && hard_layer(1, enum_late) == 2'(l))
+            || (store_layer[2] && hard_layer(1, enum_output) == 2'(l))
             || (store_layer[3] && hard_layer(2, enum_output) == 2'(l)))
           llr[6 * (4 * l + e) +: 6] <= rounded[e];
       end
@@ -587,7 +639,7 @@ module mdet_llr_gen #(
   logic [1:0] enum_output;
 
   always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
+    if (stage_valid[4]) begin
       enum_output <= enum_late;
       out_meta <= meta_late;
     end

@@ -5,7 +5,7 @@ module tb_llr;
   parameter string VECTORS = "llr.hex";
 
   localparam int SLOT = 16 / LANES;
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 8;
   localparam int SHORTEST = 6;
   localparam int QUEUE_DEPTH = LANES >= 4 ? 3 : 2;
   localparam int VECTOR_COUNT = 800;
