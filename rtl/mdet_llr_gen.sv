@@ -82,13 +82,14 @@ module mdet_llr_gen #(
     return pair[ROW_W +: ROW_W] + pair[0 +: ROW_W];
   endfunction
 
-  // Radix-4 Booth digits of a signed x of 2 * digits bits: negate, once and twice per digit
-  function automatic logic [17:0] booth_code(input logic [11:0] x, input int digits);
+  // Radix-4 Booth digits of a signed x of 2 * digits bits: negate, once and twice per digit. A
+  // carry in the place below x adds one, which rounds a mantissa taken from its top bits.
+  function automatic logic [17:0] booth_code(input logic [11:0] x, input int digits, input logic carry);
     logic [12:0] extended;
     logic [2:0]  window;
     logic [17:0] code;
     code = '0;
-    extended = {x, 1'b0};
+    extended = {x, carry};
     for (int i = 0; i < digits; i++) begin
       window = extended[2 * i +: 3];
       code[3 * i] = window[2];
@@ -98,20 +99,24 @@ module mdet_llr_gen #(
     return code;
   endfunction
 
-  // x * y + addend from the Booth digits of x, for signed y of width bits. Each row keeps its
-  // inverted sign bit in place of the sign extension, and the constant restores it.
+  // x * y + constant + addend in two rows, from the six Booth digits of x and a signed 12-bit y.
+  // Each row keeps its inverted sign bit in place of the sign extension. The constant that
+  // restores them is merged into the free top of row 0, and the one that completes a negated
+  // row sits in the free bits below the next row, so only a top digit that can be negative
+  // needs a row of its own.
   function automatic logic [2*ROW_W-1:0] multiply_rows(input logic [17:0] code, input logic [11:0] y,
-                                                       input int digits, input int width, input row_t addend);
+                                                       input bit top_negative, input row_t constant,
+                                                       input bit has_addend, input row_t addend);
     row_t        rows [12];
     row_t        correction;
-    row_t        negative;
     logic [12:0] magnitude;
     logic [12:0] row;
-    row_t        kept;
+    int          count;
+    logic        sign_kept;
+    row_t        raised;
     rows = '{default: '0};
-    correction = '0;
-    negative = '0;
-    for (int i = 0; i < digits; i++) begin
+    correction = constant;
+    for (int i = 0; i < 6; i++) begin
       if (code[3 * i + 1])
         magnitude = {y[11], y};
       else if (code[3 * i + 2])
@@ -119,21 +124,31 @@ module mdet_llr_gen #(
       else
         magnitude = '0;
       row = magnitude ^ {13{code[3 * i]}};
-      kept = row_t'(row) & ((row_t'(1) << width) - row_t'(1));
-      kept[width] = !row[width];
-      rows[i] = kept << (2 * i);
-      negative[2 * i] = code[3 * i];
-      correction = correction - (row_t'(1) << (width + 2 * i));
+      rows[i] = row_t'({!row[12], row[11:0]}) << (2 * i);
+      if (i > 0)
+        rows[i][2 * i - 2] = code[3 * i - 3];
+      correction = correction - (row_t'(1) << (12 + 2 * i));
     end
-    rows[digits] = correction | negative;
-    rows[digits + 1] = addend;
-    return compress_rows(rows, digits + 2);
+    sign_kept = rows[0][12];
+    raised = correction + (row_t'(1) << 12);
+    for (int j = 12; j < ROW_W; j++)
+      rows[0][j] = sign_kept ? raised[j] : correction[j];
+    count = 6;
+    if (top_negative) begin
+      rows[count] = row_t'(code[15]) << 10;
+      count++;
+    end
+    if (has_addend) begin
+      rows[count] = addend;
+      count++;
+    end
+    return compress_rows(rows, count);
   endfunction
 
-  function automatic row_t multiply_code(input logic [17:0] code, input logic [11:0] y, input int digits,
-                                         input int width, input row_t addend);
+  function automatic row_t multiply_code(input logic [17:0] code, input logic [11:0] y, input bit top_negative,
+                                         input bit has_addend, input row_t addend);
     logic [2*ROW_W-1:0] pair;
-    pair = multiply_rows(code, y, digits, width, addend);
+    pair = multiply_rows(code, y, top_negative, '0, has_addend, addend);
     return pair[ROW_W +: ROW_W] + pair[0 +: ROW_W];
   endfunction
 
@@ -181,7 +196,10 @@ module mdet_llr_gen #(
   logic [QUEUE_DEPTH-1:0][2:0][5:0]   queue_shift;   // operand rounding shift + 11
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
-  logic [3:0][QUEUE_DEPTH-1:0] last_select;   // one-hot, a copy per hard layer and one for the factors
+  logic [QUEUE_DEPTH-1:0] last_select;   // one-hot
+  logic       queue_pop;                  // c1, the oldest term leaves
+  logic [1:0] queue_count;
+  logic [1:0] queue_tail;                 // entry of an arriving term
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -192,18 +210,43 @@ module mdet_llr_gen #(
         write_pointer <= write_pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
       if (min_valid) begin
         read_pointer <= read_pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
-        last_select <= {4{QUEUE_DEPTH'(1) << read_pointer}};
+        last_select <= QUEUE_DEPTH'(1) << read_pointer;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (term_valid) begin
-      queue_f[write_pointer] <= filter_f;
-      queue_c[write_pointer] <= filter_c;
-      queue_gain[write_pointer] <= gains;
       queue_enum[write_pointer] <= enum_layer;
       queue_meta[write_pointer] <= term_meta;
+    end
+  end
+
+  // The filter terms and gains stay in arrival order with the oldest term in entry 0, so the
+  // estimates take them without a select.
+  assign queue_tail = queue_count - 2'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_pop <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      queue_pop <= min_valid;
+      queue_count <= queue_tail + 2'(term_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (term_valid && queue_tail == 2'(k)) begin
+        queue_f[k] <= filter_f;
+        queue_c[k] <= filter_c;
+        queue_gain[k] <= gains;
+      end else if (queue_pop && k + 1 < QUEUE_DEPTH) begin
+        queue_f[k] <= queue_f[k + 1];
+        queue_c[k] <= queue_c[k + 1];
+        queue_gain[k] <= queue_gain[k + 1];
+      end
     end
   end
 
@@ -279,7 +322,7 @@ module mdet_llr_gen #(
   always_ff @(posedge clk) begin
     if (prep_layer[0]) begin
       term_scale <= scale_mantissa;
-      term_scale_code <= booth_code(12'(scale_mantissa), 6);
+      term_scale_code <= booth_code(12'(scale_mantissa), 6, 1'b0);
       queue_scale[prep_slot] <= scale_mantissa;
       queue_scale_shift[prep_slot] <= 5'(6'd13 - scale_normal[16:11]);
     end
@@ -290,14 +333,16 @@ module mdet_llr_gen #(
   logic              factor_negative [1:3];
   logic [3:1][7:0]   factor_exponent;
   logic [10:0]       gain_mantissa;
-  logic [17:0]       gain_code;
-  logic [10:0]       energy_top;
+  logic [17:0]       energy_code;
   logic [20:0]       pair;
   logic [12:0]       pair_normal;
+  logic [20:0]       joined_sum;       // carry-save, added in the next cycle
+  logic [20:0]       joined_carry;
   logic [20:0]       joined;
   logic [12:0]       joined_normal;
   logic signed [7:0] exponent;
   logic signed [7:0] operand_shift;
+  logic [2*ROW_W-1:0] joined_rows;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -306,8 +351,12 @@ module mdet_llr_gen #(
       factor_layer <= '{prep_layer, factor_layer[1], factor_layer[2]};
   end
 
-  // The energy, pair and joined mantissas are rounded inside the next adder: rnd(top, 1) is
+  // The energy mantissa is rounded by the carry of its Booth digits, the pair mantissa by one
+  // more row of the scale, and the final one by the carry-in of its negation: rnd(top, 1) is
   // top / 2 + top[0], and its negation ~(top / 2) + !top[0].
+  assign joined_rows = multiply_rows(term_scale_code, 12'(pair_normal[10:1]), 1'b0, '0, 1'b1,
+                                     pair_normal[0] ? row_t'(term_scale) : '0);
+
   always_ff @(posedge clk) begin
     factor_slot <= '{prep_slot, factor_slot[1], factor_slot[2]};
     factor_negative <= '{prep_negative[0], factor_negative[1], factor_negative[2]};
@@ -316,17 +365,16 @@ module mdet_llr_gen #(
     factor_exponent[2] <= factor_exponent[1];
     factor_exponent[3] <= factor_exponent[2] + 8'sd9 + 8'(pair_normal[12:11]);
     gain_mantissa <= round_top(gain_normal[10:0]);
-    gain_code <= booth_code(12'(round_top(gain_normal[10:0])), 6);
-    energy_top <= energy_normal[10:0];
-    pair <= 21'(multiply_code(gain_code, 12'(energy_top[10:1]), 6, 12,
-                              energy_top[0] ? row_t'(gain_mantissa) : '0));
-    joined <= 21'(multiply_code(term_scale_code, 12'(pair_normal[10:1]), 6, 12,
-                                pair_normal[0] ? row_t'(term_scale) : '0));
+    energy_code <= booth_code(12'(energy_normal[10:1]), 6, energy_normal[0]);
+    pair <= 21'(multiply_code(energy_code, 12'(gain_mantissa), 1'b0, 1'b0, '0));
+    joined_sum <= joined_rows[0 +: 21];
+    joined_carry <= joined_rows[ROW_W +: 21];
   end
 
   // The operand shift s = 38 - e - 14 is kept at -11 to 22, plus 11: from 22 on every 22-bit
   // delta rounds to 0, and from -11 down every nonzero one saturates the operand.
   assign pair_normal = renormalize(pair);
+  assign joined = joined_sum + joined_carry;
   assign joined_normal = renormalize(joined);
   assign exponent = factor_exponent[3] + 8'sd9 + 8'(joined_normal[12:11]);
   assign operand_shift = 8'sd35 - exponent;
@@ -350,6 +398,7 @@ module mdet_llr_gen #(
   // Local copies of the stage valids load the wide register groups.
   logic [7:1] stage_valid;
   logic       load_estimate;
+  logic       shift_estimate;
   logic       load_operand;
   logic       shift_factor;
   logic [3:0] store_layer;        // layer in the product stage, enumerated first
@@ -358,6 +407,7 @@ module mdet_llr_gen #(
     if (reset) begin
       stage_valid <= '0;
       load_estimate <= 1'b0;
+      shift_estimate <= 1'b0;
       load_operand <= 1'b0;
       shift_factor <= 1'b0;
       store_layer <= '0;
@@ -365,6 +415,7 @@ module mdet_llr_gen #(
     end else begin
       stage_valid <= {stage_valid[6:1], min_valid};
       load_estimate <= min_valid;
+      shift_estimate <= min_valid || stage_valid[1];
       load_operand <= min_valid;
       shift_factor <= stage_valid[1] || stage_valid[2] || stage_valid[3];
       store_layer <= stage_valid[6:3];
@@ -372,16 +423,18 @@ module mdet_llr_gen #(
     end
   end
 
-  // C0: BEST AND MINIMA DIFFERENCES
+  // C0: ROW SELECTS AND MINIMA DIFFERENCES
+  // Row selects of the estimates, a set per hard layer and axis, from the Gray bits of the best
+  // index (I sign, Q sign, I magnitude, Q magnitude): negate and twice for the c_re rows, then
+  // for the c_im rows.
+  logic [1:0][5:0] row_select;
+
+  assign row_select[0] = {best[3], best[1], best[1], best[2], !best[0], !best[0]};
+  assign row_select[1] = {best[2], !best[0], !best[0], best[3], !best[1], !best[1]};
+
   // A minima difference is saturated to 22 bits, which changes no LLR since any nonzero scale
   // then saturates its operand too.
-  logic [2:0][3:0] best_held;     // one copy per hard layer
-  delta_t [3:0]    difference;
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 3; m++)
-      best_held[m] <= best;
-  end
+  delta_t [3:0] difference;
 
   for (genvar e = 0; e < 4; e++) begin : g_difference
     logic signed [28:0] full;
@@ -408,7 +461,9 @@ module mdet_llr_gen #(
   logic [2:0][5:0]   last_shift;
   logic [1:0]        last_enum;
   logic [META_W-1:0] last_meta;
-  value_t [2:0][1:0] estimate;
+  value_t [2:0][1:0] estimate_sum;     // carry-save, hard layer of the next addition first
+  value_t [2:0][1:0] estimate_carry;
+  value_t [1:0]      estimate;         // hard layer of the delta stage
   logic [2:0][11:0]  unit;
   logic [2:0][12:0]  threshold;
   logic [3:0][11:0]  mantissa;
@@ -416,10 +471,11 @@ module mdet_llr_gen #(
   logic [1:0]        enum_late;
   logic [META_W-1:0] meta_late;
 
+  assign last_f = queue_f[0];
+  assign last_c = queue_c[0];
+  assign last_gain = queue_gain[0];
+
   always_comb begin
-    last_f = '0;
-    last_c = '0;
-    last_gain = '0;
     last_scale = '0;
     last_scale_shift = '0;
     last_mantissa = '0;
@@ -428,16 +484,13 @@ module mdet_llr_gen #(
     last_meta = '0;
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
       for (int m = 0; m < 3; m++) begin
-        last_f[32 * m +: 32] |= queue_f[k][32 * m +: 32] & {32{last_select[m][k]}};
-        last_c[32 * m +: 32] |= queue_c[k][32 * m +: 32] & {32{last_select[m][k]}};
-        last_gain[15 * m +: 15] |= queue_gain[k][15 * m +: 15] & {15{last_select[m][k]}};
-        last_mantissa[m] |= queue_mantissa[k][m] & {12{last_select[3][k]}};
-        last_shift[m] |= queue_shift[k][m] & {6{last_select[3][k]}};
+        last_mantissa[m] |= queue_mantissa[k][m] & {12{last_select[k]}};
+        last_shift[m] |= queue_shift[k][m] & {6{last_select[k]}};
       end
-      last_scale |= 12'(queue_scale[k]) & {12{last_select[3][k]}};
-      last_scale_shift |= 6'(queue_scale_shift[k]) & {6{last_select[3][k]}};
-      last_enum |= queue_enum[k] & {2{last_select[3][k]}};
-      last_meta |= queue_meta[k] & {META_W{last_select[3][k]}};
+      last_scale |= 12'(queue_scale[k]) & {12{last_select[k]}};
+      last_scale_shift |= 6'(queue_scale_shift[k]) & {6{last_select[k]}};
+      last_enum |= queue_enum[k] & {2{last_select[k]}};
+      last_meta |= queue_meta[k] & {META_W{last_select[k]}};
     end
   end
 
@@ -457,8 +510,7 @@ module mdet_llr_gen #(
     logic [15:0] f_im;
     logic [15:0] c_re;
     logic [15:0] c_im;
-    row_t        rows_re [12];
-    row_t        rows_im [12];
+    row_t        rows [2][12];
 
     assign f_re = last_f[32 * m +: 16];
     assign f_im = last_f[32 * m + 16 +: 16];
@@ -467,40 +519,54 @@ module mdet_llr_gen #(
 
     // Negated rows are inverted, and the ones that complete them sit in the constant row
     always_comb begin
-      rows_re = '{default: '0};
-      rows_re[0] = row_t'(signed'(f_re));
-      rows_re[1] = level_row(c_re, !best_held[m][0], 1'b0);
-      rows_re[2] = best_held[m][2] ? level_row(c_re, !best_held[m][0], 1'b1) : '0;
-      rows_re[3] = level_row(c_im, best_held[m][1], 1'b0);
-      rows_re[4] = best_held[m][3] ? level_row(c_im, best_held[m][1], 1'b1) : '0;
-      rows_re[5] = row_t'(3'(!best_held[m][0]) + 3'(!best_held[m][0] && best_held[m][2])
-                          + 3'(best_held[m][1]) + 3'(best_held[m][1] && best_held[m][3]));
-      rows_im = '{default: '0};
-      rows_im[0] = row_t'(signed'(f_im));
-      rows_im[1] = level_row(c_re, !best_held[m][1], 1'b0);
-      rows_im[2] = best_held[m][3] ? level_row(c_re, !best_held[m][1], 1'b1) : '0;
-      rows_im[3] = level_row(c_im, !best_held[m][0], 1'b0);
-      rows_im[4] = best_held[m][2] ? level_row(c_im, !best_held[m][0], 1'b1) : '0;
-      rows_im[5] = row_t'(3'(!best_held[m][1]) + 3'(!best_held[m][1] && best_held[m][3])
-                          + 3'(!best_held[m][0]) + 3'(!best_held[m][0] && best_held[m][2]));
+      for (int axis = 0; axis < 2; axis++) begin
+        rows[axis] = '{default: '0};
+        rows[axis][0] = row_t'(signed'(axis == 0 ? f_re : f_im));
+        rows[axis][1] = level_row(c_re, row_select[axis][0], 1'b0);
+        rows[axis][2] = row_select[axis][2] ? level_row(c_re, row_select[axis][1], 1'b1) : '0;
+        rows[axis][3] = level_row(c_im, row_select[axis][3], 1'b0);
+        rows[axis][4] = row_select[axis][5] ? level_row(c_im, row_select[axis][4], 1'b1) : '0;
+        rows[axis][5] = row_t'(3'(row_select[axis][0]) + 3'(row_select[axis][1] && row_select[axis][2])
+                               + 3'(row_select[axis][3]) + 3'(row_select[axis][4] && row_select[axis][5]));
+      end
     end
 
     logic [14:0] gain;
 
     assign gain = last_gain[15 * m +: 15];
 
+    logic [2*ROW_W-1:0] pair_re;
+    logic [2*ROW_W-1:0] pair_im;
+
+    assign pair_re = compress_rows(rows[0], 6);
+    assign pair_im = compress_rows(rows[1], 6);
+
+    always_ff @(posedge clk) begin
+      if (min_valid) begin
+        estimate_sum[m][0] <= VALUE_W'(pair_re[0 +: ROW_W]);
+        estimate_carry[m][0] <= VALUE_W'(pair_re[ROW_W +: ROW_W]);
+        estimate_sum[m][1] <= VALUE_W'(pair_im[0 +: ROW_W]);
+        estimate_carry[m][1] <= VALUE_W'(pair_im[ROW_W +: ROW_W]);
+      end else if (shift_estimate) begin
+        estimate_sum[m] <= estimate_sum[NEXT];
+        estimate_carry[m] <= estimate_carry[NEXT];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (load_estimate) begin
-        estimate[m][0] <= VALUE_W'(add_rows(rows_re, 6));
-        estimate[m][1] <= VALUE_W'(add_rows(rows_im, 6));
         unit[m] <= 12'((16'(gain) + 16'd8) >> 4);
         threshold[m] <= 13'((16'(gain) + 16'd4) >> 3);
       end else begin
-        estimate[m] <= estimate[NEXT];
         unit[m] <= unit[NEXT];
         threshold[m] <= threshold[NEXT];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int axis = 0; axis < 2; axis++)
+      estimate[axis] <= estimate_sum[0][axis] + estimate_carry[0][axis];
   end
 
   // Factors in order of use: the enumerated layer's scale, then hard layers 0 to 2
@@ -545,7 +611,7 @@ module mdet_llr_gen #(
     logic [20:0] negated;
 
     always_comb begin
-      value = 21'(estimate[0][axis]);
+      value = 21'(estimate[axis]);
       negative = value[20];
       folded = value ^ {21{negative}};
       below = add_three(folded, ~21'(threshold[0]), 21'(negative));
@@ -566,7 +632,7 @@ module mdet_llr_gen #(
   logic [5:0]        rounded [4];
 
   always_ff @(posedge clk)
-    mantissa_code <= {4{booth_code(mantissa[0], 6)}};
+    mantissa_code <= {4{booth_code(mantissa[0], 6, 1'b0)}};
 
   for (genvar e = 0; e < 4; e++) begin : g_unit
     always_ff @(posedge clk)
@@ -601,7 +667,7 @@ module mdet_llr_gen #(
     logic [8:0]         high_carry;
     logic               low_carry;
 
-    assign rows = multiply_rows(mantissa_code[e], scaled[e], 6, 12, row_t'(8192));
+    assign rows = multiply_rows(mantissa_code[e], scaled[e], 1'b1, row_t'(8192), 1'b0, '0);
     assign low = 15'(rows[0 +: 14]) + 15'(rows[ROW_W +: 14]);
 
     always_ff @(posedge clk) begin
