@@ -328,17 +328,23 @@ since its running registers start over with the next RE in the cycle after.
 
 The LLR generator forms each hard layer's factor ``W_k`` when the RE's terms arrive, one layer
 per cycle on a unit with two 12-by-12-bit multipliers, and queues it with the terms. The queue
-holds two terms, three at ``L = 4``. Once the minima arrive it registers the best index, forms
-the six hard estimates in carry-save form, and then runs one hard layer per cycle through the
-delta stage, the operand stage and four 12-by-12-bit product units, one per LLR bit of a layer.
-The product units take the enumerated bits in the cycle before the first hard layer. Each
-layer's LLRs enter the output register as they are rounded, so the word is complete only in the
-cycle of the unit's valid, when the FIFO takes it.
+holds two terms, three at ``L = 4``. The filter terms and gains are kept in arrival order, so the
+oldest term sits in a fixed entry and is read without a select. In the cycle of the minima the
+generator forms the six hard estimates from the best index in carry-save form and takes the
+differences of the minima. It then adds the estimates of one hard layer per cycle and runs the
+layers through the delta stage, the operand stage and four product units, one per LLR bit of a
+layer. A product unit registers its 12-by-12-bit product in carry-save form above bit 14, with
+the carry of the low bits, and adds, rounds and saturates it in the next cycle. The product
+units take the enumerated bits in the cycle before the first hard layer. Each layer's LLRs
+enter the output register as they are rounded, so the word is complete only in the cycle of the
+unit's valid, when the FIFO takes it.
 
 The factor unit takes the magnitudes and bit lengths of the three gains, the three energies and
 the scale in the cycle of the terms, and the layers then shift towards it, so the first factor
-cycle only shifts and rounds. The energy and pair mantissas enter their products as half their
-top eleven bits, and the rounding bit adds the other factor as one more row. The final mantissa
+cycle only shifts and rounds. The energy mantissa enters its product as the Booth digits of half
+its top eleven bits, with the rounding bit as the carry below them. The pair mantissa enters as
+half its top eleven bits, and its rounding bit adds the scale as one more row. The joined product
+is registered in carry-save form and added in the last factor cycle, where the final mantissa
 takes its rounding bit as the carry-in of its negation.
 
 The output FIFO keeps its write and read pointers one-hot, each in four copies. A write copy
@@ -378,22 +384,22 @@ the output valid bit and of the store's nonempty flag.
      - 2
      - 2
    * - LLR generator
-     - 7
-     - 7
-     - 7
+     - 8
+     - 8
+     - 8
    * - output FIFO
      - 1
      - 1
      - 1
    * - total
-     - 77
-     - 61
-     - 53
+     - 78
+     - 62
+     - 54
 
-The budget meets the limit of 64 cycles at ``L`` = 2 and 4. At ``L = 1`` it misses by 13
+The budget meets the limit of 64 cycles at ``L`` = 2 and 4. At ``L = 1`` it misses by 14
 cycles, because every RE waits for the Gram unit's 16-cycle slot. The plan's budget reached 53
 there by starting the pivot chain from Gram entries in pivot order, which this RTL does not do, so
-``L = 1`` is not a supported build. The testbench measured 61 cycles in the sustained run at
+``L = 1`` is not a supported build. The testbench measured 62 cycles in the sustained run at
 ``L = 2``. The totals at ``L = 4`` and 1 add the cycles that the Gram unit, the lanes and the LLR
 generator gained to the earlier bench figures of 50 and 74.
 

@@ -25,13 +25,16 @@ module mdet_llr_gen #(
   // Each term forms its three layer factors on one pipelined unit in the six cycles after
   // term_valid, so min_valid must come at least six cycles after its own term_valid. A term
   // may arrive only while at most QUEUE_DEPTH - 1 terms wait for their minima.
-  // Cycles after min_valid (c0):
-  //   c1  estimates of the three hard layers, minima differences
+  // Cycles from min_valid (c0):
+  //   c0  estimates of the three hard layers in carry-save form, minima differences
+  //   c1  estimate of hard layer 0 added
   //   c2  deltas of hard layer 0, operand of the enumerated layer
-  //   c3  deltas of hard layer 1, operand of hard layer 0, product of the enumerated layer
-  //   c4  deltas of hard layer 2, operand of hard layer 1, product of hard layer 0
-  //   c5  operand of hard layer 2, product of hard layer 1
-  //   c6  product of hard layer 2 into the output register
+  //   c3  deltas of hard layer 1, operand of hard layer 0, partial products of the enumerated layer
+  //   c4  deltas of hard layer 2, operand of hard layer 1, partial products of hard layer 0,
+  //       LLRs of the enumerated layer
+  //   c5  operand of hard layer 2, partial products of hard layer 1, LLRs of hard layer 0
+  //   c6  partial products of hard layer 2, LLRs of hard layer 1
+  //   c7  LLRs of hard layer 2 into the output register
   // Unit e serves LLR bit e of every layer.
 
   localparam int QUEUE_DEPTH = LANES >= 4 ? 3 : 2;
@@ -74,12 +77,6 @@ module mdet_llr_gen #(
       size = kept;
     end
     return {current[1], current[0]};
-  endfunction
-
-  function automatic row_t add_rows(input row_t rows [12], input int count);
-    logic [2*ROW_W-1:0] pair;
-    pair = compress_rows(rows, count);
-    return pair[ROW_W +: ROW_W] + pair[0 +: ROW_W];
   endfunction
 
   // Radix-4 Booth digits of a signed x of 2 * digits bits: negate, once and twice per digit. A
@@ -196,7 +193,7 @@ module mdet_llr_gen #(
   logic [QUEUE_DEPTH-1:0][2:0][5:0]   queue_shift;   // operand rounding shift + 11
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
-  logic [QUEUE_DEPTH-1:0] last_select;   // one-hot
+  logic [QUEUE_DEPTH-1:0] last_select;   // one-hot, slot of the term in the LLR stages
   logic       queue_pop;                  // c1, the oldest term leaves
   logic [1:0] queue_count;
   logic [1:0] queue_tail;                 // entry of an arriving term
@@ -208,11 +205,14 @@ module mdet_llr_gen #(
     end else begin
       if (term_valid)
         write_pointer <= write_pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
-      if (min_valid) begin
+      if (min_valid)
         read_pointer <= read_pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
-        last_select <= QUEUE_DEPTH'(1) << read_pointer;
-      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (min_valid)
+      last_select <= QUEUE_DEPTH'(1) << read_pointer;
   end
 
   always_ff @(posedge clk) begin
@@ -423,15 +423,7 @@ module mdet_llr_gen #(
     end
   end
 
-  // C0: ROW SELECTS AND MINIMA DIFFERENCES
-  // Row selects of the estimates, a set per hard layer and axis, from the Gray bits of the best
-  // index (I sign, Q sign, I magnitude, Q magnitude): negate and twice for the c_re rows, then
-  // for the c_im rows.
-  logic [1:0][5:0] row_select;
-
-  assign row_select[0] = {best[3], best[1], best[1], best[2], !best[0], !best[0]};
-  assign row_select[1] = {best[2], !best[0], !best[0], best[3], !best[1], !best[1]};
-
+  // C0: MINIMA DIFFERENCES
   // A minima difference is saturated to 22 bits, which changes no LLR since any nonzero scale
   // then saturates its operand too.
   delta_t [3:0] difference;
@@ -451,7 +443,10 @@ module mdet_llr_gen #(
     end
   end
 
-  // C1: ESTIMATES
+  // C0 TO C3: ESTIMATES
+  // The oldest term in the queue is the one of the minima, so the rows of all three estimates
+  // are formed and compressed as the best index arrives. One layer per cycle is then added for
+  // the delta stage.
   logic [95:0]       last_f;
   logic [95:0]       last_c;
   logic [44:0]       last_gain;
@@ -496,7 +491,13 @@ module mdet_llr_gen #(
 
   // est_re = f_re - c_re x_re + c_im x_im, est_im = f_im - c_re x_im - c_im x_re; a level of
   // -1 or -3 has sign bit 1 and 3 magnitude bit 1, bits 0 to 3 of the best index carry I sign,
-  // Q sign, I magnitude and Q magnitude.
+  // Q sign, I magnitude and Q magnitude. Each axis takes negate and twice for its c_re rows,
+  // then for its c_im rows.
+  logic [1:0][5:0] row_select;
+
+  assign row_select[0] = {best[3], best[1], best[1], best[2], !best[0], !best[0]};
+  assign row_select[1] = {best[2], !best[0], !best[0], best[3], !best[1], !best[1]};
+
   function automatic row_t level_row(input logic [15:0] term, input logic negate, input logic twice);
     row_t base;
     base = twice ? row_t'(signed'({term, 1'b0})) : row_t'(signed'(term));
@@ -623,7 +624,7 @@ module mdet_llr_gen #(
     end
   end
 
-  // C2 TO C6: OPERANDS AND PRODUCTS
+  // C2 TO C7: OPERANDS AND PRODUCTS
   // A delta is the minima difference in c1 or a hard-layer delta in c2 to c4. Its operand is
   // rnd(delta, s) saturated to 12 bits, and the LLR rnd(operand * mantissa, 14) saturated.
   delta_t [3:0]      operand;
