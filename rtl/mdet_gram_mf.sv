@@ -217,10 +217,11 @@ module mdet_gram_mf #(
   endfunction
 
   // Two accumulators added, rounded by 2^8 (the bias sits in the first) and saturated.
+  // The overflow test reads the top two bits rather than comparing the shifted sum, which
+  // Yosys builds as a second carry chain behind the adder.
   function automatic logic [17:0] finish(carry_save_t first, carry_save_t second);
     rows_t rows;
     word_t total;
-    logic signed [ACC_W-9:0] shifted;
 
     for (int n = 0; n < MAX_ROWS; n++)
       rows[n] = '0;
@@ -230,12 +231,9 @@ module mdet_gram_mf #(
     rows[3] = second.carry;
     rows = reduce(rows, 4);
     total = rows[0] + rows[1];
-    shifted = total[ACC_W-1:8];
-    if (shifted > 131071)
-      return 18'h1ffff;
-    if (shifted < -131072)
-      return 18'h20000;
-    return shifted[17:0];
+    if (total[ACC_W-1] != total[ACC_W-2])
+      return {total[ACC_W-1], {17{!total[ACC_W-1]}}};
+    return total[ACC_W-2:8];
   endfunction
 
   // Gram pair of a unit and group, 6 for an idle slot
