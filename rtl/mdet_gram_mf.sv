@@ -35,9 +35,15 @@ module mdet_gram_mf #(
   //
   // Every unit forms conj(a) b with three products, k1 = b_re (a_re - a_im),
   // k2 = a_im (b_re + b_im) and k3 = a_re (b_re - b_im), so that the real part is k1 + k2
-  // and the imaginary part k1 - k3. MF unit u takes a = H[r][l], b = y[r] for layer
-  // l = u + LANES g. Gram unit u takes a = H[r][row], b = H[r][col] for the pair of the
-  // table in gram_pair. Norm unit u forms H[r][l]_re^2 and H[r][l]_im^2.
+  // and the imaginary part k1 - k3. MF unit u takes a = H[r][l], b = y[r] for the layer l
+  // of mf_layer. Gram unit u takes a = H[r][row], b = H[r][col] for the pair of the table
+  // in gram_pair. Norm unit u forms H[r][l]_re^2 and H[r][l]_im^2 for the same layers as
+  // MF unit u.
+  //
+  // With two groups, a row is permuted by ROTATION as it wraps from the head to the tail,
+  // so slot s holds layer s in group 0 and layer ROTATION[s] in group 1. The tables are
+  // chosen so that every unit reads the same slots in both groups, and no operand is
+  // selected by group. Each pair also keeps its order, which the three products need.
 
   localparam int SLOT       = 16 / LANES;
   localparam int GROUPS     = SLOT / 4;
@@ -48,6 +54,8 @@ module mdet_gram_mf #(
   localparam int STEP_W     = $clog2(SLOT + 1);
   localparam int ACC_W      = 27;
   localparam int MAX_ROWS   = 16;
+  localparam bit ROTATE     = GROUPS == 2;
+  localparam int ROTATION [4] = '{1, 3, 0, 2};
 
   typedef logic [ACC_W-1:0] word_t;
   typedef word_t rows_t [MAX_ROWS];
@@ -92,13 +100,10 @@ module mdet_gram_mf #(
   localparam word_t PRODUCT_OFFSET = -(word_t'(1365) << 14);
   localparam word_t SQUARE_OFFSET  = word_t'((1 << 12) - (1 << 23));
 
-  // A group adds four products, so their offsets start in the accumulators, with the
-  // rounding bias in the first of a pair. The third product is subtracted through its
-  // inverted rows, which take 2 less.
-  localparam word_t START       = word_t'(4) * PRODUCT_OFFSET;
-  localparam word_t START_BIAS  = START + word_t'(128);
-  localparam word_t START_MINUS = START - word_t'(2);
-  localparam word_t START_NORM  = word_t'(8) * SQUARE_OFFSET + word_t'(128);
+  // A group adds eight products into each part and eight squares into a norm, so their
+  // offsets start in the accumulators together with the rounding bias.
+  localparam word_t START      = word_t'(8) * PRODUCT_OFFSET + word_t'(128);
+  localparam word_t START_NORM = word_t'(8) * SQUARE_OFFSET + word_t'(128);
 
   // Bit weight of square term (i, j), i <= j, with cross terms folded onto one bit
   function automatic int square_weight(int i, int j);
@@ -133,44 +138,58 @@ module mdet_gram_mf #(
     return subtract ? 13'(re) - 13'(im) : 13'(re) + 13'(im);
   endfunction
 
-  // Product x y of a 12-bit and a 13-bit operand added to an accumulator in carry-save
-  // form, which restarts from start. x is recoded in radix-4 Booth digits, so the six
-  // rows of y multiples come first from the registers and the tree takes nine rows.
+  // Products x_a y_a and x_b y_b of 12-bit and 13-bit operands added to an accumulator in
+  // carry-save form, which restarts from start. The second product is subtracted when
+  // minus is set. x is recoded in radix-4 Booth digits, so the twelve rows of y multiples
+  // come first from the registers. The sign bit of row k sits in the free bit 2k of row
+  // k + 1, and those of the two top rows share a row of their own.
   function automatic carry_save_t multiply_add(carry_save_t acc, logic restart, word_t start,
-                                               logic [11:0] x, logic [12:0] y);
+                                               logic [11:0] x_a, logic [12:0] y_a,
+                                               logic [11:0] x_b, logic [12:0] y_b,
+                                               logic minus);
     rows_t       rows;
     carry_save_t result;
-    logic [14:0] extended;
-    word_t       signs;
+    logic [1:0]  top;
 
     for (int n = 0; n < MAX_ROWS; n++)
       rows[n] = '0;
-    extended = {{2{y[12]}}, y};
-    signs = '0;
 
-    for (int k = 0; k < 6; k++) begin
-      logic high;
-      logic middle;
-      logic low;
-      logic one;
-      logic two;
-      logic [14:0] selected;
+    for (int p = 0; p < 2; p++) begin
+      logic [11:0] x;
+      logic [14:0] extended;
+      logic        negative;
 
-      high = x[2 * k + 1];
-      middle = x[2 * k];
-      low = k == 0 ? 1'b0 : x[2 * k - 1];
-      one = middle ^ low;
-      two = (high & !middle & !low) | (!high & middle & low);
-      selected = ({15{one}} & extended) | ({15{two}} & {extended[13:0], 1'b0});
-      selected = selected ^ {15{high}};
-      rows[k] = word_t'({!selected[14], selected[13:0]}) << (2 * k);
-      signs[2 * k] = high;
+      x = p == 0 ? x_a : x_b;
+      extended = p == 0 ? {{2{y_a[12]}}, y_a} : {{2{y_b[12]}}, y_b};
+      negative = 1'b0;
+
+      for (int k = 0; k < 6; k++) begin
+        logic high;
+        logic middle;
+        logic low;
+        logic one;
+        logic two;
+        logic [14:0] selected;
+
+        high = x[2 * k + 1];
+        middle = x[2 * k];
+        low = k == 0 ? 1'b0 : x[2 * k - 1];
+        one = middle ^ low;
+        two = (high & !middle & !low) | (!high & middle & low);
+        selected = ({15{one}} & extended) | ({15{two}} & {extended[13:0], 1'b0});
+        selected = selected ^ {15{high ^ (p == 1 && minus)}};
+        rows[6 * p + k] = word_t'({!selected[14], selected[13:0]}) << (2 * k);
+        if (k > 0)
+          rows[6 * p + k][2 * k - 2] = negative;
+        negative = high ^ (p == 1 && minus);
+      end
+      top[p] = negative;
     end
 
-    rows[6] = signs;
-    rows[7] = restart ? start : acc.sum;
-    rows[8] = restart ? '0 : acc.carry;
-    rows = reduce(rows, 9);
+    rows[12] = word_t'({top[0] & top[1], top[0] ^ top[1]}) << 10;
+    rows[13] = restart ? start : acc.sum;
+    rows[14] = restart ? '0 : acc.carry;
+    rows = reduce(rows, 15);
     result.sum = rows[0];
     result.carry = rows[1];
     return result;
@@ -212,25 +231,13 @@ module mdet_gram_mf #(
     return result;
   endfunction
 
-  function automatic carry_save_t inverted(carry_save_t value);
-    return ~value;
-  endfunction
-
-  // Two accumulators added, rounded by 2^8 (the bias sits in the first) and saturated.
-  // The overflow test reads the top two bits rather than comparing the shifted sum, which
-  // Yosys builds as a second carry chain behind the adder.
-  function automatic logic [17:0] finish(carry_save_t first, carry_save_t second);
-    rows_t rows;
+  // Accumulator added, rounded by 2^8 (the bias sits in it) and saturated. The overflow
+  // test reads the top two bits rather than comparing the shifted sum, which Yosys builds
+  // as a second carry chain behind the adder.
+  function automatic logic [17:0] finish(carry_save_t value);
     word_t total;
 
-    for (int n = 0; n < MAX_ROWS; n++)
-      rows[n] = '0;
-    rows[0] = first.sum;
-    rows[1] = first.carry;
-    rows[2] = second.sum;
-    rows[3] = second.carry;
-    rows = reduce(rows, 4);
-    total = rows[0] + rows[1];
+    total = value.sum + value.carry;
     if (total[ACC_W-1] != total[ACC_W-2])
       return {total[ACC_W-1], {17{!total[ACC_W-1]}}};
     return total[ACC_W-2:8];
@@ -242,9 +249,9 @@ module mdet_gram_mf #(
       return unit;
     if (GROUPS == 2) begin
       case (unit)
-        0:       return group == 0 ? 0 : 1;
-        1:       return group == 0 ? 3 : 4;
-        default: return group == 0 ? 2 : 5;
+        0:       return group == 0 ? 0 : 4;
+        1:       return group == 0 ? 2 : 3;
+        default: return group == 0 ? 5 : 1;
       endcase
     end
     return group < 3 ? 3 * unit + group : 6;
@@ -280,6 +287,38 @@ module mdet_gram_mf #(
         if (gram_pair(u, g) == pair)
           return g;
     return 0;
+  endfunction
+
+  // Layer of an MF or norm unit and group
+  function automatic int mf_layer(int unit, int group);
+    if (ROTATE)
+      return unit == 0 ? (group == 0 ? 0 : 1) : (group == 0 ? 3 : 2);
+    return unit + LANES * group;
+  endfunction
+
+  function automatic int layer_unit(int layer);
+    for (int u = 0; u < LANES; u++)
+      for (int g = 0; g < GROUPS; g++)
+        if (mf_layer(u, g) == layer)
+          return u;
+    return 0;
+  endfunction
+
+  function automatic int layer_group(int layer);
+    for (int u = 0; u < LANES; u++)
+      for (int g = 0; g < GROUPS; g++)
+        if (mf_layer(u, g) == layer)
+          return g;
+    return 0;
+  endfunction
+
+  // Slot that holds a layer in a group
+  function automatic int layer_slot(int layer, int group);
+    if (ROTATE && group == 1)
+      for (int s = 0; s < 4; s++)
+        if (ROTATION[s] == layer)
+          return s;
+    return layer;
   endfunction
 
   // CONTROL
@@ -391,12 +430,21 @@ module mdet_gram_mf #(
   logic [287:0] stored_in;
   logic [287:0] stored_held;
 
+  logic [119:0] wrapped;
+
+  always_comb begin
+    wrapped = antennas[0];
+    if (ROTATE)
+      for (int s = 0; s < 4; s++)
+        wrapped[24 * s +: 24] = antennas[0][24 * ROTATION[s] +: 24];
+  end
+
   for (genvar r = 0; r < 4; r++) begin : g_row
     always_ff @(posedge clk) begin
       if (in_valid)
         antennas[r] <= {samples[24 * r +: 24], channel[96 * r +: 96]};
       else
-        antennas[r] <= antennas[(r + 1) % 4];
+        antennas[r] <= r == 3 ? wrapped : antennas[(r + 1) % 4];
     end
   end
 
@@ -447,29 +495,29 @@ module mdet_gram_mf #(
   logic [MF_UNITS-1:0][GROUPS-1:0][17:0] mf_im_held;
 
   for (genvar u = 0; u < MF_UNITS; u++) begin : g_mf_unit
-    logic [2:0]         restart;      // one per product
+    logic [1:0]         restart;      // one per part
     logic [GROUP_W-1:0] unit_group;
     int                 layer;
-    carry_save_t        k1;
-    carry_save_t        k2;
-    carry_save_t        k3;
+    carry_save_t        real_part;
+    carry_save_t        imag_part;
 
     // Restart and group are copied per unit in a kept hierarchy. Merged into one flop,
     // each would drive the start rows or operand selects of every accumulator.
-    mdet_valid_copy #(.WIDTH(3 + GROUP_W)) u_control (
-      .clk, .reset, .d({{3{restart_next}}, group_next}), .q({restart, unit_group})
+    mdet_valid_copy #(.WIDTH(2 + GROUP_W)) u_control (
+      .clk, .reset, .d({{2{restart_next}}, group_next}), .q({restart, unit_group})
     );
 
-    assign layer = u + LANES * int'(unit_group);
+    assign layer = layer_slot(mf_layer(u, int'(unit_group)), int'(unit_group));
 
     always_ff @(posedge clk) begin
-      k1 <= multiply_add(k1, restart[0], START_BIAS, y_re, h_diff[layer]);
-      k2 <= multiply_add(k2, restart[1], START, h_im[layer], y_sum);
-      k3 <= multiply_add(k3, restart[2], START_MINUS, h_re[layer], y_diff);
+      real_part <= multiply_add(real_part, restart[0], START, y_re, h_diff[layer],
+                                h_im[layer], y_sum, 1'b0);
+      imag_part <= multiply_add(imag_part, restart[1], START, y_re, h_diff[layer],
+                                h_re[layer], y_diff, 1'b1);
     end
 
-    assign mf_re_value[u] = finish(k1, k2);
-    assign mf_im_value[u] = finish(k1, inverted(k3));
+    assign mf_re_value[u] = finish(real_part);
+    assign mf_im_value[u] = finish(imag_part);
 
     for (genvar g = 0; g < GROUPS - 1; g++) begin : g_held
       always_ff @(posedge clk) begin
@@ -488,33 +536,33 @@ module mdet_gram_mf #(
   logic [GRAM_UNITS-1:0][GROUPS-1:0][17:0] gram_im_held;
 
   for (genvar u = 0; u < GRAM_UNITS; u++) begin : g_gram_unit
-    logic [2:0]         restart;      // one per product
+    logic [1:0]         restart;      // one per part
     logic [GROUP_W-1:0] unit_group;
     int                 pair;
     int                 row;
     int                 col;
-    carry_save_t        k1;
-    carry_save_t        k2;
-    carry_save_t        k3;
+    carry_save_t        real_part;
+    carry_save_t        imag_part;
 
-    mdet_valid_copy #(.WIDTH(3 + GROUP_W)) u_control (
-      .clk, .reset, .d({{3{restart_next}}, group_next}), .q({restart, unit_group})
+    mdet_valid_copy #(.WIDTH(2 + GROUP_W)) u_control (
+      .clk, .reset, .d({{2{restart_next}}, group_next}), .q({restart, unit_group})
     );
 
     always_comb begin
       pair = gram_pair(u, int'(unit_group));
-      row = pair_row(pair);
-      col = pair_col(pair);
+      row = layer_slot(pair_row(pair), int'(unit_group));
+      col = layer_slot(pair_col(pair), int'(unit_group));
     end
 
     always_ff @(posedge gram_clk) begin
-      k1 <= multiply_add(k1, restart[0], START_BIAS, h_re[col], h_diff[row]);
-      k2 <= multiply_add(k2, restart[1], START, h_im[row], h_sum[col]);
-      k3 <= multiply_add(k3, restart[2], START_MINUS, h_re[row], h_diff[col]);
+      real_part <= multiply_add(real_part, restart[0], START, h_re[col], h_diff[row],
+                                h_im[row], h_sum[col], 1'b0);
+      imag_part <= multiply_add(imag_part, restart[1], START, h_re[col], h_diff[row],
+                                h_re[row], h_diff[col], 1'b1);
     end
 
-    assign gram_re_value[u] = finish(k1, k2);
-    assign gram_im_value[u] = finish(k1, inverted(k3));
+    assign gram_re_value[u] = finish(real_part);
+    assign gram_im_value[u] = finish(imag_part);
 
     for (genvar g = 0; g < GROUPS - 1; g++) begin : g_held
       always_ff @(posedge gram_clk) begin
@@ -540,13 +588,13 @@ module mdet_gram_mf #(
       .clk, .reset, .d({restart_next, group_next}), .q({restart, unit_group})
     );
 
-    assign layer = u + LANES * int'(unit_group);
+    assign layer = layer_slot(mf_layer(u, int'(unit_group)), int'(unit_group));
 
     always_ff @(posedge gram_clk) begin
       norm <= square_add(norm, restart, h_re[layer], h_im[layer]);
     end
 
-    assign norm_value[u] = finish(norm, '0);
+    assign norm_value[u] = finish(norm);
 
     for (genvar g = 0; g < GROUPS - 1; g++) begin : g_held
       always_ff @(posedge gram_clk) begin
@@ -558,8 +606,8 @@ module mdet_gram_mf #(
 
   // OUTPUTS
   for (genvar l = 0; l < 4; l++) begin : g_mf_out
-    localparam int UNIT  = l % LANES;
-    localparam int GROUP = l / LANES;
+    localparam int UNIT  = layer_unit(l);
+    localparam int GROUP = layer_group(l);
 
     always_ff @(posedge clk) begin
       if (mf_close_last) begin
@@ -576,8 +624,8 @@ module mdet_gram_mf #(
 
   for (genvar n = 0; n < 16; n++) begin : g_gram_out
     localparam int PAIR  = (n - 4) / 2;
-    localparam int UNIT  = n < 4 ? n % LANES : pair_unit(PAIR);
-    localparam int GROUP = n < 4 ? n / LANES : pair_group(PAIR);
+    localparam int UNIT  = n < 4 ? layer_unit(n) : pair_unit(PAIR);
+    localparam int GROUP = n < 4 ? layer_group(n) : pair_group(PAIR);
     logic [17:0] value;
 
     if (n < 4) begin : g_norm
