@@ -107,6 +107,7 @@ module mdet_lane #(
   filter_t [2:0][1:0] f_q;
   filter_t [2:0][1:0] c_q;
   logic [11:0]        threshold_q [3];
+  logic signed [12:0] threshold_negative_q [3];
   logic signed [17:0] gram_q [16];
   logic signed [17:0] mf_q [4][2];
   logic [1:0]         enum_q;
@@ -120,6 +121,7 @@ module mdet_lane #(
           c_q[m][part] <= filter_c[32*m + 16*part +: 16];
         end
         threshold_q[m] <= thresholds[12*m +: 12];
+        threshold_negative_q[m] <= -13'(thresholds[12*m +: 12]);
       end
       for (int n = 0; n < 16; n++) begin
         gram_q[n] <= gram_in[18*n +: 18];
@@ -137,58 +139,91 @@ module mdet_lane #(
   // CANCELLATION TERMS
   // c x is built from four products, c_re |x_re|, c_im |x_im|, c_re |x_im| and c_im |x_re|,
   // each c or 3c with its sign. They are picked one cycle ahead for lane 0, whose index has
-  // zero lane bits, so a lane only inverts the terms of its own sign bits. Candidate 0 has
-  // magnitude bits 0, so in the capture cycle the terms come straight from c.
+  // zero lane bits. The two products that take |x_im| are added to f in that cycle, once per
+  // group of lanes that share the imaginary sign bit, so a lane only adds the product of
+  // |x_re| with the sign of its own bit. Candidate 0 has magnitude bits 0, so in the capture
+  // cycle the terms come straight from f and c, and 3c is registered for the cycles after.
+  localparam int GROUPS = (LANES == 4) ? 2 : 1;
+
   logic [COUNT_W-1:0] next_count;
   logic [3:0]         next_index;
-  term_t [2:0][3:0]   cancel_q;
-  logic [3:0]         cancel_negative_q;
+  filter_t [2:0][1:0] f_next;
+  logic signed [17:0] c_next [3][2];
+  logic signed [17:0] c_triple_q [3][2];
+  term_t [GROUPS-1:0][2:0][1:0] base_q;
+  term_t [2:0][1:0]   cancel_q;
+  logic               cancel_negative_q;
 
   assign next_count = count_q + 1'b1;
   assign next_index = in_valid ? 4'd0 : 4'(next_count) << LANE_BITS;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int m = 0; m < 3; m++) begin
-      for (int n = 0; n < 4; n++) begin
-        logic signed [17:0] single;
-        logic signed [17:0] triple;
-        logic               use_triple;
-        logic               negative;
-        // Terms in order: c_re |x_re|, c_im |x_im|, c_re |x_im|, c_im |x_re|
-        single = in_valid ? 18'($signed(filter_c[32*m + 16*(n % 2) +: 16]))
-                          : 18'(c_q[m][n % 2]);
-        triple = 18'(c_q[m][n % 2]) + (18'(c_q[m][n % 2]) <<< 1);
-        use_triple = (n == 0 || n == 3) ? next_index[2] : next_index[3];
-        negative = (n == 1) ? next_index[1]
-                 : (n == 2) ? ~next_index[1]
-                 : ~next_index[0];
-        cancel_q[m][n] <= ((use_triple && !in_valid) ? 19'(triple) : 19'(single))
-                        ^ {19{negative}};
+      for (int part = 0; part < 2; part++) begin
+        f_next[m][part] = in_valid ? filter_t'(filter_f[32*m + 16*part +: 16]) : f_q[m][part];
+        c_next[m][part] = in_valid ? 18'($signed(filter_c[32*m + 16*part +: 16]))
+                                   : 18'(c_q[m][part]);
       end
     end
-    cancel_negative_q[0] <= ~next_index[0];
-    cancel_negative_q[1] <= next_index[1];
-    cancel_negative_q[2] <= ~next_index[1];
-    cancel_negative_q[3] <= ~next_index[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      for (int m = 0; m < 3; m++) begin
+        for (int part = 0; part < 2; part++) begin
+          c_triple_q[m][part] <= 18'($signed(filter_c[32*m + 16*part +: 16]))
+                               + (18'($signed(filter_c[32*m + 16*part +: 16])) <<< 1);
+        end
+      end
+    end
+  end
+
+  // Shared sums: f_re + c_im |x_im| and f_im + c_re |x_im|
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int m = 0; m < 3; m++) begin
+        for (int part = 0; part < 2; part++) begin
+          logic signed [17:0] term;
+          logic               negative;
+          term = next_index[3] ? c_triple_q[m][1 - part] : c_next[m][1 - part];
+          negative = next_index[1] ^ part[0] ^ g[0];
+          base_q[g][m][part] <= 19'(f_next[m][part]) + (19'(term) ^ {19{negative}})
+                              + {18'd0, negative};
+        end
+      end
+    end
+  end
+
+  // Lane terms: c_re |x_re| and c_im |x_re|
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 3; m++) begin
+      for (int part = 0; part < 2; part++) begin
+        logic signed [17:0] term;
+        term = next_index[2] ? c_triple_q[m][part] : c_next[m][part];
+        cancel_q[m][part] <= 19'(term) ^ {19{~next_index[0]}};
+      end
+    end
+    cancel_negative_q <= ~next_index[0];
   end
 
   // STAGE 3 RE TERMS
   // Loaded as candidate 0 leaves stage 1 and held until the last candidate has passed
   // stage 3. The diagonal's base term G is the same for every candidate and joins the
-  // offsets in one constant. Stage 2 reads the thresholds and the enumerated layer one cycle
-  // after the capture.
+  // offsets in one constant, whose diagonal pairs are added a cycle before the load. Stage 2
+  // reads the enumerated layer one cycle after the capture.
+  logic signed [18:0]       diagonal_pair_q [2];
   logic                     hold_load_q;
   logic signed [17:0]       gram_hold_q [16];
   logic signed [17:0]       mf_hold_q [4][2];
   triple_t [3:0][1:0]       mf_triple_hold_q;
   logic signed [HALF_W-1:0] constant_hold_q;
-  logic [11:0]              threshold_late_q [3];
   logic [1:0]               enum_late_q;
   logic [META_W-1:0]        meta_hold_q;
 
   always_ff @(posedge clk) begin
+    diagonal_pair_q[0] <= 19'(gram_q[0]) + 19'(gram_q[1]);
+    diagonal_pair_q[1] <= 19'(gram_q[2]) + 19'(gram_q[3]);
     hold_load_q <= busy_q && (count_q == '0);
-    threshold_late_q <= threshold_q;
     enum_late_q <= enum_q;
   end
 
@@ -201,8 +236,7 @@ module mdet_lane #(
           mf_triple_hold_q[l][part] <= 20'(mf_q[l][part]) + (20'(mf_q[l][part]) <<< 1);
         end
       end
-      constant_hold_q <= HALF_W'(gram_q[0]) + HALF_W'(gram_q[1]) + HALF_W'(gram_q[2])
-                       + HALF_W'(gram_q[3]) - OFFSET;
+      constant_hold_q <= HALF_W'(diagonal_pair_q[0]) + HALF_W'(diagonal_pair_q[1]) - OFFSET;
       meta_hold_q <= meta_q;
     end
   end
@@ -244,38 +278,46 @@ module mdet_lane #(
 
   // LANES
   for (genvar i = 0; i < LANES; i++) begin : lane
-    // STAGE 1: HARD ESTIMATES
+    // STAGE 1: HARD ESTIMATES AND SLICING
+    // The slicer needs the signs of t, t - thr and t + thr only, so each is the carry of its
+    // own sum and t is never formed. t >= thr for t >= 0 and t < -thr for t < 0 give the
+    // magnitude bit, and |t| < 2^18 - 2^12 keeps every sum within 19 bits.
     localparam logic FLIP_RE = 1'((i >> 0) & 1);
-    localparam logic FLIP_IM = 1'((i >> 1) & 1);
+    localparam int   GROUP = i >> 1;
 
-    term_t [2:0][1:0] estimate_q;
+    logic hard_sign_q [3][2];
+    logic hard_magnitude_q [3][2];
 
     always_ff @(posedge clk) begin
       for (int m = 0; m < 3; m++) begin
-        estimate_q[m][0] <= 19'(f_q[m][0])
-                          + (cancel_q[m][0] ^ {19{FLIP_RE}})
-                          + (cancel_q[m][1] ^ {19{FLIP_IM}})
-                          + {18'd0, cancel_negative_q[0] ^ FLIP_RE}
-                          + {18'd0, cancel_negative_q[1] ^ FLIP_IM};
-        estimate_q[m][1] <= 19'(f_q[m][1])
-                          + (cancel_q[m][2] ^ {19{FLIP_IM}})
-                          + (cancel_q[m][3] ^ {19{FLIP_RE}})
-                          + {18'd0, cancel_negative_q[2] ^ FLIP_IM}
-                          + {18'd0, cancel_negative_q[3] ^ FLIP_RE};
-      end
-    end
-
-    // STAGE 2: SLICING
-    // t >= thr for t >= 0 and t < -thr for t < 0 both reduce to (t ^ sign) >= thr
-    logic hard_sign [3][2];
-    logic hard_magnitude [3][2];
-
-    always_comb begin
-      for (int m = 0; m < 3; m++) begin
         for (int part = 0; part < 2; part++) begin
-          hard_sign[m][part] = estimate_q[m][part][18];
-          hard_magnitude[m][part] = (estimate_q[m][part] ^ {19{estimate_q[m][part][18]}})
-                                  >= 19'(threshold_late_q[m]);
+          logic [18:0] shared;
+          logic [18:0] own;
+          logic        carry_in;
+          logic [18:0] estimate;
+          logic [18:0] low_sum;
+          logic [18:0] low_carry;
+          logic [18:0] low;
+          logic [18:0] high_sum;
+          logic [18:0] high_carry;
+          logic [18:0] high;
+          shared = base_q[GROUP][m][part];
+          own = cancel_q[m][part] ^ {19{FLIP_RE}};
+          carry_in = cancel_negative_q ^ FLIP_RE;
+          estimate = shared + own + 19'(carry_in);
+
+          // t - thr
+          low_sum = shared ^ own ^ 19'(threshold_negative_q[m]);
+          low_carry = (shared & own) | ((shared | own) & 19'(threshold_negative_q[m]));
+          low = low_sum + {low_carry[17:0], carry_in};
+
+          // t + thr
+          high_sum = shared ^ own ^ 19'(threshold_q[m]);
+          high_carry = (shared & own) | ((shared | own) & 19'(threshold_q[m]));
+          high = high_sum + {high_carry[17:0], carry_in};
+
+          hard_sign_q[m][part] <= estimate[18];
+          hard_magnitude_q[m][part] <= !low[18] || high[18];
         end
       end
     end
@@ -295,11 +337,11 @@ module mdet_lane #(
             layer_sign[l][part] = stage2_index[part];
             layer_magnitude[l][part] = stage2_index[part + 2];
           end else if (l < int'(enum_late_q)) begin
-            layer_sign[l][part] = hard_sign[(l < 3) ? l : 2][part];
-            layer_magnitude[l][part] = hard_magnitude[(l < 3) ? l : 2][part];
+            layer_sign[l][part] = hard_sign_q[(l < 3) ? l : 2][part];
+            layer_magnitude[l][part] = hard_magnitude_q[(l < 3) ? l : 2][part];
           end else begin
-            layer_sign[l][part] = hard_sign[(l > 0) ? l - 1 : 0][part];
-            layer_magnitude[l][part] = hard_magnitude[(l > 0) ? l - 1 : 0][part];
+            layer_sign[l][part] = hard_sign_q[(l > 0) ? l - 1 : 0][part];
+            layer_magnitude[l][part] = hard_magnitude_q[(l > 0) ? l - 1 : 0][part];
           end
         end
       end
