@@ -107,7 +107,6 @@ module mdet_lane #(
   filter_t [2:0][1:0] f_q;
   filter_t [2:0][1:0] c_q;
   logic [11:0]        threshold_q [3];
-  logic signed [12:0] threshold_negative_q [3];
   logic signed [17:0] gram_q [16];
   logic signed [17:0] mf_q [4][2];
   logic [1:0]         enum_q;
@@ -121,7 +120,6 @@ module mdet_lane #(
           c_q[m][part] <= filter_c[32*m + 16*part +: 16];
         end
         threshold_q[m] <= thresholds[12*m +: 12];
-        threshold_negative_q[m] <= -13'(thresholds[12*m +: 12]);
       end
       for (int n = 0; n < 16; n++) begin
         gram_q[n] <= gram_in[18*n +: 18];
@@ -279,9 +277,9 @@ module mdet_lane #(
   // LANES
   for (genvar i = 0; i < LANES; i++) begin : lane
     // STAGE 1: HARD ESTIMATES AND SLICING
-    // The slicer needs the signs of t, t - thr and t + thr only, so each is the carry of its
-    // own sum and t is never formed. t >= thr for t >= 0 and t < -thr for t < 0 give the
-    // magnitude bit, and |t| < 2^18 - 2^12 keeps every sum within 19 bits.
+    // |t| >= thr holds whenever bits 18 to 12 of t differ, since thr < 2^12. When they are
+    // equal, bit 12 is the sign and only the low 12 bits are compared, which starts the
+    // comparison before the sign bit is known.
     localparam logic FLIP_RE = 1'((i >> 0) & 1);
     localparam int   GROUP = i >> 1;
 
@@ -291,33 +289,17 @@ module mdet_lane #(
     always_ff @(posedge clk) begin
       for (int m = 0; m < 3; m++) begin
         for (int part = 0; part < 2; part++) begin
-          logic [18:0] shared;
-          logic [18:0] own;
-          logic        carry_in;
           logic [18:0] estimate;
-          logic [18:0] low_sum;
-          logic [18:0] low_carry;
-          logic [18:0] low;
-          logic [18:0] high_sum;
-          logic [18:0] high_carry;
-          logic [18:0] high;
-          shared = base_q[GROUP][m][part];
-          own = cancel_q[m][part] ^ {19{FLIP_RE}};
-          carry_in = cancel_negative_q ^ FLIP_RE;
-          estimate = shared + own + 19'(carry_in);
-
-          // t - thr
-          low_sum = shared ^ own ^ 19'(threshold_negative_q[m]);
-          low_carry = (shared & own) | ((shared | own) & 19'(threshold_negative_q[m]));
-          low = low_sum + {low_carry[17:0], carry_in};
-
-          // t + thr
-          high_sum = shared ^ own ^ 19'(threshold_q[m]);
-          high_carry = (shared & own) | ((shared | own) & 19'(threshold_q[m]));
-          high = high_sum + {high_carry[17:0], carry_in};
-
+          logic        wide;
+          logic        above;
+          logic        below;
+          estimate = base_q[GROUP][m][part] + (cancel_q[m][part] ^ {19{FLIP_RE}})
+                   + 19'(cancel_negative_q ^ FLIP_RE);
+          wide = (estimate[18:12] != '0) && (estimate[18:12] != '1);
+          above = estimate[11:0] >= threshold_q[m];
+          below = ~estimate[11:0] >= threshold_q[m];
           hard_sign_q[m][part] <= estimate[18];
-          hard_magnitude_q[m][part] <= !low[18] || high[18];
+          hard_magnitude_q[m][part] <= wide || (estimate[12] ? below : above);
         end
       end
     end
