@@ -307,15 +307,23 @@ Every engine, hold chain and the output register take their valid bits from a co
 The lanes run in step from one capture of the RE's filter terms, thresholds, Gram matrix and
 matched filter. A lane takes five stages per candidate:
 
-- the hard estimates ``f - c x``, with the terms ``c |x|`` picked for all lanes a cycle ahead,
-- slicing, the layer map and the codes of the distance terms,
+- the hard estimates ``f - c x`` and their slicing,
+- the layer map and the codes of the distance terms,
 - the selection of 37 addends and four levels of a carry-save tree, with the carries of the
   negated addends counted alongside,
 - four more levels, which take in those carries, down to two rows,
 - the final addition.
 
+The products ``c |x|`` are picked for all lanes a cycle ahead of the first stage, and in that
+cycle the two that take ``|x_im|`` are added to ``f`` once per group of lanes with the same
+imaginary sign bit. A lane then adds only its product of ``|x_re|`` to that sum. The slicer
+does not form ``|t|``. When bits 18 to 12 of ``t`` differ, ``|t|`` is at least ``2^12`` and
+exceeds every threshold. Otherwise bit 12 is the sign, and the low 12 bits are compared with
+``thr`` for either sign.
+
 The Gram and matched-filter terms of the third stage are loaded as candidate 0 leaves the
-first and held until the last candidate has passed.
+first and held until the last candidate has passed. The two diagonal pair sums of the RE
+constant are registered in the cycle before that load.
 
 Each axis level is written as ``2u + v`` with ``u`` and ``v`` of +-1, so every pair product
 of the distance is a sum of four QPSK products, and each adds one of ``+-2 g_re`` and
