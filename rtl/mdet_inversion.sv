@@ -1640,6 +1640,47 @@ module mdet_inversion #(
   end
 
   // DIVIDER ENGINES
+  // The reciprocal mantissa is recoded to six radix-4 digits in the operand stage, so the multiply
+  // cycle reduces six rows before its carry chain.
+  typedef struct packed {
+    logic [5:0] negative;
+    logic [5:0] one;
+    logic [5:0] two;
+  } digits_t;
+
+  function automatic digits_t booth_digits(input logic [9:0] mantissa);
+    logic [12:0] bits;
+    digits_t     result;
+    bits = {2'b00, mantissa, 1'b0};
+    for (int j = 0; j < 6; j++) begin
+      result.negative[j] = bits[2 * j + 2];
+      result.one[j] = bits[2 * j + 1] ^ bits[2 * j];
+      result.two[j] = (bits[2 * j + 2] & !bits[2 * j + 1] & !bits[2 * j])
+                    | (!bits[2 * j + 2] & bits[2 * j + 1] & bits[2 * j]);
+    end
+    return result;
+  endfunction
+
+  // Each negative digit adds its +1 in the next row, below that row's lowest bit. The top digit is
+  // never negative, since the mantissa is unsigned.
+  function automatic logic signed [47:0] booth_times(input logic signed [47:0] value, input digits_t digits);
+    logic [47:0] rows [6];
+    redundant_t  level;
+    redundant_t  last;
+    for (int j = 0; j < 6; j++) begin
+      rows[j] = ((value & {48{digits.one[j]}}) | ((value <<< 1) & {48{digits.two[j]}})) ^ {48{digits.negative[j]}};
+      rows[j] = rows[j] << (2 * j);
+      if (j > 0) begin
+        rows[j][2 * j - 2] = digits.negative[j - 1];
+      end
+    end
+    level = compress(rows[0], rows[1], rows[2]);
+    last = compress(rows[3], rows[4], rows[5]);
+    level = compress(level.sum, level.carry, last.sum);
+    level = compress(level.sum, level.carry, last.carry);
+    return prefix_add(level.sum, level.carry);
+  endfunction
+
   logic signed [33:0] d_engine_out [D_ENGINES][2];
 
   for (genvar e = 0; e < D_ENGINES; e++) begin : g_divider
@@ -1656,9 +1697,9 @@ module mdet_inversion #(
       logic signed [19:0] value_q;
       recip_t             operand;
       logic               factor;
-      recip_t             operand_q;
+      digits_t            digits_q;
+      logic [4:0]         length_q;
       logic               factor_q;
-      logic signed [10:0] mantissa;
       logic [4:0]         shift;
       logic signed [30:0] product_q;
       logic [4:0]         shift_q;
@@ -1677,17 +1718,15 @@ module mdet_inversion #(
 
       always_ff @(posedge clk) begin
         value_q <= value;
-        operand_q <= operand;
+        digits_q <= booth_digits(operand.mantissa);
+        length_q <= operand.length;
         factor_q <= factor;
       end
 
-      always_comb begin
-        mantissa = {1'b0, operand_q.mantissa};
-        shift = factor_q ? operand_q.length - 5'd5 : operand_q.length - 5'd1;
-      end
+      assign shift = factor_q ? length_q - 5'd5 : length_q - 5'd1;
 
       always_ff @(posedge clk) begin
-        product_q <= 31'(times(48'(value_q), 48'(mantissa), 11));
+        product_q <= 31'(booth_times(48'(value_q), digits_q));
         shift_q <= shift;
       end
 
