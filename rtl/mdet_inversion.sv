@@ -263,7 +263,7 @@ module mdet_inversion #(
   endfunction
 
   function automatic logic [14:0] gain_limit(input logic [24:0] value);
-    return value > 25'd16384 ? 15'd16384 : value[14:0];
+    return value[24:15] != '0 || (value[14] && value[13:0] != '0) ? 15'd16384 : value[14:0];
   endfunction
 
   function automatic logic [17:0] usat18(input logic signed [47:0] value);
@@ -468,7 +468,7 @@ module mdet_inversion #(
     logic [14:0] r00;
     logic [14:0] qc2;
     logic [14:0] qc1;
-    logic [23:0] t3;
+    logic [24:0] t23;            // t2 + t3
   } st19_t;
 
   typedef struct packed {
@@ -1969,13 +1969,13 @@ module mdet_inversion #(
     st19_new.r00 = d_ratio[d_engine(D_R2B)][0];
     st19_new.qc2 = gain_limit(25'(d_ratio[d_engine(D_R2B)][1]));
     st19_new.qc1 = gain_limit(25'(product_plus(48'(st11_q[hop(19, 11)].r11), p_out[P_PA][0], 14)));
-    st19_new.t3 = 24'(product_round(p_out[P_PA][1], 14));
+    st19_new.t23 = 25'(product_plus(48'(st17_q[hop(19, 17)].t2), p_out[P_PA][1], 14));
 
     st20_new.x1e.re = 18'(c_out[c_engine(C_X1E)][0]);
     st20_new.x1e.im = 18'(c_out[c_engine(C_X1E)][1]);
     st20_new.be.re = 18'(c_out[c_engine(C_X0BE)][0]);
     st20_new.be.im = 18'(c_out[c_engine(C_X0BE)][1]);
-    st20_new.qc0 = gain_limit(25'(add3(48'(st19_q[hop(20, 19)].r00), 48'(st17_q[hop(20, 17)].t2), 48'(st19_q[hop(20, 19)].t3))));
+    st20_new.qc0 = gain_limit(25'(prefix_add(48'(st19_q[hop(20, 19)].r00), 48'(st19_q[hop(20, 19)].t23))));
 
     st21_new.um.re = 18'(c_out[c_engine(C_X0AM)][0]);
     st21_new.um.im = 18'(c_out[c_engine(C_X0AM)][1]);
