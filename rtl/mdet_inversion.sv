@@ -263,7 +263,7 @@ module mdet_inversion #(
   endfunction
 
   function automatic logic [14:0] gain_limit(input logic [24:0] value);
-    return value > 25'd16384 ? 15'd16384 : value[14:0];
+    return value[24:15] != '0 || (value[14] && value[13:0] != '0) ? 15'd16384 : value[14:0];
   endfunction
 
   function automatic logic [17:0] usat18(input logic signed [47:0] value);
@@ -468,7 +468,7 @@ module mdet_inversion #(
     logic [14:0] r00;
     logic [14:0] qc2;
     logic [14:0] qc1;
-    logic [23:0] t3;
+    logic [24:0] t23;            // t2 + t3
   } st19_t;
 
   typedef struct packed {
@@ -1640,6 +1640,47 @@ module mdet_inversion #(
   end
 
   // DIVIDER ENGINES
+  // The reciprocal mantissa is recoded to six radix-4 digits in the operand stage, so the multiply
+  // cycle reduces six rows before its carry chain.
+  typedef struct packed {
+    logic [5:0] negative;
+    logic [5:0] one;
+    logic [5:0] two;
+  } digits_t;
+
+  function automatic digits_t booth_digits(input logic [9:0] mantissa);
+    logic [12:0] bits;
+    digits_t     result;
+    bits = {2'b00, mantissa, 1'b0};
+    for (int j = 0; j < 6; j++) begin
+      result.negative[j] = bits[2 * j + 2];
+      result.one[j] = bits[2 * j + 1] ^ bits[2 * j];
+      result.two[j] = (bits[2 * j + 2] & !bits[2 * j + 1] & !bits[2 * j])
+                    | (!bits[2 * j + 2] & bits[2 * j + 1] & bits[2 * j]);
+    end
+    return result;
+  endfunction
+
+  // Each negative digit adds its +1 in the next row, below that row's lowest bit. The top digit is
+  // never negative, since the mantissa is unsigned.
+  function automatic logic signed [47:0] booth_times(input logic signed [47:0] value, input digits_t digits);
+    logic [47:0] rows [6];
+    redundant_t  level;
+    redundant_t  last;
+    for (int j = 0; j < 6; j++) begin
+      rows[j] = ((value & {48{digits.one[j]}}) | ((value <<< 1) & {48{digits.two[j]}})) ^ {48{digits.negative[j]}};
+      rows[j] = rows[j] << (2 * j);
+      if (j > 0) begin
+        rows[j][2 * j - 2] = digits.negative[j - 1];
+      end
+    end
+    level = compress(rows[0], rows[1], rows[2]);
+    last = compress(rows[3], rows[4], rows[5]);
+    level = compress(level.sum, level.carry, last.sum);
+    level = compress(level.sum, level.carry, last.carry);
+    return prefix_add(level.sum, level.carry);
+  endfunction
+
   logic signed [33:0] d_engine_out [D_ENGINES][2];
 
   for (genvar e = 0; e < D_ENGINES; e++) begin : g_divider
@@ -1656,9 +1697,9 @@ module mdet_inversion #(
       logic signed [19:0] value_q;
       recip_t             operand;
       logic               factor;
-      recip_t             operand_q;
+      digits_t            digits_q;
+      logic [4:0]         length_q;
       logic               factor_q;
-      logic signed [10:0] mantissa;
       logic [4:0]         shift;
       logic signed [30:0] product_q;
       logic [4:0]         shift_q;
@@ -1677,17 +1718,15 @@ module mdet_inversion #(
 
       always_ff @(posedge clk) begin
         value_q <= value;
-        operand_q <= operand;
+        digits_q <= booth_digits(operand.mantissa);
+        length_q <= operand.length;
         factor_q <= factor;
       end
 
-      always_comb begin
-        mantissa = {1'b0, operand_q.mantissa};
-        shift = factor_q ? operand_q.length - 5'd5 : operand_q.length - 5'd1;
-      end
+      assign shift = factor_q ? length_q - 5'd5 : length_q - 5'd1;
 
       always_ff @(posedge clk) begin
-        product_q <= 31'(times(48'(value_q), 48'(mantissa), 11));
+        product_q <= 31'(booth_times(48'(value_q), digits_q));
         shift_q <= shift;
       end
 
@@ -1930,13 +1969,13 @@ module mdet_inversion #(
     st19_new.r00 = d_ratio[d_engine(D_R2B)][0];
     st19_new.qc2 = gain_limit(25'(d_ratio[d_engine(D_R2B)][1]));
     st19_new.qc1 = gain_limit(25'(product_plus(48'(st11_q[hop(19, 11)].r11), p_out[P_PA][0], 14)));
-    st19_new.t3 = 24'(product_round(p_out[P_PA][1], 14));
+    st19_new.t23 = 25'(product_plus(48'(st17_q[hop(19, 17)].t2), p_out[P_PA][1], 14));
 
     st20_new.x1e.re = 18'(c_out[c_engine(C_X1E)][0]);
     st20_new.x1e.im = 18'(c_out[c_engine(C_X1E)][1]);
     st20_new.be.re = 18'(c_out[c_engine(C_X0BE)][0]);
     st20_new.be.im = 18'(c_out[c_engine(C_X0BE)][1]);
-    st20_new.qc0 = gain_limit(25'(add3(48'(st19_q[hop(20, 19)].r00), 48'(st17_q[hop(20, 17)].t2), 48'(st19_q[hop(20, 19)].t3))));
+    st20_new.qc0 = gain_limit(25'(prefix_add(48'(st19_q[hop(20, 19)].r00), 48'(st19_q[hop(20, 19)].t23))));
 
     st21_new.um.re = 18'(c_out[c_engine(C_X0AM)][0]);
     st21_new.um.im = 18'(c_out[c_engine(C_X0AM)][1]);
