@@ -12,15 +12,14 @@ PLACE_ITERATIONS ?= 3000
 ECO_REPAIR ?= 1
 
 # UNIT HIERARCHY
-# SYNTH_KEEP_UNITS=1 keeps the units' modules in synthesis (flow/config.mk), and
-# OpenROAD reads the netlist flat. SYNTH_HIERARCHICAL=1 keeps them through ORFS's
-# hierarchical script instead. UNIT_REGIONS=1 fences the Gram unit and the lanes
-# during global placement, and 2 the inversion as well. All are off: a kept
-# hierarchy puts synthesis over the size check's bar, and the register keeping step
-# flattens the design before synthesis.
+# SYNTH_KEEP_UNITS=1 keeps the datapath units' modules through synthesis, each mapped
+# by ABC on its own (flow/config.mk), and OpenROAD reads the netlist flat.
+# SYNTH_HIERARCHICAL=1 keeps modules through ORFS's hierarchical script instead, which
+# maps no multiplier as a Booth product. UNIT_REGIONS=1 fences the Gram unit and the
+# lanes during global placement, and 2 the inversion as well.
 SYNTH_HIERARCHICAL ?= 0
 SYNTH_MINIMUM_KEEP_SIZE ?= 0
-SYNTH_KEEP_UNITS ?= 0
+SYNTH_KEEP_UNITS ?= 1
 UNIT_REGIONS ?= 0
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS with '=', so the

@@ -41,35 +41,16 @@ export SYNTH_OPERATIONS_ARGS = -booth -arith_tree -extra-map $(FLOW_HOME)/platfo
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # UNIT HIERARCHY
-# ORFS's hierarchical synthesis runs its first coarse pass without
-# SYNTH_OPERATIONS_ARGS, so no multiplier gets the Booth map there. With
-# SYNTH_KEEP_UNITS = 1 the flat script keeps the same hierarchy, by keep_hierarchy
-# on the modules below, and maps the multipliers as above. The valid copies carry
-# keep_hierarchy from the RTL. The names are those that slang gives at LANES = 2.
+# Flat, ABC maps every cone down to the depth of the deepest one in the design, and
+# that depth grows with the design, so each unit ended some 200 ps deeper than alone.
+# With SYNTH_KEEP_UNITS = 1 the datapath units keep their modules, so each is mapped
+# in an ABC run of its own (flow/scripts/keep_registers.tcl). The units at the ports
+# stay flat with the top, since ABC takes a kept module's inputs as arriving at the
+# clock edge, and their paths cross unit boundaries.
+export SYNTH_KEEP_UNITS ?= 1
 ifeq ($(SYNTH_KEEP_UNITS),1)
 # Constants cross the kept module boundaries only with opt -hier. Without it the
 # min-search kept gates behind the lanes' tied index bits, and STA counted their
 # inputs as endpoints with no setup check.
 export SYNTH_OPT_HIER = 1
-export SYNTH_KEEP_MODULES = \
-	mdet_reset_sync$$mdet.u_core_reset_sync \
-	mdet_reset_sync$$mdet.u_cfg_reset_sync \
-	mdet_cfg_regs$$mdet.u_cfg_regs \
-	mdet_sync_bit$$mdet.u_cfg_regs.u_ack_sync \
-	mdet_core_settings$$mdet.u_core_settings \
-	mdet_sync_bit$$mdet.u_core_settings.u_req_sync \
-	mdet_issue$$mdet.u_issue \
-	mdet_channel_write$$mdet.u_channel_write \
-	mdet_prior_write$$mdet.u_prior_write \
-	mdet_gram_store$$mdet.u_gram_store \
-	mdet_clock_gate$$mdet.u_datapath_gate \
-	mdet_gram_mf$$mdet.u_gram_mf \
-	mdet_clock_gate$$mdet.u_gram_mf.gram_gate \
-	mdet_prior_map$$mdet.u_prior_map \
-	mdet_inversion$$mdet.u_inversion \
-	mdet_reciprocal$$mdet.u_inversion.u_reciprocal \
-	mdet_lane$$mdet.u_lane \
-	mdet_min_search$$mdet.u_min_search \
-	mdet_llr_gen$$mdet.u_llr_gen \
-	mdet_llr_fifo$$mdet.u_llr_fifo
 endif

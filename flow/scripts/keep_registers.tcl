@@ -5,6 +5,12 @@
 # reduction of a multi-bit flop ignores keep. Registers that nothing reads are removed
 # first, because keep would hold them to the end.
 yosys proc
+
+# UNITS
+# The datapath units keep their modules, so ABC maps each of them on its own.
+if {$::env(SYNTH_KEEP_UNITS)} {
+    setattr -mod -set keep_hierarchy 1 mdet_inversion* mdet_gram_mf* mdet_prior_map* mdet_lane* mdet_min_search* mdet_llr_gen*
+}
 flatten
 
 # NAMES
