@@ -67,6 +67,51 @@ def rounding_corners(chosen, count, seed):
     return found
 
 
+def graded_channel(rng, sigmas=(220, 90, 35, 12)):
+    """Layers of unequal strength in a random order."""
+    order = rng.sample(sigmas, 4)
+    return [[(saturate(rng.gauss(0, sigma), 12), saturate(rng.gauss(0, sigma), 12)) for sigma in order]
+            for _ in range(4)]
+
+
+def offset_factor(gain, energy, scale, offset):
+    """The model's layer factor with offset added to the product of the pair and scale mantissas."""
+    gain_mantissa, gain_exponent = model.normalize(gain)
+    energy_mantissa, energy_exponent = model.normalize(abs(energy))
+    scale_mantissa, scale_exponent = model.normalize(scale)
+    first, first_exponent = model.normalize(gain_mantissa * energy_mantissa)
+    joined, joined_exponent = model.normalize(first * scale_mantissa + offset)
+    exponent = gain_exponent + energy_exponent + scale_exponent + first_exponent + joined_exponent
+    return (-joined if energy < 0 else joined), model.LAYER_SHIFT - exponent
+
+
+def factor_edges(chosen, count, seed, noise_sigma=20.0):
+    """Channels and samples of pass-0 REs with a hard-layer factor product within eight of the half
+    step of its rounding, where the layer's LLRs follow that rounding."""
+    rng = random.Random(seed)
+    found = []
+    while len(found) < count:
+        channel = graded_channel(rng)
+        samples = receive(rng, channel, symbol_bits(rng), noise_sigma)
+        entries = model.gram(channel)
+        llrs, trace = model.detect(entries, model.matched_filter(channel, samples), [[0] * 4] * 4, False, chosen)
+        symbol = model.candidate_symbol(trace["best"])
+        edge = False
+        for m, layer in enumerate(model.hard_layers(chosen["enum_layer"])):
+            term = trace["terms"][m]
+            est = model.hard_estimate(term, symbol)
+            for offset in (8, -8):
+                mantissa, shift = offset_factor(term["gain"], entries[layer], chosen["llr_scale"], offset)
+                for axis in range(2):
+                    sign_delta, magnitude_delta = model.axis_deltas(est[axis], term["gain"])
+                    if (model.scale_product(sign_delta, mantissa, shift) != llrs[layer][axis]
+                            or model.scale_product(magnitude_delta, mantissa, shift) != llrs[layer][axis + 2]):
+                        edge = True
+        if edge:
+            found.append((channel, samples))
+    return found
+
+
 def confident_priors(bits):
     """Prior LLRs at full strength for the sent bits."""
     return [[7 if bit else -8 for bit in row] for row in bits]
@@ -889,6 +934,18 @@ def review():
     for re in settled_order(case, clipped):
         case.prior(re, 1, confident_priors(case.stimulus(load, re)[1]))
         case.sample(re, 1, 0)
+
+    # window 5: hard layers of unequal strength, each RE with a factor product next to the half step
+    # of its rounding, so an error in the product's low bits shows in an LLR. The scale has low bits
+    # set, since a scale mantissa that ends in zeros leaves those bits of the product zero.
+    chosen = settings(3, NOISE // 2, 0x2B7)
+    edges = factor_edges(chosen, 64, 17)
+    channels = [graded_channel(rng) for _ in range(SUBCARRIERS)]
+    channels[:64] = [channel for channel, _ in edges]
+    case.load(channels)
+    case.commit(chosen)
+    for re, (_, samples) in enumerate(edges):
+        case.sample(re, 0, 1, samples=samples)
     finish(case)
     return case
 
