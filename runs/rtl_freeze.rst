@@ -93,6 +93,27 @@ gets a design review row in ``doc/design_review.rst``.
        RTL match on the synthesized netlist proves 16,798 of 16,841 registers and all 801
        macro inputs, the rest equal over random cycles (a diagnostic, ``r25``); 148,938
        logic cells; placed at -239.8 ps against -279.0 ps without keeping (``r25``).
+   * - ``eef77c0``, ``323b7d2``, ``44be654``
+     - LLR generator: each product unit registers its partial products in carry-save form and
+       adds, rounds and saturates them in an eighth cycle. The hard estimates are compressed
+       from the best index in the cycle of the minima and added one layer per cycle, the
+       filter terms and gains wait in an ordered queue that is read without a select, the
+       Booth rows keep their constants and negation ones in free bits, the energy mantissa is
+       rounded by its Booth carry and the joined factor product is added in the last factor
+       cycle. Output bits unchanged, latency 8 cycles from the minima in place of 7.
+     - The RTL misses the clock after placement in logic depth (``r29``, ``r30``). Synthesized
+       alone with the block's settings, the unit's deepest cone reached 825.1 ps, a product
+       unit's multiply, rounding and saturation in one cycle.
+     - Unit runs of the LLR generator at ``L`` = 2 and 4 (1,280 REs each); bench 16 of 16
+       bit-exact, latency 62; four-state run; mutants pass (survivors 6, 17 and 21 as before,
+       and 22 and 104 of the LLR generator, which give the same outputs: 22 moves the
+       saturation bound to -31, where the saturated and the plain value are both -32, and 104
+       loads the last hard layer's unit in every cycle but the one after the minima, so it
+       still holds the value taken from the RE's own term, the oldest queue entry in the
+       cycle of the minima); the ``review`` run gained a window of factor products at the
+       half step of their rounding, which catches survivor 1 of this draw; unit synthesis at
+       the slow corner, max arrival 825.1 to 621.2 ps at ``L = 2`` and 735.2 to 611.7 ps at
+       ``L = 4``, cells 17,673 to 17,383 at ``L = 2``.
 
 Changes that the reports already call for, not made at the freeze:
 
