@@ -491,12 +491,11 @@ module mdet_llr_gen #(
 
   // est_re = f_re - c_re x_re + c_im x_im, est_im = f_im - c_re x_im - c_im x_re; a level of
   // -1 or -3 has sign bit 1 and 3 magnitude bit 1, bits 0 to 3 of the best index carry I sign,
-  // Q sign, I magnitude and Q magnitude. Each axis takes negate and twice for its c_re rows,
-  // then for its c_im rows.
-  logic [1:0][5:0] row_select;
+  // Q sign, I magnitude and Q magnitude.
+  logic [1:0][3:0] row_select;   // per axis: c_re negated, c_re twice, c_im negated, c_im twice
 
-  assign row_select[0] = {best[3], best[1], best[1], best[2], !best[0], !best[0]};
-  assign row_select[1] = {best[2], !best[0], !best[0], best[3], !best[1], !best[1]};
+  assign row_select[0] = {best[3], best[1], best[2], !best[0]};
+  assign row_select[1] = {best[2], !best[0], best[3], !best[1]};
 
   function automatic row_t level_row(input logic [15:0] term, input logic negate, input logic twice);
     row_t base;
@@ -524,11 +523,11 @@ module mdet_llr_gen #(
         rows[axis] = '{default: '0};
         rows[axis][0] = row_t'(signed'(axis == 0 ? f_re : f_im));
         rows[axis][1] = level_row(c_re, row_select[axis][0], 1'b0);
-        rows[axis][2] = row_select[axis][2] ? level_row(c_re, row_select[axis][1], 1'b1) : '0;
-        rows[axis][3] = level_row(c_im, row_select[axis][3], 1'b0);
-        rows[axis][4] = row_select[axis][5] ? level_row(c_im, row_select[axis][4], 1'b1) : '0;
-        rows[axis][5] = row_t'(3'(row_select[axis][0]) + 3'(row_select[axis][1] && row_select[axis][2])
-                               + 3'(row_select[axis][3]) + 3'(row_select[axis][4] && row_select[axis][5]));
+        rows[axis][2] = row_select[axis][1] ? level_row(c_re, row_select[axis][0], 1'b1) : '0;
+        rows[axis][3] = level_row(c_im, row_select[axis][2], 1'b0);
+        rows[axis][4] = row_select[axis][3] ? level_row(c_im, row_select[axis][2], 1'b1) : '0;
+        rows[axis][5] = row_t'(3'(row_select[axis][0]) + 3'(row_select[axis][0] && row_select[axis][1])
+                               + 3'(row_select[axis][2]) + 3'(row_select[axis][2] && row_select[axis][3]));
       end
     end
 
