@@ -93,7 +93,7 @@ gets a design review row in ``doc/design_review.rst``.
        RTL match on the synthesized netlist proves 16,798 of 16,841 registers and all 801
        macro inputs, the rest equal over random cycles (a diagnostic, ``r25``); 148,938
        logic cells; placed at -239.8 ps against -279.0 ps without keeping (``r25``).
-   * - ``eef77c0``, ``323b7d2``, ``44be654``
+   * - ``eef77c0``, ``323b7d2``, ``44be654``, ``30ae6f1``
      - LLR generator: each product unit registers its partial products in carry-save form and
        adds, rounds and saturates them in an eighth cycle. The hard estimates are compressed
        from the best index in the cycle of the minima and added one layer per cycle, the
@@ -112,8 +112,10 @@ gets a design review row in ``doc/design_review.rst``.
        still holds the value taken from the RE's own term, the oldest queue entry in the
        cycle of the minima); the ``review`` run gained a window of factor products at the
        half step of their rounding, which catches survivor 1 of this draw; unit synthesis at
-       the slow corner, max arrival 825.1 to 621.2 ps at ``L = 2`` and 735.2 to 611.7 ps at
-       ``L = 4``, cells 17,673 to 17,383 at ``L = 2``.
+       the slow corner, max arrival 825.1 to 540.2 ps at ``L = 2`` and 735.2 to 600.2 ps at
+       ``L = 4``, cells 17,673 to 17,431 at ``L = 2``. The same logic in the text of
+       ``44be654`` measured 621.2 ps, so ABC's mapping alone moves the unit's figure by
+       about 80 ps.
 
 Changes that the reports already call for, not made at the freeze:
 

@@ -21,7 +21,7 @@ named in the last column, on the RTL named in the row.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | RE-pass rate at `L = 2` | one every 8 cycles | 8.00 cycles (`re_pass_cycles_x100` 800) | bench `workload`, on `d99aaca` |
-| Latency | at most 64 cycles | 62 cycles at `L = 2`; `L = 1` is not supported (78 by the budget) | bench `workload`, on `4461612` |
+| Latency | at most 64 cycles | 62 cycles at `L = 2`; `L = 1` is not supported (78 by the budget) | bench `workload`, on `30ae6f1` |
 | Bit-exact against the model | every LLR | 16 bench items pass, 0 mismatches; the bench also passes on the synthesized and final netlists (24 of 24 items) | sign-off run of `build/rel`, `runs/r28` |
 | Coverage | 90% lines and branches | 98.8% lines, 95.7% branches; the coverage check passes | function checks of `c42240c` (`runs/r27`); sign-off run of `build/rel`, `runs/r28` |
 | Mutants | 85% of all, 70% of control | pass; survivors 6, 17 and 21 are those answered in `runs/r08` and `runs/r12` | sign-off run of `build/rel`, `runs/r28` |
