@@ -300,7 +300,8 @@ modulo the slot. An operation takes three cycles: its operands are registered in
 its offset, the engine multiplies at the offset, and the result is rounded, saturated and stored
 in the cycle after. The complex and product engines register their products as two carry-save
 rows, so no result cycle has two carry chains in series, and the complex engine takes its
-saturation tests from the rows. An operand is read from its hold register unless its operation
+saturation tests from the rows. The divider recodes the reciprocal mantissa into six radix-4
+digits in its operand stage, so its multiply cycle reduces six rows before its carry chain. An operand is read from its hold register unless its operation
 follows the producer's result cycle directly, as in the pivot chain and the back substitution.
 Every engine, hold chain and the output register take their valid bits from a copy of their own.
 

@@ -734,3 +734,14 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      - 0
      - 36,797
      - 164,679
+   * - ``r31``
+     - 12-22 17:00
+     - ``2080770``, inversion alone
+     - synthesis and STA of the unit, ``L = 2``, max arrival 771.7 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - 73,318
