@@ -1783,7 +1783,7 @@ module mdet_inversion #(
     p_b[P_OFF2][0] = 16'(st19_q[hop(21, 19)].qc2);
     p_b[P_OFF2][1] = 16'(st19_q[hop(21, 19)].qc2);
 
-    // ADDEND ROWS
+    // addend rows, with the rounding constant below the addend
     for (int half = 0; half < 2; half++) begin
       p_c[P_PB][half] = 30'sd8192;
       p_c[P_PA][half] = 30'sd8192;
@@ -1820,7 +1820,8 @@ module mdet_inversion #(
   end
 
   // PRODUCT ENGINES
-  // The products leave in carry-save form, and each use adds the two rows with its own rounding.
+  // Each product takes the addend and rounding constant of its use as one more row and leaves in
+  // carry-save form, so each use adds the two rows and shifts.
   localparam int PRODUCT_W = 41;   // |a b| < 2^37, plus a shifted addend
 
   logic [P_ENGINES-1:0][1:0][PRODUCT_W-1:0] p_sum_q;

@@ -3,8 +3,8 @@ Inversion cone depth
 
 ABC maps the flat block to the delay of its deepest cone and then recovers area on every other
 cone up to that delay, so the inversion's deepest cone sets the logic depth of the whole block.
-We took the inversion alone from 827.3 to 771.7 ps of max arrival at ``L = 2`` and removed
-1,368 cells, bit-exact and with the latency of 24 cycles unchanged. The aim of 650 ps is missed.
+We took the inversion alone from 827.3 to 758.3 ps of max arrival at ``L = 2`` and removed
+4,784 cells, bit-exact and with the latency of 24 cycles unchanged. The aim of 650 ps is missed.
 
 Each figure comes from a synthesis of ``mdet_inversion`` alone with the block's ORFS settings,
 then OpenSTA at the slow corner with an ideal clock of 943 ps, inputs at the clock edge and no
@@ -55,7 +55,8 @@ stage each, registered on both sides.
 
 Only the divider's multiply cycle was deeper than 650 ps alone. Six of the wrappers synthesized
 together gave 737.0 ps, with the forwarded complex result on top, so a stage that is not the
-deepest in ABC's delay model is relaxed and then loses its buffering and sizing after the map.
+deepest in ABC's delay model is relaxed, and we read the rest as buffering and sizing that the
+relaxed stage does not get after the map.
 In the unit, the paths whose non-buffer cells were all of the fast SLVT flavour were the complex
 result cycles behind the buffer chain of ``minus`` and the sum of ``q0`` into the product
 engine's operand register.
@@ -64,13 +65,20 @@ Changes
 -------
 
 - The divider recodes the reciprocal mantissa into six radix-4 digits in its operand stage. Its
-  multiply cycle reduces six rows, one level of carry-save adders in place of five, before the
-  carry chain. Each negative digit adds its +1 in a free bit of the next row.
+  multiply cycle reduces six rows in three levels of carry-save adders, in place of ten rows in
+  five, before the carry chain. Each negative digit adds its +1 in a free bit of the next row.
 - The gain limit of ``q0``, ``q1`` and ``q2`` tests bits of the sum instead of comparing with
   16,384, which the flow built as a second carry chain.
 - ``t2`` is added to the ``PA`` product in its result stage, so ``q0`` sums two terms in place
   of three. The products are at most 2^37, so ``t2`` and ``t3`` stay below 2^23 and the sum
   equals the earlier 24-bit one.
+- The product engine registers one more operand row per half, the addend of the use shifted into
+  place with the rounding constant below it (``z`` for the right-hand sides, ``r11`` for ``q1``).
+  The sign row's +1 goes into bit 0 of that row, so the tree keeps 17 rows, and each result stage
+  adds two rows instead of four. This alone cost 43 ps and saved 3,898 cells.
+- The divider adds the round bit of its variable shift as a seventh row of its tree, which the
+  two early carry rows meet first, and registers 2p with the round bit. Its result cycle only
+  shifts and saturates, without the one-bit increment.
 
 .. list-table:: Inversion alone at ``L = 2``
    :header-rows: 1
@@ -95,9 +103,20 @@ Changes
      - 771.7
      - 148
      - 2,306
+   * - ``b8e2b51``, addend rows in the product engine
+     - 69,420
+     - 814.8
+     - 956
+     - 2,310
+   * - ``ae28d91``, divider round bit in the tree
+     - 69,902
+     - 758.3
+     - 27
+     - 1,912
 
-At ``L = 4``, ``2080770`` gives 823.6 ps and 113,680 cells against 816.8 ps and 115,367 cells
-for ``6a8ea5f``.
+At ``L = 4``, ``6a8ea5f`` gives 816.8 ps and 115,367 cells, ``2080770`` 823.6 ps and 113,680
+cells, and ``ae28d91`` 755.7 ps and 110,924 cells, with 2,252 endpoints over 650 ps against
+2,866.
 
 Tried and dropped
 -----------------
@@ -117,7 +136,7 @@ Each change below passed the unit test at ``L`` = 1, 2 and 4 and was measured on
    * - ``minus`` in nine copies per part
      - 73,416
      - 903.4
-   * - the same, and the complex operand registers in one copy per part
+   * - the same, with the complex operands and the divider's shift in one copy per part
      - 73,357
      - 937.4
    * - forwarded complex operands read from their hold registers in the multiply cycle
@@ -137,15 +156,25 @@ Each change below passed the unit test at ``L`` = 1, 2 and 4 and was measured on
      - 846.4
 
 The first row shows how far the mapping moves for an equivalent source, so differences of 25 ps
-or less between runs are not significant. The copies of ``minus`` lost because ABC cancels
-``minus`` in the sum row of the result stage's carry-save level only when both rows see the same
-signal. Moving the forwards into the multiply cycle put a select in front of every partial
-product and made the multiply cycles the deepest.
+or less between runs are not significant. By that measure ``ae28d91`` is level with ``2080770``
+in max arrival, but it has 1,200 endpoints over 700 ps against 1,852, and 3,416 fewer cells.
+
+The copies of ``minus`` lost because ABC cancels ``minus`` in the sum row of the result stage's
+carry-save level only when both rows see the same signal. Moving the forwards into the multiply
+cycle put a select in front of every partial product and made the multiply cycles the deepest.
+
+Checks
+------
+
+The unit test passes at ``L`` = 1, 2 and 4 and in the eight power-up runs for every committed
+source. On ``ae28d91`` the bench passes 16 of 16 items and measures 61 cycles of latency at
+``L = 2``, and the mutant check passes with survivors 6, 17 and 21, the same three as before.
+Survivor 21 is the sign of the low outcome in the 19-bit fit test, answered in ``r12``.
 
 Unmet and unchecked
 -------------------
 
-- The max arrival at ``L = 2`` is 771.7 ps against the aim of 650 ps, and 823.6 ps at ``L = 4``
+- The max arrival at ``L = 2`` is 758.3 ps against the aim of 650 ps, and 755.7 ps at ``L = 4``
   against 680 ps.
 - The spare pipeline cycle was not used, so the latency stays at 24 cycles.
 - No placement was run on the new RTL.

@@ -735,13 +735,13 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      - 36,797
      - 164,679
    * - ``r31``
-     - 12-22 17:00
-     - ``2080770``, inversion alone
-     - synthesis and STA of the unit, ``L = 2``, max arrival 771.7 ps
+     - 12-22 18:04
+     - ``ae28d91``, inversion alone
+     - synthesis and STA of the unit, ``L = 2``, max arrival 758.3 ps
      -
      -
      -
      -
      -
      -
-     - 73,318
+     - 69,902
