@@ -230,7 +230,6 @@ module mdet_inversion #(
     return level;
   endfunction
 
-
   // saturation to 18, 19 or 20 bits by a one-hot width, none for width 0
   function automatic logic signed [25:0] saturate(input logic signed [47:0] value, input logic [2:0] width);
     if (width[0] && !fits(value, 18)) begin
