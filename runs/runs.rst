@@ -789,3 +789,14 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      - 0
      -
      - 171,255
+   * - ``r31``
+     - 12-22 18:04
+     - ``ae28d91``, inversion alone
+     - synthesis and STA of the unit, ``L = 2``, max arrival 758.3 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - 69,902
