@@ -399,10 +399,14 @@ generator gained to the earlier bench figures of 50 and 74.
 
 The Gram unit takes the ports in its first cycle and then works on one receive antenna per
 cycle, so each group of layers or pairs sees its four antennas back to back. Its products are
-radix-4 Booth products of a raw 12-bit operand and a 13-bit pre-sum, accumulated in carry-save
-form, and the norms use folded squares. The pre-sums of a row are added and registered in the
-cycle before the row is used, which for the first row is the capture cycle, so no carry chain
-precedes the products. Every unit has its own restart and group flops, kept apart from those of
+radix-4 Booth products of a raw 12-bit operand and a 13-bit pre-sum, and the norms use folded
+squares. The real and the imaginary part of an entry each add their two products of the cycle
+and their carry-save accumulator in one tree, so a group is closed by a single adder. The
+pre-sums of a row are added and registered in the cycle before the row is used, which for the
+first row is the capture cycle, so no carry chain precedes the products. At ``L = 2`` the layers
+of a row are permuted as the row returns to the tail of the antenna registers, and the pairs are
+assigned so that every unit reads the same operand registers in both groups, so no operand is
+selected by group. Every unit has its own restart and group flops, kept apart from those of
 the other units. A group is rounded and saturated in the cycle after its last antenna,
 and the last group's rounding loads every output at once. The prior mapper runs
 the three hard layers through one table lookup, normalizer and product at ``L`` = 1 and 2, two
