@@ -66,32 +66,92 @@ module mdet_gram_mf #(
   } carry_save_t;
 
   // ARITHMETIC
-  // Sum of count rows reduced to two by layers of carry-save adders
-  function automatic rows_t reduce(rows_t rows, int count);
-    rows_t next;
-    int n;
-    int m;
-    n = count;
-    while (n > 2) begin
-      m = 0;
-      for (int k = 0; k < MAX_ROWS; k += 3) begin
-        if (k + 2 < n) begin
-          next[m] = rows[k] ^ rows[k + 1] ^ rows[k + 2];
-          next[m + 1] = ((rows[k] & rows[k + 1]) | (rows[k] & rows[k + 2]) | (rows[k + 1] & rows[k + 2])) << 1;
-          m += 2;
-        end else if (k < n) begin
-          next[m] = rows[k];
-          m += 1;
-          if (k + 1 < n) begin
-            next[m] = rows[k + 1];
-            m += 1;
+  // Rows reduced to two by column, in stages of full and half adders down to the heights
+  // 13, 9, 6, 4, 3 and 2, each adder placed only where its column is over the stage
+  // height. Only the bits set in present are taken, so the zeros around the partial
+  // products take no half adders.
+  localparam int STAGE_HEIGHT [6] = '{13, 9, 6, 4, 3, 2};
+
+  function automatic carry_save_t compress(rows_t rows, rows_t present);
+    logic [MAX_ROWS-1:0] bits [ACC_W];
+    logic [MAX_ROWS-1:0] kept [ACC_W];
+    logic [MAX_ROWS-1:0] carry [ACC_W];
+    int                  height [ACC_W];
+    int                  kept_count [ACC_W];
+    int                  carry_count [ACC_W];
+    carry_save_t         result;
+
+    for (int c = 0; c < ACC_W; c++) begin
+      bits[c] = '0;
+      height[c] = 0;
+      for (int r = 0; r < MAX_ROWS; r++) begin
+        if (present[r][c]) begin
+          bits[c][height[c]] = rows[r][c];
+          height[c] += 1;
+        end
+      end
+    end
+
+    // Unused bits stay first in a column, then the sums, then the carries from below.
+    for (int stage = 0; stage < 6; stage++) begin
+      for (int c = 0; c < ACC_W; c++) begin
+        kept[c] = '0;
+        carry[c] = '0;
+        kept_count[c] = 0;
+        carry_count[c] = 0;
+      end
+
+      for (int c = 0; c < ACC_W; c++) begin
+        int full;
+        int half;
+        full = 0;
+        half = 0;
+        while (height[c] - 2 * full + carry_count[c] > STAGE_HEIGHT[stage] && height[c] - 3 * full >= 3)
+          full += 1;
+        if (height[c] - 2 * full + carry_count[c] > STAGE_HEIGHT[stage] && height[c] - 3 * full >= 2)
+          half = 1;
+
+        for (int k = 3 * full + 2 * half; k < height[c]; k++) begin
+          kept[c][kept_count[c]] = bits[c][k];
+          kept_count[c] += 1;
+        end
+        for (int f = 0; f < full; f++) begin
+          logic a;
+          logic b;
+          logic d;
+          a = bits[c][3 * f];
+          b = bits[c][3 * f + 1];
+          d = bits[c][3 * f + 2];
+          kept[c][kept_count[c]] = a ^ b ^ d;
+          kept_count[c] += 1;
+          if (c + 1 < ACC_W) begin
+            carry[c + 1][carry_count[c + 1]] = (a & b) | (a & d) | (b & d);
+            carry_count[c + 1] += 1;
+          end
+        end
+        if (half == 1) begin
+          kept[c][kept_count[c]] = bits[c][3 * full] ^ bits[c][3 * full + 1];
+          kept_count[c] += 1;
+          if (c + 1 < ACC_W) begin
+            carry[c + 1][carry_count[c + 1]] = bits[c][3 * full] & bits[c][3 * full + 1];
+            carry_count[c + 1] += 1;
           end
         end
       end
-      n = m;
-      rows = next;
+
+      for (int c = 0; c < ACC_W; c++) begin
+        bits[c] = kept[c];
+        for (int k = 0; k < carry_count[c]; k++)
+          bits[c][kept_count[c] + k] = carry[c][k];
+        height[c] = kept_count[c] + carry_count[c];
+      end
     end
-    return rows;
+
+    for (int c = 0; c < ACC_W; c++) begin
+      result.sum[c] = height[c] > 0 ? bits[c][0] : 1'b0;
+      result.carry[c] = height[c] > 1 ? bits[c][1] : 1'b0;
+    end
+    return result;
   endfunction
 
   // Offsets of the rows of one product and of one square, which carry the signs as
@@ -137,6 +197,42 @@ module mdet_gram_mf #(
                                           logic subtract);
     return subtract ? 13'(re) - 13'(im) : 13'(re) + 13'(im);
   endfunction
+
+  // Bits that multiply_add and square_add can set
+  function automatic rows_t product_present();
+    rows_t present;
+    for (int n = 0; n < MAX_ROWS; n++)
+      present[n] = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 6; k++) begin
+        present[6 * p + k] = word_t'(15'h7fff) << (2 * k);
+        if (k > 0)
+          present[6 * p + k] |= word_t'(1) << (2 * k - 2);
+      end
+    end
+    present[12] = word_t'(3) << 10;
+    present[13] = '1;
+    present[14] = '1;
+    return present;
+  endfunction
+
+  function automatic rows_t square_present();
+    rows_t present;
+    for (int n = 0; n < MAX_ROWS; n++)
+      present[n] = '0;
+    for (int i = 0; i < 12; i++) begin
+      for (int j = i; j < 12; j++) begin
+        present[SQUARE_ROW[12 * i + j]] |= word_t'(1) << square_weight(i, j);
+        present[7 + SQUARE_ROW[12 * i + j]] |= word_t'(1) << square_weight(i, j);
+      end
+    end
+    present[14] = '1;
+    present[15] = '1;
+    return present;
+  endfunction
+
+  localparam rows_t PRODUCT_PRESENT = product_present();
+  localparam rows_t SQUARE_PRESENT  = square_present();
 
   // Products x_a y_a and x_b y_b of 12-bit and 13-bit operands added to an accumulator in
   // carry-save form, which restarts from start. The second product is subtracted when
@@ -189,10 +285,7 @@ module mdet_gram_mf #(
     rows[12] = word_t'({top[0] & top[1], top[0] ^ top[1]}) << 10;
     rows[13] = restart ? start : acc.sum;
     rows[14] = restart ? '0 : acc.carry;
-    rows = reduce(rows, 15);
-    result.sum = rows[0];
-    result.carry = rows[1];
-    return result;
+    return compress(rows, PRODUCT_PRESENT);
   endfunction
 
   // Sum of the squares of re and im added to an accumulator. The two folded squares
@@ -225,10 +318,7 @@ module mdet_gram_mf #(
 
     rows[14] = restart ? START_NORM : acc.sum;
     rows[15] = restart ? '0 : acc.carry;
-    rows = reduce(rows, 16);
-    result.sum = rows[0];
-    result.carry = rows[1];
-    return result;
+    return compress(rows, SQUARE_PRESENT);
   endfunction
 
   // Accumulator added, rounded by 2^8 (the bias sits in it) and saturated. The overflow
