@@ -106,9 +106,11 @@ module mdet_gram_mf #(
         int half;
         full = 0;
         half = 0;
-        while (height[c] - 2 * full + carry_count[c] > STAGE_HEIGHT[stage] && height[c] - 3 * full >= 3)
+        while (height[c] - 2 * full + carry_count[c] > STAGE_HEIGHT[stage]
+               && height[c] - 3 * full >= 3)
           full += 1;
-        if (height[c] - 2 * full + carry_count[c] > STAGE_HEIGHT[stage] && height[c] - 3 * full >= 2)
+        if (height[c] - 2 * full + carry_count[c] > STAGE_HEIGHT[stage]
+            && height[c] - 3 * full >= 2)
           half = 1;
 
         for (int k = 3 * full + 2 * half; k < height[c]; k++) begin
@@ -243,9 +245,8 @@ module mdet_gram_mf #(
                                                logic [11:0] x_a, logic [12:0] y_a,
                                                logic [11:0] x_b, logic [12:0] y_b,
                                                logic minus);
-    rows_t       rows;
-    carry_save_t result;
-    logic [1:0]  top;
+    rows_t      rows;
+    logic [1:0] top;
 
     for (int n = 0; n < MAX_ROWS; n++)
       rows[n] = '0;
@@ -292,8 +293,7 @@ module mdet_gram_mf #(
   // together hold fewer partial products than one 12 x 13 product.
   function automatic carry_save_t square_add(carry_save_t acc, logic restart,
                                              logic [11:0] re, logic [11:0] im);
-    rows_t       rows;
-    carry_save_t result;
+    rows_t rows;
 
     for (int n = 0; n < MAX_ROWS; n++)
       rows[n] = '0;
@@ -519,8 +519,7 @@ module mdet_gram_mf #(
   logic [119:0] head_next;
   logic [287:0] stored_in;
   logic [287:0] stored_held;
-
-  logic [119:0] wrapped;
+  logic [119:0] wrapped;        // head row with its layers permuted
 
   always_comb begin
     wrapped = antennas[0];
