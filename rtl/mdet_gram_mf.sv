@@ -321,13 +321,36 @@ module mdet_gram_mf #(
     return compress(rows, SQUARE_PRESENT);
   endfunction
 
+  // Sum of two words through a Brent-Kung carry tree. The flow maps + to a Kogge-Stone
+  // tree, which is larger and faster than the rounding needs.
+  function automatic word_t add(word_t a, word_t b);
+    word_t carry_generate;
+    word_t carry_propagate;
+
+    carry_generate = a & b;
+    carry_propagate = a ^ b;
+    for (int d = 1; d < ACC_W; d *= 2) begin
+      for (int i = 2 * d - 1; i < ACC_W; i += 2 * d) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - d]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - d];
+      end
+    end
+    for (int d = 2 ** ($clog2(ACC_W) - 2); d >= 1; d /= 2) begin
+      for (int i = 3 * d - 1; i < ACC_W; i += 2 * d) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - d]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - d];
+      end
+    end
+    return a ^ b ^ {carry_generate[ACC_W-2:0], 1'b0};
+  endfunction
+
   // Accumulator added, rounded by 2^8 (the bias sits in it) and saturated. The overflow
   // test reads the top two bits rather than comparing the shifted sum, which Yosys builds
   // as a second carry chain behind the adder.
   function automatic logic [17:0] finish(carry_save_t value);
     word_t total;
 
-    total = value.sum + value.carry;
+    total = add(value.sum, value.carry);
     if (total[ACC_W-1] != total[ACC_W-2])
       return {total[ACC_W-1], {17{!total[ACC_W-1]}}};
     return total[ACC_W-2:8];
