@@ -141,29 +141,19 @@ module mdet_lane #(
   // group of lanes that share the imaginary sign bit, so a lane only adds the product of
   // |x_re| with the sign of its own bit. Candidate 0 has magnitude bits 0, so in the capture
   // cycle the terms come straight from f and c, and 3c is registered for the cycles after.
+  // The sums of candidate 0 and of the later candidates are formed side by side, and in_valid
+  // only picks one at the register, so its buffer tree never precedes the adders.
   localparam int GROUPS = (LANES == 4) ? 2 : 1;
 
   logic [COUNT_W-1:0] next_count;
   logic [3:0]         next_index;
-  filter_t [2:0][1:0] f_next;
-  logic signed [17:0] c_next [3][2];
   logic signed [17:0] c_triple_q [3][2];
   term_t [GROUPS-1:0][2:0][1:0] base_q;
   term_t [2:0][1:0]   cancel_q;
   logic               cancel_negative_q;
 
   assign next_count = count_q + 1'b1;
-  assign next_index = in_valid ? 4'd0 : 4'(next_count) << LANE_BITS;
-
-  always_comb begin
-    for (int m = 0; m < 3; m++) begin
-      for (int part = 0; part < 2; part++) begin
-        f_next[m][part] = in_valid ? filter_t'(filter_f[32*m + 16*part +: 16]) : f_q[m][part];
-        c_next[m][part] = in_valid ? 18'($signed(filter_c[32*m + 16*part +: 16]))
-                                   : 18'(c_q[m][part]);
-      end
-    end
-  end
+  assign next_index = 4'(next_count) << LANE_BITS;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -181,12 +171,21 @@ module mdet_lane #(
     for (int g = 0; g < GROUPS; g++) begin
       for (int m = 0; m < 3; m++) begin
         for (int part = 0; part < 2; part++) begin
-          logic signed [17:0] term;
-          logic               negative;
-          term = next_index[3] ? c_triple_q[m][1 - part] : c_next[m][1 - part];
-          negative = next_index[1] ^ part[0] ^ g[0];
-          base_q[g][m][part] <= 19'(f_next[m][part]) + (19'(term) ^ {19{negative}})
-                              + {18'd0, negative};
+          logic signed [17:0] first_term;
+          logic signed [17:0] later_term;
+          logic               first_negative;
+          logic               later_negative;
+          term_t              first_sum;
+          term_t              later_sum;
+          first_term = 18'($signed(filter_c[32*m + 16*(1 - part) +: 16]));
+          first_negative = part[0] ^ g[0];
+          first_sum = 19'($signed(filter_f[32*m + 16*part +: 16]))
+                    + (19'(first_term) ^ {19{first_negative}}) + {18'd0, first_negative};
+          later_term = next_index[3] ? c_triple_q[m][1 - part] : 18'(c_q[m][1 - part]);
+          later_negative = next_index[1] ^ part[0] ^ g[0];
+          later_sum = 19'(f_q[m][part]) + (19'(later_term) ^ {19{later_negative}})
+                    + {18'd0, later_negative};
+          base_q[g][m][part] <= in_valid ? first_sum : later_sum;
         end
       end
     end
@@ -197,11 +196,15 @@ module mdet_lane #(
     for (int m = 0; m < 3; m++) begin
       for (int part = 0; part < 2; part++) begin
         logic signed [17:0] term;
-        term = next_index[2] ? c_triple_q[m][part] : c_next[m][part];
-        cancel_q[m][part] <= 19'(term) ^ {19{~next_index[0]}};
+        if (in_valid) begin
+          cancel_q[m][part] <= ~19'($signed(filter_c[32*m + 16*part +: 16]));
+        end else begin
+          term = next_index[2] ? c_triple_q[m][part] : 18'(c_q[m][part]);
+          cancel_q[m][part] <= 19'(term) ^ {19{~next_index[0]}};
+        end
       end
     end
-    cancel_negative_q <= ~next_index[0];
+    cancel_negative_q <= in_valid || !next_index[0];
   end
 
   // STAGE 3 RE TERMS
