@@ -316,7 +316,11 @@ matched filter. A lane takes five stages per candidate:
 
 The products ``c |x|`` are picked for all lanes a cycle ahead of the first stage, and in that
 cycle the two that take ``|x_im|`` are added to ``f`` once per group of lanes with the same
-imaginary sign bit. A lane then adds only its product of ``|x_re|`` to that sum. The slicer
+imaginary sign bit. A lane then adds only its product of ``|x_re|`` to that sum. For candidate 0
+that cycle is the capture cycle, and its sums are taken from the inversion's ports. They are
+formed next to the sums of the later candidates, and the input valid only selects between the
+two at the register. The valid loads every capture register of the lanes and of the LLR
+generator, so its buffer tree must not sit in front of the adders. The slicer
 does not form ``|t|``. When bits 18 to 12 of ``t`` differ, ``|t|`` is at least ``2^12`` and
 exceeds every threshold. Otherwise bit 12 is the sign, and the low 12 bits are compared with
 ``thr`` for either sign.
@@ -338,11 +342,13 @@ The LLR generator forms each hard layer's factor ``W_k`` when the RE's terms arr
 per cycle on a unit with two 12-by-12-bit multipliers, and queues it with the terms. The queue
 holds two terms, three at ``L = 4``. The filter terms and gains are kept in arrival order, so the
 oldest term sits in a fixed entry and is read without a select. In the cycle of the minima the
-generator forms the six hard estimates from the best index in carry-save form and takes the
-differences of the minima. It then adds the estimates of one hard layer per cycle and runs the
-layers through the delta stage, the operand stage and four product units, one per LLR bit of a
-layer. A product unit registers its 12-by-12-bit product in carry-save form above bit 14, with
-the carry of the low bits, and adds, rounds and saturates it in the next cycle. The product
+generator registers the best index and takes the differences of the minima. The index is
+registered three times, one copy per hard layer, so that no bit drives the rows of all three
+layers. In the next cycle the generator forms the six hard estimates in full from those copies,
+while the term is still in its entry. It then runs the layers one per cycle through the delta
+stage, the operand stage and four product units, one per LLR bit of a layer. A product unit
+registers its 12-by-12-bit product in carry-save form above bit 14, with the carry of the low
+bits, and adds, rounds and saturates it in the next cycle. The product
 units take the enumerated bits in the cycle before the first hard layer. Each layer's LLRs
 enter the output register as they are rounded, so the word is complete only in the cycle of the
 unit's valid, when the FIFO takes it.

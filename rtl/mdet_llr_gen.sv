@@ -26,8 +26,8 @@ module mdet_llr_gen #(
   // term_valid, so min_valid must come at least six cycles after its own term_valid. A term
   // may arrive only while at most QUEUE_DEPTH - 1 terms wait for their minima.
   // Cycles from min_valid (c0):
-  //   c0  estimates of the three hard layers in carry-save form, minima differences
-  //   c1  estimate of hard layer 0 added
+  //   c0  best index registered, minima differences
+  //   c1  estimates of the three hard layers
   //   c2  deltas of hard layer 0, operand of the enumerated layer
   //   c3  deltas of hard layer 1, operand of hard layer 0, partial products of the enumerated layer
   //   c4  deltas of hard layer 2, operand of hard layer 1, partial products of hard layer 0,
@@ -398,7 +398,6 @@ module mdet_llr_gen #(
   // Local copies of the stage valids load the wide register groups.
   logic [7:1] stage_valid;
   logic       load_estimate;
-  logic       shift_estimate;
   logic       load_operand;
   logic       shift_factor;
   logic [3:0] store_layer;        // layer in the product stage, enumerated first
@@ -407,7 +406,6 @@ module mdet_llr_gen #(
     if (reset) begin
       stage_valid <= '0;
       load_estimate <= 1'b0;
-      shift_estimate <= 1'b0;
       load_operand <= 1'b0;
       shift_factor <= 1'b0;
       store_layer <= '0;
@@ -415,7 +413,6 @@ module mdet_llr_gen #(
     end else begin
       stage_valid <= {stage_valid[6:1], min_valid};
       load_estimate <= min_valid;
-      shift_estimate <= min_valid || stage_valid[1];
       load_operand <= min_valid;
       shift_factor <= stage_valid[1] || stage_valid[2] || stage_valid[3];
       store_layer <= stage_valid[6:3];
@@ -443,10 +440,11 @@ module mdet_llr_gen #(
     end
   end
 
-  // C0 TO C3: ESTIMATES
-  // The oldest term in the queue is the one of the minima, so the rows of all three estimates
-  // are formed and compressed as the best index arrives. One layer per cycle is then added for
-  // the delta stage.
+  // C1 TO C3: ESTIMATES
+  // The oldest term in the queue is the one of the minima, and it stays in entry 0 through c1.
+  // All three estimates are formed in c1 from a registered copy of the best index per hard
+  // layer, since the port would fan out to every row bit in the cycle of the minima. The
+  // layers then go to the delta stage one per cycle.
   logic [95:0]       last_f;
   logic [95:0]       last_c;
   logic [44:0]       last_gain;
@@ -456,8 +454,9 @@ module mdet_llr_gen #(
   logic [2:0][5:0]   last_shift;
   logic [1:0]        last_enum;
   logic [META_W-1:0] last_meta;
-  value_t [2:0][1:0] estimate_sum;     // carry-save, hard layer of the next addition first
-  value_t [2:0][1:0] estimate_carry;
+  logic [2:0][3:0]   best_copy;        // per hard layer
+  value_t [2:0][1:0] estimate_full;
+  value_t [1:0][1:0] estimate_wait;    // hard layers 1 and 2 until the delta stage
   value_t [1:0]      estimate;         // hard layer of the delta stage
   logic [2:0][11:0]  unit;
   logic [2:0][12:0]  threshold;
@@ -492,11 +491,6 @@ module mdet_llr_gen #(
   // est_re = f_re - c_re x_re + c_im x_im, est_im = f_im - c_re x_im - c_im x_re; a level of
   // -1 or -3 has sign bit 1 and 3 magnitude bit 1, bits 0 to 3 of the best index carry I sign,
   // Q sign, I magnitude and Q magnitude.
-  logic [1:0][3:0] row_select;   // per axis: c_re negated, c_re twice, c_im negated, c_im twice
-
-  assign row_select[0] = {best[3], best[1], best[2], !best[0]};
-  assign row_select[1] = {best[2], !best[0], best[3], !best[1]};
-
   function automatic row_t level_row(input logic [15:0] term, input logic negate, input logic twice);
     row_t base;
     base = twice ? row_t'(signed'({term, 1'b0})) : row_t'(signed'(term));
@@ -510,7 +504,15 @@ module mdet_llr_gen #(
     logic [15:0] f_im;
     logic [15:0] c_re;
     logic [15:0] c_im;
+    logic [1:0][3:0] row_select;   // per axis: c_re negated, c_re twice, c_im negated, c_im twice
     row_t        rows [2][12];
+
+    mdet_valid_copy #(.WIDTH(4)) u_best_copy (
+      .clk, .reset, .d(best), .q(best_copy[m])
+    );
+
+    assign row_select[0] = {best_copy[m][3], best_copy[m][1], best_copy[m][2], !best_copy[m][0]};
+    assign row_select[1] = {best_copy[m][2], !best_copy[m][0], best_copy[m][3], !best_copy[m][1]};
 
     assign f_re = last_f[32 * m +: 16];
     assign f_im = last_f[32 * m + 16 +: 16];
@@ -541,17 +543,8 @@ module mdet_llr_gen #(
     assign pair_re = compress_rows(rows[0], 6);
     assign pair_im = compress_rows(rows[1], 6);
 
-    always_ff @(posedge clk) begin
-      if (min_valid) begin
-        estimate_sum[m][0] <= VALUE_W'(pair_re[0 +: ROW_W]);
-        estimate_carry[m][0] <= VALUE_W'(pair_re[ROW_W +: ROW_W]);
-        estimate_sum[m][1] <= VALUE_W'(pair_im[0 +: ROW_W]);
-        estimate_carry[m][1] <= VALUE_W'(pair_im[ROW_W +: ROW_W]);
-      end else if (shift_estimate) begin
-        estimate_sum[m] <= estimate_sum[NEXT];
-        estimate_carry[m] <= estimate_carry[NEXT];
-      end
-    end
+    assign estimate_full[m][0] = VALUE_W'(pair_re[0 +: ROW_W] + pair_re[ROW_W +: ROW_W]);
+    assign estimate_full[m][1] = VALUE_W'(pair_im[0 +: ROW_W] + pair_im[ROW_W +: ROW_W]);
 
     always_ff @(posedge clk) begin
       if (load_estimate) begin
@@ -565,8 +558,13 @@ module mdet_llr_gen #(
   end
 
   always_ff @(posedge clk) begin
-    for (int axis = 0; axis < 2; axis++)
-      estimate[axis] <= estimate_sum[0][axis] + estimate_carry[0][axis];
+    if (load_estimate) begin
+      estimate <= estimate_full[0];
+      estimate_wait <= {estimate_full[2], estimate_full[1]};
+    end else begin
+      estimate <= estimate_wait[0];
+      estimate_wait[0] <= estimate_wait[1];
+    end
   end
 
   // Factors in order of use: the enumerated layer's scale, then hard layers 0 to 2
