@@ -270,7 +270,7 @@ module mdet #(
     logic datapath_enable;
     logic datapath_clk;
 
-    assign datapath_enable = datapath_busy | core_reset;
+    assign datapath_enable = datapath_busy;
 
     mdet_clock_gate u_datapath_gate (
         .clk         (core_clk),

@@ -30,6 +30,7 @@ module mdet_channel_write #(
 
     localparam int SLOT = 16 / LANES;
 
+    logic         reset_q;
     logic         ready_q;
     logic         load_bank_q;
     logic [1:0]   beat_q;
@@ -63,6 +64,14 @@ module mdet_channel_write #(
     (* keep *) logic        ready_kept;
     (* keep *) logic        ready_taken;
 
+    // LOCAL RESET
+    // The state clears from a copy of the synchronized reset, one cycle late.
+    // chn_ready stays low while either is high, so no beat is taken in the
+    // cycle after the reset, which the copy still clears.
+    always_ff @(posedge clk) begin
+        reset_q <= reset;
+    end
+
     // LOAD POSITION
     assign accept = chn_valid & chn_ready;
     assign load_subcarrier = count_q[load_bank_q][6:0];
@@ -95,7 +104,7 @@ module mdet_channel_write #(
 
     // BANK STATE
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset_q) begin
             load_bank_q <= 1'b0;
             beat_q <= 2'd0;
             count_q[0] <= 8'd0;
@@ -117,24 +126,26 @@ module mdet_channel_write #(
     assign ready_next = accept ? ready_taken : ready_kept;
 
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             ready_q <= 1'b1;
         else
             ready_q <= ready_next;
     end
 
     // The beat capture takes its accept from its own copy of ready, so its
-    // wide enable tree does not sit in front of the state flops.
+    // wide enable tree does not sit in front of the state flops. In reset it
+    // can capture a beat that is not taken, which is never written because
+    // write_valid_q stays low.
     mdet_valid_copy u_beat_hold (
         .clk   (clk),
-        .reset (reset),
+        .reset (reset_q),
         .d     (~ready_next),
         .q     (beat_hold)
     );
 
-    assign beat_accept = chn_valid & ~beat_hold & ~reset;
+    assign beat_accept = chn_valid & ~beat_hold;
 
-    assign chn_ready = ready_q & ~reset;
+    assign chn_ready = ready_q & ~(reset | reset_q);
     assign loaded_count = {count_q[1], count_q[0]};
     assign bank_in_use = in_use_q;
 
@@ -144,7 +155,7 @@ module mdet_channel_write #(
     // at the output, so error_count, which only the counter snapshot reads,
     // holds exactly the value of a direct count in every cycle.
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset_q) begin
             error_pending_q <= 1'b0;
             errors_q <= 16'd0;
         end else begin
@@ -159,7 +170,7 @@ module mdet_channel_write #(
 
     // BEAT WRITE
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             write_valid_q <= 1'b0;
         else
             write_valid_q <= accept;

@@ -32,6 +32,7 @@ module mdet_core_settings (
     output logic [31:0] bank_llr_scale    // set of bank b at [16b +: 16]
 );
 
+    logic        reset_q;
     logic        req_synced;
     logic        ack_q;
     logic [1:0]  full_q;
@@ -47,10 +48,15 @@ module mdet_core_settings (
     logic [1:0]  full_next;
     logic [7:0]  sets_next;
 
+    // LOCAL RESET
+    always_ff @(posedge clk) begin
+        reset_q <= reset;
+    end
+
     // HANDSHAKE
     mdet_sync_bit u_req_sync (
         .clk      (clk),
-        .reset    (reset),
+        .reset    (reset_q),
         .data_in  (commit_req),
         .data_out (req_synced)
     );
@@ -63,7 +69,7 @@ module mdet_core_settings (
     assign apply = take & commit_apply;
 
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             ack_q <= 1'b0;
         else if (take)
             ack_q <= 1'b1;
@@ -87,7 +93,7 @@ module mdet_core_settings (
     assign sets_next = sets_q + 8'(apply);
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset_q) begin
             full_q <= 2'b00;
             sets_q <= 8'd0;
         end else begin
@@ -100,7 +106,7 @@ module mdet_core_settings (
     // Set by every core reset and cleared only by a handshake that asks for
     // it, so software learns of a reset that emptied the sets.
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             reset_seen_q <= 1'b1;
         else if (take && commit_clear)
             reset_seen_q <= 1'b0;

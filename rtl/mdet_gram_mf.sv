@@ -321,6 +321,12 @@ module mdet_gram_mf #(
     return layer;
   endfunction
 
+  // LOCAL RESET
+  logic reset_q;
+
+  always_ff @(posedge clk)
+    reset_q <= reset;
+
   // CONTROL
   logic [STEP_W-1:0]  step;         // 0 idle, then 1 .. SLOT after in_valid
   logic               restart_next;
@@ -336,7 +342,7 @@ module mdet_gram_mf #(
   logic               gram_clk;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset_q)
       step <= '0;
     else if (in_valid)
       step <= STEP_W'(1);
@@ -376,7 +382,7 @@ module mdet_gram_mf #(
       compute_late <= compute_held;
   end
 
-  assign gram_enable = reset || (in_valid && gram_compute) || (step != '0 && compute_held);
+  assign gram_enable = reset_q || (in_valid && gram_compute) || (step != '0 && compute_held);
 
   // The gate takes core_clk with the datapath enable folded in rather than clk, which gives
   // the same edges. A gate behind another gate is clocked early by the balanced tree, and its
@@ -397,7 +403,7 @@ module mdet_gram_mf #(
   logic [GROUP_W-1:0] gram_close_group;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       mf_close <= 1'b0;
       mf_close_last <= 1'b0;
       gram_close <= 1'b0;
@@ -414,7 +420,7 @@ module mdet_gram_mf #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       out_valid <= 1'b0;
       gram_write <= 1'b0;
     end else begin
@@ -504,7 +510,7 @@ module mdet_gram_mf #(
     // Restart and group are copied per unit in a kept hierarchy. Merged into one flop,
     // each would drive the start rows or operand selects of every accumulator.
     mdet_valid_copy #(.WIDTH(2 + GROUP_W)) u_control (
-      .clk, .reset, .d({{2{restart_next}}, group_next}), .q({restart, unit_group})
+      .clk, .reset(reset_q), .d({{2{restart_next}}, group_next}), .q({restart, unit_group})
     );
 
     assign layer = layer_slot(mf_layer(u, int'(unit_group)), int'(unit_group));
@@ -545,7 +551,7 @@ module mdet_gram_mf #(
     carry_save_t        imag_part;
 
     mdet_valid_copy #(.WIDTH(2 + GROUP_W)) u_control (
-      .clk, .reset, .d({{2{restart_next}}, group_next}), .q({restart, unit_group})
+      .clk, .reset(reset_q), .d({{2{restart_next}}, group_next}), .q({restart, unit_group})
     );
 
     always_comb begin
@@ -585,7 +591,7 @@ module mdet_gram_mf #(
     carry_save_t        norm;
 
     mdet_valid_copy #(.WIDTH(1 + GROUP_W)) u_control (
-      .clk, .reset, .d({restart_next, group_next}), .q({restart, unit_group})
+      .clk, .reset(reset_q), .d({restart_next, group_next}), .q({restart, unit_group})
     );
 
     assign layer = layer_slot(mf_layer(u, int'(unit_group)), int'(unit_group));

@@ -16,6 +16,7 @@ module mdet_gram_store (
     input  logic [287:0] gram_in
 );
 
+    logic         reset_q;
     logic         second_read_q;
     logic         armed_q;
     logic         second_write_q;
@@ -25,9 +26,14 @@ module mdet_gram_store (
     logic         armed;
     logic         first_write;
 
+    // LOCAL RESET
+    always_ff @(posedge clk) begin
+        reset_q <= reset;
+    end
+
     // READ SEQUENCE
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             second_read_q <= 1'b0;
         else
             second_read_q <= read_enable;
@@ -41,7 +47,7 @@ module mdet_gram_store (
     assign first_write = armed & (phase == 4'd2);
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset_q) begin
             armed_q <= 1'b0;
             second_write_q <= 1'b0;
         end else begin

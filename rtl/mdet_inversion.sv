@@ -311,6 +311,12 @@ module mdet_inversion #(
     return (reader - written - 1) / SLOT;
   endfunction
 
+  // LOCAL RESET
+  logic reset_q;
+
+  always_ff @(posedge clk)
+    reset_q <= reset;
+
   // VALID PIPELINE
   // The chain loads kept copies, one per engine, hold chain and the output register, so a
   // valid bit drives one group of loads. Yosys merges equal flops within a module and slang
@@ -320,7 +326,7 @@ module mdet_inversion #(
   assign vld[0] = in_valid;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       vld[LATENCY:1] <= '0;
     end else begin
       vld[LATENCY:1] <= vld[LATENCY-1:0];
@@ -335,13 +341,13 @@ module mdet_inversion #(
   logic armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (armed && !reset) begin
+    if (armed && !reset_q) begin
       for (int k = 1; k < LATENCY; k++) begin
         if (k % SLOT != 0) begin
           assert (!(in_valid && vld[k]));
@@ -630,16 +636,16 @@ module mdet_inversion #(
   logic [LATENCY:0] stage_valid [2:22];
 
   mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(0, FRONT_N) >> 1))) u_front_valid (
-    .clk, .reset, .d(vld[LATENCY-1:0]), .q(front_valid[LATENCY:1])
+    .clk, .reset(reset_q), .d(vld[LATENCY-1:0]), .q(front_valid[LATENCY:1])
   );
   mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(0, COLUMN_N) >> 1))) u_column_valid (
-    .clk, .reset, .d(vld[LATENCY-1:0]), .q(column_valid[LATENCY:1])
+    .clk, .reset(reset_q), .d(vld[LATENCY-1:0]), .q(column_valid[LATENCY:1])
   );
   mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(0, PRIOR_N) >> 1))) u_prior_valid (
-    .clk, .reset, .d(vld[LATENCY-1:0]), .q(prior_valid[LATENCY:1])
+    .clk, .reset(reset_q), .d(vld[LATENCY-1:0]), .q(prior_valid[LATENCY:1])
   );
   mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(0, PASS_N) >> 1))) u_pass_valid (
-    .clk, .reset, .d(vld[LATENCY-1:0]), .q(pass_valid[LATENCY:1])
+    .clk, .reset(reset_q), .d(vld[LATENCY-1:0]), .q(pass_valid[LATENCY:1])
   );
   assign front_valid[0] = vld[0];
   assign column_valid[0] = vld[0];
@@ -649,7 +655,7 @@ module mdet_inversion #(
   for (genvar n = 2; n < 23; n++) begin : g_stage_valid
     if (stage_count(n) > 0) begin : g_copy
       mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(chain_bits(n, stage_count(n)) >> 1))) u_valid (
-        .clk, .reset, .d(vld[LATENCY-1:0]), .q(stage_valid[n][LATENCY:1])
+        .clk, .reset(reset_q), .d(vld[LATENCY-1:0]), .q(stage_valid[n][LATENCY:1])
       );
       assign stage_valid[n][0] = 1'b0;
     end else begin : g_none
@@ -1438,7 +1444,7 @@ module mdet_inversion #(
     logic signed [25:0] w [2];
 
     mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(c_valid_bits(e) >> 1))) u_valid (
-      .clk, .reset, .d(vld[LATENCY-1:0]), .q(valid[LATENCY:1])
+      .clk, .reset(reset_q), .d(vld[LATENCY-1:0]), .q(valid[LATENCY:1])
     );
     assign valid[0] = 1'b0;
 
@@ -1688,7 +1694,7 @@ module mdet_inversion #(
     logic [LATENCY:0] valid;
 
     mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(d_valid_bits(e) >> 1))) u_valid (
-      .clk, .reset, .d(vld[LATENCY-1:0]), .q(valid[LATENCY:1])
+      .clk, .reset(reset_q), .d(vld[LATENCY-1:0]), .q(valid[LATENCY:1])
     );
     assign valid[0] = 1'b0;
 
@@ -1815,7 +1821,7 @@ module mdet_inversion #(
     logic [LATENCY:0] valid;
 
     mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(p_valid_bits(e) >> 1))) u_valid (
-      .clk, .reset, .d(vld[LATENCY-1:0]), .q(valid[LATENCY:1])
+      .clk, .reset(reset_q), .d(vld[LATENCY-1:0]), .q(valid[LATENCY:1])
     );
     assign valid[0] = vld[0];
 
@@ -2048,7 +2054,7 @@ module mdet_inversion #(
   logic [LATENCY:0] output_valid;
 
   mdet_valid_copy #(.WIDTH(LATENCY), .MASK(LATENCY'(1) << (LATENCY - 2))) u_output_valid (
-    .clk, .reset, .d(vld[LATENCY-1:0]), .q(output_valid[LATENCY:1])
+    .clk, .reset(reset_q), .d(vld[LATENCY-1:0]), .q(output_valid[LATENCY:1])
   );
   assign output_valid[0] = 1'b0;
 

@@ -109,9 +109,9 @@ module mdet_issue #(
     logic                stale;
 
     // LOCAL RESET
-    // The synchronized reset fans out to the whole core, so the issue flops
-    // take a copy of their own. They clear one cycle later, while smp_ready
-    // is already held low by the synchronized reset itself.
+    // Only the port gating sees the synchronized reset. The issue flops clear
+    // from a copy of their own one cycle later, while smp_ready is already held
+    // low by the synchronized reset itself.
     always_ff @(posedge clk) begin
         reset_q <= reset;
     end
@@ -336,7 +336,10 @@ module mdet_issue #(
             in_flight_q <= in_flight_q + CREDIT_W'(issue_q) - CREDIT_W'(pass_done);
     end
 
-    assign datapath_busy = (in_flight_q != '0);
+    // The gated units take their reset copies on the gated clock, so the gate
+    // is held open while this copy is high, which covers the last clearing edge
+    // of every gated unit.
+    assign datapath_busy = (in_flight_q != '0) | reset_q;
 
     assign stale_count = stale_q;
     assign order_count = order_q;

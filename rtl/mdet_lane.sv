@@ -85,12 +85,18 @@ module mdet_lane #(
     return {imaginary, imaginary ? ~(first_re ^ second_im) : (first_re ^ second_re)};
   endfunction
 
+  // LOCAL RESET
+  logic reset_q;
+
+  always_ff @(posedge clk)
+    reset_q <= reset;
+
   // CANDIDATE COUNTER
   logic               busy_q;
   logic [COUNT_W-1:0] count_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       busy_q <= 1'b0;
       count_q <= '0;
     end else if (in_valid) begin
@@ -247,7 +253,7 @@ module mdet_lane #(
   logic [META_W-1:0]  s5_meta_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       s_valid_q <= '{default: 1'b0};
     end else begin
       s_valid_q[1] <= busy_q;

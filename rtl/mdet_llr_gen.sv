@@ -181,6 +181,12 @@ module mdet_llr_gen #(
     return 11'((12'(top) + 12'd1) >> 1);
   endfunction
 
+  // LOCAL RESET
+  logic reset_q;
+
+  always_ff @(posedge clk)
+    reset_q <= reset;
+
   // TERM QUEUE
   logic [QUEUE_DEPTH-1:0][95:0]       queue_f;
   logic [QUEUE_DEPTH-1:0][95:0]       queue_c;
@@ -199,7 +205,7 @@ module mdet_llr_gen #(
   logic [1:0] queue_tail;                 // entry of an arriving term
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
@@ -227,7 +233,7 @@ module mdet_llr_gen #(
   assign queue_tail = queue_count - 2'(queue_pop);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       queue_pop <= 1'b0;
       queue_count <= '0;
     end else begin
@@ -264,7 +270,7 @@ module mdet_llr_gen #(
   logic [2:0]  prep_layer;             // one-hot, hard layer in the first cycle
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset_q)
       prep_layer <= '0;
     else
       prep_layer <= {prep_layer[1:0], term_valid};
@@ -345,7 +351,7 @@ module mdet_llr_gen #(
   logic [2*ROW_W-1:0] joined_rows;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset_q)
       factor_layer <= '{default: '0};
     else
       factor_layer <= '{prep_layer, factor_layer[1], factor_layer[2]};
@@ -404,7 +410,7 @@ module mdet_llr_gen #(
   logic [3:0] store_layer;        // layer in the product stage, enumerated first
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       stage_valid <= '0;
       load_estimate <= 1'b0;
       shift_estimate <= 1'b0;

@@ -22,6 +22,12 @@ module mdet_min_search #(
   // Empty hypotheses start at the largest distance, which no candidate can reach
   localparam logic signed [27:0] EMPTY = {1'b0, {27{1'b1}}};
 
+  // LOCAL RESET
+  logic reset_q;
+
+  always_ff @(posedge clk)
+    reset_q <= reset;
+
   logic signed [27:0] distance [LANES];
   logic [3:0]         index [LANES];
 
@@ -73,7 +79,7 @@ module mdet_min_search #(
   logic [META_W-1:0]  cycle_meta_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       cycle_valid_q <= 1'b0;
     end else begin
       cycle_valid_q <= cand_valid;
@@ -164,7 +170,7 @@ module mdet_min_search #(
   // RESULT
   // The output copies load every cycle, so the port never feeds back into its own register
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       out_valid_q <= 1'b0;
     end else begin
       out_valid_q <= take_result;

@@ -119,6 +119,12 @@ module mdet_prior_map #(
 
   localparam axis_entry_t [255:0] AXIS_TABLE = build_axis_table();
 
+  // LOCAL RESET
+  logic reset_q;
+
+  always_ff @(posedge clk)
+    reset_q <= reset;
+
   // CONTROL
   logic [STEP_W-1:0] step;          // 0 idle, then 1 .. SLOT after in_valid
   logic              last_step;
@@ -127,7 +133,7 @@ module mdet_prior_map #(
   logic [META_W-1:0] meta_held;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset_q)
       step <= '0;
     else if (in_valid)
       step <= STEP_W'(1);
@@ -140,7 +146,7 @@ module mdet_prior_map #(
   assign last_step = step == STEP_W'(SLOT);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       close <= 1'b0;
       out_valid <= 1'b0;
     end else begin
@@ -170,7 +176,7 @@ module mdet_prior_map #(
       offset = 1 - FIRST;
     else if (step != '0 && !last_step)
       offset = int'(step) + 1 - FIRST;
-    if (reset)
+    if (reset_q)
       lookup_valid <= 1'b0;
     else
       lookup_valid <= offset >= 0 && offset < 2 * ENTRIES;
@@ -184,7 +190,7 @@ module mdet_prior_map #(
   logic [1:0] held_entry;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset_q)
       held_valid <= 1'b0;
     else
       held_valid <= lookup_valid;
@@ -307,7 +313,7 @@ module mdet_prior_map #(
     end
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset_q) begin
         recip_valid <= 1'b0;
         product_valid <= 1'b0;
       end else begin

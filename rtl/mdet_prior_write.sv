@@ -23,6 +23,7 @@ module mdet_prior_write (
     logic [DEPTH-1:0]       entry_bank_q;
     logic [DEPTH-1:0][3:0]  entry_pass_q;
     logic [DEPTH-1:0][63:0] entry_data_q;
+    logic        reset_q;
     logic [2:0]  count_q;
     logic        ready_q;
     logic        forward_hit_q;
@@ -39,6 +40,13 @@ module mdet_prior_write (
     logic [10:0] ram_address;
     logic [77:0] ram_write_data;
     logic [77:0] ram_read_data;
+
+    // LOCAL RESET
+    // As in the channel write path, pri_ready stays low in the cycle after
+    // the reset, while the buffer still clears from the copy.
+    always_ff @(posedge clk) begin
+        reset_q <= reset;
+    end
 
     // BUFFER
     assign accept = pri_valid & pri_ready;
@@ -63,7 +71,7 @@ module mdet_prior_write (
     end
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset_q) begin
             count_q <= 3'd0;
             ready_q <= 1'b1;
         end else begin
@@ -72,7 +80,7 @@ module mdet_prior_write (
         end
     end
 
-    assign pri_ready = ready_q & ~reset;
+    assign pri_ready = ready_q & ~(reset | reset_q);
 
     // FORWARDING
     // Entries sit in arrival order, so the highest matching position is the
@@ -89,7 +97,7 @@ module mdet_prior_write (
     end
 
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset_q)
             forward_hit_q <= 1'b0;
         else
             forward_hit_q <= issue_valid & forward_hit;

@@ -608,6 +608,12 @@ module mdet_tb;
       end
     end
 
+    // the units clear from their local reset copies in the first cycle after the reset
+    if (core_checks && reset_ended && (smp_ready || chn_ready || pri_ready)) begin
+      fail($sformatf("ready in the first cycle after the core reset: smp_ready %0b chn_ready %0b pri_ready %0b",
+                     smp_ready, chn_ready, pri_ready));
+    end
+
     // reset entry discards every RE pass in flight
     if (core_checks && in_reset && !core_in_reset_last) begin
       expected.delete();

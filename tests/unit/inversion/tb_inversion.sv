@@ -40,12 +40,15 @@ module tb_inversion;
   logic [META_W-1:0] held_meta;
   logic have_output = 1'b0;
   logic checking = 1'b0;
+  logic reset_seen = 1'b0;
   logic powerup;
 
   // OUTPUT CHECK
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (reset) checking <= 1'b1;
+    // The unit clears from its own copy of the reset, so the valids are cleared by the second reset edge.
+    reset_seen <= reset;
+    if (reset_seen && reset) checking <= 1'b1;
     if (out_valid && checking) begin
       logic [639:0] stimulus;
       logic [272:0] result;
