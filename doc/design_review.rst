@@ -42,7 +42,8 @@ before the RTL was written. The table keeps the result. The last column names th
        valids keep power-up values.
      - high
      - Two-flop synchronous reset synchronizers of scan flops. The synchronized reset is ANDed
-       into every ready, forces every clock-gate enable on and clears the control state.
+       into every ready and ``llr_valid``. Each unit clears its control state from a local copy
+       one cycle later, and the clock gates stay open while the copies are high.
      - ``core_reset``, ``cfg_reset`` (each reset alone in mid-traffic and mid-handshake, an access in the first cycle after), and the four-state run of the RTL in Icarus (no control output unknown after reset, ``runs/r18``)
    * - 4
      - A hard-layer column of H is zero and the noise variance register is 0, so a pivot of 0

@@ -460,7 +460,9 @@ been low for at least three ``cfg_clk`` cycles. Until the register reset has tak
 request flop holds a power-up value, and a core already out of reset could take it as a commit
 of random settings.
 
-In the first cycle after a reset ends the port behind it may take a transfer, with the
-same rules as at any other time: ``chn_ready`` and ``pri_ready`` can be high in that cycle,
-``smp_ready`` rises at the first issue slot with a waiting sample, and a register access
-raised in that cycle is answered one cycle later.
+Every core unit clears from its own register copy of the synchronized reset, one cycle
+after it, so the core ports stay closed for one cycle after the core reset ends. In that
+cycle every ready is still low. ``chn_ready`` and ``pri_ready`` can be high from the second
+cycle, and ``smp_ready`` rises at the first issue slot with a waiting sample, with the same
+rules as at any other time. A register access raised in the first cycle after the register
+reset ends is answered one cycle later.

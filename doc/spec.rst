@@ -451,15 +451,31 @@ into every snapshot, which software reads as ``CORE_STATUS``. The count tells so
 the core took a commit that a register reset cut short.
 
 Each raw reset passes a two-flop synchronizer of scan flops, so resets assert and release
-synchronously and every flop is a scan flop. The synchronized reset clears the control state,
-turns every clock-gate enable on so gated registers clear too, and is ANDed into every ready and
-into ``cfg_ack``. Datapath registers carry no reset, since their contents are only read behind a
-valid that the reset clears. The settings sets and the transfer register have no reset either.
-A set is read only behind its full flag, and the transfer register must not change while the
-core may still see the request, which a register reset of at least three cycles ensures. The
-issue unit takes its reset through a local register copy, since the synchronized reset reaches
-every unit of the core. Its flops clear one cycle later, while ``smp_ready`` is held low by the
-synchronized reset itself.
+synchronously and every flop is a scan flop. The register file clears from its synchronized reset
+directly, and that reset is also ANDed into ``cfg_ack``. In the core the synchronized reset drives
+only the port gating: it is ANDed into every ready, into ``llr_valid`` and into the masks of
+``llr_data`` and ``llr_tag``. Every core unit takes a register copy of it and clears its control
+state from that copy, one cycle later, so the reset net reaches the port gates and one flop per
+unit rather than every control flop on the die. Datapath registers carry no reset, since their
+contents are only read behind a valid that the reset clears. The settings sets and the transfer
+register have no reset either. A set is read only behind its full flag, and the transfer register
+must not change while the core may still see the request, which a register reset of at least three
+cycles ensures.
+
+The one-cycle offset is handled at both edges of a core reset:
+
+- At entry every ready drops in the first cycle of the synchronized reset, since the reset
+  itself gates it. The units keep running for that cycle, and whatever they do is cleared
+  from the next one.
+- At exit the units still clear in the first cycle after the reset. ``chn_ready`` and
+  ``pri_ready`` are also gated by their unit's copy, so they rise one cycle after the reset
+  ends. ``smp_ready`` and ``llr_valid`` come from registers that the copy holds low.
+- The gated units take their copies on the datapath clock. The issue unit keeps the datapath
+  gate open while its own copy is high, which covers the last clearing edge of every gated
+  unit, and the Gram gate opens while the Gram unit's copy is high.
+
+All units therefore release in the same cycle, the second after the synchronized reset
+ends.
 
 The sample and channel inputs arrive late in the cycle, so only a few gates follow them. The
 issue unit checks the sample's subcarrier against the loaded counts of both banks and the Gram
