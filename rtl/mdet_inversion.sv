@@ -347,8 +347,8 @@ module mdet_inversion #(
     c19_t        a10;
     c19_t        a20;
     c19_t        a21;
-    logic [17:0] diag1;
-    logic [17:0] diag2;
+    logic [17:0] diag1_gram;
+    logic [17:0] diag2_gram;
     c18_t        z0;
     c18_t        z1;
     c18_t        z2;
@@ -1053,8 +1053,6 @@ module mdet_inversion #(
     logic [1:0]  h0;
     logic [1:0]  h1;
     logic [1:0]  h2;
-    logic signed [19:0] diag1;
-    logic signed [19:0] diag2;
 
     unique case (enum_layer)
       2'd0: begin
@@ -1104,8 +1102,6 @@ module mdet_inversion #(
     endcase
 
     diag0_gram = gram_in[18 * h0 +: 18];
-    diag1 = 20'(prefix_add(48'(signed'(gram_in[18 * h1 +: 18])), 48'(rhos[35:18])));
-    diag2 = 20'(prefix_add(48'(signed'(gram_in[18 * h2 +: 18])), 48'(rhos[53:36])));
 
     front_new.a10 = a10;
     front_new.a20 = a20;
@@ -1113,8 +1109,8 @@ module mdet_inversion #(
     column_new.e0 = e0;
     column_new.e1 = e1;
     column_new.e2 = e2;
-    front_new.diag1 = usat18(48'(diag1));
-    front_new.diag2 = usat18(48'(diag2));
+    front_new.diag1_gram = gram_in[18 * h1 +: 18];
+    front_new.diag2_gram = gram_in[18 * h2 +: 18];
     front_new.z0.re = mf_in[36 * h0 +: 18];
     front_new.z0.im = mf_in[36 * h0 + 18 +: 18];
     front_new.z1.re = mf_in[36 * h1 +: 18];
@@ -1260,6 +1256,14 @@ module mdet_inversion #(
     return 18;
   endfunction
 
+  // The diagonals of the second and third pivots are captured bare and take their rho here, in
+  // the addend's cycle, because the layer that selects them arrives late in the capture cycle.
+  function automatic logic [17:0] loaded_diagonal(input logic [17:0] gram, input logic [17:0] rho);
+    logic signed [19:0] sum;
+    sum = 20'(prefix_add(48'(signed'(gram)), 48'(rho)));
+    return usat18(48'(sum));
+  endfunction
+
   // Addend of each operation for the cycle after its offset, registered at the offset
   logic signed [25:0] c_w [C_OPS][2];
 
@@ -1267,7 +1271,7 @@ module mdet_inversion #(
     front_t f;
 
     f = front_q[hop(5, 0)];
-    c_w[C_D1T][0] = 26'(f.diag1);
+    c_w[C_D1T][0] = 26'(loaded_diagonal(f.diag1_gram, prior_q[hop(5, 0)].rho1));
     c_w[C_D1T][1] = '0;
 
     f = front_q[hop(6, 0)];
@@ -1275,7 +1279,7 @@ module mdet_inversion #(
     c_w[C_A21T][1] = 26'(f.a21.im);
 
     f = front_q[hop(7, 0)];
-    c_w[C_D2A][0] = 26'(f.diag2);
+    c_w[C_D2A][0] = 26'(loaded_diagonal(f.diag2_gram, prior_q[hop(7, 0)].rho2));
     c_w[C_D2A][1] = '0;
 
     c_w[C_W1M][0] = 26'(st8_new.rm1.re);
