@@ -308,6 +308,11 @@ from its hold register unless its operation follows the producer's result cycle 
 the pivot chain and the back substitution.
 Every engine, hold chain and the output register take their valid bits from a copy of their own.
 
+The enumerated layer that orders the Gram entries is chosen by the RE's bank bit, which arrives
+late in the capture cycle, so the inversion captures the three pivot diagonals of ``G_hh`` bare.
+Each one takes its ``rho`` in a later cycle from registers, the first before the reciprocal at
+offset 1 and the other two in the addend cycles of ``D1T`` and ``D2A`` (offsets 5 and 7).
+
 The lanes run in step from one capture of the RE's filter terms, thresholds, Gram matrix and
 matched filter. A lane takes five stages per candidate:
 

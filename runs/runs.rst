@@ -800,3 +800,14 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      -
      - 69,902
+   * - ``r32``
+     - 12-22 19:26
+     - ``84f4d86``, block
+     - synthesis and STA of the block, ``L = 2``, inversion max arrival 686.1 ps, 157,074 leaf cells
+     -
+     -
+     -
+     -
+     -
+     -
+     -
