@@ -55,5 +55,6 @@ Checks
 
 The inversion's unit test passed at ``L = 1, 2, 4`` and at eight power-up seeds, run with 1,000
 vectors in place of the default 3,000. The bench passed 16 of 16 items at a latency of 62 cycles,
-and the four-state run passed. Wires and buffer trees are not in these figures, and no placement
+and the four-state run passed. The mutant check passed with survivors 6, 17, 21, 22 and 104, none
+of them in the changed logic. Wires and buffer trees are not in these figures, and no placement
 was run.
