@@ -1663,28 +1663,23 @@ module mdet_inversion #(
     return result;
   endfunction
 
-  // 2 value mantissa + extra. Each negative digit adds its +1 in the next row, below that row's
-  // lowest bit. The top digit is never negative, since the mantissa is unsigned. The early carry
-  // rows meet extra first.
-  function automatic logic signed [47:0] booth_times(input logic signed [47:0] value, input digits_t digits,
-                                                     input logic [47:0] extra);
+  // Each negative digit adds its +1 in the next row, below that row's lowest bit. The top digit is
+  // never negative, since the mantissa is unsigned.
+  function automatic logic signed [47:0] booth_times(input logic signed [47:0] value, input digits_t digits);
     logic [47:0] rows [6];
-    redundant_t  first;
-    redundant_t  second;
-    redundant_t  carries;
     redundant_t  level;
+    redundant_t  last;
     for (int j = 0; j < 6; j++) begin
       rows[j] = ((value & {48{digits.one[j]}}) | ((value <<< 1) & {48{digits.two[j]}})) ^ {48{digits.negative[j]}};
-      rows[j] = rows[j] << (2 * j + 1);
+      rows[j] = rows[j] << (2 * j);
       if (j > 0) begin
-        rows[j][2 * j - 1] = digits.negative[j - 1];
+        rows[j][2 * j - 2] = digits.negative[j - 1];
       end
     end
-    first = compress(rows[0], rows[1], rows[2]);
-    second = compress(rows[3], rows[4], rows[5]);
-    carries = compress(first.carry, second.carry, extra);
-    level = compress(first.sum, second.sum, carries.carry);
-    level = compress(level.sum, level.carry, carries.sum);
+    level = compress(rows[0], rows[1], rows[2]);
+    last = compress(rows[3], rows[4], rows[5]);
+    level = compress(level.sum, level.carry, last.sum);
+    level = compress(level.sum, level.carry, last.carry);
     return prefix_add(level.sum, level.carry);
   endfunction
 
@@ -1710,7 +1705,7 @@ module mdet_inversion #(
       logic [4:0]         shift;
       logic signed [30:0] product_q;
       logic [4:0]         shift_q;
-      logic [47:0]        round_bit;
+      logic [32:0]        spaced;
 
       always_comb begin
         value = '0;
@@ -1730,18 +1725,18 @@ module mdet_inversion #(
         factor_q <= factor;
       end
 
-      // The result is rnd(p, shift - 1) = (2p + 2^(shift - 1)) >> shift. The product register holds
-      // 2p with the round bit already added, so the result cycle only shifts. Shift 0 is the left
-      // shift of a 5-bit pivot length, and its round bit is 0.
       assign shift = factor_q ? length_q - 5'd5 : length_q - 5'd1;
-      assign round_bit = shift == '0 ? '0 : 48'd1 << (shift - 5'd1);
 
       always_ff @(posedge clk) begin
-        product_q <= 31'(booth_times(48'(value_q), digits_q, round_bit));
+        product_q <= 31'(booth_times(48'(value_q), digits_q));
         shift_q <= shift;
       end
 
-      assign d_engine_out[e][half] = 34'(34'(product_q) >>> shift_q);
+      // The result is rnd(p, shift - 1), taken as (2p >> shift) plus bit shift - 1 of 2p, so the
+      // shift comes before a one-bit increment instead of after a full-width add. Shift 0 is the
+      // left shift of a 5-bit pivot length, and its round bit is 0.
+      assign spaced = {product_q, 2'b00};
+      assign d_engine_out[e][half] = 34'(prefix_add(48'((34'(product_q) <<< 1) >>> shift_q), 48'(spaced[shift_q])));
     end
   end
 
