@@ -189,9 +189,10 @@ module mdet_inversion #(
     return prefix_add(second.sum, second.carry);
   endfunction
 
-  // a b + extra, with the +1 of the sign row taken into bit 0 of extra, which must be clear
-  function automatic redundant_t product_rows_plus(input logic signed [47:0] a, input logic signed [47:0] b,
-                                                   input int width, input logic [47:0] extra);
+  // a b for a b of width bits: one row per bit of b, the sign row inverted with its +1 as a row
+  // of its own, reduced three to two per level
+  function automatic redundant_t product_rows(input logic signed [47:0] a, input logic signed [47:0] b,
+                                              input int width);
     logic [47:0] rows [24];
     redundant_t  level;
     int          count;
@@ -203,7 +204,7 @@ module mdet_inversion #(
       rows[i] = (a <<< i) & {48{b[i]}};
     end
     rows[width - 1] = ~(a <<< (width - 1)) & {48{b[width - 1]}};
-    rows[width] = extra | 48'(b[width - 1]);
+    rows[width] = 48'(b[width - 1]);
     count = width + 1;
     for (int round = 0; round < 8; round++) begin
       if (count > 2) begin
@@ -228,6 +229,13 @@ module mdet_inversion #(
     level.sum = rows[0];
     level.carry = rows[1];
     return level;
+  endfunction
+
+  function automatic logic signed [47:0] times(input logic signed [47:0] a, input logic signed [47:0] b,
+                                               input int width);
+    redundant_t product;
+    product = product_rows(a, b, width);
+    return prefix_add(product.sum, product.carry);
   endfunction
 
   // saturation to 18, 19 or 20 bits by a one-hot width, none for width 0
@@ -1754,7 +1762,6 @@ module mdet_inversion #(
   // registered a cycle ahead
   logic signed [22:0] p_a [P_OPS][2];
   logic signed [15:0] p_b [P_OPS][2];
-  logic signed [29:0] p_c [P_OPS][2];   // addend and rounding constant, shifted into place
 
   always_comb begin
     prior_t p;
@@ -1786,23 +1793,6 @@ module mdet_inversion #(
     p_a[P_OFF2][1] = 23'(p.mean2.im);
     p_b[P_OFF2][0] = 16'(st19_q[hop(21, 19)].qc2);
     p_b[P_OFF2][1] = 16'(st19_q[hop(21, 19)].qc2);
-
-    // addend rows, with the rounding constant below the addend
-    for (int half = 0; half < 2; half++) begin
-      p_c[P_PB][half] = 30'sd8192;
-      p_c[P_PA][half] = 30'sd8192;
-      p_c[P_OFF1][half] = 30'sd512;
-      p_c[P_OFF0][half] = 30'sd512;
-      p_c[P_OFF2][half] = '0;
-    end
-    p_c[P_PB][1] = '0;
-    p_c[P_PA][0] = 30'(st11_q[hop(17, 11)].r11) <<< 14 | 30'sd8192;
-    p_c[P_RHSM0][0] = 30'(front_new.z0.re) <<< 6 | 30'sd32;
-    p_c[P_RHSM0][1] = 30'(front_new.z0.im) <<< 6 | 30'sd32;
-    p_c[P_RHSM2][0] = 30'(front_q[hop(2, 0)].z2.re) <<< 6 | 30'sd32;
-    p_c[P_RHSM2][1] = 30'(front_q[hop(2, 0)].z2.im) <<< 6 | 30'sd32;
-    p_c[P_RHSM1][0] = 30'(front_q[hop(6, 0)].z1.re) <<< 6 | 30'sd32;
-    p_c[P_RHSM1][1] = 30'(front_q[hop(6, 0)].z1.im) <<< 6 | 30'sd32;
 
     p = prior_new;
     p_a[P_RHSM0][0] = 23'(p.rho0);
@@ -1845,29 +1835,24 @@ module mdet_inversion #(
       logic signed [15:0] b;
       logic signed [22:0] a_q;
       logic signed [15:0] b_q;
-      logic signed [29:0] c;
-      logic signed [29:0] c_q;
 
       always_comb begin
         a = '0;
         b = '0;
-        c = '0;
         for (int i = 0; i < P_OPS; i++) begin
           a = a | (p_a[i][half] & {23{SERVED[i] & valid[p_at(i) - 1]}});
           b = b | (p_b[i][half] & {16{SERVED[i] & valid[p_at(i) - 1]}});
-          c = c | (p_c[i][half] & {30{SERVED[i] & valid[p_at(i) - 1]}});
         end
       end
 
       always_ff @(posedge clk) begin
         a_q <= a;
         b_q <= b;
-        c_q <= c;
       end
 
       always_ff @(posedge clk) begin
         redundant_t product;
-        product = product_rows_plus(48'(a_q), 48'(b_q), 16, 48'(c_q));
+        product = product_rows(48'(a_q), 48'(b_q), 16);
         p_sum_q[e][half] <= product.sum[PRODUCT_W-1:0];
         p_carry_q[e][half] <= product.carry[PRODUCT_W-1:0];
       end
@@ -1887,13 +1872,15 @@ module mdet_inversion #(
     return 48'(signed'(value[PRODUCT_W-1:0]));
   endfunction
 
-  // the sum of a product with its addend and rounding constant, shifted
-  function automatic logic signed [47:0] product_total(input redundant_t p, input int shift);
-    return product_wrap(prefix_add(p.sum, p.carry)) >>> shift;
+  // rnd(p, shift), w + rnd(p, shift) and w - rnd(p, shift) of a carry-save product
+  function automatic logic signed [47:0] product_round(input redundant_t p, input int shift);
+    return product_wrap(add3(p.sum, p.carry, 48'sd1 <<< (shift - 1))) >>> shift;
   endfunction
 
-  // w - rnd(p, shift) of a carry-save product without addend
-
+  function automatic logic signed [47:0] product_plus(input logic signed [47:0] w, input redundant_t p,
+                                                     input int shift);
+    return product_wrap(add4(w <<< shift, p.sum, p.carry, 48'sd1 <<< (shift - 1))) >>> shift;
+  endfunction
 
   function automatic logic signed [47:0] product_less(input logic signed [47:0] w, input redundant_t p,
                                                      input int shift);
@@ -1902,14 +1889,18 @@ module mdet_inversion #(
 
   // RESULT STAGES
   always_comb begin
+    front_t f;
+
     // RHS of the mean solve
-    st2_new.w0m.re = 20'(clip(product_total(p_out[P_RHSM0][0], 6), 20));
-    st2_new.w0m.im = 20'(clip(product_total(p_out[P_RHSM0][1], 6), 20));
+    f = front_q[hop(2, 0)];
+    st2_new.w0m.re = 20'(clip(product_plus(48'(f.z0.re), p_out[P_RHSM0][0], 6), 20));
+    st2_new.w0m.im = 20'(clip(product_plus(48'(f.z0.im), p_out[P_RHSM0][1], 6), 20));
 
     st3_new.r0 = recip;
 
-    st4_new.rm2.re = 20'(clip(product_total(p_out[P_RHSM2][0], 6), 20));
-    st4_new.rm2.im = 20'(clip(product_total(p_out[P_RHSM2][1], 6), 20));
+    f = front_q[hop(4, 0)];
+    st4_new.rm2.re = 20'(clip(product_plus(48'(f.z2.re), p_out[P_RHSM2][0], 6), 20));
+    st4_new.rm2.im = 20'(clip(product_plus(48'(f.z2.im), p_out[P_RHSM2][1], 6), 20));
     st4_new.l10.re = d_clip[d_engine(D_L10)][0];
     st4_new.l10.im = d_clip[d_engine(D_L10)][1];
 
@@ -1924,8 +1915,9 @@ module mdet_inversion #(
     st7_new.s0e.re = d_clip[d_engine(D_S0E)][0];
     st7_new.s0e.im = d_clip[d_engine(D_S0E)][1];
 
-    st8_new.rm1.re = 20'(clip(product_total(p_out[P_RHSM1][0], 6), 20));
-    st8_new.rm1.im = 20'(clip(product_total(p_out[P_RHSM1][1], 6), 20));
+    f = front_q[hop(8, 0)];
+    st8_new.rm1.re = 20'(clip(product_plus(48'(f.z1.re), p_out[P_RHSM1][0], 6), 20));
+    st8_new.rm1.im = 20'(clip(product_plus(48'(f.z1.im), p_out[P_RHSM1][1], 6), 20));
     st8_new.e2 = 24'(c_out[c_engine(C_D2A)][0]);
     st8_new.s0m.re = d_clip[d_engine(D_S0M)][0];
     st8_new.s0m.im = d_clip[d_engine(D_S0M)][1];
@@ -1971,7 +1963,7 @@ module mdet_inversion #(
     st16_new.r2 = recip;
 
     st17_new.nk20 = 22'(c_out[c_engine(C_NK20)][0]);
-    st17_new.t2 = 24'(product_total(p_out[P_PB][0], 14));
+    st17_new.t2 = 24'(product_round(p_out[P_PB][0], 14));
     st17_new.x2m.re = d_clip[d_engine(D_S2M)][0];
     st17_new.x2m.im = d_clip[d_engine(D_S2M)][1];
     st17_new.r02 = d_ratio[d_engine(D_R2A)][0];
@@ -1987,8 +1979,8 @@ module mdet_inversion #(
     st19_new.bm.im = 18'(c_out[c_engine(C_X0BM)][1]);
     st19_new.r00 = d_ratio[d_engine(D_R2B)][0];
     st19_new.qc2 = gain_limit(25'(d_ratio[d_engine(D_R2B)][1]));
-    st19_new.qc1 = gain_limit(25'(product_total(p_out[P_PA][0], 14)));
-    st19_new.t23 = 25'(product_wrap(add3(48'(st17_q[hop(19, 17)].t2) <<< 14, p_out[P_PA][1].sum, p_out[P_PA][1].carry)) >>> 14);
+    st19_new.qc1 = gain_limit(25'(product_plus(48'(st11_q[hop(19, 11)].r11), p_out[P_PA][0], 14)));
+    st19_new.t23 = 25'(product_plus(48'(st17_q[hop(19, 17)].t2), p_out[P_PA][1], 14));
 
     st20_new.x1e.re = 18'(c_out[c_engine(C_X1E)][0]);
     st20_new.x1e.im = 18'(c_out[c_engine(C_X1E)][1]);
@@ -1998,13 +1990,13 @@ module mdet_inversion #(
 
     st21_new.um.re = 18'(c_out[c_engine(C_X0AM)][0]);
     st21_new.um.im = 18'(c_out[c_engine(C_X0AM)][1]);
-    st21_new.off1.re = 16'(product_total(p_out[P_OFF1][0], 10));
-    st21_new.off1.im = 16'(product_total(p_out[P_OFF1][1], 10));
+    st21_new.off1.re = 16'(product_round(p_out[P_OFF1][0], 10));
+    st21_new.off1.im = 16'(product_round(p_out[P_OFF1][1], 10));
 
     st22_new.ue.re = 18'(c_out[c_engine(C_X0AE)][0]);
     st22_new.ue.im = 18'(c_out[c_engine(C_X0AE)][1]);
-    st22_new.off0.re = 16'(product_total(p_out[P_OFF0][0], 10));
-    st22_new.off0.im = 16'(product_total(p_out[P_OFF0][1], 10));
+    st22_new.off0.re = 16'(product_round(p_out[P_OFF0][0], 10));
+    st22_new.off0.im = 16'(product_round(p_out[P_OFF0][1], 10));
   end
 
   // OUTPUT REGISTERS
