@@ -7,6 +7,12 @@ mode changes, and budgets. Every finding was worked as a concrete case, and the 
 before the RTL was written. The table keeps the result. The last column names the testbench run
 (``+test=`` of the top-level bench) or flow run that covers the finding.
 
+Rows 27 to 33 come from one more independent read, with the requirements and the changed plan
+only, after the units were re-pipelined for their logic depth (``runs/r31`` to ``r33``) and every
+unit took a local copy of the core reset. Findings 27 to 29 describe schedules that the RTL does
+not have: the bench and the unit runs named there are bit-exact with a different channel for
+every RE, back to back. The plan's text is to be restated cycle by cycle in those places.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -300,3 +306,53 @@ hold, and no bench run covers them.
        and the matched filter is placed east and north of them, where their pins face. The
        floorplan table now says so.
      - the floorplan check (``macro_orientation``)
+   * - 27
+     - At ``L = 2`` with REs back to back, the lanes' Gram and matched-filter terms loaded as
+       candidate 0 leaves the first stage would be overwritten by the next RE's terms before the
+       last candidate reaches the third stage.
+     - high as written
+     - None in the RTL, which loads the hold registers one cycle after the capture
+       (``hold_load_q``) and passes the cases below. Open: the plan's sentence is to be restated
+       in cycles.
+     - ``workload`` and ``gaps`` (bit-exact, REs back to back), the lane unit runs at ``L`` = 1,
+       2 and 4
+   * - 28
+     - At ``L = 4`` the inversion adds the second and third pivots' prior variances at offsets 5
+       and 7, in the next RE's slot, and the plan does not say which registers hold them then.
+     - medium as written
+     - None in the RTL, which takes them from the prior hold chain (``runs/r32``). Open: the plan
+       is to name the registers.
+     - inversion unit runs at ``L`` = 1, 2 and 4 (random priors for every RE)
+   * - 29
+     - The LLR generator's queue of two terms (three at ``L = 4``) would give a later RE's
+       thresholds and factors to the last hard layers of an RE.
+     - medium as written
+     - None in the RTL at ``L = 2``, whose bench is bit-exact. Open: the plan is to state when
+       each queue entry leaves and what the per-layer stages register.
+     - ``workload``, ``review`` at ``L = 2``; the LLR unit runs at ``L`` = 2 and 4
+   * - 30
+     - ``L = 1`` now takes 78 cycles, one more than before, against the limit of 64.
+     - medium
+     - Open, as finding 23. ``L = 2`` has two cycles of margin.
+     - none: ``L = 1`` is not built
+   * - 31
+     - The slicer text compared the low 12 bits of ``t`` with the threshold for either sign,
+       which gives -3 for ``t`` of -1 at a threshold of 2048.
+     - low
+     - The text now says that a negative ``t`` compares the inverse of its low bits, as the RTL
+       does.
+     - lane unit runs, bench
+   * - 32
+     - The LLR product unit's rounding constant and carry width are not stated, and one carry bit
+       cannot round half up.
+     - low
+     - Open: the plan is to state that the rounding constant enters the tree as a row.
+     - LLR unit runs, ``review`` (products at the half step of their rounding)
+   * - 33
+     - The Ports section still describes every ready as gated only by the synchronized reset, and
+       the plan's reset text says that everything done in the first reset cycles is cleared,
+       while the prior buffer drains into memory then and the channel path writes a beat that
+       was not transferred (harmless, since the bank is loaded again).
+     - low
+     - Open: the Ports section and the reset text are to be aligned with the Resets section.
+     - ``core_reset`` (a ready in the first cycle after the reset fails the bench)

@@ -331,8 +331,8 @@ formed next to the sums of the later candidates, and the input valid only select
 two at the register. The valid loads every capture register of the lanes and of the LLR
 generator, so its buffer tree must not sit in front of the adders. The slicer
 does not form ``|t|``. When bits 18 to 12 of ``t`` differ, ``|t|`` is at least ``2^12`` and
-exceeds every threshold. Otherwise bit 12 is the sign, and the low 12 bits are compared with
-``thr`` for either sign.
+exceeds every threshold. Otherwise bit 12 is the sign, and the low 12 bits of a positive ``t``,
+or their inverse for a negative one, are compared with ``thr``.
 
 The Gram and matched-filter terms of the third stage are loaded as candidate 0 leaves the
 first and held until the last candidate has passed. The two diagonal pair sums of the RE
