@@ -116,6 +116,50 @@ gets a design review row in ``doc/design_review.rst``.
        ``L = 4``, cells 17,673 to 17,431 at ``L = 2``. The same logic in the text of
        ``44be654`` measured 621.2 ps, so ABC's mapping alone moves the unit's figure by
        about 80 ps.
+   * - ``2c479d7``, ``55916e4``, ``7d69b60``, ``e3912d4``, ``be8aa9b``
+     - Gram unit: saturation from the top bits of the rounded sum; at ``L = 2`` the layers of
+       a row are rotated between the two groups so no operand is selected by group; each part
+       sums its two products and its accumulator in one carry-save tree, reduced by column;
+       the rounding adder is a Brent-Kung tree. Latency unchanged.
+     - Placed paths lose their time in logic depth (``r29``); the unit alone reached 685.3 ps.
+     - Start bench at ``L`` = 2 and 4; bench 16 of 16; mutants pass; unit alone 527.6 ps and
+       26,458 cells at ``L = 2`` (from 685.3 ps and 30,839).
+   * - ``95ea76a``, ``a32ad9d``, ``b653117``
+     - Lanes: the sums of ``f`` and the ``|x_im|`` products are formed a cycle ahead, stage 1
+       slices ``t`` from its upper bits and two 12-bit compares, and candidate 0's sums are
+       formed from the ports beside the later candidates' sums, so the input valid selects only
+       at the register. Latency unchanged.
+     - ``r29``; the unit alone reached 680.7 ps; after placement the input valid's buffer tree
+       stood in front of the adders (``r33``).
+     - Lane unit runs at ``L`` = 1, 2 and 4; bench 16 of 16; mutants pass; unit alone 518.7 ps
+       at ``L = 2``.
+   * - ``9101af1``, ``2080770``, ``b8e2b51``, ``ae28d91``, ``84f4d86``
+     - Inversion: the divider multiplies by radix-4 digits of the reciprocal; the gain limit is
+       tested on the sum's bits; the product engines take the addend and rounding constant of
+       each use as a tree row; the divider adds its round bit in the product tree; the
+       capture registers hold the two diagonals without their prior variances, which are
+       added later from the prior hold chain. Latency unchanged.
+     - ``r29``; alone 827.3 ps (``r31``); in the block 906.1 ps on the capture path from the
+       layer select (``r32``).
+     - Inversion unit runs at ``L`` = 1, 2 and 4 and eight power-up runs; bench 16 of 16;
+       mutants pass; alone 758.3 ps and 69,902 cells (``r31``), in the block 686.1 ps
+       (``r32``).
+   * - ``d837ebf``
+     - LLR generator: the best index is registered into three kept copies in the cycle of the
+       minima, and the hard estimates are formed from them in the next cycle.
+     - After placement the best index reached the estimates through about 400 ps of buffers
+       (``r33``).
+     - Bench 16 of 16, latency 62; four-state run; mutants pass (survivors as above).
+   * - ``610e78a``
+     - Every core unit clears from a local register copy of the synchronized core reset, which
+       drives only the port gating and the copies; ``chn_ready`` and ``pri_ready`` rise one
+       cycle later after a core reset.
+     - Called for since ``r11``; after placement the synchronized reset started the block's
+       worst path, to ``llr_data`` (``r33``).
+     - Bench 16 of 16 with a new check that every ready is low in the first cycle after a core
+       reset; unit runs; four-state run; mutants pass, with survivor 93 (the copy in the
+       datapath gate's enable inverted) not yet answered by a test. Design review rows 27 to
+       33.
 
 Changes that the reports already call for, not made at the freeze:
 
@@ -123,7 +167,3 @@ Changes that the reports already call for, not made at the freeze:
   clock tree the gate saw the clock 576 ps before the registers that compute its enable
   (``r13``). The flow now splits a large gate into copies by location ahead of the tree
   instead, which needs no RTL change once no gate sits behind another (``r14``).
-- A copy of the synchronized core reset for each unit. One register drives about 190 loads
-  across the die and starts several of the worst placed paths (``r11``). The copies add a cycle
-  to the reset timing of the interface note, since a synchronizer's first stage must not feed
-  several flops, so the interface note changes with them.
