@@ -214,10 +214,80 @@ the output masks of the LLR FIFO at -237.0 ps. The reset drives about 900 flops 
 besides the port gating. The next class is control bits that fan out over a wide datapath of the
 next unit (``term_valid``, ``best``, ``start_q``), 400 to 500 ps of buffers before the logic.
 
+Merged RTL
+----------
+
+Two more placements followed, on the same flow and settings at six and seven threads. The first
+(``01f0436``, the final inversion of ``r31`` before its input fix) ended at -315.8 ps and
+-551.1 ns: its worst path ran from the complex engine's ``minus`` register into a product
+engine's operand, through 330 ps of buffers and some 25 levels. The second (``4dc10ac``) adds the
+inversion's input fix (``r32``), the Gram unit's final trees, the lanes' and the LLR generator's
+cross-unit changes and the local reset copies.
+
+.. list-table:: After placement and timing repair, ``4dc10ac`` (slow corner, ideal clocks)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - WNS, TNS
+     - -145.4 ps, -196.4 ns
+   * - WNS before repair
+     - -636.5 ps
+   * - logic cells (size check), all cells after synthesis
+     - 145,223, 156,227
+   * - utilization over the L, placed
+     - 55.08%
+   * - SLVT share
+     - 16.2% of 153,383 cells
+
+.. list-table:: Worst path into each unit, ``4dc10ac`` (ps)
+   :header-rows: 1
+
+   * - Unit
+     - Slack
+     - Worst path
+   * - inversion
+     - -145.4
+     - product carry row into a complex engine's operand, internal
+   * - LLR generator
+     - -133.6
+     - hard estimate into the operand stage, internal
+   * - prior mapper
+     - -132.6
+     - issue ``tag_q`` into the index queue
+   * - sample port
+     - -131.6
+     - ``smp_valid``
+   * - lanes
+     - -128.2
+     - candidate count into the shared sums
+   * - Gram and matched filter
+     - -123.9
+     - antenna register into a part tree, internal
+   * - prior port
+     - -112.5
+     - ``pri_valid``
+   * - channel port
+     - -86.5
+     - ``chn_valid``
+   * - Gram store
+     - -22.3
+     - Gram unit ``out_valid``
+   * - min-search
+     - +67.0
+     - internal
+   * - core settings
+     - +237.6
+     - internal
+
+The reset no longer starts any failing path. The floorplan and scan check passed on this
+placement (8 chains of 2,084 flops, bit-slice 2,658 of 2,775 registers).
+
 Not done
 --------
 
-- The -47 ps target is missed by 190 ps.
+- The -47 ps target is missed by 98 ps.
 - Block synthesis with kept units was timed without wires, like the units alone.
 - The placement of ``1371766`` holds the inversion of ``2080770`` and the LLR generator of
   ``44be654``, both earlier than their final state.
+- No clock tree, routing or sign-off run was made on the merged RTL.
