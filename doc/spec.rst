@@ -300,10 +300,9 @@ modulo the slot. An operation takes three cycles: its operands are registered in
 its offset, the engine multiplies at the offset, and the result is rounded, saturated and stored
 in the cycle after. The complex and product engines register their products as two carry-save
 rows, so no result cycle has two carry chains in series, and the complex engine takes its
-saturation tests from the rows. The product engine takes the addend and the rounding constant
-of each use as one more row of its tree, so each use only adds the two rows. The divider recodes
-the reciprocal mantissa into six radix-4 digits in its operand stage and adds the round bit of
-its shift in the product tree, so its result cycle only shifts and saturates. An operand is read
+saturation tests from the rows. Each use of a product engine adds the two rows with its own
+rounding. The divider recodes the reciprocal mantissa into six radix-4 digits in its operand
+stage, so its multiply cycle reduces six rows before its carry chain. An operand is read
 from its hold register unless its operation follows the producer's result cycle directly, as in
 the pivot chain and the back substitution.
 Every engine, hold chain and the output register take their valid bits from a copy of their own.

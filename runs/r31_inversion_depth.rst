@@ -178,3 +178,7 @@ Unmet and unchecked
   against 680 ps.
 - The spare pipeline cycle was not used, so the latency stays at 24 cycles.
 - No placement was run on the new RTL.
+
+The product engine's addend rows (``b8e2b51``) and the divider's round bit (``ae28d91``) were
+reverted later: placed with the other units' changes, the inversion with them ended at -145.4 ps
+against -113.9 ps without them (``r33``).

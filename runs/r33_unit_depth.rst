@@ -217,76 +217,83 @@ next unit (``term_valid``, ``best``, ``start_q``), 400 to 500 ps of buffers befo
 Merged RTL
 ----------
 
-Two more placements followed, on the same flow and settings at six and seven threads. The first
-(``01f0436``, the final inversion of ``r31`` before its input fix) ended at -315.8 ps and
+Three more placements followed, on the same flow and settings at six and seven threads. The
+first (``01f0436``, the final inversion of ``r31`` before its input fix) ended at -315.8 ps and
 -551.1 ns: its worst path ran from the complex engine's ``minus`` register into a product
 engine's operand, through 330 ps of buffers and some 25 levels. The second (``4dc10ac``) adds the
 inversion's input fix (``r32``), the Gram unit's final trees, the lanes' and the LLR generator's
-cross-unit changes and the local reset copies.
+cross-unit changes and the local reset copies: -145.4 ps and -196.4 ns, 145,223 logic cells, the
+inversion's worst path again into a complex engine's operand. The third (``5a55199``) is the
+second with the product engines' addend rows and the divider's round bit reverted (``b8e2b51``,
+``ae28d91``), and is the RTL kept. Side by side, at seven threads each:
 
-.. list-table:: After placement and timing repair, ``4dc10ac`` (slow corner, ideal clocks)
+.. list-table:: After placement and timing repair, ``5a55199`` (slow corner, ideal clocks)
    :header-rows: 1
 
    * - Item
      - Figure
    * - WNS, TNS
-     - -145.4 ps, -196.4 ns
+     - -113.9 ps, -140.3 ns (``4dc10ac``: -145.4 ps, -196.4 ns)
    * - WNS before repair
-     - -636.5 ps
+     - -632.0 ps (``4dc10ac``: -636.5 ps)
    * - logic cells (size check), all cells after synthesis
-     - 145,223, 156,227
+     - 149,124, 160,577 (``4dc10ac``: 145,223, 156,227)
    * - utilization over the L, placed
-     - 55.08%
+     - 55.07%
    * - SLVT share
-     - 16.2% of 153,383 cells
+     - 17.9% of 157,388 cells
 
-.. list-table:: Worst path into each unit, ``4dc10ac`` (ps)
+.. list-table:: Worst path into each unit, ``5a55199`` (ps)
    :header-rows: 1
 
    * - Unit
      - Slack
      - Worst path
    * - inversion
-     - -145.4
-     - product carry row into a complex engine's operand, internal
-   * - LLR generator
-     - -133.6
-     - hard estimate into the operand stage, internal
-   * - prior mapper
-     - -132.6
-     - issue ``tag_q`` into the index queue
-   * - sample port
-     - -131.6
-     - ``smp_valid``
+     - -113.9
+     - product sum row into a complex engine's operand, internal
+   * - issue
+     - -104.0
+     - ``issue_q`` into the order register, internal
+   * - LLR FIFO
+     - -103.0
+     - ``llr_ready`` port
+   * - prior write
+     - -102.8
+     - issue ``tag_q`` into the forward word
    * - lanes
-     - -128.2
+     - -100.9
      - candidate count into the shared sums
+   * - prior mapper
+     - -88.4
+     - issue ``tag_q`` into the index queue
+   * - LLR generator
+     - -88.1
+     - min-search minima into the differences
+   * - channel write
+     - -80.6
+     - ``chn_valid`` port
    * - Gram and matched filter
-     - -123.9
-     - antenna register into a part tree, internal
-   * - prior port
-     - -112.5
-     - ``pri_valid``
-   * - channel port
-     - -86.5
-     - ``chn_valid``
-   * - Gram store
-     - -22.3
-     - Gram unit ``out_valid``
+     - -76.8
+     - antenna register into a norm, internal
    * - min-search
-     - +67.0
+     - +44.2
      - internal
+   * - Gram store
+     - +119.3
+     - Gram unit ``out_valid``
    * - core settings
-     - +237.6
+     - +172.2
      - internal
 
 The reset no longer starts any failing path. The floorplan and scan check passed on this
-placement (8 chains of 2,084 flops, bit-slice 2,658 of 2,775 registers).
+placement (8 chains of 2,077 to 2,078 flops, bit-slice 2,659 of 2,775 registers). The reverted
+changes saved 3,901 logic cells, so the size check's margin is now 876 cells.
 
 Not done
 --------
 
-- The -47 ps target is missed by 98 ps.
+- The -47 ps target is missed by 67 ps.
 - Block synthesis with kept units was timed without wires, like the units alone.
 - The placement of ``1371766`` holds the inversion of ``2080770`` and the LLR generator of
   ``44be654``, both earlier than their final state.

@@ -133,17 +133,19 @@ gets a design review row in ``doc/design_review.rst``.
        stood in front of the adders (``r33``).
      - Lane unit runs at ``L`` = 1, 2 and 4; bench 16 of 16; mutants pass; unit alone 518.7 ps
        at ``L = 2``.
-   * - ``9101af1``, ``2080770``, ``b8e2b51``, ``ae28d91``, ``84f4d86``
+   * - ``9101af1``, ``2080770``, ``84f4d86``
      - Inversion: the divider multiplies by radix-4 digits of the reciprocal; the gain limit is
-       tested on the sum's bits; the product engines take the addend and rounding constant of
-       each use as a tree row; the divider adds its round bit in the product tree; the
-       capture registers hold the two diagonals without their prior variances, which are
-       added later from the prior hold chain. Latency unchanged.
+       tested on the sum's bits; the capture registers hold the two diagonals without their
+       prior variances, which are added later from the prior hold chain. Latency unchanged.
+       Two further changes (``b8e2b51``, ``ae28d91``: addend rows in the product engines, the
+       divider's round bit in its tree) saved 3,400 cells alone but were reverted
+       (``c3f3f2e``, ``5a55199``), since the placement with them ended 31.6 ps worse, its worst
+       path running into a product engine's operand (``r33``).
      - ``r29``; alone 827.3 ps (``r31``); in the block 906.1 ps on the capture path from the
        layer select (``r32``).
      - Inversion unit runs at ``L`` = 1, 2 and 4 and eight power-up runs; bench 16 of 16;
-       mutants pass; alone 758.3 ps and 69,902 cells (``r31``), in the block 686.1 ps
-       (``r32``).
+       mutants pass; alone 771.7 ps and 73,318 cells before the input change (``r31``); in
+       the block 686.1 ps with the two reverted changes (``r32``).
    * - ``d837ebf``
      - LLR generator: the best index is registered into three kept copies in the cycle of the
        minima, and the hard estimates are formed from them in the next cycle.

@@ -811,3 +811,58 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      -
      -
+   * - ``r33``
+     - 12-22 16:47
+     - ``6a8ea5f``, flat synthesis
+     - placement
+     - -240
+     - -635
+     -
+     -
+     -
+     -
+     - 159,793
+   * - ``r33``
+     - 12-22 17:59
+     - ``1371766``, datapath units kept
+     - placement
+     - -237
+     - -401
+     -
+     -
+     -
+     -
+     -
+   * - ``r33``
+     - 12-22 19:06
+     - ``01f0436``
+     - placement
+     - -316
+     - -551
+     -
+     -
+     -
+     -
+     -
+   * - ``r33``
+     - 12-22 20:23
+     - ``4dc10ac``
+     - placement
+     - -145
+     - -196
+     -
+     -
+     -
+     -
+     - 156,227
+   * - ``r33``
+     - 12-22 20:33
+     - ``5a55199``
+     - placement
+     - -114
+     - -140
+     -
+     -
+     -
+     -
+     - 160,577

@@ -17,22 +17,22 @@ hold, port register skew and slew open; its whole sign-off run is not made yet, 
 `runs/r28` (SIGNOFF FAIL, `runs/signoff.csv`) is the last one. Since then the datapath units were
 re-pipelined for logic depth, synthesis maps each of them on its own, and every unit clears from a
 local copy of the core reset (`runs/r31` to `runs/r33`): the merged RTL misses the clock by
-145.4 ps after placement, TNS -196 ns (`runs/r33`, placement `runs/place.png`), against 239.8 ps
+113.9 ps after placement, TNS -140 ns (`runs/r33`, placement `runs/place.png`), against 239.8 ps
 and -635 ns before. That RTL has not been taken through clock trees, routing or sign-off. Figures
 come from the runs named in the last column, on the RTL named in the row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | RE-pass rate at `L = 2` | one every 8 cycles | 8.00 cycles (`re_pass_cycles_x100` 800) | bench `workload`, on `d99aaca` |
-| Latency | at most 64 cycles | 62 cycles at `L = 2`; `L = 1` is not supported (78 by the budget) | bench `workload`, on `4dc10ac` |
+| Latency | at most 64 cycles | 62 cycles at `L = 2`; `L = 1` is not supported (78 by the budget) | bench `workload`, on `5a55199` |
 | Bit-exact against the model | every LLR | 16 bench items pass, 0 mismatches; the bench also passes on the synthesized and final netlists (24 of 24 items) | sign-off run of `build/rel`, `runs/r28` |
-| Coverage | 90% lines and branches | 98.8% lines, 95.7% branches; the coverage check passes | function checks of `4dc10ac` |
-| Mutants | 85% of all, 70% of control | pass, 26 of 30 and 18 of 20 (3 and 2 proved equivalent); survivors 6, 17 and 21 are those answered in `runs/r08` and `runs/r12`, 22 and 104 are discussed in `runs/rtl_freeze.rst`, and 93 (the reset copy in the datapath gate's enable) has no test yet | function checks of `4dc10ac` |
-| Cells | at most 150,000 logic cells by the size check (100,000 planned) | 156,227 after synthesis, 145,223 logic cells, at `L = 2`; the size check passes (164,679 in the final netlist of `runs/r28`) | `runs/r33` |
+| Coverage | 90% lines and branches | 98.8% lines, 95.7% branches; the coverage check passes | function checks of `5a55199` |
+| Mutants | 85% of all, 70% of control | pass, 26 of 30 and 18 of 20 (3 and 2 proved equivalent); survivors 6, 17 and 21 are those answered in `runs/r08` and `runs/r12`, 22 and 104 are discussed in `runs/rtl_freeze.rst`, and 93 (the reset copy in the datapath gate's enable) has no test yet | function checks of `5a55199` |
+| Cells | at most 150,000 logic cells by the size check (100,000 planned) | 160,577 after synthesis, 149,124 logic cells, at `L = 2`; the size check passes (164,679 in the final netlist of `runs/r28`) | `runs/r33` |
 | Outline | box 1.6:1, notch 40% by 45% | die 224.694 x 359.370 um, notch from (134.838, 197.640) um, L-shaped core 64,959.0 um2 | `runs/r28` |
 | Utilization over the L | 53% | 53.01% at the outline, 56.65% final | `runs/r28` |
-| SLVT share | at most 28% of cells | 16.2% of 153,383 cells placed (13.7% of 164,679 final in `runs/r28`) | `runs/r33` |
-| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -145.4 ps, TNS -196 ns (-239.8 ps, -635 ns in `runs/r28`) | `runs/r33`, on `4dc10ac` |
+| SLVT share | at most 28% of cells | 17.9% of 157,388 cells placed (13.7% of 164,679 final in `runs/r28`) | `runs/r33` |
+| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -113.9 ps, TNS -140 ns (-239.8 ps, -635 ns in `runs/r28`) | `runs/r33`, on `5a55199` |
 | Bit-slice registers | at least 90% by script | 2,703 of 2,829 (95.5%), none beyond 2 um after routing | `runs/r28` |
 | Scan chains | 8, within 5% | 8 of 2,116 to 2,117 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,935 of 16,935 flops) | `runs/r28` |
 | Detail route | no violations | 0 violations, 1,228,895 um of wire; the kit has no antenna rules | `runs/r28` |
@@ -40,10 +40,10 @@ come from the runs named in the last column, on the RTL named in the row.
 | Layout checks of the rebuilt GDS | SIGNOFF PASS | IR, grid, placement, macros, power (130.15 mW), parasitics, corners, sdc, constrained and exceptions pass; clock slew passes; port registers up to 51.1 ps off their mean (5 of 815, limit 47.15); setup -282.5 ps at SS; hold -6.9 ps in func, -38.7 ps in shift; 12 slew pins | `--only` run of `build/rel2`, `runs/r30` |
 
 Open, in order of weight:
-- Timing. After placement the merged RTL misses by 145.4 ps, TNS -196 ns (`runs/r33`). The
-  worst paths are spread over the inversion, the LLR generator, the lanes and the Gram unit
-  (internal, 124 to 145 ps), the input ports `smp_valid`, `pri_valid` and `chn_valid` (87 to
-  132 ps) and the issue unit's tag into the prior mapper. The merged RTL has had no clock tree,
+- Timing. After placement the merged RTL misses by 113.9 ps, TNS -140 ns (`runs/r33`). The
+  worst paths are spread over every unit between 77 and 114 ps: the inversion, the issue unit,
+  the lanes, the LLR generator and the Gram unit inside, the `llr_ready` and `chn_valid` ports,
+  and the issue unit's tag into the prior write path and the prior mapper. The merged RTL has had no clock tree,
   routing or sign-off run; the GDS and sign-off figures below are those of the RTL of `runs/r28`.
 - Design review rows 27 to 33 (`doc/design_review.rst`) leave the plan's text to be restated in
   cycles for the lanes' term load, the inversion's late prior variances and the LLR generator's
@@ -56,7 +56,7 @@ Open, in order of weight:
 - Sign-off of `build/rel2` (`runs/r30`): IR and clock slew pass; port registers up to 51.1 ps off
   their mean arrival (limit 47.15 ps, 5 of 815); setup -282.5 ps at SS, hold -6.9 ps in func and
   -38.7 ps in shift (the acknowledge crossing); 12 slew pins, worst 0.395 ns on the scan_en tree.
-- Area. 159,793 cells at `L = 2`, about three times the estimate of 50,000, and 148,938 logic
+- Area. 160,577 cells at `L = 2`, about three times the estimate of 50,000, and 149,124 logic
   cells against the size check's 150,000.
 - `L = 1` misses the latency limit (review findings 8 and 23). `L = 2` is the build.
 - Review findings 10 (hard-layer LLR scale), 24 (LLR scale precision at low SNR) and 25 (a
