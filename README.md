@@ -62,9 +62,10 @@ Open, in order of weight:
 - Review findings 10 (hard-layer LLR scale), 24 (LLR scale precision at low SNR) and 25 (a
   clamped pivot at near-full-scale noise) are open in `doc/design_review.rst`.
 - Timing-driven global placement stalled in its first resizer call on this netlist (`runs/r17`).
-- CI took 40 min 2 s on a fresh clone of `42628a2` with an empty home folder, and passed (34 min 16 s
-  for `c8afcff` beside a whole sign-off run). Most of it is synthesis, the grid, global placement and the early
-  sign-off, one after the other, against an aim of 20 minutes.
+- CI passed in 17 min 1 s on a fresh clone of `65a71dc` with an empty home folder (synthesis
+  415 s, with the datapath units kept). The two CI runs on record before `6a8ea5f` lost ORFS's
+  sub-make right after Yosys with no message; synthesis now asks ORFS for its Yosys netlist
+  alone and runs it serially, and the cause of the loss was not reproduced here.
 
 ## Documents
 
