@@ -6,7 +6,12 @@ units as well as the deep datapath units (``r29``). We synthesized each unit alo
 ORFS settings and compared it with the same unit inside the flat block netlist. Both were timed
 with OpenSTA at the slow corner, an ideal 943 ps clock, inputs at the clock edge and no wires. The
 figure is the latest arrival at any endpoint of the unit, so it measures the deepest cone as ABC
-mapped it.
+mapped it. ``scripts/unit_depth.sh`` repeats the measurement:
+
+.. code-block:: text
+
+   scripts/unit_depth.sh build/depth/block                     # the block
+   scripts/unit_depth.sh build/depth/lane mdet_lane            # one unit alone
 
 .. list-table:: Latest arrival per unit, RTL of ``6a8ea5f`` (ps)
    :header-rows: 1
