@@ -9,6 +9,9 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build/flow
 REPAIR_SETUP ?= 1
 PLACE_ITERATIONS ?= 3000
+# SLVT share, in percent of cells, up to which placement swaps gates on failing paths
+# before setup repair (flow/scripts/place.tcl). The cap is 28%.
+SLVT_SHARE ?= 24
 ECO_REPAIR ?= 1
 
 # UNIT HIERARCHY
@@ -39,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-export FLOW_HOME BUILD THREADS REPAIR_SETUP ECO_REPAIR PLACE_ITERATIONS
+export FLOW_HOME BUILD THREADS REPAIR_SETUP ECO_REPAIR PLACE_ITERATIONS SLVT_SHARE
 
 # A stage runs again only when the hash of its input files and its command
 # changes. The hash is recorded after the stage succeeds. The paths of the build
@@ -104,7 +107,7 @@ global: floorplan
 
 place: global
 	$(call stage,7_place,$(BUILD)/6_global.odb $(COMMON) $(FUNC_SDC) flow/scripts/place.tcl flow/scripts/enable_tree.tcl,\
-		REPAIR_SETUP=$(REPAIR_SETUP) PLACE_ITERATIONS=$(PLACE_ITERATIONS) $(OPENROAD) flow/scripts/place.tcl)
+		REPAIR_SETUP=$(REPAIR_SETUP) PLACE_ITERATIONS=$(PLACE_ITERATIONS) SLVT_SHARE=$(SLVT_SHARE) $(OPENROAD) flow/scripts/place.tcl)
 
 cts: place
 	$(call stage,8_cts,$(BUILD)/7_place.odb $(COMMON) $(FUNC_SDC) flow/scripts/cts.tcl flow/scripts/enable_tree.tcl flow/scripts/cfg_clk_delay.tcl flow/scripts/port_skew.tcl,\

@@ -46,7 +46,10 @@ foreach net [$block getNets] {
 # PORT BUFFERS
 # Each signal port gets a buffer of its own beside its pin. buffer_ports leaves out the
 # clocks and scan_en, which is under case analysis and already drives its tree.
-buffer_ports
+# The buffer is named: left to choose, buffer_ports took the slow HB3xp67 hold buffer
+# for 365 of 517 ports, 172 ps on pri_valid alone at 14 fF (5a55199 placed).
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # TIE CELLS
 # Synthesis leaves one tie cell for all constant inputs and outputs. Each load gets a tie
@@ -118,9 +121,61 @@ proc size_weak_drivers {slew_limit} {
 # the cap is 3,000, and each pass may change up to ten gates of its path.
 # PLACE_ITERATIONS sets another cap: on the full netlist an iteration takes more
 # than twice as long as on build/g4, and 1,070 iterations took 55 minutes.
+# SLVT ON FAILING PATHS
+# repair_timing swaps the threshold only on the paths it reaches. Before it, every
+# RVT or LVT gate or flop whose output has negative slack takes its SLVT twin, worst
+# first, until SLVT makes up SLVT_SHARE percent of the cells, below the 28% cap that
+# repair_timing's own swaps then share. On the placed 5a55199 this took TNS from
+# -140.3 to -35.9 ns at 26%, with WNS nearly unchanged, since the worst paths were
+# SLVT already.
+proc cell_count {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+        incr cells
+        if {[string match *_SL $name]} {
+            incr slvt
+        }
+    }
+    return [list $cells $slvt]
+}
+
+proc swap_failing_to_slvt {share} {
+    lassign [cell_count] cells slvt
+    set budget [expr {int($share / 100.0 * $cells) - $slvt}]
+    set candidates {}
+    foreach pin [get_pins -hierarchical -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack >= 0} continue
+        set inst [get_cells -of_objects $pin]
+        set master [get_property $inst ref_name]
+        if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> kind]} continue
+        if {[string match ICG* $master] || [[sta::sta_to_db_inst $inst] isDoNotTouch]} continue
+        lappend candidates [list $slack [get_full_name $inst] ${kind}_ASAP7_75t_SL]
+    }
+    set count 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+        if {$count >= $budget} break
+        lassign $candidate slack name twin
+        set inst [get_cells $name]
+        if {[get_property $inst ref_name] eq $twin || [llength [get_lib_cells -quiet */$twin]] == 0} continue
+        replace_cell $inst $twin
+        incr count
+    }
+    estimate_parasitics -placement
+    lassign [cell_count] cells slvt
+    puts [format "slvt swap: %d cells, SLVT %.1f%% of %d" $count [expr {100.0 * $slvt / $cells}] $cells]
+}
+
 if {$::env(REPAIR_SETUP)} {
     size_weak_drivers 100
     size_weak_drivers 100
+    report_worst_slack -max
+    report_tns
+    swap_failing_to_slvt $::env(SLVT_SHARE)
     report_worst_slack -max
     report_tns
 
@@ -141,6 +196,8 @@ if {$::env(REPAIR_SETUP)} {
 detailed_placement -max_displacement {100 100}
 optimize_mirroring
 check_placement -verbose
+lassign [cell_count] cells slvt
+puts [format "SLVT %.1f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
 
 # CHECKS AND REPORTS
 check_constraints
