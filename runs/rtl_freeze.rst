@@ -160,8 +160,9 @@ gets a design review row in ``doc/design_review.rst``.
        worst path, to ``llr_data`` (``r33``).
      - Bench 16 of 16 with a new check that every ready is low in the first cycle after a core
        reset; unit runs; four-state run; mutants pass, with survivor 93 (the copy in the
-       datapath gate's enable inverted) not yet answered by a test. Design review rows 27 to
-       33.
+       datapath gate's enable inverted) not answered by a test: a run from random register
+       contents passes with it too, and worked through it changes no port (``r34``). Design
+       review rows 27 to 33.
 
 Changes that the reports already call for, not made at the freeze:
 

@@ -866,3 +866,80 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      -
      - 160,577
+   * - ``r34``
+     - 12-22 22:07
+     - ``5a55199``, port buffers and SLVT swap (``f9419d0``)
+     - placement
+     - -61.5
+     - -33.0
+     -
+     -
+     -
+     - 35,699
+     - 160,577
+   * - ``r34``
+     - 12-22 22:20
+     - ``5a55199``, unit fences
+     - placement
+     - -323.3
+     - -174.8
+     -
+     -
+     -
+     - 35,825
+     - 160,577
+   * - ``r34``
+     - 12-22 22:23
+     - ``7b51745``, port paths
+     - placement
+     - -86.5
+     - -44.7
+     -
+     -
+     -
+     - 35,677
+     - 159,801
+   * - ``r34``
+     - 12-22 23:08
+     - ``a70dc82``, row-based clips
+     - placement
+     - -152.5
+     - -78.2
+     -
+     -
+     -
+     - 35,393
+     - 158,432
+   * - ``r34``
+     - 12-22 23:09
+     - ``a18570a``, lane, Gram and fetch copies
+     - placement
+     - -203.0
+     - -139.1
+     -
+     -
+     -
+     - 35,569
+     - 158,637
+   * - ``r34``
+     - 12-22 23:10
+     - ``a18570a``, ``SLVT_SHARE=26``
+     - placement
+     - -204.3
+     - -122.8
+     -
+     -
+     -
+     - 35,561
+     - 158,637
+   * - ``r34``
+     - 12-23 00:24
+     - ``4b7d334`` (port paths, issue copies, prior mapper settings)
+     - placement
+     - -131.5
+     - -89.9
+     -
+     -
+     -
+     - 35,655
+     - 160,113
