@@ -13,6 +13,11 @@ unit took a local copy of the core reset. Findings 27 to 29 describe schedules t
 not have: the bench and the unit runs named there are bit-exact with a different channel for
 every RE, back to back. The plan's text is to be restated cycle by cycle in those places.
 
+Row 34 comes from a further independent read of the same kind, of a plan whose port paths and
+issue unit were re-timed for placement (``runs/r34``). Those changes are kept on the branch
+``r11`` and not in this RTL, and the read found them sound apart from two gaps in the text that
+the branch fixes. Its one finding that applies here concerns an older sentence on the lanes.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -356,3 +361,12 @@ hold, and no bench run covers them.
      - low
      - Open: the Ports section and the reset text are to be aligned with the Resets section.
      - ``core_reset`` (a ready in the first cycle after the reset fails the bench)
+   * - 34
+     - The lanes' stage-3 Gram and matched-filter terms, loaded "as candidate 0 leaves the first
+       stage", would hold the next RE's terms while the last candidates of the current RE are
+       still in stage 3 when REs come back to back.
+     - high as written
+     - The RTL loads them one cycle later, at the end of candidate 0's second stage, and holds
+       them until the last candidate has passed stage 3. The plan's sentence is restated so.
+     - Lane unit runs at ``L`` = 1, 2 and 4 (600 REs back to back each, bit-exact);
+       ``workload``

@@ -333,9 +333,10 @@ does not form ``|t|``. When bits 18 to 12 of ``t`` differ, ``|t|`` is at least `
 exceeds every threshold. Otherwise bit 12 is the sign, and the low 12 bits of a positive ``t``,
 or their inverse for a negative one, are compared with ``thr``.
 
-The Gram and matched-filter terms of the third stage are loaded as candidate 0 leaves the
-first and held until the last candidate has passed. The two diagonal pair sums of the RE
-constant are registered in the cycle before that load.
+The Gram and matched-filter terms of the third stage are loaded at the end of candidate 0's
+second stage, two cycles after the capture, so they are in place for its third, and held until
+the last candidate has passed the third stage. The two diagonal pair sums of the RE constant are
+registered in the cycle before that load.
 
 Each axis level is written as ``2u + v`` with ``u`` and ``v`` of +-1, so every pair product
 of the distance is a sum of four QPSK products, and each adds one of ``+-2 g_re`` and

@@ -16,10 +16,11 @@ its sign-off misses. The layout checks run on it pass IR drop and clock slew, an
 hold, port register skew and slew open; its whole sign-off run is not made yet, so the whole run of
 `runs/r28` (SIGNOFF FAIL, `runs/signoff.csv`) is the last one. Since then the datapath units were
 re-pipelined for logic depth, synthesis maps each of them on its own, and every unit clears from a
-local copy of the core reset (`runs/r31` to `runs/r33`): the merged RTL misses the clock by
-113.9 ps after placement, TNS -140 ns (`runs/r33`, placement `runs/place.png`), against 239.8 ps
-and -635 ns before. That RTL has not been taken through clock trees, routing or sign-off. Figures
-come from the runs named in the last column, on the RTL named in the row.
+local copy of the core reset (`runs/r31` to `runs/r33`). With named port buffers and SLVT on the
+failing paths in the placement stage (`runs/r34`), that RTL misses the clock by 61.5 ps after
+placement, TNS -33.0 ns (placement `runs/place.png`), against 113.9 ps and -140 ns before and
+239.8 ps and -635 ns in `runs/r28`. It has not been taken through clock trees, routing or
+sign-off. Figures come from the runs named in the last column, on the RTL named in the row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,12 +28,12 @@ come from the runs named in the last column, on the RTL named in the row.
 | Latency | at most 64 cycles | 62 cycles at `L = 2`; `L = 1` is not supported (78 by the budget) | bench `workload`, on `5a55199` |
 | Bit-exact against the model | every LLR | 16 bench items pass, 0 mismatches; the bench also passes on the synthesized and final netlists (24 of 24 items) | sign-off run of `build/rel`, `runs/r28` |
 | Coverage | 90% lines and branches | 98.8% lines, 95.7% branches; the coverage check passes | function checks of `5a55199` |
-| Mutants | 85% of all, 70% of control | pass, 26 of 30 and 18 of 20 (3 and 2 proved equivalent); survivors 6, 17 and 21 are those answered in `runs/r08` and `runs/r12`, 22 and 104 are discussed in `runs/rtl_freeze.rst`, and 93 (the reset copy in the datapath gate's enable) has no test yet | function checks of `5a55199` |
+| Mutants | 85% of all, 70% of control | pass, 26 of 30 and 18 of 20 (3 and 2 proved equivalent); survivors 6, 17 and 21 are those answered in `runs/r08` and `runs/r12`, 22 and 104 are discussed in `runs/rtl_freeze.rst`, and 93 (the reset copy in the datapath gate's enable) has no test: a run from random register contents passes with it too (`runs/r34`) | function checks of `5a55199` |
 | Cells | at most 150,000 logic cells by the size check (100,000 planned) | 160,577 after synthesis, 149,124 logic cells, at `L = 2`; the size check passes (164,679 in the final netlist of `runs/r28`) | `runs/r33` |
 | Outline | box 1.6:1, notch 40% by 45% | die 224.694 x 359.370 um, notch from (134.838, 197.640) um, L-shaped core 64,959.0 um2 | `runs/r28` |
 | Utilization over the L | 53% | 53.01% at the outline, 56.65% final | `runs/r28` |
-| SLVT share | at most 28% of cells | 17.9% of 157,388 cells placed (13.7% of 164,679 final in `runs/r28`) | `runs/r33` |
-| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -113.9 ps, TNS -140 ns (-239.8 ps, -635 ns in `runs/r28`) | `runs/r33`, on `5a55199` |
+| SLVT share | at most 28% of cells | 24.8% of 157,285 cells placed (13.7% of 164,679 final in `runs/r28`) | `runs/r34`, on `5a55199` |
+| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -61.5 ps, TNS -33.0 ns, 109 endpoints below -47 ps (-113.9 ps and -140 ns in `runs/r33`, -239.8 ps and -635 ns in `runs/r28`) | `runs/r34`, on `5a55199` with the flow of `f9419d0` |
 | Bit-slice registers | at least 90% by script | 2,703 of 2,829 (95.5%), none beyond 2 um after routing | `runs/r28` |
 | Scan chains | 8, within 5% | 8 of 2,116 to 2,117 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,935 of 16,935 flops) | `runs/r28` |
 | Detail route | no violations | 0 violations, 1,228,895 um of wire; the kit has no antenna rules | `runs/r28` |
@@ -40,11 +41,14 @@ come from the runs named in the last column, on the RTL named in the row.
 | Layout checks of the rebuilt GDS | SIGNOFF PASS | IR, grid, placement, macros, power (130.15 mW), parasitics, corners, sdc, constrained and exceptions pass; clock slew passes; port registers up to 51.1 ps off their mean (5 of 815, limit 47.15); setup -282.5 ps at SS; hold -6.9 ps in func, -38.7 ps in shift; 12 slew pins | `--only` run of `build/rel2`, `runs/r30` |
 
 Open, in order of weight:
-- Timing. After placement the merged RTL misses by 113.9 ps, TNS -140 ns (`runs/r33`). The
-  worst paths are spread over every unit between 77 and 114 ps: the inversion, the issue unit,
-  the lanes, the LLR generator and the Gram unit inside, the `llr_ready` and `chn_valid` ports,
-  and the issue unit's tag into the prior write path and the prior mapper. The merged RTL has had no clock tree,
-  routing or sign-off run; the GDS and sign-off figures below are those of the RTL of `runs/r28`.
+- Timing. After placement the merged RTL misses by 61.5 ps, TNS -33.0 ns (`runs/r34`); 81 of
+  the 109 endpoints below -47 ps are in the inversion, the rest in the Gram unit, issue unit, LLR
+  FIFO, LLR generator, lanes and prior mapper. The inversion's depth after synthesis moves by up
+  to 82 ps, and its placed slack by some 70 ps, with changes elsewhere in the design, because
+  ABC maps every cone of a unit down to its deepest one (`runs/r33`, `runs/r34`). The branch
+  `r11` holds RTL fixes for the port and issue paths (`runs/r34`), not merged: its one placement
+  ended at -131.5 ps. The merged RTL has had no clock tree, routing or sign-off run; the GDS and
+  sign-off figures below are those of the RTL of `runs/r28`.
 - Design review rows 27 to 33 (`doc/design_review.rst`) leave the plan's text to be restated in
   cycles for the lanes' term load, the inversion's late prior variances and the LLR generator's
   queue, which the RTL does not follow as written; mutant survivor 93 needs a test.
@@ -61,7 +65,9 @@ Open, in order of weight:
 - `L = 1` misses the latency limit (review findings 8 and 23). `L = 2` is the build.
 - Review findings 10 (hard-layer LLR scale), 24 (LLR scale precision at low SNR) and 25 (a
   clamped pivot at near-full-scale noise) are open in `doc/design_review.rst`.
-- Timing-driven global placement stalled in its first resizer call on this netlist (`runs/r17`).
+- Timing-driven global placement stalls in its first resizer call (`runs/r17`); with the nets of
+  over 20 loads held it runs, but placed no better (`runs/r34`). Unit fences and a density of
+  0.62 placed worse (`runs/r34`).
 - CI passed in 17 min 1 s on a fresh clone of `65a71dc` with an empty home folder (synthesis
   415 s, with the datapath units kept). The two CI runs on record before `6a8ea5f` lost ORFS's
   sub-make right after Yosys with no message; synthesis now asks ORFS for its Yosys netlist
@@ -114,7 +120,9 @@ with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, GNU make and Python
 Builds go to `build/`, which is meant to be a link to a cache folder outside the checkout.
 `THREADS` (default 4) pins the thread count so runs repeat, and `LANES` (default 2) sets L.
 `REPAIR_SETUP=0` skips setup repair, for trial passes far from the clock, `PLACE_ITERATIONS`
-(default 3000) caps the placement stage's setup repair, and `ECO_REPAIR=0` passes the routed
+(default 3000) caps the placement stage's setup repair, `SLVT_SHARE` (default 24) sets the SLVT
+share of cells up to which placement swaps the gates of failing paths before that repair, and
+`ECO_REPAIR=0` passes the routed
 database through the ECO stage unchanged. Every stage's hash
 includes the thread count, so a stage run at another count starts the flow again from synthesis.
 The paths of the checkout and of the build folder are not part of the hash, so a build folder
