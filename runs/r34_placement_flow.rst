@@ -185,6 +185,46 @@ reset ends. The bench still passes. Worked through, the mutant keeps the gate op
 lets the gated units clear one cycle later after an idle reset, before any RE can reach them, so
 no port changes. It stays a survivor.
 
+Clock tree and global route
+---------------------------
+
+The placement of ``5a55199`` with the kept flow went on through the clock tree stage and global
+route (``build/vt1``, seven threads). Global route has no overflow, and hold is met after its
+repair. The worst setup paths after global route are the inversion's product rows into a
+complex engine's addend and ``chn_valid`` into the channel beat registers, the second a class
+that the branch ``r11`` removes.
+
+.. list-table:: ``5a55199``, kept flow (slow corner, propagated clocks after the tree; SLVT
+   share of the cells other than taps, fillers and macros)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - SLVT share
+   * - placement
+     - -61.5
+     - -33.0
+     -
+     - 24.8% of 157,285
+   * - clock tree, after setup and hold repair
+     - -177.1
+     - -120.8
+     - -27.6
+     - 23.8% of 170,470
+   * - global route, after repair
+     - -143.0
+     - -145.9
+     - 7.8
+     - 24.6% of 171,904
+
+.. code-block:: text
+
+   -143.01  u_inversion/p_carry_q[50] -> u_inversion/g_complex[0].w[14]
+   -142.58  chn_valid -> u_channel_write.write_data_q[113]
+   global route: 0 overflow, 1,562,210 um
+
 Not done
 --------
 
@@ -193,7 +233,6 @@ Not done
   and the rest in the issue unit, LLR FIFO, LLR generator, lanes and prior mapper.
 - ABC's relaxation of the inversion was not brought under control. Mapping it without area
   recovery was not tried, since synthesis is within 900 cells of the size check's bar.
-- The kept flow has had no clock tree, routing or sign-off run; the SLVT share after those
-  stages, against the 28% cap, is not known.
+- The kept flow has had no detail route, ECO or sign-off run.
 - A test in the bench for survivors 102 and 108 is not written; the LLR generator's unit run
   catches both.

@@ -943,3 +943,25 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      - 35,655
      - 160,113
+   * - ``r34``
+     - 12-23 00:55
+     - ``5a55199``, port buffers and SLVT swap (``f9419d0``)
+     - clock tree
+     - -177.1
+     - -120.8
+     - -27.6
+     - 
+     -
+     - 37,270
+     -
+   * - ``r34``
+     - 12-23 01:27
+     - ``5a55199``, port buffers and SLVT swap (``f9419d0``)
+     - global route
+     - -143.0
+     - -145.9
+     - 7.8
+     - 0
+     -
+     - 
+     - 171,904
