@@ -950,7 +950,7 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      - -177.1
      - -120.8
      - -27.6
-     - 
+     -
      -
      - 37,270
      -
@@ -963,5 +963,5 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      - 7.8
      - 0
      -
-     - 
-     - 171,904
+     -
+     -
