@@ -19,8 +19,8 @@ re-pipelined for logic depth, synthesis maps each of them on its own, and every 
 local copy of the core reset (`runs/r31` to `runs/r33`). With named port buffers and SLVT on the
 failing paths in the placement stage (`runs/r34`), that RTL misses the clock by 61.5 ps after
 placement, TNS -33.0 ns (placement `runs/place.png`), against 113.9 ps and -140 ns before and
-239.8 ps and -635 ns in `runs/r28`. It has not been taken through clock trees, routing or
-sign-off. Figures come from the runs named in the last column, on the RTL named in the row.
+239.8 ps and -635 ns in `runs/r28`. Through the clock tree and global route it stands at
+-143.0 ps with hold met and no overflow (`runs/r34`); it has had no detail route or sign-off. Figures come from the runs named in the last column, on the RTL named in the row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,8 +47,10 @@ Open, in order of weight:
   to 82 ps, and its placed slack by some 70 ps, with changes elsewhere in the design, because
   ABC maps every cone of a unit down to its deepest one (`runs/r33`, `runs/r34`). The branch
   `r11` holds RTL fixes for the port and issue paths (`runs/r34`), not merged: its one placement
-  ended at -131.5 ps. The merged RTL has had no clock tree, routing or sign-off run; the GDS and
-  sign-off figures below are those of the RTL of `runs/r28`.
+  ended at -131.5 ps. After global route the merged RTL stands at -143.0 ps, worst from the
+  inversion's product rows and from `chn_valid`, a path that branch removes. It has had no
+  detail route or sign-off run; the GDS and sign-off figures below are those of the RTL of
+  `runs/r28`.
 - Design review rows 27 to 33 (`doc/design_review.rst`) leave the plan's text to be restated in
   cycles for the lanes' term load, the inversion's late prior variances and the LLR generator's
   queue, which the RTL does not follow as written; mutant survivor 93 needs a test.
