@@ -225,6 +225,10 @@ that the branch ``r11`` removes.
    -142.58  chn_valid -> u_channel_write.write_data_q[113]
    global route: 0 overflow, 1,562,210 um
 
+The branch's placement (``4b7d334``, -131.5 ps) went through the same two stages for comparison:
+-207.2 ps after the tree and -258.8 ps, TNS -193.5 ns, hold +6.9 ps after global route, with no
+overflow. On this one sample the branch stays behind the kept RTL after routing as well.
+
 Not done
 --------
 

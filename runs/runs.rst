@@ -965,3 +965,25 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      -
      -
+   * - ``r34``
+     - 12-23 02:00
+     - ``4b7d334`` (branch ``r11``)
+     - clock tree
+     - -207.2
+     - -160.8
+     - -42.3
+     -
+     -
+     -
+     -
+   * - ``r34``
+     - 12-23 02:39
+     - ``4b7d334`` (branch ``r11``)
+     - global route
+     - -258.8
+     - -193.5
+     - 6.9
+     - 0
+     -
+     -
+     -
