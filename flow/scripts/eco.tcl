@@ -119,7 +119,9 @@ if {$::env(ECO_REPAIR)} {
     set ::scan_enable_free 0
     read_constraints constraints/mdet_func.sdc
     if {$::env(REPAIR_SETUP)} {
-        repair_timing -setup -setup_margin 0 -repair_tns 5 -skip_buffering -verbose
+        # Bounded as in the earlier stages. Without a cap the pass on the routed
+        # database of runs/r26 had not ended after 50 minutes.
+        repair_timing -setup -setup_margin 0 -repair_tns 5 -skip_buffering -max_iterations 500 -verbose
     }
     # Resized cells are set free, since a larger cell overlaps its locked neighbours. The
     # bit-slice registers stand FIRM on their sites and go back to FIRM where they land.

@@ -184,6 +184,9 @@ if {$::env(REPAIR_SETUP)} {
     # scan_out ports 11 ps after repair (build/rep1). Legalizing here lets
     # repair_timing see those moves.
     detailed_placement -max_displacement {100 100}
+    # The database before setup repair, so that repair settings can be judged from it
+    # without placing again.
+    write_db $build/7_place_repair_start.odb
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations $::env(PLACE_ITERATIONS) \
         -max_repairs_per_pass 10 -verbose
