@@ -88,7 +88,7 @@ FUNC_SDC = constraints/mdet_func.sdc
 # netlist and its SDC names two targets and would run Yosys twice under a parallel make
 # (make ci runs with -j3).
 synth:
-	$(call stage,1_synth,$(RTL_FILES) flow/config.mk flow/scripts/keep_registers.tcl $(FUNC_SDC),\
+	$(call stage,1_synth,$(RTL_FILES) flow/config.mk flow/scripts/keep_registers.tcl flow/scripts/yosys_synth.tcl flow/scripts/abc_map.script $(FUNC_SDC),\
 		$(ORFS) -j1 clean_synth && $(ORFS) -j1 $(ORFS_RESULTS)/1_2_yosys.v && cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v)
 
 floorplan: synth

@@ -18,10 +18,18 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Synthesis maps for the slow corner. The platform's default is the fast one.
 export CORNER = WC
 
-# LVT first gives the flops and clock buffers. The speed script keeps SLVT near
-# 16% of cells, where the area script passed the 28% cap.
+# LVT first gives the flops and clock buffers. The mapping script below leaves SLVT near
+# 23% of cells, where the stock area script passed the 28% cap.
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_AREA = 0
+
+# ABC MAPPING
+# ABC's gate library, read from the Liberty files, gives every cell a delay of one, so &nf
+# balances cell levels. ORFS's speed script remaps each unit five more times, which took the
+# inversion's deepest cone from 20 to 25 levels, and area recovery then let every cone grow to
+# that depth in chains of AO32 and OA31 cells (runs/r35). The units are mapped once instead
+# (flow/scripts/abc_map.script).
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/yosys_synth.tcl
 
 # The stock adder map (FAx1, HAxp5) is slower than what ABC builds.
 export ADDER_MAP_FILE =
