@@ -14,9 +14,14 @@ not have: the bench and the unit runs named there are bit-exact with a different
 every RE, back to back. The plan's text is to be restated cycle by cycle in those places.
 
 Row 34 comes from a further independent read of the same kind, of a plan whose port paths and
-issue unit were re-timed for placement (``runs/r34``). Those changes are kept on the branch
-``r11`` and not in this RTL, and the read found them sound apart from two gaps in the text that
-the branch fixes. Its one finding that applies here concerns an older sentence on the lanes.
+issue unit were re-timed for placement (``runs/r34``). Those changes were not merged, and the
+read found them sound apart from two gaps in their text. Its one finding that applies here
+concerns an older sentence on the lanes.
+
+Rows 35 to 37 come from an independent read of the requirements and the plan with the LLR FIFO's
+output register behind four clock gates (``runs/r35``). It worked backpressure, pushes into a
+stalled output, a pop and push in one cycle, each reset in mid-handshake, scan shift and capture,
+and gate enable and hold timing through the plan, and found no fault in the function.
 
 .. list-table::
    :header-rows: 1
@@ -370,3 +375,31 @@ hold, and no bench run covers them.
        them until the last candidate has passed stage 3. The plan's sentence is restated so.
      - Lane unit runs at ``L`` = 1, 2 and 4 (600 REs back to back each, bit-exact);
        ``workload``
+   * - 35
+     - The timing reason for the output gates was taken from the plan's input budgets, which
+       leave ``llr_ready`` 583 ps, more than the sample and channel inputs have. The gain is the
+       select net and mux less the gate's delay and setup, and ``llr_ready`` still steps the read
+       pointer copies and the count.
+     - low
+     - Measured instead: in the placement of the same netlist without the gates, ``llr_ready``
+       into the output register was the block's worst path at -50.4 ps, through two select nets
+       of 28 loads spanning 116 um; with the gates its worst endpoint (a valid copy) has
+       +96.3 ps. The plan now says that the pop still steps the read pointer copies and the
+       count.
+     - ``runs/r35`` (``build/abc1``, ``build/abc2``)
+   * - 36
+     - The plan no longer said where the output valid and nonempty copies sit. A copy behind its
+       own group's gate would offer a word twice, drop a group's bits, or keep a stale word
+       through a reset.
+     - low
+     - The plan now states that the valid bit, its copies and the nonempty copies stay on the
+       ungated clock, as in the RTL.
+     - ``gaps`` (random valid gaps and LLR backpressure), ``core_reset``, ``workload``
+   * - 37
+     - The gate enable's term "the store holds a word or a word is pushed" only saves power. A
+       mutant that sets it changes no port, since the output is masked while not valid, so it
+       would survive every bench run.
+     - low
+     - Kept for the saving. If the mutant draw takes it, it is listed as a survivor with this
+       reason.
+     - none at the ports

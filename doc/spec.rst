@@ -372,8 +372,14 @@ takes its rounding bit as the carry-in of its negation.
 
 The output FIFO keeps its write and read pointers one-hot, each in four copies. A write copy
 enables 28 bits of every entry, and the read copy of the same group selects those bits for the
-output register. Each group of the output register takes its load selects from its own copy of
-the output valid bit and of the store's nonempty flag.
+output register. Each 28-bit group of the output register sits behind a clock gate of its own,
+which opens in a cycle where the group takes a word: the output register is free (not valid, or
+``llr_ready`` high) and either the store holds a word or a word is pushed. The group then takes
+the store's oldest word if its own copy of the nonempty flag is set, and the pushed word
+otherwise. The output valid bit, its copies and the nonempty copies stay on the ungated clock,
+since the gates read them. The output register lies along the LLR pins (116 um from end to end
+in ``runs/r35``), so ``llr_ready`` now reaches four gate enables there and no data select. It
+still steps the read pointer copies and the count through the pop.
 
 .. list-table:: Latency budget, cycles from the sample's transfer to ``llr_valid``
    :header-rows: 1
@@ -510,9 +516,10 @@ Clock gating
 One gate wrapper, ``mdet_clock_gate``, holds the kit's integrated gate. The datapath from the
 Gram unit to the LLR generator is gated off when no RE pass is in flight. The Gram registers have
 a gate of their own that opens only for a pass-0 symbol-0 RE, about one RE in 14, which is where
-gating saves most. The gates' test enable is ``scan_en``.
+gating saves most. The four groups of the LLR FIFO's output register have one gate each, opened
+when the group takes a word. Every gate's test enable is ``scan_en``.
 
-Both gates are clocked by ``core_clk`` directly, side by side, so no gate sits behind another. The
+All gates are clocked by ``core_clk`` directly, side by side, so no gate sits behind another. The
 Gram gate takes the datapath enable ANDed with its own, which gives the same edges as a gate behind
 the datapath clock, because both latch their enables in the same low phase. The clock tree balances
 every register to one latency, so a gate that feeds another gate is clocked early and its enable,

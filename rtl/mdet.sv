@@ -450,6 +450,7 @@ module mdet #(
     ) u_llr_fifo (
         .clk           (core_clk),
         .reset         (core_reset),
+        .scan_en       (scan_en),
         .push          (pass_done),
         .push_llr      (llr_word),
         .push_tag      (llr_meta[15:0]),

@@ -4,6 +4,7 @@ module mdet_llr_fifo #(
 ) (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
 
     input  logic        push,
     input  logic [95:0] push_llr,
@@ -30,7 +31,7 @@ module mdet_llr_fifo #(
     logic [1:0]           out_state_q [GROUPS];     // {store nonempty, output valid}, one copy per group
     logic [COUNT_W-1:0]   count_q;
     logic                 out_valid_q;
-    logic [111:0]         out_word_q;
+    logic [111:0]         out_word;
     logic                 reset_q;
 
     logic                 pop;
@@ -168,14 +169,14 @@ module mdet_llr_fifo #(
         out_valid_q <= out_valid_d;
     end
 
-    // Each group of 28 output bits takes its store, push and hold selects from its own copy
-    // of out_valid_q and of the store's nonempty flag, so llr_ready and the count reach a few
-    // gates per group rather than all 112 bits. The three selects are one-hot, and the next
-    // word is their AND-OR.
+    // Each group of 28 output bits sits behind a clock gate of its own, which opens when
+    // the group takes a word. llr_ready arrives late and the output register lies along
+    // the LLR pins, so it reaches four gate enables rather than the load selects of 112
+    // flops. The data select comes from the group's own copy of the store's nonempty flag.
     for (genvar g = 0; g < GROUPS; g++) begin : g_out_group
-        logic take_store;
-        logic take_push;
-        logic hold;
+        logic               take;
+        logic               group_clk;
+        logic [GROUP_W-1:0] word_q;
 
         mdet_valid_copy #(.WIDTH(2)) u_out_state (
             .clk   (clk),
@@ -184,16 +185,20 @@ module mdet_llr_fifo #(
             .q     (out_state_q[g])
         );
 
-        assign take_store = (~out_state_q[g][0] | llr_ready) & out_state_q[g][1];
-        assign take_push = (~out_state_q[g][0] | llr_ready) & ~out_state_q[g][1] & push;
-        assign hold = ~take_store & ~take_push;
+        assign take = (~out_state_q[g][0] | llr_ready) & (out_state_q[g][1] | push);
 
-        always_ff @(posedge clk) begin
-            out_word_q[GROUP_W * g +: GROUP_W] <=
-                  {GROUP_W{take_store}} & store_word[GROUP_W * g +: GROUP_W]
-                | {GROUP_W{take_push}} & push_word[GROUP_W * g +: GROUP_W]
-                | {GROUP_W{hold}} & out_word_q[GROUP_W * g +: GROUP_W];
+        mdet_clock_gate u_out_gate (
+            .clk         (clk),
+            .enable      (take),
+            .test_enable (scan_en),
+            .gated_clk   (group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
+            word_q <= out_state_q[g][1] ? store_word[GROUP_W * g +: GROUP_W] : push_word[GROUP_W * g +: GROUP_W];
         end
+
+        assign out_word[GROUP_W * g +: GROUP_W] = word_q;
     end
 
     // Each group is masked by its own copy of the valid, so the synchronized reset reaches
@@ -202,7 +207,7 @@ module mdet_llr_fifo #(
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_shown
         assign shown_word[GROUP_W * g +: GROUP_W] =
-            {GROUP_W{out_state_q[g][0] & ~reset}} & out_word_q[GROUP_W * g +: GROUP_W];
+            {GROUP_W{out_state_q[g][0] & ~reset}} & out_word[GROUP_W * g +: GROUP_W];
     end
 
     assign llr_valid = out_valid_q & ~reset;
