@@ -10,8 +10,10 @@ BUILD ?= build/flow
 REPAIR_SETUP ?= 1
 PLACE_ITERATIONS ?= 3000
 # SLVT share, in percent of cells, up to which placement swaps gates on failing paths
-# before setup repair (flow/scripts/place.tcl). The cap is 28%.
-SLVT_SHARE ?= 24
+# before setup repair (flow/scripts/place.tcl). The cap is 28%. Synthesis leaves some 23%
+# SLVT, and at 24 the swap ran out after 1,879 cells with RVT flops still on failing
+# paths (runs/r35).
+SLVT_SHARE ?= 26
 ECO_REPAIR ?= 1
 
 # UNIT HIERARCHY
