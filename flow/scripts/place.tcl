@@ -7,6 +7,13 @@ set ::scan_enable_free 0
 read_constraints constraints/mdet_func.sdc
 source $platform/setRC.tcl
 
+# WEAK CELLS
+# Synthesis bars the fractional drives, but its list does not reach OpenROAD, and the
+# gate cloning of setup repair put an OAI21xp5 of 86.5 ps on the worst path (runs/r35).
+# The hold buffers of the later stages are fractional drives too, so the bar is set
+# here only.
+set_dont_use [get_lib_cells -quiet {*/*xp*_ASAP7_75t_* */*x1p*_ASAP7_75t_*}]
+
 # HIGH-FANOUT TREES
 # repair_design stalls on nets of some hundreds of loads, in parasitic updates of the
 # whole net after each change. Resizing a scan flop redid scan_en's 16,000 pins, and
