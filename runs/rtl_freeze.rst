@@ -163,6 +163,15 @@ gets a design review row in ``doc/design_review.rst``.
        datapath gate's enable inverted) not answered by a test: a run from random register
        contents passes with it too, and worked through it changes no port (``r34``). Design
        review rows 27 to 33.
+   * - ``ca99849``
+     - LLR FIFO: each 28-bit group of the output register sits behind a clock gate of its
+       own, opened when the group takes a word, in place of load selects driven by
+       ``llr_ready``.
+     - After placement of the single-pass netlist ``llr_ready`` into the output register was
+       the block's worst path, -50.4 ps, through two select nets of 28 loads spanning 116 um
+       (``r35``).
+     - Bench 16 of 16, latency 62; four-state run; coverage 98.8% and 95.7%; mutants 26 of 30
+       and 18 of 20, survivors as above. Design review rows 35 to 37.
 
 Changes that the reports already call for, not made at the freeze:
 

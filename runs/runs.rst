@@ -987,3 +987,91 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      -
      -
+   * - ``r35``
+     - 12-23 03:55
+     - ``5a55199``, single ABC pass (``build/abc1``)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 32,796
+     - 148,046
+   * - ``r35``
+     - 12-23 04:33
+     - same, kept flow of ``9091006``
+     - placement
+     - -50.4
+     - -14.7
+     -
+     -
+     -
+     - 34,649
+     -
+   * - ``r35``
+     - 12-23 05:01
+     - same, 3,000 repair iterations from the saved database
+     - placement
+     - -50.4
+     - -14.7
+     -
+     -
+     -
+     -
+     -
+   * - ``r35``
+     - 12-23 05:30
+     - single pass and LLR output gates (``build/abc2``)
+     - placement
+     - -81.1
+     - -16.8
+     -
+     -
+     -
+     - 34,665
+     -
+   * - ``r35``
+     - 12-23 05:43
+     - same global placement, ``SLVT_SHARE=26`` (``build/abc3``)
+     - placement
+     - -53.2
+     - -4.9
+     -
+     -
+     -
+     - 34,665
+     -
+   * - ``r35``
+     - 12-23 06:16
+     - same, no fractional drives in repair (``build/abc4``, ``42d5778``)
+     - placement
+     - -46.85
+     - -3.2
+     -
+     -
+     -
+     - 35,051
+     -
+   * - ``r35``
+     - 12-23 05:33
+     - ``5a55199``, flow of ``9091006`` (``build/rel3``)
+     - detail route
+     - -154.5
+     - -103.0
+     - -8.8
+     -
+     - 0
+     - 37,427
+     -
+   * - ``r35``
+     - 12-23 06:12
+     - same
+     - ECO, repair and reroute
+     - -238.0
+     - -88.0
+     - -24.5
+     -
+     - 0
+     - 37,468
+     -

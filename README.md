@@ -16,24 +16,31 @@ its sign-off misses. The layout checks run on it pass IR drop and clock slew, an
 hold, port register skew and slew open; its whole sign-off run is not made yet, so the whole run of
 `runs/r28` (SIGNOFF FAIL, `runs/signoff.csv`) is the last one. Since then the datapath units were
 re-pipelined for logic depth, synthesis maps each of them on its own, and every unit clears from a
-local copy of the core reset (`runs/r31` to `runs/r33`). With named port buffers and SLVT on the
-failing paths in the placement stage (`runs/r34`), that RTL misses the clock by 61.5 ps after
-placement, TNS -33.0 ns (placement `runs/place.png`), against 113.9 ps and -140 ns before and
-239.8 ps and -635 ns in `runs/r28`. Through the clock tree and global route it stands at
--143.0 ps with hold met and no overflow (`runs/r34`); it has had no detail route or sign-off. Figures come from the runs named in the last column, on the RTL named in the row.
+local copy of the core reset (`runs/r31` to `runs/r33`). The placement stage names its port
+buffers and puts SLVT on the failing paths (`runs/r34`). ABC now maps each unit in a single pass,
+since the five remapping rounds of ORFS's speed script left every cone of the inversion as deep
+as its deepest one, and the LLR FIFO's output register sits behind four clock gates, so
+`llr_ready` no longer drives its load selects (`runs/r35`). With those changes the block meets
+the placement target: -46.85 ps, TNS -3.2 ns (placement `runs/place.png`), against 61.5 ps and
+-33.0 ns in `runs/r34` and 239.8 ps and -635 ns in `runs/r28`. The margin is thin, and placements
+of one inversion netlist have differed by 30 to 70 ps with unrelated netlist changes. The RTL of
+`5a55199` with the flow of `runs/r34` went on through routing and the ECO (`build/rel3`,
+`runs/r35`): no routing violations, and -238.0 ps and hold -24.5 ps after the ECO's repair and
+reroute, where the routed database before it read -154.5 ps and -8.8 ps. Figures come from the
+runs named in the last column, on the RTL named in the row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | RE-pass rate at `L = 2` | one every 8 cycles | 8.00 cycles (`re_pass_cycles_x100` 800) | bench `workload`, on `d99aaca` |
-| Latency | at most 64 cycles | 62 cycles at `L = 2`; `L = 1` is not supported (78 by the budget) | bench `workload`, on `5a55199` |
+| Latency | at most 64 cycles | 62 cycles at `L = 2`; `L = 1` is not supported (78 by the budget) | bench `workload`, on `ca99849` |
 | Bit-exact against the model | every LLR | 16 bench items pass, 0 mismatches; the bench also passes on the synthesized and final netlists (24 of 24 items) | sign-off run of `build/rel`, `runs/r28` |
-| Coverage | 90% lines and branches | 98.8% lines, 95.7% branches; the coverage check passes | function checks of `5a55199` |
-| Mutants | 85% of all, 70% of control | pass, 26 of 30 and 18 of 20 (3 and 2 proved equivalent); survivors 6, 17 and 21 are those answered in `runs/r08` and `runs/r12`, 22 and 104 are discussed in `runs/rtl_freeze.rst`, and 93 (the reset copy in the datapath gate's enable) has no test: a run from random register contents passes with it too (`runs/r34`) | function checks of `5a55199` |
-| Cells | at most 150,000 logic cells by the size check (100,000 planned) | 160,577 after synthesis, 149,124 logic cells, at `L = 2`; the size check passes (164,679 in the final netlist of `runs/r28`) | `runs/r33` |
-| Outline | box 1.6:1, notch 40% by 45% | die 224.694 x 359.370 um, notch from (134.838, 197.640) um, L-shaped core 64,959.0 um2 | `runs/r28` |
-| Utilization over the L | 53% | 53.01% at the outline, 56.65% final | `runs/r28` |
-| SLVT share | at most 28% of cells | 24.8% of 157,285 cells placed (13.7% of 164,679 final in `runs/r28`) | `runs/r34`, on `5a55199` |
-| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -61.5 ps, TNS -33.0 ns, 109 endpoints below -47 ps (-113.9 ps and -140 ns in `runs/r33`, -239.8 ps and -635 ns in `runs/r28`) | `runs/r34`, on `5a55199` with the flow of `f9419d0` |
+| Coverage | 90% lines and branches | 98.8% lines, 95.7% branches; the coverage check passes | function checks of `ca99849` |
+| Mutants | 85% of all, 70% of control | pass, 26 of 30 and 18 of 20 (3 and 1 proved equivalent, 1 set aside); survivors 6, 17 and 21 are those answered in `runs/r08` and `runs/r12`, 22 and 104 are discussed in `runs/rtl_freeze.rst`, and 93 (the reset copy in the datapath gate's enable) has no test: a run from random register contents passes with it too (`runs/r34`) | function checks of `ca99849` |
+| Cells | at most 150,000 logic cells by the size check (100,000 planned) | 148,183 after synthesis, 139,189 logic cells, at `L = 2`; the size check passes (164,679 in the final netlist of `runs/r28`) | `runs/r35` (`--only size` on `build/abc4`), on `ca99849` |
+| Outline | box 1.6:1, notch 40% by 45% | die 221.562 x 354.510 um, notch from (132.948, 194.940) um, L-shaped core 63,166.2 um2 | `runs/r35` |
+| Utilization over the L | 53% | 52.99% at the outline (`runs/r35`), 56.65% final in `runs/r28` | `runs/r35`, `runs/r28` |
+| SLVT share | at most 28% of cells | 26.6% of 146,560 cells placed (13.7% of 164,679 final in `runs/r28`) | `runs/r35`, on `ca99849` with the flow of `42d5778` |
+| core_clk WNS after placement | within 5% of 943 ps (-47 ps) | -46.85 ps, TNS -3.2 ns, no endpoint below -47 ps (-61.5 ps and -33.0 ns in `runs/r34`, -239.8 ps and -635 ns in `runs/r28`) | `runs/r35`, on `ca99849` with the flow of `42d5778` |
 | Bit-slice registers | at least 90% by script | 2,703 of 2,829 (95.5%), none beyond 2 um after routing | `runs/r28` |
 | Scan chains | 8, within 5% | 8 of 2,116 to 2,117 flops, 2 lockup latches; the shift simulation passes on the final netlist (16,935 of 16,935 flops) | `runs/r28` |
 | Detail route | no violations | 0 violations, 1,228,895 um of wire; the kit has no antenna rules | `runs/r28` |
@@ -41,29 +48,28 @@ placement, TNS -33.0 ns (placement `runs/place.png`), against 113.9 ps and -140 
 | Layout checks of the rebuilt GDS | SIGNOFF PASS | IR, grid, placement, macros, power (130.15 mW), parasitics, corners, sdc, constrained and exceptions pass; clock slew passes; port registers up to 51.1 ps off their mean (5 of 815, limit 47.15); setup -282.5 ps at SS; hold -6.9 ps in func, -38.7 ps in shift; 12 slew pins | `--only` run of `build/rel2`, `runs/r30` |
 
 Open, in order of weight:
-- Timing. After placement the merged RTL misses by 61.5 ps, TNS -33.0 ns (`runs/r34`); 81 of
-  the 109 endpoints below -47 ps are in the inversion, the rest in the Gram unit, issue unit, LLR
-  FIFO, LLR generator, lanes and prior mapper. The inversion's depth after synthesis moves by up
-  to 82 ps, and its placed slack by some 70 ps, with changes elsewhere in the design, because
-  ABC maps every cone of a unit down to its deepest one (`runs/r33`, `runs/r34`). The branch
-  `r11` holds RTL fixes for the port and issue paths (`runs/r34`), not merged: its one placement
-  ended at -131.5 ps. After global route the merged RTL stands at -143.0 ps, worst from the
-  inversion's product rows and from `chn_valid`, a path that branch removes. It has had no
-  detail route or sign-off run; the GDS and sign-off figures below are those of the RTL of
-  `runs/r28`.
+- Timing after placement meets -47 ps by 0.15 ps (`runs/r35`). The worst paths are the
+  synchronized core reset into the LLR output masks (-46.85 ps, 280 um from the south edge to the
+  notch edge), `pri_valid` into the prior buffer's entry selects (-43.5 ps), the inversion
+  (-24.6 ps) and the Gram unit (-24.4 ps). Placements of one inversion netlist have differed by 30
+  to 70 ps with unrelated netlist changes (`runs/r34`, `runs/r35`), so the margin can go with the
+  next change. A prior buffer that loads its entry under the write position alone passed the bench
+  and the four-state run but has not been placed or merged.
+- After placement the flow loses ground. On the RTL of `5a55199` (`build/rel3`, `runs/r35`) the
+  clock tree stage ended at -177.1 ps with 9,842 hold buffers, one of 186 ps on the `chn_valid`
+  tree, global route at -143.0 ps, detail route with no violations at -154.5 ps and hold -8.8 ps
+  once extracted, and the ECO's repair and reroute at -238.0 ps and hold -24.5 ps. The ECO's
+  reroute of 4,940 nets lost more than its repair gained. The RTL and flow of `42d5778` have not
+  been taken past placement.
 - Design review rows 27 to 33 (`doc/design_review.rst`) leave the plan's text to be restated in
   cycles for the lanes' term load, the inversion's late prior variances and the LLR generator's
-  queue, which the RTL does not follow as written; mutant survivor 93 needs a test.
-- The GDS went through the ECO stage without repair, so setup, hold and slew stay as routed
-  (`runs/r28`). The repaired ECO of branch `eco-split`, which routes in a session of its own,
-  repaired slew and hold on a copy of the GDS of `runs/r26` and took setup from -296 to -236 ps,
-  but its setup repair has no iteration cap and was stopped after 50 minutes; its reroute is
-  untested (`runs/r26`).
+  queue, which the RTL does not follow as written; mutant survivor 93 needs a test. Row 37 notes
+  that the LLR output gates' enable holds a term that no port can see.
 - Sign-off of `build/rel2` (`runs/r30`): IR and clock slew pass; port registers up to 51.1 ps off
   their mean arrival (limit 47.15 ps, 5 of 815); setup -282.5 ps at SS, hold -6.9 ps in func and
   -38.7 ps in shift (the acknowledge crossing); 12 slew pins, worst 0.395 ns on the scan_en tree.
-- Area. 160,577 cells at `L = 2`, about three times the estimate of 50,000, and 149,124 logic
-  cells against the size check's 150,000.
+- Area. 148,183 cells at `L = 2`, about three times the estimate of 50,000, and 139,189 logic
+  cells against the size check's 150,000 (`runs/r35`).
 - `L = 1` misses the latency limit (review findings 8 and 23). `L = 2` is the build.
 - Review findings 10 (hard-layer LLR scale), 24 (LLR scale precision at low SNR) and 25 (a
   clamped pivot at near-full-scale noise) are open in `doc/design_review.rst`.
@@ -122,7 +128,7 @@ with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, GNU make and Python
 Builds go to `build/`, which is meant to be a link to a cache folder outside the checkout.
 `THREADS` (default 4) pins the thread count so runs repeat, and `LANES` (default 2) sets L.
 `REPAIR_SETUP=0` skips setup repair, for trial passes far from the clock, `PLACE_ITERATIONS`
-(default 3000) caps the placement stage's setup repair, `SLVT_SHARE` (default 24) sets the SLVT
+(default 3000) caps the placement stage's setup repair, `SLVT_SHARE` (default 26) sets the SLVT
 share of cells up to which placement swaps the gates of failing paths before that repair, and
 `ECO_REPAIR=0` passes the routed
 database through the ECO stage unchanged. Every stage's hash
