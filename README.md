@@ -76,10 +76,10 @@ Open, in order of weight:
 - Timing-driven global placement stalls in its first resizer call (`runs/r17`); with the nets of
   over 20 loads held it runs, but placed no better (`runs/r34`). Unit fences and a density of
   0.62 placed worse (`runs/r34`).
-- CI passed in 17 min 8 s on a fresh clone of `c1aeb35` with an empty home folder (synthesis
-  450 s, with the datapath units kept). The two CI runs on record before `6a8ea5f` lost ORFS's
-  sub-make right after Yosys with no message; synthesis now asks ORFS for its Yosys netlist
-  alone and runs it serially, and the cause of the loss was not reproduced here.
+- CI passed in 14 min 57 s on a fresh clone of `42d5778` with an empty home folder (synthesis
+  226 s). The two CI runs on record before `6a8ea5f` lost ORFS's sub-make right after Yosys with
+  no message; synthesis now asks ORFS for its Yosys netlist alone and runs it serially, and the
+  cause of the loss was not reproduced here.
 
 ## Documents
 
