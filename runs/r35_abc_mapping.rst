@@ -23,8 +23,8 @@ The RTL writes that sum as a Kogge-Stone adder, so the chain was built by ABC.
 Cause
 -----
 
-We kept ABC's input for the inversion and ran ORFS's speed script on it in ``yosys-abc`` by
-hand. The gate library that ABC derives from the Liberty files gives every pin of every cell the
+We kept ABC's input for the inversion and ran ORFS's speed script on it in ``yosys-abc`` alone,
+step by step. The gate library that ABC derives from the Liberty files gives every pin of every cell the
 same delay:
 
 .. code-block:: text
