@@ -200,8 +200,42 @@ LLR output masks at the notch edge, 280 um of wire:
 The next, ``pri_valid`` into the prior buffer's entries, is the class that the unmerged port
 fixes of ``r34`` removed: each entry loads the port under the accept and the write position, so
 ``pri_valid`` reaches the selects of 320 flops. A change that loads the entry under the write
-position alone passed the bench (16 of 16) and the four-state run here, but has not been placed,
-so it is not merged.
+position alone passed the bench (16 of 16, latency 62), the four-state run, coverage and mutants
+(26 of 30 and 18 of 20, the same survivors). Its placement (``build/abc6``, same flow) removed
+that class, and every register endpoint had -38.7 ps or more, but the reset path to
+``llr_data`` ended at -57.95 ps (TNS -2.9 ns, SLVT 26.4% of 146,255), so the change is not
+merged. The reset path is the one to shorten next: the synchronized core reset must mask the LLR
+outputs in its first cycle, since ``llr_data`` is zero while ``llr_valid`` is low.
+
+Clock tree and global route of ``build/abc4``
+---------------------------------------------
+
+The placement of ``build/abc4`` went on through the clock tree and global route stages, run as
+``flow/scripts/cts.tcl`` and ``flow/scripts/global_route.tcl`` on that folder (four threads)
+rather than through make, whose synthesis hash had changed with a comment in
+``flow/config.mk``.
+
+.. list-table:: ``build/abc4`` after placement
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS
+     - Hold
+     - Other
+   * - clock tree
+     - -122.3 ps, -28.6 ns
+     - -12.6 ps
+     - 10,098 hold buffers
+   * - global route
+     - -105.6 ps, -33.5 ns
+     - +6.8 ps
+     - no overflow, 1,425,015 um
+
+Against ``build/rel3`` (-177.1 and -143.0 ps) both stages gained, but the loss from placement is
+still some 60 to 75 ps. The worst path after global route runs from the Gram unit's output
+register into an inversion operand: its launch clock, behind the Gram gate, arrives 98 ps after
+the capture clock behind the datapath gate, and hold repair put an ``HB4xp67`` of 102 ps right
+after the launching flop.
 
 Release run of the earlier RTL
 ------------------------------
@@ -248,4 +282,5 @@ drives in placement are kept (``a3d81e1`` to ``42d5778``). Placement then meets 
 one inversion netlist have differed by 30 to 70 ps with unrelated netlist changes (``r34``, and
 ``build/abc1`` against ``build/abc2`` here), so the next netlist change can lose it. The prior
 buffer and reset-mask paths are the next to shorten. The ECO needs its reroute fixed before it
-can help.
+can help, and the clock tree stage needs its gated branches balanced and its hold buffers kept
+off setup-critical paths.

@@ -1075,3 +1075,36 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      - 0
      - 37,468
      -
+   * - ``r35``
+     - 12-23 06:48
+     - ``ca99849``, flow of ``42d5778`` (``build/abc4``)
+     - clock tree
+     - -122.3
+     - -28.6
+     - -12.6
+     -
+     -
+     - 36,650
+     -
+   * - ``r35``
+     - 12-23 07:20
+     - same
+     - global route
+     - -105.6
+     - -33.5
+     - 6.8
+     - 0
+     -
+     - 36,794
+     -
+   * - ``r35``
+     - 12-23 07:20
+     - same, prior buffer loads under the write position (``build/abc6``)
+     - placement
+     - -57.95
+     - -2.9
+     -
+     -
+     -
+     - 34,997
+     -

@@ -53,14 +53,16 @@ Open, in order of weight:
   notch edge), `pri_valid` into the prior buffer's entry selects (-43.5 ps), the inversion
   (-24.6 ps) and the Gram unit (-24.4 ps). Placements of one inversion netlist have differed by 30
   to 70 ps with unrelated netlist changes (`runs/r34`, `runs/r35`), so the margin can go with the
-  next change. A prior buffer that loads its entry under the write position alone passed the bench
-  and the four-state run but has not been placed or merged.
-- After placement the flow loses ground. On the RTL of `5a55199` (`build/rel3`, `runs/r35`) the
-  clock tree stage ended at -177.1 ps with 9,842 hold buffers, one of 186 ps on the `chn_valid`
-  tree, global route at -143.0 ps, detail route with no violations at -154.5 ps and hold -8.8 ps
-  once extracted, and the ECO's repair and reroute at -238.0 ps and hold -24.5 ps. The ECO's
-  reroute of 4,940 nets lost more than its repair gained. The RTL and flow of `42d5778` have not
-  been taken past placement.
+  next change. A prior buffer that loads its entry under the write position alone removed the
+  `pri_valid` class in its placement, but that placement ended at -57.95 ps on the reset path
+  to `llr_data`, so it is not merged (`runs/r35`).
+- After placement the flow loses ground. The placement of `42d5778` stands at -122.3 ps and hold
+  -12.6 ps after the clock tree stage and -105.6 ps, TNS -33.5 ns, hold +6.8 ps after global
+  route with no overflow; the worst path there launches 98 ps late behind the Gram gate and
+  carries a 102 ps hold buffer (`runs/r35`). It has not been routed. On the RTL of `5a55199`
+  (`build/rel3`, `runs/r35`) detail route had no violations and read -154.5 ps and hold -8.8 ps
+  once extracted, and the ECO's repair and reroute of 4,940 nets left -238.0 ps and hold
+  -24.5 ps, worse than it found.
 - Design review rows 27 to 33 (`doc/design_review.rst`) leave the plan's text to be restated in
   cycles for the lanes' term load, the inversion's late prior variances and the LLR generator's
   queue, which the RTL does not follow as written; mutant survivor 93 needs a test. Row 37 notes
