@@ -267,6 +267,23 @@ repeated exactly: -61.52 ps, TNS -32.96 ns) went on to the GDS in ``build/rel3``
      - -24.5 ps
      - 0 violations after five router passes
 
+The layout checks of ``signoff`` on its GDS (``--only`` placement, macros, grid, IR, power,
+parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions and routing, four
+jobs, 5,005 s) passed eleven of the fourteen: grid, placement, parasitics, corners, macros, power
+(132.34 mW), IR, routing, sdc, constrained and exceptions. Three stay open:
+
+.. code-block:: text
+
+   setup/func/SS         -0.23803 ns  divider shift_q to st11_q; 2254 of 34064 endpoints miss
+   output_setup/func/SS  -0.22586 ns  u_core_reset_sync.stage2_q to llr_data[89]
+   hold/func/FF          -0.024518 ns gram_out[198] to a Gram macro's wd_in[70]; 10 endpoints
+   hold/shift/SS         -0.009246 ns the acknowledge synchronizer
+   port_skew/func/SS     0.06534 ns (at most 0.04715), 225 of 818 port registers over
+   slew/func/TT          60.831 ps (at most 60), 4 clock pins
+   slew/func/SS          15 pins over, worst scan_en_tree_3_0/A 0.4259 ns (at most 0.32)
+
+DRC, LVS, antennas and the function checks on the netlists were not run on this GDS.
+
 The ECO's repair took its own estimate from -154.5 to -95.8 ps, but the reroute of every net on a
 resized or moved cell lost more than that, so the ECO as it stands leaves the routed database
 worse than it found it. The worst paths after the tree start with ``chn_valid`` through a hold

@@ -46,6 +46,7 @@ runs named in the last column, on the RTL named in the row.
 | Detail route | no violations | 0 violations, 1,228,895 um of wire; the kit has no antenna rules | `runs/r28` |
 | Routed GDS, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, among them DRC, LVS, the RTL match, crossings, equiv, gatesim, placement, power, sdc, constrained and exceptions; slack open (func setup -240.8 ps at SS, output setup -212.1 ps, a register-file crossing 128.8 ps over its bound, hold -21.9 ps in func and -40.8 ps in shift), electrical open (6 slew pins, 1 capacitance pin); clocks fail (port registers up to 84.7 ps off their mean arrival, 4 clock pins at 102.5 ps of slew at TT) and IR fails on VSS (14% on the top row's rail below the notch, fixed in the grid stage, not yet rebuilt); routing fails only on a pending row that its pass left stale; figures in `runs/signoff.csv` | whole run of `build/rel`, `runs/r28` |
 | Layout checks of the rebuilt GDS | SIGNOFF PASS | IR, grid, placement, macros, power (130.15 mW), parasitics, corners, sdc, constrained and exceptions pass; clock slew passes; port registers up to 51.1 ps off their mean (5 of 815, limit 47.15); setup -282.5 ps at SS; hold -6.9 ps in func, -38.7 ps in shift; 12 slew pins | `--only` run of `build/rel2`, `runs/r30` |
+| Layout checks of the GDS of `5a55199` | SIGNOFF PASS | grid, placement, parasitics, corners, macros, power (132.34 mW), IR, routing, sdc, constrained and exceptions pass; setup -238.0 ps at SS, output setup -225.9 ps (the reset mask of `llr_data`), hold -24.5 ps in func and -9.2 ps in shift; port registers up to 65.3 ps off their mean (225 of 818, limit 47.15); 4 clock pins at 60.8 ps of slew at TT; 15 slew pins, worst 0.426 ns on the scan_en tree; DRC, LVS and the netlist checks not run | `--only` run of `build/rel3`, `runs/r35` |
 
 Open, in order of weight:
 - Timing after placement meets -47 ps by 0.15 ps (`runs/r35`). The worst paths are the
