@@ -207,13 +207,15 @@ that class, and every register endpoint had -38.7 ps or more, but the reset path
 merged. The reset path is the one to shorten next: the synchronized core reset must mask the LLR
 outputs in its first cycle, since ``llr_data`` is zero while ``llr_valid`` is low.
 
-Clock tree and global route of ``build/abc4``
----------------------------------------------
+Clock tree and routing of ``build/abc4``
+---------------------------------------
 
-The placement of ``build/abc4`` went on through the clock tree and global route stages, run as
-``flow/scripts/cts.tcl`` and ``flow/scripts/global_route.tcl`` on that folder (four threads)
-rather than through make, whose synthesis hash had changed with a comment in
-``flow/config.mk``.
+The placement of ``build/abc4`` went on through the clock tree, global route and detail route
+stages, run as ``flow/scripts/cts.tcl``, ``flow/scripts/global_route.tcl`` (four threads) and
+``flow/scripts/detail_route.tcl`` (eight) on that folder rather than through make, whose
+synthesis hash had changed with a comment in ``flow/config.mk``. The routed database was
+extracted and timed with the ECO stage's own commands, without its repair; it has had no ECO,
+GDS or sign-off run.
 
 .. list-table:: ``build/abc4`` after placement
    :header-rows: 1
@@ -230,6 +232,10 @@ rather than through make, whose synthesis hash had changed with a comment in
      - -105.6 ps, -33.5 ns
      - +6.8 ps
      - no overflow, 1,425,015 um
+   * - detail route, extracted (slow and fast corners)
+     - -99.3 ps, -23.1 ns
+     - -4.5 ps
+     - 0 violations, 1,155,377 um, 30 minutes at eight threads
 
 Against ``build/rel3`` (-177.1 and -143.0 ps) both stages gained, but the loss from placement is
 still some 60 to 75 ps. The worst path after global route runs from the Gram unit's output

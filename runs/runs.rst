@@ -1108,3 +1108,14 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      -
      - 34,997
      -
+   * - ``r35``
+     - 12-23 08:04
+     - ``ca99849``, flow of ``42d5778`` (``build/abc4``)
+     - detail route, extracted
+     - -99.3
+     - -23.1
+     - -4.5
+     -
+     - 0
+     -
+     -

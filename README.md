@@ -60,7 +60,9 @@ Open, in order of weight:
 - After placement the flow loses ground. The placement of `42d5778` stands at -122.3 ps and hold
   -12.6 ps after the clock tree stage and -105.6 ps, TNS -33.5 ns, hold +6.8 ps after global
   route with no overflow; the worst path there launches 98 ps late behind the Gram gate and
-  carries a 102 ps hold buffer (`runs/r35`). It has not been routed. On the RTL of `5a55199`
+  carries a 102 ps hold buffer (`runs/r35`). Detail route had no violations, and once extracted
+  the routed database reads -99.3 ps, TNS -23.1 ns and hold -4.5 ps; it has had no ECO, GDS or
+  sign-off run. On the RTL of `5a55199`
   (`build/rel3`, `runs/r35`) detail route had no violations and read -154.5 ps and hold -8.8 ps
   once extracted, and the ECO's repair and reroute of 4,940 nets left -238.0 ps and hold
   -24.5 ps, worse than it found.
