@@ -1117,5 +1117,5 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      - -4.5
      -
      - 0
-     -
+     - 36,794
      -
