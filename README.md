@@ -11,10 +11,9 @@ Detection Based on DRSD With ISMMSE-PIC" (IEEE Access, 2024), Sections III and I
 
 The block is **not signed off**. The RTL was frozen at `b5bcb9c` (see `runs/rtl_freeze.rst`), and
 the changes made since, each with the report that called for it, are listed there. The last GDS
-(`build/rel2`, `runs/r30`) rebuilds that of `runs/r28` from the grid stage with the flow fixes for
-its sign-off misses. The layout checks run on it pass IR drop and clock slew, and leave setup,
-hold, port register skew and slew open; its whole sign-off run is not made yet, so the whole run of
-`runs/r28` (SIGNOFF FAIL, `runs/signoff.csv`) is the last one. Since then the datapath units were
+(`build/rel3`, `runs/r35`) is of the RTL of `5a55199`. The layout checks run on it pass IR drop
+and routing, and leave setup, hold, port register skew and slew open. No whole sign-off run has
+been made since that of `runs/r28` (SIGNOFF FAIL, `runs/signoff.csv`). Since then the datapath units were
 re-pipelined for logic depth, synthesis maps each of them on its own, and every unit clears from a
 local copy of the core reset (`runs/r31` to `runs/r33`). The placement stage names its port
 buffers and puts SLVT on the failing paths (`runs/r34`). ABC now maps each unit in a single pass,
