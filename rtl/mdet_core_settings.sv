@@ -35,6 +35,7 @@ module mdet_core_settings (
     logic        reset_q;
     logic        req_synced;
     logic        ack_q;
+    logic        drop_q;
     logic [1:0]  full_q;
     logic        reset_seen_q;
     logic [7:0]  sets_q;           // sets written since the core reset
@@ -54,27 +55,52 @@ module mdet_core_settings (
     end
 
     // HANDSHAKE
+    // The request synchronizer and the acknowledge are outside the core reset, so
+    // an answer given before a reset stands until the register side drops its
+    // request, and every request is answered exactly once.
     mdet_sync_bit u_req_sync (
         .clk      (clk),
-        .reset    (reset_q),
+        .reset    (1'b0),
         .data_in  (commit_req),
         .data_out (req_synced)
     );
+
+    // A request that the core sees while its reset copy is high, or still sees
+    // high after it, is answered once the reset has ended, without applying
+    // its settings or its flag clear.
+    always_ff @(posedge clk) begin
+        if (reset_q)
+            drop_q <= 1'b1;
+        else if (!req_synced)
+            drop_q <= 1'b0;
+    end
 
     // A commit for a bank whose set is full or whose window still runs is
     // answered only after that window retires. A full set is never replaced,
     // since its window may not have started yet.
     assign bank_free = ~commit_apply | ~(bank_in_use[commit_bank] | full_q[commit_bank]);
-    assign take = req_synced & ~ack_q & bank_free;
-    assign apply = take & commit_apply;
+    assign take = req_synced & ~ack_q & ~reset_q & (drop_q | bank_free);
+    assign apply = take & commit_apply & ~drop_q;
 
     always_ff @(posedge clk) begin
-        if (reset_q)
-            ack_q <= 1'b0;
-        else if (take)
+        if (take)
             ack_q <= 1'b1;
         else if (!req_synced)
             ack_q <= 1'b0;
+    end
+
+    // HANDSHAKE CHECK
+    // The next take needs the synchronized request to have been low since the last
+    // one, across core resets too, so that the snapshot crossing stays qualified.
+    logic answered = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            assert (!answered) else $error("commit request taken twice");
+            answered <= 1'b1;
+        end else if (!req_synced) begin
+            answered <= 1'b0;
+        end
     end
 
     assign commit_ack = ack_q;
@@ -108,7 +134,7 @@ module mdet_core_settings (
     always_ff @(posedge clk) begin
         if (reset_q)
             reset_seen_q <= 1'b1;
-        else if (take && commit_clear)
+        else if (take && commit_clear && !drop_q)
             reset_seen_q <= 1'b0;
     end
 
