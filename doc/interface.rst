@@ -417,12 +417,16 @@ After a reset, software learns from ``CORE_STATUS`` what the core holds:
   is not sent again. Otherwise software sends it again. A second copy of a commit that the core
   took would wait for a window that retires only after the next commit, and lock the port.
 - After a core reset both sets are empty, the set count is 0 and bit 2 reads 1 in every snapshot
-  until a handshake with bit 2 set clears it. Software then commits again, bank 0 first.
-- The acknowledge stays high until the core sees the request low. A core reset that drops it
-  before the register side has seen it leaves the request high, and the core answers again
-  after the reset, with bit 2 set in the snapshot. If the register side had already seen it,
-  the commit completed before the reset emptied its set, and bit 2 shows in the next
-  handshake.
+  until a handshake with bit 2 set clears it.
+- The core answers every request exactly once, and a core reset does not drop its
+  acknowledge. A handshake that the core saw before its reset ended, whether waiting for its
+  bank, already answered or raised during the reset, ends after the reset without applying its
+  settings or its bit 2. If the core answers it after the reset, its snapshot shows both sets
+  empty, set count 0 and bit 2. If the register side had already seen the acknowledge, the
+  commit completed before the reset emptied its set, and bit 2 shows in the next handshake.
+- A commit whose request reaches the core only after its reset is applied as usual. Software
+  therefore commits again, bank 0 first, each bank whose set reads empty in the first snapshot
+  that shows bit 2.
 
 Resets
 ------
@@ -444,8 +448,8 @@ active every ready and ``cfg_ack`` is low, and every valid the block drives is l
        port for a commit naming bank 0, since the register file does not send its values
        again by itself. Memory
        contents are kept, so a prior entry written before the reset can still match. The
-       register file keeps its values. A handshake in progress is answered after the reset
-       ends, so its settings are applied whole.
+       register file keeps its values. A handshake in progress ends after the reset without
+       applying its settings (see Registers).
    * - ``cfg_rst_n`` alone
      - The registers return to their reset values and ``COMMIT`` reads 0. A handshake in
        progress is dropped by the register side. The transfer register has no reset and

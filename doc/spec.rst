@@ -475,6 +475,15 @@ every core reset raises and only a handshake with bit 2 set clears. Both go with
 into every snapshot, which software reads as ``CORE_STATUS``. The count tells software whether
 the core took a commit that a register reset cut short.
 
+The request synchronizer and the acknowledge of the core settings unit have no core reset, so an
+answer given before a core reset stands until the register side drops its request, and the core
+never takes one request twice. The unit's reset copy sets a drop flag, which the synchronized
+request low clears. While the copy is high no request is taken, and a take with the flag set
+returns the snapshot without writing a set or clearing the reset flag. A commit that waited for
+its bank, or was raised during the reset, therefore ends after the reset with both sets empty in
+its snapshot. An RTL assertion checks that no request is taken again before the synchronized
+request has been low.
+
 Each raw reset passes a two-flop synchronizer of scan flops, so resets assert and release
 synchronously and every flop is a scan flop. The register file clears from its synchronized reset
 directly, and that reset is also ANDed into ``cfg_ack``. In the core the synchronized reset drives
