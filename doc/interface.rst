@@ -36,7 +36,8 @@ register of the block, gated by the synchronized reset of its clock.
      - in
      - 1
      -
-     - register clock, 4 ns, asynchronous to ``core_clk``
+     - register clock, 4 ns or slower, at any phase to ``core_clk`` at 943 ps. No other ratio
+       is supported.
    * - ``cfg_rst_n``
      - in
      - 1
@@ -209,8 +210,8 @@ Tags
      - ``[15]``
      - channel bank of the window the priors belong to
 
-An RE index of 1792 or more is outside the window. The block does not check it, and the LLR
-word of such a sample is not defined.
+An RE index of 1792 or more is outside the window. The block does not check it. It is checked
+for order and counted like any other index, and its LLR word is not defined.
 
 Windows and passes
 ------------------
@@ -249,7 +250,9 @@ A bank is loaded with 384 beats: subcarriers 0 to 127 in ascending order, beats 
 of each in turn. The block loads bank 0 first and then alternates. It accepts beats for a
 bank while fewer than 128 of its subcarriers are complete, and holds ``chn_ready`` low once
 the bank is complete until the bank is freed. A bank is freed when its window retires, which
-is exactly 64 cycles after the first sample of the next window issues. Every RE pass of the
+is exactly 64 cycles after the first sample of the next window issues. ``chn_ready`` for the
+freed bank can be high from the next cycle, 65 cycles after that issue, so its first beat can
+transfer 66 cycles after the sample's transfer. Every RE pass of the
 retiring window has left the pipeline by then, since each was issued earlier and reaches the
 output FIFO within 64 cycles. The first beats of the next bank may arrive while the current
 window runs.
@@ -273,7 +276,8 @@ its bank to have been freed since that bank's previous window, so a short window
 a later window reuse a bank whose old channel is still stored, and it needs a settings set
 committed for its bank (see Registers). The sample is then issued in the next cycle, so an
 accepted sample never waits. A sample whose subcarrier is not yet loaded is
-held at the port until it is.
+held at the port until it is. ``smp_ready`` is decided one cycle ahead, and a subcarrier counts
+as complete from the cycle after the transfer of its last beat.
 
 A sample whose bank differs from the running window's starts a new window. The new window runs
 on the settings set of its bank, which a commit naming that bank has filled. The previous window
@@ -289,11 +293,13 @@ Prior port
 
 Priors may arrive in any RE order. ``pri_ready`` is high while the prior write buffer has a
 free entry. A prior is used by a sample of the same RE and pass that is accepted in the same
-cycle as the prior or later, whether or not the prior has reached the memory yet. When two
+cycle as the prior or later, whether or not the prior has reached the memory yet. A sample
+accepted before its prior does not use it. When two
 priors for one RE are accepted, the later one is used. A prior for an RE must be accepted
 after that RE's sample of the previous pass. If it arrives earlier, the order against that
 sample's own memory write is free: the RE of the next pass may see the prior or find it
-stale.
+stale. Priors of a window must be accepted before the first sample of the next window on the
+same bank, since the tag cannot tell them from that window's own.
 
 LLR port
 ~~~~~~~~
@@ -379,12 +385,15 @@ low. Reads of unlisted addresses return zero and writes to them are ignored.
        set after a core reset until cleared, bits ``[15:8]`` sets written since the core reset,
        modulo 256
 
+Bits outside the listed fields read 0, and writes to them are ignored.
+
 The three counters and ``CORE_STATUS`` belong to the core, and the counters saturate at 65535.
 The register file holds the copy that the last handshake returned.
 
 A write to ``COMMIT`` copies ``ENUM_LAYER``, ``NOISE_VAR``, ``LLR_SCALE`` and bits 0 to 2 into
 a transfer register and starts a request/acknowledge handshake with the core. ``COMMIT`` reads 1
-from the write until the handshake has ended. A write to ``COMMIT`` while it reads 1 is ignored.
+from the write until the register side has seen the acknowledge fall, so the snapshot is in place
+when ``COMMIT`` reads 0. A write to ``COMMIT`` while it reads 1 is ignored.
 Writes to the setting registers during a handshake change only the registers, never the
 transfer in progress.
 
