@@ -427,15 +427,20 @@ After a reset, software learns from ``CORE_STATUS`` what the core holds:
   took would wait for a window that retires only after the next commit, and lock the port.
 - After a core reset both sets are empty, the set count is 0 and bit 2 reads 1 in every snapshot
   until a handshake with bit 2 set clears it.
-- The core answers every request exactly once, and a core reset does not drop its
-  acknowledge. A handshake that the core saw before its reset ended, whether waiting for its
-  bank, already answered or raised during the reset, ends after the reset without applying its
-  settings or its bit 2. If the core answers it after the reset, its snapshot shows both sets
-  empty, set count 0 and bit 2. If the register side had already seen the acknowledge, the
-  commit completed before the reset emptied its set, and bit 2 shows in the next handshake.
-- A commit whose request reaches the core only after its reset is applied as usual. Software
-  therefore commits again, bank 0 first, each bank whose set reads empty in the first snapshot
-  that shows bit 2.
+- The core answers every request exactly once. A core reset does not drop the acknowledge,
+  which falls once the core sees the request low, during a reset too. A commit that the core
+  answered up to the first cycle of its synchronized reset was applied, and the reset then
+  emptied its set, so bit 2 shows in the next handshake. A handshake that the core had not
+  answered by then, whether waiting for its bank or raised during the reset, is answered after
+  the reset without applying its settings or its bit 2, and its snapshot shows both sets empty,
+  set count 0 and bit 2. A request raised within about three core cycles of the end of the
+  reset can fall on either side, and its snapshot shows which.
+- A commit whose request reaches the core only after its reset is applied as usual, for the
+  first window on its bank after the reset. Software that issues a core reset sends a status
+  request with bit 2 after it. It then commits again, bank 0 first, each bank whose set reads
+  empty in the first snapshot that shows bit 2, for the windows sent after the reset.
+- A snapshot that shows bit 2 is read by the core reset rules alone, also after a register
+  reset. The set count is then not compared, and a cut commit is not sent again on its own.
 
 Resets
 ------
@@ -468,7 +473,8 @@ active every ready and ``cfg_ack`` is low, and every valid the block drives is l
        commit again only if the set count shows that the core did not take it. A new handshake
        starts only after the core has dropped its acknowledge.
 
-At power-up both resets are asserted, and ``core_rst_n`` rises only after ``cfg_rst_n`` has
+Both clocks run while their resets are asserted. At power-up, and after scan test, both resets
+are asserted, and ``core_rst_n`` rises only after ``cfg_rst_n`` has
 been low for at least three ``cfg_clk`` cycles. Until the register reset has taken effect the
 request flop holds a power-up value, and a core already out of reset could take it as a commit
 of random settings.

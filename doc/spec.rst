@@ -478,10 +478,10 @@ the core took a commit that a register reset cut short.
 The request synchronizer and the acknowledge of the core settings unit have no core reset, so an
 answer given before a core reset stands until the register side drops its request, and the core
 never takes one request twice. The unit's reset copy sets a drop flag, which the synchronized
-request low clears. While the copy is high no request is taken, and a take with the flag set
-returns the snapshot without writing a set or clearing the reset flag. A commit that waited for
-its bank, or was raised during the reset, therefore ends after the reset with both sets empty in
-its snapshot. An RTL assertion checks that no request is taken again before the synchronized
+request low clears once the copy is low. While the copy is high no request is taken, and a take
+with the flag set returns the snapshot without writing a set or clearing the reset flag. A commit
+still waiting for its bank when the copy rises, or raised during the reset, therefore ends after
+the reset with both sets empty in its snapshot. An RTL assertion checks that no request is taken again before the synchronized
 request has been low.
 
 Each raw reset passes a two-flop synchronizer of scan flops, so resets assert and release
@@ -491,9 +491,9 @@ only the port gating: it is ANDed into every ready, into ``llr_valid`` and into 
 ``llr_data`` and ``llr_tag``. Every core unit takes a register copy of it and clears its control
 state from that copy, one cycle later, so the reset net reaches the port gates and one flop per
 unit rather than every control flop on the die. Datapath registers carry no reset, since their
-contents are only read behind a valid that the reset clears. The settings sets and the transfer
-register have no reset either. A set is read only behind its full flag, and the transfer register
-must not change while the core may still see the request, which a register reset of at least three
+contents are only read behind a valid that the reset clears. The settings sets, the counter
+snapshot and the transfer register have no reset either. A set is read only behind its full flag,
+the snapshot loads only when the core answers a request, and the transfer register must not change while the core may still see the request, which a register reset of at least three
 cycles ensures.
 
 The one-cycle offset is handled at both edges of a core reset:
