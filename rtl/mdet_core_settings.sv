@@ -90,15 +90,18 @@ module mdet_core_settings (
     end
 
     // HANDSHAKE CHECK
-    // The next take needs the synchronized request to have been low since the last
-    // one, across core resets too, so that the snapshot crossing stays qualified.
-    logic answered = 1'b0;
+    // The next take needs the request to have been low since the last one, so that the
+    // snapshot crossing stays qualified. The check samples the request through flops of
+    // its own, which no reset clears, so that a reset cannot stand in for a low request.
+    logic [1:0] req_seen = 2'b00;
+    logic       answered = 1'b0;
 
     always_ff @(posedge clk) begin
+        req_seen <= {req_seen[0], commit_req};
         if (take) begin
             assert (!answered) else $error("commit request taken twice");
             answered <= 1'b1;
-        end else if (!req_synced) begin
+        end else if (!req_seen[1]) begin
             answered <= 1'b0;
         end
     end
