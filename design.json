@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=passes",
       "+test=gaps",
-      "+test=core_reset",
+      "+test=core_reset,reset_waiting,reset_sweep",
       "+test=cfg_reset",
       "+test=settings",
       "+test=review",

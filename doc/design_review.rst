@@ -23,6 +23,13 @@ output register behind four clock gates (``runs/r35``). It worked backpressure, 
 stalled output, a pop and push in one cycle, each reset in mid-handshake, scan shift and capture,
 and gate enable and hold timing through the plan, and found no fault in the function.
 
+Rows 38 to 45 come from an independent read of the requirements and the plan after the core
+settings unit kept its request synchronizer and acknowledge out of the core reset and took a drop
+flag. It worked a commit waiting for its bank, one answered just before the reset with the reset
+before, during and after the register side's capture, commits and status requests raised during
+and just after the reset, overlapping resets, power-up and scan, and found the handshake sound.
+Its findings concern the software recovery and rules that the text left open.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -403,3 +410,67 @@ hold, and no bench run covers them.
      - Kept for the saving. If the mutant draw takes it, it is listed as a survivor with this
        reason.
      - none at the ports
+   * - 38
+     - A commit that software sends after a core reset it has not yet seen is applied to its
+       bank, and the first window on that bank after the reset runs on it, whichever window
+       software meant it for. A full set is never replaced.
+     - high as written
+     - The port note now says that such a commit is for the first window on its bank after the
+       reset, and that software which issues a core reset sends a status request with bit 2
+       after it. A software stack that cannot learn of the reset before its next commit must
+       send that commit for the front end's first window after the reset. The RTL is unchanged.
+     - ``core_reset``, ``reset_waiting``
+   * - 39
+     - With a register reset and a core reset overlapping, the register reset rule (resend a
+       cut commit unless the count moved) and the core reset rule (commit every empty bank)
+       both act on one snapshot, so bank 0 is committed twice and the port locks. A count of 0
+       after 255 also aliases.
+     - medium
+     - The port note now says that a snapshot showing bit 2 is read by the core reset rules
+       alone, with no count compared and no cut commit resent.
+     - none: no bench case overlaps the two resets
+   * - 40
+     - The plan gave the counter snapshot no reset rule, and a snapshot cleared by the core
+       reset would change under the register side's capture while the acknowledge is high.
+     - medium
+     - The snapshot has no reset in the RTL and loads only when the core answers. The plan
+       now lists it with the settings sets and the transfer register.
+     - ``reset_sweep``
+   * - 41
+     - A commit answered in the first cycle of the synchronized reset, before the unit's copy
+       rises, is applied and its snapshot shows the set full and bit 2 as before the reset.
+       The text covered only an answer after the reset and one the register side had already
+       seen, and said that the handshake ends after the reset although the acknowledge falls
+       during a long reset.
+     - low
+     - The port note now says that a commit answered up to the first cycle of the
+       synchronized reset was applied, that bit 2 shows in the next handshake, and that the
+       acknowledge falls once the request is low, during a reset too.
+     - ``reset_sweep``
+   * - 42
+     - The priority between the drop flag's set and its clear was not stated, and neither was
+       the outcome of a request that reaches the core at the end of the reset.
+     - low
+     - The reset copy wins in the RTL. The plan now says so, and the port note says that a
+       request raised within about three cycles of the reset's end can fall on either side,
+       with the snapshot showing which.
+     - ``reset_sweep``
+   * - 43
+     - The recovery had no stated start. With no handshake in flight nothing prompts software
+       after a core reset, and a recovery that never sends bit 2 cannot see a second reset.
+     - low
+     - The port note now says that software which issues a core reset sends a status request
+       with bit 2 after it.
+     - ``status``, ``reset_waiting``
+   * - 44
+     - After scan test the request, acknowledge, drop flag and transfer register hold shifted
+       values, and a core released before the register file could take a random commit.
+     - low
+     - The port note now says that both resets are applied after scan test as at power-up.
+     - none: the scan shift run does not go on to a commit
+   * - 45
+     - The handshake's reset rules assume that ``core_clk`` runs during a reset, which the
+       plan did not say.
+     - low
+     - The port note now says that both clocks run while their resets are asserted.
+     - every bench case (the clocks never stop)

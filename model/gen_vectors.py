@@ -385,7 +385,8 @@ class Case:
 
     # REGISTER PORT
 
-    def read(self, name, expected=None):
+    def read(self, name, expected=None, alternative=None):
+        """Reads a register; alternative is a second value that the read may return instead."""
         address = ADDRESS[name] if isinstance(name, str) else name
         if expected is None:
             if name in self.registers:
@@ -395,7 +396,10 @@ class Case:
                 assert expected is not None, "counter copy taken while counted events were in flight"
             else:
                 raise ValueError(name)
-        self.emit("cfg", "rd", f"{address:04x}", f"{expected:08x}")
+        if alternative is None:
+            self.emit("cfg", "rd", f"{address:04x}", f"{expected:08x}")
+        else:
+            self.emit("cfg", "rd", f"{address:04x}", f"{expected:08x}", f"{alternative:08x}")
 
     def write(self, name, value):
         address = ADDRESS[name] if isinstance(name, str) else name
@@ -406,8 +410,10 @@ class Case:
     def capability(self):
         self.emit("cfg", "cap")
 
-    def commit(self, new=None, quiet=False, poll=True, bank=None):
-        """Writes the settings (if any) and COMMIT for the next window without settings, or for the bank given."""
+    def commit(self, new=None, quiet=False, poll=True, bank=None, clear=False):
+        """Writes the settings (if any) and COMMIT for the next window without settings, or for the bank given.
+
+        clear sets bit 2 of a commit with settings, which clears the core reset flag."""
         if self.window is not None:
             self.wait("cfg", "smp", self.window["first"] + 1)
         if quiet:
@@ -419,7 +425,7 @@ class Case:
         if new is not None and bank is None:
             bank = self.assigned % 2
             self.assigned += 1
-        self.write("commit", 1 | bank << 1 if new is not None else 0)
+        self.write("commit", 1 | bank << 1 | clear << 2 if new is not None else 0)
         if new is not None:
             self.pending[bank] = dict(self.registers)
         self.commit_bank = bank
@@ -751,7 +757,8 @@ def core_reset():
     ignored = settings(3, 100, 0x00FF)
 
     # The core is held in reset while these run, so the handshake is still open when the second
-    # COMMIT write arrives and that write must be dropped.
+    # COMMIT write arrives and that write must be dropped. The commit itself ends after the reset
+    # without applying, and software commits bank 0 again before the windows run.
     def during():
         case.read("stale_priors", before[0])
         case.commit(applied, poll=False, bank=0)
@@ -762,14 +769,16 @@ def core_reset():
 
     case.core_reset(case.position["smp"] - 40, hold=60, during=during)
     case.poll()
-    case.pending[0] = dict(applied)
-    case.assigned = 1
     case.copies = [0, 0, 0]
+    case.read(STATUS, status_word((0, 0), 1, 0))
     for name in COUNTER_NAMES:
         case.read(name)
     case.read("enum_layer", ignored["enum_layer"])
+    status_request(case, status_word((0, 0), 1, 0), clear=True)
+    case.commit(settings(0, NOISE + 2, SCALE + 0x4))
+    case.read(STATUS, status_word((1, 0), 0, 1))
 
-    # every port is offered a transfer in the first cycle after the reset; bank 0 reloads
+    # the channel and prior ports are offered a transfer in the first cycle after the reset; bank 0 reloads
     case.llr_ready(100)
     case.gap("chn", 0, 0)
     case.load(channel_set(rng))
@@ -1078,10 +1087,10 @@ def status_request(case, expected, clear=False, meanwhile=None):
     case.read(STATUS, expected)
 
 
-def held_commit(case, chosen, bank):
+def held_commit(case, chosen, bank, clear=False):
     """Sends a commit that waits for its bank's window to retire; the caller hands the set over later."""
     kept = case.pending[bank]
-    case.commit(chosen, poll=False, bank=bank)
+    case.commit(chosen, poll=False, bank=bank, clear=clear)
     case.pending[bank] = kept
     return dict(case.registers)
 
@@ -1237,6 +1246,111 @@ def gram_wait():
     return case
 
 
+def reset_waiting():
+    case = Case("reset_waiting", 13, 30000)
+    rng = case.rng
+    plan = [
+        settings(1, NOISE, SCALE),
+        settings(2, NOISE + 10, SCALE + 0x18),
+        settings(3, 40, 0x9000),
+        settings(0, NOISE + 4, 0xA000),
+        settings(2, 70, SCALE - 0x8),
+    ]
+    case.capability()
+    case.llr_ready(100)
+    case.load(channel_set(rng))
+    case.load(channel_set(rng))
+    case.commit(plan[0], bank=0)
+    case.commit(plan[1], bank=1)
+    pass_zero(case, 0, 41)
+
+    # Window 2's commit finds bank 0 full while window 0 runs. Window 1 never starts, so window 0
+    # never retires and the commit still waits when the core reset follows window 0's last LLR word.
+    # It also asks to clear the reset flag, which must stay set since the commit is not applied.
+    held_commit(case, plan[2], 0, clear=True)
+    case.read("commit", 1)
+    case.wait("ctl", "cfg", case.position["cfg"])
+    case.wait("ctl", "chn", case.position["chn"])
+    case.wait("ctl", "llr", case.position["smp"])
+    case.core_reset(case.position["smp"], hold=3)
+
+    # the waiting commit ends without applying its settings or its flag clear
+    case.poll()
+    case.copies = [0, 0, 0]
+    case.read(STATUS, status_word((0, 0), 1, 0))
+    for name in COUNTER_NAMES:
+        case.read(name)
+    status_request(case, status_word((0, 0), 1, 0), clear=True)
+
+    # Recovery. A window is queued on each bank before software commits bank 0 and then bank 1, so
+    # the first sample of each window waits at the port for its new set.
+    case.load(channel_set(rng))
+    case.load(channel_set(rng))
+    case.wait("cfg", "chn", case.position["chn"])
+    case.window_waits_commit = False
+    case.commit(plan[3], bank=0)
+    case.read(STATUS, status_word((1, 0), 0, 1))
+    case.commit(plan[4], bank=1)
+    case.read(STATUS, status_word((1, 1), 0, 2))
+    pass_zero(case, 0, 40)
+    iterated_pass(case, 0, 1, rng.sample(range(40), 16), lead=3)
+    pass_zero(case, 1, 40)
+    case.window_waits_commit = True
+    finish(case)
+    return case
+
+
+def reset_sweep():
+    case = Case("reset_sweep", 14, 40000)
+    rng = case.rng
+    chosen = settings(2, NOISE + 6, SCALE + 0x10)
+    empty = status_word((0, 0), 1, 0)
+    case.capability()
+    for name in ("enum_layer", "noise_var", "llr_scale"):
+        case.write(name, chosen[name])
+
+    # Every pair of reset delay and length. The delay counts core cycles from the acknowledge of the
+    # COMMIT write at the port, and is exact because no sample has been ready since the last reset.
+    # The commit either completed before the reset (flag clear in its snapshot) or ends after it
+    # without applying, and the next status request shows both sets empty in either case.
+    pairs = [(delay, length) for delay in range(16) for length in range(3, 9)]
+    for index, (delay, length) in enumerate(pairs):
+        status_request(case, empty, clear=True)
+        case.write("commit", 1)
+        case.wait("ctl", "cfg", case.position["cfg"])
+        if delay:
+            case.idle("ctl", delay)
+        case.core_reset(case.position["smp"], hold=length - 1)
+        case.poll()
+        case.read(STATUS, status_word((1, 0), 0, 1), alternative=empty)
+        case.wait("cfg", "ctl", case.position["ctl"])
+        status_request(case, empty, clear=True)
+
+        # recovery of bank 0, whose set reads empty
+        case.write("commit", 1)
+        case.poll()
+        case.read(STATUS, status_word((1, 0), 0, 1))
+
+        # a plain core reset empties bank 0 again for the next pair
+        if index < len(pairs) - 1:
+            case.wait("ctl", "cfg", case.position["cfg"])
+            case.core_reset(case.position["smp"], hold=2)
+            case.wait("cfg", "ctl", case.position["ctl"])
+
+    # the last recovery's set carries window 0, and bank 1 is committed behind it
+    case.pending[0] = dict(case.registers)
+    case.assigned = 1
+    case.llr_ready(100)
+    case.load(channel_set(rng))
+    case.load(channel_set(rng))
+    case.commit(settings(1, NOISE + 12, SCALE - 0x10), bank=1)
+    case.read(STATUS, status_word((1, 1), 0, 2))
+    pass_zero(case, 0, 24)
+    pass_zero(case, 1, 24)
+    finish(case)
+    return case
+
+
 RUNS = {
     "workload": workload,
     "passes": passes,
@@ -1250,6 +1364,8 @@ RUNS = {
     "status": status,
     "resend": resend,
     "gram_wait": gram_wait,
+    "reset_waiting": reset_waiting,
+    "reset_sweep": reset_sweep,
 }
 
 

@@ -32,6 +32,7 @@ module mdet_tb;
   localparam int READY_SETTLE = 100;     // cycles of llr_ready high before latency is judged
   localparam int POLL_LIMIT = 600;
   localparam int DRAIN_CYCLES = 80;
+  localparam int POWER_HOLD = 24;        // core cycles of both resets between two cases of a run
 
   typedef struct packed {
     logic [3:0] op;
@@ -56,6 +57,8 @@ module mdet_tb;
   int head[STREAMS];
   int tail[STREAMS];
   int count[STREAMS];
+  int items[STREAMS];
+  int base[STREAMS];
   expected_t expected[$];
 
   // PORTS
@@ -127,6 +130,8 @@ module mdet_tb;
   real period_ns;
   int limit_cycles;
   int errors;
+  int either_first;
+  int either_second;
   int lanes;
   bit finished;
   bit powered_up;
@@ -197,12 +202,62 @@ module mdet_tb;
     endcase
   endfunction
 
-  task automatic load_case();
+  function automatic bit is_item(input int op);
+    return op inside {OP_ITEM, OP_READ, OP_WRITE, OP_POLL, OP_CAPABILITY, OP_CORE_RESET, OP_CFG_RESET};
+  endfunction
+
+  function automatic void add_command(input int stream, input command_t command);
+    commands.push_back(command);
+    follow.push_back(-1);
+    if (tail[stream] >= 0) follow[tail[stream]] = commands.size() - 1;
+    else head[stream] = commands.size() - 1;
+    tail[stream] = commands.size() - 1;
+    count[stream]++;
+    if (is_item(int'(command.op))) items[stream]++;
+  endfunction
+
+  function automatic void add_op(input int stream, input int op, input int a = 0, input int b = 0,
+                                 input int other = 0);
+    command_t command;
+    command = '0;
+    command.op = 4'(op);
+    command.a = a;
+    command.b = b;
+    command.other = 3'(other);
+    add_command(stream, command);
+  endfunction
+
+  // The next case of a run starts as from power-up. Every stream waits for the previous case to end,
+  // both resets are pulsed, and the next case's waits count from the positions reached by then.
+  function automatic void power_cycle();
+    for (int s = 0; s < STREAMS; s++) begin
+      if (s != CTL && s != LLR) add_op(CTL, OP_WAIT, items[s], 0, s);
+    end
+    add_op(CTL, OP_WAIT, items[SMP], 0, LLR);
+    add_op(CTL, OP_IDLE, DRAIN_CYCLES);
+    add_op(CTL, OP_CFG_RESET, 0);
+    add_op(CTL, OP_CORE_RESET, 0);
+    add_op(CTL, OP_IDLE, POWER_HOLD);
+    add_op(CTL, OP_CORE_RESET, 1);
+    add_op(CTL, OP_CFG_RESET, 1);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (s != CTL && s != LLR) begin
+        add_op(s, OP_SECTION);
+        add_op(s, OP_GAP, 0, 0);
+      end
+    end
+    add_op(LLR, OP_WAIT, items[SMP], 0, LLR);
+    add_op(LLR, OP_READY, 100);
+    add_op(LLR, OP_WAIT, items[CTL], 0, CTL);
+  endfunction
+
+  task automatic load_file(input string name_of_case);
     int file;
     int line_number;
     int fields;
     int stream;
     int value;
+    int limit;
     string path;
     string line;
     string name;
@@ -212,24 +267,22 @@ module mdet_tb;
     int second;
     logic [31:0] address;
     logic [31:0] content;
+    logic [31:0] alternative;
     logic [15:0] tag;
     logic [127:0] data;
     logic [95:0] llr;
     command_t command;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("ERROR: no +test=<case> given");
-      $display("BENCH FAIL");
-      $finish;
-    end
-    path = {"tests/cases/", test_name, ".vec"};
+    path = {"tests/cases/", name_of_case, ".vec"};
     file = $fopen(path, "r");
     if (file == 0) begin
       $display("ERROR: cannot open %s", path);
       $display("BENCH FAIL");
       $finish;
     end
-    limit_cycles = 0;
+    for (int s = 0; s < STREAMS; s++) base[s] = items[s];
+    base[LLR] = items[SMP];
+    limit = 0;
     line_number = 0;
     while ($fgets(line, file) != 0) begin
       line_number++;
@@ -246,7 +299,7 @@ module mdet_tb;
       op = "";
       fields = $sscanf(line, "%s %s", name, op);
       if (name == "limit") begin
-        fields = $sscanf(line, "%s %d", name, limit_cycles);
+        fields = $sscanf(line, "%s %d", name, limit);
         continue;
       end
       stream = stream_index(name);
@@ -261,9 +314,11 @@ module mdet_tb;
           command.op = OP_WAIT;
           fields = $sscanf(line, "%s %s %s %d", name, op, word, value);
           command.other = 3'(stream_index(word));
-          command.a = value;
           if (stream_index(word) < 0) fields = -1;
-          else fields = (fields == 4) ? 1 : -1;
+          else begin
+            command.a = value + base[stream_index(word)];
+            fields = (fields == 4) ? 1 : -1;
+          end
         end
         "idle": begin
           command.op = OP_IDLE;
@@ -286,8 +341,15 @@ module mdet_tb;
           fields = ($sscanf(line, "%s %s %d", name, op, first) == 3) ? 1 : -1;
         end
         "rd": begin
+          // a third field names a second value that the read may return instead
           command.op = OP_READ;
-          fields = ($sscanf(line, "%s %s %h %h", name, op, address, content) == 4) ? 1 : -1;
+          if ($sscanf(line, "%s %s %h %h %h", name, op, address, content, alternative) == 5) begin
+            command.other = 3'd1;
+            command.data = 128'(alternative);
+            fields = 1;
+          end else begin
+            fields = ($sscanf(line, "%s %s %h %h", name, op, address, content) == 4) ? 1 : -1;
+          end
         end
         "wr": begin
           command.op = OP_WRITE;
@@ -317,6 +379,7 @@ module mdet_tb;
             fields = ($sscanf(line, "%s %h %h %h", name, tag, data, llr) == 4) ? 1 : -1;
           end else if (stream == PRI) begin
             fields = ($sscanf(line, "%s %h %h %d", name, tag, data, first) == 4) ? 1 : -1;
+            if (first >= 0) first += base[SMP];
           end
           command.tag = tag;
           command.data = data;
@@ -335,18 +398,41 @@ module mdet_tb;
         $display("BENCH FAIL");
         $finish;
       end
-      commands.push_back(command);
-      follow.push_back(-1);
-      if (tail[stream] >= 0) follow[tail[stream]] = commands.size() - 1;
-      else head[stream] = commands.size() - 1;
-      tail[stream] = commands.size() - 1;
-      count[stream]++;
+      add_command(stream, command);
     end
     $fclose(file);
-    if (limit_cycles <= 0 || count[SMP] == 0) begin
+    if (limit <= 0 || items[SMP] == base[SMP]) begin
       $display("ERROR: %s has no limit line or no samples", path);
       $display("BENCH FAIL");
       $finish;
+    end
+    limit_cycles += limit;
+  endtask
+
+  // +test= names one case, or several separated by commas that run one after the other.
+  task automatic load_case();
+    string names[$];
+    int from;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR: no +test=<case> given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.substr(i, i) == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    limit_cycles = 0;
+    foreach (names[k]) begin
+      if (k > 0) begin
+        power_cycle();
+        limit_cycles += DRAIN_CYCLES + 4 * POWER_HOLD;
+      end
+      load_file(names[k]);
     end
     $display("case %s: commands chn %0d, smp %0d, pri %0d, cfg %0d, limit %0d cycles", test_name,
              count[CHN], count[SMP], count[PRI], count[CFG], limit_cycles);
@@ -504,6 +590,8 @@ module mdet_tb;
     cfg_sync = 2'b00;
     cycle = 0;
     errors = 0;
+    either_first = 0;
+    either_second = 0;
     lanes = 0;
     finished = 1'b0;
     powered_up = 1'b0;
@@ -545,6 +633,8 @@ module mdet_tb;
       head[s] = -1;
       tail[s] = -1;
       count[s] = 0;
+      items[s] = 0;
+      base[s] = 0;
       position[s] = 0;
       idle_left[s] = 0;
       idle_armed[s] = 1'b0;
@@ -925,7 +1015,12 @@ module mdet_tb;
       cfg_busy = 1'b0;
       case (int'(command.op))
         OP_READ: begin
-          if (cfg_rdata != command.b) begin
+          if (command.other[0]) begin
+            if (cfg_rdata == command.b) either_first++;
+            else if (cfg_rdata == command.data[31:0]) either_second++;
+            else fail($sformatf("register %h read %h, expected %h or %h", command.a[15:0], cfg_rdata, command.b,
+                                command.data[31:0]));
+          end else if (cfg_rdata != command.b) begin
             fail($sformatf("register %h read %h, expected %h", command.a[15:0], cfg_rdata, command.b));
           end
           item_done(CFG);
@@ -990,6 +1085,9 @@ module mdet_tb;
       if (latency_count == 0) fail("no LLR word was timed");
     end
     $display("checked %0d samples, %0d timed words, worst latency %0d cycles", position[SMP], latency_count, latency_worst);
+    if (either_first + either_second > 0) begin
+      $display("reads with two allowed values: %0d returned the first, %0d the second", either_first, either_second);
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
