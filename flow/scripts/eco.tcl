@@ -107,7 +107,25 @@ if {$::env(ECO_REPAIR)} {
             $net setDoNotTouch 0
         }
     }
+
+    # CLOCKED CELLS
+    # A flop, clock gate or lockup latch that is resized or swapped to another Vt changes
+    # its master, so its clock net was routed again and the tree's skew changed: the ECO of
+    # runs/r35 left setup -238.0 ps and hold -24.5 ps on a database that read -154.5 and
+    # -8.8 ps. Their masters are barred from the slew and setup repairs, so those cells keep
+    # their size and Vt.
+    set clocked_masters [get_lib_cells {*/SDF* */DFF* */ICG* */DLL*}]
+    proc hold_clocked {flag} {
+        if {$flag} {
+            set_dont_use $::clocked_masters
+        } else {
+            unset_dont_use $::clocked_masters
+        }
+    }
+    puts "ECO: [llength $clocked_masters] clocked masters keep their cells"
+    hold_clocked 1
     repair_design -slew_margin 20 -cap_margin 10 -verbose
+    hold_clocked 0
 
     # REPAIR
     # Hold first, with scan_en free so that shift paths are repaired too, then setup in
@@ -121,7 +139,9 @@ if {$::env(ECO_REPAIR)} {
     if {$::env(REPAIR_SETUP)} {
         # Bounded as in the earlier stages. Without a cap the pass on the routed
         # database of runs/r26 had not ended after 50 minutes.
+        hold_clocked 1
         repair_timing -setup -setup_margin 0 -repair_tns 5 -skip_buffering -max_iterations 500 -verbose
+        hold_clocked 0
     }
     # Resized cells are set free, since a larger cell overlaps its locked neighbours. The
     # bit-slice registers stand FIRM on their sites and go back to FIRM where they land.
@@ -160,7 +180,8 @@ if {$::env(ECO_REPAIR)} {
             }
         }
     }
-    puts "ECO: [dict size $touched] nets to reroute"
+    set clock_nets [llength [lmap net [dict values $touched] {expr {[$net getSigType] eq "CLOCK" ? 1 : [continue]}}]]
+    puts "ECO: [dict size $touched] nets to reroute, $clock_nets of them clock nets"
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
