@@ -172,6 +172,25 @@ gets a design review row in ``doc/design_review.rst``.
        (``r35``).
      - Bench 16 of 16, latency 62; four-state run; coverage 98.8% and 95.7%; mutants 26 of 30
        and 18 of 20, survivors as above. Design review rows 35 to 37.
+   * - ``fa7037c``
+     - Core settings: the request synchronizer and the acknowledge leave the core reset, and a
+       drop flag set by the unit's reset copy turns a request seen before the reset ended into
+       an answer without its settings or its flag clear. Takes wait while the copy is high.
+     - A failing case: a core reset met a commit waiting for its full bank, which was then
+       applied to the emptied set (``CORE_STATUS`` 0x0105 for 0x0004, both ports locked under
+       the stated recovery), and a commit answered just before the reset was taken a second
+       time, reloading the snapshot under the register side's capture (``r36``).
+     - Bench cases ``core_reset`` (changed), ``reset_waiting`` and ``reset_sweep``, which fail
+       on ``4eaa84a``; bench 16 of 16; four-state run; coverage 98.8% and 95.7%; mutants 26 of
+       30 and 18 of 20, survivors as above. Design review rows 38 to 45.
+   * - ``5030087``
+     - The handshake check samples the request through flops of its own. Simulation only.
+     - The check of ``fa7037c`` read the synchronized request, which the old handshake's
+       reset forced low, so it could not see a second take (``r36``).
+     - Fires on a scratch copy whose acknowledge clears with the reset copy; bench 16 of 16;
+       four-state run. Synthesis keeps no part of it, but its netlist differs from that of
+       ``fa7037c`` by 16 cells (147,991 against 147,975), so the layout of ``r36`` is that of
+       ``fa7037c``.
 
 Changes that the reports already call for, not made at the freeze:
 

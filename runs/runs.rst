@@ -1119,3 +1119,58 @@ clocks after it); TNS in ns; hold in ps. Cells include the seven macros.
      - 0
      - 36,794
      -
+   * - ``r36``
+     - 12-23 21:05
+     - ``fa7037c``, flow of ``c089556`` (``build/rel4``)
+     - placement
+     - -92.0
+     - -36.7
+     -
+     -
+     -
+     - 34,997
+     -
+   * - ``r36``
+     - 12-23 21:25
+     - same
+     - clock tree
+     - -204.4
+     - -124.2
+     - -43.4
+     -
+     -
+     - 36,617
+     -
+   * - ``r36``
+     - 12-23 21:58
+     - same
+     - global route
+     - -232.2
+     - -142.4
+     - 8.6
+     - 0
+     -
+     - 36,806
+     -
+   * - ``r36``
+     - 12-23 23:30
+     - same
+     - detail route, extracted
+     - -234.6
+     - -96.6
+     - 0.6
+     -
+     - 0
+     - 36,806
+     -
+   * - ``r36``
+     - 12-24 00:38
+     - same, ECO of ``72b29f8`` (``build/rel4e``)
+     - ECO, extracted
+     - -229.65
+     - -85.7
+     - -5.7
+     -
+     - 0
+     - 36,825
+     -
